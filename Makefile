@@ -1,0 +1,88 @@
+# ============================================================================
+# Makefile : partition build through placement
+# ============================================================================
+# Each stage reruns when the content of its inputs changes. A stage's stamp is
+# named after a hash of its inputs and of the stage before it, so an edit
+# reruns that stage and every later one, whatever the file dates say.
+
+SHELL     := /bin/bash
+NUM_CORES ?= 4
+
+PARTITION := lane_partition
+BUILD     := build/$(PARTITION)
+STAMPS    := $(BUILD)/stamps
+CONFIG    := flow/$(PARTITION)/config.mk
+REPORTS   := $(BUILD)/reports/asap7/$(PARTITION)/base
+
+# The platform sets DONT_USE_CELLS with '=', so only the command line changes
+# it. DFFHQx4 is added because it has no scan twin.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+         DESIGN_CONFIG=$(CURDIR)/$(CONFIG) \
+         WORK_HOME=$(CURDIR)/$(BUILD) \
+         NUM_CORES=$(NUM_CORES) \
+         DONT_USE_CELLS="$(DONT_USE)"
+
+# ============================================================================
+# Stage inputs
+# ============================================================================
+# config.mk is split by its ruled section titles, so a placement setting does
+# not rerun synthesis.
+CONFIG_SYNTH     := sed -n '1,/^\# Floorplan$$/p' $(CONFIG)
+CONFIG_FLOORPLAN := sed -n '/^\# Floorplan$$/,/^\# Placement$$/p' $(CONFIG)
+CONFIG_PLACE     := sed -n '/^\# Placement$$/,$$p' $(CONFIG)
+
+SYNTH_FILES := rtl/repack_pkg.sv \
+               $(sort $(wildcard rtl/common/*.sv)) \
+               $(sort $(wildcard rtl/partition/*.sv)) \
+               flow/sdc/$(PARTITION).sdc
+
+FLOORPLAN_FILES := flow/$(PARTITION)/floorplan.tcl \
+                   flow/$(PARTITION)/scan_swap.tcl \
+                   flow/$(PARTITION)/pdn.tcl
+
+PLACE_FILES := flow/$(PARTITION)/report_place.tcl
+
+hash = $(firstword $(shell ($(1)) | sha256sum))
+
+SYNTH_HASH     := $(call hash,echo '$(DONT_USE)'; echo $(SYNTH_FILES); cat $(SYNTH_FILES); $(CONFIG_SYNTH))
+FLOORPLAN_HASH := $(call hash,echo $(SYNTH_HASH); cat $(FLOORPLAN_FILES); $(CONFIG_FLOORPLAN))
+PLACE_HASH     := $(call hash,echo $(FLOORPLAN_HASH); cat $(PLACE_FILES); $(CONFIG_PLACE))
+
+SYNTH_STAMP     := $(STAMPS)/synth.$(SYNTH_HASH)
+FLOORPLAN_STAMP := $(STAMPS)/floorplan.$(FLOORPLAN_HASH)
+PLACE_STAMP     := $(STAMPS)/place.$(PLACE_HASH)
+
+# ============================================================================
+# Stages
+# ============================================================================
+.PHONY: synth floorplan place
+
+synth: $(SYNTH_STAMP)
+
+floorplan: $(FLOORPLAN_STAMP)
+
+place: $(PLACE_STAMP)
+	@cat $(REPORTS)/place_summary.txt
+
+# A stage that runs removes its own stamp and every later one first, so that
+# an old stamp can't match again after its database was overwritten.
+$(SYNTH_STAMP):
+	mkdir -p $(STAMPS)
+	rm -f $(STAMPS)/synth.* $(STAMPS)/floorplan.* $(STAMPS)/place.*
+	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	touch $@
+
+$(FLOORPLAN_STAMP): $(SYNTH_STAMP)
+	rm -f $(STAMPS)/floorplan.* $(STAMPS)/place.*
+	$(ORFS) do-floorplan
+	touch $@
+
+$(PLACE_STAMP): $(FLOORPLAN_STAMP)
+	rm -f $(STAMPS)/place.*
+	$(ORFS) do-place
+	rm -f $(REPORTS)/place_summary.txt
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/$(PARTITION)/report_place.tcl RUN_LOG_NAME_STEM=report_place
+	test -s $(REPORTS)/place_summary.txt
+	touch $@

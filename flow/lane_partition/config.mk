@@ -1,0 +1,76 @@
+# ============================================================================
+# config.mk : ORFS settings of the lane partition
+# ============================================================================
+FLOW_DIR    := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/../..)
+
+export PLATFORM        = asap7
+export DESIGN_NAME     = lane_partition
+export DESIGN_NICKNAME = lane_partition
+
+# ----------------------------------------------------------------------------
+# Sources and constraints
+# ----------------------------------------------------------------------------
+export VERILOG_FILES ?= $(PROJECT_DIR)/rtl/repack_pkg.sv \
+                        $(sort $(wildcard $(PROJECT_DIR)/rtl/common/*.sv)) \
+                        $(sort $(wildcard $(PROJECT_DIR)/rtl/partition/*.sv))
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE           = $(PROJECT_DIR)/flow/sdc/lane_partition.sdc
+
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+# Map at the slow corner. The SRAM has only a typical view, so it joins both corners.
+export CORNER          = WC
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# LVT first, so flops and clock buffers are LVT. SLVT is left out until a path needs it.
+export ASAP7_USE_VT ?= LVT RVT
+
+export ABC_CLOCK_PERIOD_IN_PS = 909
+
+# The stock adder map (FAx1, HAxp5) and the speed script left slow-corner paths short.
+# An empty adder map with ABC's area script, which maps for delay, closed them.
+export ADDER_MAP_FILE =
+export SYNTH_ARGS     = -noabc
+export ABC_AREA       = 1
+
+# Keep every module, so cells can be counted by unit
+export SYNTH_HIERARCHICAL      = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+# Outline 120.96 x 180.36 um (1.49:1), long side on the west (spine) edge.
+# floorplan.tcl derives it from the synthesized area. The width is a multiple
+# of 1.728 um, the common multiple of the site and vertical track pitches, so
+# a mirrored placement stays on track.
+export DIE_AREA  = 0 0 120.96 180.36
+export CORE_AREA = 2.16 2.16 118.8 178.2
+
+export FOOTPRINT_TCL       = $(FLOW_DIR)/floorplan.tcl
+export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/scan_swap.tcl
+
+# Rows stay 2 um clear of the SRAMs on every side
+export MACRO_PLACE_HALO  = 2 2
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+export PLACE_DENSITY = 0.60
+
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+
+export HOLD_SLACK_MARGIN  = 10
+export SETUP_SLACK_MARGIN = 0

@@ -1,0 +1,140 @@
+# ============================================================================
+# repack.sdc : top level constraints for func and shift
+# ============================================================================
+# Times in ps, loads in fF. SIGNOFF_MODE selects the mode (func by default).
+
+source /opt/signoff/sdc.tcl
+
+set mode func
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set mode $::env(SIGNOFF_MODE)
+}
+if {$mode ni {func shift}} {
+  error "repack.sdc: unknown mode $mode"
+}
+
+# ============================================================================
+# Clocks
+# ============================================================================
+set period(clk,func)       909
+set period(ring_clk,func)  5000
+set period(clk,shift)      10000
+set period(ring_clk,shift) 10000
+
+create_clock -name clk      -period $period(clk,$mode)      [get_ports clk]
+create_clock -name ring_clk -period $period(ring_clk,$mode) [get_ports ring_clk]
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold  8  [all_clocks]
+
+# ============================================================================
+# Derates
+# ============================================================================
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# The SRAMs have only a typical view, so they take twice the derate
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeram7_256x32}]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeram7_256x32}]
+
+# ============================================================================
+# Test mode
+# ============================================================================
+if {$mode eq "func"} {
+  # test_mode only bypasses the reset synchronizers for scan, so it is held
+  # low in functional operation
+  set_case_analysis 0 [get_ports test_mode]
+} else {
+  # Shift holds every scan flop on its scan input, opens every clock gate and
+  # takes both resets straight from their pins
+  set_case_analysis 1 [get_ports scan_en]
+  set_case_analysis 1 [get_ports test_mode]
+}
+
+# ============================================================================
+# Drivers and loads
+# ============================================================================
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4.0 [all_outputs]
+set_load 10.0 [get_ports ovf_*]
+
+# ============================================================================
+# Port budgets
+# ============================================================================
+set outside      [at_mean_arrival clk]
+set ring_outside [at_mean_arrival ring_clk]
+
+if {$mode eq "func"} {
+  # SM register file, next to the south edge
+  set_input_delay  {*}$outside -max 330 [get_ports {spill_* refill_ready}]
+  set_input_delay  {*}$outside -min 0   [get_ports {spill_* refill_ready}]
+  set_output_delay {*}$outside -max 330 [get_ports {spill_ready refill_*}]
+  set_output_delay {*}$outside -min 0   [get_ports {spill_ready refill_*}]
+
+  # L1 across the tile
+  set_input_delay  {*}$outside -max 450 [get_ports {ovf_req_ready ovf_ret_valid ovf_ret_data*}]
+  set_input_delay  {*}$outside -min 0   [get_ports {ovf_req_ready ovf_ret_valid ovf_ret_data*}]
+  set_output_delay {*}$outside -max 450 [get_ports {ovf_req_valid ovf_req_write ovf_req_addr* ovf_req_data* ovf_ret_ready}]
+  set_output_delay {*}$outside -min 0   [get_ports {ovf_req_valid ovf_req_write ovf_req_addr* ovf_req_data* ovf_ret_ready}]
+
+  # Control ring
+  set_input_delay  {*}$ring_outside -max 2000 [get_ports ring_in_*]
+  set_input_delay  {*}$ring_outside -min 0    [get_ports ring_in_*]
+  set_output_delay {*}$ring_outside -max 2000 [get_ports ring_out_*]
+  set_output_delay {*}$ring_outside -min 0    [get_ports ring_out_*]
+
+  # Scan ports, 40% of the main clock
+  set scan_budget [expr {0.4 * $period(clk,func)}]
+  set_input_delay  {*}$outside -max $scan_budget [get_ports {scan_en scan_in*}]
+  set_input_delay  {*}$outside -min 0 [get_ports {scan_en scan_in*}]
+  set_output_delay {*}$outside -max $scan_budget [get_ports scan_out*]
+  set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+} else {
+  # Every port at 40% of the shift period. The ring chain's ports follow ring_clk.
+  set shift_budget [expr {0.4 * $period(clk,shift)}]
+  set clk_inputs  [get_ports {spill_* refill_ready ovf_req_ready ovf_ret_* scan_en test_mode}]
+  set clk_outputs [get_ports {spill_ready refill_* ovf_req_* ovf_ret_ready}]
+  set scan_inputs  [get_ports scan_in*]
+  set scan_outputs [get_ports scan_out*]
+
+  set_input_delay  {*}$outside -max $shift_budget $clk_inputs
+  set_input_delay  {*}$outside -min 0 $clk_inputs
+  set_output_delay {*}$outside -max $shift_budget $clk_outputs
+  set_output_delay {*}$outside -min 0 $clk_outputs
+  set_input_delay  {*}$outside -max $shift_budget $scan_inputs
+  set_input_delay  {*}$outside -min 0 $scan_inputs
+  set_output_delay {*}$outside -max $shift_budget $scan_outputs
+  set_output_delay {*}$outside -min 0 $scan_outputs
+
+  set_input_delay  {*}$ring_outside -max $shift_budget [get_ports ring_in_*]
+  set_input_delay  {*}$ring_outside -min 0 [get_ports ring_in_*]
+  set_output_delay {*}$ring_outside -max $shift_budget [get_ports ring_out_*]
+  set_output_delay {*}$ring_outside -min 0 [get_ports ring_out_*]
+}
+
+# ============================================================================
+# Resets
+# ============================================================================
+# rst_n and ring_rst_n assert asynchronously at the pin and reach only the
+# stages of their reset synchronizers. Each keeps a bound of one main clock
+# period instead of a port budget, and has no hold check against a clock it
+# does not come with.
+set_max_delay 909 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
+
+# ============================================================================
+# Crossings between clk and ring_clk
+# ============================================================================
+# The two clocks are unrelated. Every path between them belongs to the ring
+# node's request and acknowledge handshake: the request and acknowledge
+# synchronizers (sync_cell) and the command and reply registers that they
+# qualify. The bound of one clk period keeps the held data settled before the
+# synchronized request or acknowledge is acted on. No clock groups are set,
+# because they would remove that bound along with the hold checks.
+set_max_delay 909 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay 909 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+
+# Hold has no meaning between unrelated clocks
+set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
