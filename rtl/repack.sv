@@ -144,6 +144,12 @@ module repack
   logic [FILL_BITS-1:0]           egress_job_count;
   logic [REGS_BITS-1:0]           egress_job_regs;
   logic                           egress_job_retire;
+  logic [REGS_BITS-1:0]           egress_job_start;
+  logic                           egress_refill_retire;
+  logic                           egress_evict_retire;
+  logic                           egress_evict_wait;
+  logic                           egress_cut;
+  logic [REGS_BITS-1:0]           egress_resume_beat;
 
   // Partition buses
   logic [BEAT_BITS-1:0]           part_spill_data;
@@ -300,7 +306,13 @@ module repack
     .egress_job_bucket  (egress_job_bucket),
     .egress_job_count   (egress_job_count),
     .egress_job_regs    (egress_job_regs),
-    .egress_job_retire  (egress_job_retire)
+    .egress_job_start     (egress_job_start),
+    .egress_job_retire    (egress_job_retire),
+    .egress_refill_retire (egress_refill_retire),
+    .egress_evict_retire  (egress_evict_retire),
+    .egress_evict_wait    (egress_evict_wait),
+    .egress_cut           (egress_cut),
+    .egress_resume_beat   (egress_resume_beat)
   );
 
   refill_egress u_refill_egress (
@@ -316,7 +328,13 @@ module repack
     .egress_job_bucket  (egress_job_bucket),
     .egress_job_count   (egress_job_count),
     .egress_job_regs    (egress_job_regs),
-    .egress_job_retire  (egress_job_retire),
+    .egress_job_start     (egress_job_start),
+    .egress_job_retire    (egress_job_retire),
+    .egress_refill_retire (egress_refill_retire),
+    .egress_evict_retire  (egress_evict_retire),
+    .egress_evict_wait    (egress_evict_wait),
+    .egress_cut           (egress_cut),
+    .egress_resume_beat   (egress_resume_beat),
     .refill_valid       (refill_valid),
     .refill_ready       (refill_ready),
     .refill_data        (refill_data),

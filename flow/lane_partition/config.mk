@@ -74,3 +74,5 @@ export MAX_ROUTING_LAYER = M6
 
 export HOLD_SLACK_MARGIN  = 10
 export SETUP_SLACK_MARGIN = 0
+
+export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/global_connect.tcl

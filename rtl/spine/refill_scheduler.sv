@@ -39,7 +39,13 @@ module refill_scheduler
   output logic [BUCKET_BITS-1:0] egress_job_bucket,
   output logic [FILL_BITS-1:0]   egress_job_count,
   output logic [REGS_BITS-1:0]   egress_job_regs,
-  input  logic                   egress_job_retire
+  output logic [REGS_BITS-1:0]   egress_job_start,
+  input  logic                   egress_job_retire,
+  input  logic                   egress_refill_retire,
+  input  logic                   egress_evict_retire,
+  output logic                   egress_evict_wait,
+  input  logic                   egress_cut,
+  input  logic [REGS_BITS-1:0]   egress_resume_beat
 );
 
   localparam int QUEUE_DEPTH = NUM_SLOTS;
@@ -51,21 +57,25 @@ module refill_scheduler
   // ==========================================================================
   // Ready queue
   // ==========================================================================
-  logic [ENTRY_BITS-1:0] queue_entry [QUEUE_DEPTH];
-  logic [ENTRY_BITS-1:0] push_entry;
-  logic [ENTRY_BITS-1:0] head_entry;
-  logic [SLOT_BITS-1:0]  write_pointer;
-  logic [SLOT_BITS-1:0]  read_pointer;
-  logic [SLOT_BITS:0]    queue_level;
-  logic [SLOT_BITS:0]    queue_level_pushed;
-  logic [SLOT_BITS:0]    queue_level_popped;
-  logic                  queue_empty;
-  logic                  head_valid;
-  logic [SLOT_BITS-1:0]  head_slot;
+  // An entry stays in place until its refill beats have all reached the
+  // egress, so a cut refill can be granted again from the same entry. The
+  // pointers carry a wrap bit because all 64 slots can be queued at once.
+  logic [ENTRY_BITS-1:0]  queue_entry [QUEUE_DEPTH];
+  logic [ENTRY_BITS-1:0]  push_entry;
+  logic [ENTRY_BITS-1:0]  head_entry;
+  logic [SLOT_BITS:0]     write_pointer;
+  logic [SLOT_BITS:0]     read_pointer;
+  logic [SLOT_BITS:0]     commit_pointer;
+  logic [SLOT_BITS:0]     commit_pointer_next;
+  logic [2:0]             rewind_jobs;
+  logic                   queue_empty;
+  logic                   head_valid;
+  logic [SLOT_BITS-1:0]   head_slot;
   logic [BUCKET_BITS-1:0] head_bucket;
-  logic [REGS_BITS-1:0]  head_regs;
-  logic [FILL_BITS-1:0]  head_count;
-  logic                  grant_refill;
+  logic [REGS_BITS-1:0]   head_regs;
+  logic [FILL_BITS-1:0]   head_count;
+  logic [SLOT_BITS-1:0]   commit_slot;
+  logic                   grant_refill;
 
   assign push_entry = {queue_slot, queue_bucket, queue_regs, queue_count};
 
@@ -74,7 +84,7 @@ module refill_scheduler
     logic                  entry_clk;
     logic [ENTRY_BITS-1:0] entry_value;
 
-    assign entry_write = queue_push && (write_pointer == SLOT_BITS'(entry));
+    assign entry_write = queue_push && (write_pointer[SLOT_BITS-1:0] == SLOT_BITS'(entry));
 
     clock_gate u_entry_gate (
       .clk         (clk),
@@ -90,33 +100,66 @@ module refill_scheduler
     assign queue_entry[entry] = entry_value;
   end
 
-  // The grant settles late behind the egress freeze request, so it only
-  // selects between levels formed ahead of it.
-  assign queue_level_pushed = queue_level + queue_push;
-  assign queue_level_popped = queue_level_pushed - 1'b1;
+  assign commit_pointer_next = commit_pointer + egress_refill_retire;
+  assign rewind_jobs         = 3'(read_pointer - commit_pointer_next);
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      write_pointer <= '0;
-      read_pointer  <= '0;
-      queue_level   <= '0;
+      write_pointer  <= '0;
+      read_pointer   <= '0;
+      commit_pointer <= '0;
     end else begin
       if (queue_push) begin
         write_pointer <= write_pointer + 1'b1;
       end
-      if (grant_refill) begin
+      if (egress_cut) begin
+        read_pointer <= commit_pointer_next;
+      end else if (grant_refill) begin
         read_pointer <= read_pointer + 1'b1;
       end
-      queue_level <= grant_refill ? queue_level_popped : queue_level_pushed;
+      commit_pointer <= commit_pointer_next;
     end
   end
 
   // An empty queue passes the push straight to the grant, so an idle
   // block grants a slot in the cycle it becomes ready.
-  assign queue_empty = (queue_level == '0);
-  assign head_valid  = !queue_empty || queue_push;
-  assign head_entry  = queue_empty ? push_entry : queue_entry[read_pointer];
+  assign queue_empty  = (write_pointer == read_pointer);
+  assign head_valid   = !queue_empty || queue_push;
+  assign head_entry   = queue_empty ? push_entry : queue_entry[read_pointer[SLOT_BITS-1:0]];
   assign {head_slot, head_bucket, head_regs, head_count} = head_entry;
+  assign commit_slot  = queue_entry[commit_pointer[SLOT_BITS-1:0]][ENTRY_BITS-1 -: SLOT_BITS];
+
+  // ==========================================================================
+  // Replay after a cut
+  // ==========================================================================
+  // The egress cuts the refills in flight when an eviction waits behind a
+  // stalled refill port. The oldest cut refill resumes at the first beat
+  // that missed the output slice. The cut refills were granted while
+  // enabled, so they are granted again even with cfg_enable low.
+  logic                 resume_pending;
+  logic [REGS_BITS-1:0] resume_beat;
+  logic [2:0]           replay_jobs;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      resume_pending <= 1'b0;
+      replay_jobs    <= '0;
+    end else if (egress_cut) begin
+      resume_pending <= 1'b1;
+      replay_jobs    <= rewind_jobs;
+    end else if (grant_refill) begin
+      resume_pending <= 1'b0;
+      if (replay_jobs != '0) begin
+        replay_jobs <= replay_jobs - 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (egress_cut) begin
+      resume_beat <= egress_resume_beat;
+    end
+  end
 
   // ==========================================================================
   // Eviction job register
@@ -124,9 +167,12 @@ module refill_scheduler
   logic                 evict_pending;
   logic [SLOT_BITS-1:0] evict_slot;
   logic [REGS_BITS-1:0] evict_regs;
+  logic                 evict_open;
+  logic [SLOT_BITS-1:0] evict_open_slot;
   logic                 grant_evict;
 
-  assign evict_read_ready = !evict_pending;
+  assign evict_read_ready  = !evict_pending;
+  assign egress_evict_wait = evict_pending || evict_open;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -145,6 +191,23 @@ module refill_scheduler
     end
   end
 
+  // Open from the grant until its last beat reaches the egress
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      evict_open <= 1'b0;
+    end else if (grant_evict) begin
+      evict_open <= 1'b1;
+    end else if (egress_evict_retire) begin
+      evict_open <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (grant_evict) begin
+      evict_open_slot <= evict_slot;
+    end
+  end
+
   // ==========================================================================
   // Grant
   // ==========================================================================
@@ -153,15 +216,14 @@ module refill_scheduler
   logic [2:0]             jobs_open;
   logic [2:0]             jobs_open_retired;
   logic [2:0]             jobs_open_granted;
-  logic                   prefer_evict;
   logic                   command_open;
   logic                   can_grant;
   logic                   refill_request;
-  logic                   refill_choice;
   logic                   evict_choice;
   logic                   grant;
   logic [SLOT_BITS-1:0]   grant_slot;
   logic [REGS_BITS-1:0]   grant_regs;
+  logic [PAIR_BITS-1:0]   grant_first_pair;
   logic [PAIR_BITS-1:0]   grant_last_pair;
 
   // A read may go out only when the freeze is low in its own cycle and in
@@ -170,26 +232,22 @@ module refill_scheduler
   // third pair. The freeze request of the egress settles late, so it gates
   // the grant last.
   assign command_open = !part_read_valid && !part_read_freeze;
+  assign can_grant    = !sequence_active && command_open && (jobs_open != JOB_DEPTH[2:0]);
 
-  assign can_grant      = !sequence_active && command_open && (jobs_open != JOB_DEPTH[2:0]);
-  assign refill_request = head_valid && cfg_enable;
-  assign refill_choice  = can_grant && refill_request && !(evict_pending && prefer_evict);
-  assign evict_choice   = can_grant && evict_pending && !(refill_request && !prefer_evict);
-  assign grant_refill   = refill_choice && !egress_freeze_next;
+  // An eviction goes first, and no refill is granted while its beats are
+  // still to come. Refill beats then only ever precede eviction beats, so a
+  // cut of the refills always frees the path for the eviction.
+  assign refill_request = head_valid && (cfg_enable || replay_jobs != '0)
+                          && !egress_evict_wait && !egress_cut;
+  assign evict_choice   = can_grant && evict_pending;
+  assign grant_refill   = can_grant && refill_request && !egress_freeze_next;
   assign grant_evict    = evict_choice && !egress_freeze_next;
   assign grant          = grant_refill || grant_evict;
 
-  assign grant_slot      = evict_choice ? evict_slot : head_slot;
-  assign grant_regs      = evict_choice ? evict_regs : head_regs;
-  assign grant_last_pair = grant_regs[REGS_BITS-1:1];
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      prefer_evict <= 1'b0;
-    end else if (grant) begin
-      prefer_evict <= grant_refill;
-    end
-  end
+  assign grant_slot       = evict_choice ? evict_slot : head_slot;
+  assign grant_regs       = evict_choice ? evict_regs : head_regs;
+  assign grant_first_pair = (resume_pending && !evict_choice) ? resume_beat[REGS_BITS-1:1] : '0;
+  assign grant_last_pair  = grant_regs[REGS_BITS-1:1];
 
   assign jobs_open_retired = jobs_open - egress_job_retire;
   assign jobs_open_granted = jobs_open_retired + 1'b1;
@@ -207,7 +265,6 @@ module refill_scheduler
   // ==========================================================================
   logic                 next_pair_issue;
   logic [PAIR_BITS-1:0] next_pair;
-  logic                 command_last;
 
   assign next_pair       = part_read_pair + 1'b1;
   assign next_pair_issue = sequence_active && command_open && !egress_freeze_next;
@@ -221,7 +278,7 @@ module refill_scheduler
       part_read_valid  <= grant || next_pair_issue;
       part_read_freeze <= egress_freeze_next;
       if (grant) begin
-        sequence_active <= (grant_last_pair != '0);
+        sequence_active <= (grant_first_pair != grant_last_pair);
       end else if (next_pair_issue) begin
         sequence_active <= (next_pair != last_pair);
       end
@@ -231,12 +288,10 @@ module refill_scheduler
   always_ff @(posedge clk) begin
     if (grant) begin
       part_read_slot <= grant_slot;
-      part_read_pair <= '0;
+      part_read_pair <= grant_first_pair;
       last_pair      <= grant_last_pair;
-      command_last   <= (grant_last_pair == '0);
     end else if (next_pair_issue) begin
       part_read_pair <= next_pair;
-      command_last   <= (next_pair == last_pair);
     end
   end
 
@@ -257,31 +312,26 @@ module refill_scheduler
       egress_job_bucket <= head_bucket;
       egress_job_count  <= head_count;
       egress_job_regs   <= grant_regs;
+      egress_job_start  <= (resume_pending && !evict_choice) ? resume_beat : '0;
     end
   end
 
   // ==========================================================================
   // Slot release
   // ==========================================================================
-  // The partition captures the command at its input one edge after it
-  // leaves here and the SRAM captures the address one edge later, so the
-  // release is held back two cycles behind the last read command.
-  logic                 release_stage_valid;
-  logic [SLOT_BITS-1:0] release_stage_slot;
-
+  // A slot is released once its last beat has reached the egress, long
+  // after the SRAMs captured its last read. A cut refill is read again, so
+  // it keeps its slot until the replay delivers that beat.
   always_ff @(posedge clk) begin
     if (rst) begin
-      release_stage_valid <= 1'b0;
-      release_valid       <= 1'b0;
+      release_valid <= 1'b0;
     end else begin
-      release_stage_valid <= part_read_valid && command_last;
-      release_valid       <= release_stage_valid;
+      release_valid <= egress_refill_retire || egress_evict_retire;
     end
   end
 
   always_ff @(posedge clk) begin
-    release_stage_slot <= part_read_slot;
-    release_slot       <= release_stage_slot;
+    release_slot <= egress_evict_retire ? evict_open_slot : commit_slot;
   end
 
   // ==========================================================================
@@ -289,9 +339,13 @@ module refill_scheduler
   // ==========================================================================
   always_ff @(posedge clk) begin
     if (!rst) begin
-      assert (!(queue_push && queue_level == QUEUE_DEPTH[SLOT_BITS:0]));
+      assert (!(queue_push && (write_pointer - commit_pointer) == QUEUE_DEPTH[SLOT_BITS:0]));
       assert (!(part_read_valid && part_read_freeze));
       assert (!(egress_job_retire && jobs_open == '0));
+      assert (!(egress_refill_retire && commit_pointer == read_pointer));
+      assert (!(egress_evict_retire && !evict_open));
+      assert (!(egress_refill_retire && egress_evict_retire));
+      assert (!(egress_cut && grant_refill));
     end
   end
 
