@@ -1,0 +1,108 @@
+// ============================================================================
+// alloc_steer.sv : lane vector and per-pass position steering
+// ============================================================================
+module alloc_steer
+  import repack_pkg::*;
+(
+  input  logic                           clk,
+  input  logic                           rst,
+
+  input  logic                           live_load,
+  input  logic [NUM_LANES-1:0]           live_mask,
+  input  logic [NUM_LANES-1:0]           lane_load,
+  input  logic [NUM_LANES*POS_BITS-1:0]  load_pos,
+  input  logic [NUM_LANES*SLOT_BITS-1:0] load_slot,
+
+  input  logic                           pass_start,
+  input  logic                           pass_first,
+  output logic [NUM_LANES*SEL_BITS-1:0]  pick_sel,
+  output logic [NUM_LANES*SLOT_BITS-1:0] pick_slot,
+  output logic [NUM_LANES-1:0]           pick_valid,
+  output logic                           pick_more
+);
+
+  logic [POS_BITS-1:0]  lane_pos  [NUM_LANES];
+  logic [SLOT_BITS-1:0] lane_slot [NUM_LANES];
+  logic [NUM_LANES-1:0] lane_live;
+  logic [NUM_LANES-1:0] remaining;
+  logic [NUM_LANES-1:0] candidate;
+  logic [NUM_LANES-1:0] taken;
+
+  // Lane vector
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      lane_live <= '0;
+      remaining <= '0;
+    end else begin
+      if (live_load) begin
+        lane_live <= live_mask;
+      end
+      if (pass_start) begin
+        remaining <= candidate & ~taken;
+      end
+    end
+  end
+
+  for (genvar lane = 0; lane < NUM_LANES; lane++) begin : g_lane
+    always_ff @(posedge clk) begin
+      if (lane_load[lane]) begin
+        lane_pos[lane]  <= load_pos[lane*POS_BITS +: POS_BITS];
+        lane_slot[lane] <= load_slot[lane*SLOT_BITS +: SLOT_BITS];
+      end
+    end
+  end
+
+  // Each pass takes the lowest remaining lane of every position
+  assign candidate = pass_first ? lane_live : remaining;
+
+  logic [NUM_LANES-1:0] first_hit [NUM_LANES];
+
+  for (genvar k = 0; k < NUM_LANES; k++) begin : g_position
+    logic [NUM_LANES-1:0] hit;
+    logic [NUM_LANES-1:0] below;
+    logic [SEL_BITS-1:0]  sel;
+
+    for (genvar lane = 0; lane < NUM_LANES; lane++) begin : g_hit
+      assign hit[lane] = candidate[lane] & (lane_pos[lane] == POS_BITS'(k));
+    end
+
+    // Log-depth prefix OR over the lanes
+    always_comb begin
+      logic [NUM_LANES-1:0] prefix;
+      prefix = hit;
+      for (int level = 0; (1 << level) < NUM_LANES; level++) begin
+        for (int lane = NUM_LANES - 1; lane >= 0; lane--) begin
+          if ((lane >> level) % 2 == 1) begin
+            prefix[lane] = prefix[lane] | prefix[((lane >> level) << level) - 1];
+          end
+        end
+      end
+      below = {prefix[NUM_LANES-2:0], 1'b0};
+    end
+
+    assign first_hit[k] = hit & ~below;
+
+    always_comb begin
+      sel = '0;
+      for (int lane = 0; lane < NUM_LANES; lane++) begin
+        if (first_hit[k][lane]) begin
+          sel = sel | SEL_BITS'(lane);
+        end
+      end
+    end
+
+    assign pick_sel[k*SEL_BITS +: SEL_BITS]    = sel;
+    assign pick_slot[k*SLOT_BITS +: SLOT_BITS] = lane_slot[sel];
+    assign pick_valid[k]                       = |hit;
+  end
+
+  always_comb begin
+    taken = '0;
+    for (int k = 0; k < NUM_LANES; k++) begin
+      taken = taken | first_hit[k];
+    end
+  end
+
+  assign pick_more = |(candidate & ~taken);
+
+endmodule

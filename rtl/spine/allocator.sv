@@ -1,0 +1,810 @@
+// ============================================================================
+// allocator.sv : bucket table, fill loop and slot steering
+// ============================================================================
+module allocator
+  import repack_pkg::*;
+(
+  input  logic                             clk,
+  input  logic                             rst,
+  input  logic                             scan_en,
+
+  input  logic [NUM_LANES*KEY_BITS-1:0]    first_key,
+  input  logic [NUM_LANES-1:0]             first_mask,
+  input  logic [REGS_BITS-1:0]             first_regs,
+  input  logic                             first_load,
+  input  logic                             port_idle,
+  input  logic                             pass_start,
+  input  logic                             pass_first,
+  input  logic                             lane_release,
+  input  logic                             warp_done,
+  input  logic                             reload_done,
+  output logic                             alloc_busy_next,
+  output logic                             port_stop,
+  output logic                             lane_valid,
+  output logic [NUM_LANES*SEL_BITS-1:0]    pick_sel,
+  output logic [NUM_LANES*SLOT_BITS-1:0]   pick_slot,
+  output logic [NUM_LANES-1:0]             pick_valid,
+  output logic                             pick_more,
+  output logic                             reload_active,
+  output logic [SLOT_BITS-1:0]             reload_active_slot,
+  output logic [FILL_BITS-1:0]             reload_active_count,
+  output logic [REGS_BITS-1:0]             reload_active_regs,
+
+  output logic                             queue_push,
+  output logic [SLOT_BITS-1:0]             queue_slot,
+  output logic [BUCKET_BITS-1:0]           queue_bucket,
+  output logic [REGS_BITS-1:0]             queue_regs,
+  output logic [FILL_BITS-1:0]             queue_count,
+  input  logic                             release_valid,
+  input  logic [SLOT_BITS-1:0]             release_slot,
+
+  output logic                             evict_valid,
+  input  logic                             evict_ready,
+  output logic [SLOT_BITS-1:0]             evict_slot,
+  output logic [BUCKET_BITS-1:0]           evict_bucket,
+  output logic [FILL_BITS-1:0]             evict_count,
+  output logic [REGS_BITS-1:0]             evict_regs,
+  output logic                             reload_valid,
+  input  logic                             reload_ready,
+  output logic [BUCKET_BITS-1:0]           reload_bucket,
+  output logic [SLOT_BITS-1:0]             reload_slot,
+  input  logic                             page_available,
+  input  logic [NUM_BUCKETS-1:0]           chain_valid,
+  input  logic [NUM_BUCKETS*FILL_BITS-1:0] head_count,
+  input  logic [NUM_BUCKETS*REGS_BITS-1:0] head_regs,
+  input  logic                             reload_busy,
+
+  input  logic                             cfg_enable,
+  input  logic                             cfg_drain,
+  output logic [SLOT_BITS:0]               stat_free_slots,
+  output logic                             stat_drain_busy
+);
+
+  // Fill is kept as a signed value so that a slot opened behind a page can
+  // hold a start below zero for lanes that were already placed in the old slot.
+  localparam int SUM_BITS = 8;
+  localparam logic [SUM_BITS-1:0] FULL = SUM_BITS'(NUM_LANES);
+  localparam logic [FILL_BITS-1:0] FULL_COUNT = FILL_BITS'(NUM_LANES);
+
+  typedef enum logic [2:0] {
+    DRAIN_IDLE,
+    DRAIN_WAIT,
+    DRAIN_QUEUE,
+    DRAIN_RELOAD,
+    DRAIN_FINISH
+  } drain_state_t;
+
+  typedef enum logic [1:0] {
+    RELOAD_IDLE,
+    RELOAD_REQUEST,
+    RELOAD_ACTIVE,
+    RELOAD_CLEAR
+  } reload_state_t;
+
+  function automatic logic [REGS_BITS-1:0] regs_max(input logic [REGS_BITS-1:0] a, input logic [REGS_BITS-1:0] b);
+    return (a > b) ? a : b;
+  endfunction
+
+  // ==========================================================================
+  // A1 registers
+  // ==========================================================================
+  logic [NUM_LANES*BUCKET_BITS-1:0] rank_bucket;
+  logic [NUM_LANES*POS_BITS-1:0]    rank_rank;
+  logic [NUM_BUCKETS*FILL_BITS-1:0] rank_count;
+
+  alloc_rank u_rank (
+    .key          (first_key),
+    .mask         (first_mask),
+    .lane_bucket  (rank_bucket),
+    .lane_rank    (rank_rank),
+    .bucket_count (rank_count)
+  );
+
+  logic                   a1_valid;
+  logic [NUM_LANES*BUCKET_BITS-1:0] a1_bucket_bits;
+  logic [NUM_LANES*POS_BITS-1:0]    a1_rank_bits;
+  logic [BUCKET_BITS-1:0] a1_bucket  [NUM_LANES];
+  logic [POS_BITS-1:0]    a1_rank    [NUM_LANES];
+  logic [FILL_BITS-1:0]   a1_count   [NUM_BUCKETS];
+  logic [NUM_LANES-1:0]   a1_mask;
+  logic [REGS_BITS-1:0]   a1_regs;
+  logic [NUM_BUCKETS-1:0] a1_present;
+  logic [NUM_LANES-1:0]   placed;
+
+  // ==========================================================================
+  // Bucket table
+  // ==========================================================================
+  logic [SUM_BITS-1:0]    fill       [NUM_BUCKETS];
+  logic [SLOT_BITS-1:0]   open_slot  [NUM_BUCKETS];
+  logic [REGS_BITS-1:0]   open_regs  [NUM_BUCKETS];
+  logic [SLOT_BITS-1:0]   page_slot  [NUM_BUCKETS];
+  logic [NUM_BUCKETS-1:0] open_valid;
+  logic [NUM_BUCKETS-1:0] claimed;
+  logic [NUM_BUCKETS-1:0] issued;
+  logic [NUM_BUCKETS-1:0] evicting;
+  logic [NUM_BUCKETS-1:0] closing;
+  logic [NUM_SLOTS-1:0]   reloading;
+
+  logic [FILL_BITS-1:0]   chain_count [NUM_BUCKETS];
+  logic [REGS_BITS-1:0]   chain_regs  [NUM_BUCKETS];
+
+  for (genvar b = 0; b < NUM_BUCKETS; b++) begin : g_chain
+    assign chain_count[b] = head_count[b*FILL_BITS +: FILL_BITS];
+    assign chain_regs[b]  = head_regs[b*REGS_BITS +: REGS_BITS];
+  end
+
+  // ==========================================================================
+  // Free list and ready list
+  // ==========================================================================
+  logic                   free_pop;
+  logic [SLOT_BITS-1:0]   free_head;
+  logic                   free_nonempty;
+
+  alloc_free_list u_free (
+    .clk        (clk),
+    .rst        (rst),
+    .pop        (free_pop),
+    .push       (release_valid),
+    .push_slot  (release_slot),
+    .head       (free_head),
+    .nonempty   (free_nonempty),
+    .free_count (stat_free_slots)
+  );
+
+  logic                   list_write;
+  logic [SLOT_BITS-1:0]   list_slot;
+  logic [BUCKET_BITS-1:0] list_bucket;
+  logic [REGS_BITS-1:0]   list_regs;
+  logic [FILL_BITS-1:0]   list_count;
+  logic                   list_read;
+  logic [SLOT_BITS-1:0]   head_slot;
+  logic [BUCKET_BITS-1:0] head_bucket;
+  logic [REGS_BITS-1:0]   head_regs_list;
+  logic [FILL_BITS-1:0]   head_count_list;
+  logic [SLOT_BITS:0]     list_read_ptr;
+  logic [SLOT_BITS:0]     list_write_ptr;
+  logic [SLOT_BITS:0]     list_write_ptr_next;
+
+  alloc_ready_fifo u_ready (
+    .clk            (clk),
+    .rst            (rst),
+    .write          (list_write),
+    .write_slot     (list_slot),
+    .write_bucket   (list_bucket),
+    .write_regs     (list_regs),
+    .write_count    (list_count),
+    .read           (list_read),
+    .head_slot      (head_slot),
+    .head_bucket    (head_bucket),
+    .head_regs      (head_regs_list),
+    .head_count     (head_count_list),
+    .read_ptr       (list_read_ptr),
+    .write_ptr      (list_write_ptr),
+    .write_ptr_next (list_write_ptr_next)
+  );
+
+  // ==========================================================================
+  // A2 fill loop
+  // ==========================================================================
+  drain_state_t           drain_state;
+  reload_state_t          reload_state;
+  logic                   a2_go;
+  logic                   a2_done;
+  logic [SUM_BITS-1:0]    sum [NUM_BUCKETS];
+  logic [NUM_BUCKETS-1:0] sum_below;
+  logic [NUM_BUCKETS-1:0] sum_full;
+  logic [NUM_BUCKETS-1:0] sum_over;
+  logic [NUM_BUCKETS-1:0] sum_double;
+  logic [NUM_BUCKETS-1:0] need_complete;
+  logic [NUM_BUCKETS-1:0] need_open;
+  logic [NUM_BUCKETS-1:0] event_bucket;
+  logic [NUM_BUCKETS-1:0] active;
+  logic [NUM_BUCKETS-1:0] page_ready;
+  logic [NUM_BUCKETS-1:0] resolve_simple;
+  logic [NUM_BUCKETS-1:0] resolved;
+  logic [NUM_BUCKETS-1:0] count_zero;
+
+  assign a2_go = a1_valid & (~lane_valid | lane_release);
+
+  for (genvar b = 0; b < NUM_BUCKETS; b++) begin : g_sum
+    assign sum[b]            = fill[b] + SUM_BITS'(a1_count[b]);
+    assign sum_below[b]      = ~sum[b][SUM_BITS-1] & (sum[b][SUM_BITS-2:5] == '0);
+    assign sum_full[b]       = (sum[b] == FULL);
+    assign sum_over[b]       = ~sum[b][SUM_BITS-1] & ~sum_below[b] & ~sum_full[b];
+    assign sum_double[b]     = (sum[b] == 2 * FULL);
+    assign need_complete[b]  = open_valid[b] & ~sum_below[b] & ~sum[b][SUM_BITS-1];
+    assign need_open[b]      = sum_over[b];
+    assign event_bucket[b]   = a2_go & (need_complete[b] | need_open[b]) & ~evicting[b];
+    assign page_ready[b]     = chain_valid[b] & ~claimed[b];
+    assign count_zero[b]     = (a1_count[b] == '0);
+    assign resolve_simple[b] = a2_go & ~count_zero[b] & sum_below[b];
+  end
+
+  // One bucket per cycle completes or opens a slot
+  assign active = event_bucket & ~(event_bucket - 1'b1);
+
+  logic                   act_any;
+  logic                   act_complete;
+  logic                   act_need_open;
+  logic                   act_page;
+  logic                   act_full;
+  logic [BUCKET_BITS-1:0] act_index;
+  logic [SLOT_BITS-1:0]   act_slot;
+  logic [REGS_BITS-1:0]   act_regs;
+  logic [FILL_BITS-1:0]   act_head_count;
+  logic [REGS_BITS-1:0]   act_head_regs;
+  logic                   open_now;
+  logic                   open_full;
+
+  always_comb begin
+    act_index      = '0;
+    act_slot       = '0;
+    act_regs       = '0;
+    act_head_count = '0;
+    act_head_regs  = '0;
+    for (int b = 0; b < NUM_BUCKETS; b++) begin
+      if (active[b]) begin
+        act_index      = act_index | BUCKET_BITS'(b);
+        act_slot       = act_slot | open_slot[b];
+        act_regs       = act_regs | open_regs[b];
+        act_head_count = act_head_count | chain_count[b];
+        act_head_regs  = act_head_regs | chain_regs[b];
+      end
+    end
+  end
+
+  assign act_any       = |active;
+  assign act_complete  = |(active & need_complete);
+  assign act_need_open = |(active & need_open);
+  assign act_page      = |(active & page_ready);
+  assign act_full      = |(active & sum_full);
+  assign open_now      = act_need_open & free_nonempty;
+
+  // A whole warp into a closed bucket fills the new slot at once
+  assign open_full     = open_now & ~act_page & |(active & sum_double);
+
+  for (genvar b = 0; b < NUM_BUCKETS; b++) begin : g_resolved
+    assign resolved[b] = count_zero[b] | resolve_simple[b]
+                       | (active[b] & ((act_complete & sum_full[b]) | (open_now & ~act_page)));
+  end
+
+  assign a2_done         = a2_go & (&resolved);
+  assign alloc_busy_next = a2_go & ~a2_done;
+
+  // ==========================================================================
+  // Lane placement
+  // ==========================================================================
+  logic [NUM_LANES-1:0]           place;
+  logic [NUM_LANES*POS_BITS-1:0]  place_pos;
+  logic [NUM_LANES*SLOT_BITS-1:0] place_slot;
+
+  for (genvar lane = 0; lane < NUM_LANES; lane++) begin : g_place
+    logic [SUM_BITS-1:0] start;
+    logic                in_open;
+    logic                wrapped;
+    logic                mine;
+
+    assign start   = fill[a1_bucket[lane]] + SUM_BITS'(a1_rank[lane]);
+    assign in_open = open_valid[a1_bucket[lane]] & ~start[SUM_BITS-1] & (start[SUM_BITS-2:5] == '0);
+    assign wrapped = ~start[SUM_BITS-1] & (start[SUM_BITS-2:5] == 2'b01);
+    assign mine    = act_any & (a1_bucket[lane] == act_index);
+
+    assign place[lane] = a2_go & a1_mask[lane] & ~placed[lane]
+                       & (in_open | (wrapped & mine & open_now & ~act_page));
+    assign place_pos[lane*POS_BITS +: POS_BITS]    = start[POS_BITS-1:0];
+    assign place_slot[lane*SLOT_BITS +: SLOT_BITS] = in_open ? open_slot[a1_bucket[lane]] : free_head;
+  end
+
+  // ==========================================================================
+  // A3 lane vector and pass steering
+  // ==========================================================================
+  alloc_steer u_steer (
+    .clk        (clk),
+    .rst        (rst),
+    .live_load  (a2_go),
+    .live_mask  (a1_mask),
+    .lane_load  (place),
+    .load_pos   (place_pos),
+    .load_slot  (place_slot),
+    .pass_start (pass_start),
+    .pass_first (pass_first),
+    .pick_sel   (pick_sel),
+    .pick_slot  (pick_slot),
+    .pick_valid (pick_valid),
+    .pick_more  (pick_more)
+  );
+
+  // ==========================================================================
+  // Eviction
+  // ==========================================================================
+  logic [NUM_BUCKETS-1:0] lane_present;
+  logic [NUM_BUCKETS-1:0] recent_present [3];
+  logic [NUM_BUCKETS-1:0] eligible;
+  logic [NUM_BUCKETS-1:0] victim;
+  logic                   victim_any;
+  logic                   evict_pending;
+  logic                   evict_try;
+  logic                   evict_issue;
+  logic                   evict_queue;
+  logic [BUCKET_BITS-1:0] victim_index;
+  logic [SLOT_BITS-1:0]   victim_slot;
+  logic [REGS_BITS-1:0]   victim_regs;
+  logic [FILL_BITS-1:0]   victim_count;
+
+  assign eligible = open_valid & ~claimed & ~evicting & ~closing & ~a1_present
+                  & ~(lane_valid ? lane_present : '0)
+                  & ~recent_present[0] & ~recent_present[1] & ~recent_present[2];
+
+  alloc_victim u_victim (
+    .clk      (clk),
+    .rst      (rst),
+    .opened   (open_now ? active : '0),
+    .eligible (eligible),
+    .victim   (victim)
+  );
+
+  always_comb begin
+    victim_index = '0;
+    victim_slot  = '0;
+    victim_regs  = '0;
+    victim_count = '0;
+    for (int b = 0; b < NUM_BUCKETS; b++) begin
+      if (victim[b]) begin
+        victim_index = victim_index | BUCKET_BITS'(b);
+        victim_slot  = victim_slot | open_slot[b];
+        victim_regs  = victim_regs | open_regs[b];
+        victim_count = victim_count | fill[b][FILL_BITS-1:0];
+      end
+    end
+  end
+
+  assign victim_any  = |victim;
+  assign evict_try   = a2_go & act_need_open & ~act_complete & ~free_nonempty & ~evict_pending & ~evict_valid;
+  assign evict_issue = evict_try & victim_any & page_available;
+  assign evict_queue = evict_try & victim_any & ~page_available;
+
+  // ==========================================================================
+  // Drain
+  // ==========================================================================
+  logic                   drain_close;
+  logic [NUM_BUCKETS-1:0] close_pick;
+  logic [NUM_BUCKETS-1:0] page_pick;
+  logic [NUM_BUCKETS-1:0] page_candidate;
+  logic                   drain_queue_write;
+  logic                   drain_page_write;
+  logic [BUCKET_BITS-1:0] close_index;
+  logic [BUCKET_BITS-1:0] page_index;
+  logic [SLOT_BITS-1:0]   close_slot;
+  logic [REGS_BITS-1:0]   close_regs;
+  logic [FILL_BITS-1:0]   close_count;
+  logic [FILL_BITS-1:0]   page_count;
+  logic [REGS_BITS-1:0]   page_regs;
+
+  assign drain_close       = (drain_state == DRAIN_WAIT) & port_idle & ~a1_valid;
+  assign close_pick        = closing & ~(closing - 1'b1);
+  assign drain_queue_write = (drain_state == DRAIN_QUEUE) & (|closing);
+  assign page_candidate    = chain_valid & ~claimed & ~evicting;
+  assign page_pick         = page_candidate & ~(page_candidate - 1'b1);
+  assign drain_page_write  = (drain_state == DRAIN_RELOAD) & (|page_candidate) & free_nonempty;
+
+  always_comb begin
+    close_index = '0;
+    close_slot  = '0;
+    close_regs  = '0;
+    close_count = '0;
+    page_index  = '0;
+    page_count  = '0;
+    page_regs   = '0;
+    for (int b = 0; b < NUM_BUCKETS; b++) begin
+      if (close_pick[b]) begin
+        close_index = close_index | BUCKET_BITS'(b);
+        close_slot  = close_slot | open_slot[b];
+        close_regs  = close_regs | open_regs[b];
+        close_count = close_count | fill[b][FILL_BITS-1:0];
+      end
+      if (page_pick[b]) begin
+        page_index = page_index | BUCKET_BITS'(b);
+        page_count = page_count | chain_count[b];
+        page_regs  = page_regs | chain_regs[b];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      drain_state <= DRAIN_IDLE;
+    end else begin
+      case (drain_state)
+        DRAIN_IDLE: begin
+          if (cfg_drain) begin
+            drain_state <= DRAIN_WAIT;
+          end
+        end
+        DRAIN_WAIT: begin
+          if (drain_close) begin
+            drain_state <= DRAIN_QUEUE;
+          end
+        end
+        DRAIN_QUEUE: begin
+          if (!(|closing)) begin
+            drain_state <= DRAIN_RELOAD;
+          end
+        end
+        DRAIN_RELOAD: begin
+          if (!(|page_candidate) && !evict_valid && !(|evicting)) begin
+            drain_state <= DRAIN_FINISH;
+          end
+        end
+        default: begin
+          if (!(|claimed) && list_read_ptr == list_write_ptr) begin
+            drain_state <= DRAIN_IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  assign stat_drain_busy = (drain_state != DRAIN_IDLE);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      port_stop <= 1'b1;
+    end else begin
+      port_stop <= cfg_drain | (drain_state != DRAIN_IDLE) | ~cfg_enable;
+    end
+  end
+
+  // ==========================================================================
+  // Ready list writes and pushes
+  // ==========================================================================
+  always_comb begin
+    list_write  = 1'b0;
+    list_slot   = '0;
+    list_bucket = '0;
+    list_regs   = '0;
+    list_count  = '0;
+    if (a2_go && act_complete) begin
+      list_write  = 1'b1;
+      list_slot   = act_slot;
+      list_bucket = act_index;
+      list_regs   = regs_max(act_regs, a1_regs);
+      list_count  = FULL_COUNT;
+    end else if (a2_go && open_full) begin
+      list_write  = 1'b1;
+      list_slot   = free_head;
+      list_bucket = act_index;
+      list_regs   = a1_regs;
+      list_count  = FULL_COUNT;
+    end else if (evict_queue) begin
+      list_write  = 1'b1;
+      list_slot   = victim_slot;
+      list_bucket = victim_index;
+      list_regs   = victim_regs;
+      list_count  = victim_count;
+    end else if (drain_queue_write) begin
+      list_write  = 1'b1;
+      list_slot   = close_slot;
+      list_bucket = close_index;
+      list_regs   = close_regs;
+      list_count  = close_count;
+    end else if (drain_page_write) begin
+      list_write  = 1'b1;
+      list_slot   = free_head;
+      list_bucket = page_index;
+      list_regs   = page_regs;
+      list_count  = page_count;
+    end
+  end
+
+  assign free_pop = (a2_go & open_now) | drain_page_write;
+
+  // A slot is pushed once the last beat written to it reaches the partitions
+  logic [SLOT_BITS:0]     seal_ptr;
+  logic [SLOT_BITS:0]     seal_now;
+  logic [SLOT_BITS:0]     lane_end_ptr;
+  logic [SLOT_BITS:0]     done_ptr;
+  logic                   quiet;
+  logic                   head_reloading;
+
+  assign seal_now       = warp_done ? done_ptr : seal_ptr;
+  assign quiet          = ~a1_valid & ~lane_valid & ~warp_done;
+  assign head_reloading = reloading[head_slot] & ~(reload_done & (reload_active_slot == head_slot));
+  assign list_read      = (list_read_ptr != list_write_ptr) & (list_read_ptr != seal_now) & ~head_reloading;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      seal_ptr     <= '0;
+      lane_end_ptr <= '0;
+      done_ptr     <= '0;
+      queue_push   <= 1'b0;
+      queue_slot   <= '0;
+      queue_bucket <= '0;
+      queue_regs   <= '0;
+      queue_count  <= '0;
+    end else begin
+      seal_ptr   <= quiet ? list_write_ptr : seal_now;
+      queue_push <= list_read;
+      if (list_read) begin
+        queue_slot   <= head_slot;
+        queue_bucket <= head_bucket;
+        queue_regs   <= head_regs_list;
+        queue_count  <= head_count_list;
+      end
+      if (a2_done) begin
+        lane_end_ptr <= list_write_ptr_next;
+      end
+      if (lane_release) begin
+        done_ptr <= lane_end_ptr;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // A1, lane vector and bucket table updates
+  // ==========================================================================
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      a1_valid       <= 1'b0;
+      a1_mask        <= '0;
+      a1_regs        <= '0;
+      a1_present     <= '0;
+      placed         <= '0;
+      lane_valid     <= 1'b0;
+      lane_present   <= '0;
+      recent_present <= '{default: '0};
+    end else begin
+      if (first_load) begin
+        a1_valid   <= 1'b1;
+        a1_mask    <= first_mask;
+        a1_regs    <= first_regs;
+        placed     <= '0;
+      end else begin
+        if (a2_done) begin
+          a1_valid <= 1'b0;
+        end
+        placed <= placed | place;
+      end
+
+      if (first_load) begin
+        for (int b = 0; b < NUM_BUCKETS; b++) begin
+          a1_present[b] <= (rank_count[b*FILL_BITS +: FILL_BITS] != '0);
+        end
+      end else if (a2_done) begin
+        a1_present <= '0;
+      end
+
+      if (a2_done) begin
+        lane_valid   <= 1'b1;
+        lane_present <= a1_present;
+      end else if (lane_release) begin
+        lane_valid <= 1'b0;
+      end
+
+      recent_present[0] <= lane_release ? lane_present : '0;
+      recent_present[1] <= recent_present[0];
+      recent_present[2] <= recent_present[1];
+    end
+  end
+
+  spill_bank #(.WIDTH(NUM_LANES*(BUCKET_BITS+POS_BITS))) u_lane_bank (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .load    (first_load),
+    .d       ({rank_bucket, rank_rank}),
+    .q       ({a1_bucket_bits, a1_rank_bits})
+  );
+
+  for (genvar lane = 0; lane < NUM_LANES; lane++) begin : g_a1_lane
+    assign a1_bucket[lane] = a1_bucket_bits[lane*BUCKET_BITS +: BUCKET_BITS];
+    assign a1_rank[lane]   = a1_rank_bits[lane*POS_BITS +: POS_BITS];
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int b = 0; b < NUM_BUCKETS; b++) begin
+        a1_count[b] <= '0;
+      end
+    end else begin
+      for (int b = 0; b < NUM_BUCKETS; b++) begin
+        if (first_load) begin
+          a1_count[b] <= rank_count[b*FILL_BITS +: FILL_BITS];
+        end else if (a2_go && resolved[b]) begin
+          a1_count[b] <= '0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int b = 0; b < NUM_BUCKETS; b++) begin
+        fill[b]      <= FULL;
+        open_slot[b] <= '0;
+        open_regs[b] <= '0;
+        page_slot[b] <= '0;
+      end
+      open_valid <= '0;
+      claimed    <= '0;
+      evicting   <= '0;
+      closing    <= '0;
+      reloading  <= '0;
+    end else begin
+      for (int b = 0; b < NUM_BUCKETS; b++) begin
+        if (resolve_simple[b]) begin
+          fill[b]      <= sum[b];
+          open_regs[b] <= regs_max(open_regs[b], a1_regs);
+        end
+
+        if (a2_go && active[b] && act_complete) begin
+          open_valid[b] <= 1'b0;
+          if (sum_full[b]) begin
+            fill[b] <= FULL;
+          end
+        end
+
+        if (a2_go && active[b] && open_now) begin
+          open_valid[b] <= 1'b1;
+          open_slot[b]  <= free_head;
+          if (act_page) begin
+            fill[b]      <= fill[b] + SUM_BITS'(chain_count[b]) - FULL;
+            open_regs[b] <= regs_max(chain_regs[b], a1_regs);
+            claimed[b]   <= 1'b1;
+            page_slot[b] <= free_head;
+          end else if (open_full) begin
+            open_valid[b] <= 1'b0;
+            fill[b]       <= FULL;
+          end else begin
+            fill[b]      <= sum[b] - FULL;
+            open_regs[b] <= a1_regs;
+          end
+        end
+
+        if ((evict_issue || evict_queue) && victim[b]) begin
+          open_valid[b] <= 1'b0;
+          fill[b]       <= FULL;
+          evicting[b]   <= evict_issue;
+        end
+
+        if (evict_valid && evict_ready && evict_bucket == BUCKET_BITS'(b)) begin
+          evicting[b] <= 1'b0;
+        end
+
+        if (drain_close && open_valid[b]) begin
+          closing[b]    <= 1'b1;
+          open_valid[b] <= 1'b0;
+        end
+
+        if (drain_queue_write && close_pick[b]) begin
+          closing[b] <= 1'b0;
+          fill[b]    <= FULL;
+        end
+
+        if (drain_page_write && page_pick[b]) begin
+          claimed[b]   <= 1'b1;
+          page_slot[b] <= free_head;
+        end
+      end
+
+      if ((a2_go && open_now && act_page) || drain_page_write) begin
+        reloading[free_head] <= 1'b1;
+      end
+
+      if (reload_done) begin
+        reloading[reload_active_slot] <= 1'b0;
+      end
+
+      if (reload_state == RELOAD_CLEAR && !reload_busy) begin
+        claimed[reload_bucket] <= 1'b0;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Eviction requests
+  // ==========================================================================
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      evict_valid   <= 1'b0;
+      evict_slot    <= '0;
+      evict_bucket  <= '0;
+      evict_count   <= '0;
+      evict_regs    <= '0;
+      evict_pending <= 1'b0;
+    end else begin
+      if (evict_issue) begin
+        evict_valid  <= 1'b1;
+        evict_slot   <= victim_slot;
+        evict_bucket <= victim_index;
+        evict_count  <= victim_count;
+        evict_regs   <= victim_regs;
+      end else if (evict_ready) begin
+        evict_valid <= 1'b0;
+      end
+
+      // One eviction at a time serves the one bucket that waits for a slot
+      if (evict_issue || evict_queue) begin
+        evict_pending <= 1'b1;
+      end else if (release_valid) begin
+        evict_pending <= 1'b0;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Page reloads
+  // ==========================================================================
+  logic [NUM_BUCKETS-1:0] reload_wait;
+  logic [NUM_BUCKETS-1:0] reload_pick;
+  logic [BUCKET_BITS-1:0] reload_pick_index;
+  logic [SLOT_BITS-1:0]   reload_pick_slot;
+  logic [FILL_BITS-1:0]   reload_pick_count;
+  logic [REGS_BITS-1:0]   reload_pick_regs;
+
+  assign reload_wait = claimed & ~issued;
+  assign reload_pick = reload_wait & ~(reload_wait - 1'b1);
+
+  always_comb begin
+    reload_pick_index = '0;
+    reload_pick_slot  = '0;
+    reload_pick_count = '0;
+    reload_pick_regs  = '0;
+    for (int b = 0; b < NUM_BUCKETS; b++) begin
+      if (reload_pick[b]) begin
+        reload_pick_index = reload_pick_index | BUCKET_BITS'(b);
+        reload_pick_slot  = reload_pick_slot | page_slot[b];
+        reload_pick_count = reload_pick_count | chain_count[b];
+        reload_pick_regs  = reload_pick_regs | chain_regs[b];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reload_state        <= RELOAD_IDLE;
+      reload_valid        <= 1'b0;
+      reload_bucket       <= '0;
+      reload_slot         <= '0;
+      reload_active       <= 1'b0;
+      reload_active_slot  <= '0;
+      reload_active_count <= '0;
+      reload_active_regs  <= '0;
+      issued              <= '0;
+    end else begin
+      case (reload_state)
+        RELOAD_IDLE: begin
+          if ((|reload_wait) && !reload_busy) begin
+            reload_valid        <= 1'b1;
+            reload_bucket       <= reload_pick_index;
+            reload_slot         <= reload_pick_slot;
+            reload_active_slot  <= reload_pick_slot;
+            reload_active_count <= reload_pick_count;
+            reload_active_regs  <= reload_pick_regs;
+            issued              <= issued | reload_pick;
+            reload_state        <= RELOAD_REQUEST;
+          end
+        end
+        RELOAD_REQUEST: begin
+          if (reload_ready) begin
+            reload_valid  <= 1'b0;
+            reload_active <= 1'b1;
+            reload_state  <= RELOAD_ACTIVE;
+          end
+        end
+        RELOAD_ACTIVE: begin
+          if (reload_done) begin
+            reload_active <= 1'b0;
+            reload_state  <= RELOAD_CLEAR;
+          end
+        end
+        default: begin
+          // The chain of the bucket is current again once the engine is idle
+          if (!reload_busy) begin
+            issued       <= issued & ~(NUM_BUCKETS'(1) << reload_bucket);
+            reload_state <= RELOAD_IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+endmodule

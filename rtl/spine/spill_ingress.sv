@@ -1,0 +1,451 @@
+// ============================================================================
+// spill_ingress.sv : spill port, beat staging and partition drive
+// ============================================================================
+module spill_ingress
+  import repack_pkg::*;
+(
+  input  logic                           clk,
+  input  logic                           rst,
+  input  logic                           scan_en,
+
+  input  logic                           spill_valid,
+  output logic                           spill_ready,
+  input  logic [BEAT_BITS-1:0]           spill_data,
+  input  logic [NUM_LANES*KEY_BITS-1:0]  spill_key,
+  input  logic [NUM_LANES-1:0]           spill_mask,
+  input  logic [REGS_BITS-1:0]           spill_regs,
+
+  input  logic                           reload_beat_valid,
+  output logic                           reload_beat_ready,
+  input  logic [OVF_DATA_BITS-1:0]       reload_beat_data,
+
+  output logic [BEAT_BITS-1:0]           part_spill_data,
+  output logic [NUM_LANES*SEL_BITS-1:0]  part_spill_sel,
+  output logic [NUM_LANES*SLOT_BITS-1:0] part_spill_slot,
+  output logic [NUM_LANES-1:0]           part_spill_valid,
+  output logic [PAIR_BITS-1:0]           part_spill_pair,
+  output logic                           part_spill_odd,
+
+  output logic                           event_spill,
+
+  output logic [NUM_LANES*KEY_BITS-1:0]  first_key,
+  output logic [NUM_LANES-1:0]           first_mask,
+  output logic [REGS_BITS-1:0]           first_regs,
+  output logic                           first_load,
+  output logic                           port_idle,
+  output logic                           pass_start,
+  output logic                           pass_first,
+  output logic                           lane_release,
+  output logic                           warp_done,
+  output logic                           reload_done,
+
+  input  logic                           alloc_busy_next,
+  input  logic                           port_stop,
+  input  logic                           lane_valid,
+  input  logic [NUM_LANES*SEL_BITS-1:0]  pick_sel,
+  input  logic [NUM_LANES*SLOT_BITS-1:0] pick_slot,
+  input  logic [NUM_LANES-1:0]           pick_valid,
+  input  logic                           pick_more,
+  input  logic                           reload_active,
+  input  logic [SLOT_BITS-1:0]           reload_active_slot,
+  input  logic [FILL_BITS-1:0]           reload_active_count,
+  input  logic [REGS_BITS-1:0]           reload_active_regs
+);
+
+  localparam int QUARTER = BEAT_BITS / NUM_PARTITIONS;
+
+  typedef enum logic [2:0] {
+    RELOAD_FILL,
+    RELOAD_WAIT,
+    RELOAD_ODD,
+    RELOAD_LAST_EVEN,
+    RELOAD_LAST_ODD
+  } reload_state_t;
+
+  // ==========================================================================
+  // Port framing
+  // ==========================================================================
+  logic                 hold;
+  logic                 hold_next;
+  logic [REGS_BITS-1:0] port_beat;
+  logic [REGS_BITS-1:0] port_regs;
+  logic                 phantom_pending;
+  logic                 accept;
+  logic                 accept_first;
+  logic                 accept_last;
+  logic [REGS_BITS-1:0] beat_regs;
+  logic                 beat_last_pair;
+  logic                 phantom_next;
+  logic [REGS_BITS-1:0] port_beat_next;
+  logic                 boundary_next;
+
+  assign accept         = spill_valid & spill_ready;
+  assign accept_first   = accept & (port_beat == '0);
+  assign beat_regs      = accept_first ? spill_regs : port_regs;
+  assign accept_last    = accept & (port_beat == beat_regs);
+  assign beat_last_pair = (port_beat[2:1] == beat_regs[2:1]);
+
+  // An odd warp is padded with a phantom odd beat that carries no data
+  assign phantom_next   = (accept_last & ~beat_regs[0]) | (phantom_pending & hold);
+  assign port_beat_next = accept_last ? '0 : (accept ? port_beat + 1'b1 : port_beat);
+  assign boundary_next  = (port_beat_next == '0) & ~phantom_next;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      port_beat       <= '0;
+      port_regs       <= '0;
+      phantom_pending <= 1'b0;
+      spill_ready     <= 1'b0;
+      event_spill     <= 1'b0;
+    end else begin
+      port_beat       <= port_beat_next;
+      phantom_pending <= phantom_next;
+      spill_ready     <= ~hold_next & ~phantom_next & ~(boundary_next & port_stop);
+      event_spill     <= accept_first;
+      if (accept_first) begin
+        port_regs <= spill_regs;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Ingress register
+  // ==========================================================================
+  logic                 in_valid;
+  logic                 in_first;
+  logic                 in_last_pair;
+  logic [REGS_BITS-1:0] in_reg;
+  logic [BEAT_BITS-1:0] in_data;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      in_valid     <= 1'b0;
+      in_first     <= 1'b0;
+      in_last_pair <= 1'b0;
+      in_reg       <= '0;
+    end else if (!hold) begin
+      in_valid     <= accept | phantom_pending;
+      in_first     <= accept_first;
+      in_last_pair <= accept ? beat_last_pair : 1'b1;
+      in_reg       <= accept ? port_beat : port_regs + 1'b1;
+    end
+  end
+
+  for (genvar q = 0; q < NUM_PARTITIONS; q++) begin : g_ingress
+    spill_bank #(.WIDTH(QUARTER)) u_bank (
+      .clk     (clk),
+      .scan_en (scan_en),
+      .load    (accept),
+      .d       (spill_data[q*QUARTER +: QUARTER]),
+      .q       (in_data[q*QUARTER +: QUARTER])
+    );
+  end
+
+  spill_bank #(.WIDTH(NUM_LANES*KEY_BITS + NUM_LANES + REGS_BITS)) u_sideband (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .load    (accept_first),
+    .d       ({spill_key, spill_mask, spill_regs}),
+    .q       ({first_key, first_mask, first_regs})
+  );
+
+  assign first_load = ~hold & in_valid & in_first;
+
+  // ==========================================================================
+  // Delay register
+  // ==========================================================================
+  logic                 dl_valid;
+  logic                 dl_last_pair;
+  logic [REGS_BITS-1:0] dl_reg;
+  logic [BEAT_BITS-1:0] dl_data;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      dl_valid     <= 1'b0;
+      dl_last_pair <= 1'b0;
+      dl_reg       <= '0;
+    end else if (!hold) begin
+      dl_valid     <= in_valid;
+      dl_last_pair <= in_last_pair;
+      dl_reg       <= in_reg;
+    end
+  end
+
+  for (genvar q = 0; q < NUM_PARTITIONS; q++) begin : g_delay
+    spill_bank #(.WIDTH(QUARTER)) u_bank (
+      .clk     (clk),
+      .scan_en (scan_en),
+      .load    (~hold & in_valid),
+      .d       (in_data[q*QUARTER +: QUARTER]),
+      .q       (dl_data[q*QUARTER +: QUARTER])
+    );
+  end
+
+  assign port_idle = ~spill_ready & (port_beat == '0) & ~phantom_pending & ~in_valid & ~dl_valid;
+
+  // ==========================================================================
+  // Pass sequencing
+  // ==========================================================================
+  // A pair is sent as one or more passes of an even beat and its odd beat.
+  // Between passes the staging and drive registers swap the two beats.
+  logic                 st_valid;
+  logic                 st_last_pair;
+  logic [REGS_BITS-1:0] st_reg;
+  logic [BEAT_BITS-1:0] st_data;
+  logic [REGS_BITS-1:0] dr_reg;
+  logic                 dr_last_pair;
+  logic [BEAT_BITS-1:0] dr_data;
+  logic                 pass_odd;
+  logic                 pass_recirc;
+  logic                 pass_hold;
+  logic                 pair_last;
+  logic                 spill_idle;
+  logic                 even_next;
+  logic                 pair_end;
+  logic                 st_take;
+  logic                 st_recirc;
+  logic                 rl_mode;
+  logic                 rl_mode_next;
+
+  assign spill_idle   = ~pass_odd & ~pass_recirc;
+  assign pass_first   = spill_idle & st_valid & ~st_reg[0] & dl_valid & ~hold & lane_valid;
+  assign even_next    = pass_recirc;
+  assign pass_start   = pass_first | even_next;
+  assign pair_end     = pass_odd & ~pass_hold;
+  assign lane_release = pair_end & pair_last;
+  assign st_take      = pass_first | (~hold & dl_valid & (pair_end | (spill_idle & ~st_valid)));
+  assign st_recirc    = even_next | (pass_odd & pass_hold);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      st_valid     <= 1'b0;
+      st_last_pair <= 1'b0;
+      st_reg       <= '0;
+      dr_reg       <= '0;
+      dr_last_pair <= 1'b0;
+      pass_odd     <= 1'b0;
+      pass_recirc  <= 1'b0;
+      pass_hold    <= 1'b0;
+      pair_last    <= 1'b0;
+      warp_done    <= 1'b0;
+    end else begin
+      if (st_take) begin
+        st_valid     <= 1'b1;
+        st_last_pair <= dl_last_pair;
+        st_reg       <= dl_reg;
+      end else if (st_recirc) begin
+        st_last_pair <= dr_last_pair;
+        st_reg       <= dr_reg;
+      end else if (pair_end) begin
+        st_valid <= 1'b0;
+      end
+
+      if (pass_start || pass_odd) begin
+        dr_reg       <= st_reg;
+        dr_last_pair <= st_last_pair;
+      end
+
+      if (pass_first) begin
+        pair_last <= st_last_pair;
+      end
+
+      if (pass_start) begin
+        pass_hold <= pick_more;
+      end
+
+      pass_odd    <= pass_start;
+      pass_recirc <= pass_odd & pass_hold;
+      warp_done   <= lane_release;
+    end
+  end
+
+  for (genvar q = 0; q < NUM_PARTITIONS; q++) begin : g_staging
+    spill_bank #(.WIDTH(QUARTER)) u_bank (
+      .clk     (clk),
+      .scan_en (scan_en),
+      .load    (st_take | st_recirc),
+      .d       (st_take ? dl_data[q*QUARTER +: QUARTER] : dr_data[q*QUARTER +: QUARTER]),
+      .q       (st_data[q*QUARTER +: QUARTER])
+    );
+  end
+
+  // Nothing in the delay register may be dropped while the upstream shifts
+  always_comb begin
+    if (!rst && !hold && dl_valid) begin
+      assert (st_take);
+    end
+  end
+
+  // ==========================================================================
+  // Reload sequencing
+  // ==========================================================================
+  // Each register pair of a page is written one partition at a time. The
+  // drive register collects the even register, and each odd quarter is
+  // loaded into it right after its partition's even beat was sent.
+  reload_state_t        rl_state;
+  reload_state_t        rl_state_next;
+  logic [1:0]           rl_part;
+  logic [REGS_BITS-1:0] rl_reg;
+  logic                 rl_accept;
+  logic                 rl_run;
+  logic                 rl_even_start;
+  logic                 rl_last_even;
+  logic                 rl_odd_load;
+  logic                 rl_finish;
+  logic                 rl_pair_last;
+  logic                 rl_has_odd;
+  logic                 spill_idle_next;
+  logic                 ready_next;
+
+  assign rl_run        = rl_mode & spill_idle;
+  assign rl_accept     = reload_beat_valid & reload_beat_ready;
+  assign rl_has_odd    = (rl_reg | 3'd1) <= reload_active_regs;
+  assign rl_pair_last  = (rl_reg[2:1] == reload_active_regs[2:1]);
+  assign rl_even_start = rl_run & (rl_state == RELOAD_WAIT) & reload_beat_valid;
+  assign rl_last_even  = rl_run & (rl_state == RELOAD_LAST_EVEN);
+  assign rl_odd_load   = (rl_state == RELOAD_ODD) & rl_accept;
+  assign rl_finish     = (rl_odd_load & (rl_part == 2'd3) & rl_pair_last) | (rl_state == RELOAD_LAST_ODD);
+
+  always_comb begin
+    rl_state_next = rl_state;
+    case (rl_state)
+      RELOAD_FILL: begin
+        if (rl_accept && rl_part == 2'd3) begin
+          rl_state_next = rl_has_odd ? RELOAD_WAIT : RELOAD_LAST_EVEN;
+        end
+      end
+      RELOAD_WAIT: begin
+        if (rl_even_start) begin
+          rl_state_next = RELOAD_ODD;
+        end
+      end
+      RELOAD_ODD: begin
+        if (rl_accept) begin
+          if (rl_part != 2'd3) begin
+            rl_state_next = RELOAD_WAIT;
+          end else begin
+            rl_state_next = RELOAD_FILL;
+          end
+        end
+      end
+      RELOAD_LAST_EVEN: begin
+        if (rl_last_even) begin
+          rl_state_next = RELOAD_LAST_ODD;
+        end
+      end
+      default: begin
+        rl_state_next = RELOAD_FILL;
+      end
+    endcase
+  end
+
+  assign rl_mode_next    = rl_mode ? ~rl_finish : (reload_active & reload_beat_valid);
+  assign spill_idle_next = ~pass_start & ~(pass_odd & pass_hold);
+  assign ready_next      = (rl_mode_next & spill_idle_next & ~rl_finish & (rl_state_next == RELOAD_FILL))
+                         | rl_even_start;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rl_mode           <= 1'b0;
+      rl_state          <= RELOAD_FILL;
+      rl_part           <= '0;
+      rl_reg            <= '0;
+      reload_beat_ready <= 1'b0;
+      reload_done       <= 1'b0;
+    end else begin
+      rl_mode           <= rl_mode_next;
+      reload_beat_ready <= ready_next;
+      reload_done       <= rl_finish;
+      if (rl_finish) begin
+        rl_state <= RELOAD_FILL;
+        rl_part  <= '0;
+        rl_reg   <= '0;
+      end else begin
+        rl_state <= rl_state_next;
+        if (rl_accept) begin
+          rl_part <= rl_part + 1'b1;
+        end
+        if (rl_odd_load && rl_part == 2'd3) begin
+          rl_reg <= rl_reg + 3'd2;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    if (!rst && rl_state == RELOAD_ODD && rl_mode) begin
+      assert (reload_beat_valid);
+    end
+  end
+
+  // ==========================================================================
+  // Drive register
+  // ==========================================================================
+  logic [NUM_LANES-1:0]           rl_valid_mask;
+  logic [NUM_LANES*SEL_BITS-1:0]  rl_sel;
+  logic [NUM_LANES*SLOT_BITS-1:0] rl_slot;
+  logic                           spill_drive;
+
+  for (genvar k = 0; k < NUM_LANES; k++) begin : g_reload_steer
+    assign rl_sel[k*SEL_BITS +: SEL_BITS]    = SEL_BITS'(k);
+    assign rl_slot[k*SLOT_BITS +: SLOT_BITS] = reload_active_slot;
+    assign rl_valid_mask[k] = (FILL_BITS'(k) < reload_active_count)
+                            & (rl_last_even | (k / PART_POSITIONS == int'(rl_part)));
+  end
+
+  assign spill_drive = pass_start | pass_odd;
+
+  for (genvar q = 0; q < NUM_PARTITIONS; q++) begin : g_drive
+    spill_bank #(.WIDTH(QUARTER)) u_bank (
+      .clk     (clk),
+      .scan_en (scan_en),
+      .load    (spill_drive | (rl_accept & (rl_part == 2'(q)))),
+      .d       (spill_drive ? st_data[q*QUARTER +: QUARTER] : reload_beat_data),
+      .q       (dr_data[q*QUARTER +: QUARTER])
+    );
+  end
+
+  assign part_spill_data = dr_data;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      part_spill_sel   <= '0;
+      part_spill_slot  <= '0;
+      part_spill_valid <= '0;
+      part_spill_pair  <= '0;
+      part_spill_odd   <= 1'b0;
+    end else if (pass_start) begin
+      part_spill_sel   <= pick_sel;
+      part_spill_slot  <= pick_slot;
+      part_spill_valid <= pick_valid;
+      part_spill_pair  <= st_reg[2:1];
+      part_spill_odd   <= 1'b0;
+    end else if (rl_even_start || rl_last_even) begin
+      part_spill_sel   <= rl_sel;
+      part_spill_slot  <= rl_slot;
+      part_spill_valid <= rl_valid_mask;
+      part_spill_pair  <= rl_reg[2:1];
+      part_spill_odd   <= 1'b0;
+    end else if (pass_odd || rl_odd_load || rl_state == RELOAD_LAST_ODD) begin
+      part_spill_odd   <= 1'b1;
+    end else begin
+      part_spill_valid <= '0;
+    end
+  end
+
+  // ==========================================================================
+  // Hold
+  // ==========================================================================
+  // The hold is registered, so every source below is known one cycle ahead
+  // of the edge it must stop.
+  assign hold_next = (pass_start ? pick_more : pass_hold) | alloc_busy_next | rl_mode_next;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      hold <= 1'b1;
+    end else begin
+      hold <= hold_next;
+    end
+  end
+
+endmodule
