@@ -42,7 +42,8 @@ FLOORPLAN_FILES := flow/$(PARTITION)/floorplan.tcl \
                    flow/$(PARTITION)/scan_swap.tcl \
                    flow/$(PARTITION)/pdn.tcl
 
-PLACE_FILES := flow/$(PARTITION)/report_place.tcl
+PLACE_FILES := flow/$(PARTITION)/report_place.tcl \
+               flow/global_connect.tcl
 
 hash = $(firstword $(shell ($(1)) | sha256sum))
 
@@ -86,3 +87,35 @@ $(PLACE_STAMP): $(FLOORPLAN_STAMP)
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/$(PARTITION)/report_place.tcl RUN_LOG_NAME_STEM=report_place
 	test -s $(REPORTS)/place_summary.txt
 	touch $@
+
+# ============================================================================
+# Floorplan check and layout picture
+# ============================================================================
+# LEVEL names the design (lane_partition or repack). The check runs through
+# ORFS, so it sees the level's own flow settings, and reads the placed
+# database, which the level's place target builds. The picture is drawn by
+# the OpenROAD GUI on Qt's offscreen platform, so it needs no X display.
+
+LEVEL          ?= lane_partition
+LEVEL_BUILD    := build/$(LEVEL)
+LEVEL_RESULTS  := $(LEVEL_BUILD)/results/asap7/$(LEVEL)/base
+CHECK_DATABASE ?= $(LEVEL_RESULTS)/3_place.odb
+
+.PHONY: check-floorplan picture
+
+check-floorplan:
+	$(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	  DESIGN_CONFIG=$(CURDIR)/flow/$(LEVEL)/config.mk \
+	  WORK_HOME=$(abspath $(LEVEL_BUILD)) NUM_CORES=1 \
+	  CHECK_DATABASE=$(abspath $(CHECK_DATABASE)) \
+	  run RUN_SCRIPT=$(CURDIR)/flow/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
+
+PICTURE_STAGE    ?= 3_place
+PICTURE_DATABASE ?= $(LEVEL_RESULTS)/$(PICTURE_STAGE).odb
+PICTURE_FILE     ?= doc/images/$(LEVEL)_$(lastword $(subst _, ,$(PICTURE_STAGE))).png
+
+picture:
+	QT_QPA_PLATFORM=offscreen \
+	PICTURE_DATABASE=$(abspath $(PICTURE_DATABASE)) \
+	PICTURE_FILE=$(abspath $(PICTURE_FILE)) PICTURE_PIXELS=800 \
+	  openroad -gui -exit -no_init -no_splash -threads 1 flow/layout_picture.tcl
