@@ -89,6 +89,17 @@ $(PLACE_STAMP): $(FLOORPLAN_STAMP)
 	touch $@
 
 # ============================================================================
+# Placed database checks
+# ============================================================================
+# check_place.tcl prints each finding; OpenSTA reports a constraint that
+# matches nothing only as a "not found" warning, so the log is searched too.
+.PHONY: check-place
+
+check-place: $(PLACE_STAMP)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_place.tcl RUN_LOG_NAME_STEM=check_place CHECK_STAGE=3_place
+	! grep -E "\[WARNING STA-[0-9]+\] .*'[^']*' not found" $(BUILD)/logs/asap7/$(PARTITION)/base/check_place.log
+
+# ============================================================================
 # Floorplan check and layout picture
 # ============================================================================
 # LEVEL names the design (lane_partition or repack). The check runs through
@@ -119,3 +130,8 @@ picture:
 	PICTURE_DATABASE=$(abspath $(PICTURE_DATABASE)) \
 	PICTURE_FILE=$(abspath $(PICTURE_FILE)) PICTURE_PIXELS=800 \
 	  openroad -gui -exit -no_init -no_splash -threads 1 flow/layout_picture.tcl
+
+# ============================================================================
+# Protocol models and directed cases
+# ============================================================================
+include model/model.mk
