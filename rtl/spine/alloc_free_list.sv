@@ -1,5 +1,5 @@
 // ============================================================================
-// alloc_free_list.sv : free warp slots in release order
+// alloc_free_list.sv : free warp slot mask and lowest-slot pick
 // ============================================================================
 module alloc_free_list
   import repack_pkg::*;
@@ -14,39 +14,48 @@ module alloc_free_list
   output logic [SLOT_BITS:0]   free_count
 );
 
-  logic [SLOT_BITS-1:0] entry [NUM_SLOTS];
-  logic [SLOT_BITS-1:0] read_ptr;
-  logic [SLOT_BITS-1:0] write_ptr;
+  logic [NUM_SLOTS-1:0] free;
+  logic [NUM_SLOTS-1:0] free_next;
+  logic [SLOT_BITS-1:0] head_next;
 
-  // Reset fills the list with every slot, so it never depends on old state
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      for (int i = 0; i < NUM_SLOTS; i++) begin
-        entry[i] <= SLOT_BITS'(i);
-      end
-      read_ptr   <= '0;
-      write_ptr  <= '0;
-      free_count <= (SLOT_BITS + 1)'(NUM_SLOTS);
-      nonempty   <= 1'b1;
-    end else begin
-      if (push) begin
-        entry[write_ptr] <= push_slot;
-        write_ptr        <= write_ptr + 1'b1;
-      end
-      if (pop) begin
-        read_ptr <= read_ptr + 1'b1;
-      end
-      free_count <= free_count + (SLOT_BITS + 1)'(push) - (SLOT_BITS + 1)'(pop);
-      nonempty   <= push | (free_count > (SLOT_BITS + 1)'(1)) | ((free_count == (SLOT_BITS + 1)'(1)) & ~pop);
+  always_comb begin
+    free_next = free;
+    if (pop) begin
+      free_next[head] = 1'b0;
+    end
+    if (push) begin
+      free_next[push_slot] = 1'b1;
     end
   end
 
-  assign head = entry[read_ptr];
+  // Lowest free slot
+  always_comb begin
+    head_next = '0;
+    for (int i = NUM_SLOTS - 1; i >= 0; i--) begin
+      if (free_next[i]) begin
+        head_next = SLOT_BITS'(i);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      free       <= '1;
+      head       <= '0;
+      free_count <= (SLOT_BITS + 1)'(NUM_SLOTS);
+      nonempty   <= 1'b1;
+    end else begin
+      free       <= free_next;
+      head       <= head_next;
+      free_count <= free_count + (SLOT_BITS + 1)'(push) - (SLOT_BITS + 1)'(pop);
+      nonempty   <= |free_next;
+    end
+  end
 
   always_comb begin
     if (!rst) begin
       assert (!(pop && !nonempty));
-      assert (!(push && free_count == (SLOT_BITS + 1)'(NUM_SLOTS)));
+      assert (!(push && free[push_slot]));
     end
   end
 

@@ -6,6 +6,7 @@ module alloc_ready_fifo
 (
   input  logic                   clk,
   input  logic                   rst,
+  input  logic                   scan_en,
   input  logic                   write,
   input  logic [SLOT_BITS-1:0]   write_slot,
   input  logic [BUCKET_BITS-1:0] write_bucket,
@@ -39,10 +40,14 @@ module alloc_ready_fifo
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (write) begin
-      entry[write_ptr[SLOT_BITS-1:0]] <= {write_slot, write_bucket, write_regs, write_count};
-    end
+  for (genvar i = 0; i < NUM_SLOTS; i++) begin : g_entry
+    spill_bank #(.WIDTH(ENTRY_BITS)) u_entry (
+      .clk     (clk),
+      .scan_en (scan_en),
+      .load    (write & (write_ptr[SLOT_BITS-1:0] == SLOT_BITS'(i))),
+      .d       ({write_slot, write_bucket, write_regs, write_count}),
+      .q       (entry[i])
+    );
   end
 
   assign {head_slot, head_bucket, head_regs, head_count} = entry[read_ptr[SLOT_BITS-1:0]];

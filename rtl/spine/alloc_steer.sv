@@ -6,6 +6,7 @@ module alloc_steer
 (
   input  logic                           clk,
   input  logic                           rst,
+  input  logic                           scan_en,
 
   input  logic                           live_load,
   input  logic [NUM_LANES-1:0]           live_mask,
@@ -44,11 +45,21 @@ module alloc_steer
   end
 
   for (genvar lane = 0; lane < NUM_LANES; lane++) begin : g_lane
-    always_ff @(posedge clk) begin
-      if (lane_load[lane]) begin
-        lane_pos[lane]  <= load_pos[lane*POS_BITS +: POS_BITS];
-        lane_slot[lane] <= load_slot[lane*SLOT_BITS +: SLOT_BITS];
-      end
+    spill_bank #(.WIDTH(POS_BITS + SLOT_BITS)) u_lane (
+      .clk     (clk),
+      .scan_en (scan_en),
+      .load    (lane_load[lane]),
+      .d       ({load_pos[lane*POS_BITS +: POS_BITS], load_slot[lane*SLOT_BITS +: SLOT_BITS]}),
+      .q       ({lane_pos[lane], lane_slot[lane]})
+    );
+  end
+
+  // Position decode of each lane
+  logic [NUM_LANES-1:0] at_position [NUM_LANES];
+
+  for (genvar lane = 0; lane < NUM_LANES; lane++) begin : g_decode
+    for (genvar k = 0; k < NUM_LANES; k++) begin : g_position
+      assign at_position[k][lane] = (lane_pos[lane] == POS_BITS'(k));
     end
   end
 
@@ -61,10 +72,9 @@ module alloc_steer
     logic [NUM_LANES-1:0] hit;
     logic [NUM_LANES-1:0] below;
     logic [SEL_BITS-1:0]  sel;
+    logic [SLOT_BITS-1:0] slot;
 
-    for (genvar lane = 0; lane < NUM_LANES; lane++) begin : g_hit
-      assign hit[lane] = candidate[lane] & (lane_pos[lane] == POS_BITS'(k));
-    end
+    assign hit = candidate & at_position[k];
 
     // Log-depth prefix OR over the lanes
     always_comb begin
@@ -83,16 +93,16 @@ module alloc_steer
     assign first_hit[k] = hit & ~below;
 
     always_comb begin
-      sel = '0;
+      sel  = '0;
+      slot = '0;
       for (int lane = 0; lane < NUM_LANES; lane++) begin
-        if (first_hit[k][lane]) begin
-          sel = sel | SEL_BITS'(lane);
-        end
+        sel  = sel | ({SEL_BITS{first_hit[k][lane]}} & SEL_BITS'(lane));
+        slot = slot | ({SLOT_BITS{first_hit[k][lane]}} & lane_slot[lane]);
       end
     end
 
     assign pick_sel[k*SEL_BITS +: SEL_BITS]    = sel;
-    assign pick_slot[k*SLOT_BITS +: SLOT_BITS] = lane_slot[sel];
+    assign pick_slot[k*SLOT_BITS +: SLOT_BITS] = slot;
     assign pick_valid[k]                       = |hit;
   end
 

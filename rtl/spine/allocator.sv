@@ -168,6 +168,7 @@ module allocator
   alloc_ready_fifo u_ready (
     .clk            (clk),
     .rst            (rst),
+    .scan_en        (scan_en),
     .write          (list_write),
     .write_slot     (list_slot),
     .write_bucket   (list_bucket),
@@ -274,25 +275,73 @@ module allocator
   // ==========================================================================
   // Lane placement
   // ==========================================================================
+  // A start of fill + rank lies in the open slot when the upper fill bits are
+  // 0 and the low sum has no carry, or all ones with a carry. It lies past the
+  // wrap when they are 1 without a carry or 0 with one.
+  logic [NUM_BUCKETS-1:0] open_low;
+  logic [NUM_BUCKETS-1:0] open_high;
+  logic                   wrap_low;
+  logic                   wrap_high;
+
+  for (genvar b = 0; b < NUM_BUCKETS; b++) begin : g_offer
+    logic [SUM_BITS-POS_BITS-1:0] upper;
+
+    assign upper        = fill[b][SUM_BITS-1:POS_BITS];
+    assign open_low[b]  = open_valid[b] & (upper == '0);
+    assign open_high[b] = open_valid[b] & (&upper);
+  end
+
+  always_comb begin
+    wrap_low  = 1'b0;
+    wrap_high = 1'b0;
+    for (int b = 0; b < NUM_BUCKETS; b++) begin
+      wrap_low  = wrap_low | (active[b] & (fill[b][SUM_BITS-1:POS_BITS] == 'd1));
+      wrap_high = wrap_high | (active[b] & (fill[b][SUM_BITS-1:POS_BITS] == '0));
+    end
+  end
+
   logic [NUM_LANES-1:0]           place;
   logic [NUM_LANES*POS_BITS-1:0]  place_pos;
   logic [NUM_LANES*SLOT_BITS-1:0] place_slot;
 
   for (genvar lane = 0; lane < NUM_LANES; lane++) begin : g_place
-    logic [SUM_BITS-1:0] start;
-    logic                in_open;
-    logic                wrapped;
-    logic                mine;
+    logic [NUM_BUCKETS-1:0] match;
+    logic [POS_BITS-1:0]    base;
+    logic [SLOT_BITS-1:0]   slot;
+    logic [POS_BITS:0]      start;
+    logic                   low;
+    logic                   high;
+    logic                   in_open;
+    logic                   wrapped;
+    logic                   mine;
 
-    assign start   = fill[a1_bucket[lane]] + SUM_BITS'(a1_rank[lane]);
-    assign in_open = open_valid[a1_bucket[lane]] & ~start[SUM_BITS-1] & (start[SUM_BITS-2:5] == '0);
-    assign wrapped = ~start[SUM_BITS-1] & (start[SUM_BITS-2:5] == 2'b01);
+    for (genvar b = 0; b < NUM_BUCKETS; b++) begin : g_match
+      assign match[b] = (a1_bucket[lane] == BUCKET_BITS'(b));
+    end
+
+    // Bucket fields of the lane
+    always_comb begin
+      base = '0;
+      slot = '0;
+      low  = 1'b0;
+      high = 1'b0;
+      for (int b = 0; b < NUM_BUCKETS; b++) begin
+        base = base | ({POS_BITS{match[b]}} & fill[b][POS_BITS-1:0]);
+        slot = slot | ({SLOT_BITS{match[b]}} & open_slot[b]);
+        low  = low | (match[b] & open_low[b]);
+        high = high | (match[b] & open_high[b]);
+      end
+    end
+
+    assign start   = (POS_BITS + 1)'(base) + (POS_BITS + 1)'(a1_rank[lane]);
+    assign in_open = start[POS_BITS] ? high : low;
+    assign wrapped = start[POS_BITS] ? wrap_high : wrap_low;
     assign mine    = act_any & (a1_bucket[lane] == act_index);
 
     assign place[lane] = a2_go & a1_mask[lane] & ~placed[lane]
                        & (in_open | (wrapped & mine & open_now & ~act_page));
     assign place_pos[lane*POS_BITS +: POS_BITS]    = start[POS_BITS-1:0];
-    assign place_slot[lane*SLOT_BITS +: SLOT_BITS] = in_open ? open_slot[a1_bucket[lane]] : free_head;
+    assign place_slot[lane*SLOT_BITS +: SLOT_BITS] = in_open ? slot : free_head;
   end
 
   // ==========================================================================
@@ -301,6 +350,7 @@ module allocator
   alloc_steer u_steer (
     .clk        (clk),
     .rst        (rst),
+    .scan_en    (scan_en),
     .live_load  (a2_go),
     .live_mask  (a1_mask),
     .lane_load  (place),
