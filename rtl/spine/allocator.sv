@@ -601,7 +601,9 @@ module allocator
       placed         <= '0;
       lane_valid     <= 1'b0;
       lane_present   <= '0;
-      recent_present <= '{default: '0};
+      recent_present[0] <= '0;
+      recent_present[1] <= '0;
+      recent_present[2] <= '0;
     end else begin
       if (first_load) begin
         a1_valid   <= 1'b1;

@@ -311,7 +311,11 @@ module spill_ingress
     case (rl_state)
       RELOAD_FILL: begin
         if (rl_accept && rl_part == 2'd3) begin
-          rl_state_next = rl_has_odd ? RELOAD_WAIT : RELOAD_LAST_EVEN;
+          if (rl_has_odd) begin
+            rl_state_next = RELOAD_WAIT;
+          end else begin
+            rl_state_next = RELOAD_LAST_EVEN;
+          end
         end
       end
       RELOAD_WAIT: begin
