@@ -67,7 +67,7 @@ channel with it, so that no return of a request issued before a reset arrives af
 Each live lane of a spill warp (its bit of ``spill_mask`` set) carries one thread whose record has
 ``spill_regs + 1`` registers. Keys and data of lanes outside the mask are ignored. The SM never sends a warp
 with an empty mask. Lane L of the warp belongs to bucket ``spill_key[6L+5:6L] mod NUM_BUCKETS``, where
-``NUM_BUCKETS`` is the package parameter. With ``NUM_BUCKETS`` at 32 the bucket is ``key[4:0]``.
+``NUM_BUCKETS`` is the package parameter. ``NUM_BUCKETS`` is 16, so the bucket is ``key[3:0]``.
 
 A warp of n beats holds the port for 2 ceil(n / 2) cycles, so the next first beat is accepted no earlier than
 2 ceil(n / 2) cycles after this warp's first beat, and ``spill_ready`` is low for one cycle after a warp with an
@@ -76,7 +76,8 @@ accepted one every 8 cycles while refills leave at their own full rate.
 
 A warp whose lanes put m threads on one position (a position conflict, section 4.1) is written in m passes per
 register pair, each of two cycles, with ``spill_ready`` low meanwhile. ``spill_ready`` is also held low while a
-warp waits for a slot opening, during a reload or a drain, while ``CONTROL.enable`` is 0 and in reset.
+warp waits for a slot opening, while a bucket of the warp waits for its eviction to be accepted, during a reload
+and in reset. A drain and ``CONTROL.enable`` at 0 hold it low only ahead of a first beat (section 5.3).
 
 4 Allocation and refill
 =======================
@@ -90,8 +91,9 @@ the same warp. A slot fills its positions from its start fill upward without gap
 complete, and the remaining lanes of the bucket go to a newly opened slot. The new slot starts at position 0, or
 at the head page's thread count when the bucket has a page in L1. That page is then reloaded into positions 0 to
 count - 1 of the new slot after the opening warp. A bucket without an open slot opens one at its next thread by
-the same rule. Two threads of one warp that take the same position, in different slots, are a position
-conflict.
+the same rule. Any two threads of one warp that take the same position, in different slots, are a position
+conflict. Threads of different buckets put at most 16 threads on one position. A bucket whose new slot starts at
+its page's thread count can also put two of its own threads on one position.
 
 4.2 Per-bucket order
 --------------------
@@ -136,22 +138,51 @@ for a completing warp without a position conflict. The block gives 6, and the li
 5 Eviction, reload and drain
 ============================
 
-When a bucket must open a slot and none is free, a partial slot (open and not complete) is chosen for eviction.
-The choice is the partial slot opened first among those with no spill in flight and no reload in progress. When a
-free page exists within ``PAGE_LIMIT``, the slot is written to L1 as a page (section 6) and appended to its
-bucket's chain, and the slot is then free. Without a free page the slot is queued for refill as a partial warp. A
-bucket whose slot was evicted has no open slot, so its next thread opens a slot at the page's thread count and the
-page is reloaded behind the opening warp. A reloading slot is neither queued nor evicted until the page's last
-pair is written. A page returns to the free list once all its reads have returned.
+5.1 Eviction
+------------
 
-A slot returns to the free list only after the SRAM of every partition has captured its last read.
+With 16 buckets at most 16 slots are partial, so the 64 slots run out only while complete slots wait for refill,
+which makes eviction a case of refill backpressure. When a bucket must open a slot and none is free, a partial slot
+(open and not complete) is chosen for eviction. The choice is the partial slot opened first among those that
+qualify. A slot does not qualify while a spill to it is in flight (it was written in the last three cycles), while
+its reload is in progress, or while its bucket has lanes in the warp that waits for the slot. The slot of a bucket
+whose page still waits to be reloaded is never evicted, so a bucket has at most one page in L1.
+
+When a free page exists within ``PAGE_LIMIT``, the slot is written to L1 as a page (section 6) and becomes its
+bucket's page, and the slot is then free. Without a free page the slot is queued for refill as a partial warp. A
+bucket holds its warps while its eviction waits to be accepted. Evictions go ahead of refills, so no refill is
+granted while an eviction waits or has beats still to be read. An eviction takes about 11 cycles per register
+pair.
+
+An eviction that waits while ``refill_ready`` holds a refill interrupts that refill, which resumes after it. The
+refill port still sends the warp's beats exactly once and in order, with no gap other than ``refill_valid`` low.
+
+5.2 Reload
+----------
+
+A bucket whose slot was evicted has no open slot, so its next thread opens a slot at the page's thread count, and
+the page is reloaded into positions 0 to count - 1 behind the opening warp. ``spill_ready`` stays low during the
+reload. A reloading slot is neither queued nor evicted until the page's last pair is written. A later slot of the
+same bucket that closes meanwhile waits behind it in the ready queue, because the reload carries the bucket's
+oldest threads. A page returns to the free list once all its reads have returned.
+
+A slot returns to the free list only after the SRAM of every partition has captured its last read. The block may
+read up to three short refill warps ahead of ``refill_ready``, so their slots can return while ``refill_ready`` is
+low.
+
+5.3 Drain and enable
+--------------------
 
 A write of 1 to ``CONTROL.drain`` starts a drain. It closes every bucket in one cycle. Each closed open slot is
 queued as a partial warp once no spill to it is in flight, and then every page in L1 is reloaded into a free
-slot and queued as a partial warp. A warp already started takes its remaining beats, and from then until the
-last page has been reloaded and queued no new warp is accepted. ``STATUS.drain_busy`` is 1 meanwhile. When the
-drain ends, every thread spilled before it has returned or is queued (section 9.2 states which warps count as
-before).
+slot and queued as a partial warp. A warp whose first beat was accepted takes its remaining beats, and no new
+first beat is accepted until the drain has ended. ``STATUS.drain_busy`` is 1 meanwhile. The drain includes every
+warp whose first beat was accepted before the reply to the drain write leaves ``ring_out``. When drain busy falls,
+every thread of those warps has returned or is queued.
+
+``CONTROL.enable`` at 0 acts on the spill port in the same way. A warp whose first beat was accepted takes its
+remaining beats, and no new first beat is accepted until enable returns to 1. Enable at 0 stops new refill grants
+but not evictions or reloads, and a refill in progress completes.
 
 6 Overflow port
 ===============
@@ -222,7 +253,8 @@ read-only or unused register is ignored, and its reply carries the current value
 the node forwards nothing, within 16 ``ring_clk`` cycles of the command's last flit while ``rst_n`` is high.
 
 The controller sends one command at a time and sends nothing more until its reply has returned, so no flit
-arrives for forwarding while a reply is pending, and the two reply flits leave in consecutive cycles.
+arrives for forwarding while a reply is pending, and the two reply flits leave in consecutive cycles. A command
+for the node that arrives while its previous command has not been replied to is dropped and gets no reply.
 
 7.3 Registers
 -------------
@@ -246,23 +278,24 @@ Index  Name              Bits                                                  R
 
 The registers live in the ``clk`` domain. A read gives the value at the moment the command is served there.
 
-``CONTROL.enable`` at 0 keeps ``spill_ready`` low and stops new refill grants (section 9.2). A write of 1 to
-``CONTROL.drain`` while a drain is busy has no effect. The reply to a drain write may show drain busy as 0 or 1,
-and a later read shows 1 until the drain has ended.
+``CONTROL.enable`` and ``CONTROL.drain`` act as given in section 5.3. The reply to a write of 1 to
+``CONTROL.drain`` shows bit 1 set, and a read shows 1 until the drain has ended. A write of 1 while a drain is
+busy has no effect.
 
-``PAGE_LIMIT`` takes values 0 to 256, and larger values are reserved. ``FREE_PAGES`` is ``PAGE_LIMIT`` minus the
-pages in use, or 0 when more pages are in use than the limit allows. ``STATUS`` gives the free slots (0 to 64),
-drain busy and reload busy (a reload accepted and its page not fully returned). The counters count every event
-once and wrap at 16 bits. ``SPILL_COUNT`` counts spill warps accepted at the port, ``REFILL_COUNT`` refill warps
-sent, ``EVICT_COUNT`` pages written and ``RELOAD_COUNT`` pages reloaded. The cycle in which a warp or page is
-counted is free, so the counters are exact when the block is quiet.
+``PAGE_LIMIT`` takes values 0 to 256, and a write of 257 to 511 in bits [8:0] is stored as 256. ``FREE_PAGES`` is
+``PAGE_LIMIT`` minus the pages in use, or 0 when more pages are in use than the limit allows. ``STATUS`` gives the
+free slots (0 to 64), drain busy and reload busy (a reload accepted and its page not fully returned). The counters
+count every event once and wrap at 16 bits. ``SPILL_COUNT`` counts spill warps accepted at the port,
+``REFILL_COUNT`` refill warps sent, ``EVICT_COUNT`` pages written and ``RELOAD_COUNT`` pages reloaded. The cycle in
+which a warp or page is counted is free, so the counters are exact when the block is quiet.
 
 8 Resets
 ========
 
 Each reset is asserted low at its pin, acts through a synchronizer in its own clock and returns its domain to the
-reset state. The minimum lengths cover the two-flop synchronizer, the reset registers that follow it and the
-side of the handshake that each reset clears.
+reset state. The outputs of the domain fall at the second edge of its clock after the pin falls, and the domain
+leaves reset at the second edge after the pin rises. The minimum lengths cover the two-flop synchronizer, the
+reset registers that follow it and the side of the handshake that each reset clears.
 
 ==============  =============  =====================================================  ==============================
 Reset           Minimum        Returns to the reset state                             Keeps
@@ -287,20 +320,21 @@ Port                While in reset          After release
 ``refill_valid``    low                     low until a refill warp is granted
 ``ovf_req_valid``   low                     low until an eviction starts
 ``ovf_ret_ready``   low                     high or low, no return is due before a read is issued
-``ring_out_valid``  low in ``ring_rst_n``   a flit that arrives in the first ``ring_clk`` cycle after
-                                            the release is handled
+``ring_out_valid``  low in ``ring_rst_n``   a command sent in the first two ``ring_clk`` cycles after
+                                            the release is served
 ==================  ======================  ============================================================
 
 ``rst_n`` alone leaves the ring domain running. The node keeps forwarding flits. A command that it has taken gets
 its reply once the ``clk`` domain has left reset, and a write in it is applied before the reset, after it, or
 both. When the reset has ended and the reply has returned, the register holds either its reset value or the
-written value. The SM and the L1 are reset with ``rst_n`` (section 2).
+written value, and the reply carries the written value. The SM and the L1 are reset with ``rst_n`` (section 2).
 
 ``ring_rst_n`` alone drops the flits in the node and any pending reply, and ``ring_in`` is ignored while it is
 asserted. The held data of the handshake is not reset, so a command in flight is applied whole or not at all
 and never as a mix of old and new bits. The ``clk`` side of the handshake returns to idle by itself. The
 controller is reset with ``ring_rst_n`` and does not wait for the reply of a command sent before it. A command
-sent in the first ``ring_clk`` cycle after the release is served, after the ``clk`` side has returned to idle.
+sent in the first two ``ring_clk`` cycles after the release is served, after the ``clk`` side has returned to
+idle. The controller sends no frame for another node in those two cycles, because the node drops it.
 
 Both resets together, with their assertions overlapping and each at least its minimum length, return both domains
 to the reset state. Either may be released first. Every register then holds its reset value and no reply is sent
@@ -309,18 +343,18 @@ for a command in flight.
 9 Requests that meet
 ====================
 
-9.1 Refill behind its completing spill
---------------------------------------
+9.1 Refill behind the last spill into its slot
+----------------------------------------------
 
 A refill granted within two cycles of its slot becoming ready may return old record contents for the last
-register pair that the completing spill wrote, at the positions that the spill wrote in the slot. Every other
-register is exact.
+register pair written by the last spill into the slot, at the positions that spill wrote. The last spill is the
+completing spill, or for a slot closed by a drain or by an eviction without a free page, the last spill before
+the close. Every other register is exact.
 
-The grant is not visible at the ports. The ready cycle T is the acceptance cycle of the completing warp's last
-beat plus 5 + 2 (m - 1), for a warp written in m passes per pair. The exception can apply only when the first
-beat of the slot's refill is offered no later than T + 8, or when ``refill_ready`` is low in a cycle from T to
-that beat. Every other refill is exact. When a reload writes the slot last, its last pair takes the place of the
-completing spill's, at positions 0 to count - 1, and the exception can apply to the slot's first refill.
+The grant is not visible at the ports. Let T be the acceptance cycle of the last beat of that spill plus
+5 + 2 (m - 1), for a warp written in m passes per pair. The exception can apply only when the first beat of the
+slot's refill is offered no later than T + 8, or when ``refill_ready`` is low in a cycle from T to that beat.
+Every other refill is exact.
 
 9.2 Other cases
 ---------------
@@ -333,26 +367,21 @@ Requests that meet                        Outcome
 spill write and refill read on one SRAM   The read goes first and the write waits in the two-entry write queue
                                           of the position. Both complete, and the queue never overflows under
                                           the spill rate of section 3.
-eviction and a spill in flight            A slot with beats of an accepted warp still to be written, or with a
-                                          reload in progress, is never chosen. When no slot qualifies, the warp
-                                          that needs a slot is held with ``spill_ready`` low until a slot is
-                                          released or qualifies.
-eviction and a stalled refill             An eviction may interrupt a refill that ``refill_ready`` holds. The
+eviction and a spill in flight            A slot with a spill in flight or a reload in progress is never chosen
+                                          (section 5.1). When no slot qualifies, the warp that needs a slot is
+                                          held with ``spill_ready`` low until a slot is released or qualifies.
+eviction and a stalled refill             An eviction interrupts a refill that ``refill_ready`` holds. The
                                           refill's beats at the port stay exact, in order and without repeats.
-eviction reads and refill grants          Eviction reads and refills take the read path one job at a time, in
-                                          either order. Only the timing of the refill changes.
+eviction reads and refill grants          The eviction goes first. No refill is granted while an eviction waits
+                                          or has beats still to be read. Only the timing of the refill changes.
 reload and refill                         A reloading slot is neither queued nor evicted until the page's last
                                           pair is written, even when spills complete it first. It is then queued
                                           in that order.
-drain and spill traffic                   A warp whose first beat was accepted before the drain takes all its
-                                          beats. No first beat is accepted from then until drain busy falls.
-                                          Every warp whose first beat was accepted before the reply to the drain
-                                          write leaves ``ring_out`` has returned or is queued when drain busy
-                                          falls.
+drain and spill traffic                   A warp whose first beat was accepted takes all its beats, and the
+                                          drain includes the warps given in section 5.3.
 drain write while a drain is busy         Ignored. The running drain continues.
-two commands on the ring                  The controller keeps one command on the ring at a time and sends
-                                          nothing more until its reply has returned. The outcome of a second
-                                          command is not specified.
+two commands on the ring                  A command for the node that arrives while its previous command has
+                                          not been replied to is dropped without a reply.
 ``PAGE_LIMIT`` change                     A new value applies to new evictions only. Pages in use stay valid and
                                           are reloaded as usual. A raised limit makes pages available at once.
 ``PAGE_BASE`` change                      Each request takes its address from ``PAGE_BASE`` when it is issued.
@@ -361,8 +390,8 @@ two commands on the ring                  The controller keeps one command on th
                                           in use has an unspecified outcome.
 ``CONTROL.enable`` cleared                A warp whose first beat was accepted takes all its beats, then no
                                           first beat is accepted. No new refill is granted, and a refill in
-                                          progress completes. Evictions and reloads in progress complete.
-                                          Traffic resumes when enable returns to 1.
+                                          progress completes. Evictions and reloads go on. Traffic resumes when
+                                          enable returns to 1.
 release and reuse of a slot               A slot is free again only after the SRAM of every partition has
                                           captured its last read, freezes included, so a new spill never
                                           overwrites a record that is still to be read.
@@ -414,9 +443,16 @@ and the write queue never overflows (an assertion checks it).
 A read command is registered at the input, the SRAM captures ``{slot, pair}`` at the next edge, and the data
 enters a two-entry read buffer of 64 bits per position one edge later. The output register sends the even half
 (register 2p) and then the odd half (register 2p + 1) of the head pair, then pops it. ``refill_valid`` is high
-for exactly one cycle per beat. The partition registers ``read_freeze``, and while the registered freeze is high
-the output register loads no new beat and ``refill_valid`` is low. The spine issues read commands at least two
-cycles apart and none in a cycle in which it drives ``read_freeze`` high, so the read buffer never overflows (an
-assertion checks it). A command at the partition pins in cycle c gives its first beat on ``refill_data`` in cycle
-c + 4 at best. A read does not compare with the pending writes of the crossbar register or the write queue,
-which gives the outcome of section 9.1.
+for exactly one cycle per beat. A command at the partition pins in cycle c gives its first beat on
+``refill_data`` in cycle c + 4 at best.
+
+The partition registers ``read_freeze``, and while the registered freeze is high the output register loads no new
+beat. A freeze at the pins in cycle f gives ``refill_valid`` low from cycle f + 2, and a beat already committed in
+cycle f + 1 still appears. The spine issues a read command only when ``read_freeze`` was low in the command's own
+cycle and in the cycle before, and at least two cycles after its previous read command. With this rule the read
+buffer never overflows (an assertion checks it). Read commands two cycles apart with none under an asserted
+freeze are not enough, because a freeze that toggles every other cycle then brings a third pair.
+
+A read does not compare with the pending writes of the crossbar register or the write queue. With t the cycle in
+which a pass's odd beat is at the pins, a read of the same ``{slot, pair}`` at the pins in cycle t + d returns
+the old data for d from -1 to +1 and the new data for d of 2 or more. This gives the outcome of section 9.1.

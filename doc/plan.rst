@@ -14,42 +14,44 @@ the behaviour seen at them are specified in the Repacking Crossbar Interface Spe
 1.1 Units
 ---------
 
-The units and their planned sizes are listed below.
+The units are listed below with their cells at the first synthesis at 16 buckets. Logic and flops are counted
+apart from buffers, inverters and ties, because the size limit counts logic cells.
 
-====================  =========  ======================================================  ======================
-Unit                  Level      Contents                                                Planned cells
-====================  =========  ======================================================  ======================
-``lane_partition``    partition  eight lane positions, each with a spill select          24,000 each
-                                 crossbar, write combining, one 256x64 record SRAM and
-                                 the refill gather
-``spill_ingress``     spine      spill port registers, beat staging for position         in spine
-                                 conflicts, page reload merge
-``allocator``         spine      bucket table in flops, fill counter loop, warp slot     in spine
-                                 free list, steering per position
-``refill_scheduler``  spine      ready queue, grant, read command sequencing, freeze,    in spine
-                                 slot release
-``refill_egress``     spine      refill output register slice, quarter select for        in spine
-                                 evicted beats
-``overflow_engine``   spine      victim page writes and reloads, page free list and      in spine
-                                 bucket chains in the 256x32 link SRAM
-``ring_node``         spine      control ring node, control and status registers, clock  in spine
-                                 domain crossing
-``reset_sync``        spine      reset synchronizers of both clocks                      in spine
-spine                 top        all spine units                                         16,000 estimated,
-                                                                                         about 25,000 counted
-block                 top        spine and four partitions                               112,000
-====================  =========  ======================================================  ======================
+====================  =========  ================================================  ============  ==========
+Unit                  Level      Contents                                          Logic and     Buffers,
+                                                                                   flops         inverters
+====================  =========  ================================================  ============  ==========
+``lane_partition``    partition  eight lane positions, each with a spill select    23,317        4,419
+                                 crossbar, write combining, one 256x64 record
+                                 SRAM and the refill gather
+``spill_ingress``     spine      spill port registers, beat staging for position   9,299         5,482
+                                 conflicts, spill drive register with the page
+                                 reload merge
+``allocator``         spine      bucket table in flops, fill counter loop, warp    44,538        12,443
+                                 slot free list, victim pick, steering per
+                                 position
+``refill_scheduler``  spine      ready queue, grant, read command sequencing,      4,135         669
+                                 freeze, slot release
+``refill_egress``     spine      refill output register and skid, quarter select   12,172        2,843
+                                 for evicted beats
+``overflow_engine``   spine      victim page writes and reloads, page free list    5,100         1,518
+                                 and bucket chains in the 256x32 link SRAM
+``ring_node``,        spine      control ring node, control and status registers,  887           255
+``reset_sync``                   clock domain crossing, reset synchronizers
+====================  =========  ================================================  ============  ==========
 
-The spine estimate of 16,000 cells was made before its stages were counted. The stages of this plan give about
-11,000 spine flops (data registers at edges 1 to 4, refill slice and skid, port registers, bucket table,
-allocator stages and queues) and at least 3,000 data multiplexers before the allocator logic, which is about
-25,000 cells. The first synthesis measures the spine by unit, and any overrun is reported. The spine is neither
-padded nor cut to meet its estimate.
+The partition has 27,736 cells against its estimate of 24,000. The spine has 76,132 logic cells and 99,393 cells
+in all against its estimate of 16,000, and exceeds the specification's size limit for the top of 48,000 logic
+cells. Most of its 16,769 flops are the 1,024-bit data stages of the plan (ingress, delay, staging, drive,
+refill output register and skid). The spine is neither padded nor cut to meet its estimate, and the overrun is
+listed as open until an area pass on the allocator meets the limit.
 
-The bucket count ``NUM_BUCKETS`` is a package parameter and the one sizing parameter of the block. It is 32 in
-this plan, and any value from 16 to 48 is accepted. It scales the allocator only, and it is set once after the
-first synthesis to the value that brings the total nearest 112,000 cells. A key maps to bucket
-``key mod NUM_BUCKETS``, so every key has a bucket, and keys that share a bucket share refill warps.
+The bucket count ``NUM_BUCKETS`` is a package parameter and the one sizing parameter of the block. The sizing rule
+sets it once, after the first synthesis, to the value from 16 to 48 that brings the block nearest 112,000 cells.
+The block has about 238,600 cells at 32 buckets and about 210,300 at 16, so ``NUM_BUCKETS`` is 16 (run record
+First synthesis by unit and the bucket count, section 3). It scales the allocator only. A key maps to bucket
+``key mod 16``, which is ``key[3:0]``, so every key has a bucket, and keys that share a bucket share refill
+warps.
 
 1.2 Slots and records
 ---------------------
@@ -59,6 +61,10 @@ position ``k`` is record ``s`` of the SRAM of position ``k``. A record holds eig
 words at word address ``{slot[5:0], pair[1:0]}``, with register 2p in bits 31:0 and register 2p+1 in bits 63:32
 of word p. Every SRAM access reads or writes one register pair of one thread. Position ``k`` lives in partition
 ``k / 8`` at local position ``k mod 8``.
+
+With 16 buckets at most 16 slots are open and partial at any time. The other 48 slots are complete and wait for
+refill or are free, so the slots run out only while complete slots wait behind a stalled refill port. Eviction
+therefore happens under refill backpressure.
 
 2 Pipelines
 ===========
@@ -89,16 +95,17 @@ Edge  Data path (1,024 bits)                    Allocation
 The fill loop at A2 (``fill <- fill + count``, with the wrap test and the slot switch) is the one path that
 pipelining cannot remove, because warps may arrive every cycle. A1 is kept out of the loop, so A2 holds only a
 6-bit add, the wrap compare, a priority pick of the one bucket that may open a slot, and the slot switch, with the
-next free slot registered ahead of time. The loop is expected to need LVT cells. At most one bucket opens a slot
+next free slot registered ahead of time. Free slots are handed out lowest first. At most one bucket opens a slot
 per cycle, and a warp that needs more openings is held at A2 for one cycle per extra opening. The hold is
-registered before it fans out to the about 2,800 upstream flops.
+registered before it fans out to the upstream flops.
 
-Lanes of different buckets can land on one position, which is a position conflict. A3 gives the warp a pass count
-m, the largest number of its threads on any one position. Each register pair is then sent m times as an even
-and an odd beat, and pass j steers the j-th thread of every position, while ``spill_ready`` is held low. A pass
-writes one 64-bit word per position, so one pair register per position is enough. A3 registers the lane vector
-from A2 (position and slot of each of the 32 lanes, 352 bits) and derives the steering of each pass as the pass
-is sent. Storing the steering of up to 32 passes would take 12,288 flops.
+Two threads of one warp on the same position are a position conflict. Lanes of different buckets give at most
+16 threads on one position. A slot that starts at a page's thread count can add threads of the same bucket on a
+position that the bucket's previous slot also takes. A3 gives the warp a pass count m, the largest number of its
+threads on any one position. Each register pair is then sent m times as an even and an odd beat, and pass j
+steers the j-th thread of every position, while ``spill_ready`` is held low. A pass writes one 64-bit word per
+position, so one pair register per position is enough. A3 registers the lane vector from A2 (position and slot
+of each of the 32 lanes) and derives the steering of each pass as the pass is sent.
 
 ``spill_ready`` comes from a flop, so the ingress has a skid entry for the beat that arrives in the cycle in
 which ready falls. The data registers at edges 1 to 4 match the allocation depth, and every stage added to the
@@ -117,25 +124,35 @@ Edge  Stage
 3     SRAM captures the address
 4     read buffer, 64 bits per position, two entries
 5     partition output register, 32 bits per position
-6     refill register slice in the south strip, first beat at the port
+6     refill output register in the south strip, first beat at the port
 ====  ======================================================================
 
-A slot is granted when it is at the head of the ready queue, ``CONTROL.enable`` is 1, no freeze is asserted and
-the read command for the last pair of the previous warp has been issued. Pair commands go to all four partitions
-at least two cycles apart, also across warps, and none is issued in a cycle that drives the freeze.
+A slot is granted when it is at the head of the ready queue, ``CONTROL.enable`` is 1, no eviction is pending or
+has beats still to arrive, and the read command for the last pair of the previous warp has been issued. Pair
+commands follow the read rule of the Repacking Crossbar Interface Specification, section 10, also across warps.
+The rule looks at the freeze in the command's own cycle and the cycle before, so that a freeze toggling every
+other cycle cannot bring a third pair into the two-entry read buffer.
 
-``refill_ready`` is registered in the south strip and stops the read pipeline through a registered freeze. The
-output slice holds the beats that the freeze latency lets through. Each position has a second read buffer entry
-because the SRAM output does not hold its data.
+``refill_ready`` is registered in the south strip and drives the freeze. A freeze at the partition pins in cycle
+f stops new partition beats from cycle f + 2, and a freeze at the spine output in cycle c stops beats at the
+egress from cycle c + 3. Up to four beats therefore arrive after ``refill_ready`` falls, and the output register
+and three skid entries hold them. Each position has a second read buffer entry because the SRAM output does not
+hold its data.
+
+A slot is released when its last beat reaches the egress, which is after the SRAM of every partition has
+captured the slot's last read. The egress can read up to three short refill warps ahead of ``refill_ready``, and
+their slots are released while ``refill_ready`` is low.
 
 Eviction reads share this path. The freeze paces them to one partition per cycle, and the quarter select beside
-the refill slice passes the 256 bits of partition p as page beat (r, p) to the overflow engine. An eviction may
-interrupt a refill that ``refill_ready`` has stalled. The refill keeps its slot, its pairs that have not reached
-the output slice are discarded, and they are read again after the eviction. A stalled SM therefore never blocks
-the eviction that frees a slot.
+the output register passes the 256 bits of partition p as page beat (r, p) to the overflow engine through a page
+register of its own. An eviction takes about 11 cycles per register pair. Evictions go ahead of refills, so no
+refill is granted while an eviction is pending or has beats still to arrive.
 
-A slot returns to the free list only after the SRAM of every partition has captured the slot's last read
-command, freezes included.
+An eviction that waits while ``refill_ready`` stalls a refill behind a freeze interrupts that refill. The egress
+cuts the refill, and the beats not yet in the output slice are dropped as they drain out of the partitions. The
+eviction then runs, and the refill resumes by reading again from the pair of its first missing beat. The refill
+port sees its beats in order, with no gap other than ``refill_valid`` low. A stalled SM therefore never blocks
+the eviction that frees a slot.
 
 2.3 Throughput and latency
 --------------------------
@@ -161,20 +178,43 @@ refill cycles per 8-register warp               8        8
 refill latency in cycles, grant to first beat   6        7
 ==============================================  =======  =====
 
-2.4 Overflow, reload and drain
-------------------------------
+2.4 Overflow and reload
+-----------------------
 
 When a bucket must open a slot and none is free, the overflow engine evicts the oldest partial slot to L1 as a
 page. With no page free within ``PAGE_LIMIT``, the slot is queued for refill as a partial warp instead. A bucket
 whose slot went to a page starts its next slot at the page's thread count, and the page is reloaded into the
-positions below that count through ``spill_ingress`` and the staging registers, behind the opening warp and with
-``spill_ready`` low. A drain acts through A2 and closes every bucket in one cycle. The rules seen at the ports are
-given in the Repacking Crossbar Interface Specification, section 5.
+positions below that count behind the opening warp. The head page of the bucket is claimed when the new slot
+opens.
+
+The victim is the oldest open slot that is not complete, excluding slots that are reloading, slots whose bucket
+is in the warp held at A2, and slots written in the last three cycles (so that no spill to it is in flight). The
+allocator never evicts a bucket whose page still waits to be reloaded, so the chain of each bucket holds at most
+one page, which keeps the order of the bucket. A bucket holds its warps while its own eviction awaits acceptance
+by the overflow engine, and a closed slot waits in the ready queue behind an older reloading slot of its bucket.
+
+The reload bypasses ingress and staging. The four L1 beats of a register are merged into the spill drive
+register, and each partition gets its own pass as its beat arrives, so a pair takes four passes. ``spill_ready``
+stays low during the reload. Through staging, a warp held at A2 for a free slot would sit ahead of the reload
+data, and a reloading slot at the head of the ready queue would block every refill, which is a deadlock.
 
 The link SRAM holds one entry per page (next page, thread count, register count). The page free list and the
 bucket chains are linked lists through it, with their heads and tails in flops. Reset leaves the SRAM contents as
 they are, so after reset the free list starts as a counter of never-used pages up to ``PAGE_LIMIT`` and links
 only pages freed since then.
+
+2.5 Drain and enable
+--------------------
+
+A drain acts through A2 and closes every bucket in one cycle. A warp whose first beat was accepted takes its
+remaining beats, and no new first beat is accepted until drain busy falls. Holding ``spill_ready`` low inside a
+warp would deadlock the drain, because the slot of that warp has a spill in flight and is never queued. The
+warps included in the drain are those whose first beat was accepted before the reply to the drain write leaves
+``ring_out``.
+
+``CONTROL.enable`` at 0 follows the same rule at the spill port. It gates refill grants but not evictions, and a
+refill in progress completes. The rules seen at the ports are given in the Repacking Crossbar Interface
+Specification, section 5.
 
 3 Memories
 ==========
@@ -203,7 +243,7 @@ The two clocks are listed below.
 Clock         Function mode        Shift mode        Pin            Relation
 ============  ===================  ================  =============  ==========================
 ``clk``       1.1 GHz (0.909 ns)   100 MHz (10 ns)   south centre   main clock
-``ring_clk``  200 MHz (5.0 ns)     100 MHz (10 ns)   west edge      asynchronous to ``clk``
+``ring_clk``  200 MHz (5.0 ns)     100 MHz (10 ns)   west channel   asynchronous to ``clk``
 ============  ===================  ================  =============  ==========================
 
 The timing conditions apply at both levels, and the port budgets at the ports of ``repack``.
@@ -213,7 +253,7 @@ Item                                        Value
 ==========================================  =============================================
 setup corner                                SS, 0.63 V, 100 C
 hold corners                                SS and FF
-on-chip variation                           5% (0.95 early, 1.05 late)
+on-chip variation                           5% (0.95 early, 1.05 late), 10% on SRAMs
 clock uncertainty                           30 ps setup, 8 ps hold
 spill and refill port delay                 330 ps outside the block, input and output
 overflow port delay                         450 ps outside the block, input and output
@@ -223,7 +263,7 @@ crossing between ``ring_clk`` and ``clk``   0.909 ns at most
 SLVT cells                                  28% of cells at most
 ==========================================  =============================================
 
-The block has two modes.
+The SRAM derate is doubled because their models have only a typical view. The block has two modes.
 
 =========  ========================================  ===========  =============  ==========================
 Mode       Clocks                                    ``scan_en``  ``test_mode``  Resets
@@ -235,12 +275,13 @@ Mode       Clocks                                    ``scan_en``  ``test_mode`` 
 Configuration crosses from ``ring_clk`` to ``clk``, and status back, through a four-phase level handshake with
 held data, synchronized by ``sync_cell`` instances. These are the only paths between the two clocks.
 
-``rst_n`` resets the ``clk`` domain and ``ring_rst_n`` the ``ring_clk`` domain. Each goes through a two-flop
-synchronizer in its own clock and acts synchronously after it, because every flop is a scan flop without an
-asynchronous reset. The spine sends ``rst`` to each partition from a flop of its own, and the partition
-registers it at its edge. With ``test_mode`` at 1 the synchronizers are bypassed and the resets come straight
-from the pins. The minimum lengths and the effect of each reset are given in the Repacking Crossbar Interface
-Specification, section 8.
+``rst_n`` resets the ``clk`` domain and ``ring_rst_n`` the ``ring_clk`` domain. Each clears a two-flop
+synchronizer in its own clock at the next edge, so the outputs of the domain fall at the second edge after the
+pin falls, and the internal reset is released at the second edge after the pin rises. It acts synchronously
+because every flop is a scan flop without an asynchronous reset. The spine sends ``rst`` to each partition from
+a flop of its own, and the partition registers it at its edge. With ``test_mode`` at 1 the synchronizers are
+bypassed and the resets come straight from the pins. The minimum lengths and the effect of each reset are given
+in the Repacking Crossbar Interface Specification, section 8.
 
 5 Test
 ======
@@ -248,25 +289,26 @@ Specification, section 8.
 Every flop is a scan flop. Clock gates (``clock_gate``, an ICG cell with its test enable on ``scan_en``) cover
 every register bank that has an enable. The scan chains are arranged as follows.
 
-============  ========  =============  ==================================================  ====================
-Chains        Number    Clock          Scan ports                                          Capacity (flops)
-============  ========  =============  ==================================================  ====================
-partition p   16 each   ``clk``        ``scan_in[16p+15:16p]``, ``scan_out[16p+15:16p]``   4,800 per partition
-spine         48        ``clk``        ``scan_in[111:64]``, ``scan_out[111:64]``           14,400
-ring          1         ``ring_clk``   ``scan_in[112]``, ``scan_out[112]``                 300
+============  ========  =============  ==================================================  ==========================
+Chains        Number    Clock          Scan ports                                          Flops
+============  ========  =============  ==================================================  ==========================
+partition p   16 each   ``clk``        ``scan_in[16p+15:16p]``, ``scan_out[16p+15:16p]``   about 241 per chain
+spine         48        ``clk``        ``scan_in[111:64]``, ``scan_out[111:64]``           16,769 flops in the spine
+ring          1         ``ring_clk``   ``scan_in[112]``, ``scan_out[112]``                 ring domain
 total         113
-============  ========  =============  ==================================================  ====================
+============  ========  =============  ==================================================  ==========================
 
-A chain holds at most 300 flops, never mixes clocks and never ends on the first stage of a synchronizer. The
-capacity covers the planned 11,000 spine flops. The partition chains are stitched in the partition flow, and the
-partition RTL ties its ``scan_out`` to 0 until then.
+A chain holds at most 300 flops, never mixes clocks and never ends on the first stage of a synchronizer. The 48
+spine chains hold 14,400 flops, which is fewer than the spine has at 16 buckets, so the spine chains stay open
+with the spine size. The chains are stitched after placement. Until then each scan flop takes its own output on
+its scan input, and the RTL ties ``scan_out`` to 0.
 
 6 Floorplan
 ===========
 
 The floorplan follows the data flow. Spill and refill enter at the south edge beside the register file, run up a
-north-south spine and reach four partitions, two on each side. The figures below are first values. After the
-first synthesis the partition outline is recomputed from the measured cell area with the same rule.
+north-south spine and reach four partitions, two on each side. Both outlines are derived from the synthesized
+area.
 
 6.1 Partition
 -------------
@@ -274,36 +316,50 @@ first synthesis the partition outline is recomputed from the measured cell area 
 The partition is sized for 50% utilization, counting standard cells and SRAMs over the core area. Its long side
 runs along the spine and is set by one column of four SRAMs.
 
-===============  =============  ======================================================================
-Quantity         Value          Basis
-===============  =============  ======================================================================
-standard cells   3,600 um2      24,000 cells at 0.15 um2 average, scan flops and growth included
-SRAMs            5,618 um2      8 x 16.72 x 42.00 um
-total            9,218 um2
-core area        18,436 um2     9,218 / 0.50
-long side        172 um         column of four SRAMs (4 x 42 = 168 um) and a 2 um halo at each end
-short side       112 um         18,436 / 172 = 107.2 um, rounded up to 112 um
-outline          112 x 172 um   1.54:1, 47.9% utilization
-===============  =============  ======================================================================
+===============  ===============  ====================================================================
+Quantity         Value            Basis
+===============  ===============  ====================================================================
+standard cells   3,653 um2        27,736 cells at synthesis
+with growth      4,750 um2        +30% for scan flops, repair and the clock tree
+SRAMs            5,618 um2        8 x 16.72 x 42.00 um
+core area        20,736 um2       (4,750 + 5,618) / 0.50
+core             116.64 x 176.04  20,533 um2, long side over the column of four SRAMs (168 um)
+outline          120.96 x 180.36  2.16 um margin, 1.49:1, width a multiple of 1.728 um
+===============  ===============  ====================================================================
 
-The eight SRAMs stand in two columns of four along the far edge, with their pins facing the spine and a 2 um halo
-around each. The SRAMs block only M1 to M4, so the pins of the far column leave on M5 and M6 over the near
-column. The two columns with halos take about 41 um, which leaves about 71 um of rows toward the spine.
+The width is a multiple of 1.728 um, the common multiple of the site and vertical track pitches, so the mirrored
+placement stays on track. The placed partition has 29,091 cells and a utilization of 46.4% (cells and SRAMs).
 
-Every partition port is on the spine-facing edge. Spill data pins are ordered by bit and then lane, so each bit
-slice of the crossbar is local to its 32 pins. Refill pins are ordered by position next to their SRAM, with the
-steering and read command pins between the two groups. The 1,425 pins on M4 and M6 over 172 um use about one
-track in four.
+The eight SRAMs stand in two columns of four against the east edge of the master, in R0 with their pins facing
+west, with a 10 um channel between the columns and a 2 um halo. Position k sits in row k / 2 (south first) of
+column k mod 2. The SRAMs block only M1 to M4, so the pins of the east column leave through the channel and over
+the west column on M5 and M6. The columns with the channel and halo take about 45 um of the core, which leaves
+about 71 um of rows toward the spine.
+
+Every one of the 1,425 signal pins is on the west edge, which faces the spine in every placement. The pins span
+the SRAM column (168 um) and alternate between the horizontal layers M4 and M6 (M3 and M5 run vertically), which
+uses about one track in five on M4 and one in four on M6. The pins are grouped in one band per SRAM row. A band
+holds the spill data of eight bits (ordered by bit and then lane), the steering and refill data of the row's two
+positions. The shared command pins sit between the second and third bands, with ``clk`` at mid-height.
+
+Every partition port runs from a spine flop to a partition flop. Of the 879 ps left of the period after the setup
+uncertainty, the spine takes 600 ps for its clock to output and the wire, and the partition keeps 279 ps for its
+pin buffer, its edge wire and setup.
 
 6.2 Top level
 -------------
 
 The partitions sit two on each side of the spine. The west pair is mirrored about the vertical axis, so one pin
 order serves all four and each spill bit crosses the spine at one height. A strip along the south edge holds the
-spill ingress and the refill slice under their pins, and the link SRAM sits in the spine beside the overflow
-engine at the north end.
+spill ingress and the refill output register under their pins, and the link SRAM sits on the spine axis against
+the north edge, under the overflow pins.
 
-The spine width is set by the vertical signals at its south end, where the spill bus rises to all four
+The spine width is set by its cell area. The spine synthesizes to 18,250 um2, 19,600 um2 with scan flops and about
+22,500 um2 with port buffers and repair, which needs 45,000 um2 of rows at 50%. A spine of width W gives
+(W - 4) x 370.7 um2 in its column inside the 2 um halos and (241.9 + W) x 28 um2 in the strip, less 570 um2 for
+the link SRAM, so W is 102 um.
+
+The width also carries the vertical signals at the south end of the spine, where the spill bus rises to all four
 partitions and the refill data comes down.
 
 ========================  ==========  ============  ==============================================================
@@ -329,27 +385,27 @@ M6      horizontal   64           15.6
 M7      vertical     64           15.6
 ======  ===========  ===========  ==============
 
-M3, M5 and M7 give 64.2 vertical tracks per um. At 55% track use the spine needs 3,000 / (64.2 x 0.55) = 85 um,
-and it is made 86 um wide.
+M3, M5 and M7 give 64.2 vertical tracks per um. At 55% track use the 3,000 signals need
+3,000 / (64.2 x 0.55) = 85 um, which the 102 um spine clears.
 
 The south pins take the central 170 um of the south edge, which is 10,900 tracks on three layers, so a pin uses
-about one track in five. The 84 um of pins beside the spine put about 574 signals on each side, and these turn
+about one track in five. The 68 um of pins beside the spine put about 464 signals on each side, and these turn
 into the spine inside the south strip on M4 and M6 (36.5 tracks per um). At 55% use this needs
-574 / (36.5 x 0.55) = 28.6 um, so the strip is 30 um high. Pins spread over the whole edge would put about 850
-signals on each side.
+464 / (36.5 x 0.55) = 23.1 um, and the strip is 30 um high.
 
-M7 over the partitions runs only north-south, so the east test pins and the west ring pins reach the spine
-through the horizontal channel between the south and north pairs. The 228 test signals need
-228 / (36.5 x 0.55) = 11.4 um of M4 and M6, so the channel is 12 um, the widest plain channel allowed. The
-channels between the partitions and the spine are 4 um, and the outline keeps a 2 um margin on the west, east
-and north edges. The strip itself borders the south edge. The die follows from these sizes.
+The partitions block M1 to M6, so the west ring pins and the east test pins reach the spine through the
+horizontal channel between the south and north pairs. The channel is 10 um, and its M4 and M6 carry
+365 tracks, of which the 228 test signals use 62%. The core is inset by 1.08 um on every side. The die follows
+from these sizes.
 
-===============  ================================  ========
-Direction        Sum (um)                          Total
-===============  ================================  ========
-west to east     2 + 112 + 4 + 86 + 4 + 112 + 2    322 um
-south to north   30 + 172 + 12 + 172 + 2           388 um
-===============  ================================  ========
+===============  =============================================  =========
+Direction        Sum (um)                                       Total
+===============  =============================================  =========
+west to east     1.08 + 120.96 + 102.00 + 120.96 + 1.08          346.08 um
+south to north   1.08 + 30.00 + 180.36 + 10.00 + 180.36 + 1.08   402.88 um
+===============  =============================================  =========
+
+The height is trimmed to 402.84 um so that the core holds a whole number of rows (1,484).
 
 6.3 Pins
 --------
@@ -360,11 +416,11 @@ The pins are placed on the edges that face their source.
 Edge        Ports                                   Pins    Layers       Placement
 ==========  ======================================  ======  ===========  ========================================
 south       spill, refill, ``clk``, ``rst_n``       2,322   M3, M5, M7   central 170 um, ``clk`` at the centre
-north       overflow                                544     M3, M5, M7   above the spine
-west        ring                                    36      M4, M6       at the mouth of the horizontal channel
-east        ``scan_en``, ``test_mode``,             228     M4, M6       at the mouth of the horizontal channel
+north       overflow                                544     M3, M5, M7   above the spine, 4 um from its edges
+west        ring                                    36      M4, M6       in the horizontal channel
+east        ``scan_en``, ``test_mode``,             228     M4, M6       in the horizontal channel
             ``scan_in``, ``scan_out``
-partition   every partition port                    1,425   M4, M6       spine-facing edge, clock pin at
+partition   every partition port                    1,425   M4, M6       west edge of the master, clock pin at
                                                                          mid-height
 ==========  ======================================  ======  ===========  ========================================
 
@@ -377,7 +433,7 @@ The routing layers are split between the levels as follows.
 Level                Signal routing   Power
 ===================  ===============  ==============================================
 ``lane_partition``   M1 to M6         grid up to M6, supply pins on M6
-``repack``           M1 to M7         M8 and M9, down to the partition supply pins
+``repack``           M1 to M7         M8 and M9, supply pins on M9
 ===================  ===============  ==============================================
 
 6.5 Clock tree
@@ -414,17 +470,35 @@ block, the two added    2.5%
 ======================  ========================
 
 The top grid carries the current of the whole block, about 1.8 W/mm2 with the SRAMs and clock pins, which is why
-it takes the larger share. The feed points of the top grid are derived from the total power.
+it takes the larger share. M8 and M9 straps (1.6 um at a 21.6 um pitch) carry it across the die, and M7 straps
+bring it down onto the M6 supply pins of the partitions at every crossing. The partition grid uses M5 and M6
+straps every 5.4 um (20 rows) over the M1 and M2 rails.
 
 7 Frozen read hazard and late change
 ====================================
 
-A slot enters the ready queue in the cycle in which the last beat of its completing spill reaches the partition
-input registers. A read of that slot reaches a partition no earlier than two cycles later, while the last pair
-can still sit in the crossbar register or the write queue. The frozen partition does not compare a read with its
-pending writes, so a refill granted within two cycles of the slot becoming ready can return the old contents of
-that pair. The Repacking Crossbar Interface Specification, section 9, states this outcome.
+A read does not compare with the pending writes of the crossbar register or the write queue, so a write becomes
+visible to reads two cycles after its pass's odd beat is at the partition pins (Repacking Crossbar Interface
+Specification, section 10).
+
+A slot becomes ready no earlier than the cycle in which the last beat of the last spill into it reaches the
+partition input registers. That spill is the completing spill, or the last spill before a drain or an eviction
+without a free page closed the slot. A refill granted within two cycles of the slot becoming ready can therefore
+return the old contents of the last register pair of that spill. The read pipeline model shows that this happens
+only when that spill wrote a single pair and the grant comes in the ready cycle itself. The stated bound stays at
+two cycles. The Repacking Crossbar Interface Specification, section 9, states this outcome.
 
 The late change makes that refill exact. It adds the compare and a forward from the write queue into the read
-buffer, inside the partition, with outline, pins and top unchanged. Space for it is left beside the read path.
-The frozen and the changed partition meet the same limits in all four placements.
+buffer, inside the partition, with outline, pins and top unchanged. The frozen and the changed partition meet the
+same limits in all four placements.
+
+8 Protocol models
+=================
+
+Two Murphi models check ownership, data, order and deadlock at the smallest size at which requests collide.
+``make model`` runs them. The slot protocol model covers the messages between spine, partitions and L1 with two buckets,
+two slots of two positions, two pages and warps of two lanes. The read pipeline model clocks one lane position of
+one partition cycle by cycle with two slots and two pairs, the two-entry write queue and read buffer, and every
+choice that the read rule leaves to the spine. Neither model covers the register data width, the control ring or a
+reset after the start state. The frozen read pipeline must fail its exact refill check, and the same model with the
+forward of the late change must pass.

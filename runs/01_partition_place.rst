@@ -1,6 +1,6 @@
-=====================================
+========================================
 Run 01: first placement of the partition
-=====================================
+========================================
 
 1 Run
 =====
