@@ -132,10 +132,9 @@ B5     The spine synthesizes to 76,132      medium    None yet. A first area pas
        48,000.                                        those cells, and a further pass on
                                                       its rank and pass-pick logic
                                                       follows.
-B6     The spine has 16,769 flops at 16     medium    None yet. The scan ports are fixed,   first synthesis by    open
-       buckets, while its 48 chains of at             so the spine flops must fall to       unit (flop count)
-       most 300 flops hold 14,400.                    14,400 or fewer. It follows the
-                                                      spine size (B5).
+B6     The spine has 16,769 flops at 16     medium    The spine gets 64 chains of at most   first synthesis by    fixed
+       buckets, while its 48 chains of at             300 flops (19,200), so the top has    unit (flop count),
+       most 300 flops hold 14,400.                    129 scan ports.                       floorplan check
 =====  ===================================  ========  ====================================  ====================  ======
 
 The open findings B5 and B6 stay listed with their figures until they are met.

@@ -90,14 +90,14 @@ Mode       ``scan_en``  ``test_mode``  Notes
 ``shift``  1            1              both clocks at 100 MHz, resets straight from the pins
 =========  ===========  =============  ============================================================
 
-The 113 chains are listed below. A chain holds at most 300 flops and never mixes clocks.
+The 129 chains are listed below. A chain holds at most 300 flops and never mixes clocks.
 
 =====================  ==================================================  ============
 Chains                 Ports                                               Clock
 =====================  ==================================================  ============
 partition p (16 each)  ``scan_in[16p+15:16p]``, ``scan_out[16p+15:16p]``   ``clk``
-spine (48)             ``scan_in[111:64]``, ``scan_out[111:64]``           ``clk``
-ring (1)               ``scan_in[112]``, ``scan_out[112]``                 ``ring_clk``
+spine (64)             ``scan_in[127:64]``, ``scan_out[127:64]``           ``clk``
+ring (1)               ``scan_in[128]``, ``scan_out[128]``                 ``ring_clk``
 =====================  ==================================================  ============
 
 The chains are not stitched yet, and ``scan_out`` is driven low until they are.

@@ -43,8 +43,8 @@ Port                 Dir   Width   Description
 ``ring_out_data``    out   16      ring flit out
 ``scan_en``          in    1       scan shift enable, 0 in function mode
 ``test_mode``        in    1       reset synchronizer bypass, 0 in function mode
-``scan_in``          in    113     chain inputs, [16p+15:16p] partition p, [111:64] spine, [112] ring
-``scan_out``         out   113     chain outputs, same order as ``scan_in``
+``scan_in``          in    129     chain inputs, [16p+15:16p] partition p, [127:64] spine, [128] ring
+``scan_out``         out   129     chain outputs, same order as ``scan_in``
 ===================  ====  ======  ======================================================================
 
 In function mode ``scan_en`` and ``test_mode`` are 0.
@@ -75,7 +75,8 @@ odd number of beats. With the SM offering warps back to back and no position con
 accepted one every 8 cycles while refills leave at their own full rate.
 
 A warp whose lanes put m threads on one position (a position conflict, section 4.1) is written in m passes per
-register pair, each of two cycles, with ``spill_ready`` low meanwhile. ``spill_ready`` is also held low while a
+register pair, each of two cycles. The ingress registers may take the first beat of the next warp while the passes
+are written, and ``spill_ready`` then stays low until the passes of the current pair are done. ``spill_ready`` is also held low while a
 warp waits for a slot opening, while a bucket of the warp waits for its eviction to be accepted, during a reload
 and in reset. A drain and ``CONTROL.enable`` at 0 hold it low only ahead of a first beat (section 5.3).
 
@@ -92,8 +93,9 @@ complete, and the remaining lanes of the bucket go to a newly opened slot. The n
 at the head page's thread count when the bucket has a page in L1. That page is then reloaded into positions 0 to
 count - 1 of the new slot after the opening warp. A bucket without an open slot opens one at its next thread by
 the same rule. Any two threads of one warp that take the same position, in different slots, are a position
-conflict. Threads of different buckets put at most 16 threads on one position. A bucket whose new slot starts at
-its page's thread count can also put two of its own threads on one position.
+conflict. The threads of one bucket in one warp take distinct positions, because a bucket holds at most one page
+and its lanes wrap past position 31 only with 33 or more of them. A position conflict therefore has at most
+``NUM_BUCKETS`` (16) threads.
 
 4.2 Per-bucket order
 --------------------

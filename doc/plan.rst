@@ -293,14 +293,14 @@ every register bank that has an enable. The scan chains are arranged as follows.
 Chains        Number    Clock          Scan ports                                          Flops
 ============  ========  =============  ==================================================  ==========================
 partition p   16 each   ``clk``        ``scan_in[16p+15:16p]``, ``scan_out[16p+15:16p]``   about 241 per chain
-spine         48        ``clk``        ``scan_in[111:64]``, ``scan_out[111:64]``           16,769 flops in the spine
-ring          1         ``ring_clk``   ``scan_in[112]``, ``scan_out[112]``                 ring domain
-total         113
+spine         64        ``clk``        ``scan_in[127:64]``, ``scan_out[127:64]``           16,769 flops in the spine
+ring          1         ``ring_clk``   ``scan_in[128]``, ``scan_out[128]``                 ring domain
+total         129
 ============  ========  =============  ==================================================  ==========================
 
-A chain holds at most 300 flops, never mixes clocks and never ends on the first stage of a synchronizer. The 48
-spine chains hold 14,400 flops, which is fewer than the spine has at 16 buckets, so the spine chains stay open
-with the spine size. The chains are stitched after placement. Until then each scan flop takes its own output on
+A chain holds at most 300 flops, never mixes clocks and never ends on the first stage of a synchronizer. The 64
+spine chains hold up to 19,200 flops. The spine has 16,769 at 16 buckets, about 262 a chain, since the 48 chains
+of the first plan (14,400 flops) could not hold them. The chains are stitched after placement. Until then each scan flop takes its own output on
 its scan input, and the RTL ties ``scan_out`` to 0.
 
 6 Floorplan

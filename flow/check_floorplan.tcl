@@ -25,7 +25,7 @@ set record_srams        8
 set partition_count     4
 set partition_chains    16
 set partition_pins      {M4 M6}
-set top_clock_chains    48
+set top_clock_chains    64
 set top_ring_chains     1
 set top_vertical_pins   {M3 M5 M7}
 set top_horizontal_pins {M4 M6}

@@ -6,11 +6,14 @@
 import argparse
 import os
 import random
+import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from repack_model import POSITIONS, RepackModel, check_refills
+from repack_model import NUM_SLOTS, POSITIONS, RepackModel, check_refills
+
+PACKAGE = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "rtl", "repack_pkg.sv")
 
 SEED = 20261224
 
@@ -20,6 +23,7 @@ OP_WAIT   = 2
 OP_RING   = 3
 OP_HOLD   = 5
 OP_IDLE   = 6
+OP_SIZE   = 7
 
 REG_CONTROL    = 0
 REG_PAGE_LIMIT = 2
@@ -34,10 +38,11 @@ EXPECTED_DIGITS = 2112 // 4
 
 class Case:
 
-    def __init__(self, name, seed):
+    def __init__(self, name, seed, buckets):
         self.name = name
+        self.buckets = buckets
         self.random = random.Random(seed)
-        self.model = RepackModel()
+        self.model = RepackModel(num_buckets=buckets)
         self.commands = []
 
     # Command lines
@@ -55,8 +60,8 @@ class Case:
         for lane, bucket in enumerate(buckets):
             if bucket is not None:
                 mask |= 1 << lane
-                # Keys above the bucket count must map back with key mod 32
-                keys[lane] = bucket + POSITIONS * self.random.randint(0, 1)
+                # Keys above the bucket count must map back with key mod buckets
+                keys[lane] = bucket + self.buckets * self.random.randint(0, 64 // self.buckets - 1)
         first = len(self.model.spilled)
         passes = self.model.spill(keys, mask, regs)
         threads = self.model.spilled[first:]
@@ -116,6 +121,10 @@ class Case:
         returned = sum(warp.count for warp in self.model.refills)
         assert returned == len(self.model.spilled), f"{self.name}: threads left in the block"
         self.command(OP_END)
+
+        # First line: bucket count and pages written by the model
+        self.command(OP_SIZE, self.model.evictions << 16 | self.buckets)
+        self.commands.insert(0, self.commands.pop())
         for suffix, lines in ((".cmd.hex", self.commands), (".exp.hex", self.expected_lines())):
             with open(os.path.join(directory, self.name + suffix), "w") as handle:
                 handle.write(f"// {header}\n")
@@ -127,21 +136,25 @@ class Case:
 # Cases
 # ============================================================================
 
-def hold_complete_slots(case, count):
+def hold_complete_slots(case, count, skip=()):
     """Fill count slots completely while the refill port is held."""
+    # The first refill is granted at once and may be read ahead into the
+    # refill pipeline while the port is held. Eight registers keep its slot
+    # occupied until the port takes the warp.
+    buckets = [bucket for bucket in range(case.buckets) if bucket not in skip]
     for warp in range(count):
-        case.spill([warp % POSITIONS] * POSITIONS, regs=1)
+        case.spill([buckets[warp % len(buckets)]] * POSITIONS, regs=8 if warp == 0 else 1)
 
 
 def reload_wrap(case):
-    # One page, 32 held complete slots and 32 open slots. Bucket 5 at fill 20
-    # is the oldest partial slot, so it becomes the page.
+    # One page, 63 held complete slots and bucket 5 open at fill 20. A thread
+    # of another bucket then needs a slot, so bucket 5 becomes the page.
+    last = case.buckets - 1
     case.ring_write(REG_PAGE_LIMIT, 1)
     case.hold_refill(HOLD)
-    hold_complete_slots(case, 33)
+    hold_complete_slots(case, NUM_SLOTS - 1)
     case.spill([5] * 20 + [None] * 12, regs=3)
-    case.spill([bucket for bucket in range(32) if bucket not in (5, 31)] + [None] * 2, regs=2)
-    case.spill([31] + [None] * 31, regs=1)
+    case.spill([last] + [None] * 31, regs=1)
     assert case.model.evictions == 1 and case.model.chain[5]
     case.wait()
 
@@ -157,60 +170,88 @@ def reload_wrap(case):
 
 
 def pages_exhausted(case):
-    # No pages, so the only eligible victim is refilled as a partial warp
-    # and the held warp waits for the first release.
-    case.ring_write(REG_PAGE_LIMIT, 0)
+    # A limit of one page. Bucket 0 at fill 31 takes the page, and bucket 1
+    # at fill 3 then finds none, so it is refilled as a partial warp and the
+    # held warp waits for the first release.
+    case.ring_write(REG_PAGE_LIMIT, 1)
     case.hold_refill(HOLD)
-    hold_complete_slots(case, 32)
     case.spill([0] * 31 + [None], regs=2)
-    case.spill([None] + list(range(1, 32)), regs=1)
-    case.spill([0, 0] + list(range(2, 32)), regs=2)
-    assert case.model.evictions == 0
+    case.spill([1] * 3 + [None] * 29, regs=5)
+    hold_complete_slots(case, NUM_SLOTS - 2, skip=(0, 1))
+    case.spill([2] * POSITIONS, regs=1)
+    assert case.model.evictions == 1 and case.model.chain[0]
+    case.spill([3, None, 3], regs=2)
+    assert case.model.evictions == 1 and case.model.open_slot[1] is None
     case.wait()
-    case.spill([1, 1, 2, 3], regs=5)
+
+    # Bucket 0 reopens at the page's count, bucket 1 at position 0
+    case.spill([1, 1, 0, 3, 0], regs=4)
     case.wait()
+    assert case.model.reloads == 1
     case.drain()
     case.wait()
 
 
-def conflict32(case):
-    # Every lane in its own bucket at fill 0 needs 32 passes
-    buckets = list(range(32))
-    case.random.shuffle(buckets)
-    assert case.spill(buckets, regs=8) == 32
+def largest_conflict(case):
+    # Every bucket in one warp at a common fill. A warp of 32 lanes in at
+    # most 32 buckets puts one thread of each bucket on a position, so the
+    # pass count is min(buckets, 32).
+    largest = min(case.buckets, POSITIONS)
+    order = [lane % case.buckets for lane in range(POSITIONS)]
+    case.random.shuffle(order)
+    assert case.spill(order, regs=8) == largest
     case.wait()
-    assert case.spill(list(range(32)), regs=7) == 32
+    assert case.spill([lane % case.buckets for lane in range(POSITIONS)], regs=7) == largest
     case.wait()
-    assert case.spill([bucket // 2 for bucket in range(32)], regs=1) == 16
+    case.drain()
     case.wait()
+
+    # Bucket 0 goes to a page at the common fill, so the same conflict
+    # includes a slot that starts at the page's count.
+    fill = max(1, POSITIONS // case.buckets)
+    others = list(range(1, case.buckets))
+    case.hold_refill(HOLD)
+    case.spill([0] * fill, regs=3)
+    for first in range(0, len(others), POSITIONS // fill):
+        group = others[first:first + POSITIONS // fill]
+        case.spill([bucket for bucket in group for _ in range(fill)], regs=2)
+    complete = NUM_SLOTS - len(case.model.slots)
+    for warp in range(complete + 1):
+        case.spill([others[warp % len(others)]] * POSITIONS, regs=8 if warp == 0 else 1)
+    assert case.model.evictions == 1 and case.model.chain[0]
+    case.wait()
+    case.random.shuffle(order)
+    assert case.spill(order, regs=2) == largest
+    case.wait()
+    assert case.model.reloads == 1
     case.drain()
     case.wait()
 
 
 def slot_reuse(case):
-    # Two rounds that each occupy all 64 slots with new data
+    # Two rounds that each occupy all 64 slots with new data. Each group of
+    # warps opens one slot per bucket and the drain closes them.
     for round_index in range(2):
         case.hold_refill(2 * HOLD)
-        for half in range(2):
-            for _ in range(2):
-                buckets = list(range(32))
-                case.random.shuffle(buckets)
-                case.spill(buckets, regs=8)
+        while case.model.free_slots:
+            buckets = list(range(min(case.buckets, len(case.model.free_slots))))
+            order = [buckets[lane % len(buckets)] for lane in range(POSITIONS)]
+            case.random.shuffle(order)
+            case.spill(order, regs=8)
             case.drain()
         assert len(case.model.free_slots) == 0
         case.wait()
 
 
 def drain_pages(case):
+    # Buckets 0 and 1 are the oldest partial slots and go to pages when
+    # buckets 2 and 3 open their slots. The drain reloads both pages.
     case.hold_refill(HOLD)
-    hold_complete_slots(case, 32)
     case.spill([0] * 31 + [None], regs=6)
-    case.spill([1] * 31 + [None], regs=1)
-    case.spill([None, None] + list(range(2, 32)), regs=3)
-
-    # Only bucket 2 and then only bucket 3 may be evicted
-    case.spill([0, 0, 1] + list(range(3, 32)), regs=2)
-    case.spill([1, 0] + list(range(4, 32)) + [None, None], regs=4)
+    case.spill([1] * 17 + [None] * 15, regs=1)
+    hold_complete_slots(case, NUM_SLOTS - 2, skip=(0, 1, 2, 3))
+    case.spill([2] * POSITIONS, regs=3)
+    case.spill([3] * POSITIONS, regs=2)
     assert case.model.evictions == 2
     case.wait()
     case.drain()
@@ -221,10 +262,16 @@ def drain_pages(case):
 CASES = {
     "reload_wrap":     reload_wrap,
     "pages_exhausted": pages_exhausted,
-    "conflict32":      conflict32,
+    "largest_conflict": largest_conflict,
     "slot_reuse":      slot_reuse,
     "drain_pages":     drain_pages,
 }
+
+
+def package_buckets():
+    with open(PACKAGE) as handle:
+        match = re.search(r"NUM_BUCKETS\s*=\s*(\d+)", handle.read())
+    return int(match.group(1))
 
 
 def main():
@@ -233,12 +280,14 @@ def main():
     parser.add_argument("--seed", type=int, default=SEED)
     arguments = parser.parse_args()
     os.makedirs(arguments.out, exist_ok=True)
-    header = f"generated by python3 model/make_cases.py --out {arguments.out} --seed {arguments.seed}"
+    buckets = package_buckets()
+    header = (f"generated by python3 model/make_cases.py --out {arguments.out} --seed {arguments.seed}"
+              f" from NUM_BUCKETS = {buckets}")
     for index, (name, build) in enumerate(CASES.items()):
-        case = Case(name, arguments.seed + index)
+        case = Case(name, arguments.seed + index, buckets)
         build(case)
         threads, warps = case.write(arguments.out, header)
-        print(f"{name:16s} {threads:5d} threads {warps:4d} refill warps {len(case.commands):5d} commands")
+        print(f"{name:17s} {threads:5d} threads {warps:4d} refill warps {len(case.commands):5d} commands")
 
 
 if __name__ == "__main__":

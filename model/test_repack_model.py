@@ -3,6 +3,7 @@
 # ============================================================================
 
 import os
+import random
 import sys
 import unittest
 
@@ -47,6 +48,11 @@ class AllocationTest(unittest.TestCase):
         model = RepackModel()
         model.spill(keys_of([3, 35, 3 + 32]), mask_of(3), 1)
         self.assertEqual(model.slots[model.open_slot[3]].fill, 3)
+
+    def test_key_modulo_sixteen_buckets(self):
+        model = RepackModel(num_buckets=16)
+        model.spill(keys_of([3, 19, 35, 51]), mask_of(4), 1)
+        self.assertEqual(model.slots[model.open_slot[3]].fill, 4)
 
     def test_pass_count_of_conflict_warp(self):
         model = RepackModel()
@@ -103,6 +109,33 @@ class OverflowTest(unittest.TestCase):
         self.assertEqual(model.reloads, 1)
         self.assertEqual(check_refills(model.spilled, model.refills), len(model.spilled))
         self.assertEqual(len(model.free_slots), 64)
+
+
+class ConflictBoundTest(unittest.TestCase):
+
+    def test_conflict_never_exceeds_bucket_count(self):
+        # A bucket holds a page only while it has no open slot, so its lanes
+        # in one warp never share a position and the buckets bound the passes.
+        generator = random.Random(16)
+        model = RepackModel(num_buckets=16, page_limit=4)
+        largest = 0
+        for warp in range(3000):
+            keys = [generator.randrange(64) for _ in range(POSITIONS)]
+            mask = generator.getrandbits(POSITIONS) | 1
+            largest = max(largest, model.spill(keys, mask, generator.randint(1, 8)))
+            for bucket in range(16):
+                self.assertLessEqual(len(model.chain[bucket]), 1)
+                if model.chain[bucket]:
+                    self.assertIsNone(model.open_slot[bucket])
+            # Rare waits, so complete slots pile up and pages form
+            if generator.random() < 0.01:
+                model.wait()
+        model.drain()
+        model.wait()
+        self.assertLessEqual(largest, 16)
+        self.assertGreaterEqual(largest, 12)
+        self.assertGreater(model.reloads, 100)
+        self.assertEqual(check_refills(model.spilled, model.refills), len(model.spilled))
 
 
 class CheckTest(unittest.TestCase):

@@ -13,7 +13,7 @@ package repack_pkg;
   localparam int PAIR_BITS       = 2;
 
   // Buckets and slots
-  localparam int NUM_BUCKETS     = 32;
+  localparam int NUM_BUCKETS     = 16;
   localparam int BUCKET_BITS     = 6;
   localparam int NUM_SLOTS       = 64;
   localparam int SLOT_BITS       = 6;
@@ -38,7 +38,7 @@ package repack_pkg;
 
   // Scan chains
   localparam int PART_SCAN_CHAINS  = 16;
-  localparam int SPINE_SCAN_CHAINS = 48;
+  localparam int SPINE_SCAN_CHAINS = 64;
   localparam int RING_SCAN_CHAINS  = 1;
   localparam int SCAN_CHAINS       = NUM_PARTITIONS * PART_SCAN_CHAINS + SPINE_SCAN_CHAINS + RING_SCAN_CHAINS;
 

@@ -28,6 +28,9 @@ module repack_tb;
   localparam int FORWARD_LATENCY = 1;
   localparam int RING_TIMEOUT    = 60;
 
+  // Longest gap between spill beats, 32 passes of two cycles for each pair of an 8-register warp
+  localparam int STALL_CYCLES    = 300;
+
   // Slot ready 5 cycles after the last beat, plus 2 per extra pass, and a
   // refill offered within 8 cycles of ready may carry an old last pair
   localparam int READY_DELAY     = 5;
@@ -163,7 +166,12 @@ module repack_tb;
   logic  exact_last_pair;
   int    run_salt;
 
+  // $finish takes effect at the end of the time step, so later calls in
+  // the same step print nothing more.
   task automatic fail(input string message);
+    if (errors >= ERROR_LIMIT) begin
+      return;
+    end
     errors = errors + 1;
     $display("ERROR %0t ns cycle %0d: %s", $realtime, cycle, message);
     if (errors >= ERROR_LIMIT) begin
@@ -390,6 +398,7 @@ module repack_tb;
   int            case_head  [0:63];
   int            case_tail  [0:63];
   logic          case_active;
+  int            case_pages;
 
   task automatic scoreboard_clear();
     for (int b = 0; b < buckets_all; b++) begin
@@ -455,6 +464,7 @@ module repack_tb;
   int            spill_gap_percent;
   int            accept_mark;
   int            first_accept_after_mark;
+  int            last_accept_cycle;
 
   assign spill_valid = main_reset_active ? main_reset_offer : sm_valid;
   assign spill_data  = main_reset_active ? {32{32'hdead0bad}} : sm_data;
@@ -496,6 +506,7 @@ module repack_tb;
 
       // Accepted beat
       if (spill_valid && spill_ready) begin
+        last_accept_cycle = cycle;
         if (sm_beat == 0 && cycle >= accept_mark && first_accept_after_mark < 0) begin
           first_accept_after_mark = cycle;
         end
@@ -719,6 +730,7 @@ module repack_tb;
   int           l1_gap_percent;
   int           pages_written;
   int           pages_read;
+  int           pages_held_peak;
   int           l1_writes;
   int           l1_reads;
   logic [13:0]  expect_page_base;
@@ -776,6 +788,9 @@ module repack_tb;
           mark_paged(ovf_req_data, int'(ovf_req_addr[4:0]) / 4);
           if (ovf_req_addr[4:0] == 5'd0) begin
             pages_written = pages_written + 1;
+            if (pages_written - pages_read > pages_held_peak) begin
+              pages_held_peak = pages_written - pages_read;
+            end
             if (cycle >= limit_check_from && int'(ovf_req_addr[12:5]) >= expect_page_limit) begin
               fail($sformatf("page %0d written with PAGE_LIMIT %0d", ovf_req_addr[12:5], expect_page_limit));
             end
@@ -1044,7 +1059,7 @@ module repack_tb;
     path = {"tests/cases/", name, ".cmd.hex"};
     file = $fopen(path, "r");
     if (file == 0) begin
-      $display("case %s not present", name);
+      fail({"case file missing: ", path});
       return;
     end
     $fclose(file);
@@ -1083,10 +1098,18 @@ module repack_tb;
         warp_beat[warp][beat] = case_cmd[line][1023:0];
         beat = beat + 1 == regs ? 0 : beat + 1;
       end else if (op == 2) begin
-        // A wait ends any refill hold, as every ready slot is refilled in it
+        // The hold ends once the warps before the wait are taken, or when the
+        // port stalls because a warp waits for the first release.
+        wait_spill_stall(arg);
         sink_low_until = 0;
         wait_spill_idle(arg);
         wait_quiet(arg);
+      end else if (op == 7) begin
+        case_pages = arg[31:16];
+        if (int'(arg[15:0]) != NUM_BUCKETS) begin
+          fail($sformatf("case %s was generated for %0d buckets, the design has %0d", name, arg[15:0], NUM_BUCKETS));
+          return;
+        end
       end else begin
         wait_spill_idle(20000);
         if (op == 3) begin
@@ -1133,6 +1156,17 @@ module repack_tb;
     end
     if (warps_offered < warps_created) begin
       fail($sformatf("spill stalled: %0d of %0d warps taken", warps_offered, warps_created));
+    end
+  endtask
+
+  // Stall means no spill beat taken for STALL_CYCLES with warps offered
+  task automatic wait_spill_stall(input int timeout);
+    int waited;
+    waited = 0;
+    while ((warps_offered < warps_created || sm_beat != 0) && waited < timeout &&
+           (waited < STALL_CYCLES || cycle - last_accept_cycle < STALL_CYCLES)) begin
+      @(posedge clk);
+      waited = waited + 1;
     end
   endtask
 
@@ -1240,6 +1274,7 @@ module repack_tb;
     refill_warps      = 0;
     pages_written     = 0;
     pages_read        = 0;
+    pages_held_peak   = 0;
     expect_page_base  = '0;
     expect_page_limit = NUM_PAGES;
     limit_check_from  = 0;
@@ -1387,39 +1422,131 @@ module repack_tb;
     require(refill_warps - start >= 100, "refills during the odd warps");
   endtask
 
-  // Up to 32 threads on one position
-  task automatic run_conflict();
+  // One warp from lane_bucket, where -1 marks a dead lane
+  int lane_bucket [0:31];
+
+  task automatic add_listed_warp(input int regs);
     logic [191:0] keys;
-    int           order [0:31];
-    int           swap;
-    int           other;
-    set_traffic(0, 80, 100, 2, 10, 0);
-    for (int warp = 0; warp < lanes; warp++) begin
-      for (int lane = 0; lane < lanes; lane++) begin
-        order[lane] = lane % NUM_BUCKETS;
+    logic [31:0]  mask;
+    logic [31:0]  coin;
+    int           key;
+    keys = '0;
+    mask = '0;
+    for (int lane = 0; lane < lanes; lane++) begin
+      if (lane_bucket[lane] >= 0) begin
+        key  = lane_bucket[lane];
+        coin = rand_main();
+        if (coin[0] && key + NUM_BUCKETS < 64) begin
+          key = key + NUM_BUCKETS;
+        end
+        mask[lane]        = 1'b1;
+        keys[6*lane +: 6] = 6'(key);
       end
-      for (int lane = lanes - 1; lane > 0; lane--) begin
-        other        = pick(rand_main(), 0, lane);
-        swap         = order[lane];
-        order[lane]  = order[other];
-        order[other] = swap;
-      end
-      for (int lane = 0; lane < lanes; lane++) begin
-        keys[6*lane +: 6] = 6'(order[lane]);
-      end
-      add_warp(warp % 8 == 7 ? 8 : warp % 2 + 1, '1, keys);
     end
-    wait_spill_idle(20000);
-    add_random_warps(20, 1, 4, 80, 4);
-    wait_spill_idle(20000);
+    add_warp(regs, mask, keys);
   endtask
 
-  // Slots run out so partial slots go to L1 pages and come back
-  task automatic eviction_traffic(input int count, input int sink = 5);
-    set_traffic(5, sink, 70, 5, 40, 20);
+  // Lane L in bucket L mod NUM_BUCKETS, lanes shuffled
+  task automatic shuffle_buckets();
+    int other;
+    int swap;
+    for (int lane = 0; lane < lanes; lane++) begin
+      lane_bucket[lane] = lane % NUM_BUCKETS;
+    end
+    for (int lane = lanes - 1; lane > 0; lane--) begin
+      other              = pick(rand_main(), 0, lane);
+      swap               = lane_bucket[lane];
+      lane_bucket[lane]  = lane_bucket[other];
+      lane_bucket[other] = swap;
+    end
+  endtask
+
+  // Spill port cycles of a warp per register pair. The port takes the next
+  // warp while the passes of a warp are written, so the time runs to the
+  // first beat of the warp after that.
+  function automatic int cycles_per_pair(input int warp);
+    return (warp_first_cycle[warp + 2] - warp_first_cycle[warp]) / ((int'(warp_regs[warp]) + 2) / 2);
+  endfunction
+
+  // Every bucket on the same positions, which is min(NUM_BUCKETS, 32)
+  // threads on one position. A bucket never holds a page beside an open
+  // slot, so its own lanes in one warp never meet on a position.
+  task automatic run_conflict();
+    int largest;
+    int fill;
+    int first;
+    int widest;
+    int bucket;
+    int pages_before;
+
+    largest = NUM_BUCKETS < lanes ? NUM_BUCKETS : lanes;
+    set_traffic(0, 80, 100, 2, 10, 0);
+    first = warps_created;
+    for (int warp = 0; warp < lanes; warp++) begin
+      shuffle_buckets();
+      add_listed_warp(warp % 8 == 7 ? 8 : warp % 2 + 1);
+    end
+    wait_spill_idle(20000);
+    widest = 0;
+    for (int warp = first; warp < first + lanes - 2; warp++) begin
+      widest = cycles_per_pair(warp) > widest ? cycles_per_pair(warp) : widest;
+    end
+    require(widest >= 2 * largest, $sformatf("%0d passes per pair", largest));
+    drain_now();
+
+    // Bucket 0 opens first and is the oldest partial slot when the held
+    // refills take every slot, so it goes to a page at the common fill
+    fill = lanes / NUM_BUCKETS > 1 ? lanes / NUM_BUCKETS : 1;
+    set_traffic(0, 100, 100, 2, 10, 0);
+    pages_before   = pages_written;
+    sink_low_until = cycle + WATCHDOG_CYCLES;
+    for (int lane = 0; lane < lanes; lane++) begin
+      lane_bucket[lane] = lane < fill ? 0 : -1;
+    end
+    add_listed_warp(3);
+    bucket = 1;
+    while (bucket < NUM_BUCKETS) begin
+      for (int lane = 0; lane < lanes; lane++) begin
+        lane_bucket[lane] = bucket + lane / fill < NUM_BUCKETS ? bucket + lane / fill : -1;
+      end
+      bucket = bucket + lanes / fill;
+      add_listed_warp(2);
+    end
+
+    // Two spare complete slots cover refills read ahead of refill_ready
+    for (int warp = 0; warp < NUM_SLOTS - NUM_BUCKETS + 2; warp++) begin
+      add_warp(warp == 0 ? 8 : 1, '1, bucket_keys(1 + warp % (NUM_BUCKETS - 1)));
+    end
+    wait_spill_stall(20000);
+    sink_low_until = 0;
+    wait_spill_idle(20000);
+    wait_quiet(5000);
+    require(pages_written > pages_before, "page at the common fill");
+
+    // The same conflict with a slot that starts at the page's count
+    first = warps_created;
+    shuffle_buckets();
+    add_listed_warp(2);
+    add_warp(1, 32'h1, bucket_keys(0));
+    add_warp(1, 32'h1, bucket_keys(0));
+    wait_spill_idle(20000);
+    wait_quiet(5000);
+    require(cycles_per_pair(first) >= 2 * largest, $sformatf("%0d passes beside a reload", largest));
+    require(pages_read > 0, "page reloaded behind the conflict warp");
+  endtask
+
+  // Refills are held while complete slots take the slots that the open
+  // slots leave, so the random warps behind them evict partial slots. The
+  // hold ends when the spill port stalls, because every slot is then
+  // complete, queued or reloading.
+  task automatic eviction_traffic(input int count);
+    set_traffic(5, 100, 70, 5, 40, 20);
+    sink_low_until = cycle + WATCHDOG_CYCLES;
+    add_rotating_warps(NUM_SLOTS - NUM_BUCKETS, 1);
     add_random_warps(count, 1, 8, 50, NUM_BUCKETS);
+    wait_spill_stall(30000);
+    sink_low_until = 0;
     wait_spill_idle(30000);
-    sink_ready_percent = 100;
   endtask
 
   // Each case starts from empty buckets, as the reference model does. The
@@ -1427,7 +1554,6 @@ module repack_tb;
   // evictions, so the pages that the model writes are counted as well.
   task automatic run_evict();
     string name;
-    int    pages;
     int    pages_before;
     if ($value$plusargs("case=%s", name)) begin
       run_case(name);
@@ -1435,59 +1561,75 @@ module repack_tb;
       case_finish();
     end else begin
       for (int i = 0; i < 5; i++) begin
-        name  = i == 0 ? "reload_wrap" : i == 1 ? "conflict32" : i == 2 ? "pages_exhausted" :
-                i == 3 ? "drain_pages" : "slot_reuse";
-        pages = i == 0 ? 1 : i == 3 ? 2 : 0;
+        name = i == 0 ? "reload_wrap" : i == 1 ? "largest_conflict" : i == 2 ? "pages_exhausted" :
+               i == 3 ? "drain_pages" : "slot_reuse";
         pages_before = pages_written;
+        case_pages   = 0;
         run_case(name);
-        if (pages_written - pages_before < pages) begin
+        if (pages_written - pages_before != case_pages) begin
           fail($sformatf("case %s: %0d pages written, the model writes %0d",
-                         name, pages_written - pages_before, pages));
+                         name, pages_written - pages_before, case_pages));
         end
         drain_now();
         case_finish();
         set_register(REG_PAGE_LIMIT, 16'(NUM_PAGES));
       end
     end
-    eviction_traffic(100);
+    eviction_traffic(60);
     wait_cycles(100);
     require(pages_written >= 4, "pages written");
     require(pages_read >= 4, "pages reloaded");
   endtask
 
-  // Few pages, so some evictions refill partial warps
+  // Two pages, then none, so evictions find no free page
   task automatic run_pages();
     int partial;
     set_register(REG_PAGE_LIMIT, 16'd2);
-    eviction_traffic(80);
-    set_register(REG_PAGE_LIMIT, 16'd0);
-    eviction_traffic(25, 25);
-    wait_cycles(100);
+    eviction_traffic(60);
+    wait_quiet(5000);
     partial = partial_refills;
+    require(pages_held_peak >= 2, "PAGE_LIMIT of 2 reached");
+    set_register(REG_PAGE_LIMIT, 16'd0);
+    eviction_traffic(20);
+    wait_quiet(5000);
     require(pages_written >= 2, "pages written");
-    require(partial > 0, "partial refills without a free page");
+    require(pages_read >= 1, "pages reloaded");
+    require(partial_refills > 0, "partial refills without a free page");
   endtask
 
-  // Drains in mid-traffic, with spills offered meanwhile held back
+  // Drains in mid-traffic with pages in L1, and spills offered meanwhile held back
   task automatic run_drain();
     logic [15:0] value;
-    int          issue;
     int          reply;
     int          poll_issue;
     int          polls;
     int          busy_seen;
+    int          held_pages;
+    int          reads_before;
+    int          with_pages;
 
-    busy_seen = 0;
+    busy_seen  = 0;
+    with_pages = 0;
     for (int round = 0; round < 3; round++) begin
-      set_traffic(5, round == 1 ? 8 : 40, 80, 5, 30, 10);
-      add_random_warps(60, 1, 8, 30, NUM_BUCKETS);
-      add_rotating_warps(20, 4);
-      wait_cycles(pick(rand_main(), 150, 400));
+      set_traffic(5, round == 1 ? 40 : 100, 70, 5, 40, 20);
+      sink_low_until = cycle + WATCHDOG_CYCLES;
+      add_rotating_warps(NUM_SLOTS - NUM_BUCKETS, 1);
+      add_random_warps(40, 1, 8, 50, NUM_BUCKETS);
+      wait_spill_stall(30000);
+      add_random_warps(20, 1, 8, 30, NUM_BUCKETS);
+      wait_cycles(pick(rand_main(), 0, 100));
+
+      // In two rounds the hold outlasts the drain write, so the drain waits for releases
+      sink_low_until = round == 1 ? 0 : cycle + 300;
+      held_pages     = pages_written - pages_read;
+      reads_before   = pages_read;
 
       // Busy is read as high only between the drain and its end, so a first
       // beat taken after the write's reply and before a busy read was issued is a fault.
-      issue = cycle;
-      ring_write(REG_CONTROL, 16'h0003);
+      ring_command(FLIT_WRITE, REG_CONTROL, 16'h0003, value);
+      if (ring_ok && value[1] !== 1'b1) begin
+        fail($sformatf("reply to the drain write reads CONTROL %04h", value));
+      end
       reply                   = cycle;
       accept_mark             = reply;
       first_accept_after_mark = -1;
@@ -1507,6 +1649,9 @@ module repack_tb;
       if (value[7] !== 1'b0) begin
         fail("drain never ended");
       end
+      if (held_pages > 0 && pages_read > reads_before) begin
+        with_pages = with_pages + 1;
+      end
 
       // Everything spilled before the drain comes back without more spills
       sink_ready_percent = 100;
@@ -1519,6 +1664,7 @@ module repack_tb;
       wait_spill_idle(20000);
     end
     require(busy_seen > 0, "STATUS.drain_busy seen high");
+    require(with_pages > 0, "drain that reloads pages");
   endtask
 
   // Every handshake held back at random
@@ -1763,6 +1909,7 @@ module repack_tb;
     sm_beat            = 0;
     accept_mark        = 0;
     first_accept_after_mark = -1;
+    last_accept_cycle  = 0;
     sink_ready         = 1'b0;
     sink_low_until     = 0;
     rf_beat_index      = 0;
