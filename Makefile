@@ -135,3 +135,4 @@ picture:
 # Protocol models and directed cases
 # ============================================================================
 include model/model.mk
+include flow/repack/repack.mk

@@ -38,9 +38,13 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram_256x64]
 # ============================================================================
 # Test mode
 # ============================================================================
-# Shift holds every scan flop on its scan input and opens every clock gate
+# Shift holds every scan flop on its scan input and opens every clock gate.
+# In functional operation scan_en is held low, so its 3,900 pins are not
+# timed as data.
 if {$mode eq "shift"} {
   set_case_analysis 1 [get_ports scan_en]
+} else {
+  set_case_analysis 0 [get_ports scan_en]
 }
 
 # ============================================================================

@@ -34,17 +34,21 @@ set_timing_derate -late  1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late  1.05 -net_delay
 
-# The SRAMs have only a typical view, so they take twice the derate
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeram7_256x32}]
-set_timing_derate -late  1.10 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeram7_256x32}]
+# The link SRAM has only a typical view, so it takes twice the derate. The
+# record SRAMs sit inside the partitions, whose views carry their own timing.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_256x32]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram7_256x32]
 
 # ============================================================================
 # Test mode
 # ============================================================================
 if {$mode eq "func"} {
-  # test_mode only bypasses the reset synchronizers for scan, so it is held
-  # low in functional operation
+  # test_mode only bypasses the reset synchronizers for scan, and scan_en only
+  # selects the scan inputs and opens the clock gates, so both are held low in
+  # functional operation. Without this the 18,000 scan enable pins would be
+  # timed as functional data.
   set_case_analysis 0 [get_ports test_mode]
+  set_case_analysis 0 [get_ports scan_en]
 } else {
   # Shift holds every scan flop on its scan input, opens every clock gate and
   # takes both resets straight from their pins
@@ -67,10 +71,12 @@ set ring_outside [at_mean_arrival ring_clk]
 
 if {$mode eq "func"} {
   # SM register file, next to the south edge
-  set_input_delay  {*}$outside -max 330 [get_ports {spill_* refill_ready}]
-  set_input_delay  {*}$outside -min 0   [get_ports {spill_* refill_ready}]
-  set_output_delay {*}$outside -max 330 [get_ports {spill_ready refill_*}]
-  set_output_delay {*}$outside -min 0   [get_ports {spill_ready refill_*}]
+  set sm_inputs  [get_ports {spill_valid spill_data* spill_key* spill_mask* spill_regs* refill_ready}]
+  set sm_outputs [get_ports {spill_ready refill_valid refill_data* refill_bucket* refill_mask* refill_regs*}]
+  set_input_delay  {*}$outside -max 330 $sm_inputs
+  set_input_delay  {*}$outside -min 0   $sm_inputs
+  set_output_delay {*}$outside -max 330 $sm_outputs
+  set_output_delay {*}$outside -min 0   $sm_outputs
 
   # L1 across the tile
   set_input_delay  {*}$outside -max 450 [get_ports {ovf_req_ready ovf_ret_valid ovf_ret_data*}]
@@ -93,8 +99,10 @@ if {$mode eq "func"} {
 } else {
   # Every port at 40% of the shift period. The ring chain's ports follow ring_clk.
   set shift_budget [expr {0.4 * $period(clk,shift)}]
-  set clk_inputs  [get_ports {spill_* refill_ready ovf_req_ready ovf_ret_* scan_en test_mode}]
-  set clk_outputs [get_ports {spill_ready refill_* ovf_req_* ovf_ret_ready}]
+  set clk_inputs  [get_ports {spill_valid spill_data* spill_key* spill_mask* spill_regs* refill_ready
+                               ovf_req_ready ovf_ret_valid ovf_ret_data* scan_en test_mode}]
+  set clk_outputs [get_ports {spill_ready refill_valid refill_data* refill_bucket* refill_mask* refill_regs*
+                               ovf_req_valid ovf_req_write ovf_req_addr* ovf_req_data* ovf_ret_ready}]
   set scan_inputs  [get_ports scan_in*]
   set scan_outputs [get_ports scan_out*]
 

@@ -1,0 +1,99 @@
+# ============================================================================
+# config.mk : ORFS settings of the repack top level
+# ============================================================================
+FLOW_DIR    := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/../..)
+
+export PLATFORM        = asap7
+export DESIGN_NAME     = repack
+export DESIGN_NICKNAME = repack
+
+# ----------------------------------------------------------------------------
+# Sources and constraints
+# ----------------------------------------------------------------------------
+# The partition is a hardened block, so its Liberty view stands for its RTL
+# and the record SRAM wrapper is left out with it.
+export VERILOG_FILES ?= $(PROJECT_DIR)/rtl/repack_pkg.sv \
+                        $(filter-out %/sram_256x64.sv,$(sort $(wildcard $(PROJECT_DIR)/rtl/common/*.sv))) \
+                        $(sort $(wildcard $(PROJECT_DIR)/rtl/spine/*.sv)) \
+                        $(PROJECT_DIR)/rtl/repack.sv
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_BLACKBOXES   = lane_partition
+export SDC_FILE          ?= $(PROJECT_DIR)/flow/sdc/repack.sdc
+
+# Abstract and timing views of the placed partition, one corner per file
+export PARTITION_VIEWS ?= $(PROJECT_DIR)/build/repack/views
+
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_256x32.lef \
+                         $(PARTITION_VIEWS)/lane_partition.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib \
+                         $(PARTITION_VIEWS)/lane_partition_slow.lib
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+# Map at the slow corner. The link SRAM has only a typical view, so it joins
+# both corners.
+export CORNER          = WC
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib \
+                         $(PARTITION_VIEWS)/lane_partition_fast.lib
+
+# LVT first, so flops and clock buffers are LVT. The fill loop may need SLVT.
+export ASAP7_USE_VT ?= LVT RVT
+
+export ABC_CLOCK_PERIOD_IN_PS = 909
+
+# Same mapping as the partition: no adder map, ABC's area script for delay
+export ADDER_MAP_FILE =
+export SYNTH_ARGS     = -noabc
+export ABC_AREA       = 1
+
+# Keep every module, so cells can be counted by unit
+export SYNTH_HIERARCHICAL      = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+# Die 346.08 x 402.84 um, derived in flow/repack/floorplan.tcl. The core is
+# inset by 1.08 um (four rows) on every side.
+export DIE_AREA  ?= 0 0 346.08 402.84
+export CORE_AREA ?= 1.08 1.08 345.0 401.76
+
+export FOOTPRINT_TCL      = $(FLOW_DIR)/floorplan.tcl
+export IO_CONSTRAINTS     = $(FLOW_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/lane_partition/scan_swap.tcl
+
+# Rows stay 2 um clear of the partitions and the link SRAM
+export MACRO_PLACE_HALO  = 2 2
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+# The spine rows are sized for about 50% utilization, so a target density
+# above that keeps each unit together along its data flow.
+export PLACE_DENSITY ?= 0.60
+
+# The routability mode counts the nets over the partitions, where only M7 is
+# open, as overflow that no cell move removes (37% of the tiles), and spends
+# its iterations on it. It stays off and congestion is judged at global route.
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 0
+
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+export HOLD_SLACK_MARGIN  = 10
+export SETUP_SLACK_MARGIN = 0
+
+# Repair buffers on the long nets from the channel pins can land over a
+# partition, up to 60 um from a row. The legalizer's stock reach (500 sites
+# by 100 rows, about 27 um) is raised to 120 by 60 um.
+export DETAIL_PLACEMENT_ARGS = -max_displacement {120 60}

@@ -1,0 +1,176 @@
+# ============================================================================
+# floorplan.tcl : partitions beside the spine and the link SRAM
+# ============================================================================
+# The die in config.mk follows from the placed partition outline, the spine
+# width and the south strip. The core is inset by 1.08 um on every side.
+#
+#   Partition outline                 120.96 x 180.36 um
+#   Spine width                       102.00 um
+#   South strip                        30.00 um
+#   Channel between stacked pairs      10.00 um
+#   Width   1.08 + 2 x 120.96 + 102.00 + 1.08                346.08 um
+#   Height  1.08 + 30.00 + 2 x 180.36 + 10.00 + 1.08         402.88 um
+#
+# The height is trimmed to 402.84 um so that the core holds a whole number
+# of rows (1,484).
+#
+# The spine width is set by its cell area rather than by its wires. The
+# spine first synthesized to 18,250 um2, 19,600 um2 with scan flops, and
+# about 22,500 um2 with port buffers and repair (+15%). At 50% that needs 45,000
+# um2 of rows. The spine column gives (W - 4) x 370.7 um2 inside its 2 um
+# halos and the strip (241.9 + W) x 28 um2, less 570 um2 for the link SRAM,
+# so W = 102 um. That also clears the 86 um needed by about 3,000 vertical
+# signals at its south end on M3, M5 and M7 (64 tracks per um at 55% use).
+# The channel holds the ring pins on the west and the 228 scan pins on the
+# east.
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set core  [$block getCoreArea]
+set die   [$block getDieArea]
+
+set core_lx [expr {[$core xMin] / double($dbu)}]
+set core_ly [expr {[$core yMin] / double($dbu)}]
+set core_ux [expr {[$core xMax] / double($dbu)}]
+set core_uy [expr {[$core yMax] / double($dbu)}]
+
+set channel 10.0
+
+# ----------------------------------------------------------------------------
+# Partitions
+# ----------------------------------------------------------------------------
+# u_part0 and u_part1 (positions 0 to 15) sit west, u_part2 and u_part3 east,
+# the lower number to the south. The west pair is mirrored (MY) so that the
+# pins on the master's west edge face the spine.
+
+set partitions {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "lane_partition"} {
+    lappend partitions [$inst getName]
+  }
+}
+set partitions [lsort -dictionary $partitions]
+if {$partitions ne {u_part0 u_part1 u_part2 u_part3}} {
+  error "floorplan: expected partitions u_part0 to u_part3, found $partitions"
+}
+
+set master      [[$block findInst u_part0] getMaster]
+set part_width  [expr {[$master getWidth] / double($dbu)}]
+set part_height [expr {[$master getHeight] / double($dbu)}]
+
+set spine_lx [expr {$core_lx + $part_width}]
+set spine_ux [expr {$core_ux - $part_width}]
+set north_y  [expr {$core_uy - $part_height}]
+set south_y  [expr {$north_y - $channel - $part_height}]
+set strip    [expr {$south_y - $core_ly}]
+
+if {$spine_ux - $spine_lx < 40.0} {
+  error "floorplan: spine of [expr {$spine_ux - $spine_lx}] um is too narrow"
+}
+if {$strip < 20.0} {
+  error "floorplan: south strip of $strip um is too low"
+}
+
+set placements [list \
+  u_part0 $core_lx  $south_y MY \
+  u_part1 $core_lx  $north_y MY \
+  u_part2 $spine_ux $south_y R0 \
+  u_part3 $spine_ux $north_y R0]
+
+foreach {name x y orientation} $placements {
+  place_macro -macro_name $name -location [list $x $y] -orientation $orientation
+}
+
+# The track snap of place_macro may move a partition by a fraction of a pitch,
+# into the core margin but never off the die.
+set die_lx [expr {[$die xMin] / double($dbu)}]
+set die_ly [expr {[$die yMin] / double($dbu)}]
+set die_ux [expr {[$die xMax] / double($dbu)}]
+set die_uy [expr {[$die yMax] / double($dbu)}]
+
+foreach name $partitions {
+  set box [[$block findInst $name] getBBox]
+  set lx  [expr {[$box xMin] / double($dbu)}]
+  set ux  [expr {[$box xMax] / double($dbu)}]
+  set ly  [expr {[$box yMin] / double($dbu)}]
+  set uy  [expr {[$box yMax] / double($dbu)}]
+  if {$lx < $die_lx || $ux > $die_ux || $ly < $die_ly || $uy > $die_uy} {
+    error "floorplan: $name at ($lx $ly) ($ux $uy) leaves the die"
+  }
+  dict set boxes $name [list $lx $ly $ux $uy]
+  puts [format "floorplan: %-8s %-3s (%.3f %.3f) (%.3f %.3f)" \
+          $name [[$block findInst $name] getOrient] $lx $ly $ux $uy]
+}
+
+# ----------------------------------------------------------------------------
+# Link SRAM
+# ----------------------------------------------------------------------------
+# The page link SRAM of the overflow engine goes on the spine axis against the
+# north edge, under the overflow pins. Its pins (west edge, M4) face the west
+# half of the spine.
+
+set links {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeram7_256x32"} {
+    lappend links [$inst getName]
+  }
+}
+if {[llength $links] != 1} {
+  error "floorplan: expected one fakeram7_256x32, found [llength $links]"
+}
+
+set link        [lindex $links 0]
+set link_master [[$block findInst $link] getMaster]
+set link_width  [expr {[$link_master getWidth] / double($dbu)}]
+set link_height [expr {[$link_master getHeight] / double($dbu)}]
+set link_x      [expr {($spine_lx + $spine_ux - $link_width) / 2.0}]
+set link_y      [expr {$core_uy - $link_height}]
+
+place_macro -macro_name $link -location [list $link_x $link_y] -orientation R0
+
+# ----------------------------------------------------------------------------
+# Overflow engine region
+# ----------------------------------------------------------------------------
+# The overflow engine drives the north overflow pins from its flops and reads
+# the link SRAM. The first placement left it near mid-height, 120 um from its
+# pins, and its outputs missed their 450 ps budget, so its cells are kept in
+# the north end of the spine.
+
+set overflow_height 60.0
+set overflow_region [odb::dbRegion_create $block overflow_engine]
+odb::dbBox_create $overflow_region \
+  [expr {round($spine_lx * $dbu)}] [expr {round(($core_uy - $overflow_height) * $dbu)}] \
+  [expr {round($spine_ux * $dbu)}] [expr {round($core_uy * $dbu)}]
+set overflow_group [odb::dbGroup_create $overflow_region overflow_engine]
+set overflow_cells 0
+foreach inst [$block getInsts] {
+  if {[string match u_overflow_engine/* [$inst getName]] && ![[$inst getMaster] isBlock]} {
+    $overflow_group addInst $inst
+    incr overflow_cells
+  }
+}
+if {$overflow_cells == 0} {
+  error "floorplan: no cells of u_overflow_engine found for its region"
+}
+puts [format "floorplan: %d overflow engine cells kept in the north %.1f um of the spine" \
+        $overflow_cells $overflow_height]
+
+# ----------------------------------------------------------------------------
+# Channel blockages
+# ----------------------------------------------------------------------------
+# The channels between stacked partitions carry the ring and scan wires to
+# the spine. Soft blockages keep the global placer from spreading the spine
+# into them, while the port buffers and tie cells of the channel pins can
+# still be legalized there. Hard blockages left those cells more than 100 um
+# from the nearest legal row.
+
+set west_ux    [lindex [dict get $boxes u_part0] 2]
+set east_lx    [lindex [dict get $boxes u_part2] 0]
+set channel_ly [lindex [dict get $boxes u_part0] 3]
+set channel_uy [lindex [dict get $boxes u_part1] 1]
+create_blockage -region [list $core_lx $channel_ly $west_ux $channel_uy] -soft
+create_blockage -region [list $east_lx $channel_ly $core_ux $channel_uy] -soft
+
+puts [format "floorplan: spine %.3f um wide, strip %.3f um high, channel %.3f um" \
+        [expr {$east_lx - $west_ux}] [expr {$channel_ly - $part_height - $core_ly}] \
+        [expr {$channel_uy - $channel_ly}]]
