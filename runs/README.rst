@@ -1,0 +1,19 @@
+=========
+Flow runs
+=========
+
+Each row is one flow run that decided something. Timing is at SS (setup) and FF (hold) with 5% derates and the
+specification's uncertainty; before the clock tree the clocks are ideal. Area is the standard cell area of the
+level's own cells. A dash means the stage was not reached.
+
+===  ==============  =====================  ========  ==========  =========  ========  =====  ==========
+Run  Level           Stage reached          WNS (ps)  TNS (ps)    Hold (ps)  Overflow  DRC    Area (um2)
+===  ==============  =====================  ========  ==========  =========  ========  =====  ==========
+01   lane_partition  detailed placement     +18.8     0           -12.3      \-        \-     3,905
+02   both            synthesis (counts)     \-        \-          \-         \-        \-     \-
+03   repack          detailed placement     -675      -5,252,000  +1.0       \-        \-     19,512
+04   lane_partition  detailed placement     +16.4     0           -12.3      \-        \-     3,881
+===  ==============  =====================  ========  ==========  =========  ========  =====  ==========
+
+Run 04 repeats run 01 with ``scan_en`` held low by case analysis in function mode (commit b4bf83d);
+its records are in run 01's file, since nothing else changed.
