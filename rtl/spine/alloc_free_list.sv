@@ -1,5 +1,5 @@
 // ============================================================================
-// alloc_free_list.sv : free warp slot mask and lowest-slot pick
+// alloc_free_list.sv : free warp slots, lowest two kept in registers
 // ============================================================================
 module alloc_free_list
   import repack_pkg::*;
@@ -14,48 +14,110 @@ module alloc_free_list
   output logic [SLOT_BITS:0]   free_count
 );
 
-  logic [NUM_SLOTS-1:0] free;
-  logic [NUM_SLOTS-1:0] free_next;
-  logic [SLOT_BITS-1:0] head_next;
+  // The lowest free slot is head and the next one is second. Every other
+  // free slot is a bit in rest, and all of rest lies above second. The pick
+  // from rest is made from registers, so a pop only steers multiplexers.
+  logic [NUM_SLOTS-1:0] rest;
+  logic [SLOT_BITS-1:0] second;
+  logic                 second_valid;
+  logic [SLOT_BITS-1:0] pick;
+  logic                 pick_valid;
 
   always_comb begin
-    free_next = free;
-    if (pop) begin
-      free_next[head] = 1'b0;
-    end
-    if (push) begin
-      free_next[push_slot] = 1'b1;
+    pick = '0;
+    for (int i = NUM_SLOTS - 1; i >= 0; i--) begin
+      if (rest[i]) begin
+        pick = SLOT_BITS'(i);
+      end
     end
   end
 
-  // Lowest free slot
+  assign pick_valid = |rest;
+
+  // Two lowest of an ordered pair (low below high) and the pushed slot
+  logic [SLOT_BITS-1:0] low;
+  logic                 low_valid;
+  logic [SLOT_BITS-1:0] high;
+  logic                 high_valid;
+  logic                 below_low;
+  logic                 below_high;
+  logic [SLOT_BITS-1:0] head_next;
+  logic                 head_valid_next;
+  logic [SLOT_BITS-1:0] second_next;
+  logic                 second_valid_next;
+  logic                 high_kept;
+  logic                 push_kept;
+
+  assign low        = pop ? second : head;
+  assign low_valid  = pop ? second_valid : nonempty;
+  assign high       = pop ? pick : second;
+  assign high_valid = pop ? pick_valid : second_valid;
+
+  // Compares from registers only, pop selects among them
+  logic below_head;
+  logic below_second;
+  logic below_pick;
+
+  assign below_head   = ~nonempty | (push_slot < head);
+  assign below_second = ~second_valid | (push_slot < second);
+  assign below_pick   = ~pick_valid | (push_slot < pick);
+  assign below_low    = pop ? below_second : below_head;
+  assign below_high   = pop ? below_pick : below_second;
+
   always_comb begin
-    head_next = '0;
-    for (int i = NUM_SLOTS - 1; i >= 0; i--) begin
-      if (free_next[i]) begin
-        head_next = SLOT_BITS'(i);
-      end
+    head_next         = low;
+    head_valid_next   = low_valid;
+    second_next       = high;
+    second_valid_next = high_valid;
+    high_kept         = high_valid;
+    push_kept         = 1'b0;
+    if (push && below_low) begin
+      head_next         = push_slot;
+      head_valid_next   = 1'b1;
+      second_next       = low;
+      second_valid_next = low_valid;
+      high_kept         = 1'b0;
+      push_kept         = 1'b1;
+    end else if (push && below_high) begin
+      second_next       = push_slot;
+      second_valid_next = 1'b1;
+      high_kept         = 1'b0;
+      push_kept         = 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      free       <= '1;
-      head       <= '0;
-      free_count <= (SLOT_BITS + 1)'(NUM_SLOTS);
-      nonempty   <= 1'b1;
+      rest         <= {{(NUM_SLOTS - 2){1'b1}}, 2'b00};
+      head         <= '0;
+      nonempty     <= 1'b1;
+      second       <= SLOT_BITS'(1);
+      second_valid <= 1'b1;
+      free_count   <= (SLOT_BITS + 1)'(NUM_SLOTS);
     end else begin
-      free       <= free_next;
-      head       <= head_next;
-      free_count <= free_count + (SLOT_BITS + 1)'(push) - (SLOT_BITS + 1)'(pop);
-      nonempty   <= |free_next;
+      head         <= head_next;
+      nonempty     <= head_valid_next;
+      second       <= second_next;
+      second_valid <= second_valid_next;
+      free_count   <= free_count + (SLOT_BITS + 1)'(push) - (SLOT_BITS + 1)'(pop);
+
+      // A pick taken into second leaves rest, a displaced slot returns to it
+      if (pop && high_kept) begin
+        rest[pick] <= 1'b0;
+      end
+      if (!pop && second_valid && !high_kept) begin
+        rest[second] <= 1'b1;
+      end
+      if (push && !push_kept) begin
+        rest[push_slot] <= 1'b1;
+      end
     end
   end
 
   always_comb begin
     if (!rst) begin
       assert (!(pop && !nonempty));
-      assert (!(push && free[push_slot]));
+      assert (!(push && (rest[push_slot] || (nonempty && head == push_slot) || (second_valid && second == push_slot))));
     end
   end
 

@@ -269,7 +269,27 @@ module allocator
                        | (active[b] & ((act_complete & sum_full[b]) | (open_now & ~act_page)));
   end
 
-  assign a2_done         = a2_go & (&resolved);
+  // The done test skips the priority pick, because the warp can only be
+  // done with at most one event bucket, and then that bucket is the active one.
+  logic [NUM_BUCKETS-1:0] settled;
+  logic [NUM_BUCKETS-1:0] event_twice;
+
+  for (genvar b = 0; b < NUM_BUCKETS; b++) begin : g_settled
+    assign settled[b] = count_zero[b] | resolve_simple[b]
+                      | (event_bucket[b] & ((need_complete[b] & sum_full[b])
+                                            | (need_open[b] & free_nonempty & ~page_ready[b])));
+  end
+
+  always_comb begin
+    event_twice = '0;
+    for (int b = 0; b < NUM_BUCKETS; b++) begin
+      for (int other = 0; other < b; other++) begin
+        event_twice[b] = event_twice[b] | (event_bucket[b] & event_bucket[other]);
+      end
+    end
+  end
+
+  assign a2_done         = a2_go & (&settled) & ~(|event_twice);
   assign alloc_busy_next = a2_go & ~a2_done;
 
   // ==========================================================================
