@@ -50,7 +50,8 @@
   "spec": "doc/interface.rst",
   "model": null,
   "macros": [
-    "fakeram_256x64"
+    "fakeram_256x64",
+    "fakeram7_256x32"
   ],
   "platform": "asap7",
   "flow": {
