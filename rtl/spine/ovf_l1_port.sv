@@ -126,33 +126,90 @@ module ovf_l1_port
   end
 
   // ==========================================================================
-  // Return registers
+  // Return input registers
   // ==========================================================================
-  // ovf_ret_ready is a flop and promises room for one return, so a second
-  // register catches the return that lands while return_ready is low.
+  // ovf_ret_valid and ovf_ret_data are captured every cycle with no logic in
+  // front, and a copy of ovf_ret_ready marks which captures are real returns.
+  logic                     input_valid;
+  logic [OVF_DATA_BITS-1:0] input_data;
+  logic                     input_ready;
+  logic                     input_take;
+
+  always_ff @(posedge clk) begin
+    input_valid <= ovf_ret_valid;
+    input_data  <= ovf_ret_data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      input_ready <= 1'b0;
+    end else begin
+      input_ready <= ovf_ret_ready;
+    end
+  end
+
+  assign input_take    = input_valid && input_ready;
+  assign return_accept = input_take;
+
+  // ==========================================================================
+  // Return buffer
+  // ==========================================================================
+  // ovf_ret_ready is a flop, so it is raised only when the return register
+  // and two spare entries can take a return in the input register and one
+  // more in the cycle it is raised. Three entries keep the full return rate.
+  localparam int SPARE_DEPTH = 2;
+
   logic                     read_issue;
+  logic                     read_issued;
   logic [PENDING_BITS-1:0]  reads_pending;
   logic [PENDING_BITS-1:0]  reads_pending_next;
-  logic                     spare_valid;
-  logic [OVF_DATA_BITS-1:0] spare_data;
+  logic [OVF_DATA_BITS-1:0] spare_data [SPARE_DEPTH];
+  logic [1:0]               spare_level;
+  logic [1:0]               spare_level_next;
+  logic                     spare_read;
+  logic                     spare_write;
+  logic                     spare_empty;
   logic                     return_free;
   logic                     return_load;
-  logic                     spare_capture;
-  logic                     spare_valid_next;
+  logic                     spare_push;
+  logic                     spare_pop;
   logic                     return_valid_next;
+  logic [2:0]               stored_next;
   logic                     return_clk;
-  logic                     spare_clk;
 
   assign read_issue         = ovf_req_valid && ovf_req_ready && !ovf_req_write;
-  assign return_accept      = ovf_ret_valid && ovf_ret_ready;
-  assign reads_pending_next = reads_pending + read_issue - return_accept;
+  assign reads_pending_next = reads_pending + read_issued - input_take;
 
-  assign return_free   = !return_valid || return_ready;
-  assign return_load   = return_free && (spare_valid || return_accept);
-  assign spare_capture = return_accept && !(return_free && !spare_valid);
+  assign spare_empty = (spare_level == '0);
+  assign return_free = !return_valid || return_ready;
+  assign return_load = return_free && (!spare_empty || input_take);
+  assign spare_pop   = return_load && !spare_empty;
+  assign spare_push  = input_take && !(return_free && spare_empty);
 
   assign return_valid_next = return_load || (return_valid && !return_ready);
-  assign spare_valid_next  = spare_capture || (spare_valid && !return_load);
+  assign spare_level_next  = spare_level + spare_push - spare_pop;
+  assign stored_next       = return_valid_next + spare_level_next;
+
+  for (genvar entry = 0; entry < SPARE_DEPTH; entry++) begin : g_spare
+    logic                     entry_write;
+    logic                     entry_clk;
+    logic [OVF_DATA_BITS-1:0] entry_data;
+
+    assign entry_write = spare_push && (spare_write == 1'(entry));
+
+    clock_gate u_spare_gate (
+      .clk         (clk),
+      .enable      (entry_write),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_data <= input_data;
+    end
+
+    assign spare_data[entry] = entry_data;
+  end
 
   clock_gate u_return_gate (
     .clk         (clk),
@@ -161,32 +218,34 @@ module ovf_l1_port
     .gated_clk   (return_clk)
   );
 
-  clock_gate u_spare_gate (
-    .clk         (clk),
-    .enable      (spare_capture),
-    .test_enable (scan_en),
-    .gated_clk   (spare_clk)
-  );
-
   always_ff @(posedge return_clk) begin
-    return_data <= spare_valid ? spare_data : ovf_ret_data;
+    return_data <= spare_empty ? input_data : spare_data[spare_read];
   end
 
-  always_ff @(posedge spare_clk) begin
-    spare_data <= ovf_ret_data;
-  end
-
+  // The read counted here went out one cycle earlier, which only delays
+  // the ready by a cycle.
   always_ff @(posedge clk) begin
     if (rst) begin
+      read_issued   <= 1'b0;
       reads_pending <= '0;
       return_valid  <= 1'b0;
-      spare_valid   <= 1'b0;
+      spare_level   <= '0;
+      spare_read    <= 1'b0;
+      spare_write   <= 1'b0;
       ovf_ret_ready <= 1'b0;
     end else begin
+      read_issued   <= read_issue;
       reads_pending <= reads_pending_next;
       return_valid  <= return_valid_next;
-      spare_valid   <= spare_valid_next;
-      ovf_ret_ready <= (reads_pending_next != '0) && !(return_valid_next && spare_valid_next);
+      spare_level   <= spare_level_next;
+      if (spare_pop) begin
+        spare_read <= !spare_read;
+      end
+      if (spare_push) begin
+        spare_write <= !spare_write;
+      end
+      ovf_ret_ready <= (reads_pending_next > PENDING_BITS'(ovf_ret_ready))
+                       && (stored_next + ovf_ret_ready < 3'd3);
     end
   end
 
@@ -196,7 +255,8 @@ module ovf_l1_port
   always_ff @(posedge clk) begin
     if (!rst) begin
       assert (!(write_valid && write_ready && hold_valid));
-      assert (!(spare_capture && spare_valid && !return_load));
+      assert (!(spare_push && !spare_pop && spare_level == SPARE_DEPTH[1:0]));
+      assert (!(input_take && reads_pending == '0));
     end
   end
 

@@ -415,10 +415,12 @@ module refill_egress
   // Evicted beats are let out in windows of at most two, and only once the
   // page register and the waiting beat are both clear. Two open cycles in a
   // row also give the scheduler room for the next read command. Any arrival
-  // is counted, so the job lookup stays off this path.
+  // is counted, so the job lookup stays off this path. The freeze holds
+  // through the cycle of the last quarter, because page_beat_ready comes
+  // from the north edge and has no time left for the read command path.
   assign page_active = evict_open || page_valid || page_waiting;
   assign page_freeze = page_active
-                       && ((page_valid && !page_done) || page_waiting || beat_arrive || beats_coming == 3'd2);
+                       && (page_valid || page_waiting || beat_arrive || beats_coming == 3'd2);
 
   assign slice_freeze       = refill_ready ? freeze_send : freeze_hold;
   assign egress_freeze_next = slice_freeze || page_freeze;
