@@ -25,18 +25,47 @@ module alloc_ready_fifo
   localparam int ENTRY_BITS = SLOT_BITS + BUCKET_BITS + REGS_BITS + FILL_BITS;
 
   logic [ENTRY_BITS-1:0] entry [NUM_SLOTS];
+  logic [ENTRY_BITS-1:0] written;
+  logic [ENTRY_BITS-1:0] head;
+  logic [ENTRY_BITS-1:0] behind;
+  logic [NUM_SLOTS-1:0]  behind_select;
+  logic [SLOT_BITS:0]    read_ptr_plus;
+  logic [SLOT_BITS:0]    written_ptr;
+  logic                  written_valid;
+  logic                  written_head;
+  logic                  written_behind;
 
   assign write_ptr_next = write_ptr + (SLOT_BITS + 1)'(write);
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      read_ptr  <= '0;
-      write_ptr <= '0;
+      read_ptr      <= '0;
+      read_ptr_plus <= (SLOT_BITS + 1)'(1);
+      behind_select <= NUM_SLOTS'(2);
+      write_ptr     <= '0;
     end else begin
       write_ptr <= write_ptr_next;
       if (read) begin
-        read_ptr <= read_ptr + 1'b1;
+        read_ptr      <= read_ptr_plus;
+        read_ptr_plus <= read_ptr_plus + 1'b1;
+        behind_select <= {behind_select[NUM_SLOTS-2:0], behind_select[NUM_SLOTS-1]};
       end
+    end
+  end
+
+  // Write register
+  // A write reaches its entry one cycle late, so the fill loop ends at this
+  // register and not at the 64 entries. The push logic never reads an entry
+  // in the cycle after its write, and the entry behind the head is bypassed.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      written       <= '0;
+      written_ptr   <= '0;
+      written_valid <= 1'b0;
+    end else begin
+      written       <= {write_slot, write_bucket, write_regs, write_count};
+      written_ptr   <= write_ptr;
+      written_valid <= write;
     end
   end
 
@@ -44,19 +73,43 @@ module alloc_ready_fifo
     spill_bank #(.WIDTH(ENTRY_BITS)) u_entry (
       .clk     (clk),
       .scan_en (scan_en),
-      .load    (write & (write_ptr[SLOT_BITS-1:0] == SLOT_BITS'(i))),
-      .d       ({write_slot, write_bucket, write_regs, write_count}),
+      .load    (written_valid & (written_ptr[SLOT_BITS-1:0] == SLOT_BITS'(i))),
+      .d       (written),
       .q       (entry[i])
     );
   end
 
-  assign {head_slot, head_bucket, head_regs, head_count} = entry[read_ptr[SLOT_BITS-1:0]];
+  // Head prefetch
+  // The head entry has its own register, so a read never waits on the
+  // 64:1 entry mux.
+  always_comb begin
+    behind = '0;
+    for (int i = 0; i < NUM_SLOTS; i++) begin
+      behind = behind | ({ENTRY_BITS{behind_select[i]}} & entry[i]);
+    end
+  end
+
+  assign written_head   = written_valid & (written_ptr == read_ptr);
+  assign written_behind = written_valid & (written_ptr == read_ptr_plus);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      head <= '0;
+    end else if (read) begin
+      head <= written_behind ? written : behind;
+    end else if (written_head) begin
+      head <= written;
+    end
+  end
+
+  assign {head_slot, head_bucket, head_regs, head_count} = head;
 
   // Every slot is in the list at most once, so it never overflows
   always_comb begin
     if (!rst) begin
       assert (!(write && (write_ptr - read_ptr) == (SLOT_BITS + 1)'(NUM_SLOTS)));
       assert (!(read && write_ptr == read_ptr));
+      assert (!(read && written_head));
     end
   end
 

@@ -222,7 +222,16 @@ module allocator
   end
 
   // One bucket per cycle completes or opens a slot
-  assign active = event_bucket & ~(event_bucket - 1'b1);
+  // Each bucket tests the lower buckets directly, because a subtract here
+  // maps to a borrow chain on the fill loop.
+  always_comb begin
+    for (int b = 0; b < NUM_BUCKETS; b++) begin
+      active[b] = event_bucket[b];
+      for (int lower = 0; lower < b; lower++) begin
+        active[b] = active[b] & ~event_bucket[lower];
+      end
+    end
+  end
 
   logic                   act_any;
   logic                   act_complete;

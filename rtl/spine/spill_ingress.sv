@@ -399,14 +399,23 @@ module spill_ingress
 
   assign spill_drive = pass_start | pass_odd;
 
+  // The data select comes straight from the reload ready flop rather than
+  // from the pass logic, to keep the 1024 selects off the pass timing path.
+  // Ready is never high while a pass drives the register.
   for (genvar q = 0; q < NUM_PARTITIONS; q++) begin : g_drive
     spill_bank #(.WIDTH(QUARTER)) u_bank (
       .clk     (clk),
       .scan_en (scan_en),
       .load    (spill_drive | (rl_accept & (rl_part == 2'(q)))),
-      .d       (spill_drive ? st_data[q*QUARTER +: QUARTER] : reload_beat_data),
+      .d       (reload_beat_ready ? reload_beat_data : st_data[q*QUARTER +: QUARTER]),
       .q       (dr_data[q*QUARTER +: QUARTER])
     );
+  end
+
+  always_comb begin
+    if (!rst) begin
+      assert (!(reload_beat_ready && spill_drive));
+    end
   end
 
   assign part_spill_data = dr_data;
