@@ -111,8 +111,8 @@ module repack_tb;
 
   logic           scan_en;
   logic           test_mode;
-  logic [112:0]   scan_in;
-  wire  [112:0]   scan_out;
+  logic [SCAN_CHAINS-1:0] scan_in;
+  wire  [SCAN_CHAINS-1:0] scan_out;
 
   repack dut (
     .clk            (clk),
@@ -376,7 +376,8 @@ module repack_tb;
   // During a reset the bench offers transfers on every input once the
   // synchronizer has acted, to show that no port takes one.
   wire  main_reset_offer = main_reset_active && main_reset_edges >= RESET_GRACE;
-  wire  ring_reset_offer = ring_reset_active && ring_reset_edges >= RING_GRACE;
+  int   ring_offer_edges;
+  wire  ring_reset_offer = ring_reset_active && ring_reset_edges >= RING_GRACE && ring_reset_edges < ring_offer_edges;
 
   // ==========================================================================
   // Scoreboard
@@ -516,6 +517,7 @@ module repack_tb;
         if (sm_beat == int'(warp_regs[warps_offered])) begin
           warp_last_cycle[warps_offered] = cycle;
           scoreboard_push(warps_offered);
+          victim_note_accept(warps_offered);
           warps_accepted = warps_accepted + 1;
           warps_offered  = warps_offered + 1;
           sm_beat        = 0;
@@ -787,6 +789,7 @@ module repack_tb;
           l1_writes         = l1_writes + 1;
           mark_paged(ovf_req_data, int'(ovf_req_addr[4:0]) / 4);
           if (ovf_req_addr[4:0] == 5'd0) begin
+            victim_note_page(ovf_req_data[31:0]);
             pages_written = pages_written + 1;
             if (pages_written - pages_read > pages_held_peak) begin
               pages_held_peak = pages_written - pages_read;
@@ -830,6 +833,72 @@ module repack_tb;
       l1_req_ready <= pick(rand_l1(), 0, 99) < l1_ready_percent;
     end
   end
+
+  // ==========================================================================
+  // Eviction order monitor
+  // ==========================================================================
+  // While victim_watch is set the refills are held and every partial slot
+  // holds single-thread warps, so the slots open in the order their warps
+  // are taken and each page must come from the oldest of them.
+  logic victim_watch;
+  int   open_order   [0:63];
+  int   open_head;
+  int   open_tail;
+  logic open_partial [0:63];
+  int   bucket_pages [0:63];
+
+  task automatic victim_clear();
+    open_head = 0;
+    open_tail = 0;
+    for (int b = 0; b < buckets_all; b++) begin
+      open_partial[b] = 1'b0;
+      bucket_pages[b] = 0;
+    end
+  endtask
+
+  task automatic victim_note_accept(input int warp);
+    int b;
+    if (!victim_watch || count_ones(warp_mask[warp]) == lanes) begin
+      return;
+    end
+    for (int lane = 0; lane < lanes; lane++) begin
+      b = key_bucket(warp_key[warp][6*lane +: 6]);
+      if (warp_mask[warp][lane] && !open_partial[b]) begin
+        open_partial[b]            = 1'b1;
+        open_order[open_tail % 64] = b;
+        open_tail                  = open_tail + 1;
+      end
+    end
+  endtask
+
+  // Position 0 of a page always holds a thread, and its first word names it
+  task automatic victim_note_page(input logic [31:0] word);
+    int warp;
+    int lane;
+    int b;
+    int oldest;
+    if (!victim_watch) begin
+      return;
+    end
+    warp = int'(word[31:18]);
+    lane = int'(word[17:13]);
+    if (warp >= warps_created || thread_word(warp, lane, 0) != word) begin
+      fail($sformatf("page starts with %s, which is no spilled thread", describe(word)));
+      return;
+    end
+    b               = key_bucket(warp_key[warp][6*lane +: 6]);
+    bucket_pages[b] = bucket_pages[b] + 1;
+    if (open_head == open_tail) begin
+      fail($sformatf("page of bucket %0d written with no partial slot open", b));
+      return;
+    end
+    oldest               = open_order[open_head % 64];
+    open_head            = open_head + 1;
+    open_partial[oldest] = 1'b0;
+    if (b != oldest) begin
+      fail($sformatf("page of bucket %0d written, the oldest partial slot is bucket %0d", b, oldest));
+    end
+  endtask
 
   // ==========================================================================
   // Reset and four-state monitors
@@ -1341,6 +1410,23 @@ module repack_tb;
     join
   endtask
 
+  // With test_mode high the synchronizer is bypassed and ring_rst_n acts
+  // from the pin, so the flits offered meanwhile must get no reply. The
+  // flits stop two cycles before the release, because the bypass shortens
+  // the reset by the synchronizer delay.
+  task automatic ring_reset_bypass();
+    @(negedge ring_clk);
+    test_mode        = 1'b1;
+    ring_offer_edges = 14;
+    ring_reset_assert();
+    repeat (16) @(posedge ring_clk);
+    ring_reset_release();
+    repeat (3) @(posedge ring_clk);
+    test_mode        = 1'b0;
+    ring_offer_edges = 1 << 30;
+    ring_drive_now   = 1'b0;
+  endtask
+
   task automatic check_reset_values();
     ring_expect(REG_CONTROL, 16'h0001, 16'h0001);
     ring_expect(REG_PAGE_BASE, 16'h3fff, 16'h0000);
@@ -1549,6 +1635,70 @@ module repack_tb;
     wait_spill_idle(30000);
   endtask
 
+  // One single-thread warp of a new bucket, then time for the page it forces
+  task automatic victim_open(input int bucket, input int delay);
+    int pages;
+    int waited;
+    pages = pages_written;
+    wait_cycles(delay);
+    add_warp(1, 32'h1, bucket_keys(bucket));
+    wait_spill_idle(2000);
+    waited = 0;
+    while (pages_written == pages && waited < 100) begin
+      @(posedge clk);
+      waited = waited + 1;
+    end
+  endtask
+
+  // Partial slots of buckets 1, 7, 5 and 3 open in that order, and complete
+  // slots of bucket 0 take the rest while refills are held. New buckets then
+  // evict them oldest first. Bucket 1 is reopened over its page and evicted
+  // again, and its second page is reloaded with no other reload in between,
+  // so a stale chain head of bucket 1 shows in its data. The step runs twice
+  // with the new buckets one cycle apart, so each choice is made in either
+  // cycle phase.
+  task automatic victim_order(input int delay);
+    int fresh [0:11];
+    int next;
+    int reads_before;
+
+    fresh = '{9, 10, 11, 12, 13, 14, 15, 2, 4, 6, 8, 0};
+    set_traffic(0, 100, 100, 2, 10, 0);
+    sink_low_until = cycle + WATCHDOG_CYCLES;
+    reads_before   = pages_read;
+    victim_clear();
+    victim_watch = 1'b1;
+    add_warp(1, 32'h1, bucket_keys(1));
+    add_warp(1, 32'h1, bucket_keys(7));
+    add_warp(1, 32'h1, bucket_keys(5));
+    add_warp(1, 32'h1, bucket_keys(3));
+    for (int warp = 0; warp < NUM_SLOTS - 4; warp++) begin
+      add_warp(1, '1, bucket_keys(0));
+    end
+    wait_spill_idle(5000);
+
+    next = 0;
+    while (bucket_pages[1] == 0 && next < 4) begin
+      victim_open(fresh[next], delay);
+      next = next + 1;
+    end
+    require(bucket_pages[1] == 1, "bucket 1 evicted first");
+
+    victim_open(1, delay);
+    while (bucket_pages[1] == 1 && next < 12) begin
+      victim_open(fresh[next], delay);
+      next = next + 1;
+    end
+    require(bucket_pages[3] == 1 && bucket_pages[5] == 1 && bucket_pages[7] == 1, "buckets 7, 5 and 3 evicted");
+    require(bucket_pages[1] == 2, "bucket 1 evicted after its reload");
+
+    victim_open(1, delay);
+    wait_cycles(100);
+    victim_watch = 1'b0;
+    require(pages_read - reads_before == 2, "both pages of bucket 1 reloaded");
+    drain_now();
+  endtask
+
   // Each case starts from empty buckets, as the reference model does. The
   // refill stream of a case can look the same with or without its
   // evictions, so the pages that the model writes are counted as well.
@@ -1575,6 +1725,8 @@ module repack_tb;
         set_register(REG_PAGE_LIMIT, 16'(NUM_PAGES));
       end
     end
+    victim_order(0);
+    victim_order(1);
     eviction_traffic(60);
     wait_cycles(100);
     require(pages_written >= 4, "pages written");
@@ -1833,6 +1985,8 @@ module repack_tb;
         add_rotating_warps(4, 8);
       end
     end
+    ring_reset_bypass();
+    ring_expect(REG_PAGE_BASE, 16'h3fff, old_base);
     ring_expect(REG_PAGE_LIMIT, 16'hffff, 16'd100);
     ring_expect(REG_CONTROL, 16'h0001, 16'h0001);
     wait_spill_idle(20000);
@@ -1935,6 +2089,8 @@ module repack_tb;
     flits_forwarded    = 0;
     ring_reply_cycles  = 20;
     case_active        = 1'b0;
+    victim_watch       = 1'b0;
+    ring_offer_edges   = 1 << 30;
     main_settled       = 0;
     ring_settled       = 0;
     scan_en            = 1'b0;
