@@ -13,26 +13,29 @@ logic along the west edge that faces the spine, where all 1,425 signal pins sit.
 
 ## Status
 
-The design is not signed off. The RTL, testbench and specification are complete at full size, the partition is
-placed on its designed floorplan, and the top level is being brought through placement. The table compares the
-specification's targets with what has been measured so far; each figure names the run that made it.
+The design is not signed off. The RTL, testbench and specification are complete at full size with
+`NUM_BUCKETS` = 16, the partition is placed on its designed floorplan within its timing target, and the top level
+is placed but misses its clock by a wide margin in the spine's allocator. The table compares the specification's
+targets with what has been measured so far; each figure names the run or commit that made it.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Clock, partition placed (SS, 5% OCV, 30 ps) | WNS >= about -45 ps at placement | +18.8 ps, TNS 0 | runs/01, commit 7493598 |
-| Spill throughput, 8-register warps | 8 cycles per warp | 8.00 | bench workload |
+| Partition clock at placement (SS, 5% OCV, 30 ps) | WNS >= about -45 ps | +16.4 ps, TNS 0 | run 04 (runs/), commit b4bf83d |
+| Top clock at placement (SS, 5% OCV, 30 ps) | WNS >= about -45 ps | -675 ps (miss) | run 03 (runs/); RTL fixes followed |
+| Spill throughput, 8-register warps | 8 cycles per warp | 8.00 | bench workload, commit of this README |
 | Refill throughput, 8-register warps | 8 cycles per warp | 8.00 | bench workload |
 | Refill latency, grant to first beat | 7 cycles | 6 | bench workload |
-| Testbench runs | all pass | 12 of 12 | bench, NUM_BUCKETS 16 |
-| Partition cells | about 24,000 | 27,736 synthesized | runs/02 |
-| Spine cells (sign-off size limit 48,000 logic cells) | 16,000 planned | 70,392 logic cells | runs/02 and the rank rework |
-| Partition utilization | 50% | 46.4% (cells and SRAMs) | runs/01 |
-| Partition aspect | about 1.5:1 | 1.49:1 (120.96 x 180.36 um) | runs/01 |
-| SLVT share | at most 28% | 0% (partition) | runs/01 |
-| Scan chains | at most 300 flops | partition 16 x about 241; spine 64 for 16,769 flops | runs/02 |
+| Testbench runs | all pass | 12 of 12 | bench |
+| Mutants caught, all modules and control logic | 26 of 30 and 14 of 20 | top 25 of 30 and 17 of 20 (miss), partition 21 of 30 (miss) | signoff mutants |
+| Partition cells | about 24,000 | 27,736 synthesized, 28,834 placed | runs 02 and 04 |
+| Spine logic cells | sign-off limit 48,000 | 70,392 (miss) | run 02 and the rank rework |
+| Partition utilization | 50% | 46.3% (cells and SRAMs) | run 04 |
+| Partition aspect | about 1.5:1 | 1.49:1 (120.96 x 180.36 um) | run 01 |
+| SLVT share | at most 28% | 0% (partition and top) | runs 03 and 04 |
+| Scan chains | at most 300 flops | partition 16 x 241; spine 64 chains for 16,769 flops | run 02, check-floorplan |
 | Insertion delay, skew, IR drop, DRC, LVS | see doc/plan.rst | not yet measured (no clock tree or routing yet) | |
 
-Open items are listed in `signoff/pending` (sign-off) and `tb/pending` (testbench).
+Open items are listed in `signoff/pending`.
 
 ## Layout of the repository
 
