@@ -8,12 +8,14 @@ synth = "build/repack/results/asap7/repack/base/1_2_yosys.v"
 odb   = "build/repack/results/asap7/repack/base/6_final.odb"
 gds   = "build/repack/results/asap7/repack/base/6_final.gds"
 
-# Hardened partition, four placements of one master
+# Hardened partition, four placements of one master. Its abstract and timing
+# views are written from its placed database by the top's flow (repack-views),
+# one corner per session; the routed views replace them once it is routed.
 [[macro]]
 name = "lane_partition"
-lef  = "build/lane_partition/results/asap7/lane_partition/base/lane_partition.lef"
+lef  = "build/repack/views/lane_partition.lef"
 gds  = "build/lane_partition/results/asap7/lane_partition/base/6_final.gds"
-lib  = { slow = "build/lane_partition/results/asap7/lane_partition/base/lane_partition_slow.lib", typical = "build/lane_partition/results/asap7/lane_partition/base/lane_partition_typ.lib", fast = "build/lane_partition/results/asap7/lane_partition/base/lane_partition_fast.lib" }
+lib  = { slow = "build/repack/views/lane_partition_slow.lib", typical = "build/repack/views/lane_partition_typical.lib", fast = "build/repack/views/lane_partition_fast.lib" }
 
 [[macro]]
 name  = "fakeram_256x64"

@@ -76,3 +76,10 @@ export HOLD_SLACK_MARGIN  = 10
 export SETUP_SLACK_MARGIN = 0
 
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/global_connect.tcl
+
+# ----------------------------------------------------------------------------
+# Views
+# ----------------------------------------------------------------------------
+# The top reads a typical timing view of the partition beside the slow and
+# fast ones; it is written in a session of its own like them.
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)

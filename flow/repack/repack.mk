@@ -34,6 +34,7 @@ REPACK_REPORTS = $(REPACK_BUILD)/reports/asap7/repack/base
 
 REPACK_VIEW_FILES = $(REPACK_VIEWS)/lane_partition.lef \
                     $(REPACK_VIEWS)/lane_partition_slow.lib \
+                    $(REPACK_VIEWS)/lane_partition_typical.lib \
                     $(REPACK_VIEWS)/lane_partition_fast.lib
 
 repack-views: $(REPACK_VIEW_FILES)
