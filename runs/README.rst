@@ -13,6 +13,7 @@ Run  Level           Stage reached          WNS (ps)  TNS (ps)    Hold (ps)  Ove
 02   both            synthesis (counts)     \-        \-          \-         \-        \-     \-
 03   repack          detailed placement     -675      -5,252,000  +1.0       \-        \-     19,512
 04   lane_partition  detailed placement     +16.4     0           -12.3      \-        \-     3,881
+05   repack          detailed placement     -486      -562,735    +2.3       \-        \-     15,000
 ===  ==============  =====================  ========  ==========  =========  ========  =====  ==========
 
 Run 04 repeats run 01 with ``scan_en`` held low by case analysis in function mode (commit b4bf83d);

@@ -21,7 +21,7 @@ targets with what has been measured so far; each figure names the run or commit 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Partition clock at placement (SS, 5% OCV, 30 ps) | WNS >= about -45 ps | +16.4 ps, TNS 0 | run 04 (runs/), commit b4bf83d |
-| Top clock at placement (SS, 5% OCV, 30 ps) | WNS >= about -45 ps | -675 ps (miss) | run 03 (runs/); RTL fixes followed |
+| Top clock at placement (SS, 5% OCV, 30 ps) | WNS >= about -45 ps | -486 ps, TNS -563 ns (miss; -675 ps in run 03) | run 05 (runs/), commit a4b1273 |
 | Spill throughput, 8-register warps | 8 cycles per warp | 8.00 | bench workload, commit of this README |
 | Refill throughput, 8-register warps | 8 cycles per warp | 8.00 | bench workload |
 | Refill latency, grant to first beat | 7 cycles | 6 | bench workload |
@@ -31,7 +31,7 @@ targets with what has been measured so far; each figure names the run or commit 
 | Spine logic cells | sign-off limit 48,000 | 70,392 (miss) | run 02 and the rank rework |
 | Partition utilization | 50% | 46.3% (cells and SRAMs) | run 04 |
 | Partition aspect | about 1.5:1 | 1.49:1 (120.96 x 180.36 um) | run 01 |
-| SLVT share | at most 28% | 0% (partition and top) | runs 03 and 04 |
+| SLVT share | at most 28% | 0% (partition and top) | runs 04 and 05 |
 | Scan chains | at most 300 flops | partition 16 x 241; spine 64 chains for 16,769 flops | run 02, check-floorplan |
 | Insertion delay, skew, IR drop, DRC, LVS | see doc/plan.rst | not yet measured (no clock tree or routing yet) | |
 
