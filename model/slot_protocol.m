@@ -124,7 +124,7 @@ var
   chain        : array [bucket_t] of record valid : boolean; page : page_t; end;
 
 -- ============================================================================
--- Helpers
+-- Functions
 -- ============================================================================
 
 procedure push_write(kind : write_kind_t; s : slot_t; p : pos_t; t : thread_t);

@@ -1269,7 +1269,7 @@ module repack_tb;
   endtask
 
   // ==========================================================================
-  // Register helpers
+  // Register access
   // ==========================================================================
   task automatic note_register_write(input int index, input logic [15:0] value);
     if (index == REG_PAGE_BASE) begin
