@@ -35,7 +35,10 @@ targets with what has been measured so far; each figure names the run or commit 
 | Scan chains | at most 300 flops | partition 16 x 241; spine 64 chains for 16,769 flops | run 02, check-floorplan |
 | Insertion delay, skew, IR drop, DRC, LVS | see doc/plan.rst | not yet measured (no clock tree or routing yet) | |
 
-Open items are listed in `signoff/pending`.
+Open items are listed in `signoff/pending`. The next step on timing is the allocator's A2 stage, which still holds
+the fill and count sum, the wrap compare, the choice of the opening bucket and the lane placement in one cycle
+(run 05). The landing checks (`bash .ci/run`) take about 30 minutes on this machine, half of it in the two mutant
+checks.
 
 ## Layout of the repository
 
