@@ -22,13 +22,29 @@ module alloc_free_list
   logic                 second_valid;
   logic [SLOT_BITS-1:0] pick;
   logic                 pick_valid;
+  logic [NUM_SLOTS-1:0] rest_below;
+  logic [NUM_SLOTS-1:0] pick_onehot;
+
+  // Lowest slot of rest
+  always_comb begin
+    logic [NUM_SLOTS-1:0] prefix;
+    prefix = rest;
+    for (int level = 0; (1 << level) < NUM_SLOTS; level++) begin
+      for (int i = NUM_SLOTS - 1; i >= 0; i--) begin
+        if ((i >> level) % 2 == 1) begin
+          prefix[i] = prefix[i] | prefix[((i >> level) << level) - 1];
+        end
+      end
+    end
+    rest_below = {prefix[NUM_SLOTS-2:0], 1'b0};
+  end
+
+  assign pick_onehot = rest & ~rest_below;
 
   always_comb begin
     pick = '0;
-    for (int i = NUM_SLOTS - 1; i >= 0; i--) begin
-      if (rest[i]) begin
-        pick = SLOT_BITS'(i);
-      end
+    for (int i = 0; i < NUM_SLOTS; i++) begin
+      pick = pick | ({SLOT_BITS{pick_onehot[i]}} & SLOT_BITS'(i));
     end
   end
 
@@ -86,6 +102,23 @@ module alloc_free_list
     end
   end
 
+  // A pick taken into second leaves rest, a displaced slot returns to it
+  logic [NUM_SLOTS-1:0] rest_next;
+  logic [NUM_SLOTS-1:0] second_onehot;
+  logic [NUM_SLOTS-1:0] push_onehot;
+  logic                 clear_pick;
+  logic                 set_second;
+  logic                 set_push;
+
+  assign second_onehot = NUM_SLOTS'(1) << second;
+  assign push_onehot   = NUM_SLOTS'(1) << push_slot;
+  assign clear_pick    = pop & high_kept;
+  assign set_second    = ~pop & second_valid & ~high_kept;
+  assign set_push      = push & ~push_kept;
+  assign rest_next     = (rest & ~({NUM_SLOTS{clear_pick}} & pick_onehot))
+                       | ({NUM_SLOTS{set_second}} & second_onehot)
+                       | ({NUM_SLOTS{set_push}} & push_onehot);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       rest         <= {{(NUM_SLOTS - 2){1'b1}}, 2'b00};
@@ -99,17 +132,13 @@ module alloc_free_list
       nonempty     <= head_valid_next;
       second       <= second_next;
       second_valid <= second_valid_next;
-      free_count   <= free_count + (SLOT_BITS + 1)'(push) - (SLOT_BITS + 1)'(pop);
+      rest         <= rest_next;
 
-      // A pick taken into second leaves rest, a displaced slot returns to it
-      if (pop && high_kept) begin
-        rest[pick] <= 1'b0;
-      end
-      if (!pop && second_valid && !high_kept) begin
-        rest[second] <= 1'b1;
-      end
-      if (push && !push_kept) begin
-        rest[push_slot] <= 1'b1;
+      // Free slot count
+      if (push && !pop) begin
+        free_count <= free_count + 1'b1;
+      end else if (pop && !push) begin
+        free_count <= free_count - 1'b1;
       end
     end
   end

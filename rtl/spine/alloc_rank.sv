@@ -53,7 +53,9 @@ module alloc_rank
 
     always_comb begin
       logic [FILL_BITS-1:0] prefix [NUM_BLOCKS];
-      prefix = block_total;
+      for (int j = 0; j < NUM_BLOCKS; j++) begin
+        prefix[j] = block_total[j];
+      end
       for (int level = 0; (1 << level) < NUM_BLOCKS; level++) begin
         for (int j = NUM_BLOCKS - 1; j >= 0; j--) begin
           if ((j >> level) % 2 == 1) begin

@@ -30,21 +30,27 @@ module alloc_ready_fifo
   logic [ENTRY_BITS-1:0] behind;
   logic [NUM_SLOTS-1:0]  behind_select;
   logic [SLOT_BITS:0]    read_ptr_plus;
+  logic [SLOT_BITS:0]    write_ptr_plus;
   logic [SLOT_BITS:0]    written_ptr;
   logic                  written_valid;
   logic                  written_head;
   logic                  written_behind;
 
-  assign write_ptr_next = write_ptr + (SLOT_BITS + 1)'(write);
+  // Next write pointer from the registered increment
+  assign write_ptr_next = write ? write_ptr_plus : write_ptr;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      read_ptr      <= '0;
-      read_ptr_plus <= (SLOT_BITS + 1)'(1);
-      behind_select <= NUM_SLOTS'(2);
-      write_ptr     <= '0;
+      read_ptr       <= '0;
+      read_ptr_plus  <= (SLOT_BITS + 1)'(1);
+      behind_select  <= NUM_SLOTS'(2);
+      write_ptr      <= '0;
+      write_ptr_plus <= (SLOT_BITS + 1)'(1);
     end else begin
       write_ptr <= write_ptr_next;
+      if (write) begin
+        write_ptr_plus <= write_ptr_plus + 1'b1;
+      end
       if (read) begin
         read_ptr      <= read_ptr_plus;
         read_ptr_plus <= read_ptr_plus + 1'b1;

@@ -105,7 +105,7 @@ module allocator
   logic [NUM_LANES*POS_BITS-1:0]    a1_rank_bits;
   logic [BUCKET_BITS-1:0] a1_bucket  [NUM_LANES];
   logic [POS_BITS-1:0]    a1_rank    [NUM_LANES];
-  logic [FILL_BITS-1:0]   a1_count   [NUM_BUCKETS];
+  logic [NUM_BUCKETS-1:0] a1_left;
   logic [NUM_LANES-1:0]   a1_mask;
   logic [REGS_BITS-1:0]   a1_regs;
   logic [NUM_BUCKETS-1:0] a1_present;
@@ -191,7 +191,7 @@ module allocator
   reload_state_t          reload_state;
   logic                   a2_go;
   logic                   a2_done;
-  logic [SUM_BITS-1:0]    sum [NUM_BUCKETS];
+  logic [SUM_BITS-1:0]    sum        [NUM_BUCKETS];
   logic [NUM_BUCKETS-1:0] sum_below;
   logic [NUM_BUCKETS-1:0] sum_full;
   logic [NUM_BUCKETS-1:0] sum_over;
@@ -207,37 +207,43 @@ module allocator
 
   assign a2_go = a1_valid & (~lane_valid | lane_release);
 
+  // The sum register holds fill + count of each bucket with lanes left in A1.
+  // It is stale once the bucket is resolved, so every flag below is masked.
   for (genvar b = 0; b < NUM_BUCKETS; b++) begin : g_sum
-    assign sum[b]            = fill[b] + SUM_BITS'(a1_count[b]);
     assign sum_below[b]      = ~sum[b][SUM_BITS-1] & (sum[b][SUM_BITS-2:5] == '0);
     assign sum_full[b]       = (sum[b] == FULL);
     assign sum_over[b]       = ~sum[b][SUM_BITS-1] & ~sum_below[b] & ~sum_full[b];
     assign sum_double[b]     = (sum[b] == 2 * FULL);
-    assign need_complete[b]  = open_valid[b] & ~sum_below[b] & ~sum[b][SUM_BITS-1];
-    assign need_open[b]      = sum_over[b];
-    assign event_bucket[b]   = a2_go & (need_complete[b] | need_open[b]) & ~evicting[b];
+    assign need_complete[b]  = a1_left[b] & open_valid[b] & ~sum_below[b] & ~sum[b][SUM_BITS-1];
+    assign need_open[b]      = a1_left[b] & sum_over[b];
+    assign event_bucket[b]   = (need_complete[b] | need_open[b]) & ~evicting[b];
     assign page_ready[b]     = chain_valid[b] & ~claimed[b];
-    assign count_zero[b]     = (a1_count[b] == '0);
-    assign resolve_simple[b] = a2_go & ~count_zero[b] & sum_below[b];
+    assign count_zero[b]     = ~a1_left[b];
+    assign resolve_simple[b] = a1_left[b] & sum_below[b];
   end
 
   // One bucket per cycle completes or opens a slot
-  // Each bucket tests the lower buckets directly, because a subtract here
-  // maps to a borrow chain on the fill loop.
+  // The prefix OR of the lower buckets also serves the done test.
+  logic [NUM_BUCKETS-1:0] event_below;
+
   always_comb begin
-    for (int b = 0; b < NUM_BUCKETS; b++) begin
-      active[b] = event_bucket[b];
-      for (int lower = 0; lower < b; lower++) begin
-        active[b] = active[b] & ~event_bucket[lower];
+    logic [NUM_BUCKETS-1:0] prefix;
+    prefix = event_bucket;
+    for (int level = 0; (1 << level) < NUM_BUCKETS; level++) begin
+      for (int b = NUM_BUCKETS - 1; b >= 0; b--) begin
+        if ((b >> level) % 2 == 1) begin
+          prefix[b] = prefix[b] | prefix[((b >> level) << level) - 1];
+        end
       end
     end
+    event_below = {prefix[NUM_BUCKETS-2:0], 1'b0};
   end
 
-  logic                   act_any;
+  assign active = event_bucket & ~event_below;
+
   logic                   act_complete;
   logic                   act_need_open;
   logic                   act_page;
-  logic                   act_full;
   logic [BUCKET_BITS-1:0] act_index;
   logic [SLOT_BITS-1:0]   act_slot;
   logic [REGS_BITS-1:0]   act_regs;
@@ -263,25 +269,33 @@ module allocator
     end
   end
 
-  assign act_any       = |active;
   assign act_complete  = |(active & need_complete);
   assign act_need_open = |(active & need_open);
   assign act_page      = |(active & page_ready);
-  assign act_full      = |(active & sum_full);
   assign open_now      = act_need_open & free_nonempty;
 
   // A whole warp into a closed bucket fills the new slot at once
   assign open_full     = open_now & ~act_page & |(active & sum_double);
 
+  // Bucket updates use the flags of their own bucket, because active is
+  // one-hot and the OR over all buckets would sit on the fill loop.
+  logic [NUM_BUCKETS-1:0] own_complete;
+  logic [NUM_BUCKETS-1:0] own_open;
+  logic [NUM_BUCKETS-1:0] own_page;
+  logic [NUM_BUCKETS-1:0] open_plain;
+
   for (genvar b = 0; b < NUM_BUCKETS; b++) begin : g_resolved
-    assign resolved[b] = count_zero[b] | resolve_simple[b]
-                       | (active[b] & ((act_complete & sum_full[b]) | (open_now & ~act_page)));
+    assign open_plain[b]   = need_open[b] & ~page_ready[b];
+    assign own_complete[b] = a2_go & active[b] & need_complete[b];
+    assign own_open[b]     = a2_go & active[b] & need_open[b] & free_nonempty;
+    assign own_page[b]     = own_open[b] & page_ready[b];
+    assign resolved[b]     = count_zero[b] | resolve_simple[b]
+                           | (active[b] & ((need_complete[b] & sum_full[b]) | (open_plain[b] & free_nonempty)));
   end
 
   // The done test skips the priority pick, because the warp can only be
   // done with at most one event bucket, and then that bucket is the active one.
   logic [NUM_BUCKETS-1:0] settled;
-  logic [NUM_BUCKETS-1:0] event_twice;
 
   for (genvar b = 0; b < NUM_BUCKETS; b++) begin : g_settled
     assign settled[b] = count_zero[b] | resolve_simple[b]
@@ -289,16 +303,7 @@ module allocator
                                             | (need_open[b] & free_nonempty & ~page_ready[b])));
   end
 
-  always_comb begin
-    event_twice = '0;
-    for (int b = 0; b < NUM_BUCKETS; b++) begin
-      for (int other = 0; other < b; other++) begin
-        event_twice[b] = event_twice[b] | (event_bucket[b] & event_bucket[other]);
-      end
-    end
-  end
-
-  assign a2_done         = a2_go & (&settled) & ~(|event_twice);
+  assign a2_done         = a2_go & (&settled) & ~(|(event_bucket & event_below));
   assign alloc_busy_next = a2_go & ~a2_done;
 
   // ==========================================================================
@@ -342,7 +347,7 @@ module allocator
     logic                   high;
     logic                   in_open;
     logic                   wrapped;
-    logic                   mine;
+    logic                   opener;
 
     for (genvar b = 0; b < NUM_BUCKETS; b++) begin : g_match
       assign match[b] = (a1_bucket[lane] == BUCKET_BITS'(b));
@@ -365,10 +370,13 @@ module allocator
     assign start   = (POS_BITS + 1)'(base) + (POS_BITS + 1)'(a1_rank[lane]);
     assign in_open = start[POS_BITS] ? high : low;
     assign wrapped = start[POS_BITS] ? wrap_high : wrap_low;
-    assign mine    = act_any & (a1_bucket[lane] == act_index);
+
+    // Lane of the bucket that opens a slot without a page. The active vector is
+    // one-hot, so this equals open_now & ~act_page & (bucket == act_index).
+    assign opener  = free_nonempty & (|(match & active & open_plain));
 
     assign place[lane] = a2_go & a1_mask[lane] & ~placed[lane]
-                       & (in_open | (wrapped & mine & open_now & ~act_page));
+                       & (in_open | (wrapped & opener));
     assign place_pos[lane*POS_BITS +: POS_BITS]    = start[POS_BITS-1:0];
     assign place_slot[lane*SLOT_BITS +: SLOT_BITS] = in_open ? slot : free_head;
   end
@@ -417,7 +425,7 @@ module allocator
   alloc_victim u_victim (
     .clk      (clk),
     .rst      (rst),
-    .opened   (open_now ? active : '0),
+    .opened   (own_open),
     .eligible (eligible),
     .victim   (victim)
   );
@@ -682,17 +690,31 @@ module allocator
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      a1_left <= '0;
       for (int b = 0; b < NUM_BUCKETS; b++) begin
-        a1_count[b] <= '0;
+        sum[b] <= FULL;
       end
     end else begin
       for (int b = 0; b < NUM_BUCKETS; b++) begin
         if (first_load) begin
-          a1_count[b] <= rank_count[b*FILL_BITS +: FILL_BITS];
+          a1_left[b] <= (rank_count[b*FILL_BITS +: FILL_BITS] != '0);
+          sum[b]     <= fill[b] + SUM_BITS'(rank_count[b*FILL_BITS +: FILL_BITS]);
         end else if (a2_go && resolved[b]) begin
-          a1_count[b] <= '0;
+          a1_left[b] <= 1'b0;
+        end
+
+        if (own_page[b]) begin
+          sum[b] <= sum[b] + SUM_BITS'(chain_count[b]) - FULL;
         end
       end
+    end
+  end
+
+  // A load takes the fill registers as they stand, so no fill may change in
+  // the same cycle. The ingress holds the next first beat while A2 runs.
+  always_comb begin
+    if (!rst && first_load) begin
+      assert (!a2_go && !drain_queue_write);
     end
   end
 
@@ -711,27 +733,27 @@ module allocator
       reloading  <= '0;
     end else begin
       for (int b = 0; b < NUM_BUCKETS; b++) begin
-        if (resolve_simple[b]) begin
+        if (a2_go && resolve_simple[b]) begin
           fill[b]      <= sum[b];
           open_regs[b] <= regs_max(open_regs[b], a1_regs);
         end
 
-        if (a2_go && active[b] && act_complete) begin
+        if (own_complete[b]) begin
           open_valid[b] <= 1'b0;
           if (sum_full[b]) begin
             fill[b] <= FULL;
           end
         end
 
-        if (a2_go && active[b] && open_now) begin
+        if (own_open[b]) begin
           open_valid[b] <= 1'b1;
           open_slot[b]  <= free_head;
-          if (act_page) begin
+          if (page_ready[b]) begin
             fill[b]      <= fill[b] + SUM_BITS'(chain_count[b]) - FULL;
             open_regs[b] <= regs_max(chain_regs[b], a1_regs);
             claimed[b]   <= 1'b1;
             page_slot[b] <= free_head;
-          end else if (open_full) begin
+          end else if (sum_double[b]) begin
             open_valid[b] <= 1'b0;
             fill[b]       <= FULL;
           end else begin
