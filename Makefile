@@ -1,5 +1,5 @@
 # ============================================================================
-# Makefile : partition build through placement
+# Makefile : partition build from RTL to GDS
 # ============================================================================
 # Each stage reruns when the content of its inputs changes. A stage's stamp is
 # named after a hash of its inputs and of the stage before it, so an edit
@@ -31,7 +31,9 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 # not rerun synthesis.
 CONFIG_SYNTH     := sed -n '1,/^\# Floorplan$$/p' $(CONFIG)
 CONFIG_FLOORPLAN := sed -n '/^\# Floorplan$$/,/^\# Placement$$/p' $(CONFIG)
-CONFIG_PLACE     := sed -n '/^\# Placement$$/,$$p' $(CONFIG)
+CONFIG_PLACE     := sed -n '/^\# Placement$$/,/^\# Clock tree$$/p' $(CONFIG)
+CONFIG_CTS       := sed -n '/^\# Clock tree$$/,/^\# Routing$$/p' $(CONFIG)
+CONFIG_ROUTE     := sed -n '/^\# Routing$$/,/^\# Views$$/p' $(CONFIG)
 
 SYNTH_FILES := rtl/repack_pkg.sv \
                $(sort $(wildcard rtl/common/*.sv)) \
@@ -45,20 +47,30 @@ FLOORPLAN_FILES := flow/$(PARTITION)/floorplan.tcl \
 PLACE_FILES := flow/$(PARTITION)/report_place.tcl \
                flow/global_connect.tcl
 
+CTS_FILES := flow/set_rc.tcl \
+             flow/pre_cts.tcl \
+             flow/scan_stitch.tcl \
+             flow/post_cts.tcl
+
 hash = $(firstword $(shell ($(1)) | sha256sum))
 
 SYNTH_HASH     := $(call hash,echo '$(DONT_USE)'; echo $(SYNTH_FILES); cat $(SYNTH_FILES); $(CONFIG_SYNTH))
 FLOORPLAN_HASH := $(call hash,echo $(SYNTH_HASH); cat $(FLOORPLAN_FILES); $(CONFIG_FLOORPLAN))
 PLACE_HASH     := $(call hash,echo $(FLOORPLAN_HASH); cat $(PLACE_FILES); $(CONFIG_PLACE))
+CTS_HASH       := $(call hash,echo $(PLACE_HASH); cat $(CTS_FILES); $(CONFIG_CTS))
+ROUTE_HASH     := $(call hash,echo $(CTS_HASH); $(CONFIG_ROUTE))
 
 SYNTH_STAMP     := $(STAMPS)/synth.$(SYNTH_HASH)
 FLOORPLAN_STAMP := $(STAMPS)/floorplan.$(FLOORPLAN_HASH)
 PLACE_STAMP     := $(STAMPS)/place.$(PLACE_HASH)
+CTS_STAMP       := $(STAMPS)/cts.$(CTS_HASH)
+ROUTE_STAMP     := $(STAMPS)/route.$(ROUTE_HASH)
+FINAL_STAMP     := $(STAMPS)/final.$(ROUTE_HASH)
 
 # ============================================================================
 # Stages
 # ============================================================================
-.PHONY: synth floorplan place
+.PHONY: synth floorplan place cts route final
 
 synth: $(SYNTH_STAMP)
 
@@ -67,25 +79,47 @@ floorplan: $(FLOORPLAN_STAMP)
 place: $(PLACE_STAMP)
 	@cat $(REPORTS)/place_summary.txt
 
+cts: $(CTS_STAMP)
+
+route: $(ROUTE_STAMP)
+
+final: $(FINAL_STAMP)
+
 # A stage that runs removes its own stamp and every later one first, so that
 # an old stamp can't match again after its database was overwritten.
 $(SYNTH_STAMP):
 	mkdir -p $(STAMPS)
-	rm -f $(STAMPS)/synth.* $(STAMPS)/floorplan.* $(STAMPS)/place.*
+	rm -f $(STAMPS)/*
 	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
 	touch $@
 
 $(FLOORPLAN_STAMP): $(SYNTH_STAMP)
-	rm -f $(STAMPS)/floorplan.* $(STAMPS)/place.*
+	rm -f $(STAMPS)/floorplan.* $(STAMPS)/place.* $(STAMPS)/cts.* $(STAMPS)/route.* $(STAMPS)/final.*
 	$(ORFS) do-floorplan
 	touch $@
 
 $(PLACE_STAMP): $(FLOORPLAN_STAMP)
-	rm -f $(STAMPS)/place.*
+	rm -f $(STAMPS)/place.* $(STAMPS)/cts.* $(STAMPS)/route.* $(STAMPS)/final.*
 	$(ORFS) do-place
 	rm -f $(REPORTS)/place_summary.txt
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/$(PARTITION)/report_place.tcl RUN_LOG_NAME_STEM=report_place
 	test -s $(REPORTS)/place_summary.txt
+	touch $@
+
+$(CTS_STAMP): $(PLACE_STAMP)
+	rm -f $(STAMPS)/cts.* $(STAMPS)/route.* $(STAMPS)/final.*
+	$(ORFS) do-cts
+	touch $@
+
+$(ROUTE_STAMP): $(CTS_STAMP)
+	rm -f $(STAMPS)/route.* $(STAMPS)/final.*
+	$(ORFS) do-route
+	touch $@
+
+$(FINAL_STAMP): $(ROUTE_STAMP)
+	rm -f $(STAMPS)/final.*
+	$(ORFS) do-finish
+	$(ORFS) do-gds
 	touch $@
 
 # ============================================================================
@@ -130,6 +164,41 @@ picture:
 	PICTURE_DATABASE=$(abspath $(PICTURE_DATABASE)) \
 	PICTURE_FILE=$(abspath $(PICTURE_FILE)) PICTURE_PIXELS=800 \
 	  openroad -gui -exit -no_init -no_splash -threads 1 flow/layout_picture.tcl
+
+# ============================================================================
+# Scan shift simulation
+# ============================================================================
+# The top loads the partition's own netlist for each partition instance, so
+# the partition chains are shifted through the top ports as well.
+SCAN_STAGE     ?= 6_final
+SCAN_DATABASE  ?= $(LEVEL_RESULTS)/$(SCAN_STAGE).odb
+SCAN_PARTITION ?= $(PARTITION_RESULTS)/$(PARTITION_STAGE).odb
+SCAN_MACROS     = $(if $(filter repack,$(LEVEL)),--macro lane_partition=$(SCAN_PARTITION))
+
+.PHONY: scan-shift
+
+scan-shift:
+	python3 flow/scan_shift.py --work $(LEVEL_BUILD)/scan_shift $(SCAN_MACROS) $(SCAN_DATABASE)
+
+# ============================================================================
+# Four-state reset check and RTL coverage
+# ============================================================================
+# Icarus fires the always_comb asserts on zero-delay glitches, so the
+# four-state run is built without assertions. Verilator runs them in the bench.
+XCHECK_BUILD ?= build/xcheck
+
+.PHONY: xcheck coverage
+
+xcheck:
+	mkdir -p $(XCHECK_BUILD)
+	iverilog -g2012 -gno-assertions -s xcheck_tb -o $(XCHECK_BUILD)/xcheck.vvp \
+	  rtl/repack_pkg.sv rtl/common/*.sv rtl/partition/*.sv rtl/spine/*.sv rtl/repack.sv sim/*.sv \
+	  > $(XCHECK_BUILD)/compile.log 2>&1 || (cat $(XCHECK_BUILD)/compile.log; false)
+	vvp -n $(XCHECK_BUILD)/xcheck.vvp | tee $(XCHECK_BUILD)/xcheck.log
+	grep -q '^XCHECK PASS' $(XCHECK_BUILD)/xcheck.log
+
+coverage:
+	COVERAGE_JOBS=$(NUM_CORES) tb/coverage.sh
 
 # ============================================================================
 # Protocol models and directed cases

@@ -300,8 +300,14 @@ total         129
 
 A chain holds at most 300 flops, never mixes clocks and never ends on the first stage of a synchronizer. The 64
 spine chains hold up to 19,200 flops. The spine has 16,769 at 16 buckets, about 262 a chain, since the 48 chains
-of the first plan (14,400 flops) could not hold them. The chains are stitched after placement. Until then each scan flop takes its own output on
-its scan input, and the RTL ties ``scan_out`` to 0.
+of the first plan (14,400 flops) could not hold them.
+
+The RTL ties ``scan_out`` to 0. The flow swaps every flop for its scan twin after the floorplan, with each scan
+flop taking its own output on its scan input, and stitches the chains after global placement. The flops of
+each clock are ordered along horizontal bands 8 um high, left to right and right to left in turn, and the order
+is cut into equal chains, so that a chain covers one compact area. A chain that would end on the first stage of
+a synchronizer ends one flop earlier. The scan flop (SDFH) drives only its inverted output, so every chain
+inverts at each stage.
 
 6 Floorplan
 ===========
@@ -344,7 +350,9 @@ positions. The shared command pins sit between the second and third bands, with 
 
 Every partition port runs from a spine flop to a partition flop. Of the 879 ps left of the period after the setup
 uncertainty, the spine takes 600 ps for its clock to output and the wire, and the partition keeps 279 ps for its
-pin buffer, its edge wire and setup.
+pin buffer, its edge wire and setup. ``spill_valid`` is the exception. It also enables the clock gate of the
+partition's input register, which is clocked ahead of the flops by the tree below it, so the spine delivers it
+within 450 ps.
 
 6.2 Top level
 -------------
@@ -454,6 +462,14 @@ skew between any two sinks of ``clk``                   100 ps
 
 The top's own sinks are balanced to the partition flops. The 33 SRAM clock pins (25 fF each) get leaf buffers
 of their own.
+
+The tree is built on LVT buffers (BUFx4 to BUFx16f) in clusters of up to 40 sinks within 150 um, with its
+wires estimated on M5. The RTL's clock gates (ICGx1) are resized to ICGx5 before the tree is built, because
+below the small gate the tree builder needs two buffer levels for a 64-bit bank, which puts the gated flops
+about 100 ps behind the others. The SRAM clock pins are held out of the tree builder, which would otherwise put
+them on a macro tree of their own well ahead of the flops. Each then gets a twin of the nearest tree buffer that
+drives clock gates, fed from that buffer's input. The SRAM's write data and address come from gated registers,
+so the SRAM is clocked slightly ahead of them and its input hold is met without delay cells.
 
 6.6 Power grid and IR drop
 --------------------------

@@ -28,10 +28,18 @@ name = "shift"
 sdc  = ["flow/sdc/lane_partition.sdc"]
 
 # Port budgets of the partition. Every port runs from a spine register to a
-# partition register or back. Of the 879 ps left after uncertainty, the spine
+# partition register or back. spill_valid also enables the input bank's clock
+# gate, which is clocked about 150 ps ahead of the flops, so it gets 450 ps. Of the 879 ps left after uncertainty, the spine
 # takes 600 ps (clock to output and up to about 400 um of repeated wire to the
 # far partition or back to the south strip) and the partition keeps 279 ps for
 # its pin buffer, edge wire and setup.
+[[timing.port]]
+name      = ["spill_valid*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.450]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 4.0
+
 [[timing.port]]
 name      = ["rst", "spill_*", "read_*", "refill_*"]
 modes     = ["func"]

@@ -9,13 +9,17 @@ odb   = "build/repack/results/asap7/repack/base/6_final.odb"
 gds   = "build/repack/results/asap7/repack/base/6_final.gds"
 
 # Hardened partition, four placements of one master. Its abstract and timing
-# views are written from its placed database by the top's flow (repack-views),
-# one corner per session; the routed views replace them once it is routed.
+# views are written by the top's flow (repack-views), one corner per session,
+# from the partition's database of the stage named here: 6_final for sign-off,
+# 3_place for the early checks (-D partition_stage=3_place).
+[vars]
+partition_stage = "6_final"
+
 [[macro]]
 name = "lane_partition"
-lef  = "build/repack/views/lane_partition.lef"
+lef  = "build/repack/views/$partition_stage/lane_partition.lef"
 gds  = "build/lane_partition/results/asap7/lane_partition/base/6_final.gds"
-lib  = { slow = "build/repack/views/lane_partition_slow.lib", typical = "build/repack/views/lane_partition_typical.lib", fast = "build/repack/views/lane_partition_fast.lib" }
+lib  = { slow = "build/repack/views/$partition_stage/lane_partition_slow.lib", typical = "build/repack/views/$partition_stage/lane_partition_typical.lib", fast = "build/repack/views/$partition_stage/lane_partition_fast.lib" }
 
 [[macro]]
 name  = "fakeram_256x64"

@@ -41,8 +41,9 @@ export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) \
                          $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib \
                          $(PARTITION_VIEWS)/lane_partition_fast.lib
 
-# LVT first, so flops and clock buffers are LVT. The fill loop may need SLVT.
-export ASAP7_USE_VT ?= LVT RVT
+# LVT first, so flops and clock buffers are LVT. SLVT serves the paths that
+# LVT leaves short, within the 28% share that the specification allows.
+export ASAP7_USE_VT ?= LVT RVT SLVT
 
 export ABC_CLOCK_PERIOD_IN_PS = 909
 
@@ -97,3 +98,37 @@ export SETUP_SLACK_MARGIN = 0
 # partition, up to 60 um from a row. The legalizer's stock reach (500 sites
 # by 100 rows, about 27 um) is raised to 120 by 60 um.
 export DETAIL_PLACEMENT_ARGS = -max_displacement {120 60}
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+export SET_RC_TCL = $(PROJECT_DIR)/flow/set_rc.tcl
+
+# As in the partition: LVT buffers, clusters of up to 40 sinks within 150 um,
+# buffers 100 um apart and clock gates resized before the tree is built
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+                  -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
+                  -sink_clustering_size 40 -sink_clustering_max_diameter 150 \
+                  -distance_between_buffers 100
+export CLOCK_GATE_CELL = ICGx5_ASAP7_75t_L
+
+# Timing is repaired in post_cts.tcl, after the link SRAM is joined to the
+# tree and the SDC is read again with the tree in place
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(PROJECT_DIR)/flow/pre_cts.tcl
+export POST_CTS_TCL           = $(PROJECT_DIR)/flow/post_cts.tcl
+export PROJECT_SDC_FILE       = $(SDC_FILE)
+
+# Scan chains are stitched in post_cts.tcl, leaf by leaf of the tree in bands
+# of 8 um: 64 on clk and one on ring_clk. The partitions' chains reach their
+# ports in the RTL.
+export SCAN_STITCH_TCL  = $(PROJECT_DIR)/flow/scan_stitch.tcl
+export SCAN_CHAIN_SPEC  = clk 64 64 ring_clk 128 1
+export SCAN_BAND_UM     = 8
+export SCAN_CHAIN_LIMIT = 300
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5

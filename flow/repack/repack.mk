@@ -1,11 +1,15 @@
 # ============================================================================
-# repack.mk : top level targets through placement
+# repack.mk : top level targets from RTL to GDS
 # ============================================================================
+# As for the partition, each stage reruns when the content of its inputs
+# changes: its stamp is named after a hash of them and of the stage before.
+
 REPACK_DIR     := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 REPACK_PROJECT := $(abspath $(REPACK_DIR)/../..)
 
 REPACK_BUILD      ?= $(REPACK_PROJECT)/build/repack
-REPACK_VIEWS      ?= $(REPACK_BUILD)/views
+PARTITION_STAGE   ?= 4_cts
+REPACK_VIEWS      ?= $(REPACK_BUILD)/views/$(PARTITION_STAGE)
 REPACK_CORES      ?= 4
 PARTITION_RESULTS ?= $(REPACK_PROJECT)/build/lane_partition/results/asap7/lane_partition/base
 
@@ -20,61 +24,145 @@ REPACK_ORFS = $(MAKE) -C $(FLOW_HOME) --no-print-directory \
 
 REPACK_RESULTS = $(REPACK_BUILD)/results/asap7/repack/base
 REPACK_REPORTS = $(REPACK_BUILD)/reports/asap7/repack/base
+REPACK_STAMPS  = $(REPACK_BUILD)/stamps
+REPACK_CONFIG  = $(REPACK_DIR)/config.mk
 
-.PHONY: repack-views repack-synth repack-floorplan repack-place repack-clean
+.PHONY: repack-views repack-synth repack-floorplan repack-place repack-cts repack-route repack-final repack-clean
+
+# ============================================================================
+# Stage inputs
+# ============================================================================
+REPACK_SECTION = sed -n '/^\# $(1)$$/,/^\# $(2)$$/p' $(REPACK_CONFIG)
+REPACK_LAST    = sed -n '/^\# $(1)$$/,$$p' $(REPACK_CONFIG)
+
+REPACK_RTL := rtl/repack_pkg.sv \
+              $(filter-out %/sram_256x64.sv,$(sort $(wildcard rtl/common/*.sv))) \
+              $(sort $(wildcard rtl/spine/*.sv)) \
+              rtl/repack.sv \
+              flow/sdc/repack.sdc
+
+REPACK_FLOORPLAN_FILES := $(REPACK_DIR)/floorplan.tcl $(REPACK_DIR)/pins.tcl $(REPACK_DIR)/pdn.tcl \
+                          flow/lane_partition/scan_swap.tcl
+REPACK_PLACE_FILES     := $(REPACK_DIR)/report_place.tcl
+REPACK_CTS_FILES       := flow/set_rc.tcl flow/pre_cts.tcl flow/scan_stitch.tcl flow/post_cts.tcl
+
+# The views are hashed with the partition database they come from
+REPACK_VIEWS_HASH := $(call hash,echo $(PARTITION_STAGE); \
+  sha256sum $(PARTITION_RESULTS)/$(PARTITION_STAGE).odb 2>/dev/null || echo missing; \
+  cat flow/sdc/lane_partition.sdc $(REPACK_DIR)/strip_tree_path.tcl)
+REPACK_SYNTH_HASH := $(call hash,echo $(REPACK_VIEWS_HASH) '$(REPACK_DONT_USE)' $(REPACK_RTL); \
+  cat $(REPACK_RTL); $(call REPACK_SECTION,Sources and constraints,Floorplan))
+REPACK_FLOORPLAN_HASH := $(call hash,echo $(REPACK_SYNTH_HASH); cat $(REPACK_FLOORPLAN_FILES); \
+  $(call REPACK_SECTION,Floorplan,Placement))
+REPACK_PLACE_HASH := $(call hash,echo $(REPACK_FLOORPLAN_HASH); cat $(REPACK_PLACE_FILES); \
+  $(call REPACK_SECTION,Placement,Clock tree))
+REPACK_CTS_HASH := $(call hash,echo $(REPACK_PLACE_HASH); cat $(REPACK_CTS_FILES); \
+  $(call REPACK_SECTION,Clock tree,Routing))
+REPACK_ROUTE_HASH := $(call hash,echo $(REPACK_CTS_HASH); $(call REPACK_LAST,Routing))
+
+REPACK_VIEWS_STAMP     := $(REPACK_VIEWS)/stamp.$(REPACK_VIEWS_HASH)
+REPACK_SYNTH_STAMP     := $(REPACK_STAMPS)/synth.$(REPACK_SYNTH_HASH)
+REPACK_FLOORPLAN_STAMP := $(REPACK_STAMPS)/floorplan.$(REPACK_FLOORPLAN_HASH)
+REPACK_PLACE_STAMP     := $(REPACK_STAMPS)/place.$(REPACK_PLACE_HASH)
+REPACK_CTS_STAMP       := $(REPACK_STAMPS)/cts.$(REPACK_CTS_HASH)
+REPACK_ROUTE_STAMP     := $(REPACK_STAMPS)/route.$(REPACK_ROUTE_HASH)
+REPACK_FINAL_STAMP     := $(REPACK_STAMPS)/final.$(REPACK_ROUTE_HASH)
 
 # ============================================================================
 # Partition views
 # ============================================================================
-# The abstract and the timing view come from the placed partition, one corner
-# per session, because with both corners loaded the fast view takes the slow
-# clock to output. The SDC drops set_driving_cell, which write_timing_model
-# would otherwise count into every arc. The partition has no clock tree yet,
-# so the clock tree arcs of its clk pin are dropped (strip_tree_path.tcl).
+# The abstract and the timing views come from the partition's database of
+# PARTITION_STAGE, one corner per session, because with both corners loaded
+# the fast view takes the slow clock to output. Sign-off reads the views of
+# 6_final, the top's layout is built on those of 4_cts, so that it can start
+# once the partition's tree is built, and the early checks take 3_place. The
+# SDC drops set_driving_cell, which write_timing_model would otherwise count
+# into every arc. A partition with its tree is read with the tree built, so
+# that its port budgets count from the tree. A placed one has no tree, and the
+# arcs of its unbuffered clock net are dropped (strip_tree_path.tcl).
 
-REPACK_VIEW_FILES = $(REPACK_VIEWS)/lane_partition.lef \
-                    $(REPACK_VIEWS)/lane_partition_slow.lib \
-                    $(REPACK_VIEWS)/lane_partition_typical.lib \
-                    $(REPACK_VIEWS)/lane_partition_fast.lib
+VIEW_RESULTS = $(REPACK_VIEWS)/$(1)/results/asap7/lane_partition/base
 
-repack-views: $(REPACK_VIEW_FILES)
+repack-views: $(REPACK_VIEWS_STAMP)
 
-$(REPACK_VIEWS)/lane_partition_%.lib: $(PARTITION_RESULTS)/3_place.odb \
-    $(REPACK_PROJECT)/flow/sdc/lane_partition.sdc $(REPACK_DIR)/strip_tree_path.tcl
-	rm -rf $(REPACK_VIEWS)/$*
-	mkdir -p $(REPACK_VIEWS)/$*/results/asap7/lane_partition/base
-	cp $(PARTITION_RESULTS)/3_place.odb $(REPACK_VIEWS)/$*/results/asap7/lane_partition/base/
-	grep -v '^ *set_driving_cell' $(REPACK_PROJECT)/flow/sdc/lane_partition.sdc \
-	  > $(REPACK_VIEWS)/$*/results/asap7/lane_partition/base/3_place.sdc
-	$(MAKE) -C $(FLOW_HOME) --no-print-directory \
-	  DESIGN_CONFIG=$(REPACK_PROJECT)/flow/lane_partition/config.mk \
-	  WORK_HOME=$(REPACK_VIEWS)/$* CORNERS=$* ABSTRACT_SOURCE=3_place \
-	  NUM_CORES=$(REPACK_CORES) do-generate_abstract
-	tclsh $(REPACK_DIR)/strip_tree_path.tcl \
-	  $(REPACK_VIEWS)/$*/results/asap7/lane_partition/base/lane_partition_$*.lib $@
-	cp $(REPACK_VIEWS)/$*/results/asap7/lane_partition/base/lane_partition.lef \
-	  $(REPACK_VIEWS)/lane_partition_$*.lef
-
-$(REPACK_VIEWS)/lane_partition.lef: $(REPACK_VIEWS)/lane_partition_slow.lib
-	cp $(REPACK_VIEWS)/lane_partition_slow.lef $@
+$(REPACK_VIEWS_STAMP):
+	rm -rf $(REPACK_VIEWS)
+	for corner in slow typical fast; do \
+	  mkdir -p $(call VIEW_RESULTS,$$corner) && \
+	  cp $(PARTITION_RESULTS)/$(PARTITION_STAGE).odb $(call VIEW_RESULTS,$$corner)/ && \
+	  if [ $(PARTITION_STAGE) = 6_final ]; then \
+	    cp $(PARTITION_RESULTS)/6_final.spef $(call VIEW_RESULTS,$$corner)/; fi && \
+	  if [ $(PARTITION_STAGE) != 3_place ]; then \
+	    echo 'set ::clock_tree_built 1' > $(call VIEW_RESULTS,$$corner)/$(PARTITION_STAGE).sdc; fi && \
+	  grep -v '^ *set_driving_cell' $(REPACK_PROJECT)/flow/sdc/lane_partition.sdc \
+	    >> $(call VIEW_RESULTS,$$corner)/$(PARTITION_STAGE).sdc && \
+	  $(MAKE) -C $(FLOW_HOME) --no-print-directory \
+	    DESIGN_CONFIG=$(REPACK_PROJECT)/flow/lane_partition/config.mk \
+	    WORK_HOME=$(REPACK_VIEWS)/$$corner CORNERS=$$corner ABSTRACT_SOURCE=$(PARTITION_STAGE) \
+	    NUM_CORES=$(REPACK_CORES) do-generate_abstract && \
+	  if [ $(PARTITION_STAGE) = 3_place ]; then \
+	    tclsh $(REPACK_DIR)/strip_tree_path.tcl $(call VIEW_RESULTS,$$corner)/lane_partition_$$corner.lib \
+	      $(REPACK_VIEWS)/lane_partition_$$corner.lib; \
+	  else \
+	    cp $(call VIEW_RESULTS,$$corner)/lane_partition_$$corner.lib $(REPACK_VIEWS)/; fi || exit 1; \
+	done
+	cp $(call VIEW_RESULTS,slow)/lane_partition.lef $(REPACK_VIEWS)/lane_partition.lef
+	touch $@
 
 # ============================================================================
-# Synthesis, floorplan and placement
+# Stages
 # ============================================================================
-# ORFS keeps one database per stage under $(REPACK_RESULTS). Each target is
-# one ORFS call, because every call checks the RTL dates again and an RTL
-# edit between calls would rerun synthesis in the middle of a build.
+# ORFS keeps one database per stage under $(REPACK_RESULTS). A stage that runs
+# removes its own stamp and every later one first.
 
-repack-synth: $(REPACK_VIEW_FILES)
-	$(REPACK_ORFS) synth
+repack-synth: $(REPACK_SYNTH_STAMP)
 
-repack-floorplan: $(REPACK_VIEW_FILES)
-	$(REPACK_ORFS) floorplan
+repack-floorplan: $(REPACK_FLOORPLAN_STAMP)
 
-repack-place: $(REPACK_VIEW_FILES)
-	$(REPACK_ORFS) place
-	$(REPACK_ORFS) run RUN_SCRIPT=$(REPACK_DIR)/report_place.tcl RUN_LOG_NAME_STEM=report_place
+repack-place: $(REPACK_PLACE_STAMP)
 	@cat $(REPACK_REPORTS)/place_summary.txt
+
+repack-cts: $(REPACK_CTS_STAMP)
+
+repack-route: $(REPACK_ROUTE_STAMP)
+
+repack-final: $(REPACK_FINAL_STAMP)
+
+$(REPACK_SYNTH_STAMP): $(REPACK_VIEWS_STAMP)
+	mkdir -p $(REPACK_STAMPS)
+	rm -f $(REPACK_STAMPS)/*
+	$(REPACK_ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	touch $@
+
+$(REPACK_FLOORPLAN_STAMP): $(REPACK_SYNTH_STAMP)
+	rm -f $(REPACK_STAMPS)/floorplan.* $(REPACK_STAMPS)/place.* $(REPACK_STAMPS)/cts.* \
+	  $(REPACK_STAMPS)/route.* $(REPACK_STAMPS)/final.*
+	$(REPACK_ORFS) do-floorplan
+	touch $@
+
+$(REPACK_PLACE_STAMP): $(REPACK_FLOORPLAN_STAMP)
+	rm -f $(REPACK_STAMPS)/place.* $(REPACK_STAMPS)/cts.* $(REPACK_STAMPS)/route.* $(REPACK_STAMPS)/final.*
+	$(REPACK_ORFS) do-place
+	rm -f $(REPACK_REPORTS)/place_summary.txt
+	$(REPACK_ORFS) run RUN_SCRIPT=$(REPACK_DIR)/report_place.tcl RUN_LOG_NAME_STEM=report_place
+	test -s $(REPACK_REPORTS)/place_summary.txt
+	touch $@
+
+$(REPACK_CTS_STAMP): $(REPACK_PLACE_STAMP)
+	rm -f $(REPACK_STAMPS)/cts.* $(REPACK_STAMPS)/route.* $(REPACK_STAMPS)/final.*
+	$(REPACK_ORFS) do-cts
+	touch $@
+
+$(REPACK_ROUTE_STAMP): $(REPACK_CTS_STAMP)
+	rm -f $(REPACK_STAMPS)/route.* $(REPACK_STAMPS)/final.*
+	$(REPACK_ORFS) do-route
+	touch $@
+
+$(REPACK_FINAL_STAMP): $(REPACK_ROUTE_STAMP)
+	rm -f $(REPACK_STAMPS)/final.*
+	$(REPACK_ORFS) do-finish
+	$(REPACK_ORFS) do-gds
+	touch $@
 
 repack-clean:
 	rm -rf $(REPACK_BUILD)

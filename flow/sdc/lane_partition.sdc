@@ -63,7 +63,8 @@ set_load 4.0 [all_outputs]
 # partition keeps 279 ps for the pin buffer, its edge wire and setup.
 set outside [at_mean_arrival clk]
 
-set data_inputs [get_ports {rst spill_* read_*}]
+set data_inputs [get_ports {rst spill_data* spill_sel* spill_slot* spill_pair* spill_odd read_*}]
+set gate_inputs [get_ports spill_valid*]
 set data_outputs [get_ports refill_*]
 set scan_inputs [get_ports {scan_en scan_in*}]
 set scan_outputs [get_ports scan_out*]
@@ -71,6 +72,12 @@ set scan_outputs [get_ports scan_out*]
 if {$mode eq "func"} {
   set_input_delay  {*}$outside -max 600 $data_inputs
   set_input_delay  {*}$outside -min 0   $data_inputs
+
+  # spill_valid enables the input bank's clock gate, which is clocked ahead
+  # of the flops by the tree below it (about 150 ps), so the spine delivers
+  # it that much earlier
+  set_input_delay  {*}$outside -max 450 $gate_inputs
+  set_input_delay  {*}$outside -min 0   $gate_inputs
   set_output_delay {*}$outside -max 600 $data_outputs
   set_output_delay {*}$outside -min 0   $data_outputs
 

@@ -1,0 +1,120 @@
+# ============================================================================
+# post_cts.tcl : SRAM leaf buffers, constraints again, timing repair
+# ============================================================================
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ----------------------------------------------------------------------------
+# SRAM leaf buffers
+# ----------------------------------------------------------------------------
+# Each SRAM gets a leaf buffer of its own, a twin of the nearest tree buffer
+# that drives clock gates, fed from that buffer's input. The SRAM's write data
+# and address come from gated registers, whose clocks pass that gate and the
+# buffers below it, so the SRAM is clocked a little ahead of them and its
+# input hold is met without delay cells.
+proc gate_leaves {net} {
+  set leaves {}
+  set nets [list $net]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets current]
+    set drives_gates 0
+    foreach iterm [$current getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set name [[$inst getMaster] getName]
+      if {[string match BUF* $name]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend nets $output
+        }
+      } elseif {[string match ICG* $name]} {
+        set drives_gates 1
+      }
+    }
+    if {$drives_gates} {
+      foreach iterm [$current getITerms] {
+        if {[$iterm isOutputSignal]} {
+          lappend leaves [$iterm getInst]
+        }
+      }
+    }
+  }
+  return $leaves
+}
+
+dict for {name net_name} $::sram_clock_nets {
+  set sram [$block findInst $name]
+  set pin [$sram findITerm clk]
+  lassign [$pin getAvgXY] found pin_x pin_y
+  set root [$block findNet $net_name]
+  if {$root eq "NULL"} {
+    error "post_cts: clock net $net_name of $name is gone"
+  }
+  set leaves [gate_leaves $root]
+  if {[llength $leaves] == 0} {
+    error "post_cts: no leaf buffer below $net_name for $name"
+  }
+
+  set best ""
+  set best_distance 0
+  foreach leaf $leaves {
+    lassign [$leaf getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+
+  set buffer [odb::dbInst_create $block [$best getMaster] "${name}_clock_leaf"]
+  set net [odb::dbNet_create $block "${name}_clock"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [[$best findITerm A] getNet]
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  set box [$sram getBBox]
+  if {$pin_x < ([$box xMin] + [$box xMax]) / 2} {
+    set buffer_x [expr {[$box xMin] - 3 * $dbu}]
+  } else {
+    set buffer_x [expr {[$box xMax] + 3 * $dbu}]
+  }
+  $buffer setLocation $buffer_x $pin_y
+  $buffer setPlacementStatus PLACED
+  puts "post_cts: $name clocked by ${name}_clock_leaf beside [$best getName],\
+ [format %.1f [expr {$best_distance / double($dbu)}]] um away"
+}
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+source $::env(SCAN_STITCH_TCL)
+
+# ----------------------------------------------------------------------------
+# Constraints after the tree
+# ----------------------------------------------------------------------------
+# The port budgets count from the mean clock arrival, so the SDC is read again
+# once the tree exists. scan_en is then left free in the flow, so that hold
+# repair sees the shift paths, which sign-off times in its own mode. Its own
+# setup is left to that mode's 10 ns period. Its net, constant until now, and
+# the new scan nets are buffered here.
+set ::clock_tree_built 1
+read_sdc $::env(PROJECT_SDC_FILE)
+unset_case_analysis [get_ports scan_en]
+set_false_path -setup -from [get_ports scan_en]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_design_helper
+detailed_placement
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min

@@ -1,0 +1,210 @@
+# ============================================================================
+# scan_stitch.tcl : scan chains stitched by placed location
+# ============================================================================
+# Run once the clock tree is built. SCAN_CHAIN_SPEC lists, for each clock
+# port, the first chain index and the number of chains (e.g. "clk 64 64
+# ring_clk 128 1"). Chain n runs from port scan_in[n] to port scan_out[n].
+# SDFH drives only QN, so each flop's QN feeds the next flop's SI and the
+# chain inverts at every stage.
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set band  [expr {int($::env(SCAN_BAND_UM) * $dbu)}]
+set limit $::env(SCAN_CHAIN_LIMIT)
+
+# ----------------------------------------------------------------------------
+# Clock root of each scan flop
+# ----------------------------------------------------------------------------
+# The clock is traced back through clock gates and buffers to its port.
+proc clock_root {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 16} {incr depth} {
+    if {$net eq "NULL"} {
+      return ""
+    }
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL"} {
+      set clock_pin [$inst findITerm A]
+    }
+    if {$clock_pin eq "NULL"} {
+      return ""
+    }
+    set net [$clock_pin getNet]
+  }
+  return ""
+}
+
+set flops_by_clock {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set root [clock_root [$inst findITerm CLK]]
+  if {$root eq ""} {
+    error "scan_stitch: no clock port found for [$inst getName]"
+  }
+  dict lappend flops_by_clock $root $inst
+}
+
+# ----------------------------------------------------------------------------
+# Serpentine order
+# ----------------------------------------------------------------------------
+# Flops are taken leaf by leaf of the clock tree, so that neighbours on a
+# chain share a clock net and their shift paths need no hold repair. Leaves
+# and the flops of a leaf are ordered along horizontal bands, left to right in
+# even bands and right to left in odd ones, and the order is cut into equal
+# pieces.
+proc serpentine_key {x y band} {
+  set row [expr {$y / $band}]
+  if {$row % 2} {
+    set x [expr {-$x}]
+  }
+  return [list $row $x]
+}
+
+proc serpentine_less {a b} {
+  lassign $a row_a x_a
+  lassign $b row_b x_b
+  if {$row_a != $row_b} {
+    return [expr {$row_a < $row_b ? -1 : 1}]
+  }
+  return [expr {$x_a < $x_b ? -1 : ($x_a > $x_b ? 1 : 0)}]
+}
+
+proc first_sync_stage {inst} {
+  return [string match */stage1* [$inst getName]]
+}
+
+# ----------------------------------------------------------------------------
+# Connections
+# ----------------------------------------------------------------------------
+# A port that the RTL tied low loses its tie cell.
+proc port_net {block name} {
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "scan_stitch: no port $name"
+  }
+  return $bterm
+}
+
+proc drop_tie {net} {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[string match TIE* [[$inst getMaster] getName]]} {
+      odb::dbInst_destroy $inst
+    }
+  }
+  if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+    odb::dbNet_destroy $net
+  }
+}
+
+set spec $::env(SCAN_CHAIN_SPEC)
+set chain_report {}
+foreach {clock first count} $spec {
+  if {![dict exists $flops_by_clock $clock]} {
+    error "scan_stitch: no scan flops on clock $clock"
+  }
+  set flops [dict get $flops_by_clock $clock]
+  dict unset flops_by_clock $clock
+
+  set leaves {}
+  foreach inst $flops {
+    dict lappend leaves [[[$inst findITerm CLK] getNet] getName] $inst
+  }
+
+  set keyed_leaves {}
+  dict for {leaf members} $leaves {
+    set sum_x 0
+    set sum_y 0
+    set keyed {}
+    foreach inst $members {
+      lassign [$inst getLocation] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      lappend keyed [list [serpentine_key $x $y $band] $inst]
+    }
+    set size [llength $members]
+    set centre [serpentine_key [expr {$sum_x / $size}] [expr {$sum_y / $size}] $band]
+    lappend keyed_leaves [list $centre [lsort -command serpentine_less -index 0 $keyed]]
+  }
+
+  set ordered {}
+  foreach leaf [lsort -command serpentine_less -index 0 $keyed_leaves] {
+    foreach item [lindex $leaf 1] {
+      lappend ordered [lindex $item 1]
+    }
+  }
+
+  set total [llength $ordered]
+  set length [expr {($total + $count - 1) / $count}]
+  if {$length > $limit} {
+    error "scan_stitch: $total flops on $clock need chains of $length, over $limit"
+  }
+
+  for {set chain 0} {$chain < $count} {incr chain} {
+    set members [lrange $ordered [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]]
+    if {[llength $members] == 0} {
+      error "scan_stitch: chain [expr {$first + $chain}] on $clock is empty"
+    }
+
+    # A chain never ends on the first stage of a synchronizer
+    if {[first_sync_stage [lindex $members end]]} {
+      set members [lreplace $members end-1 end [lindex $members end] [lindex $members end-1]]
+    }
+
+    set index [expr {$first + $chain}]
+    set scan_in [port_net $block "scan_in\[$index\]"]
+    set scan_out [port_net $block "scan_out\[$index\]"]
+
+    set in_net [$scan_in getNet]
+    if {$in_net eq "NULL"} {
+      set in_net [odb::dbNet_create $block "scan_in\[$index\]"]
+      $scan_in connect $in_net
+    }
+
+    set previous $in_net
+    foreach inst $members {
+      set si [$inst findITerm SI]
+      $si disconnect
+      $si connect $previous
+      set previous [[$inst findITerm QN] getNet]
+      if {$previous eq "NULL"} {
+        set previous [odb::dbNet_create $block "[$inst getName]_scan_qn"]
+        [$inst findITerm QN] connect $previous
+      }
+    }
+
+    set old_net [$scan_out getNet]
+    $scan_out disconnect
+    if {$old_net ne "NULL"} {
+      drop_tie $old_net
+    }
+    $scan_out connect $previous
+    lappend chain_report [list $index $clock [llength $members]]
+  }
+}
+
+if {[dict size $flops_by_clock] > 0} {
+  error "scan_stitch: scan flops on clocks without chains: [dict keys $flops_by_clock]"
+}
+
+set lengths {}
+foreach item $chain_report {
+  lappend lengths [lindex $item 2]
+}
+puts "scan_stitch: [llength $chain_report] chains, [tcl::mathop::+ {*}$lengths] flops,\
+ longest [tcl::mathfunc::max {*}$lengths], shortest [tcl::mathfunc::min {*}$lengths]"
