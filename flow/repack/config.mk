@@ -119,6 +119,10 @@ export PRE_CTS_TCL            = $(PROJECT_DIR)/flow/pre_cts.tcl
 export POST_CTS_TCL           = $(PROJECT_DIR)/flow/post_cts.tcl
 export PROJECT_SDC_FILE       = $(SDC_FILE)
 
+# The allocator still misses the clock by far, and repair over every failing
+# endpoint ran for hours without gain, so repair works on the worst 5%
+export TNS_END_PERCENT = 5
+
 # Scan chains are stitched in post_cts.tcl, leaf by leaf of the tree in bands
 # of 8 um: 64 on clk and one on ring_clk. The partitions' chains reach their
 # ports in the RTL.
@@ -132,3 +136,7 @@ export SCAN_CHAIN_LIMIT = 300
 # ----------------------------------------------------------------------------
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# Repair after global routing is skipped while the clock is missed by far,
+# since it then stops detailed routing (DRT-9419)
+export SKIP_INCREMENTAL_REPAIR = 1
