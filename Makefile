@@ -181,6 +181,35 @@ scan-shift:
 	python3 flow/scan_shift.py --work $(LEVEL_BUILD)/scan_shift $(SCAN_MACROS) $(SCAN_DATABASE)
 
 # ============================================================================
+# Flat timing and clock tree check
+# ============================================================================
+# Neither target builds a stage, so CORNER and MODE never reach an ORFS call.
+CORNER      ?= slow
+MODE        ?= func
+TREE_STAGE  ?= 6_final
+TREE_CORNER ?= typical
+PARTITION_FINAL := build/lane_partition/results/asap7/lane_partition/base
+TOP_FINAL       := build/repack/results/asap7/repack/base
+
+.PHONY: flat-sta check-tree
+
+flat-sta:
+	mkdir -p build/flat_sta
+	FLAT_CORNER=$(CORNER) SIGNOFF_MODE=$(MODE) \
+	TOP_NETLIST=$(abspath $(TOP_FINAL)/6_final.v) \
+	PARTITION_NETLIST=$(abspath $(PARTITION_FINAL)/6_final.v) \
+	TOP_SPEF=$(abspath $(TOP_FINAL)/6_final.spef) \
+	PARTITION_SPEF=$(abspath $(PARTITION_FINAL)/6_final.spef) \
+	FLAT_REPORT=$(abspath build/flat_sta/$(CORNER)_$(MODE).rpt) \
+	  sta -no_init -exit flow/flat_sta.tcl
+
+check-tree:
+	TREE_DATABASE=$(abspath $(LEVEL_RESULTS)/$(TREE_STAGE).odb) \
+	TREE_CORNER=$(TREE_CORNER) SIGNOFF_MODE=$(MODE) \
+	PARTITION_VIEWS=$(REPACK_VIEWS) \
+	  openroad -exit -no_init -no_splash -threads $(NUM_CORES) flow/check_tree.tcl
+
+# ============================================================================
 # Four-state reset check and RTL coverage
 # ============================================================================
 # Icarus fires the always_comb asserts on zero-delay glitches, so the
