@@ -1,5 +1,5 @@
 // ============================================================================
-// alloc_free_list.sv : free warp slots, lowest two kept in registers
+// alloc_free_list.sv : free warp slots, lowest three kept in registers
 // ============================================================================
 module alloc_free_list
   import repack_pkg::*;
@@ -14,32 +14,61 @@ module alloc_free_list
   output logic [SLOT_BITS:0]   free_count
 );
 
-  // The lowest free slot is head and the next one is second. Every other
-  // free slot is a bit in rest, and all of rest lies above second. The pick
-  // from rest is made from registers, so a pop only steers multiplexers.
-  logic [NUM_SLOTS-1:0] rest;
-  logic [SLOT_BITS-1:0] second;
-  logic                 second_valid;
-  logic [SLOT_BITS-1:0] pick;
-  logic                 pick_valid;
-  logic [NUM_SLOTS-1:0] rest_below;
-  logic [NUM_SLOTS-1:0] pick_onehot;
+  localparam int GROUP      = 8;
+  localparam int NUM_GROUPS = NUM_SLOTS / GROUP;
+  localparam int GROUP_BITS = $clog2(GROUP);
 
-  // Lowest slot of rest
-  always_comb begin
-    logic [NUM_SLOTS-1:0] prefix;
-    prefix = rest;
-    for (int level = 0; (1 << level) < NUM_SLOTS; level++) begin
-      for (int i = NUM_SLOTS - 1; i >= 0; i--) begin
-        if ((i >> level) % 2 == 1) begin
-          prefix[i] = prefix[i] | prefix[((i >> level) << level) - 1];
-        end
-      end
-    end
-    rest_below = {prefix[NUM_SLOTS-2:0], 1'b0};
+  // The lowest free slots are head, second and third in ascending order. The
+  // others are bits of rest, all above them, and rest_group flags each
+  // nonempty group of eight. Only third may be empty while rest is not, and
+  // it is refilled from rest in the next cycle. Whether rest gives up its
+  // lowest slot depends on registers and the push only, never on pop, so pop
+  // only steers the three slot registers.
+  logic [NUM_SLOTS-1:0]  rest;
+  logic [NUM_GROUPS-1:0] rest_group;
+  logic [SLOT_BITS-1:0]  second;
+  logic                  second_valid;
+  logic [SLOT_BITS-1:0]  third;
+  logic                  third_valid;
+
+  // Place of the pushed slot
+  logic below_head;
+  logic below_second;
+  logic below_third;
+  logic push_to_rest;
+
+  assign below_head   = ~nonempty | (push_slot < head);
+  assign below_second = ~second_valid | (push_slot < second);
+  assign below_third  = ~third_valid | (push_slot < third);
+  assign push_to_rest = push & (third_valid ? ~below_third : ~below_second);
+
+  // Pool of rest and a pushed slot that lies above the registers
+  logic [NUM_SLOTS-1:0]  push_onehot;
+  logic [NUM_SLOTS-1:0]  pool;
+  logic [NUM_GROUPS-1:0] pool_group;
+
+  assign push_onehot = NUM_SLOTS'(1) << push_slot;
+  assign pool        = rest | ({NUM_SLOTS{push_to_rest}} & push_onehot);
+
+  for (genvar g = 0; g < NUM_GROUPS; g++) begin : g_pool_group
+    assign pool_group[g] = rest_group[g] | (push_to_rest & (push_slot[SLOT_BITS-1:GROUP_BITS] == (SLOT_BITS - GROUP_BITS)'(g)));
   end
 
-  assign pick_onehot = rest & ~rest_below;
+  // Lowest slot of the pool, group first then slot within the group
+  logic [NUM_GROUPS-1:0] group_first;
+  logic [GROUP-1:0]      lowest_in [NUM_GROUPS];
+  logic [NUM_SLOTS-1:0]  pick_onehot;
+  logic [SLOT_BITS-1:0]  pick;
+
+  assign group_first = pool_group & ~(pool_group - 1'b1);
+
+  for (genvar g = 0; g < NUM_GROUPS; g++) begin : g_lowest
+    logic [GROUP-1:0] bits;
+
+    assign bits         = pool[g*GROUP +: GROUP];
+    assign lowest_in[g] = bits & ~(bits - 1'b1);
+    assign pick_onehot[g*GROUP +: GROUP] = {GROUP{group_first[g]}} & lowest_in[g];
+  end
 
   always_comb begin
     pick = '0;
@@ -48,97 +77,147 @@ module alloc_free_list
     end
   end
 
-  assign pick_valid = |rest;
+  // Refill of an empty third
+  logic take;
 
-  // Two lowest of an ordered pair (low below high) and the pushed slot
-  logic [SLOT_BITS-1:0] low;
-  logic                 low_valid;
-  logic [SLOT_BITS-1:0] high;
-  logic                 high_valid;
-  logic                 below_low;
-  logic                 below_high;
+  assign take = ~third_valid & (|pool_group) & ~(push & below_second);
+
+  // Next three lowest
   logic [SLOT_BITS-1:0] head_next;
   logic                 head_valid_next;
   logic [SLOT_BITS-1:0] second_next;
   logic                 second_valid_next;
-  logic                 high_kept;
-  logic                 push_kept;
-
-  assign low        = pop ? second : head;
-  assign low_valid  = pop ? second_valid : nonempty;
-  assign high       = pop ? pick : second;
-  assign high_valid = pop ? pick_valid : second_valid;
-
-  // Compares from registers only, pop selects among them
-  logic below_head;
-  logic below_second;
-  logic below_pick;
-
-  assign below_head   = ~nonempty | (push_slot < head);
-  assign below_second = ~second_valid | (push_slot < second);
-  assign below_pick   = ~pick_valid | (push_slot < pick);
-  assign below_low    = pop ? below_second : below_head;
-  assign below_high   = pop ? below_pick : below_second;
+  logic [SLOT_BITS-1:0] third_next;
+  logic                 third_valid_next;
+  logic                 spill_third;
 
   always_comb begin
-    head_next         = low;
-    head_valid_next   = low_valid;
-    second_next       = high;
-    second_valid_next = high_valid;
-    high_kept         = high_valid;
-    push_kept         = 1'b0;
-    if (push && below_low) begin
-      head_next         = push_slot;
-      head_valid_next   = 1'b1;
-      second_next       = low;
-      second_valid_next = low_valid;
-      high_kept         = 1'b0;
-      push_kept         = 1'b1;
-    end else if (push && below_high) begin
-      second_next       = push_slot;
-      second_valid_next = 1'b1;
-      high_kept         = 1'b0;
-      push_kept         = 1'b1;
+    head_next         = head;
+    head_valid_next   = nonempty;
+    second_next       = second;
+    second_valid_next = second_valid;
+    third_next        = third;
+    third_valid_next  = third_valid;
+
+    // A push below a full third always returns third to rest, also with a
+    // pop, so that rest never waits for pop.
+    spill_third = third_valid & push & below_third;
+
+    if (third_valid) begin
+      if (pop) begin
+        head_next         = second;
+        head_valid_next   = second_valid;
+        second_next       = third;
+        second_valid_next = 1'b1;
+        third_valid_next  = 1'b0;
+        if (push && below_second) begin
+          head_next         = push_slot;
+          head_valid_next   = 1'b1;
+          second_next       = second;
+          second_valid_next = second_valid;
+        end else if (push && below_third) begin
+          second_next = push_slot;
+        end
+      end else if (push && below_head) begin
+        head_next         = push_slot;
+        second_next       = head;
+        second_valid_next = 1'b1;
+        third_next        = second;
+      end else if (push && below_second) begin
+        second_next = push_slot;
+        third_next  = second;
+      end else if (push && below_third) begin
+        third_next = push_slot;
+      end
+    end else begin
+      if (pop) begin
+        head_next         = second;
+        head_valid_next   = second_valid;
+        second_next       = pick;
+        second_valid_next = take;
+        if (push && below_second) begin
+          head_next         = push_slot;
+          head_valid_next   = 1'b1;
+          second_next       = second;
+          second_valid_next = second_valid;
+        end
+      end else if (push && below_head) begin
+        head_next         = push_slot;
+        head_valid_next   = 1'b1;
+        second_next       = head;
+        second_valid_next = nonempty;
+        third_next        = second;
+        third_valid_next  = second_valid;
+      end else if (push && below_second) begin
+        second_next       = push_slot;
+        second_valid_next = 1'b1;
+        third_next        = second;
+        third_valid_next  = second_valid;
+      end else begin
+        third_next       = pick;
+        third_valid_next = take;
+      end
     end
   end
 
-  // A pick taken into second leaves rest, a displaced slot returns to it
-  logic [NUM_SLOTS-1:0] rest_next;
-  logic [NUM_SLOTS-1:0] second_onehot;
-  logic [NUM_SLOTS-1:0] push_onehot;
-  logic                 clear_pick;
-  logic                 set_second;
-  logic                 set_push;
+  // Rest gives up its lowest slot and takes back a displaced third
+  logic [NUM_SLOTS-1:0]  rest_next;
+  logic [NUM_GROUPS-1:0] rest_group_next;
+  logic                  count_up;
+  logic                  count_down;
 
-  assign second_onehot = NUM_SLOTS'(1) << second;
-  assign push_onehot   = NUM_SLOTS'(1) << push_slot;
-  assign clear_pick    = pop & high_kept;
-  assign set_second    = ~pop & second_valid & ~high_kept;
-  assign set_push      = push & ~push_kept;
-  assign rest_next     = (rest & ~({NUM_SLOTS{clear_pick}} & pick_onehot))
-                       | ({NUM_SLOTS{set_second}} & second_onehot)
-                       | ({NUM_SLOTS{set_push}} & push_onehot);
+  assign rest_next = (pool & ~({NUM_SLOTS{take}} & pick_onehot))
+                   | ({NUM_SLOTS{spill_third}} & (NUM_SLOTS'(1) << third));
+
+  for (genvar g = 0; g < NUM_GROUPS; g++) begin : g_rest_group
+    assign rest_group_next[g] = |rest_next[g*GROUP +: GROUP];
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      rest         <= {{(NUM_SLOTS - 2){1'b1}}, 2'b00};
+      rest         <= {{(NUM_SLOTS - 3){1'b1}}, 3'b000};
+      rest_group   <= '1;
       head         <= '0;
       nonempty     <= 1'b1;
       second       <= SLOT_BITS'(1);
       second_valid <= 1'b1;
+      third        <= SLOT_BITS'(2);
+      third_valid  <= 1'b1;
       free_count   <= (SLOT_BITS + 1)'(NUM_SLOTS);
+      count_up     <= 1'b0;
+      count_down   <= 1'b0;
     end else begin
       head         <= head_next;
       nonempty     <= head_valid_next;
       second       <= second_next;
       second_valid <= second_valid_next;
+      third        <= third_next;
+      third_valid  <= third_valid_next;
       rest         <= rest_next;
+      rest_group   <= rest_group_next;
 
-      // Free slot count
-      if (push && !pop) begin
+      // The count follows one cycle late, to keep pop off its carry chain
+      count_up   <= push & ~pop;
+      count_down <= pop & ~push;
+      if (count_up) begin
         free_count <= free_count + 1'b1;
-      end else if (pop && !push) begin
+      end else if (count_down) begin
         free_count <= free_count - 1'b1;
+      end
+    end
+  end
+
+  // Order of the registers and rest
+  logic [SLOT_BITS-1:0] list_top;
+  logic [NUM_SLOTS-1:0] rest_allowed;
+
+  assign list_top     = third_valid ? third : second;
+  assign rest_allowed = ~((NUM_SLOTS'(2) << list_top) - 1'b1);
+
+  for (genvar g = 0; g < NUM_GROUPS; g++) begin : g_group_check
+    always_comb begin
+      if (!rst) begin
+        assert (rest_group[g] == (|rest[g*GROUP +: GROUP]));
       end
     end
   end
@@ -146,7 +225,11 @@ module alloc_free_list
   always_comb begin
     if (!rst) begin
       assert (!(pop && !nonempty));
-      assert (!(push && (rest[push_slot] || (nonempty && head == push_slot) || (second_valid && second == push_slot))));
+      assert (!(push && (rest[push_slot] || (nonempty && head == push_slot)
+                         || (second_valid && second == push_slot) || (third_valid && third == push_slot))));
+      assert (!(|rest) || (second_valid && (rest & ~rest_allowed) == '0));
+      assert (!third_valid || (second_valid && second < third));
+      assert (!second_valid || (nonempty && head < second));
     end
   end
 

@@ -1,32 +1,91 @@
 // ============================================================================
-// alloc_rank.sv : bucket, rank and count of each spill lane
+// alloc_rank.sv : bucket, rank, presence and fill sum of spill lanes
 // ============================================================================
 module alloc_rank
   import repack_pkg::*;
+#(
+  parameter int SUM_BITS = 8
+)
 (
-  input  logic [NUM_LANES*KEY_BITS-1:0]      key,
-  input  logic [NUM_LANES-1:0]               mask,
-  output logic [NUM_LANES*BUCKET_BITS-1:0]   lane_bucket,
-  output logic [NUM_LANES*POS_BITS-1:0]      lane_rank,
-  output logic [NUM_BUCKETS*FILL_BITS-1:0]   bucket_count
+  input  logic [NUM_LANES*KEY_BITS-1:0]    key,
+  input  logic [NUM_LANES-1:0]             mask,
+  input  logic [NUM_BUCKETS*SUM_BITS-1:0]  fill,
+  output logic [NUM_LANES*BUCKET_BITS-1:0] lane_bucket,
+  output logic [NUM_LANES*POS_BITS-1:0]    lane_rank,
+  output logic [NUM_BUCKETS-1:0]           bucket_live,
+  output logic [NUM_BUCKETS*SUM_BITS-1:0]  bucket_sum
 );
 
-  localparam int BLOCK      = 8;
-  localparam int NUM_BLOCKS = NUM_LANES / BLOCK;
-  localparam int LOCAL_BITS = $clog2(BLOCK);
+  localparam int DEPTH        = NUM_LANES + SUM_BITS;
+  localparam int NUM_STAGES   = 8;
+  localparam int ADDEND_STAGE = 3;
 
-  // Balanced adder tree over one block
-  function automatic logic [FILL_BITS-1:0] count_ones(input logic [BLOCK-1:0] bits);
-    logic [FILL_BITS-1:0] total [BLOCK];
-    for (int i = 0; i < BLOCK; i++) begin
-      total[i] = FILL_BITS'(bits[i]);
+  // Addend plus the number of ones, reduced column by column with full adders
+  // and a single carry add at the end. A tree of word adders would be mapped
+  // into long ripple chains. The addend comes from the heavily loaded fill
+  // registers, so it joins at a later stage, which adds no stage.
+  function automatic logic [SUM_BITS-1:0] add_ones(input logic [NUM_LANES-1:0] ones,
+                                                   input logic [SUM_BITS-1:0]  addend);
+    logic                column      [SUM_BITS][DEPTH];
+    logic                next_column [SUM_BITS][DEPTH];
+    int                  height      [SUM_BITS];
+    int                  next_height [SUM_BITS];
+    logic [SUM_BITS-1:0] row_a;
+    logic [SUM_BITS-1:0] row_b;
+
+    // Columns of weight 1, 2, 4 and up
+    for (int c = 0; c < SUM_BITS; c++) begin
+      height[c] = 0;
     end
-    for (int width = BLOCK / 2; width > 0; width = width / 2) begin
-      for (int i = 0; i < width; i++) begin
-        total[i] = total[2*i] + total[2*i+1];
+    for (int i = 0; i < NUM_LANES; i++) begin
+      column[0][i] = ones[i];
+    end
+    height[0] = NUM_LANES;
+
+    // Eight stages bring 32 rows and the addend down to two
+    for (int stage = 0; stage < NUM_STAGES; stage++) begin
+      if (stage == ADDEND_STAGE) begin
+        for (int c = 0; c < SUM_BITS; c++) begin
+          column[c][height[c]] = addend[c];
+          height[c] = height[c] + 1;
+        end
+      end
+      for (int c = 0; c < SUM_BITS; c++) begin
+        next_height[c] = 0;
+      end
+      for (int c = 0; c < SUM_BITS; c++) begin
+        int i;
+        i = 0;
+        while (height[c] - i >= 3) begin
+          next_column[c][next_height[c]] = column[c][i] ^ column[c][i+1] ^ column[c][i+2];
+          next_height[c] = next_height[c] + 1;
+          if (c < SUM_BITS - 1) begin
+            next_column[c+1][next_height[c+1]] = (column[c][i] & column[c][i+1])
+                                               | (column[c][i+2] & (column[c][i] | column[c][i+1]));
+            next_height[c+1] = next_height[c+1] + 1;
+          end
+          i = i + 3;
+        end
+        while (i < height[c]) begin
+          next_column[c][next_height[c]] = column[c][i];
+          next_height[c] = next_height[c] + 1;
+          i = i + 1;
+        end
+      end
+      for (int c = 0; c < SUM_BITS; c++) begin
+        height[c] = next_height[c];
+        for (int i = 0; i < next_height[c]; i++) begin
+          column[c][i] = next_column[c][i];
+        end
       end
     end
-    return total[0];
+
+    // Final carry add
+    for (int c = 0; c < SUM_BITS; c++) begin
+      row_a[c] = (height[c] > 0) ? column[c][0] : 1'b0;
+      row_b[c] = (height[c] > 1) ? column[c][1] : 1'b0;
+    end
+    return row_a + row_b;
   endfunction
 
   logic [BUCKET_BITS-1:0] bucket [NUM_LANES];
@@ -41,63 +100,28 @@ module alloc_rank
     end
   end
 
-  // Live lanes per bucket and block, then a prefix over the blocks
-  logic [FILL_BITS-1:0] block_base [NUM_BUCKETS][NUM_BLOCKS];
-
+  // Presence and fill plus count of each bucket
   for (genvar b = 0; b < NUM_BUCKETS; b++) begin : g_bucket_sum
-    logic [FILL_BITS-1:0] block_total [NUM_BLOCKS];
-
-    for (genvar j = 0; j < NUM_BLOCKS; j++) begin : g_block
-      assign block_total[j] = count_ones(mask[j*BLOCK +: BLOCK] & match[b][j*BLOCK +: BLOCK]);
-    end
-
-    always_comb begin
-      logic [FILL_BITS-1:0] prefix [NUM_BLOCKS];
-      for (int j = 0; j < NUM_BLOCKS; j++) begin
-        prefix[j] = block_total[j];
-      end
-      for (int level = 0; (1 << level) < NUM_BLOCKS; level++) begin
-        for (int j = NUM_BLOCKS - 1; j >= 0; j--) begin
-          if ((j >> level) % 2 == 1) begin
-            prefix[j] = prefix[j] + prefix[((j >> level) << level) - 1];
-          end
-        end
-      end
-      block_base[b][0] = '0;
-      for (int j = 1; j < NUM_BLOCKS; j++) begin
-        block_base[b][j] = prefix[j-1];
-      end
-      bucket_count[b*FILL_BITS +: FILL_BITS] = prefix[NUM_BLOCKS-1];
-    end
+    assign bucket_live[b] = |(mask & match[b]);
+    assign bucket_sum[b*SUM_BITS +: SUM_BITS] = add_ones(mask & match[b], fill[b*SUM_BITS +: SUM_BITS]);
   end
 
-  // Rank is the block base of the lane's bucket plus the earlier live lanes
-  // of the same bucket within its own block
+  // Rank is the number of earlier live lanes of the same bucket, counted
+  // from pairwise compares
   for (genvar lane = 0; lane < NUM_LANES; lane++) begin : g_rank
-    localparam int FIRST = (lane / BLOCK) * BLOCK;
+    logic [NUM_LANES-1:0] earlier;
+    logic [SUM_BITS-1:0]  count;
 
-    logic [POS_BITS-1:0]   base;
-    logic [LOCAL_BITS-1:0] local_rank;
-    logic [BLOCK-1:0]      earlier;
-
-    always_comb begin
-      base = '0;
-      for (int b = 0; b < NUM_BUCKETS; b++) begin
-        base = base | ({POS_BITS{match[b][lane]}} & block_base[b][lane/BLOCK][POS_BITS-1:0]);
-      end
-    end
-
-    for (genvar other = 0; other < BLOCK; other++) begin : g_other
-      if (FIRST + other < lane) begin : g_before
-        assign earlier[other] = mask[FIRST+other] & (bucket[FIRST+other] == bucket[lane]);
+    for (genvar other = 0; other < NUM_LANES; other++) begin : g_other
+      if (other < lane) begin : g_before
+        assign earlier[other] = mask[other] & (bucket[other] == bucket[lane]);
       end else begin : g_after
         assign earlier[other] = 1'b0;
       end
     end
 
-    assign local_rank = LOCAL_BITS'(count_ones(earlier));
-
-    assign lane_rank[lane*POS_BITS +: POS_BITS] = base + POS_BITS'(local_rank);
+    assign count = add_ones(earlier, '0);
+    assign lane_rank[lane*POS_BITS +: POS_BITS] = count[POS_BITS-1:0];
   end
 
 endmodule

@@ -27,6 +27,7 @@ module alloc_steer
   logic [NUM_LANES-1:0] lane_live;
   logic [NUM_LANES-1:0] remaining;
   logic [NUM_LANES-1:0] candidate;
+  logic [NUM_LANES-1:0] blocked;
   logic [NUM_LANES-1:0] taken;
 
   // Lane vector
@@ -39,7 +40,7 @@ module alloc_steer
         lane_live <= live_mask;
       end
       if (pass_start) begin
-        remaining <= candidate & ~taken;
+        remaining <= candidate & blocked;
       end
     end
   end
@@ -66,53 +67,46 @@ module alloc_steer
   // Each pass takes the lowest remaining lane of every position
   assign candidate = pass_first ? lane_live : remaining;
 
-  logic [NUM_LANES-1:0] first_hit [NUM_LANES];
+  // A lane waits while a lower candidate lane shares its position. The pairwise
+  // compares come from the lane registers only, and each lane ORs its own terms,
+  // so synthesis has no shared prefix to fold into a ripple chain.
+  for (genvar lane = 0; lane < NUM_LANES; lane++) begin : g_blocked
+    logic [NUM_LANES-1:0] shared;
+
+    for (genvar other = 0; other < NUM_LANES; other++) begin : g_other
+      if (other < lane) begin : g_lower
+        assign shared[other] = (lane_pos[other] == lane_pos[lane]);
+      end else begin : g_upper
+        assign shared[other] = 1'b0;
+      end
+    end
+
+    assign blocked[lane] = |(candidate & shared);
+  end
+
+  assign taken = candidate & ~blocked;
 
   for (genvar k = 0; k < NUM_LANES; k++) begin : g_position
-    logic [NUM_LANES-1:0] hit;
-    logic [NUM_LANES-1:0] below;
+    logic [NUM_LANES-1:0] first_hit;
     logic [SEL_BITS-1:0]  sel;
     logic [SLOT_BITS-1:0] slot;
 
-    assign hit = candidate & at_position[k];
-
-    // Log-depth prefix OR over the lanes
-    always_comb begin
-      logic [NUM_LANES-1:0] prefix;
-      prefix = hit;
-      for (int level = 0; (1 << level) < NUM_LANES; level++) begin
-        for (int lane = NUM_LANES - 1; lane >= 0; lane--) begin
-          if ((lane >> level) % 2 == 1) begin
-            prefix[lane] = prefix[lane] | prefix[((lane >> level) << level) - 1];
-          end
-        end
-      end
-      below = {prefix[NUM_LANES-2:0], 1'b0};
-    end
-
-    assign first_hit[k] = hit & ~below;
+    assign first_hit = taken & at_position[k];
 
     always_comb begin
       sel  = '0;
       slot = '0;
       for (int lane = 0; lane < NUM_LANES; lane++) begin
-        sel  = sel | ({SEL_BITS{first_hit[k][lane]}} & SEL_BITS'(lane));
-        slot = slot | ({SLOT_BITS{first_hit[k][lane]}} & lane_slot[lane]);
+        sel  = sel | ({SEL_BITS{first_hit[lane]}} & SEL_BITS'(lane));
+        slot = slot | ({SLOT_BITS{first_hit[lane]}} & lane_slot[lane]);
       end
     end
 
     assign pick_sel[k*SEL_BITS +: SEL_BITS]    = sel;
     assign pick_slot[k*SLOT_BITS +: SLOT_BITS] = slot;
-    assign pick_valid[k]                       = |hit;
+    assign pick_valid[k]                       = |(candidate & at_position[k]);
   end
 
-  always_comb begin
-    taken = '0;
-    for (int k = 0; k < NUM_LANES; k++) begin
-      taken = taken | first_hit[k];
-    end
-  end
-
-  assign pick_more = |(candidate & ~taken);
+  assign pick_more = |(candidate & blocked);
 
 endmodule

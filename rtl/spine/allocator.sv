@@ -90,14 +90,18 @@ module allocator
   // ==========================================================================
   logic [NUM_LANES*BUCKET_BITS-1:0] rank_bucket;
   logic [NUM_LANES*POS_BITS-1:0]    rank_rank;
-  logic [NUM_BUCKETS*FILL_BITS-1:0] rank_count;
+  logic [NUM_BUCKETS-1:0]           rank_live;
+  logic [NUM_BUCKETS*SUM_BITS-1:0]  rank_sum;
+  logic [NUM_BUCKETS*SUM_BITS-1:0]  fill_bits;
 
-  alloc_rank u_rank (
-    .key          (first_key),
-    .mask         (first_mask),
-    .lane_bucket  (rank_bucket),
-    .lane_rank    (rank_rank),
-    .bucket_count (rank_count)
+  alloc_rank #(.SUM_BITS(SUM_BITS)) u_rank (
+    .key         (first_key),
+    .mask        (first_mask),
+    .fill        (fill_bits),
+    .lane_bucket (rank_bucket),
+    .lane_rank   (rank_rank),
+    .bucket_live (rank_live),
+    .bucket_sum  (rank_sum)
   );
 
   logic                   a1_valid;
@@ -124,6 +128,10 @@ module allocator
   logic [NUM_BUCKETS-1:0] evicting;
   logic [NUM_BUCKETS-1:0] closing;
   logic [NUM_SLOTS-1:0]   reloading;
+
+  for (genvar b = 0; b < NUM_BUCKETS; b++) begin : g_fill_bits
+    assign fill_bits[b*SUM_BITS +: SUM_BITS] = fill[b];
+  end
 
   logic [FILL_BITS-1:0]   chain_count [NUM_BUCKETS];
   logic [REGS_BITS-1:0]   chain_regs  [NUM_BUCKETS];
@@ -655,9 +663,7 @@ module allocator
       end
 
       if (first_load) begin
-        for (int b = 0; b < NUM_BUCKETS; b++) begin
-          a1_present[b] <= (rank_count[b*FILL_BITS +: FILL_BITS] != '0);
-        end
+        a1_present <= rank_live;
       end else if (a2_done) begin
         a1_present <= '0;
       end
@@ -697,8 +703,8 @@ module allocator
     end else begin
       for (int b = 0; b < NUM_BUCKETS; b++) begin
         if (first_load) begin
-          a1_left[b] <= (rank_count[b*FILL_BITS +: FILL_BITS] != '0);
-          sum[b]     <= fill[b] + SUM_BITS'(rank_count[b*FILL_BITS +: FILL_BITS]);
+          a1_left[b] <= rank_live[b];
+          sum[b]     <= rank_sum[b*SUM_BITS +: SUM_BITS];
         end else if (a2_go && resolved[b]) begin
           a1_left[b] <= 1'b0;
         end
