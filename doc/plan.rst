@@ -463,7 +463,7 @@ skew between any two sinks of ``clk``                   100 ps
 The top's own sinks are balanced to the partition flops. The 33 SRAM clock pins (25 fF each) get leaf buffers
 of their own.
 
-The tree is built on LVT buffers (BUFx4 to BUFx16f) in clusters of up to 40 sinks within 150 um, with its
+The tree is built on LVT buffers (BUFx4 to BUFx16f) in clusters of up to 20 sinks within 50 um, with its
 wires estimated on M5. The RTL's clock gates (ICGx1) are resized to ICGx5 before the tree is built, because
 below the small gate the tree builder needs two buffer levels for a 64-bit bank, which puts the gated flops
 about 100 ps behind the others. The SRAM clock pins are held out of the tree builder, which would otherwise put

@@ -82,12 +82,13 @@ export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/global_connect.tcl
 # ----------------------------------------------------------------------------
 export SET_RC_TCL = $(PROJECT_DIR)/flow/set_rc.tcl
 
-# LVT buffers, as the flops are LVT. Clusters of up to 40 sinks within
-# 150 um and buffers 100 um apart gave one level less below the clock gates
-# and 40 ps less insertion than the stock settings.
+# LVT buffers, as the flops are LVT, up to BUFx16f with buffers 100 um
+# apart. With clock gates resized, clusters of 20 sinks within 50 um gave
+# 300 ps of insertion and 99 ps of skew at typical. Clusters of 40 within
+# 150 um left 190 ps of slew on the long leaf nets.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
                   -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
-                  -sink_clustering_size 40 -sink_clustering_max_diameter 150 \
+                  -sink_clustering_size 20 -sink_clustering_max_diameter 50 \
                   -distance_between_buffers 100
 
 # Clock gates are resized to this cell before the tree is built

@@ -104,11 +104,11 @@ export DETAIL_PLACEMENT_ARGS = -max_displacement {120 60}
 # ----------------------------------------------------------------------------
 export SET_RC_TCL = $(PROJECT_DIR)/flow/set_rc.tcl
 
-# As in the partition: LVT buffers, clusters of up to 40 sinks within 150 um,
+# As in the partition: LVT buffers, clusters of up to 20 sinks within 50 um,
 # buffers 100 um apart and clock gates resized before the tree is built
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
                   -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
-                  -sink_clustering_size 40 -sink_clustering_max_diameter 150 \
+                  -sink_clustering_size 20 -sink_clustering_max_diameter 50 \
                   -distance_between_buffers 100
 export CLOCK_GATE_CELL = ICGx5_ASAP7_75t_L
 
