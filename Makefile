@@ -230,6 +230,33 @@ coverage:
 	COVERAGE_JOBS=$(NUM_CORES) tb/coverage.sh
 
 # ============================================================================
+# Whole sign-off
+# ============================================================================
+# Both levels to GDS, the sign-off command on each, then the project's own
+# checks of what the command does not measure. Each step runs even when an
+# earlier check fails, and the target fails if any did.
+SIGNOFF_OUT ?= build/signoff
+
+.PHONY: signoff
+
+signoff:
+	$(MAKE) final NUM_CORES=$(NUM_CORES)
+	$(MAKE) repack-final REPACK_CORES=$(NUM_CORES)
+	$(MAKE) repack-views PARTITION_STAGE=6_final REPACK_CORES=$(NUM_CORES)
+	failed=0; \
+	signoff run signoff/lane_partition.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT)/lane_partition || failed=1; \
+	signoff run signoff/repack.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT)/repack || failed=1; \
+	for corner in slow fast; do for mode in func shift; do \
+	  $(MAKE) flat-sta CORNER=$$corner MODE=$$mode || failed=1; done; done; \
+	for level in lane_partition repack; do \
+	  $(MAKE) check-floorplan LEVEL=$$level CHECK_DATABASE=build/$$level/results/asap7/$$level/base/6_final.odb || failed=1; \
+	  $(MAKE) check-tree LEVEL=$$level PARTITION_STAGE=6_final || failed=1; \
+	  $(MAKE) scan-shift LEVEL=$$level PARTITION_STAGE=6_final || failed=1; done; \
+	$(MAKE) xcheck || failed=1; \
+	$(MAKE) coverage || failed=1; \
+	test $$failed -eq 0
+
+# ============================================================================
 # Protocol models and directed cases
 # ============================================================================
 include model/model.mk

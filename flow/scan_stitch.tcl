@@ -18,7 +18,7 @@ set limit $::env(SCAN_CHAIN_LIMIT)
 # The clock is traced back through clock gates and buffers to its port.
 proc clock_root {iterm} {
   set net [$iterm getNet]
-  for {set depth 0} {$depth < 16} {incr depth} {
+  for {set depth 0} {$depth < 64} {incr depth} {
     if {$net eq "NULL"} {
       return ""
     }
