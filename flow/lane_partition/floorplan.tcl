@@ -57,11 +57,18 @@ if {$stack_y < $core_ly} {
   error "floorplan: the SRAM column ($stack_height um) does not fit the core height"
 }
 
+# Abutted SRAMs leave the lowest read data pin of the upper one within M4
+# spacing of the lower one's blockage, so the rows stand 1.08 um (four
+# placement rows) apart. The pin bands keep the abutted column's span.
+set sram_gap    1.08
+set sram_stack  [expr {4 * $sram_height + 3 * $sram_gap}]
+set sram_y      [expr {$core_ly + round(($core_uy - $core_ly - $sram_stack) / 2.0 / 0.27) * 0.27}]
+
 for {set k 0} {$k < 8} {incr k} {
   set column [expr {$k % 2}]
   set row    [expr {$k / 2}]
   set x      [expr {$column == 0 ? $west_x : $east_x}]
-  set y      [expr {$stack_y + $row * $sram_height}]
+  set y      [expr {$sram_y + $row * ($sram_height + $sram_gap)}]
   place_macro -macro_name [lindex $srams $k] -location [list $x $y] -orientation R0
 }
 
