@@ -91,6 +91,48 @@ dict for {name net_name} $::sram_clock_nets {
 # ----------------------------------------------------------------------------
 source $::env(SCAN_STITCH_TCL)
 
+# Every port needs a buffer of its own between it and the logic. The chains
+# were joined to the scan ports after the flow buffered its ports, so each
+# scan port that meets a flop directly gets one here, beside its pin.
+set port_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+set buffered 0
+foreach bterm [$block getBTerms] {
+  if {![string match scan_* [$bterm getName]] || [$bterm getName] eq "scan_en"} {
+    continue
+  }
+  set net [$bterm getNet]
+  set direct 0
+  foreach iterm [$net getITerms] {
+    if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set direct 1
+    }
+  }
+  if {!$direct} {
+    continue
+  }
+  set name [$bterm getName]
+  set buffer [odb::dbInst_create $block $port_buffer "${name}_port_buffer"]
+  set inner [odb::dbNet_create $block "${name}_port"]
+  if {[$bterm getIoType] eq "INPUT"} {
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $inner
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner
+  } else {
+    $bterm disconnect
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner
+    $bterm connect $inner
+  }
+  set box [$bterm getBBox]
+  $buffer setLocation [expr {max([$box xMin], [[$block getCoreArea] xMin])}] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  incr buffered
+}
+puts "post_cts: $buffered scan ports buffered"
+
 # ----------------------------------------------------------------------------
 # Constraints after the tree
 # ----------------------------------------------------------------------------

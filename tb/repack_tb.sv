@@ -2043,7 +2043,11 @@ module repack_tb;
   // ==========================================================================
   // Main sequence
   // ==========================================================================
+  // The design's own checks hold from the first reset on. Until then its
+  // flops keep whatever they powered up with, which the gate-level runs set
+  // to ones or to random values.
   initial begin
+    $assertoff;
     lanes              = 32;
     beats              = 8;
     buckets_all        = 64;
@@ -2118,6 +2122,7 @@ module repack_tb;
     main_reset_assert();
     ring_reset_assert();
     repeat (6) @(posedge ring_clk);
+    $asserton;
     ring_reset_release();
     ring_drive_now = 1'b0;
     repeat (30) @(posedge clk);

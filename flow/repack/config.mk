@@ -140,3 +140,9 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 # Repair after global routing is skipped while the clock is missed by far,
 # since it then stops detailed routing (DRT-9419)
 export SKIP_INCREMENTAL_REPAIR = 1
+
+# ----------------------------------------------------------------------------
+# Finishing
+# ----------------------------------------------------------------------------
+# The partition's own layout is merged into the top's GDS
+export ADDITIONAL_GDS = $(PROJECT_DIR)/build/lane_partition/results/asap7/lane_partition/base/6_final.gds

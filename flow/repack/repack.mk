@@ -58,7 +58,9 @@ REPACK_PLACE_HASH := $(call hash,echo $(REPACK_FLOORPLAN_HASH); cat $(REPACK_PLA
   $(call REPACK_SECTION,Placement,Clock tree))
 REPACK_CTS_HASH := $(call hash,echo $(REPACK_PLACE_HASH); cat $(REPACK_CTS_FILES); \
   $(call REPACK_SECTION,Clock tree,Routing))
-REPACK_ROUTE_HASH := $(call hash,echo $(REPACK_CTS_HASH); $(call REPACK_LAST,Routing))
+REPACK_ROUTE_HASH := $(call hash,echo $(REPACK_CTS_HASH); $(call REPACK_SECTION,Routing,Finishing))
+REPACK_FINAL_HASH := $(call hash,echo $(REPACK_ROUTE_HASH); $(call REPACK_LAST,Finishing); \
+  sha256sum $(PARTITION_RESULTS)/6_final.gds 2>/dev/null || echo missing)
 
 REPACK_VIEWS_STAMP     := $(REPACK_VIEWS)/stamp.$(REPACK_VIEWS_HASH)
 REPACK_SYNTH_STAMP     := $(REPACK_STAMPS)/synth.$(REPACK_SYNTH_HASH)
@@ -66,7 +68,7 @@ REPACK_FLOORPLAN_STAMP := $(REPACK_STAMPS)/floorplan.$(REPACK_FLOORPLAN_HASH)
 REPACK_PLACE_STAMP     := $(REPACK_STAMPS)/place.$(REPACK_PLACE_HASH)
 REPACK_CTS_STAMP       := $(REPACK_STAMPS)/cts.$(REPACK_CTS_HASH)
 REPACK_ROUTE_STAMP     := $(REPACK_STAMPS)/route.$(REPACK_ROUTE_HASH)
-REPACK_FINAL_STAMP     := $(REPACK_STAMPS)/final.$(REPACK_ROUTE_HASH)
+REPACK_FINAL_STAMP     := $(REPACK_STAMPS)/final.$(REPACK_FINAL_HASH)
 
 # ============================================================================
 # Partition views
