@@ -82,6 +82,20 @@ dict for {name net_name} $::sram_clock_nets {
   }
   $buffer setLocation $buffer_x $pin_y
   $buffer setPlacementStatus PLACED
+
+  # The legalizer keeps cells of no group out of every region, so a buffer
+  # beside an SRAM inside a unit's region joins that region's group
+  foreach group [$block getGroups] {
+    set region [$group getRegion]
+    if {$region eq "NULL"} {
+      continue
+    }
+    foreach box [$region getBoundaries] {
+      if {$buffer_x >= [$box xMin] && $buffer_x <= [$box xMax] && $pin_y >= [$box yMin] && $pin_y <= [$box yMax]} {
+        $group addInst $buffer
+      }
+    }
+  }
   puts "post_cts: $name clocked by ${name}_clock_leaf beside [$best getName],\
  [format %.1f [expr {$best_distance / double($dbu)}]] um away"
 }
@@ -148,14 +162,16 @@ set_false_path -setup -from [get_ports scan_en]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_design_helper
-detailed_placement
+detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
 # Timing repair
 # ----------------------------------------------------------------------------
-repair_timing_helper
-detailed_placement
+# The input banks of the partition need about 4,600 hold buffers, more than
+# the repair's stock cap of 20% of the instances
+repair_timing_helper -max_buffer_percent 30
+detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
 check_placement -verbose
 estimate_parasitics -placement
 report_worst_slack -max

@@ -72,7 +72,7 @@ export PLACE_DENSITY = 0.60
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 
-export HOLD_SLACK_MARGIN  = 20
+export HOLD_SLACK_MARGIN  = 10
 export SETUP_SLACK_MARGIN = 0
 
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/global_connect.tcl
