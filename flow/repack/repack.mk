@@ -50,9 +50,14 @@ REPACK_CTS_FILES       := flow/set_rc.tcl flow/pre_cts.tcl flow/scan_stitch.tcl 
 REPACK_VIEWS_HASH := $(call hash,echo $(PARTITION_STAGE); \
   sha256sum $(PARTITION_RESULTS)/$(PARTITION_STAGE).odb 2>/dev/null || echo missing; \
   cat flow/sdc/lane_partition.sdc $(REPACK_DIR)/strip_tree_path.tcl)
-REPACK_SYNTH_HASH := $(call hash,echo $(REPACK_VIEWS_HASH) '$(REPACK_DONT_USE)' $(REPACK_RTL); \
+# The partition is a black box to synthesis, and its abstract (outline, pins
+# and blockages) shapes the floorplan. Its timing views follow each partition
+# run without rebuilding the top's layout; sign-off times the top with the
+# views of the partition's final database.
+REPACK_SYNTH_HASH := $(call hash,echo '$(REPACK_DONT_USE)' $(REPACK_RTL); \
   cat $(REPACK_RTL); $(call REPACK_SECTION,Sources and constraints,Floorplan))
 REPACK_FLOORPLAN_HASH := $(call hash,echo $(REPACK_SYNTH_HASH); cat $(REPACK_FLOORPLAN_FILES); \
+  grep -v '^ *#' $(REPACK_VIEWS)/lane_partition.lef 2>/dev/null || echo missing; \
   $(call REPACK_SECTION,Floorplan,Placement))
 REPACK_PLACE_HASH := $(call hash,echo $(REPACK_FLOORPLAN_HASH); cat $(REPACK_PLACE_FILES); \
   $(call REPACK_SECTION,Placement,Clock tree))
@@ -130,7 +135,7 @@ repack-route: $(REPACK_ROUTE_STAMP)
 
 repack-final: $(REPACK_FINAL_STAMP)
 
-$(REPACK_SYNTH_STAMP): $(REPACK_VIEWS_STAMP)
+$(REPACK_SYNTH_STAMP): | $(REPACK_VIEWS_STAMP)
 	mkdir -p $(REPACK_STAMPS)
 	rm -f $(REPACK_STAMPS)/*
 	$(REPACK_ORFS) do-yosys-canonicalize do-yosys do-1_synth
