@@ -518,3 +518,15 @@ one partition cycle by cycle with two slots and two pairs, the two-entry write q
 choice that the read rule leaves to the spine. Neither model covers the register data width, the control ring or a
 reset after the start state. The frozen read pipeline must fail its exact refill check, and the same model with the
 forward of the late change must pass.
+
+9 RTL freeze
+============
+
+The RTL is frozen at commit 9a52b5d. The last RTL changes before it (commits 5544ad5 and 9a52b5d) answer the
+placed top's timing report (run 05, -486 ps in the allocator's A2 stage). They shorten the allocator's fill
+loop, its steering pick, its free list pop and its rank stage. The first full pass through routing and GDS
+called for no change in the RTL of the partition, and only for a bench change (the design's checks are armed
+once both resets are applied).
+From the freeze on, an RTL change needs a reason from a report, a review or a failing test, named in its commit.
+The late change of section 7 is such a change. The top level still misses its clock in the allocator after the
+freeze, and its record names the paths.
