@@ -206,6 +206,7 @@ flat-sta:
 check-tree:
 	TREE_DATABASE=$(abspath $(LEVEL_RESULTS)/$(TREE_STAGE).odb) \
 	TREE_CORNER=$(TREE_CORNER) SIGNOFF_MODE=$(MODE) \
+	$(if $(filter 6_final,$(TREE_STAGE)),TREE_SPEF=$(abspath $(LEVEL_RESULTS)/6_final.spef)) \
 	PARTITION_VIEWS=$(REPACK_VIEWS) \
 	  openroad -exit -no_init -no_splash -threads $(NUM_CORES) flow/check_tree.tcl
 

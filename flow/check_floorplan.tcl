@@ -210,6 +210,11 @@ foreach inst [$block getInsts] {
   if {![$inst isPlaced]} {
     lappend unplaced [$inst getName]
   }
+
+  # Filler and decap cells of a finished layout take the space left over
+  if {[string match FILLER* [$master getName]] || [string match DECAP* [$master getName]]} {
+    continue
+  }
   set cell_area [expr {$cell_area + $area}]
   if {[$master isSequential] && ![string match ICG* [$master getName]]} {
     if {[string match SDF* [$master getName]]} {
