@@ -152,13 +152,14 @@ puts "post_cts: $buffered scan ports buffered"
 # ----------------------------------------------------------------------------
 # The port budgets count from the mean clock arrival, so the SDC is read again
 # once the tree exists. scan_en is then left free in the flow, so that hold
-# repair sees the shift paths, which sign-off times in its own mode. Its own
-# setup is left to that mode's 10 ns period. Its net, constant until now, and
+# repair sees the shift paths, which sign-off times in its own mode. Their
+# setup, and that of scan_en, is left to that mode's 10 ns period. Its net, constant until now, and
 # the new scan nets are buffered here.
 set ::clock_tree_built 1
 read_sdc $::env(PROJECT_SDC_FILE)
 unset_case_analysis [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
+set_false_path -setup -to [get_pins -hierarchical */SI]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_design_helper
