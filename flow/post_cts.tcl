@@ -124,7 +124,8 @@ foreach bterm [$block getBTerms] {
   if {!$direct} {
     continue
   }
-  set name [$bterm getName]
+  # Brackets in the middle of a name do not survive a netlist round trip
+  set name [string map {[ _ ] {}} [$bterm getName]]
   set buffer [odb::dbInst_create $block $port_buffer "${name}_port_buffer"]
   set inner [odb::dbNet_create $block "${name}_port"]
   if {[$bterm getIoType] eq "INPUT"} {
