@@ -6,47 +6,58 @@ that share a bucket. The block is built in ASAP7 at 1.1 GHz as a top level `repa
 placements of one hardened partition `lane_partition`, with 33 SRAMs in all (32 record SRAMs of 256x64 and one
 256x32 link SRAM).
 
-![Placed lane_partition](doc/images/lane_partition_place.png)
+![Routed lane_partition](doc/images/lane_partition_final.png)
 
-The picture shows the placed partition: the eight record SRAMs in two columns on the east edge, the crossbar
-logic along the west edge that faces the spine, where all 1,425 signal pins sit.
+The picture shows the routed partition (run 09): the eight record SRAMs in two columns on the east edge, rows
+1.08 um apart, and the crossbar logic along the west edge that faces the spine, where all 1,425 signal pins sit.
 
 ## Status
 
-The design is not signed off. The RTL, testbench and specification are complete at full size with
-`NUM_BUCKETS` = 16, the partition is placed on its designed floorplan within its timing target, and the top level
-is placed but misses its clock by a wide margin in the spine's allocator. The table compares the specification's
-targets with what has been measured so far; each figure names the run or commit that made it.
+The design is not signed off. Both levels have been carried through scan stitching, clock tree synthesis,
+routing and GDS at full size, the partition has been through the whole sign-off, and the RTL is frozen at commit
+9a52b5d (doc/plan.rst, section 9). The partition is within a few picoseconds of its timing and its remaining
+sign-off items are listed below. The top level misses its clock by about a third of the period in the spine's
+allocator. The table compares the specification's targets with what has been measured; each figure names the
+run (runs/) or commit that made it.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Partition clock at placement (SS, 5% OCV, 30 ps) | WNS >= about -45 ps | +16.4 ps, TNS 0 | run 04 (runs/), commit b4bf83d |
-| Top clock at placement (SS, 5% OCV, 30 ps) | WNS >= about -45 ps | -486 ps, TNS -563 ns (miss; -675 ps in run 03) | run 05 (runs/), commit a4b1273 |
-| Spill throughput, 8-register warps | 8 cycles per warp | 8.00 | bench workload, commit of this README |
-| Refill throughput, 8-register warps | 8 cycles per warp | 8.00 | bench workload |
-| Refill latency, grant to first beat | 7 cycles | 6 | bench workload |
-| Testbench runs | all pass | 12 of 12 | bench |
+| Spill throughput, 8-register warps | 8 cycles per warp | 8.00 | bench workload, RTL 9a52b5d |
+| Refill throughput, 8-register warps | 8 cycles per warp | 8.00 | bench workload, RTL 9a52b5d |
+| Refill latency, grant to first beat | 7 cycles | 6 | bench workload, RTL 9a52b5d |
+| Testbench runs | all pass | 12 of 12 | bench, RTL 9a52b5d |
+| Line and branch coverage | 90% | 98.4% and 97.6% | `tb/coverage.sh`, commit 809bcff |
 | Mutants caught, all modules and control logic | 26 of 30 and 14 of 20 | top 25 of 30 and 17 of 20 (miss), partition 21 of 30 (miss) | signoff mutants |
-| Partition cells | about 24,000 | 27,736 synthesized, 28,834 placed | runs 02 and 04 |
-| Spine logic cells | sign-off limit 48,000 | 70,392 (miss) | run 02 and the rank rework |
-| Partition utilization | 50% | 46.3% (cells and SRAMs) | run 04 |
+| Partition setup at sign-off (SS) | WNS >= 0 | -12.3 ps run 07, -9.8 ps in the flow's final report run 09 (miss) | runs 07 and 09 |
+| Partition hold at sign-off (SS, FF) | WNS >= 0 | -1.9 ps (miss) | run 07 |
+| Partition DRC (router check and deck) | none | 6 M4 spacing faults in run 07, none after the SRAM rows were parted (run 09) | runs 07 and 09 |
+| Partition LVS, equivalence, IR drop, grid | pass | pass | run 07 |
+| Partition power (workload) | | 83.0 mW | run 07 |
+| Partition insertion delay | 350 ps | 264 ps typical, 354 ps SS (extracted) | `make check-tree`, run 09 |
+| Clock skew, partition | 100 ps | 108 ps typical, 145 ps SS, SRAM pins included (miss) | `make check-tree`, run 09 |
+| Clock pin slew (typical) | 60 ps | 51 ps partition | `make check-tree`, run 09 |
+| Port register skew, partition | 5% of the period | 57.8 ps (miss; input bank 58 ps ahead of the mean) | run 07 |
+| Partition utilization | 50% | 49.6% routed, fill left out | `make check-floorplan`, run 09 |
 | Partition aspect | about 1.5:1 | 1.49:1 (120.96 x 180.36 um) | run 01 |
-| SLVT share | at most 28% | 0% (partition and top) | runs 04 and 05 |
-| Scan chains | at most 300 flops | partition 16 x 241; spine 64 chains for 16,769 flops | run 02, check-floorplan |
-| Insertion delay, skew, IR drop, DRC, LVS | see doc/plan.rst | not yet measured (no clock tree or routing yet) | |
+| Partition cells | about 24,000 | 27,736 synthesized | run 02 |
+| Scan chains | at most 300 flops | partition 16 x 241 (shift simulation passes); spine 64 chains of up to 272 and the ring chain | run 09, run 08 |
+| Top clock at placement (SS, 5% OCV, 30 ps) | WNS >= about -45 ps | -331 ps, TNS -250 ns (miss; -486 ps in run 05) | run 08 |
+| SLVT share | at most 28% | partition 0%, top 24.3% | runs 09 and 08 |
+| Spine logic cells | sign-off limit 48,000 | 70,392 (miss) | run 02 and the rank rework |
+| Top clock tree, routing, GDS | | see run 08 | run 08 |
 
-Open items are listed in `signoff/pending`. The next step on timing is the allocator's A2 stage, which still holds
-the fill and count sum, the wrap compare, the choice of the opening bucket and the lane placement in one cycle
-(run 05). The landing checks (`bash .ci/run`) take about 30 minutes on this machine, half of it in the two mutant
-checks.
+Open items are listed in `signoff/pending`. The partition's remaining timing items are the `spill_valid` path
+into the clock gate of its 1,112-flop input bank, whose gate is clocked ahead of the bank, and the skew of that
+bank against the mean clock of the port registers. The top's allocator paths run through the 16-bucket event pick
+of A2 and the A1 rank tree (run 08). The landing checks (`bash .ci/run`) take about 35 minutes on this machine.
 
 ## Layout of the repository
 
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file: `repack_pkg.sv`, `common/` (SRAM, clock gate and synchronizer wrappers), `partition/`, `spine/`, `repack.sv` |
-| `sim/` | simulation models of the kit's clock gate and of the SRAMs (the SRAM models overwrite, as the memories do) |
-| `tb/` | the self-checking top-level testbench and its pending list |
+| `sim/` | simulation models of the kit's clock gates and of the SRAMs (the SRAM models overwrite, as the memories do), the four-state testbench and the scan shift harness |
+| `tb/` | the self-checking top-level testbench and the coverage script |
 | `model/` | the Murphi protocol models, the Python reference model and the generator of the directed cases |
 | `tests/cases/` | directed cases written by `model/make_cases.py` |
 | `flow/` | constraints by level and mode (`flow/sdc/`), the ORFS settings, floorplan, pin, power grid and scan scripts of each level, and the project's own checks |
@@ -62,10 +73,15 @@ project's sign-off tool.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the landing checks: sign-off groups lock, design and bench at both levels, the partition through placement with its checks, and the early sign-off of both levels |
-| `make place` | synthesis, floorplan, power grid, scan flop swap and placement of `lane_partition` |
-| `make check-place`, `make check-floorplan` | the placed partition against its constraints, supplies, floorplan and scan targets |
-| `make repack-place` | the top level through placement, with the partition views taken from its placed database |
+| `bash .ci/run` | the landing checks: sign-off groups lock, design, bench and mutants at both levels, coverage, the four-state reset check, the partition through placement with its checks, and the early sign-off of both levels |
+| `make place`, `make final` | `lane_partition` through placement, or through clock tree, routing and GDS |
+| `make repack-place`, `make repack-final` | the top level through placement, or to GDS, on the partition's views |
+| `make signoff` | both levels to GDS from a clean checkout, the sign-off command on each and every check below |
+| `make check-place`, `make check-floorplan LEVEL=...` | a level's constraints, supplies, floorplan, pins, macros, channels and scan chains |
+| `make check-tree LEVEL=...` | insertion delay, skew, clock pin slew, SLVT share and SRAM leaf buffers of a level's tree |
+| `make flat-sta CORNER=slow MODE=func` | timing of both levels flat in OpenSTA, each partition with its own SPEF |
+| `make scan-shift LEVEL=...` | a shift simulation through every scan chain of a level's layout |
+| `make xcheck`, `make coverage` | the four-state reset check in Icarus and the RTL line and branch coverage |
 | `make model` | the Murphi models (outside CI, about two minutes) |
 | `make cases` | regenerate the directed cases |
 | `signoff run signoff/repack.toml` | the sign-off of the top (and `signoff/lane_partition.toml` for the partition) |
