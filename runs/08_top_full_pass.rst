@@ -43,3 +43,19 @@ The first attempts stopped in the tree step, each on a flow fault that the parti
 - After the tree, the setup repair spent 2,000 passes on ``u_ring_reset_sync`` stage SI (-400 ps), a scan input
   timed against the ``clk`` budget of ``scan_in[128]``; with ``scan_en`` free in the flow, setup to SI pins is
   now left to the shift mode, which sign-off times at 10 ns.
+
+With those fixed (commit 4f3c386), the tree step ran for 2 h 39 min on 6 threads. Setup repair over the worst
+5% of the failing endpoints took the post-tree WNS from -334 to -184 ps (TNS -75 ns, 2,447 endpoints failing,
+worst in ``u_refill_egress`` skid registers). Hold repair then found 6,329 endpoints, left -207 ps on scan inputs
+of ``u_refill_egress`` (``refill_mask[15]`` SI) and could not legalize its buffers (``DPL-0036`` on ``hold59032``
+and others). The top therefore has no route, GDS or sign-off run yet.
+
+4 What follows
+==============
+
+The scan-input hold misses at the top come from flops on clock branches far apart in the tree (the spine's
+chains join leaves in 8 um bands over a 102 um spine, and the refill egress sits at the south strip). The next
+pass stitches the top's chains within one branch of the tree where it can, places hold buffers with the
+legalizer's wider reach (DETAIL_PLACEMENT_ARGS), and takes the allocator's A2 event pick and A1 rank tree (about
+950 to 1,000 ps in the buffered estimate) through another RTL pass under the freeze rule, with this run's paths
+as its reason.

@@ -14,7 +14,13 @@ Run  Level           Stage reached          WNS (ps)  TNS (ps)    Hold (ps)  Ove
 03   repack          detailed placement     -675      -5,252,000  +1.0       \-        \-     19,512
 04   lane_partition  detailed placement     +16.4     0           -12.3      \-        \-     3,881
 05   repack          detailed placement     -486      -562,735    +2.3       \-        \-     15,000
+06   lane_partition  clock tree (settings)  -93 (1)   \-          \-         \-        \-     \-
+07   lane_partition  GDS, sign-off          -12.3     \-          -1.9       0         6      4,467
+08   repack          clock tree (stopped)   -184      -75,209     -207       \-        \-     \-
+09   lane_partition  GDS, sign-off          -9.8      -22         -3.3       0         0      4,462
 ===  ==============  =====================  ========  ==========  =========  ========  =====  ==========
+
+(1) before repair, with the tree settings that both levels took (run 06).
 
 Run 04 repeats run 01 with ``scan_en`` held low by case analysis in function mode (commit b4bf83d);
 its records are in run 01's file, since nothing else changed.

@@ -13,11 +13,12 @@ The picture shows the routed partition (run 09): the eight record SRAMs in two c
 
 ## Status
 
-The design is not signed off. Both levels have been carried through scan stitching, clock tree synthesis,
-routing and GDS at full size, the partition has been through the whole sign-off, and the RTL is frozen at commit
+The design is not signed off. The partition has been carried through scan stitching, clock tree synthesis,
+routing and GDS at full size and through the whole sign-off, the top through placement and its clock tree, and the RTL is frozen at commit
 9a52b5d (doc/plan.rst, section 9). The partition is within a few picoseconds of its timing and its remaining
 sign-off items are listed below. The top level misses its clock by about a third of the period in the spine's
-allocator. The table compares the specification's targets with what has been measured; each figure names the
+allocator, and its first full pass stopped in the clock tree step (run 08), so the top has no route, GDS or
+sign-off run yet. The table compares the specification's targets with what has been measured; each figure names the
 run (runs/) or commit that made it.
 
 | Target | Limit | Measured | Source |
@@ -28,15 +29,15 @@ run (runs/) or commit that made it.
 | Testbench runs | all pass | 12 of 12 | bench, RTL 9a52b5d |
 | Line and branch coverage | 90% | 98.4% and 97.6% | `tb/coverage.sh`, commit 809bcff |
 | Mutants caught, all modules and control logic | 26 of 30 and 14 of 20 | top 25 of 30 and 17 of 20 (miss), partition 21 of 30 (miss) | signoff mutants |
-| Partition setup at sign-off (SS) | WNS >= 0 | -12.3 ps run 07, -9.8 ps in the flow's final report run 09 (miss) | runs 07 and 09 |
-| Partition hold at sign-off (SS, FF) | WNS >= 0 | -1.9 ps (miss) | run 07 |
-| Partition DRC (router check and deck) | none | 6 M4 spacing faults in run 07, none after the SRAM rows were parted (run 09) | runs 07 and 09 |
-| Partition LVS, equivalence, IR drop, grid | pass | pass | run 07 |
-| Partition power (workload) | | 83.0 mW | run 07 |
+| Partition sign-off | SIGNOFF PASS | FAIL: 24 checks pass; slack, clocks fail, mutants open | run 09, commit 4f3c386 |
+| Partition setup at sign-off (SS) | WNS >= 0 | -9.8 ps on 3 endpoints (miss; -12.3 ps in run 07) | run 09 |
+| Partition hold at sign-off (FF) | WNS >= 0 | -3.3 ps on 3 scan inputs (miss) | run 09 |
+| Partition DRC, routing, LVS, equivalence, gate simulation, IR drop | pass | pass (6 M4 spacing faults in run 07, fixed) | run 09 |
+| Partition power (workload) | | 83.0 mW | run 09 |
 | Partition insertion delay | 350 ps | 264 ps typical, 354 ps SS (extracted) | `make check-tree`, run 09 |
 | Clock skew, partition | 100 ps | 108 ps typical, 145 ps SS, SRAM pins included (miss) | `make check-tree`, run 09 |
 | Clock pin slew (typical) | 60 ps | 51 ps partition | `make check-tree`, run 09 |
-| Port register skew, partition | 5% of the period | 57.8 ps (miss; input bank 58 ps ahead of the mean) | run 07 |
+| Port register skew, partition | 5% of the period (45.5 ps) | 48.0 ps on 3 of 1,414 (miss) | run 09 |
 | Partition utilization | 50% | 49.6% routed, fill left out | `make check-floorplan`, run 09 |
 | Partition aspect | about 1.5:1 | 1.49:1 (120.96 x 180.36 um) | run 01 |
 | Partition cells | about 24,000 | 27,736 synthesized | run 02 |
@@ -44,7 +45,7 @@ run (runs/) or commit that made it.
 | Top clock at placement (SS, 5% OCV, 30 ps) | WNS >= about -45 ps | -331 ps, TNS -250 ns (miss; -486 ps in run 05) | run 08 |
 | SLVT share | at most 28% | partition 0%, top 24.3% | runs 09 and 08 |
 | Spine logic cells | sign-off limit 48,000 | 70,392 (miss) | run 02 and the rank rework |
-| Top clock tree, routing, GDS | | see run 08 | run 08 |
+| Top after the clock tree (SS) | | setup -184 ps; hold repair left -207 ps and stopped (DPL-0036), no route yet | run 08 |
 
 Open items are listed in `signoff/pending`. The partition's remaining timing items are the `spill_valid` path
 into the clock gate of its 1,112-flop input bank, whose gate is clocked ahead of the bank, and the skew of that
