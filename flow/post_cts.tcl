@@ -4,6 +4,8 @@
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
+source [file join [file dirname [info script]] regions.tcl]
+
 # ----------------------------------------------------------------------------
 # SRAM leaf buffers
 # ----------------------------------------------------------------------------
@@ -83,19 +85,6 @@ dict for {name net_name} $::sram_clock_nets {
   $buffer setLocation $buffer_x $pin_y
   $buffer setPlacementStatus PLACED
 
-  # The legalizer keeps cells of no group out of every region, so a buffer
-  # beside an SRAM inside a unit's region joins that region's group
-  foreach group [$block getGroups] {
-    set region [$group getRegion]
-    if {$region eq "NULL"} {
-      continue
-    }
-    foreach box [$region getBoundaries] {
-      if {$buffer_x >= [$box xMin] && $buffer_x <= [$box xMax] && $pin_y >= [$box yMin] && $pin_y <= [$box yMax]} {
-        $group addInst $buffer
-      }
-    }
-  }
   puts "post_cts: $name clocked by ${name}_clock_leaf beside [$best getName],\
  [format %.1f [expr {$best_distance / double($dbu)}]] um away"
 }
@@ -163,16 +152,196 @@ set_false_path -setup -from [get_ports scan_en]
 set_false_path -setup -to [get_pins -hierarchical */SI]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-repair_design_helper
-detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
-estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Partition clock pins
+# ----------------------------------------------------------------------------
+# Each partition is fed from its clock port by a chain of its own, a buffer
+# every 80 um along the spine and across to its pin. Its registers are then
+# clocked at the pin's arrival plus its own tree, which the partition's slow
+# view gives as the clock tree path arcs of its clk pin, from the earliest
+# register (min) to the latest (max). Delay buffers ahead of the pin put the
+# middle of that span on the mean arrival of the top's own flops.
+proc view_tree_span {lib} {
+  set handle [open $lib]
+  set text [read $handle]
+  close $handle
+  if {![regexp {time_unit\s*:\s*"1ps"} [string range $text 0 4095]]} {
+    error "post_cts: $lib is not in ps"
+  }
+  set start [string first {pin("clk")} $text]
+  if {$start < 0} {
+    error "post_cts: no clk pin in $lib"
+  }
+  set stop [string first "\n    pin(" $text [expr {$start + 1}]]
+  set clock_pin [string range $text $start [expr {$stop < 0 ? "end" : $stop}]]
+  set span {}
+  foreach side {min max} {
+    if {![regexp "timing_type\\s*:\\s*${side}_clock_tree_path;\\s*cell_rise\\(\\w+\\)\\s*\\{(\[^\}\]*)\\}" \
+          $clock_pin -> table]} {
+      error "post_cts: no ${side}_clock_tree_path arc on clk in $lib"
+    }
+    regexp {values\(([^)]*)\)} $table -> values
+    set numbers [regexp -all -inline {[-0-9.eE]+} [string map {\" " " , " " \\ " "} $values]]
+    lappend span [tcl::mathfunc::$side {*}$numbers]
+  }
+  return $span
+}
+
+# Mean arrival at the clock pins of the flops that scan_stitch.tcl traced to
+# the clock port of this partition's clock
+proc top_flop_mean_arrival {flops} {
+  # the timing graph is built before pin properties are read
+  sta::worst_slack -max
+  set total 0.0
+  foreach inst $flops {
+    set pin [sta::find_pin [$inst getName]/CLK]
+    if {$pin eq "NULL" || $pin eq ""} {
+      error "post_cts: no clock pin on [$inst getName]"
+    }
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$total / [llength $flops]}]
+}
+
+proc pin_arrival {inst} {
+  return [get_property [get_pins $inst/clk] arrival_max_rise]
+}
+
+# A delay buffer beside the partition's clk pin, between the pin and its net
+proc insert_clock_delay {inst master index} {
+  set block [ord::get_db_block]
+  set pin [[$block findInst $inst] findITerm clk]
+  set net [$pin getNet]
+  set buffer [odb::dbInst_create $block $master "${inst}_clock_delay_$index"]
+  set inner [odb::dbNet_create $block "${inst}_clock_delay_$index"]
+  $inner setSigType CLOCK
+  $pin disconnect
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $inner
+  $pin connect $inner
+  lassign [$pin getAvgXY] found x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+
+# A chain of buffers from the root net's port to a partition's clk pin,
+# one every step along the spine and then across to the pin
+proc clock_chain {name root master step} {
+  set block [ord::get_db_block]
+  set pin [[$block findInst $name] findITerm clk]
+  set bterms [$root getBTerms]
+  if {[llength $bterms] != 1} {
+    error "post_cts: clock net [$root getName] is not driven by one port"
+  }
+  set box [[lindex $bterms 0] getBBox]
+  set x0 [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y0 [expr {([$box yMin] + [$box yMax]) / 2}]
+  lassign [$pin getAvgXY] found x1 y1
+  set vertical [expr {abs($y1 - $y0)}]
+  set length [expr {$vertical + abs($x1 - $x0)}]
+  set count [expr {max(1, int(ceil(double($length) / $step)))}]
+  set net $root
+  for {set i 0} {$i < $count} {incr i} {
+    # buffer i drives the wire from distance i * step onwards
+    set distance [expr {$i * $step}]
+    if {$distance <= $vertical} {
+      set x $x0
+      set y [expr {$y0 + ($y1 > $y0 ? $distance : -$distance)}]
+    } else {
+      set x [expr {$x0 + ($x1 > $x0 ? 1 : -1) * ($distance - $vertical)}]
+      set y $y1
+    }
+    set buffer [odb::dbInst_create $block $master "${name}_clock_root_$i"]
+    set next [odb::dbNet_create $block "${name}_clock_$i"]
+    $next setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $next
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set net $next
+  }
+  $pin connect $net
+}
+
+if {[dict size $::partition_clock_nets] > 0} {
+  set tree_span [view_tree_span $::env(PARTITION_VIEWS)/lane_partition_slow.lib]
+  set tree_middle [expr {([lindex $tree_span 0] + [lindex $tree_span 1]) / 2.0}]
+  set root_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+  set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+
+  dict for {name net_name} $::partition_clock_nets {
+    set root [$block findNet $net_name]
+    if {$root eq "NULL"} {
+      error "post_cts: clock net $net_name of $name is gone"
+    }
+    clock_chain $name $root $root_master [expr {80 * $dbu}]
+  }
+  join_region_groups
+  detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
+  estimate_parasitics -placement
+
+  # The top's flops on the partitions' clock, traced as for the scan chains
+  set clock_port [[lindex [[$block findNet [lindex [dict values $::partition_clock_nets] 0]] getBTerms] 0] getName]
+  set clock_flops {}
+  foreach inst [$block getInsts] {
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin ne "NULL" && ![string match ICG* [[$inst getMaster] getName]] &&
+        [clock_root $clock_pin] eq $clock_port} {
+      lappend clock_flops $inst
+    }
+  }
+
+  # One delay buffer measures the step, then the rest follow
+  set target_top [top_flop_mean_arrival $clock_flops]
+  dict for {name net_name} $::partition_clock_nets {
+    set before [pin_arrival $name]
+    set wanted [expr {$target_top - $tree_middle - $before}]
+    set added 0
+    if {$wanted > 0} {
+      insert_clock_delay $name $delay_master [incr added]
+      estimate_parasitics -placement
+      set step [expr {max(5.0, [pin_arrival $name] - $before)}]
+      set more [expr {int(round(($wanted - $step) / $step))}]
+      for {set i 0} {$i < $more} {incr i} {
+        insert_clock_delay $name $delay_master [incr added]
+      }
+    }
+    dict set partition_delays $name [list $before $added]
+  }
+  join_region_groups
+  detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
+  estimate_parasitics -placement
+  set target_top [top_flop_mean_arrival $clock_flops]
+  dict for {name entry} $partition_delays {
+    lassign $entry before added
+    set after [pin_arrival $name]
+    puts [format "post_cts: %s clk at %.1f ps (%.1f before %d delay buffers), its registers at\
+ %.1f to %.1f ps, top flops at %.1f ps on average (SS)" $name $after $before $added \
+            [expr {$after + [lindex $tree_span 0]}] [expr {$after + [lindex $tree_span 1]}] $target_top]
+  }
+}
 
 # ----------------------------------------------------------------------------
 # Timing repair
 # ----------------------------------------------------------------------------
+repair_design_helper
+puts "post_cts: [join_region_groups] repair buffers joined a region"
+detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
+estimate_parasitics -placement
+
 # The input banks of the partition need about 4,600 hold buffers, more than
-# the repair's stock cap of 20% of the instances
-repair_timing_helper -max_buffer_percent 30
+# the repair's stock cap of 20% of the instances. Where a level sets
+# POST_CTS_SETUP_PASSES, setup is repaired first within that many passes, and
+# hold after it: at the top, repair over the worst 5% of the endpoints ran
+# 5,500 passes (2 h 18 min) for 300 ps.
+if {[info exists ::env(POST_CTS_SETUP_PASSES)]} {
+  repair_timing_helper -setup -max_passes $::env(POST_CTS_SETUP_PASSES)
+  repair_timing_helper -hold -max_buffer_percent 30
+} else {
+  repair_timing_helper -max_buffer_percent 30
+}
+puts "post_cts: [join_region_groups] repair buffers joined a region"
 detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
 check_placement -verbose
 estimate_parasitics -placement

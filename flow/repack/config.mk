@@ -99,18 +99,31 @@ export SETUP_SLACK_MARGIN = 0
 # by 100 rows, about 27 um) is raised to 120 by 60 um.
 export DETAIL_PLACEMENT_ARGS = -max_displacement {120 60}
 
+# Port and repair buffers that land inside the overflow engine's region join
+# its group before legalization
+export PRE_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/pre_detail_place.tcl
+
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
 export SET_RC_TCL = $(PROJECT_DIR)/flow/set_rc.tcl
 
 # As in the partition: LVT buffers, clusters of up to 20 sinks within 50 um,
-# buffers 100 um apart and clock gates resized before the tree is built
+# buffers 100 um apart and clock gates resized before the tree is built.
+# The clock gates form the tree builder's macro tree. Its stock clusters of
+# four gates within 360 um gave long wires and spread the gated registers
+# over 300 ps, so they are clustered by eight within 60 um, and the levels
+# of gated and free branches are balanced.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
                   -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
                   -sink_clustering_size 20 -sink_clustering_max_diameter 50 \
-                  -distance_between_buffers 100
+                  -distance_between_buffers 100 \
+                  -macro_clustering_size 8 -macro_clustering_max_diameter 60 -balance_levels
 export CLOCK_GATE_CELL = ICGx5_ASAP7_75t_L
+
+# Clock gates whose registers spread over more than 80 um (the refill
+# egress's, across the south strip) are cloned by slices of 80 um
+export CLOCK_GATE_SPAN_UM = 80
 
 # Timing is repaired in post_cts.tcl, after the link SRAM is joined to the
 # tree and the SDC is read again with the tree in place
@@ -120,8 +133,10 @@ export POST_CTS_TCL           = $(PROJECT_DIR)/flow/post_cts.tcl
 export PROJECT_SDC_FILE       = $(SDC_FILE)
 
 # The allocator still misses the clock by far, and repair over every failing
-# endpoint ran for hours without gain, so repair works on the worst 5%
-export TNS_END_PERCENT = 5
+# endpoint ran for hours without gain, so repair works on the worst 5%, and
+# setup repair stops after 1,000 passes (about 25 minutes) before hold repair
+export TNS_END_PERCENT       = 5
+export POST_CTS_SETUP_PASSES = 1000
 
 # Scan chains are stitched in post_cts.tcl, leaf by leaf of the tree in bands
 # of 8 um: 64 on clk and one on ring_clk. The partitions' chains reach their

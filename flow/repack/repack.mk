@@ -8,7 +8,7 @@ REPACK_DIR     := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 REPACK_PROJECT := $(abspath $(REPACK_DIR)/../..)
 
 REPACK_BUILD      ?= $(REPACK_PROJECT)/build/repack
-PARTITION_STAGE   ?= 4_cts
+PARTITION_STAGE   ?= 6_final
 REPACK_VIEWS      ?= $(REPACK_BUILD)/views/$(PARTITION_STAGE)
 REPACK_CORES      ?= 4
 PARTITION_RESULTS ?= $(REPACK_PROJECT)/build/lane_partition/results/asap7/lane_partition/base
@@ -43,7 +43,7 @@ REPACK_RTL := rtl/repack_pkg.sv \
 
 REPACK_FLOORPLAN_FILES := $(REPACK_DIR)/floorplan.tcl $(REPACK_DIR)/pins.tcl $(REPACK_DIR)/pdn.tcl \
                           flow/lane_partition/scan_swap.tcl
-REPACK_PLACE_FILES     := $(REPACK_DIR)/report_place.tcl
+REPACK_PLACE_FILES     := $(REPACK_DIR)/report_place.tcl flow/regions.tcl flow/pre_detail_place.tcl
 REPACK_CTS_FILES       := flow/set_rc.tcl flow/pre_cts.tcl flow/scan_stitch.tcl flow/post_cts.tcl
 
 # The views are hashed with the partition database they come from
@@ -80,10 +80,11 @@ REPACK_FINAL_STAMP     := $(REPACK_STAMPS)/final.$(REPACK_FINAL_HASH)
 # ============================================================================
 # The abstract and the timing views come from the partition's database of
 # PARTITION_STAGE, one corner per session, because with both corners loaded
-# the fast view takes the slow clock to output. Sign-off reads the views of
-# 6_final, the top's layout is built on those of 4_cts, so that it can start
-# once the partition's tree is built, and the early checks take 3_place. The
-# SDC drops set_driving_cell, which write_timing_model would otherwise count
+# the fast view takes the slow clock to output. The top's layout and sign-off
+# read the views of 6_final: those of 4_cts gave the partition 53 ps more
+# insertion delay at SS (max clock tree path 361 against 308 ps), and a tree
+# balanced to them would miss hold on the final views. The early checks take
+# 3_place. The SDC drops set_driving_cell, which write_timing_model would otherwise count
 # into every arc. A partition with its tree is read with the tree built, so
 # that its port budgets count from the tree. A placed one has no tree, and the
 # arcs of its unbuffered clock net are dropped (strip_tree_path.tcl).

@@ -66,6 +66,17 @@ set_load 10.0 [get_ports ovf_*]
 # ============================================================================
 # Port budgets
 # ============================================================================
+# The ports that match a pattern, less one by name
+proc ports_except {pattern name} {
+  set ports {}
+  foreach port [get_ports $pattern] {
+    if {[get_full_name $port] ne $name} {
+      lappend ports $port
+    }
+  }
+  return $ports
+}
+
 set outside      [at_mean_arrival clk]
 set ring_outside [at_mean_arrival ring_clk]
 
@@ -90,12 +101,22 @@ if {$mode eq "func"} {
   set_output_delay {*}$ring_outside -max 2000 [get_ports ring_out_*]
   set_output_delay {*}$ring_outside -min 0    [get_ports ring_out_*]
 
-  # Scan ports, 40% of the main clock
+  # Scan ports, 40% of the period of the clock of their chain. The one
+  # ring_clk chain uses scan_in[128] and scan_out[128].
   set scan_budget [expr {0.4 * $period(clk,func)}]
-  set_input_delay  {*}$outside -max $scan_budget [get_ports {scan_en scan_in*}]
-  set_input_delay  {*}$outside -min 0 [get_ports {scan_en scan_in*}]
-  set_output_delay {*}$outside -max $scan_budget [get_ports scan_out*]
-  set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+  set ring_scan_budget [expr {0.4 * $period(ring_clk,func)}]
+  set ring_scan_in  [get_ports {scan_in[128]}]
+  set ring_scan_out [get_ports {scan_out[128]}]
+  set clk_scan_in   [concat [get_ports scan_en] [ports_except scan_in* {scan_in[128]}]]
+  set clk_scan_out  [ports_except scan_out* {scan_out[128]}]
+  set_input_delay  {*}$outside -max $scan_budget $clk_scan_in
+  set_input_delay  {*}$outside -min 0 $clk_scan_in
+  set_output_delay {*}$outside -max $scan_budget $clk_scan_out
+  set_output_delay {*}$outside -min 0 $clk_scan_out
+  set_input_delay  {*}$ring_outside -max $ring_scan_budget $ring_scan_in
+  set_input_delay  {*}$ring_outside -min 0 $ring_scan_in
+  set_output_delay {*}$ring_outside -max $ring_scan_budget $ring_scan_out
+  set_output_delay {*}$ring_outside -min 0 $ring_scan_out
 } else {
   # Every port at 40% of the shift period. The ring chain's ports follow ring_clk.
   set shift_budget [expr {0.4 * $period(clk,shift)}]
@@ -103,8 +124,10 @@ if {$mode eq "func"} {
                                ovf_req_ready ovf_ret_valid ovf_ret_data* scan_en test_mode}]
   set clk_outputs [get_ports {spill_ready refill_valid refill_data* refill_bucket* refill_mask* refill_regs*
                                ovf_req_valid ovf_req_write ovf_req_addr* ovf_req_data* ovf_ret_ready}]
-  set scan_inputs  [get_ports scan_in*]
-  set scan_outputs [get_ports scan_out*]
+  set ring_scan_in  [get_ports {scan_in[128]}]
+  set ring_scan_out [get_ports {scan_out[128]}]
+  set scan_inputs   [ports_except scan_in* {scan_in[128]}]
+  set scan_outputs  [ports_except scan_out* {scan_out[128]}]
 
   set_input_delay  {*}$outside -max $shift_budget $clk_inputs
   set_input_delay  {*}$outside -min 0 $clk_inputs
@@ -119,6 +142,10 @@ if {$mode eq "func"} {
   set_input_delay  {*}$ring_outside -min 0 [get_ports ring_in_*]
   set_output_delay {*}$ring_outside -max $shift_budget [get_ports ring_out_*]
   set_output_delay {*}$ring_outside -min 0 [get_ports ring_out_*]
+  set_input_delay  {*}$ring_outside -max $shift_budget $ring_scan_in
+  set_input_delay  {*}$ring_outside -min 0 $ring_scan_in
+  set_output_delay {*}$ring_outside -max $shift_budget $ring_scan_out
+  set_output_delay {*}$ring_outside -min 0 $ring_scan_out
 }
 
 # ============================================================================
