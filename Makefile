@@ -48,6 +48,7 @@ PLACE_FILES := flow/$(PARTITION)/report_place.tcl \
                flow/global_connect.tcl
 
 CTS_FILES := flow/set_rc.tcl \
+             flow/regions.tcl \
              flow/pre_cts.tcl \
              flow/scan_stitch.tcl \
              flow/post_cts.tcl

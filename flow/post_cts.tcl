@@ -4,7 +4,6 @@
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
-source [file join [file dirname [info script]] regions.tcl]
 
 # ----------------------------------------------------------------------------
 # SRAM leaf buffers
@@ -277,7 +276,6 @@ if {[dict size $::partition_clock_nets] > 0} {
     }
     clock_chain $name $root $root_master [expr {80 * $dbu}]
   }
-  join_region_groups
   detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
   estimate_parasitics -placement
 
@@ -309,7 +307,6 @@ if {[dict size $::partition_clock_nets] > 0} {
     }
     dict set partition_delays $name [list $before $added]
   }
-  join_region_groups
   detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
   estimate_parasitics -placement
   set target_top [top_flop_mean_arrival $clock_flops]
@@ -326,7 +323,6 @@ if {[dict size $::partition_clock_nets] > 0} {
 # Timing repair
 # ----------------------------------------------------------------------------
 repair_design_helper
-puts "post_cts: [join_region_groups] repair buffers joined a region"
 detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
 estimate_parasitics -placement
 
@@ -341,7 +337,6 @@ if {[info exists ::env(POST_CTS_SETUP_PASSES)]} {
 } else {
   repair_timing_helper -max_buffer_percent 30
 }
-puts "post_cts: [join_region_groups] repair buffers joined a region"
 detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
 check_placement -verbose
 estimate_parasitics -placement

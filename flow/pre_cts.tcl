@@ -84,17 +84,29 @@ if {[info exists ::env(CLOCK_GATE_SPAN_UM)]} {
       }
       $clone setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
       $clone setPlacementStatus PLACED
-      if {[$inst getGroup] ne "NULL"} {
-        [$inst getGroup] addInst $clone
-      }
       incr clones
     }
     incr cloned
   }
   puts "pre_cts: $cloned clock gates wider than $::env(CLOCK_GATE_SPAN_UM) um cloned into $clones more"
 }
-source [file join [file dirname [info script]] regions.tcl]
-join_region_groups
+
+# The regions only guide placement. The legalizer keeps the cells of no group
+# out of them, which stopped the tree step on clock buffers that the tree
+# builder put in the overflow engine's region (DPL-0036, in the flow's own
+# legalization right after the tree). The placed cells stay where they are,
+# and the regions are removed.
+set block [ord::get_db_block]
+set regions 0
+foreach group [$block getGroups] {
+  set region [$group getRegion]
+  if {$region ne "NULL"} {
+    odb::dbGroup_destroy $group
+    odb::dbRegion_destroy $region
+    incr regions
+  }
+}
+puts "pre_cts: $regions placement regions removed"
 detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
 
 # The tree builder puts macros and clock gates on a tree of their own and
