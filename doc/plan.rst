@@ -471,6 +471,15 @@ them on a macro tree of their own well ahead of the flops. Each then gets a twin
 drives clock gates, fed from that buffer's input. The SRAM's write data and address come from gated registers,
 so the SRAM is clocked slightly ahead of them and its input hold is met without delay cells.
 
+At the top the tree builder puts the clock gates and the partitions on one macro tree and delays only the
+free flops by the partitions' own insertion, which left the gated flops up to 280 ps ahead of the others
+(run 08). The partitions' clock pins are therefore held out of the tree builder as well. After the tree, each
+partition is fed from the ``clk`` port by a chain of its own, one BUFx16f every 80 um up the spine and across
+to its pin, with delay buffers ahead of the pin that put the middle of the partition's own tree (the clock
+tree path arcs of its slow view, earliest to latest register) on the mean arrival of the top's flops. Clock
+gates whose registers spread over more than 80 um, such as the refill egress's across the south strip, are
+cloned by slices of 80 um, and the gates are clustered by eight within 60 um with balanced levels.
+
 6.6 Power grid and IR drop
 --------------------------
 

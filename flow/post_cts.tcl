@@ -328,11 +328,11 @@ estimate_parasitics -placement
 
 # The input banks of the partition need about 4,600 hold buffers, more than
 # the repair's stock cap of 20% of the instances. Where a level sets
-# POST_CTS_SETUP_PASSES, setup is repaired first within that many passes, and
-# hold after it: at the top, repair over the worst 5% of the endpoints ran
-# 5,500 passes (2 h 18 min) for 300 ps.
-if {[info exists ::env(POST_CTS_SETUP_PASSES)]} {
-  repair_timing_helper -setup -max_passes $::env(POST_CTS_SETUP_PASSES)
+# POST_CTS_SETUP_ITERATIONS, setup is repaired first within that many
+# iterations, and hold after it: at the top, repair over the worst 5% of the
+# endpoints ran 5,500 iterations (2 h 18 min) for 300 ps.
+if {[info exists ::env(POST_CTS_SETUP_ITERATIONS)]} {
+  repair_timing_helper -setup -max_iterations $::env(POST_CTS_SETUP_ITERATIONS)
   repair_timing_helper -hold -max_buffer_percent 30
 } else {
   repair_timing_helper -max_buffer_percent 30

@@ -134,9 +134,10 @@ export PROJECT_SDC_FILE       = $(SDC_FILE)
 
 # The allocator still misses the clock by far, and repair over every failing
 # endpoint ran for hours without gain, so repair works on the worst 5%, and
-# setup repair stops after 1,000 passes (about 25 minutes) before hold repair
-export TNS_END_PERCENT       = 5
-export POST_CTS_SETUP_PASSES = 1000
+# setup repair stops after 600 iterations (about 20 minutes; run 10 gained
+# 17 ps between iterations 700 and 1,050) before hold repair
+export TNS_END_PERCENT           = 5
+export POST_CTS_SETUP_ITERATIONS = 600
 
 # Scan chains are stitched in post_cts.tcl, leaf by leaf of the tree in bands
 # of 8 um: 64 on clk and one on ring_clk. The partitions' chains reach their
