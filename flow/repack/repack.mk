@@ -45,6 +45,7 @@ REPACK_FLOORPLAN_FILES := $(REPACK_DIR)/floorplan.tcl $(REPACK_DIR)/pins.tcl $(R
                           flow/lane_partition/scan_swap.tcl
 REPACK_PLACE_FILES     := $(REPACK_DIR)/report_place.tcl flow/regions.tcl flow/pre_detail_place.tcl
 REPACK_CTS_FILES       := flow/set_rc.tcl flow/pre_cts.tcl flow/scan_stitch.tcl flow/post_cts.tcl
+REPACK_ROUTE_FILES     := flow/pin_tracks.tcl
 
 # The views are hashed with the partition database they come from
 REPACK_VIEWS_HASH := $(call hash,echo $(PARTITION_STAGE); \
@@ -63,7 +64,8 @@ REPACK_PLACE_HASH := $(call hash,echo $(REPACK_FLOORPLAN_HASH); cat $(REPACK_PLA
   $(call REPACK_SECTION,Placement,Clock tree))
 REPACK_CTS_HASH := $(call hash,echo $(REPACK_PLACE_HASH); cat $(REPACK_CTS_FILES); \
   $(call REPACK_SECTION,Clock tree,Routing))
-REPACK_ROUTE_HASH := $(call hash,echo $(REPACK_CTS_HASH); $(call REPACK_SECTION,Routing,Finishing))
+REPACK_ROUTE_HASH := $(call hash,echo $(REPACK_CTS_HASH); cat $(REPACK_ROUTE_FILES); \
+  $(call REPACK_SECTION,Routing,Finishing))
 REPACK_FINAL_HASH := $(call hash,echo $(REPACK_ROUTE_HASH); $(call REPACK_LAST,Finishing); \
   sha256sum $(PARTITION_RESULTS)/6_final.gds 2>/dev/null || echo missing)
 
