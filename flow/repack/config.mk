@@ -151,8 +151,9 @@ export SCAN_CHAIN_LIMIT = 300
 # Routing
 # ----------------------------------------------------------------------------
 # Ports that the floorplan put on one position move to free tracks first
-# (GRT-0080 on six east scan ports in run 10)
-export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/pin_tracks.tcl
+# (GRT-0080 on six east scan ports in run 10), and the clock nets lose the
+# tree builder's non-default rule
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/pre_global_route.tcl
 
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5

@@ -45,7 +45,7 @@ REPACK_FLOORPLAN_FILES := $(REPACK_DIR)/floorplan.tcl $(REPACK_DIR)/pins.tcl $(R
                           flow/lane_partition/scan_swap.tcl
 REPACK_PLACE_FILES     := $(REPACK_DIR)/report_place.tcl flow/regions.tcl flow/pre_detail_place.tcl
 REPACK_CTS_FILES       := flow/set_rc.tcl flow/pre_cts.tcl flow/scan_stitch.tcl flow/post_cts.tcl
-REPACK_ROUTE_FILES     := flow/pin_tracks.tcl
+REPACK_ROUTE_FILES     := flow/pin_tracks.tcl flow/pre_global_route.tcl
 
 # The views are hashed with the partition database they come from
 REPACK_VIEWS_HASH := $(call hash,echo $(PARTITION_STAGE); \
