@@ -137,7 +137,9 @@ x = 160 to 200 um (middle of spine)        2,290           739
 
 At either density the overflow sits in the columns of the spine that face the partitions, where each
 partition's 1,425 pins arrive on M4 and M6, and not in the middle of the spine. Spreading the cells moved them
-into those columns and made it worse.
+into those columns and made it worse. Two further scratch placements kept the spine's 12 um columns beside the
+partitions (from the south strip up) under a placement blockage, first of 20% maximum density, then soft. The
+global placer stopped on both (GPL-0307, divergence), so neither reached global routing.
 
 7 What follows
 ==============
