@@ -1,5 +1,5 @@
 # ============================================================================
-# pre_global_route.tcl : ports on free tracks, clock nets without NDRs
+# pre_global_route.tcl : free port tracks, plain clock nets, layer margins
 # ============================================================================
 source [file join [file dirname [info script]] pin_tracks.tcl]
 
@@ -16,3 +16,12 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 puts "pre_global_route: non-default rule taken off $cleared nets"
+
+# The platform keeps 25% of every layer in reserve. M5 and M7 carry no cell
+# pins above the rows, so GRT_LAYER_ADJUSTMENTS can lower their reserve.
+if {[info exists ::env(GRT_LAYER_ADJUSTMENTS)]} {
+  foreach {layer adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layer $adjustment
+    puts "pre_global_route: $layer keeps [expr {round($adjustment * 100)}]% in reserve"
+  }
+}

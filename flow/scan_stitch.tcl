@@ -84,6 +84,34 @@ proc serpentine_less {a b} {
   return [expr {$x_a < $x_b ? -1 : ($x_a > $x_b ? 1 : 0)}]
 }
 
+# Where SCAN_LATEST_FIRST is set, the leaves of each chain are then taken
+# latest clock first, so that every shift path between leaves launches no
+# earlier than it captures. At the top, chains ordered by place alone joined
+# leaves up to 200 ps apart and left hold misses that repair could not fix.
+proc clock_arrival {inst} {
+  return [get_property [sta::find_pin [$inst getName]/CLK] arrival_max_rise]
+}
+
+proc latest_leaf_first {members} {
+  set leaves {}
+  foreach inst $members {
+    dict lappend leaves [[[$inst findITerm CLK] getNet] getName] $inst
+  }
+  set keyed {}
+  dict for {leaf flops} $leaves {
+    set total 0.0
+    foreach inst $flops {
+      set total [expr {$total + [clock_arrival $inst]}]
+    }
+    lappend keyed [list [expr {$total / [llength $flops]}] $flops]
+  }
+  set ordered {}
+  foreach leaf [lsort -real -decreasing -index 0 $keyed] {
+    lappend ordered {*}[lindex $leaf 1]
+  }
+  return $ordered
+}
+
 proc first_sync_stage {inst} {
   return [string match */stage1* [$inst getName]]
 }
@@ -110,6 +138,13 @@ proc drop_tie {net} {
   if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
     odb::dbNet_destroy $net
   }
+}
+
+set latest_first [expr {[info exists ::env(SCAN_LATEST_FIRST)] && $::env(SCAN_LATEST_FIRST)}]
+if {$latest_first} {
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  sta::worst_slack -max
 }
 
 set spec $::env(SCAN_CHAIN_SPEC)
@@ -159,6 +194,9 @@ foreach {clock first count} $spec {
     set members [lrange $ordered [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]]
     if {[llength $members] == 0} {
       error "scan_stitch: chain [expr {$first + $chain}] on $clock is empty"
+    }
+    if {$latest_first} {
+      set members [latest_leaf_first $members]
     }
 
     # A chain never ends on the first stage of a synchronizer

@@ -59,10 +59,10 @@ export SYNTH_MINIMUM_KEEP_SIZE = 0
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
-# Die 346.08 x 402.84 um, derived in flow/repack/floorplan.tcl. The core is
+# Die 384.08 x 402.84 um, derived in flow/repack/floorplan.tcl. The core is
 # inset by 1.08 um (four rows) on every side.
-export DIE_AREA  ?= 0 0 346.08 402.84
-export CORE_AREA ?= 1.08 1.08 345.0 401.76
+export DIE_AREA  ?= 0 0 384.08 402.84
+export CORE_AREA ?= 1.08 1.08 383.0 401.76
 
 export FOOTPRINT_TCL      = $(FLOW_DIR)/floorplan.tcl
 export IO_CONSTRAINTS     = $(FLOW_DIR)/pins.tcl
@@ -100,7 +100,8 @@ export SETUP_SLACK_MARGIN = 0
 export DETAIL_PLACEMENT_ARGS = -max_displacement {120 60}
 
 # Port and repair buffers that land inside the overflow engine's region join
-# its group before legalization
+# its group before legalization, and the inputs that both partitions of one
+# side share get a buffer each beside their pins (flow/repack/partition_inputs.tcl)
 export PRE_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/pre_detail_place.tcl
 
 # ----------------------------------------------------------------------------
@@ -147,6 +148,10 @@ export SCAN_CHAIN_SPEC  = clk 64 64 ring_clk 128 1
 export SCAN_BAND_UM     = 8
 export SCAN_CHAIN_LIMIT = 300
 
+# Each chain takes its tree leaves latest first, so that no shift path
+# launches later than it captures
+export SCAN_LATEST_FIRST = 1
+
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
@@ -154,6 +159,11 @@ export SCAN_CHAIN_LIMIT = 300
 # (GRT-0080 on six east scan ports in run 10), and the clock nets lose the
 # tree builder's non-default rule
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/pre_global_route.tcl
+
+# M5 and M7 keep 10% of their tracks in reserve instead of the platform's
+# 25%: above the rows they meet no cell pin, and their power straps are
+# already blocked out. The spine's vertical wires ride on them.
+export GRT_LAYER_ADJUSTMENTS = M5 0.10 M7 0.10
 
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5

@@ -5,22 +5,20 @@
 # width and the south strip. The core is inset by 1.08 um on every side.
 #
 #   Partition outline                 120.96 x 180.36 um
-#   Spine width                       102.00 um
+#   Spine width                       140.00 um
 #   South strip                        30.00 um
 #   Channel between stacked pairs      10.00 um
-#   Width   1.08 + 2 x 120.96 + 102.00 + 1.08                346.08 um
+#   Width   1.08 + 2 x 120.96 + 140.00 + 1.08                384.08 um
 #   Height  1.08 + 30.00 + 2 x 180.36 + 10.00 + 1.08         402.88 um
 #
 # The height is trimmed to 402.84 um so that the core holds a whole number
 # of rows (1,484).
 #
-# The spine width is set by its cell area rather than by its wires. The
-# spine first synthesized to 18,250 um2, 19,600 um2 with scan flops, and
-# about 22,500 um2 with port buffers and repair (+15%). At 50% that needs 45,000
-# um2 of rows. The spine column gives (W - 4) x 370.7 um2 inside its 2 um
-# halos and the strip (241.9 + W) x 28 um2, less 570 um2 for the link SRAM,
-# so W = 102 um. That also clears the 86 um needed by about 3,000 vertical
-# signals at its south end on M3, M5 and M7 (64 tracks per um at 55% use).
+# The spine width is set by the wires that cross its middle. On a 102 um
+# spine (run 10), 4,777 nets crossed its mid-height, 2,323 of them the
+# allocator's own, and global routing did not converge there. At 55% use of
+# the 64.2 vertical tracks per um on M3, M5 and M7 they need
+# 4,777 / (64.2 x 0.55) = 135 um. The cell area alone needed 102 um.
 # The channel holds the ring pins on the west and the 228 scan pins on the
 # east.
 
