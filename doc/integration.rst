@@ -5,7 +5,7 @@ Repacking Crossbar Integration Notes
 1 Block
 =======
 
-``repack`` is a hard block of 346.08 x 402.84 um in ASAP7, placed beside the register file of one SM with its
+``repack`` is a hard block of 384.08 x 402.84 um in ASAP7, placed beside the register file of one SM with its
 south edge toward it. It contains a spine and four instances of the hardened partition ``lane_partition``. The
 spill and refill ports, ``clk`` and ``rst_n`` are on the south edge, the overflow port to the L1 on the north
 edge, the control ring on the west edge and the scan ports on the east edge. The ports and their behaviour are

@@ -362,10 +362,11 @@ order serves all four and each spill bit crosses the spine at one height. A stri
 spill ingress and the refill output register under their pins, and the link SRAM sits on the spine axis against
 the north edge, under the overflow pins.
 
-The spine width is set by its cell area. The spine synthesizes to 18,250 um2, 19,600 um2 with scan flops and about
-22,500 um2 with port buffers and repair, which needs 45,000 um2 of rows at 50%. A spine of width W gives
-(W - 4) x 370.7 um2 in its column inside the 2 um halos and (241.9 + W) x 28 um2 in the strip, less 570 um2 for
-the link SRAM, so W is 102 um.
+The spine width is set by the wires that cross its middle, not by its cells. The spine synthesizes to 18,250 um2,
+19,600 um2 with scan flops and about 22,500 um2 with port buffers and repair, which needs 45,000 um2 of rows at 50%
+and a width of 102 um. On that width (run 10), 4,777 nets crossed the spine's mid-height, 2,323 of them the
+allocator's own, and global routing did not converge. The spine is therefore 140 um wide, which gives those nets
+4,777 / (64.2 x 0.55) = 135 um at 55% use of the vertical tracks tabled below, and leaves the cells at about 30%.
 
 The width also carries the vertical signals at the south end of the spine, where the spill bus rises to all four
 partitions and the refill data comes down.
@@ -394,12 +395,13 @@ M7      vertical     64           15.6
 ======  ===========  ===========  ==============
 
 M3, M5 and M7 give 64.2 vertical tracks per um. At 55% track use the 3,000 signals need
-3,000 / (64.2 x 0.55) = 85 um, which the 102 um spine clears.
+3,000 / (64.2 x 0.55) = 85 um at the south end, which the 140 um spine clears.
 
 The south pins take the central 170 um of the south edge, which is 10,900 tracks on three layers, so a pin uses
-about one track in five. The 68 um of pins beside the spine put about 464 signals on each side, and these turn
+about one track in five. The 15 um of pins beside the spine on each side carry about 205 signals, and these turn
 into the spine inside the south strip on M4 and M6 (36.5 tracks per um). At 55% use this needs
-464 / (36.5 x 0.55) = 23.1 um, and the strip is 30 um high.
+205 / (36.5 x 0.55) = 10.2 um, and the strip is 30 um high. On the 102 um spine of run 10 this was 464 signals and
+23.1 um.
 
 The partitions block M1 to M6, so the west ring pins and the east test pins reach the spine through the
 horizontal channel between the south and north pairs. The channel is 10 um, and its M4 and M6 carry
@@ -409,7 +411,7 @@ from these sizes.
 ===============  =============================================  =========
 Direction        Sum (um)                                       Total
 ===============  =============================================  =========
-west to east     1.08 + 120.96 + 102.00 + 120.96 + 1.08          346.08 um
+west to east     1.08 + 120.96 + 140.00 + 120.96 + 1.08          384.08 um
 south to north   1.08 + 30.00 + 180.36 + 10.00 + 180.36 + 1.08   402.88 um
 ===============  =============================================  =========
 

@@ -127,14 +127,17 @@ lassign $die die_lx die_ly die_ux die_uy
 lassign $core core_lx core_ly core_ux core_uy
 
 # Outline against the settings
-foreach {name box} [list DIE_AREA $die CORE_AREA $core] {
+# The flow trims the core to whole sites, so the core may fall short of the
+# setting by less than one site
+set site_width [microns [[[lindex [$block getRows] 0] getSite] getWidth]]
+foreach {name box tolerance} [list DIE_AREA $die 0.001 CORE_AREA $core $site_width] {
   set value [setting $name]
   if {$value eq ""} {
     continue
   }
   set same [expr {[llength $value] == 4}]
   foreach a $value b $box {
-    if {$same && abs($a - $b) > 0.001} {
+    if {$same && abs($a - $b) > $tolerance} {
       set same 0
     }
   }
@@ -573,7 +576,30 @@ if {$level eq "repack"} {
     [listing $misses] \
     "south within [format "%.3f to %.3f" $south_lx $south_ux], north ovf, west ring, east scan"
 
-  # Partition chains go straight through to the top ports
+  # Partition chains reach the top ports directly or through buffers only
+  proc through_buffers {net} {
+    set nets [list $net]
+    for {set depth 0} {$depth < 8} {incr depth} {
+      set next {}
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![string match BUF* [[$inst getMaster] getName]]} {
+          continue
+        }
+        set other [expr {[$iterm isInputSignal] ? [$inst findITerm Y] : [$inst findITerm A]}]
+        if {[$other getNet] ne "NULL" && [$other getNet] ni $nets} {
+          set next [$other getNet]
+        }
+      }
+      if {$next eq ""} {
+        break
+      }
+      lappend nets $next
+      set net $next
+    }
+    return $nets
+  }
+
   set misses {}
   foreach partition $partitions {
     set inst [lindex $partition 3]
@@ -584,7 +610,7 @@ if {$level eq "repack"} {
         set iterm [$inst findITerm "$port\[$i\]"]
         set bterm [$block findBTerm "$port\[$top_bit\]"]
         if {$iterm eq "NULL" || $bterm eq "NULL" || [$iterm getNet] eq "NULL" ||
-            [$iterm getNet] ne [$bterm getNet]} {
+            [$bterm getNet] ni [through_buffers [$iterm getNet]]} {
           lappend misses "[lindex $partition 0]/$port\[$i\]"
         }
       }
