@@ -3,6 +3,10 @@
 include = "signoff/repack.limits.toml"
 design  = "designs/repack.json"
 
+# The top holds about 140,000 cells besides four partitions, eight times the
+# partition's count, so every tool gets four times its stock time-out
+patience = 4
+
 [files]
 synth = "build/repack/results/asap7/repack/base/1_2_yosys.v"
 odb   = "build/repack/results/asap7/repack/base/6_final.odb"

@@ -25,10 +25,28 @@ proc isolate_stacked_inputs {master_name offset_um step_um columns} {
   }
   set core    [$block getCoreArea]
   set spine_x [expr {([$core xMin] + [$core xMax]) / 2}]
+  # The clock nets are left to the tree, which drives each partition's clock
+  # pin from its port
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+
   set buffered 0
   set shared {west 0 east 0}
   foreach net [$block getNets] {
     if {[$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set clock_net 0
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] in $clock_ports} {
+        set clock_net 1
+      }
+    }
+    if {$clock_net} {
       continue
     }
     set by_side {}
