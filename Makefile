@@ -159,11 +159,12 @@ check-floorplan:
 PICTURE_STAGE    ?= 3_place
 PICTURE_DATABASE ?= $(LEVEL_RESULTS)/$(PICTURE_STAGE).odb
 PICTURE_FILE     ?= doc/images/$(LEVEL)_$(lastword $(subst _, ,$(PICTURE_STAGE))).png
+PICTURE_PIXELS   ?= 800
 
 picture:
 	QT_QPA_PLATFORM=offscreen \
 	PICTURE_DATABASE=$(abspath $(PICTURE_DATABASE)) \
-	PICTURE_FILE=$(abspath $(PICTURE_FILE)) PICTURE_PIXELS=800 \
+	PICTURE_FILE=$(abspath $(PICTURE_FILE)) PICTURE_PIXELS=$(PICTURE_PIXELS) \
 	  openroad -gui -exit -no_init -no_splash -threads 1 flow/layout_picture.tcl
 
 # ============================================================================

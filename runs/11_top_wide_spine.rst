@@ -1,0 +1,116 @@
+=============================================
+Run 11: top level on a 140 um spine
+=============================================
+
+1 Run
+=====
+
+``make repack-final`` on the frozen RTL (9a52b5d) with the flow of commit 71f915c: floorplan and placement
+at 8 threads, the clock tree step at 8 threads, routing and GDS at 12 threads. The synthesis of run 10 was kept,
+since nothing before the floorplan changed.
+
+2 Why global routing did not converge
+=====================================
+
+Run 10's placement was read again with a net-by-net count of the wires that cross horizontal cuts of the spine
+(every net whose pins lie on both sides of the cut), and with one pass of the global router with congestion
+allowed and no congestion passes. Three causes came out.
+
+The spine was too narrow for its wires. At mid-height 4,777 nets crossed the 102 um spine, 2,323 of them the
+allocator's own, against about 4,650 vertical tracks left by the platform's 25% reserve and the power straps.
+The floorplan had sized the spine by cell area (102 um at 50%) and by the 3,000 signals at its south end (85 um),
+not by the spine's own logic.
+
+======  ==========  ==========================================================
+Cut y   Nets        Largest groups
+======  ==========  ==========================================================
+100 um  3,099       repair buffer nets 1,091, spill ingress 741, allocator 443
+200 um  4,777       allocator 2,323, repair buffer nets 1,602, part_spill_data 423
+280 um  2,498       repair buffer nets 1,361, allocator 517, part_refill_data 269
+======  ==========  ==========================================================
+
+Nets that feed one input of both partitions on one side were routed inside the partitions. Their two pins lie
+on one vertical line 190 um long at the partitions' spine edge, inside the blocked gcell column, and the router
+ran the wire along that column, where M1 to M6 have no capacity. On run 10's placement repair had split most of
+these nets (19 were left), but on the wider spine 472 remained and left about 70,000 overflow inside the
+partitions.
+
+M3 took most of the overflow (66,486 of 99,536 on run 10's placement), while M5 and M7 were used at 51% and 43%.
+
+3 Fixes
+=======
+
+- The spine is 140 um wide and the die 384.08 x 402.84 um. At 55% use of the 64.2 vertical tracks per um, the
+  4,777 nets need 135 um (doc/plan.rst, section 6.2).
+- Every partition input that both partitions of one side share gets a buffer of its own beside its pin, 2.5 to
+  13 um into the spine, in eight columns taken in turn so that the shared vertical wires spread over several
+  gcells (flow/repack/partition_inputs.tcl, before detailed placement). The clock port's net is left to the tree.
+  944 buffers were added.
+- Global routing keeps 10% of M5 and M7 in reserve instead of 25%. Above the rows these layers meet no cell pin,
+  and their power straps are already blocked out (flow/pre_global_route.tcl).
+- The scan chains of the top take the leaves of their segment latest clock first, so that no shift path
+  launches later than it captures (flow/scan_stitch.tcl, SCAN_LATEST_FIRST). On run 10's tree, chain 70's worst
+  step from a flop to the next went from +43.2 ps to +1.5 ps.
+
+One global routing pass with congestion allowed, before the clock tree, on each placement:
+
+=========================================  ==========  ==========  ==========  ==========
+Figure (one pass, no congestion passes)    102 um      102 um      140 um      140 um
+=========================================  ==========  ==========  ==========  ==========
+M5 and M7 reserve                          25%         10%         10%         10%
+stacked-input buffers                      no          no          no          staggered
+overflow, all layers                       99,536      59,232      153,815     17,538
+M3 overflow                                66,486      39,368      69,093      12,096
+=========================================  ==========  ==========  ==========  ==========
+
+The last placement then routed with no overflow after its congestion passes (16 minutes, 30 passes allowed).
+A placement at a target density of 0.50 on the 140 um spine gave -205 ps against -159 ps at 0.60 and was dropped.
+
+4 Placement
+===========
+
+=============================  ==============  ==============
+Figure (SS, ideal clocks)      Run 10          Run 11
+=============================  ==============  ==============
+setup WNS                      -262.5 ps       -159.9 ps
+setup TNS                      -72.7 ns        -46.9 ns
+hold WNS (FF)                  -0.6 ps         0.0 ps
+spine cells placed             126,197         126,814
+spine utilization              36.0%           27.3%
+SLVT share                     24.4%           23.9%
+=============================  ==============  ==============
+
+The allocator now spreads over 140 by about 200 um instead of 100 by 240 um, which shortens its nets. The first
+clock tree step stopped in post_cts.tcl (``clock net u_part0_clk_input is not driven by one port``): the stacked
+input buffers had also taken the partitions' ``clk`` pins. The clock nets are now skipped, and only the detailed
+placement substep, which runs that script, was run again on the same global placement.
+
+5 Clock tree
+============
+
+The tree step took 66 minutes. The top's flops arrive at 617.7 ps on average at SS (547 ps in run 10), since the
+wider spine spreads the sinks. The chains and delay buffers put the south partitions' pins at 352 to 354 ps (five
+delay buffers each) and the north ones at 391 to 393 ps (one each), so their registers run from 515 to 702 ps.
+Setup repair (600 iterations, 28 minutes) took WNS to -180.3 ps over 966 endpoints. Hold repair found 8,436
+endpoints and left -59.0 ps on ``u_overflow_engine/u_port/ovf_req_valid`` (RSZ-0064), with hold TNS -2.7 ns
+against -12.6 ns in run 10. The worst hold path is no longer a scan input.
+
+6 Global routing
+================
+
+Global routing converged with no overflow after six congestion passes (6 minutes, against a stopped run of more
+than an hour in run 10).
+
+::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2             1847998        571328           30.92%             0 /  0 /  0
+    M3             2431977       1107139           45.52%             0 /  0 /  0
+    M5             2020594        767603           37.99%             0 /  0 /  0
+    M7             1520251        415075           27.30%             0 /  0 /  0
+    Total         10826044       3761819           34.75%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 2435521 um
+
+With global routing parasitics the setup WNS is -238.2 ps (TNS -128.6 ns, 1,610 endpoints) and hold -41.3 ps
+(116 endpoints). Antenna repair found no violation. Detailed routing was started with timing this far from met,
+because this run's purpose is the first complete layout and sign-off run of the top.

@@ -11,23 +11,25 @@ placements of one hardened partition `lane_partition`, with 33 SRAMs in all (32 
 The picture shows the routed partition (run 09): the eight record SRAMs in two columns on the east edge, rows
 1.08 um apart, and the crossbar logic along the west edge that faces the spine, where all 1,425 signal pins sit.
 
-![Top level after the clock tree](doc/images/repack_cts.png)
+![Top level after global routing](doc/images/repack_grt.png)
 
-The top after its clock tree step (run 10), drawn by `make picture LEVEL=repack PICTURE_STAGE=4_cts`: the four
-partitions (the west pair mirrored), the spine between them with the link SRAM at its north end, the south strip,
-and the pin groups on the south and north edges and in the channels. At 800 pixels the GUI leaves out the spine's
-standard cells, which are smaller than a pixel.
+The top after global routing (run 11), drawn by `make picture LEVEL=repack PICTURE_STAGE=5_1_grt
+PICTURE_PIXELS=1600`: the four partitions (the west pair mirrored), the 140 um spine between them with the link
+SRAM at its north end, the south strip, and the pin groups on the south and north edges and in the channels. The
+spine's cells (grey) sit mostly below mid-height, around the allocator. The overflow engine's cells form the band
+near the north end, along the south edge of their region.
 
 ## Status
 
 The design is not signed off. The partition has been carried through scan stitching, clock tree synthesis,
 routing and GDS at full size and through the whole sign-off (run 09), and the RTL is frozen at commit 9a52b5d
 (doc/plan.rst, section 9). The partition is within a few picoseconds of its timing and its remaining sign-off
-items are listed below. The top level has been placed and has passed its clock tree step (run 10, flow of commit
-fffacb8), but global routing did not converge: after five congestion passes 26,208 units of overflow were left,
-nearly all at mid-height of the spine where the channels between the stacked partitions meet it, mostly on the
-allocator's nets. So the top has no route, GDS or sign-off run yet. The table compares the specification's
-targets with what has been measured. Each figure names the run (runs/) or commit that made it.
+items are listed below. The top level now routes: on a spine widened from 102 to 140 um, with the inputs that
+both partitions of one side share buffered beside their pins, global routing converged with no overflow (run 11,
+flow of commit 71f915c), where run 10 had stopped with 26,208. Detailed routing of run 11 is under way, so the top
+has no GDS or sign-off run yet. The top misses its timing (setup -238 ps with global routing parasitics) and its
+clock tree targets. The table compares the specification's targets with what has been measured. Each figure names
+the run (runs/) or commit that made it.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -44,26 +46,27 @@ targets with what has been measured. Each figure names the run (runs/) or commit
 | Partition power (workload) | | 83.0 mW | run 09 |
 | Partition insertion delay | 350 ps | 264 ps typical, 354 ps SS (extracted) | `make check-tree`, run 09 |
 | Clock skew, partition | 100 ps | 108 ps typical, 145 ps SS, SRAM pins included (miss) | `make check-tree`, run 09 |
-| Clock pin slew (typical) | 60 ps | 51 ps partition; 90.4 ps top, placement estimate (miss) | `make check-tree`, runs 09 and 10 |
+| Clock pin slew (typical) | 60 ps | 51 ps partition; 167.3 ps top, placement estimate (miss) | `make check-tree`, runs 09 and 11 |
 | Port register skew, partition | 5% of the period (45.5 ps) | 48.0 ps on 3 of 1,414 (miss) | run 09 |
 | Partition utilization | 50% | 49.6% routed, fill left out | `make check-floorplan`, run 09 |
 | Partition aspect | about 1.5:1 | 1.49:1 (120.96 x 180.36 um) | run 01 |
 | Partition cells | about 24,000 | 27,736 synthesized | run 02 |
-| Scan chains | at most 300 flops | partition 16 x 241 (shift simulation passes); spine 64 chains of up to 272 and the ring chain | runs 09 and 10 |
-| Top clock at placement (SS, 5% OCV, 30 ps) | WNS >= about -45 ps | -262.5 ps, TNS -72.7 ns (miss; -331 ps in run 08) | run 10 |
-| Top after the clock tree (SS / FF) | WNS >= 0 | setup -194 ps (1,500 endpoints), hold -191 ps on one scan input, hold TNS -12.6 ns | run 10 |
-| Top insertion delay, `clk` to any register | 595 ps | 454.6 ps typical, 593.5 ps SS, placement estimate | `make check-tree`, run 10 |
-| Top clock pin to each partition | 245 ps | 296 ps (south pair), 347 ps (north pair) at SS, placement estimate (miss) | run 10 |
-| Clock skew, top, all registers | 100 ps | 155.8 ps typical, 202.4 ps SS, placement estimate (miss) | `make check-tree`, run 10 |
-| Top global routing | no overflow | 26,208 after five congestion passes, not converging (miss) | run 10 |
-| SLVT share | at most 28% | partition 0%, top 24.6% | runs 09 and 10 |
+| Scan chains | at most 300 flops | partition 16 x 241 (shift simulation passes); spine 64 chains of up to 272 and the ring chain | runs 09 and 11 |
+| Top clock at placement (SS, 5% OCV, 30 ps) | WNS >= about -45 ps | -159.9 ps, TNS -46.9 ns (miss; -262.5 ps in run 10) | run 11 |
+| Top after the clock tree (SS / FF) | WNS >= 0 | setup -180.3 ps (966 endpoints), hold -59.0 ps, hold TNS -2.7 ns (miss) | run 11 |
+| Top after global routing (SS / FF) | WNS >= 0 | setup -238.2 ps (1,610 endpoints), hold -41.3 ps (116 endpoints) (miss) | run 11 |
+| Top insertion delay, `clk` to any register | 595 ps | 519.7 ps typical, 681.1 ps SS, placement estimate (miss at SS) | `make check-tree`, run 11 |
+| Top clock pin to each partition | 245 ps | 352 to 354 ps (south pair), 391 to 393 ps (north pair) at SS, placement estimate (miss) | run 11 |
+| Clock skew, top, all registers | 100 ps | 184.6 ps typical, 261.2 ps SS, placement estimate (miss) | `make check-tree`, run 11 |
+| SLVT share | at most 28% | partition 0%, top 22.3% | runs 09 and 11 |
 | Spine logic cells | sign-off limit 48,000 | 70,392 (miss) | run 02 and the rank rework |
 
 Open items are listed in `signoff/pending`. The partition's remaining timing items are the `spill_valid` path
 into the clock gate of its 1,112-flop input bank, whose gate is clocked ahead of the bank, and the skew of that
 bank against the mean clock of the port registers. The top's allocator paths run through the 16-bucket event pick
-of A2 and the A1 rank tree (runs 08 and 10), and its nets crowd the middle of the spine (run 10). The landing
-checks (`bash .ci/run`) take about 35 minutes on this machine.
+of A2 and the A1 rank tree (runs 08 to 11). The top's tree is now the larger problem: on the 140 um spine its
+own flops arrive at 618 ps on average at SS, so insertion, skew and the partitions' clock pins all miss (run 11).
+The landing checks (`bash .ci/run`) take about 35 minutes on this machine.
 
 ## Layout of the repository
 
