@@ -114,3 +114,33 @@ than an hour in run 10).
 With global routing parasitics the setup WNS is -238.2 ps (TNS -128.6 ns, 1,610 endpoints) and hold -41.3 ps
 (116 endpoints). Antenna repair found no violation. Detailed routing was started with timing this far from met,
 because this run's purpose is the first complete layout and sign-off run of the top.
+
+7 Detailed routing
+==================
+
+Detailed routing ran 64 iterations in 1 h 55 min at 12 threads, with a peak of 46.9 GB (the machine has 48 GB;
+a 16 GB swap file was added outside the flow while it ran, and was not used). The violations fell from 58,526
+after the first pass to 1,164 after the fourth and 5 after the eleventh, and one short was left at the end.
+The total wire length is 2,177,922 um with 1,732,883 vias, and the antenna check found no violation.
+
+::
+
+    violation type: Short
+        srcs: net:part_refill_data\[432\] inst:u_part1
+        bbox = (121.9730, 332.5440) - (122.0400, 332.5760) on Layer M6
+
+The short lies on the spine edge of ``u_part1``, where the refill data pin meets the partition. It is left for a
+scripted repair on the routed database.
+
+8 Final report
+==============
+
+The first final report stopped in the drop analysis, since the platform gives the top's M8 and M9 straps no
+resistance::
+
+    [WARNING PSM-0020] M8 has zero resistance.
+    [WARNING PSM-0020] M9 has zero resistance.
+    [ERROR PSM-0021] Resistance map constains invalid values.
+
+flow/repack/pre_final_report.tcl now sets them to the extraction rules' values (8.4e-3 and 8.9e-3) before the
+report, and the finishing stage was run again.

@@ -175,5 +175,8 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # ----------------------------------------------------------------------------
 # Finishing
 # ----------------------------------------------------------------------------
+# M8 and M9 get a resistance before the final report's drop analysis
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/pre_final_report.tcl
+
 # The partition's own layout is merged into the top's GDS
 export ADDITIONAL_GDS = $(PROJECT_DIR)/build/lane_partition/results/asap7/lane_partition/base/6_final.gds

@@ -68,6 +68,7 @@ REPACK_CTS_HASH := $(call hash,echo $(REPACK_PLACE_HASH); cat $(REPACK_CTS_FILES
 REPACK_ROUTE_HASH := $(call hash,echo $(REPACK_CTS_HASH); cat $(REPACK_ROUTE_FILES); \
   $(call REPACK_SECTION,Routing,Finishing))
 REPACK_FINAL_HASH := $(call hash,echo $(REPACK_ROUTE_HASH); $(call REPACK_LAST,Finishing); \
+  cat $(REPACK_DIR)/pre_final_report.tcl; \
   sha256sum $(PARTITION_RESULTS)/6_final.gds 2>/dev/null || echo missing)
 
 REPACK_VIEWS_STAMP     := $(REPACK_VIEWS)/stamp.$(REPACK_VIEWS_HASH)
