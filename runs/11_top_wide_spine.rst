@@ -144,3 +144,28 @@ resistance::
 
 flow/repack/pre_final_report.tcl now sets them to the extraction rules' values (8.4e-3 and 8.9e-3) before the
 report, and the finishing stage was run again.
+The second finishing run completed the report and the GDS merge with the partition's layout. The static drop
+of the flow's report (its own power estimate, not sign-off's workload) was 11.4 mV on VDD and 12.3 mV on VSS.
+
+The final report, which reads the extracted SPEF once for both corners:
+
+=====================================  ==================================
+Figure (6_report, extracted)           Run 11
+=====================================  ==================================
+setup WNS (SS)                         -296.6 ps, TNS -169.5 ns, 1,764 endpoints
+hold WNS                               -25.9 ps, TNS -1.06 ns, 120 endpoints
+standard cells                         156,041, 19,772 um2
+DRC after detailed routing             1 (M6 short at ``u_part1``)
+=====================================  ==================================
+
+Setup lost 58 ps from global to detailed routing, against the 20 to 45 ps that other tops gained there, so the
+worst paths are now wire-bound.
+
+9 What follows
+==============
+
+- The whole sign-off of the top (``signoff run signoff/repack.toml --record``) and the project checks on this
+  layout (flat timing, check-floorplan, check-tree, scan shift) were started on it after this record was written.
+- The M6 short at ``u_part1`` gets a scripted repair on the routed database.
+- The top's clock tree misses insertion, skew, clock pin slew and the partitions' 245 ps on this spine, and the
+  allocator and the crossing paths miss setup by up to 297 ps. Both need work before the late ECO.

@@ -21,15 +21,15 @@ near the north end, along the south edge of their region.
 
 ## Status
 
-The design is not signed off. The partition has been carried through scan stitching, clock tree synthesis,
-routing and GDS at full size and through the whole sign-off (run 09), and the RTL is frozen at commit 9a52b5d
-(doc/plan.rst, section 9). The partition is within a few picoseconds of its timing and its remaining sign-off
-items are listed below. The top level now routes: on a spine widened from 102 to 140 um, with the inputs that
-both partitions of one side share buffered beside their pins, global routing converged with no overflow (run 11,
-flow of commit 71f915c), where run 10 had stopped with 26,208. Detailed routing of run 11 is under way, so the top
-has no GDS or sign-off run yet. The top misses its timing (setup -238 ps with global routing parasitics) and its
-clock tree targets. The table compares the specification's targets with what has been measured. Each figure names
-the run (runs/) or commit that made it.
+The design is not signed off. The partition has been carried through scan stitching, clock tree synthesis, routing
+and GDS at full size and through the whole sign-off (run 09), and the RTL is frozen at commit 9a52b5d
+(doc/plan.rst, section 9). The partition is within a few picoseconds of its timing and its remaining sign-off items
+are listed below. The top level is now routed to GDS (run 11, flow of commit 3fa4b06): on a spine widened from 102
+to 140 um, with the inputs that both partitions of one side share buffered beside their pins, global routing
+converged with no overflow, where run 10 had stopped with 26,208, and detailed routing left one M6 short. The top
+misses its timing (setup -296.6 ps, hold -25.9 ps in the flow's final report) and its clock tree targets. Its whole
+sign-off run has no verdict on record yet. The table compares the specification's targets with what has been
+measured. Each figure names the run (runs/) or commit that made it.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
