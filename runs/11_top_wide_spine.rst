@@ -169,3 +169,19 @@ worst paths are now wire-bound.
 - The M6 short at ``u_part1`` gets a scripted repair on the routed database.
 - The top's clock tree misses insertion, skew, clock pin slew and the partitions' 245 ps on this spine, and the
   allocator and the crossing paths miss setup by up to 297 ps. Both need work before the late ECO.
+
+10 Sign-off, first lines
+========================
+
+The sign-off run of this layout could not read its final netlist in the checks that go through Yosys::
+
+    ERROR rtl          0 of 1 items passed, 33 s
+            error run: yosys exited with 1: .../layout/final.v:469521: ERROR: Cannot add cell
+            `\u_part0_clock_delay_1' because a signal with the same name was already created at
+            .../layout/final.v:128409.7-128409.28!
+
+post_cts.tcl had given each delay buffer ahead of a partition's clock pin and its output net the same name, which
+the database allows and a Verilog netlist does not. The same clash is behind the SPEF warnings
+``pin u_part0_clock_delay_4:16 not found`` of the final report. The script now names the nets apart
+(``_clock_delayed_``). The layout of run 11 keeps the clash until it is renamed by a scripted step on the routed
+database or rebuilt from the clock tree.
