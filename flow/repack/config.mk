@@ -175,7 +175,8 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # ----------------------------------------------------------------------------
 # Finishing
 # ----------------------------------------------------------------------------
-# M8 and M9 get a resistance before the final report's drop analysis
+# M8 and M9 get a resistance before the final report's drop analysis, and nets
+# that share an instance's name are renamed before the netlist is written
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/pre_final_report.tcl
 
 # The partition's own layout is merged into the top's GDS
