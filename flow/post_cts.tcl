@@ -213,8 +213,7 @@ proc insert_clock_delay {inst master index} {
   set pin [[$block findInst $inst] findITerm clk]
   set net [$pin getNet]
   set buffer [odb::dbInst_create $block $master "${inst}_clock_delay_$index"]
-  # A net may not share its instance's name in the written netlist
-  set inner [odb::dbNet_create $block "${inst}_clock_delayed_$index"]
+  set inner [odb::dbNet_create $block "${inst}_clock_delay_$index"]
   $inner setSigType CLOCK
   $pin disconnect
   [$buffer findITerm A] connect $net
