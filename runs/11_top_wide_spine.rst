@@ -181,7 +181,8 @@ The sign-off run of this layout could not read its final netlist in the checks t
             .../layout/final.v:128409.7-128409.28!
 
 post_cts.tcl had given each delay buffer ahead of a partition's clock pin and its output net the same name, which
-the database allows and a Verilog netlist does not. The same clash is behind the SPEF warnings
-``pin u_part0_clock_delay_4:16 not found`` of the final report. The script now names the nets apart
-(``_clock_delayed_``). The layout of run 11 keeps the clash until it is renamed by a scripted step on the routed
-database or rebuilt from the clock tree.
+the database allows and a Verilog netlist does not (12 nets). The same clash is behind the SPEF warnings
+``pin u_part0_clock_delay_4:16 not found`` of the final report. Renaming the nets in post_cts.tcl would rebuild the
+top from its clock tree, so the finishing stage renames every net that shares an instance's name before it writes
+the database, netlist and SPEF (flow/repack/pre_final_report.tcl, commit e42285c), and only the finishing stage
+was run again on the routed database.
