@@ -186,3 +186,47 @@ the database allows and a Verilog netlist does not (12 nets). The same clash is 
 top from its clock tree, so the finishing stage renames every net that shares an instance's name before it writes
 the database, netlist and SPEF (flow/repack/pre_final_report.tcl, commit e42285c), and only the finishing stage
 was run again on the routed database.
+
+11 Second sign-off run and project checks
+=========================================
+
+After the finishing stage renamed the 12 nets, ``signoff run signoff/repack.toml -j 8 --record`` was started on
+the layout (commit ce03e3f for the flow). The checks that had ended when this section was written:
+
+===========  ======  ================================================================================
+Check        Result  Figure or first failing item
+===========  ======  ================================================================================
+lock         pass    2 of 2
+design       pass    14 of 14
+bench        pass    16 of 16
+coverage     pass    3 of 3
+gatesim      pass    24 of 24, on the synthesized and final netlists
+equiv        pass    6 of 6
+placement    pass    4 of 4
+grid         pass    7 of 7
+macros       pass    11 of 11
+parasitics   pass    3 of 3
+corners      pass    11 of 11
+power        pass    4 of 4 (partition power from its Liberty view only, so an estimate)
+ir           pass    1.17% worst drop on VDD and VSS, static, over the 18 M9 pin shapes of each
+size         open    102,720 cells against 48,000 (repack:size)
+mutants      open    as in signoff/pending
+structure    fail    64 unread inputs (``spill_key`` bits and others) not listed under ``[[allow]]``
+crossings    fail    ``ring_rst_n`` in shift mode matches no listed crossing
+electrical   fail    1,129 pins over the 320 ps slew limit at SS, 4 over the capacitance limit
+slack        fail    setup -296.6 ps at SS (1,727 of 39,661 endpoints), hold -26.9 ps at FF (120)
+===========  ======  ================================================================================
+
+The project's checks on the same layout:
+
+- ``make check-floorplan LEVEL=repack`` on 6_final: 36 of 36 pass.
+- ``make scan-shift LEVEL=repack``: 129 chains traced to their ports, 32,836 flops, 10,637 bits compared, pass.
+- ``make flat-sta``: setup -301.6 ps at SS in function mode and -17.4 ps in shift mode, hold -26.9 ps at FF in
+  both modes. 1,878 drivers were left without parasitics in the flat netlist. That was noticed and not yet
+  traced.
+- ``make check-tree LEVEL=repack`` with the extracted SPEF: insertion 533.7 ps typical (pass) and 699.4 ps at SS
+  (miss), skew 178.2 ps typical and 245.8 ps at SS, clock pin slew 218.9 ps typical.
+
+The slew misses come from nets that no repair has touched since the tree (``SKIP_INCREMENTAL_REPAIR`` after
+global routing), among them the ring reset synchronizer's fan-out. The structure and crossing items are sign-off
+configuration that the top had not met before, since no earlier top run reached them.
