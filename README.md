@@ -46,7 +46,7 @@ measured. Each figure names the run (runs/) or commit that made it.
 | Partition power (workload) | | 83.0 mW | run 09 |
 | Partition insertion delay | 350 ps | 264 ps typical, 354 ps SS (extracted) | `make check-tree`, run 09 |
 | Clock skew, partition | 100 ps | 108 ps typical, 145 ps SS, SRAM pins included (miss) | `make check-tree`, run 09 |
-| Clock pin slew (typical) | 60 ps | 51 ps partition; 167.3 ps top, placement estimate (miss) | `make check-tree`, runs 09 and 11 |
+| Clock pin slew (typical) | 60 ps | 51 ps partition; 218.9 ps top, extracted (miss) | `make check-tree`, runs 09 and 11 |
 | Port register skew, partition | 5% of the period (45.5 ps) | 48.0 ps on 3 of 1,414 (miss) | run 09 |
 | Partition utilization | 50% | 49.6% routed, fill left out | `make check-floorplan`, run 09 |
 | Partition aspect | about 1.5:1 | 1.49:1 (120.96 x 180.36 um) | run 01 |
@@ -55,9 +55,15 @@ measured. Each figure names the run (runs/) or commit that made it.
 | Top clock at placement (SS, 5% OCV, 30 ps) | WNS >= about -45 ps | -159.9 ps, TNS -46.9 ns (miss; -262.5 ps in run 10) | run 11 |
 | Top after the clock tree (SS / FF) | WNS >= 0 | setup -180.3 ps (966 endpoints), hold -59.0 ps, hold TNS -2.7 ns (miss) | run 11 |
 | Top after global routing (SS / FF) | WNS >= 0 | setup -238.2 ps (1,610 endpoints), hold -41.3 ps (116 endpoints) (miss) | run 11 |
-| Top insertion delay, `clk` to any register | 595 ps | 519.7 ps typical, 681.1 ps SS, placement estimate (miss at SS) | `make check-tree`, run 11 |
+| Top global routing | no overflow | 0 after six congestion passes (26,208 and stopped in run 10) | run 11 |
+| Top detailed routing | no violation | 1 M6 short at the edge of `u_part1` (miss) | run 11 |
+| Top setup and hold at sign-off (SS / FF) | WNS >= 0 | setup -296.6 ps (1,727 of 39,661 endpoints), hold -26.9 ps (120) (miss); flat timing -301.6 and -26.9 ps | run 11, signoff slack and `make flat-sta` |
+| Top sign-off | SIGNOFF PASS | not finished at this writing; pass: design, bench, coverage, gatesim, equiv, placement, grid, macros, parasitics, corners, power, ir; fail: slack, electrical, structure, crossings | run 11 |
+| Top static IR drop | 2.0% | 1.17% on VDD and VSS (estimate: partition power from its Liberty view) | run 11, signoff ir |
+| Top scan shift | all chains shift | 129 chains, 32,836 flops, pass | `make scan-shift LEVEL=repack`, run 11 |
+| Top insertion delay, `clk` to any register | 595 ps | 533.7 ps typical, 699.4 ps SS, extracted (miss at SS) | `make check-tree`, run 11 |
 | Top clock pin to each partition | 245 ps | 352 to 354 ps (south pair), 391 to 393 ps (north pair) at SS, placement estimate (miss) | run 11 |
-| Clock skew, top, all registers | 100 ps | 184.6 ps typical, 261.2 ps SS, placement estimate (miss) | `make check-tree`, run 11 |
+| Clock skew, top, all registers | 100 ps | 178.2 ps typical, 245.8 ps SS, extracted (miss) | `make check-tree`, run 11 |
 | SLVT share | at most 28% | partition 0%, top 22.3% | runs 09 and 11 |
 | Spine logic cells | sign-off limit 48,000 | 70,392 (miss) | run 02 and the rank rework |
 
