@@ -215,6 +215,7 @@ structure    fail    64 unread inputs (``spill_key`` bits and others) not listed
 crossings    fail    ``ring_rst_n`` in shift mode matches no listed crossing
 electrical   fail    1,129 pins over the 320 ps slew limit at SS, 4 over the capacitance limit
 slack        fail    setup -296.6 ps at SS (1,727 of 39,661 endpoints), hold -26.9 ps at FF (120)
+rtl          fail    6,251 of 16,981 registers differ from the RTL, 591 RTL registers unmatched, 11 macro inputs
 ===========  ======  ================================================================================
 
 The project's checks on the same layout:
