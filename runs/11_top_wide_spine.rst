@@ -191,7 +191,8 @@ was run again on the routed database.
 =========================================
 
 After the finishing stage renamed the 12 nets, ``signoff run signoff/repack.toml -j 8 --record`` was started on
-the layout (commit ce03e3f for the flow). The checks that had ended when this section was written:
+the layout (commit ce03e3f for the flow). Routing and DRC (and the project-level checks after them) had not ended
+when this section was written, about an hour into the run. The checks that had ended:
 
 ===========  ======  ================================================================================
 Check        Result  Figure or first failing item
@@ -216,6 +217,11 @@ crossings    fail    ``ring_rst_n`` in shift mode matches no listed crossing
 electrical   fail    1,129 pins over the 320 ps slew limit at SS, 4 over the capacitance limit
 slack        fail    setup -296.6 ps at SS (1,727 of 39,661 endpoints), hold -26.9 ps at FF (120)
 rtl          fail    6,251 of 16,981 registers differ from the RTL, 591 RTL registers unmatched, 11 macro inputs
+sdc          pass    23 of 23
+constrained  pass    19 of 19
+exceptions   pass    3 of 3
+lvs          pass    7 of 7, metal and vias traced to the cells' pins (the kit has no LVS deck)
+clocks       fail    port register skew 132.3 ps at SS against 45.5 ps, clock pin slew 218.9 ps on 5 pins
 ===========  ======  ================================================================================
 
 The project's checks on the same layout:
