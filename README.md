@@ -19,6 +19,11 @@ SRAM at its north end, the south strip, and the pin groups on the south and nort
 spine's cells (grey) sit mostly below mid-height, around the allocator. The overflow engine's cells form the band
 near the north end, along the south edge of their region.
 
+![Routed top level](doc/images/repack_final.png)
+
+The routed top (run 11, `make picture LEVEL=repack PICTURE_STAGE=6_final PICTURE_PIXELS=1600`). M7 (pink) carries
+most of the spine's vertical wires, and the strip at the south edge holds the spill and refill pins' fan-out.
+
 ## Status
 
 The design is not signed off. The partition has been carried through scan stitching, clock tree synthesis, routing
