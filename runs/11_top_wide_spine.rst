@@ -185,7 +185,9 @@ the database allows and a Verilog netlist does not (12 nets). The same clash is 
 ``pin u_part0_clock_delay_4:16 not found`` of the final report. Renaming the nets in post_cts.tcl would rebuild the
 top from its clock tree, so the finishing stage renames every net that shares an instance's name before it writes
 the database, netlist and SPEF (flow/repack/pre_final_report.tcl, commit e42285c), and only the finishing stage
-was run again on the routed database.
+was run again on the routed database. A first attempt with the rename in post_cts.tcl had started the clock tree
+step again, since that file's hash changed. It was stopped before it wrote a database, post_cts.tcl was put back,
+and the stamps of the unchanged clock tree and route databases were marked again with ``make -t``.
 
 11 Second sign-off run and project checks
 =========================================
