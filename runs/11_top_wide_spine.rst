@@ -193,7 +193,7 @@ and the stamps of the unchanged clock tree and route databases were marked again
 =========================================
 
 After the finishing stage renamed the 12 nets, ``signoff run signoff/repack.toml -j 8 --record`` was started on
-the layout (commit ce03e3f for the flow). Routing and DRC (and the project-level checks after them) had not ended
+the layout (commit ce03e3f for the flow). The routing check (and the project-level checks after it) had not ended
 when this section was written, about an hour into the run. The checks that had ended:
 
 ===========  ======  ================================================================================
@@ -224,6 +224,7 @@ constrained  pass    19 of 19
 exceptions   pass    3 of 3
 lvs          pass    7 of 7, metal and vias traced to the cells' pins (the kit has no LVS deck)
 clocks       fail    port register skew 132.3 ps at SS against 45.5 ps, clock pin slew 218.9 ps on 5 pins
+drc          pass    3 of 3, on 320 of the die's 1,599 windows (the command's sample), 72 minutes
 ===========  ======  ================================================================================
 
 The project's checks on the same layout:

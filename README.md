@@ -63,7 +63,7 @@ measured. Each figure names the run (runs/) or commit that made it.
 | Top global routing | no overflow | 0 after six congestion passes (26,208 and stopped in run 10) | run 11 |
 | Top detailed routing | no violation | 1 M6 short at the edge of `u_part1` (miss) | run 11 |
 | Top setup and hold at sign-off (SS / FF) | WNS >= 0 | setup -296.6 ps (1,727 of 39,661 endpoints), hold -26.9 ps (120) (miss); flat timing -301.6 and -26.9 ps | run 11, signoff slack and `make flat-sta` |
-| Top sign-off | SIGNOFF PASS | not finished at this writing (routing and DRC running); pass: design, bench, coverage, gatesim, equiv, placement, grid, macros, parasitics, corners, power, ir, sdc, constrained, exceptions, lvs; fail: slack, electrical, structure, crossings, rtl, clocks | run 11 |
+| Top sign-off | SIGNOFF PASS | not finished at this writing (routing check running); pass: drc (sampled windows), design, bench, coverage, gatesim, equiv, placement, grid, macros, parasitics, corners, power, ir, sdc, constrained, exceptions, lvs; fail: slack, electrical, structure, crossings, rtl, clocks | run 11 |
 | Top static IR drop | 2.0% | 1.17% on VDD and VSS (estimate: partition power from its Liberty view) | run 11, signoff ir |
 | Top scan shift | all chains shift | 129 chains, 32,836 flops, pass | `make scan-shift LEVEL=repack`, run 11 |
 | Top insertion delay, `clk` to any register | 595 ps | 533.7 ps typical, 699.4 ps SS, extracted (miss at SS) | `make check-tree`, run 11 |
