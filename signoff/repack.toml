@@ -51,15 +51,38 @@ stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and chained in layout"
 
 # ============================================================================
+# Allowed structure
+# ============================================================================
+# A lane's bucket is its key modulo NUM_BUCKETS (interface specification,
+# spill port). NUM_BUCKETS is 16, so each lane reads key bits [3:0] and its
+# bits 4 and 5 (spill_key[6L+4] and [6L+5]) are unread by design.
+[[allow]]
+what   = "unread_input"
+names  = [
+  "spill_key[4]", "spill_key[5]", "spill_key[10]", "spill_key[11]", "spill_key[16]", "spill_key[17]",
+  "spill_key[22]", "spill_key[23]", "spill_key[28]", "spill_key[29]", "spill_key[34]", "spill_key[35]",
+  "spill_key[40]", "spill_key[41]", "spill_key[46]", "spill_key[47]", "spill_key[52]", "spill_key[53]",
+  "spill_key[58]", "spill_key[59]", "spill_key[64]", "spill_key[65]", "spill_key[70]", "spill_key[71]",
+  "spill_key[76]", "spill_key[77]", "spill_key[82]", "spill_key[83]", "spill_key[88]", "spill_key[89]",
+  "spill_key[94]", "spill_key[95]", "spill_key[100]", "spill_key[101]", "spill_key[106]", "spill_key[107]",
+  "spill_key[112]", "spill_key[113]", "spill_key[118]", "spill_key[119]", "spill_key[124]", "spill_key[125]",
+  "spill_key[130]", "spill_key[131]", "spill_key[136]", "spill_key[137]", "spill_key[142]", "spill_key[143]",
+  "spill_key[148]", "spill_key[149]", "spill_key[154]", "spill_key[155]", "spill_key[160]", "spill_key[161]",
+  "spill_key[166]", "spill_key[167]", "spill_key[172]", "spill_key[173]", "spill_key[178]", "spill_key[179]",
+  "spill_key[184]", "spill_key[185]", "spill_key[190]", "spill_key[191]"
+]
+reason = "with 16 buckets a lane's bucket is key[3:0]; the port keeps the specified 6-bit key so that NUM_BUCKETS can grow to 48 without a port change"
+
+# ============================================================================
 # Crossings
 # ============================================================================
 # In shift the reset synchronizers are bypassed, so the scan controller drives
 # both resets from their pins in step with the shift clock.
 [[crossing]]
 scheme = "other"
-from   = ["rst_n", "ring_rst_n"]
+from   = ["rst_n"]
 modes  = ["shift"]
-reason = "test_mode bypasses the reset synchronizers and the resets are driven by the scan controller"
+reason = "test_mode bypasses the clk reset synchronizer and the scan controller drives rst_n in step with the shift clock; ring_rst_n, whose synchronizer is bypassed too, has no entry here because the shift mode is not searched and the SDC gives it no clock"
 
 [[crossing]]
 scheme = "reset"
