@@ -240,3 +240,41 @@ The project's checks on the same layout:
 The slew misses come from nets that no repair has touched since the tree (``SKIP_INCREMENTAL_REPAIR`` after
 global routing), among them the ring reset synchronizer's fan-out. The structure and crossing items are sign-off
 configuration that the top had not met before, since no earlier top run reached them.
+
+12 Whole sign-off run
+=====================
+
+With the unread key bits listed under ``[[allow]]`` and ``ring_rst_n`` taken out of the shift-mode crossing entry
+(commit 731c622), ``signoff run signoff/repack.toml -j 8 --record`` ran in full on this layout in 1 h 46 min and
+ended::
+
+    SIGNOFF FAIL repack (not signed off): 21 passed; failed: routing, levels; open: mutants, size, rtl, slack,
+    clocks, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+===========  ======  ================================================================================
+Check        Result  Figure or first failing item
+===========  ======  ================================================================================
+structure    pass    7 of 7; 64 unread inputs listed (key bits 4 and 5 of each lane)
+crossings    pass    9 of 9
+routing      fail    one M6 short, ``part_refill_data[432]`` against ``u_part1`` at (122.007, 332.560) um
+levels       fail    ``lane_partition``: no passing run of the partition has judged its GDS
+goals        pass    3 of 3 (8, 8 and 6 cycles)
+electrical   open    1,129 pins over the slew limit at SS, 4 over the capacitance limit
+slack        open    setup -296.6 ps at SS (1,727 endpoints), hold -26.9 ps at FF (120), shift setup -17.4 ps
+clocks       open    port register skew 132.3 ps at SS, clock pin slew 218.9 ps typical on 5 pins
+rtl          open    6,251 of 16,981 registers differ, 591 and 503 registers without a partner
+size         open    102,720 cells against 48,000
+mutants      open    25 of 30 caught (83.3%)
+===========  ======  ================================================================================
+
+The other checks passed as in section 11 (drc again on 320 sampled windows). The routing check tried three tile
+sizes (13, 17 and 21 um, each in six strips) and kept only the short, which the flow's own report had given too.
+The record wrote 16 figures to runs/signoff.csv, among them 2,177,920 um of wire and 49.1 mW on the workload.
+
+The rtl failure was traced in the check's list of unproved points. The top's synthesis names the per-bucket
+arrays of the allocator and the overflow engine by word: the RTL's ``sum[0]`` to ``sum[15]`` (8 bits each) are
+``sum[0]`` and ``sum[1]`` (64 bits each) in the netlist, and ``fill``, ``page_slot``, ``open_slot``,
+``open_regs``, ``head_page`` and ``tail_page`` alike. So 591 RTL registers and 503 netlist registers find no
+partner, and the 6,251 registers that they feed compare unequal. equiv proves the final netlist equal to the
+synthesized one, so the layout keeps the synthesized logic. The cure is in synthesis, where each register must
+keep its RTL name before mapping; it needs a new top run.

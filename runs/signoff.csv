@@ -14,3 +14,19 @@ lane_partition,setup_slack_ns,-0.009842
 lane_partition,synth_cells,27736
 lane_partition,timed_endpoints,17208
 lane_partition,wire_length_um,222989
+repack,bench_refill_cycles_per_warp,8
+repack,bench_refill_latency_cycles,6
+repack,bench_spill_cycles_per_warp,8
+repack,cell_area_um2,19551.2
+repack,core_area_um2,153015
+repack,die_area_um2,154723
+repack,excepted_endpoints,4352
+repack,exceptions,10
+repack,hold_slack_ns,-0.026851
+repack,max_delays_ns,0.909
+repack,period_ns,0.909
+repack,power_mw,49.0545
+repack,setup_slack_ns,-0.296596
+repack,synth_cells,110807
+repack,timed_endpoints,82320
+repack,wire_length_um,2.17792e+06
