@@ -145,7 +145,12 @@ check-place: $(PLACE_STAMP)
 LEVEL          ?= lane_partition
 LEVEL_BUILD    := build/$(LEVEL)
 LEVEL_RESULTS  := $(LEVEL_BUILD)/results/asap7/$(LEVEL)/base
-CHECK_DATABASE ?= $(LEVEL_RESULTS)/3_place.odb
+# A level's sign-off layout (6_final) is the top's ECO variant (repack-eco,
+# flow/eco.tcl) and the partition's base run; earlier stages are in base.
+LEVEL_FINAL    := $(LEVEL_BUILD)/results/asap7/$(LEVEL)/$(if $(filter repack,$(LEVEL)),eco,base)
+stage_results   = $(if $(filter 6_final,$(1)),$(LEVEL_FINAL),$(LEVEL_RESULTS))
+CHECK_STAGE    ?= 3_place
+CHECK_DATABASE ?= $(call stage_results,$(CHECK_STAGE))/$(CHECK_STAGE).odb
 
 .PHONY: check-floorplan picture
 
@@ -157,7 +162,7 @@ check-floorplan:
 	  run RUN_SCRIPT=$(CURDIR)/flow/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
 
 PICTURE_STAGE    ?= 3_place
-PICTURE_DATABASE ?= $(LEVEL_RESULTS)/$(PICTURE_STAGE).odb
+PICTURE_DATABASE ?= $(call stage_results,$(PICTURE_STAGE))/$(PICTURE_STAGE).odb
 PICTURE_FILE     ?= doc/images/$(LEVEL)_$(lastword $(subst _, ,$(PICTURE_STAGE))).png
 PICTURE_PIXELS   ?= 800
 
@@ -173,7 +178,7 @@ picture:
 # The top loads the partition's own netlist for each partition instance, so
 # the partition chains are shifted through the top ports as well.
 SCAN_STAGE     ?= 6_final
-SCAN_DATABASE  ?= $(LEVEL_RESULTS)/$(SCAN_STAGE).odb
+SCAN_DATABASE  ?= $(call stage_results,$(SCAN_STAGE))/$(SCAN_STAGE).odb
 SCAN_PARTITION ?= $(PARTITION_RESULTS)/$(PARTITION_STAGE).odb
 SCAN_MACROS     = $(if $(filter repack,$(LEVEL)),--macro lane_partition=$(SCAN_PARTITION))
 
@@ -191,7 +196,7 @@ MODE        ?= func
 TREE_STAGE  ?= 6_final
 TREE_CORNER ?= typical
 PARTITION_FINAL := build/lane_partition/results/asap7/lane_partition/base
-TOP_FINAL       := build/repack/results/asap7/repack/base
+TOP_FINAL       := build/repack/results/asap7/repack/eco
 
 .PHONY: flat-sta check-tree
 
@@ -206,9 +211,9 @@ flat-sta:
 	  sta -no_init -exit flow/flat_sta.tcl
 
 check-tree:
-	TREE_DATABASE=$(abspath $(LEVEL_RESULTS)/$(TREE_STAGE).odb) \
+	TREE_DATABASE=$(abspath $(call stage_results,$(TREE_STAGE))/$(TREE_STAGE).odb) \
 	TREE_CORNER=$(TREE_CORNER) SIGNOFF_MODE=$(MODE) \
-	$(if $(filter 6_final,$(TREE_STAGE)),TREE_SPEF=$(abspath $(LEVEL_RESULTS)/6_final.spef)) \
+	$(if $(filter 6_final,$(TREE_STAGE)),TREE_SPEF=$(abspath $(LEVEL_FINAL)/6_final.spef)) \
 	PARTITION_VIEWS=$(REPACK_VIEWS) \
 	  openroad -exit -no_init -no_splash -threads $(NUM_CORES) flow/check_tree.tcl
 
@@ -244,7 +249,7 @@ SIGNOFF_OUT ?= build/signoff
 
 signoff:
 	$(MAKE) final NUM_CORES=$(NUM_CORES)
-	$(MAKE) repack-final REPACK_CORES=$(NUM_CORES)
+	$(MAKE) repack-eco REPACK_CORES=$(NUM_CORES)
 	$(MAKE) repack-views PARTITION_STAGE=6_final REPACK_CORES=$(NUM_CORES)
 	failed=0; \
 	signoff run signoff/lane_partition.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT)/lane_partition || failed=1; \
@@ -252,7 +257,7 @@ signoff:
 	for corner in slow fast; do for mode in func shift; do \
 	  $(MAKE) flat-sta CORNER=$$corner MODE=$$mode || failed=1; done; done; \
 	for level in lane_partition repack; do \
-	  $(MAKE) check-floorplan LEVEL=$$level CHECK_DATABASE=build/$$level/results/asap7/$$level/base/6_final.odb || failed=1; \
+	  $(MAKE) check-floorplan LEVEL=$$level CHECK_STAGE=6_final || failed=1; \
 	  $(MAKE) check-tree LEVEL=$$level PARTITION_STAGE=6_final || failed=1; \
 	  $(MAKE) scan-shift LEVEL=$$level PARTITION_STAGE=6_final || failed=1; done; \
 	$(MAKE) xcheck || failed=1; \

@@ -206,6 +206,22 @@ if {$skip_spef} {
     set bare $left
   }
   note "unannotated drivers left $bare"
+  # The drivers left without parasitics, grouped by their first name part
+  if {$bare > 0} {
+    sta::redirect_string_begin
+    report_parasitic_annotation -report_unannotated
+    set text [sta::redirect_string_end]
+    set groups [dict create]
+    foreach line [split $text "\n"] {
+      set word [lindex [string trim $line] 0]
+      if {$word ne "Found" && ([string match "*/*" $word] || [regexp {^[A-Za-z_].*[^:]$} $word])} {
+        dict incr groups [lindex [split $word /] 0]
+      }
+    }
+    foreach {group count} [lrange [lsort -stride 2 -index 1 -integer -decreasing $groups] 0 19] {
+      note "  unannotated under $group: $count"
+    }
+  }
   note "partially annotated drivers [unannotated_drivers {partially }]"
 }
 

@@ -7,10 +7,20 @@ design  = "designs/repack.json"
 # partition's count, so every tool gets four times its stock time-out
 patience = 4
 
+# The sign-off layout is the ECO variant's (make repack-eco, flow/eco.tcl and
+# flow/eco_route.tcl), which repairs the routed top of the base run
 [files]
 synth = "build/repack/results/asap7/repack/base/1_2_yosys.v"
-odb   = "build/repack/results/asap7/repack/base/6_final.odb"
-gds   = "build/repack/results/asap7/repack/base/6_final.gds"
+odb   = "build/repack/results/asap7/repack/eco/6_final.odb"
+gds   = "build/repack/results/asap7/repack/eco/6_final.gds"
+
+# The ECO (slew, capacitance and hold repair, and the reroute of a short) may
+# only add and resize buffers, move what it adds and reroute: the logic,
+# ports, clock tree, pins and outline stay those of the routed top.
+[frozen]
+start  = "build/repack/results/asap7/repack/base/6_final.odb"
+keep   = ["logic", "ports", "clock_tree", "pins", "outline"]
+reason = "slew, capacitance and hold repair and the reroute of a short on the routed database"
 
 # Hardened partition, four placements of one master. Its abstract and timing
 # views are written by the top's flow (repack-views), one corner per session,

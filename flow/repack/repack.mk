@@ -27,7 +27,7 @@ REPACK_REPORTS = $(REPACK_BUILD)/reports/asap7/repack/base
 REPACK_STAMPS  = $(REPACK_BUILD)/stamps
 REPACK_CONFIG  = $(REPACK_DIR)/config.mk
 
-.PHONY: repack-views repack-synth repack-floorplan repack-place repack-cts repack-route repack-final repack-clean
+.PHONY: repack-views repack-synth repack-floorplan repack-place repack-cts repack-route repack-final repack-eco repack-clean
 
 # ============================================================================
 # Stage inputs
@@ -174,6 +174,42 @@ $(REPACK_FINAL_STAMP): $(REPACK_ROUTE_STAMP)
 	rm -f $(REPACK_STAMPS)/final.*
 	$(REPACK_ORFS) do-finish
 	$(REPACK_ORFS) do-gds
+	touch $@
+
+# ============================================================================
+# ECO on the routed top
+# ============================================================================
+# Slew, capacitance and hold repair on the finished database with its
+# extracted parasitics, and a new route of the nets that the routed stage's
+# DRC report names (flow/eco.tcl), then detailed routing of the changed nets,
+# fill and supplies (flow/eco_route.tcl). It runs in a flow variant of its
+# own, so the routed stage stays as it was; ORFS's final report and GDS merge
+# then run on the variant, whose 6_final files are the top's sign-off layout.
+REPACK_ECO_RESULTS = $(REPACK_BUILD)/results/asap7/repack/eco
+REPACK_ECO_INPUTS  = ECO_START=$(REPACK_RESULTS)/6_final.odb ECO_SPEF=$(REPACK_RESULTS)/6_final.spef \
+  ECO_SDC=$(REPACK_RESULTS)/5_route.sdc ECO_DRC_REPORT=$(REPACK_REPORTS)/5_route_drc.rpt
+REPACK_ECO_PLACE_HASH := $(call hash,echo $(REPACK_FINAL_HASH); cat flow/eco.tcl)
+REPACK_ECO_HASH       := $(call hash,echo $(REPACK_ECO_PLACE_HASH); cat flow/eco_route.tcl)
+REPACK_ECO_PLACE_STAMP := $(REPACK_STAMPS)/eco_place.$(REPACK_ECO_PLACE_HASH)
+REPACK_ECO_STAMP       := $(REPACK_STAMPS)/eco.$(REPACK_ECO_HASH)
+
+repack-eco: $(REPACK_ECO_STAMP)
+
+$(REPACK_ECO_PLACE_STAMP): $(REPACK_FINAL_STAMP)
+	rm -f $(REPACK_STAMPS)/eco_place.* $(REPACK_STAMPS)/eco.*
+	rm -rf $(REPACK_ECO_RESULTS)
+	$(REPACK_ORFS) FLOW_VARIANT=eco $(REPACK_ECO_INPUTS) \
+	  run RUN_SCRIPT=$(REPACK_PROJECT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	test -s $(REPACK_ECO_RESULTS)/5_4_eco_placed.odb
+	touch $@
+
+$(REPACK_ECO_STAMP): $(REPACK_ECO_PLACE_STAMP)
+	rm -f $(REPACK_STAMPS)/eco.*
+	$(REPACK_ORFS) FLOW_VARIANT=eco $(REPACK_ECO_INPUTS) \
+	  run RUN_SCRIPT=$(REPACK_PROJECT)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route
+	test -s $(REPACK_ECO_RESULTS)/6_1_fill.odb
+	$(REPACK_ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report
+	$(REPACK_ORFS) FLOW_VARIANT=eco do-gds
 	touch $@
 
 repack-clean:
