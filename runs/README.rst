@@ -20,6 +20,7 @@ Run  Level           Stage reached          WNS (ps)  TNS (ps)    Hold (ps)  Ove
 09   lane_partition  GDS, sign-off          -9.8      -22         -3.3       0         0      4,462
 10   repack          global route (stop)    -194      -114,046    -191       26,208    \-     17,705 (2)
 11   repack          GDS (3)                -297      -169,545    -25.9      0         1      19,772 (4)
+12   repack          ECO, GDS (5)           -303      -162,549    -6.5       \-        0      19,861 (4)
 ===  ==============  =====================  ========  ==========  =========  ========  =====  ==========
 
 (1) before repair, with the tree settings that both levels took (run 06).
@@ -27,10 +28,13 @@ Run  Level           Stage reached          WNS (ps)  TNS (ps)    Hold (ps)  Ove
 (2) standard cells at the tree step's report, before the repair after the tree; overflow after five congestion
 passes.
 
-(3) timing of the flow's final report with the extracted SPEF; the sign-off run of this layout was started
-after this row was written.
+(3) timing of the flow's final report with the extracted SPEF; the whole sign-off run of this layout is in
+run 11's record, section 12.
 
 (4) standard cells of the final layout, hold buffers included.
+
+(5) the ECO stage on run 11's routed top (``make repack-eco``): timing of the flow's final report with the
+extracted SPEF; the ECO reroutes in run 11's global routing guides, so it has no overflow figure of its own.
 
 Run 04 repeats run 01 with ``scan_en`` held low by case analysis in function mode (commit b4bf83d);
 its records are in run 01's file, since nothing else changed.

@@ -27,14 +27,15 @@ most of the spine's vertical wires, and the strip at the south edge holds the sp
 ## Status
 
 The design is not signed off. The partition has been carried through scan stitching, clock tree synthesis, routing
-and GDS at full size and through the whole sign-off (run 09), and the RTL is frozen at commit 9a52b5d
-(doc/plan.rst, section 9). The partition is within a few picoseconds of its timing and its remaining sign-off items
-are listed below. The top level is now routed to GDS (run 11, flow of commit 3fa4b06): on a spine widened from 102
-to 140 um, with the inputs that both partitions of one side share buffered beside their pins, global routing
-converged with no overflow, where run 10 had stopped with 26,208, and detailed routing left one M6 short. The top
-misses its timing (setup -296.6 ps, hold -25.9 ps in the flow's final report) and its clock tree targets. Its whole
-sign-off run has no verdict on record yet. The table compares the specification's targets with what has been
-measured. Each figure names the run (runs/) or commit that made it.
+and GDS at full size and through the whole sign-off (run 09; SIGNOFF OPEN under signoff 1.6d, with mutants, slack
+and clocks open), and the RTL is frozen at commit 9a52b5d (doc/plan.rst, section 9). The partition is within a few
+picoseconds of its timing and its remaining sign-off items are listed below. The top level is routed to GDS (run
+11, flow of commit 3fa4b06) on a 140 um spine, and its whole sign-off run (commit 731c622) ended SIGNOFF FAIL:
+21 checks pass, routing fails on one M6 short and levels on the partition's open run, and slack (setup -296.6 ps,
+hold -26.9 ps), electrical (1,129 slew pins), clocks, rtl, size and mutants are open. An ECO stage on the routed
+top (`make repack-eco`, run 12) repaired hold to -6.6 ps on one endpoint, cut the slew misses from 1,129 to 278 pins
+and routed with no violation; its sign-off so far covers slack, electrical and frozen (runs/12). The top still misses setup by about 300 ps and its clock tree targets. The table compares the
+specification's targets with what has been measured. Each figure names the run (runs/) or commit that made it.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -44,7 +45,7 @@ measured. Each figure names the run (runs/) or commit that made it.
 | Testbench runs | all pass | 12 of 12 | bench, RTL 9a52b5d |
 | Line and branch coverage | 90% | 98.4% and 97.6% | `tb/coverage.sh`, commit 809bcff |
 | Mutants caught, all modules and control logic | 26 of 30 and 14 of 20 | top 25 of 30 and 17 of 20 (miss), partition 21 of 30 (miss) | signoff mutants |
-| Partition sign-off | SIGNOFF PASS | FAIL: 24 checks pass; slack, clocks fail, mutants open | run 09, commit 4f3c386 |
+| Partition sign-off | SIGNOFF PASS | OPEN: 24 checks pass; mutants, slack and clocks open (signoff 1.6d) | run 09's layout, sign-off at commit a754265 |
 | Partition setup at sign-off (SS) | WNS >= 0 | -9.8 ps on 3 endpoints (miss; -12.3 ps in run 07) | run 09 |
 | Partition hold at sign-off (FF) | WNS >= 0 | -3.3 ps on 3 scan inputs (miss) | run 09 |
 | Partition DRC, routing, LVS, equivalence, gate simulation, IR drop | pass | pass (6 M4 spacing faults in run 07, fixed) | run 09 |
@@ -61,9 +62,10 @@ measured. Each figure names the run (runs/) or commit that made it.
 | Top after the clock tree (SS / FF) | WNS >= 0 | setup -180.3 ps (966 endpoints), hold -59.0 ps, hold TNS -2.7 ns (miss) | run 11 |
 | Top after global routing (SS / FF) | WNS >= 0 | setup -238.2 ps (1,610 endpoints), hold -41.3 ps (116 endpoints) (miss) | run 11 |
 | Top global routing | no overflow | 0 after six congestion passes (26,208 and stopped in run 10) | run 11 |
-| Top detailed routing | no violation | 1 M6 short at the edge of `u_part1` (miss) | run 11 |
-| Top setup and hold at sign-off (SS / FF) | WNS >= 0 | setup -296.6 ps (1,727 of 39,661 endpoints), hold -26.9 ps (120) (miss); flat timing -301.6 and -26.9 ps | run 11, signoff slack and `make flat-sta` |
-| Top sign-off | SIGNOFF PASS | not finished at this writing (routing check running); pass: drc (sampled windows), design, bench, coverage, gatesim, equiv, placement, grid, macros, parasitics, corners, power, ir, sdc, constrained, exceptions, lvs; fail: slack, electrical, structure, crossings, rtl, clocks | run 11 |
+| Top detailed routing | no violation | 1 M6 short at the edge of `u_part1` in run 11; 0 after the ECO | runs 11 and 12 |
+| Top setup and hold at sign-off (SS / FF) | WNS >= 0 | run 11: setup -296.6 ps (1,727 of 39,661 endpoints), hold -26.9 ps (120), flat timing -301.6 and -26.9 ps; run 12 (ECO): setup -302.8 ps (1,662), hold -6.6 ps (1) (miss) | runs 11 and 12, signoff slack and `make flat-sta` |
+| Top slew and capacitance at sign-off | none over | run 11: 1,129 slew and 4 capacitance pins at SS; run 12 (ECO): 278 and 1 (miss) | runs 11 and 12, signoff electrical |
+| Top sign-off | SIGNOFF PASS | FAIL: 21 checks pass (drc on sampled windows); routing (the M6 short) and levels (no passing partition run) fail; mutants, size, rtl, slack, clocks and electrical open | run 11, sign-off at commit 731c622 |
 | Top static IR drop | 2.0% | 1.17% on VDD and VSS (estimate: partition power from its Liberty view) | run 11, signoff ir |
 | Top scan shift | all chains shift | 129 chains, 32,836 flops, pass | `make scan-shift LEVEL=repack`, run 11 |
 | Top insertion delay, `clk` to any register | 595 ps | 533.7 ps typical, 699.4 ps SS, extracted (miss at SS) | `make check-tree`, run 11 |
@@ -104,6 +106,7 @@ project's sign-off tool.
 | `bash .ci/run` | the landing checks: sign-off groups lock, design, bench and mutants at both levels, coverage, the four-state reset check, the partition through placement with its checks, and the early sign-off of both levels |
 | `make place`, `make final` | `lane_partition` through placement, or through clock tree, routing and GDS |
 | `make repack-place`, `make repack-final` | the top level through placement, or to GDS, on the partition's views |
+| `make repack-eco` | slew, capacitance and hold repair and a new route on the routed top (`flow/eco.tcl`, `flow/eco_route.tcl`), whose 6_final files are the top's sign-off layout |
 | `make signoff` | both levels to GDS from a clean checkout, the sign-off command on each and every check below |
 | `make check-place`, `make check-floorplan LEVEL=...` | a level's constraints, supplies, floorplan, pins, macros, channels and scan chains |
 | `make check-tree LEVEL=...` | insertion delay, skew, clock pin slew, SLVT share and SRAM leaf buffers of a level's tree |
