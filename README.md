@@ -21,7 +21,7 @@ near the north end, along the south edge of their region.
 
 ![Routed top level](doc/images/repack_final.png)
 
-The routed top (run 11, `make picture LEVEL=repack PICTURE_STAGE=6_final PICTURE_PIXELS=1600`). M7 (pink) carries
+The routed top after the ECO stage (run 12, `make picture LEVEL=repack PICTURE_STAGE=6_final PICTURE_PIXELS=1600`). M7 (pink) carries
 most of the spine's vertical wires, and the strip at the south edge holds the spill and refill pins' fan-out.
 
 ## Status
