@@ -29,3 +29,8 @@ top_supply_layer = "M6"
 
 [power]
 macro_mw.fakeram_256x64 = 6.0
+
+# Outline of the partition at 50% utilization, 120.96 x 180.36 um (21,816.3 um2).
+[[goal]]
+figure = "die_area_um2"
+max    = 21817

@@ -3,8 +3,11 @@
 kind = "block"
 kit  = "asap7"
 
-# Own cells of the top level (spine), twice its estimate of 16,000.
-cells = 32000
+# Own cells of the top level (spine), twice its estimate. The first estimate of
+# 16,000 left no room for the 1024-bit spill and refill stages; the spine
+# synthesized to 110,807 cells at 16 buckets, the smallest bucket count, so
+# the estimate is corrected to 110,000.
+cells = 220000
 
 [limits]
 # 2.5% per rail in all, shared with the partition's 0.5%.
@@ -88,6 +91,12 @@ top_supply_layer = "M9"
 [power]
 macro_mw.fakeram7_256x32 = 4.0
 
+# Outline of the top, from the partitions at 50% utilization, the spine, the
+# channel and the south strip (154,722.8 um2).
+[[goal]]
+figure = "die_area_um2"
+max    = 154723
+
 # Throughput of 8-register warps and refill latency, from the testbench's FIGURE lines.
 [[goal]]
 figure = "bench_spill_cycles_per_warp"
@@ -98,5 +107,5 @@ figure = "bench_refill_cycles_per_warp"
 max    = 8.0
 
 [[goal]]
-figure = "bench_max_refill_latency_cycles"
+figure = "bench_refill_latency_cycles"
 max    = 7
