@@ -76,41 +76,197 @@ granted (cycle 0). Every signal between the spine and a partition goes from a fl
 2.1 Spill and allocation
 ------------------------
 
-The table follows the first beat of a warp that is accepted at the spill port in cycle 0.
+The table follows the first beat of a warp that is accepted at the spill port in cycle 0, with no hold, no
+position conflict and no reload.
 
 ====  ========================================  ==================================================
 Edge  Data path (1,024 bits)                    Allocation
 ====  ========================================  ==================================================
-1     ingress register in the south strip       ingress register for keys, mask and register count
-2     delay register                            A1 forms the bucket of each lane, the count per
-                                                bucket and the rank of each lane in its bucket
-3     staging register (even or odd beat)       A2 runs the fill counter loop and gives the
-                                                position and slot of each lane
-4     spine drive register                      A3 gives the lane select, slot and valid per
-                                                position for each pass, and the pass count
-5     partition input register                  steering registered in the partition
-6     crossbar register, 32 bits per position
-7     first write chance at the SRAM
+1     ingress register in the south strip       ingress register for the bucket match of each
+                                                lane, the mask and the register count
+2     delay register 1                          A1 forms the count per bucket, the rank of each
+                                                lane and the buckets present
+3     delay register 2                          A2 runs the fill loop and loads the bucket result
+                                                register
+4     delay register 3                          A3 places each lane (lane vector)
+5     staging register (even or odd beat)       A4 steers the next pass (steer register)
+6     spine drive register                      drive register takes the steering of the pass
+7     partition input register                  steering registered in the partition
+8     crossbar register, 32 bits per position
+9     first write chance at the SRAM
 ====  ========================================  ==================================================
 
-The fill loop at A2 (``fill <- fill + count``, with the wrap test and the slot switch) is the one path that
-pipelining cannot remove, because warps may arrive every cycle. A1 is kept out of the loop, so A2 holds only a
-6-bit add, the wrap compare, a priority pick of the one bucket that may open a slot, and the slot switch, with the
-next free slot registered ahead of time. Free slots are handed out lowest first. At most one bucket opens a slot
-per cycle, and a warp that needs more openings is held at A2 for one cycle per extra opening. The hold is
-registered before it fans out to the upstream flops.
+The fill loop at A2 is the one path that pipelining cannot remove, because the next warp reads the fill that
+this warp writes. A2 therefore does only the work that the next cycle needs for each bucket: the add
+``sum = fill + count``, the wrap test against 32, the pick of the one bucket that completes or opens a slot in
+the cycle (the event pick), and the switch to the next free slot, which the free list registers ahead of time.
+Free slots are handed out lowest first. One event is allowed per cycle, because the ready list takes one write
+and the free list one pop per cycle, and a warp with more events is held at A2 for one cycle per extra event.
+The hold is registered before it fans out to the upstream flops. The placement of lanes, the ready list write of
+a completed slot and the victim pick are done in the cycle after A2, from registers that A2 loads.
+
+The bucket of each lane is decoded between the spill port and the ingress register, which holds a 16-bit match
+per lane (``key[3:0]`` decoded and ANDed with the mask). A1 then reads no fill. It gives the count of live lanes
+of each bucket (0 to 32), the rank of each lane (the live lanes of its bucket below it) and the buckets present.
+A1 and every A2 cycle of one warp use the A1 registers, so the next warp loads them only after the last A2 cycle
+of this one (``first_load`` is never asserted with ``a2_go``).
+
+Each A2 cycle loads the bucket result register and the A3 lane register, and A3 places in the next cycle the
+lanes that this A2 cycle resolved. A held warp is thus placed over as many A3 cycles as it spent at A2, and a
+register ``placed`` (32 bits) keeps A3 from placing a lane twice. The fill is kept as an 8-bit signed value f,
+because a slot opened behind a page starts below zero for the lanes that the old slot already took. Lane L of
+bucket b has ``start = base[b] + rank[L]`` (6 bits, with base the low 5 bits of f). It is placed in the open slot
+at position ``start mod 32`` when ``0 <= f + rank < 32``, which A3 reads from ``a3_low`` (f[7:5] is 0, no carry)
+and ``a3_high`` (f[7:5] is all ones, carry). It is placed past the wrap in the new slot at the same position when
+``32 <= f + rank < 64`` and b opened a slot without a page in that A2 cycle. Every other lane waits for a later
+A3 cycle.
+
+A4 steers one pass at a time from the lane vector (position and slot of each of the 32 lanes, 352 bits) into the
+steer register. For each position it takes the lowest candidate lane on that position, and its ``steer_more``
+flag is set when a candidate lane is left over. The candidates are the live lanes for the first pass of a
+register pair (``steer_first`` set) and the lanes left by the previous pass otherwise. Each register pair is
+sent m times, m being the largest number of the warp's threads on one position, and pass j steers the j-th thread
+of every position. A pass goes out as an even beat and its odd beat in consecutive cycles, and the drive register
+takes the steer register with the even beat (``pass_start``). A4 computes the next pass in the cycle after each
+pass start, so the steer register is full again when the next even beat is loaded. Nothing from A4 crosses the
+spine within a cycle, because the steer register is in the allocator and the drive register in the spill ingress
+(an ordinary flop-to-flop transfer).
 
 Two threads of one warp on the same position are a position conflict. Lanes of different buckets give at most
 16 threads on one position. A slot that starts at a page's thread count can add threads of the same bucket on a
-position that the bucket's previous slot also takes. A3 gives the warp a pass count m, the largest number of its
-threads on any one position. Each register pair is then sent m times as an even and an odd beat, and pass j
-steers the j-th thread of every position, while ``spill_ready`` is held low. A pass writes one 64-bit word per
-position, so one pair register per position is enough. A3 registers the lane vector from A2 (position and slot
-of each of the 32 lanes) and derives the steering of each pass as the pass is sent.
+position that the bucket's previous slot also takes. ``spill_ready`` is held low while the passes of a pair are
+sent. A pass writes one 64-bit word per position, so one pair register per position is enough.
 
-``spill_ready`` comes from a flop, so the ingress has a skid entry for the beat that arrives in the cycle in
-which ready falls. The data registers at edges 1 to 4 match the allocation depth, and every stage added to the
-allocator costs 1,024 flops there.
+The lane vector is released at the start of the last pass of the last pair (``lane_done``), one cycle before its
+odd beat. A3 of the next warp can load the lane vector in that cycle and A4 steer its first pass in the next, so
+back-to-back warps leave the drive register without a gap. The end of that odd beat (``lane_release``) still
+times the slot push and the victim exclusion, as listed below.
+
+The data path keeps level with allocation through delay registers 1 to 3 and the staging register. Every stage
+added to allocation costs one 1,024-bit delay register. The ingress and the three delay registers move and stop
+together on the registered hold, which is raised by a warp held at A2, by a pass with ``steer_more`` set and by a
+reload. ``spill_ready`` comes from a flop, so the ingress has a skid entry for the beat that arrives in the cycle
+in which ready falls.
+
+The allocation registers are listed below with the stage that loads them. Widths are those of the RTL at
+16 buckets, and the last column gives the flops that each adds to the frozen RTL.
+
+================================================  =================  =====  =====================  ======
+Register                                          Unit               Bits   Loaded                 Added
+================================================  =================  =====  =====================  ======
+``first_match`` (16 per lane, replaces the used   ``spill_ingress``  512    first beat accepted    +384
+key bits ``key[3:0]``)
+``a1_count`` (6 per bucket, replaces the 8-bit    ``allocator``      96     A1 (``first_load``)    -32
+``sum``)
+``a3_base`` (5), ``a3_slot`` (6), ``a3_low``,     ``allocator``      208    every A2 cycle         +208
+``a3_high`` per bucket
+``a3_opener`` (bucket that opens a slot without   ``allocator``      16     every A2 cycle         +16
+a page)
+``a3_wrap_low``, ``a3_wrap_high`` (f[7:5] of the  ``allocator``      2      every A2 cycle         +2
+event bucket is 1, or 0)
+``a3_new_slot`` (free list head)                  ``allocator``      6      every A2 cycle         +6
+``a3_list_write``, ``a3_list_slot``,              ``allocator``      16     every A2 cycle         +16
+``a3_list_bucket``, ``a3_list_regs``
+``a2_starved``                                    ``allocator``      1      every A2 cycle         +1
+``a3_bucket`` (6), ``a3_rank`` (5) per lane,      ``allocator``      387    every A2 cycle         +387
+``a3_mask``, ``a3_regs``
+``a3_valid``, ``a3_last``                         ``allocator``      2      A2 and A3              +2
+``a3_present``                                    ``allocator``      16     last A2 cycle          +16
+``placed`` (moved from A2)                        ``allocator``      32     A3                     0
+lane vector (``lane_pos``, ``lane_slot``)         ``alloc_steer``    352    A3 (``place``)         0
+``steer_sel`` (160), ``steer_slot`` (192),        ``alloc_steer``    385    A4 (``steer_go``)      +385
+``steer_valid_mask`` (32), ``steer_more``
+``steer_valid``, ``steer_first``                  ``alloc_steer``    2      A4 and pass start      +2
+``remaining`` (moved from pass start to A4)       ``alloc_steer``    32     A4                     0
+``pass_end_ptr``                                  ``allocator``      7      ``lane_done``          +7
+``recent_present[3]`` (fourth entry)              ``allocator``      16     every cycle            +16
+allocation in all                                                                                  +1,416
+================================================  =================  =====  =====================  ======
+
+The data path gains delay registers 2 and 3 in ``spill_ingress``, each loaded when the hold is low: 1,024 data
+bits plus valid, last pair and register number, 1,029 flops each and 2,058 together. With the allocation
+registers the spine gains about 3,474 flops and grows from 16,769 to about 20,240. That is more than the 64 spine
+scan chains hold at 300 flops each (19,200), so the spine needs at least 68 chains (section 5).
+
+Each stage is estimated below at SS with 20 ps per gate level, about 50 ps per full adder cell, 100 ps from
+clock to output of a loaded scan flop, 25 ps of setup and 130 ps for a buffered wire across the 140 um spine (the
+routed worst path of the top has two such segments, 127.9 and 127.4 ps). With 30 ps of uncertainty and a 5%
+derate a path may take (909 - 30) / 1.05 = 837 ps. The margins assume a clock tree within its 100 ps skew.
+
+=============  ======================================================================  ========  ======
+Stage          Worst path                                                              Estimate  Margin
+=============  ======================================================================  ========  ======
+A1             ``first_match`` fan-out, rank compare, carry-save tree of 31 rows,      720 ps    117 ps
+               5-bit add into ``a3_rank`` and ``a1_count`` (the placed path of run
+               11, 1,010 ps, less the key decode and fan-out of about 230 ps and the
+               sum load select of 63 ps)
+A2 loop        ``fill`` through the 8-bit add (100), wrap tests (60), event flags      575 ps    262 ps
+               (40), event pick over 16 buckets (100), update select (60) and the
+               ``a2_go`` fan-out (60) to ``fill`` and ``open_slot``
+A2 hold        ``fill`` through the add, tests and the done tree (260),                585 ps    252 ps
+               ``alloc_busy_next`` across the spine (130) into ``hold``
+A2 enable      pass control in ``spill_ingress`` to ``lane_done`` (120), across the    505 ps    332 ps
+               spine (130), ``a3_go`` and ``a2_go`` (40) and their fan-out (90)
+A3             bucket result fan-out (50), 16-way select (80), 5-bit start add (80),   430 ps    407 ps
+               wrap select and place enable (80) into the lane vector clock gates
+A3 victim      ``a2_starved`` and eligibility (60), oldest pick (60), victim field     435 ps    402 ps
+               select (80) and bucket table update (110)
+A4             candidate select (20), fan-out (60), position compare (60), blocked     515 ps    322 ps
+               (80), position hit (40), select and slot encode (80), wire in the
+               allocator (50)
+drive          steer register up the spine to the south strip (260) and the pass or    425 ps    412 ps
+               reload select (40) into ``part_spill_sel`` and ``part_spill_slot``
+delay 2 and 3  flop to flop in the south strip, clock gate from ``hold``               155 ps    682 ps
+=============  ======================================================================  ========  ======
+
+A1 is the tightest stage. The routed worst path of run 11 (-296.6 ps) runs from the pass control in
+``spill_ingress`` through the steering in ``alloc_steer`` and back across the spine into ``part_spill_slot``, with
+1,153 ps of data delay. In this pipeline it is split between A4 and the drive stage.
+
+Each case that A2 handles in the frozen RTL is kept or re-timed by the added stages as listed below. Cycle
+counts are from the acceptance of the warp's last beat (L) for a warp without a position conflict.
+
+======================  ==================================================================  ==================
+Case                    Rule                                                                Timing
+======================  ==================================================================  ==================
+warp with extra events  A2 repeats one cycle per extra event and loads the bucket result    one cycle per
+                        register each time, A3 follows one cycle behind, and the delay      extra event, as
+                        registers stop with the ingress on the registered hold              before
+victim exclusion        a slot does not qualify while its bucket is in ``a1_present`` (A1   through L+8 (L+6
+                        and A2), ``a3_present`` (A3), ``lane_present`` (lane vector) or     before), one more
+                        one of four ``recent_present`` entries, the first loaded at         for an odd warp
+                        ``lane_done``
+eviction request        ``a2_starved`` is registered when the event bucket needs a slot     one cycle after
+                        and none is free, and the victim pick and the eviction issue        the A2 cycle
+                        follow in the next cycle if the warp is still held
+hold for an eviction    the event of a bucket with ``evicting`` set is masked at A2, and    as before
+                        ``evicting`` is set with the victim's close in one cycle, so no A2
+                        sees the victim closed but not evicting
+drain through A2        ``drain_close`` waits until the ingress and delay registers 1 to 3  up to 2 cycles
+                        are empty and no warp is at A1 to A3                                later start
+reload merge            the L1 beats are still merged into the drive register, and a pass   as before
+                        kept in the steer register waits under the hold
+slot push               ``lane_end_ptr`` is loaded in the last A3 cycle, ``pass_end_ptr``   ready at L+7 (L+5
+                        at ``lane_done`` and ``done_ptr`` at ``lane_release``, and          before)
+                        ``quiet`` also needs ``a3_valid`` and ``lane_release`` low, so a
+                        slot is pushed when the last beat written to it reaches the
+                        partition input registers
+======================  ==================================================================  ==================
+
+The victim exclusion still ends in the third cycle after the final odd beat is in the drive register, so the
+reads of an eviction reach a partition after that beat's writes, as in the frozen RTL. Without ``pass_end_ptr``
+the next warp's pointer would reach ``done_ptr`` one cycle early, because its A3 can end in the ``lane_done``
+cycle of the warp before. The refill pipeline is unchanged, so grant to first beat stays at 6 cycles.
+
+The read pipeline model is unchanged, since the partition sees the same beats and steering. The slot protocol
+model takes allocation and placement in one rule. It is split into an allocation rule, which updates the bucket
+table and counts the warp's writes as in flight, and a placement rule, which sends those writes and the ready
+marks in order, so that eviction, drain and ready marks are checked against a warp that is allocated and not yet
+placed. The reference model is not timed and its functions stay. It does not model the exclusion window, which
+is now two cycles longer from the last beat, so the directed cases are run again against the new pipeline. The
+testbench's ready delay becomes 7 cycles, and the interface specification's ready cycle (sections 4.4 and 9.1) and
+the edge of the partition input register (section 10) move by two cycles. The spill throughput, the refill
+throughput and the latency figure of section 2.3 do not change.
 
 2.2 Refill
 ----------
@@ -168,8 +324,10 @@ priority at the SRAM port, and a two-entry write queue per position absorbs the 
 A warp of n beats holds the spill port for 2 ceil(n / 2) cycles. Back-to-back warps with an odd number of
 registers would otherwise give a position one pair write per cycle and overflow its write queue.
 
-From a grant in cycle 0 the first refill beat is at the port in cycle 6. The planned figures are compared with
-their limits below.
+From a grant in cycle 0 the first refill beat is at the port in cycle 6. A completed slot becomes ready 7 cycles
+after the last beat of its completing spill is accepted, two cycles later than with the frozen RTL's shorter
+allocation, while the grant-to-beat latency and both rates stay as they were. The planned figures are compared
+with their limits below.
 
 ==============================================  =======  =====
 Figure                                          Planned  Limit
@@ -189,7 +347,9 @@ positions below that count behind the opening warp. The head page of the bucket 
 opens.
 
 The victim is the oldest open slot that is not complete, excluding slots that are reloading, slots whose bucket
-is in the warp held at A2, and slots written in the last three cycles (so that no spill to it is in flight). The
+has lanes in a warp at A1 to A3 or in the lane vector, and slots written by a final pass whose odd beat entered
+the drive register less than three cycles ago (so that no spill to it is in flight). The victim is picked in the
+cycle after the A2 cycle that found no free slot, and its close and ``evicting`` are set together. The
 allocator never evicts a bucket whose page still waits to be reloaded, so the chain of each bucket holds at most
 one page, which keeps the order of the bucket. A bucket holds its warps while its own eviction awaits acceptance
 by the overflow engine, and a closed slot waits in the ready queue behind an older reloading slot of its bucket.
@@ -207,7 +367,8 @@ only pages freed since then.
 2.5 Drain and enable
 --------------------
 
-A drain acts through A2 and closes every bucket in one cycle. A warp whose first beat was accepted takes its
+A drain acts through A2 and closes every bucket in one cycle, once the ingress and delay registers are empty and
+no warp is at A1 to A3. A warp whose first beat was accepted takes its
 remaining beats, and no new first beat is accepted until drain busy falls. Holding ``spill_ready`` low inside a
 warp would deadlock the drain, because the slot of that warp has a spill in flight and is never queued. The
 warps included in the drain are those whose first beat was accepted before the reply to the drain write leaves
