@@ -138,3 +138,116 @@ B6     The spine has 16,769 flops at 16     medium    The spine gets 64 chains o
 =====  ===================================  ========  ====================================  ====================  ======
 
 The open findings B5 and B6 stay listed with their figures until they are met.
+
+2 Allocation pipeline with the fill loop alone at A2
+====================================================
+
+Section 2.1 of the plan moves lane placement out of the fill loop. A2 keeps the add of fill and count, the wrap
+test, the event pick and the slot switch for each bucket, A3 places lanes from a registered bucket result, and A4
+steers one pass into a register in the allocator. Two more 1,024-bit delay registers keep the data path level
+with allocation. This text was checked before its RTL was written, by working cases cycle by cycle against it,
+with the frozen ``allocator``, ``alloc_steer`` and ``spill_ingress`` as the reference for how each hazard is
+handled today.
+
+Several cases gave no finding. These are back-to-back 8-register warps (the drive register is busy in every
+cycle, 8 cycles per warp), back-to-back 1-, 3- and 7-register warps without a hold, position conflicts with m of 2
+and 16, openings at fill + count of 32, 33 and 64 without a page, a drain that arrives while a warp is at A2 or
+A3, the victim exclusion window, the slot push across ``lane_done`` and ``CONTROL.enable`` at 0.
+
+The findings are listed below. A fault breaks the design, a gap is a rule that the text does not state, and a
+remark needs no change to the function. Severity follows section 1.
+
+=====  ======================================  ========  ================================  ====================  ===========
+Label  Failing case                            Class     Fix, or reason for none           Covered by            Status
+=====  ======================================  ========  ================================  ====================  ===========
+P1     Warp N-1 of one register is accepted    fault,    A pass start is not stopped by    held_back_to_back     fixed in
+       in cycle 0. Warp N of two registers,    high      the hold and empties delay        (to be written),      section 2.1
+       accepted in cycles 2 and 3, completes             register 3. The hold is also      also behind a warp
+       slots in buckets 1 and 2 (both at fill            raised by a warp at A2 or A3      with m = 2, with the
+       31) and is held at A2, and warp N+1               that cannot advance, and after a  delay register and
+       follows in cycle 4. The last pass of              first pair enters the staging     first_load
+       N-1 is due in cycle 5 with its odd                register before its first pass    assertions; a cycle
+       beat in delay register 3, which the               is steered.                       model of the spill
+       hold from N's first A2 cycle freezes                                                pipeline (to be
+       in that cycle. The pass cannot start,                                               written)
+       lane_done never comes, A3 of N cannot
+       load the lane vector and N never
+       leaves A2 (deadlock). If the hold
+       instead falls while A2 cannot run, as
+       in the frozen RTL, first_load of N+1
+       meets N's second A2 cycle in cycle 6,
+       and N's second beat is overwritten in
+       delay register 3 at edge 9, the edge
+       at which N's first pass only reaches
+       the steer register.
+P2     Bucket 3 at fill 5 has 2 lanes in a     gap,      A bucket resolved in one A2       two_completions (to   fixed in
+       warp whose buckets 1 and 2 both         high      cycle is masked in the later A2   be written), fill 7   section 2.1
+       complete a slot. Bucket 3 is resolved             cycles of its warp, as a1_left    expected
+       in the first A2 cycle (fill 7), and               does in the frozen RTL.
+       the second A2 cycle forms 7 + 2 again
+       and sets fill 9. Positions 7 and 8 of
+       its slot are never written and are
+       later returned as threads.
+P3     Bucket 3 has no open slot and a page    gap, low  The text states the extra cycle.  evict                 fixed in
+       of 20 threads, and a warp brings 5 of                                                                     section 2.1
+       its lanes. This is one event, but the
+       lanes are placed from the page's count
+       only in the next A2 cycle, so the warp
+       is held for one cycle that the text
+       did not count. Only the throughput
+       changes.
+P4     A 1-register warp accepted in cycle 0   gap,      The padding cycle of an odd warp  odd_complete_refill   fixed in
+       completes slot 12. Its padding beat     medium    counts as its last beat for the   (to be written)       section
+       follows in cycle 1, the odd beat of               ready cycle, the latency figure                         2.3, open
+       the pair reaches the partition input              and the read hazard window.                             in the
+       registers at edge 8, and the slot is                                                                      interface
+       ready in cycle 8 rather than 7. The                                                                       specification
+       interface specification (sections 4.4                                                                     and
+       and 9.1) and the testbench's ready                                                                        testbench
+       delay count from the last accepted
+       beat, which is already one cycle short
+       for odd warps in the frozen RTL.
+P5     A warp with lanes in buckets 1 and 2,   gap, low  The row of the interface          two_completions (to   open
+       both at fill 31, completes two slots              specification names events (a     be written)
+       and is held for one cycle. The                    completion, an opening, or both
+       interface specification (section 9.2,             in one bucket).
+       openings in one cycle) names only
+       openings, while the plan and the
+       frozen RTL hold a warp for every extra
+       event, completions included.
+P6     The spine grows to about 20,240 flops,  gap,      The chain count is set from the   first synthesis by    open
+       more than the 19,200 that 64 chains of  medium    flop count of the first           unit (flop count),
+       300 flops hold, so it needs 68 chains.            synthesis of the new RTL and      floorplan check
+       The chain table (section 5), the east             carried to the scan ports, the
+       pins (section 6.3), the 129-bit                   pins and B6.
+       scan_in and scan_out of the interface
+       specification and finding B6 still
+       give 64 spine chains.
+P7     rst_n is asserted with a warp at A3, a  gap,      The control registers are         reset_main with       fixed in
+       pass in the steer register, or between  medium    cleared by reset and steer_first  these start states    section 2.1
+       lane_done and lane_release. The                   is set.                           (to be written)
+       register table gave no reset values,
+       so a stale a3_valid, steer_valid or
+       a2_starved could place, steer or evict
+       for a warp that no longer exists.
+P8     The victim is picked in the cycle       remark,   None, because only bandwidth is   slot protocol model   open
+       after the A2 cycle that found no free   low       lost. The slot protocol model     with separate
+       slot. When a slot is released in that             must allow it.                    allocation and
+       cycle, A2 can take it while the                                                     placement rules (to
+       eviction is still issued, which costs                                               be written)
+       one page write and reload. No thread
+       is lost or reordered.
+P9     The signed fill is justified by a       remark,   The slot protocol model checks    slot protocol model   open
+       bucket that opens a slot behind a page  low       that a bucket with an unclaimed   invariant (to be
+       while its old slot is open. A bucket              page has no open slot. If that    written)
+       with a page has no open slot, because             holds, a3_high and the sign bit
+       an eviction closes it at fill 32 and              are removed, and otherwise the
+       the next opening claims the page. The             case that reaches a negative
+       fill of a slot opened behind a page               fill is added to the text.
+       therefore starts at the page's count
+       and is never negative, and a3_high
+       serves no reachable case.
+=====  ======================================  ========  ================================  ====================  ===========
+
+No simulation or model was run for this review. Every cycle count above was worked by hand, and the fixes made to
+sections 2.1 and 2.3 of the plan remain unverified until the listed runs and model rules exist.

@@ -102,8 +102,10 @@ this warp writes. A2 therefore does only the work that the next cycle needs for 
 the cycle (the event pick), and the switch to the next free slot, which the free list registers ahead of time.
 Free slots are handed out lowest first. One event is allowed per cycle, because the ready list takes one write
 and the free list one pop per cycle, and a warp with more events is held at A2 for one cycle per extra event.
-The hold is registered before it fans out to the upstream flops. The placement of lanes, the ready list write of
-a completed slot and the victim pick are done in the cycle after A2, from registers that A2 loads.
+A warp that opens a slot behind a page is also held for one cycle, because its lanes past the wrap are placed
+from the page's thread count only in the next A2 cycle. The hold is registered before it fans out to the
+upstream flops. The placement of lanes, the ready list write of a completed slot and the victim pick are done
+in the cycle after A2, from registers that A2 loads.
 
 The bucket of each lane is decoded between the spill port and the ingress register, which holds a 16-bit match
 per lane (``key[3:0]`` decoded and ANDed with the mask). A1 then reads no fill. It gives the count of live lanes
@@ -113,9 +115,11 @@ of this one (``first_load`` is never asserted with ``a2_go``).
 
 Each A2 cycle loads the bucket result register and the A3 lane register, and A3 places in the next cycle the
 lanes that this A2 cycle resolved. A held warp is thus placed over as many A3 cycles as it spent at A2, and a
-register ``placed`` (32 bits) keeps A3 from placing a lane twice. The fill is kept as an 8-bit signed value f,
-because a slot opened behind a page starts below zero for the lanes that the old slot already took. Lane L of
-bucket b has ``start = base[b] + rank[L]`` (6 bits, with base the low 5 bits of f). It is placed in the open slot
+register ``placed`` (32 bits) keeps A3 from placing a lane twice. A bucket resolved in one A2 cycle is masked in
+the later A2 cycles of its warp, because the sum is formed again from the updated fill and would count the
+bucket's lanes twice. The fill is kept as an 8-bit signed value f, because a slot opened behind a page starts
+below zero for the lanes that the old slot already took. Lane L of bucket b has ``start = base[b] + rank[L]``
+(6 bits, with base the low 5 bits of f). It is placed in the open slot
 at position ``start mod 32`` when ``0 <= f + rank < 32``, which A3 reads from ``a3_low`` (f[7:5] is 0, no carry)
 and ``a3_high`` (f[7:5] is all ones, carry). It is placed past the wrap in the new slot at the same position when
 ``32 <= f + rank < 64`` and b opened a slot without a page in that A2 cycle. Every other lane waits for a later
@@ -143,10 +147,15 @@ back-to-back warps leave the drive register without a gap. The end of that odd b
 times the slot push and the victim exclusion, as listed below.
 
 The data path keeps level with allocation through delay registers 1 to 3 and the staging register. Every stage
-added to allocation costs one 1,024-bit delay register. The ingress and the three delay registers move and stop
-together on the registered hold, which is raised by a warp held at A2, by a pass with ``steer_more`` set and by a
-reload. ``spill_ready`` comes from a flop, so the ingress has a skid entry for the beat that arrives in the cycle
-in which ready falls.
+added to allocation costs one 1,024-bit delay register. The ingress and the three delay registers load only while
+the registered hold is low. The hold is raised by an A2 cycle that leaves its warp unresolved, by a warp at A2 or
+A3 that cannot advance, by a pass with ``steer_more`` set, by a reload, and after the staging register takes the
+first pair of a warp whose first pass will not be in the steer register at the next edge. A pass start is not
+stopped by the hold. It takes its odd beat from delay register 3 also while the hold is raised, and delay
+register 3 then stays empty until the hold falls. This is needed because the last pair of the warp ahead is still
+in delay registers 2 and 3 when the hold of a warp at A2 arrives. If the hold stopped that pass, the lane vector
+would never be released and the held warp could not leave A2. ``spill_ready`` comes from a flop, so the ingress
+has a skid entry for the beat that arrives in the cycle in which ready falls.
 
 The allocation registers are listed below with the stage that loads them. Widths are those of the RTL at
 16 buckets, and the last column gives the flops that each adds to the frozen RTL.
@@ -182,6 +191,10 @@ lane vector (``lane_pos``, ``lane_slot``)         ``alloc_steer``    352    A3 (
 ``recent_present[3]`` (fourth entry)              ``allocator``      16     every cycle            +16
 allocation in all                                                                                  +1,416
 ================================================  =================  =====  =====================  ======
+
+The control registers in the table (``a3_valid``, ``a3_last``, ``a3_list_write``, ``a2_starved``, ``placed``,
+``steer_valid``, ``steer_more``, ``recent_present``) are cleared by reset and ``steer_first`` is set, so the first
+warp after a reset is steered from its first pass.
 
 The data path gains delay registers 2 and 3 in ``spill_ingress``, each loaded when the hold is low: 1,024 data
 bits plus valid, last pair and register number, 1,029 flops each and 2,058 together. With the allocation
@@ -245,7 +258,7 @@ hold for an eviction    the event of a bucket with ``evicting`` set is masked at
 drain through A2        ``drain_close`` waits until the ingress and delay registers 1 to 3  up to 2 cycles
                         are empty and no warp is at A1 to A3                                later start
 reload merge            the L1 beats are still merged into the drive register, and a pass   as before
-                        kept in the steer register waits under the hold
+                        kept in the steer register waits until the reload leaves it
 slot push               ``lane_end_ptr`` is loaded in the last A3 cycle, ``pass_end_ptr``   ready at L+7 (L+5
                         at ``lane_done`` and ``done_ptr`` at ``lane_release``, and          before)
                         ``quiet`` also needs ``a3_valid`` and ``lane_release`` low, so a
@@ -325,7 +338,8 @@ A warp of n beats holds the spill port for 2 ceil(n / 2) cycles. Back-to-back wa
 registers would otherwise give a position one pair write per cycle and overflow its write queue.
 
 From a grant in cycle 0 the first refill beat is at the port in cycle 6. A completed slot becomes ready 7 cycles
-after the last beat of its completing spill is accepted, two cycles later than with the frozen RTL's shorter
+after the last beat of its completing spill is accepted (8 cycles when that spill has an odd number of beats,
+because its last pair ends with the padding beat), two cycles later than with the frozen RTL's shorter
 allocation, while the grant-to-beat latency and both rates stay as they were. The planned figures are compared
 with their limits below.
 
