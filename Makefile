@@ -50,6 +50,7 @@ PLACE_FILES := flow/$(PARTITION)/report_place.tcl \
 CTS_FILES := flow/set_rc.tcl \
              flow/regions.tcl \
              flow/pre_cts.tcl \
+             flow/clock_balance.tcl \
              flow/scan_stitch.tcl \
              flow/post_cts.tcl
 

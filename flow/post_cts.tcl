@@ -153,6 +153,13 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
+# Clock gate balance
+# ----------------------------------------------------------------------------
+if {[info exists ::env(CLOCK_BALANCE_CELL)]} {
+  source [file join [file dirname [info script]] clock_balance.tcl]
+}
+
+# ----------------------------------------------------------------------------
 # Partition clock pins
 # ----------------------------------------------------------------------------
 # Each partition is fed from its clock port by a chain of its own, a buffer
@@ -213,7 +220,7 @@ proc insert_clock_delay {inst master index} {
   set pin [[$block findInst $inst] findITerm clk]
   set net [$pin getNet]
   set buffer [odb::dbInst_create $block $master "${inst}_clock_delay_$index"]
-  set inner [odb::dbNet_create $block "${inst}_clock_delay_$index"]
+  set inner [odb::dbNet_create $block "${inst}_clock_delay_net_$index"]
   $inner setSigType CLOCK
   $pin disconnect
   [$buffer findITerm A] connect $net

@@ -72,8 +72,10 @@ export PLACE_DENSITY = 0.60
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 
-export HOLD_SLACK_MARGIN  = 10
-export SETUP_SLACK_MARGIN = 0
+# Extraction after detailed routing took up to 13 ps of the hold margin of
+# 10 ps (run 09), and 10 ps of setup
+export HOLD_SLACK_MARGIN  = 15
+export SETUP_SLACK_MARGIN = 10
 
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/global_connect.tcl
 
@@ -83,16 +85,29 @@ export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/global_connect.tcl
 export SET_RC_TCL = $(PROJECT_DIR)/flow/set_rc.tcl
 
 # LVT buffers, as the flops are LVT, up to BUFx16f with buffers 100 um
-# apart. With clock gates resized, clusters of 20 sinks within 50 um gave
-# 300 ps of insertion and 99 ps of skew at typical. Clusters of 40 within
-# 150 um left 190 ps of slew on the long leaf nets.
+# apart. The tree builder picks its own sink clusters: with clusters fixed at
+# 20 sinks within 50 um the latest gated bank ended 28 ps later at SS, and
+# clusters of 40 within 150 um left 190 ps of slew on the long leaf nets.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
                   -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
-                  -sink_clustering_size 20 -sink_clustering_max_diameter 50 \
                   -distance_between_buffers 100
 
 # Clock gates are resized to this cell before the tree is built
 export CLOCK_GATE_CELL = ICGx5_ASAP7_75t_L
+
+# The input bank's gate drives 1,115 registers along the whole west edge, and
+# its subtree of three buffer levels set the insertion delay. It is cloned in
+# slices of 40 um, so each clone drives a shallower tree.
+export CLOCK_GATE_SPAN_UM = 40
+
+# The tree builder's own balance of the gated subtrees left them 100 ps
+# apart at SS. post_cts.tcl balances them again from measured arrivals, with
+# chains of this cell ahead of the early gates (flow/clock_balance.tcl).
+export CLOCK_BALANCE_CELL = BUFx2_ASAP7_75t_L
+
+# The SRAMs are clocked 30 ps ahead of the registers that write them, so that
+# their input hold is met without delay cells.
+export CLOCK_BALANCE_EARLY = *u_sram/u_macro_clock 30
 
 # Timing is repaired in post_cts.tcl, after the SRAMs are joined to the tree
 # and the SDC is read again with the tree in place

@@ -47,10 +47,14 @@ export ASAP7_USE_VT ?= LVT RVT SLVT
 
 export ABC_CLOCK_PERIOD_IN_PS = 909
 
-# Same mapping as the partition: no adder map, ABC's area script for delay
+# No adder map, as in the partition. The spine's paths are long and wire-bound
+# (runs 11 and 12), so ABC maps with its speed script.
 export ADDER_MAP_FILE =
 export SYNTH_ARGS     = -noabc
-export ABC_AREA       = 1
+export ABC_AREA       = 0
+
+# Registers keep their RTL names (synth_names.tcl)
+export SYNTH_CANONICALIZE_TCL = $(FLOW_DIR)/synth_names.tcl
 
 # Keep every module, so cells can be counted by unit
 export SYNTH_HIERARCHICAL      = 1

@@ -39,13 +39,14 @@ REPACK_RTL := rtl/repack_pkg.sv \
               $(filter-out %/sram_256x64.sv,$(sort $(wildcard rtl/common/*.sv))) \
               $(sort $(wildcard rtl/spine/*.sv)) \
               rtl/repack.sv \
-              flow/sdc/repack.sdc
+              flow/sdc/repack.sdc \
+              flow/repack/synth_names.tcl
 
 REPACK_FLOORPLAN_FILES := $(REPACK_DIR)/floorplan.tcl $(REPACK_DIR)/pins.tcl $(REPACK_DIR)/pdn.tcl \
                           flow/lane_partition/scan_swap.tcl
 REPACK_PLACE_FILES     := $(REPACK_DIR)/report_place.tcl $(REPACK_DIR)/partition_inputs.tcl \
                           flow/regions.tcl flow/pre_detail_place.tcl
-REPACK_CTS_FILES       := flow/set_rc.tcl flow/pre_cts.tcl flow/scan_stitch.tcl flow/post_cts.tcl
+REPACK_CTS_FILES       := flow/set_rc.tcl flow/pre_cts.tcl flow/clock_balance.tcl flow/scan_stitch.tcl flow/post_cts.tcl
 REPACK_ROUTE_FILES     := flow/pin_tracks.tcl flow/pre_global_route.tcl
 
 # The views are hashed with the partition database they come from
