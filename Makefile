@@ -125,6 +125,22 @@ $(FINAL_STAMP): $(ROUTE_STAMP)
 	touch $@
 
 # ============================================================================
+# Proofs
+# ============================================================================
+# The read and pass rules of the partition ports leave the second write queue
+# entry empty (tests/formal/write_queue_second.sby). The same proof without
+# the read rule must fail, which shows the property can fail.
+.PHONY: formal
+
+formal:
+	rm -rf build/formal
+	mkdir -p build/formal
+	cd tests/formal && sby -f -d $(CURDIR)/build/formal/rule write_queue_second.sby rule > $(CURDIR)/build/formal/rule.log
+	grep -q 'DONE (PASS' build/formal/rule.log
+	cd tests/formal && ! sby -f -d $(CURDIR)/build/formal/any_read write_queue_second.sby any_read > $(CURDIR)/build/formal/any_read.log
+	grep -q 'failed assertion' build/formal/any_read.log
+
+# ============================================================================
 # Placed database checks
 # ============================================================================
 # check_place.tcl prints each finding; OpenSTA reports a constraint that

@@ -19,39 +19,30 @@
     "sync": true
   },
   "bench": {
-    "top": "repack_tb",
+    "top": "lane_partition_tb",
     "files": [
-      "rtl/spine/*.sv",
-      "rtl/repack.sv",
-      "tb/repack_tb.sv"
+      "tb/lane_partition_tb.sv"
     ],
     "inc": [],
-    "data": [
-      "tests/cases"
-    ],
-    "seconds": 40,
+    "data": [],
+    "seconds": 5,
     "timescale": "1ns/1ps",
-    "instance": "dut.u_part0",
     "plusargs": [
       "+test=workload +seed=1",
       "+test=mixed +seed=2",
-      "+test=conflict +seed=3",
-      "+test=evict +seed=4",
-      "+test=pages +seed=5",
-      "+test=drain +seed=6",
-      "+test=backpressure +seed=7",
-      "+test=ring +seed=8",
-      "+test=reset_main +seed=9",
-      "+test=reset_ring +seed=10",
-      "+test=reset_both +seed=11",
-      "+test=reuse +seed=12"
+      "+test=mixed +seed=3",
+      "+test=freeze +seed=4",
+      "+test=hazard +seed=5",
+      "+test=queue +seed=6",
+      "+test=reset +seed=7",
+      "+test=reset +seed=8",
+      "+test=sweep +seed=9"
     ]
   },
   "spec": "doc/interface.rst",
   "model": null,
   "macros": [
-    "fakeram_256x64",
-    "fakeram7_256x32"
+    "fakeram_256x64"
   ],
   "platform": "asap7",
   "flow": {

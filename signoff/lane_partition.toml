@@ -12,12 +12,6 @@ gds   = "build/lane_partition/results/asap7/lane_partition/base/6_final.gds"
 name  = "fakeram_256x64"
 model = ["sim/fakeram_256x64.sv"]
 
-# The partition is tested where it stands, so the bench also builds the spine
-# and its link SRAM
-[[macro]]
-name  = "fakeram7_256x32"
-model = ["sim/fakeram7_256x32.sv"]
-
 # Modes. One file serves both and reads SIGNOFF_MODE.
 [[mode]]
 name = "func"
