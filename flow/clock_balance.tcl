@@ -55,9 +55,12 @@ puts "clock_balance: $removed delay buffers of the tree builder removed"
 # ----------------------------------------------------------------------------
 # Groups
 # ----------------------------------------------------------------------------
-# A group is the clock pin of a gate, or the registers and macros that one
-# clock net drives directly. Its sinks are the register and macro clock pins
-# below it.
+# A group is either the subtree of a clock gate or a free subtree: the
+# highest clock buffer above some sinks whose subtree holds no gate. Each
+# group is delayed at its input, the gate's clock pin or the free root's
+# input, so one chain serves a whole register tree (the tree builder's
+# register tree of the ungated flops, or an SRAM's leaf buffer) and the
+# sinks keep the drive of their own leaf buffers.
 proc clock_sink_iterms {block} {
   set sinks {}
   foreach inst [$block getInsts] {
@@ -74,25 +77,76 @@ proc clock_sink_iterms {block} {
   return $sinks
 }
 
+# 1 when a gate lies anywhere below the buffer
+proc gate_below {inst} {
+  global gate_below_memo
+  set name [$inst getName]
+  if {[info exists gate_below_memo($name)]} {
+    return $gate_below_memo($name)
+  }
+  set found 0
+  set output [[$inst findITerm Y] getNet]
+  if {$output ne "NULL"} {
+    foreach iterm [$output getITerms] {
+      set load [$iterm getInst]
+      if {$load eq $inst || ![$iterm isInputSignal]} {
+        continue
+      }
+      if {[is_clock_gate $load] || ([is_clock_buffer $load] && [gate_below $load])} {
+        set found 1
+        break
+      }
+    }
+  }
+  set gate_below_memo($name) $found
+  return $found
+}
+
 proc group_of {iterm} {
+  set free ""
   set net [$iterm getNet]
-  set first [list [$net getName] direct]
   while {1} {
     set driver [net_driver $net]
     if {$driver eq ""} {
-      return $first
+      break
     }
     set inst [$driver getInst]
     if {[is_clock_gate $inst]} {
       return [list [$inst getName] gate]
     }
-    if {![is_clock_buffer $inst]} {
-      return $first
+    if {![is_clock_buffer $inst] || [gate_below $inst] || [string match clock_balance_* [$inst getName]]} {
+      break
     }
+    set free $inst
     set net [[$inst findITerm A] getNet]
     if {$net eq "NULL"} {
-      return $first
+      break
     }
+  }
+  if {$free eq ""} {
+    error "clock_balance: [[$iterm getInst] getName] is clocked by neither a gate nor a buffer"
+  }
+  return [list [$free getName] free]
+}
+
+# The port at the root of a sink's tree, through buffers and gates
+proc root_port {iterm} {
+  set net [$iterm getNet]
+  while {1} {
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+      set ports [$net getBTerms]
+      return [expr {[llength $ports] == 1 ? [[lindex $ports 0] getName] : ""}]
+    }
+    set inst [$driver getInst]
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} {
+      set input [$inst findITerm CLK]
+    }
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
   }
 }
 
@@ -103,9 +157,14 @@ proc sink_arrival {iterm} {
 }
 
 proc measure_groups {block} {
+  global gate_below_memo
+  array unset gate_below_memo
   sta::worst_slack -max
   set groups {}
   foreach iterm [clock_sink_iterms $block] {
+    if {[root_port $iterm] ne $::env(CLOCK_BALANCE_ROOT)} {
+      continue
+    }
     set key [group_of $iterm]
     set arrival [sink_arrival $iterm]
     if {$arrival eq "" || $arrival eq "INF" || $arrival eq "-INF"} {
@@ -124,36 +183,22 @@ proc measure_groups {block} {
 # ----------------------------------------------------------------------------
 # Delay chains
 # ----------------------------------------------------------------------------
-# The chain is fed from the group's clock net and drives the gate's clock pin,
-# or the registers and macros on that net.
-proc group_pins {block key} {
+# The chain is fed from the net ahead of the group's input pin and drives
+# that pin alone.
+proc group_pin {block key} {
   lassign $key name kind
+  set inst [$block findInst $name]
   if {$kind eq "gate"} {
-    return [list [[$block findInst $name] findITerm CLK]]
+    return [$inst findITerm CLK]
   }
-  set pins {}
-  foreach iterm [[$block findNet $name] getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && ![is_clock_gate $inst] && ![is_clock_buffer $inst]} {
-      lappend pins $iterm
-    }
-  }
-  return $pins
+  return [$inst findITerm A]
 }
 
 proc delay_group {block key master count} {
   global balance_index
-  set pins [group_pins $block $key]
-  set net [[lindex $pins 0] getNet]
-  set sum_x 0
-  set sum_y 0
-  foreach iterm $pins {
-    lassign [$iterm getAvgXY] found x y
-    incr sum_x $x
-    incr sum_y $y
-  }
-  set x [expr {$sum_x / [llength $pins]}]
-  set y [expr {$sum_y / [llength $pins]}]
+  set pin [group_pin $block $key]
+  set net [$pin getNet]
+  lassign [$pin getAvgXY] found x y
   for {set i 0} {$i < $count} {incr i} {
     set buffer [odb::dbInst_create $block $master "clock_balance_[incr balance_index]"]
     set next [odb::dbNet_create $block "clock_balance_net_$balance_index"]
@@ -164,21 +209,17 @@ proc delay_group {block key master count} {
     $buffer setPlacementStatus PLACED
     set net $next
   }
-  foreach iterm $pins {
-    $iterm disconnect
-    $iterm connect $net
-  }
-  # a direct group keeps its key for the next pass
-  if {[lindex $key 1] eq "direct"} {
-    return [list [$net getName] direct]
-  }
-  return $key
+  $pin disconnect
+  $pin connect $net
 }
 
 # ----------------------------------------------------------------------------
 # Balance
 # ----------------------------------------------------------------------------
 set balance_index 0
+if {![info exists ::env(CLOCK_BALANCE_ROOT)]} {
+  set ::env(CLOCK_BALANCE_ROOT) clk
+}
 set master [[ord::get_db] findMaster $::env(CLOCK_BALANCE_CELL)]
 if {$master eq "NULL"} {
   error "clock_balance: no master $::env(CLOCK_BALANCE_CELL)"
@@ -224,24 +265,26 @@ dict for {key span} $groups {
 puts [format "clock_balance: target %.1f ps for the latest sink" $target]
 
 # The step of one chain cell is measured on the first pass, which delays every
-# group that ends more than 25 ps early by one cell. Later passes give each
-# group the whole cells that still fit below its target, so that no group
-# overshoots it.
+# group that ends more than 25 ps early by one cell. A chain's cells add more
+# than one cell does alone, so later passes give each group 70% of the cells
+# that its shortfall asks for, and approach the target from below.
 set step 0.0
 
-for {set pass 1} {$pass <= 4} {incr pass} {
+for {set pass 1} {$pass <= 8} {incr pass} {
   set added 0
+  set delayed {}
   dict for {key span} $groups {
     set short [expr {[group_target $key $target] - [lindex $span 1]}]
     if {$step == 0.0} {
       set cells [expr {$short > 25.0 ? 1 : 0}]
     } else {
-      set cells [expr {int(floor(($short + 2.0) / $step))}]
+      set cells [expr {$short < $step ? 0 : max(1, int(floor(0.7 * $short / $step)))}]
     }
     if {$cells < 1} {
       continue
     }
     delay_group $block $key $master $cells
+    lappend delayed $key
     incr added $cells
   }
   if {$added == 0} {
@@ -253,16 +296,16 @@ for {set pass 1} {$pass <= 4} {incr pass} {
   set groups [measure_groups $block]
   if {$step == 0.0} {
     set steps {}
-    dict for {key span} $groups {
-      if {[lindex $key 1] eq "gate" && [dict exists $before $key]} {
-        lappend steps [expr {[lindex $span 1] - [lindex [dict get $before $key] 1]}]
+    foreach key $delayed {
+      if {[dict exists $groups $key]} {
+        lappend steps [expr {[lindex [dict get $groups $key] 1] - [lindex [dict get $before $key] 1]}]
       }
     }
     if {[llength $steps] == 0} {
       error "clock_balance: no step measured"
     }
     set step [lindex [lsort -real $steps] [expr {[llength $steps] / 2}]]
-    puts [format "clock_balance: one %s adds %.1f ps (median of %d gates)" \
+    puts [format "clock_balance: one %s adds %.1f ps (median of %d groups)" \
             $::env(CLOCK_BALANCE_CELL) $step [llength $steps]]
   }
   set latest 0.0

@@ -107,7 +107,7 @@ export CLOCK_BALANCE_CELL = BUFx2_ASAP7_75t_L
 
 # The SRAMs are clocked 30 ps ahead of the registers that write them, so that
 # their input hold is met without delay cells.
-export CLOCK_BALANCE_EARLY = *u_sram/u_macro_clock 30
+export CLOCK_BALANCE_EARLY = *u_sram/u_macro_clock_leaf 30
 
 # Timing is repaired in post_cts.tcl, after the SRAMs are joined to the tree
 # and the SDC is read again with the tree in place

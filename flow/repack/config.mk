@@ -70,7 +70,7 @@ export CORE_AREA ?= 1.08 1.08 383.0 401.76
 
 export FOOTPRINT_TCL      = $(FLOW_DIR)/floorplan.tcl
 export IO_CONSTRAINTS     = $(FLOW_DIR)/pins.tcl
-export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/lane_partition/scan_swap.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/unit_regions.tcl
 
 # Rows stay 2 um clear of the partitions and the link SRAM
 export MACRO_PLACE_HALO  = 2 2
@@ -126,9 +126,18 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
                   -macro_clustering_size 8 -macro_clustering_max_diameter 60 -balance_levels
 export CLOCK_GATE_CELL = ICGx5_ASAP7_75t_L
 
-# Clock gates whose registers spread over more than 80 um (the refill
-# egress's, across the south strip) are cloned by slices of 80 um
-export CLOCK_GATE_SPAN_UM = 80
+# Clock gates whose registers spread over more than 40 um (the refill
+# egress's across the south strip, the spill banks') are cloned by slices of
+# 40 um. With slices of 80 um the latest clone's subtree ended 534 ps after
+# the clock pin at SS (run 11's tree without its delay buffers).
+export CLOCK_GATE_SPAN_UM = 40
+
+# As in the partition, the gated subtrees are balanced from measured
+# arrivals (flow/clock_balance.tcl). Run 11's tree builder delayed the top's
+# registers to 618 ps on average at SS with 98 delay buffers, against 317 to
+# 534 ps without them. The link SRAM is clocked ahead, as the record SRAMs.
+export CLOCK_BALANCE_CELL  = BUFx2_ASAP7_75t_L
+export CLOCK_BALANCE_EARLY = *u_macro_clock_leaf 30
 
 # Timing is repaired in post_cts.tcl, after the link SRAM is joined to the
 # tree and the SDC is read again with the tree in place
@@ -172,9 +181,10 @@ export GRT_LAYER_ADJUSTMENTS = M5 0.10 M7 0.10
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
-# Repair after global routing is skipped while the clock is missed by far,
-# since it then stops detailed routing (DRT-9419)
-export SKIP_INCREMENTAL_REPAIR = 1
+# Design and timing are repaired again after global routing, with its
+# parasitics, so that the routed-database ECO stage is left with the last few
+# violations only
+export SKIP_INCREMENTAL_REPAIR = 0
 
 # ----------------------------------------------------------------------------
 # Finishing

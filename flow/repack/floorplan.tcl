@@ -127,33 +127,6 @@ set link_y      [expr {$core_uy - $link_height}]
 place_macro -macro_name $link -location [list $link_x $link_y] -orientation R0
 
 # ----------------------------------------------------------------------------
-# Overflow engine region
-# ----------------------------------------------------------------------------
-# The overflow engine drives the north overflow pins from its flops and reads
-# the link SRAM. The first placement left it near mid-height, 120 um from its
-# pins, and its outputs missed their 450 ps budget, so its cells are kept in
-# the north end of the spine.
-
-set overflow_height 60.0
-set overflow_region [odb::dbRegion_create $block overflow_engine]
-odb::dbBox_create $overflow_region \
-  [expr {round($spine_lx * $dbu)}] [expr {round(($core_uy - $overflow_height) * $dbu)}] \
-  [expr {round($spine_ux * $dbu)}] [expr {round($core_uy * $dbu)}]
-set overflow_group [odb::dbGroup_create $overflow_region overflow_engine]
-set overflow_cells 0
-foreach inst [$block getInsts] {
-  if {[string match u_overflow_engine/* [$inst getName]] && ![[$inst getMaster] isBlock]} {
-    $overflow_group addInst $inst
-    incr overflow_cells
-  }
-}
-if {$overflow_cells == 0} {
-  error "floorplan: no cells of u_overflow_engine found for its region"
-}
-puts [format "floorplan: %d overflow engine cells kept in the north %.1f um of the spine" \
-        $overflow_cells $overflow_height]
-
-# ----------------------------------------------------------------------------
 # Channel blockages
 # ----------------------------------------------------------------------------
 # The channels between stacked partitions carry the ring and scan wires to

@@ -42,7 +42,7 @@ REPACK_RTL := rtl/repack_pkg.sv \
               flow/sdc/repack.sdc \
               flow/repack/synth_names.tcl
 
-REPACK_FLOORPLAN_FILES := $(REPACK_DIR)/floorplan.tcl $(REPACK_DIR)/pins.tcl $(REPACK_DIR)/pdn.tcl \
+REPACK_FLOORPLAN_FILES := $(REPACK_DIR)/floorplan.tcl $(REPACK_DIR)/unit_regions.tcl $(REPACK_DIR)/pins.tcl $(REPACK_DIR)/pdn.tcl \
                           flow/lane_partition/scan_swap.tcl
 REPACK_PLACE_FILES     := $(REPACK_DIR)/report_place.tcl $(REPACK_DIR)/partition_inputs.tcl \
                           flow/regions.tcl flow/pre_detail_place.tcl
