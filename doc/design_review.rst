@@ -160,16 +160,16 @@ remark needs no change to the function. Severity follows section 1.
 =====  ======================================  ========  ================================  ====================  ===========
 Label  Failing case                            Class     Fix, or reason for none           Covered by            Status
 =====  ======================================  ========  ================================  ====================  ===========
-P1     Warp N-1 of one register is accepted    fault,    A pass start is not stopped by    held_back_to_back     fixed in
-       in cycle 0. Warp N of two registers,    high      the hold and empties delay        (to be written),      section 2.1
-       accepted in cycles 2 and 3, completes             register 3. The hold is also      also behind a warp
-       slots in buckets 1 and 2 (both at fill            raised by a warp at A2 or A3      with m = 2, with the
-       31) and is held at A2, and warp N+1               that cannot advance, and after a  delay register and
-       follows in cycle 4. The last pass of              first pair enters the staging     first_load
-       N-1 is due in cycle 5 with its odd                register before its first pass    assertions; a cycle
-       beat in delay register 3, which the               is steered.                       model of the spill
-       hold from N's first A2 cycle freezes                                                pipeline (to be
-       in that cycle. The pass cannot start,                                               written)
+P1     Warp N-1 of one register is accepted    fault,    A pass start is not stopped by    held_back_to_back     fixed
+       in cycle 0. Warp N of two registers,    high      the hold, and delay register 3    (evict), with a pass
+       accepted in cycles 2 and 3, completes             empties into the staging          of m = 2 ahead in
+       slots in buckets 1 and 2 (both at fill            register also under the hold.     its second round;
+       31) and is held at A2, and warp N+1               The hold is raised after a first  delay register and
+       follows in cycle 4. The last pass of              pair enters the staging register  first_load
+       N-1 is due in cycle 5 with its odd                before its first pass is          assertions
+       beat in delay register 3, which the               steered. See P10 for the hold of
+       hold from N's first A2 cycle freezes              a waiting warp.
+       in that cycle. The pass cannot start,
        lane_done never comes, A3 of N cannot
        load the lane vector and N never
        leaves A2 (deadlock). If the hold
@@ -180,74 +180,86 @@ P1     Warp N-1 of one register is accepted    fault,    A pass start is not sto
        delay register 3 at edge 9, the edge
        at which N's first pass only reaches
        the steer register.
-P2     Bucket 3 at fill 5 has 2 lanes in a     gap,      A bucket resolved in one A2       two_completions (to   fixed in
-       warp whose buckets 1 and 2 both         high      cycle is masked in the later A2   be written), fill 7   section 2.1
-       complete a slot. Bucket 3 is resolved             cycles of its warp, as a1_left    expected
-       in the first A2 cycle (fill 7), and               does in the frozen RTL.
+P2     Bucket 3 at fill 5 has 2 lanes in a     gap,      A bucket resolved in one A2       two_completions       fixed
+       warp whose buckets 1 and 2 both         high      cycle is masked in the later A2   (evict), every
+       complete a slot. Bucket 3 is resolved             cycles of its warp, as a1_left    thread returned at
+       in the first A2 cycle (fill 7), and               does in the frozen RTL.           its position
        the second A2 cycle forms 7 + 2 again
        and sets fill 9. Positions 7 and 8 of
        its slot are never written and are
        later returned as threads.
-P3     Bucket 3 has no open slot and a page    gap, low  The text states the extra cycle.  evict                 fixed in
-       of 20 threads, and a warp brings 5 of                                                                     section 2.1
+P3     Bucket 3 has no open slot and a page    gap, low  The text states the extra cycle.  evict (reload_wrap,   fixed
+       of 20 threads, and a warp brings 5 of                                               largest_conflict)
        its lanes. This is one event, but the
        lanes are placed from the page's count
        only in the next A2 cycle, so the warp
        is held for one cycle that the text
        did not count. Only the throughput
        changes.
-P4     A 1-register warp accepted in cycle 0   gap,      The padding cycle of an odd warp  odd_complete_refill   fixed in
-       completes slot 12. Its padding beat     medium    counts as its last beat for the   (to be written)       section
-       follows in cycle 1, the odd beat of               ready cycle, the latency figure                         2.3, open
-       the pair reaches the partition input              and the read hazard window.                             in the
-       registers at edge 8, and the slot is                                                                      interface
-       ready in cycle 8 rather than 7. The                                                                       specification
-       interface specification (sections 4.4                                                                     and
-       and 9.1) and the testbench's ready                                                                        testbench
+P4     A 1-register warp accepted in cycle 0   gap,      The padding cycle of an odd warp  odd_complete_refill   fixed
+       completes slot 12. Its padding beat     medium    counts as its last beat for the   (evict): first
+       follows in cycle 1, the odd beat of               ready cycle, the latency figure   refill beat 14
+       the pair reaches the partition input              and the read hazard window. The   cycles after an odd
+       registers at edge 8, and the slot is              interface specification           warp's last beat and
+       ready in cycle 8 rather than 7. The               (sections 4.4 and 9.1) and the    13 after an even
+       interface specification (sections 4.4             testbench's ready delay say so.   warp's
+       and 9.1) and the testbench's ready
        delay count from the last accepted
        beat, which is already one cycle short
        for odd warps in the frozen RTL.
-P5     A warp with lanes in buckets 1 and 2,   gap, low  The row of the interface          two_completions (to   open
-       both at fill 31, completes two slots              specification names events (a     be written)
-       and is held for one cycle. The                    completion, an opening, or both
-       interface specification (section 9.2,             in one bucket).
+P5     A warp with lanes in buckets 1 and 2,   gap, low  The row of the interface          two_completions       fixed
+       both at fill 31, completes two slots              specification (section 9.2)       (evict)
+       and is held for one cycle. The                    names completions and openings.
+       interface specification (section 9.2,
        openings in one cycle) names only
        openings, while the plan and the
        frozen RTL hold a warp for every extra
        event, completions included.
-P6     The spine grows to about 20,240 flops,  gap,      The chain count is set from the   first synthesis by    open
-       more than the 19,200 that 64 chains of  medium    flop count of the first           unit (flop count),
-       300 flops hold, so it needs 68 chains.            synthesis of the new RTL and      floorplan check
-       The chain table (section 5), the east             carried to the scan ports, the
-       pins (section 6.3), the 129-bit                   pins and B6.
-       scan_in and scan_out of the interface
-       specification and finding B6 still
-       give 64 spine chains.
-P7     rst_n is asserted with a warp at A3, a  gap,      The control registers are         reset_main with       fixed in
-       pass in the steer register, or between  medium    cleared by reset and steer_first  these start states    section 2.1
-       lane_done and lane_release. The                   is set.                           (to be written)
-       register table gave no reset values,
+P6     The spine grows to about 20,240 flops,  gap,      The synthesis of the new RTL      synthesis by unit     fixed in
+       more than the 19,200 that 64 chains of  medium    gives 20,824 spine flops on clk,  (flop count);         the RTL
+       300 flops hold, so it needs 68 chains.            which need 70 chains (68 hold     floorplan check
+       The chain table (section 5), the east             20,400), so the top has 135 scan  after the flow takes
+       pins (section 6.3), the 129-bit                   ports with the ring chain at      70 chains
+       scan_in and scan_out of the interface             index 134 (interface
+       specification and finding B6 still                specification, section 1, and
+       give 64 spine chains.                             plan section 5).
+P7     rst_n is asserted with a warp at A3, a  gap,      The control registers are         reset_main: rst_n at  fixed
+       pass in the steer register, or between  medium    cleared by reset and steer_first  each of 12 cycles
+       lane_done and lane_release. The                   is set.                           after a lone warp's
+       register table gave no reset values,                                                last beat
        so a stale a3_valid, steer_valid or
        a2_starved could place, steer or evict
        for a warp that no longer exists.
-P8     The victim is picked in the cycle       remark,   None, because only bandwidth is   slot protocol model   open
-       after the A2 cycle that found no free   low       lost. The slot protocol model     with separate
-       slot. When a slot is released in that             must allow it.                    allocation and
-       cycle, A2 can take it while the                                                     placement rules (to
-       eviction is still issued, which costs                                               be written)
-       one page write and reload. No thread
+P8     The victim is picked in the cycle       remark,   None, because only bandwidth is   slot protocol model   fixed
+       after the A2 cycle that found no free   low       lost. The allocator skips the     (make room)
+       slot. When a slot is released in that             pick when a slot is free by
+       cycle, A2 can take it while the                   then, and the slot protocol
+       eviction is still issued, which costs             model lets the victim be chosen
+       one page write and reload. No thread              while one slot is free.
        is lost or reordered.
-P9     The signed fill is justified by a       remark,   The slot protocol model checks    slot protocol model   open
-       bucket that opens a slot behind a page  low       that a bucket with an unclaimed   invariant (to be
-       while its old slot is open. A bucket              page has no open slot. If that    written)
-       with a page has no open slot, because             holds, a3_high and the sign bit
-       an eviction closes it at fill 32 and              are removed, and otherwise the
-       the next opening claims the page. The             case that reaches a negative
-       fill of a slot opened behind a page               fill is added to the text.
-       therefore starts at the page's count
-       and is never negative, and a3_high
+P9     The signed fill is justified by a       remark,   The slot protocol model's         slot protocol model;  closed
+       bucket that opens a slot behind a page  low       invariant that no bucket has an   fill assertion in
+       while its old slot is open. A bucket              open slot beside an unclaimed     every bench run
+       with a page has no open slot, because             page holds, and the RTL asserts
+       an eviction closes it at fill 32 and              that an open slot never has a
+       the next opening claims the page. The             negative fill. The sign bit and
+       fill of a slot opened behind a page               a3_high are kept. Removing them
+       therefore starts at the page's count              saves one bit of the A2 add and
+       and is never negative, and a3_high                is left to a later change.
        serves no reachable case.
+P10    Found while the RTL was written. The    fault,    A warp that stays at A2 raises    conflict, mixed and   fixed in
+       hold of a warp at A2 or A3 that cannot  high      the hold only when the next       held_back_to_back;    section 2.1
+       advance, as the text first gave it,               first beat is in the ingress      delay register
+       deadlocks. Warp 1 with m = 2 is in the            register or is accepted in that   assertion
+       lane vector, warp 2 of four beats                 cycle. Its own beats then lie
+       waits at A3 and warp 3 at A2. The hold            between that beat and the lane
+       from warp 3 stops the last pair of                vector's warp, whose last pair
+       warp 1 or the beats of warp 2 in delay            is already in delay register 3
+       registers 1 and 2, so warp 1 or 2                 and the staging register.
+       never passes and the lane vector is
+       never released.
 =====  ======================================  ========  ================================  ====================  ===========
 
-No simulation or model was run for this review. Every cycle count above was worked by hand, and the fixes made to
-sections 2.1 and 2.3 of the plan remain unverified until the listed runs and model rules exist.
+The review itself ran no simulation or model, and its cycle counts were worked by hand. The fixes were then run
+in the RTL: the 12 testbench runs, which include the directed cases named above, and the slot protocol model with
+separate allocation and placement rules pass.

@@ -43,8 +43,8 @@ Port                 Dir   Width   Description
 ``ring_out_data``    out   16      ring flit out
 ``scan_en``          in    1       scan shift enable, 0 in function mode
 ``test_mode``        in    1       reset synchronizer bypass, 0 in function mode
-``scan_in``          in    129     chain inputs, [16p+15:16p] partition p, [127:64] spine, [128] ring
-``scan_out``         out   129     chain outputs, same order as ``scan_in``
+``scan_in``          in    135     chain inputs, [16p+15:16p] partition p, [133:64] spine, [134] ring
+``scan_out``         out   135     chain outputs, same order as ``scan_in``
 ===================  ====  ======  ======================================================================
 
 In function mode ``scan_en`` and ``test_mode`` are 0.
@@ -126,16 +126,19 @@ partial slot gives a partial warp after an eviction without a free page and in a
 Slots are refilled in the order in which they became ready, which for complete slots is the order in which they
 completed. The completing spill of a slot is the warp whose threads take its last free position. A slot becomes
 ready when the last beat of its completing spill reaches the partition input
-registers, 5 cycles after that beat is accepted at the spill port when there is no position conflict and no
-reload. An idle block grants the slot in that cycle, and the first refill beat leaves 6 cycles after the grant.
+registers, 7 cycles after that beat is accepted at the spill port when there is no position conflict and no
+reload. A completing spill with an odd number of beats ends with its padding cycle, so its slot becomes ready 8
+cycles after its last beat. An idle block grants the slot in that cycle, and the first refill beat leaves 6
+cycles after the grant.
 With ``refill_ready`` high, 8-register warps leave one every 8 cycles with each first beat directly after the
 previous last beat.
 
 The refill latency is measured from the spill side as
 
-``refill_latency_cycles = first beat cycle - (acceptance cycle of the completing last beat + 5)``
+``refill_latency_cycles = first beat cycle - (acceptance cycle of the completing last beat + 7)``
 
-for a completing warp without a position conflict. The block gives 6, and the limit is 7.
+for a completing warp with an even number of beats and without a position conflict. The block gives 6, and the
+limit is 7.
 
 5 Eviction, reload and drain
 ============================
@@ -348,15 +351,20 @@ for a command in flight.
 9.1 Refill behind the last spill into its slot
 ----------------------------------------------
 
-A refill granted within two cycles of its slot becoming ready may return old record contents for the last
-register pair written by the last spill into the slot, at the positions that spill wrote. The last spill is the
-completing spill, or for a slot closed by a drain or by an eviction without a free page, the last spill before
-the close. Every other register is exact.
+The outcome differs between the frozen build and the ECO build, which carries the late change in
+``lane_partition`` with the same ports, pins and latency.
+
+In the frozen build a refill granted within two cycles of its slot becoming ready may return old record contents
+for the last register pair written by the last spill into the slot, at the positions that spill wrote. The last
+spill is the completing spill, or for a slot closed by a drain or by an eviction without a free page, the last
+spill before the close. Every other register is exact.
 
 The grant is not visible at the ports. Let T be the acceptance cycle of the last beat of that spill plus
-5 + 2 (m - 1), for a warp written in m passes per pair. The exception can apply only when the first beat of the
-slot's refill is offered no later than T + 8, or when ``refill_ready`` is low in a cycle from T to that beat.
-Every other refill is exact.
+7 + 2 (m - 1), for a warp written in m passes per pair, and one more for a spill with an odd number of beats. In
+the frozen build the exception can apply only when the first beat of the slot's refill is offered no later than
+T + 8, or when ``refill_ready`` is low in a cycle from T to that beat. Every other refill is exact.
+
+In the ECO build every refill is exact, including a refill granted in the cycle in which its slot becomes ready.
 
 9.2 Other cases
 ---------------
@@ -399,8 +407,9 @@ release and reuse of a slot               A slot is free again only after the SR
                                           overwrites a record that is still to be read.
 release and reuse of a page               A page is free again only after every read of its reload has returned,
                                           so the writes of its next eviction follow those reads.
-openings in one cycle                     At most one bucket opens a slot per cycle. A warp that opens several
-                                          slots, or meets another opening, is held one cycle per extra opening.
+completions and openings in one cycle     At most one bucket completes or opens a slot per cycle, or does both
+                                          in one event. A warp with several such events is held one cycle per
+                                          extra event, and one cycle more when it opens a slot behind a page.
                                           Only the throughput changes.
 configuration write and ring reset        The write is applied whole or not at all (section 8).
 ========================================  ======================================================================
@@ -437,8 +446,8 @@ Port              Dir   Width   Meaning
 
 The spine sends a pass as an even beat followed by its odd beat in the next cycle, with the same select, slot,
 valid and pair. Each position receives at most one pair every two cycles. An odd beat whose register does not
-exist is still sent, with an undefined half. Inside the partition the input register (edge 5 of the spill
-pipeline) is followed by a 32-bit crossbar register per position (edge 6), write combining into one 64-bit word
+exist is still sent, with an undefined half. Inside the partition the input register (edge 7 of the spill
+pipeline) is followed by a 32-bit crossbar register per position (edge 8), write combining into one 64-bit word
 per position and pass, and a two-entry write queue per position. A read has priority over a write at the SRAM,
 and the write queue never overflows (an assertion checks it).
 
@@ -455,6 +464,20 @@ cycle and in the cycle before, and at least two cycles after its previous read c
 buffer never overflows (an assertion checks it). Read commands two cycles apart with none under an asserted
 freeze are not enough, because a freeze that toggles every other cycle then brings a third pair.
 
-A read does not compare with the pending writes of the crossbar register or the write queue. With t the cycle in
-which a pass's odd beat is at the pins, a read of the same ``{slot, pair}`` at the pins in cycle t + d returns
-the old data for d from -1 to +1 and the new data for d of 2 or more. This gives the outcome of section 9.1.
+In the frozen build a read does not compare with the pending writes of the crossbar register or the write queue.
+In the ECO build each position compares the read's ``{slot, pair}`` with the pass whose odd beat is in its input
+register and with the word at the head of its write queue, in the cycle in which the SRAM data enters the read
+buffer, and the buffer takes the newer word. The forwarded word is still written to the SRAM, so later reads
+return it as well. The outcome of a read of the same ``{slot, pair}`` at the pins in cycle t + d, with t the
+cycle in which a pass's odd beat is at the pins, is given below.
+
+==============  ============  ============
+d               Frozen build  ECO build
+==============  ============  ============
+-2 or less      old data      old data
+-1, 0 and +1    old data      new data
++2 or more      new data      new data
+==============  ============  ============
+
+Old data is the word as it was before the pass, and new data is the word that the pass writes (both halves).
+This gives the outcome of section 9.1.

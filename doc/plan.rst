@@ -14,8 +14,9 @@ the behaviour seen at them are specified in the Repacking Crossbar Interface Spe
 1.1 Units
 ---------
 
-The units are listed below with their cells at the first synthesis at 16 buckets. Logic and flops are counted
-apart from buffers, inverters and ties, because the size limit counts logic cells.
+The units are listed below with their cells at 16 buckets, the partition from its first synthesis and the spine
+from the synthesis of the allocation pipeline of section 2.1. Logic and flops are counted apart from buffers,
+inverters and ties, because the size limit counts logic cells.
 
 ====================  =========  ================================================  ============  ==========
 Unit                  Level      Contents                                          Logic and     Buffers,
@@ -24,28 +25,30 @@ Unit                  Level      Contents                                       
 ``lane_partition``    partition  eight lane positions, each with a spill select    23,317        4,419
                                  crossbar, write combining, one 256x64 record
                                  SRAM and the refill gather
-``spill_ingress``     spine      spill port registers, beat staging for position   9,299         5,482
+``spill_ingress``     spine      spill port registers, beat staging for position   12,140        7,991
                                  conflicts, spill drive register with the page
                                  reload merge
-``allocator``         spine      bucket table in flops, fill counter loop, warp    44,538        12,443
-                                 slot free list, victim pick, steering per
-                                 position
-``refill_scheduler``  spine      ready queue, grant, read command sequencing,      4,135         669
+``allocator``         spine      bucket table in flops, fill counter loop, warp    39,613        11,421
+                                 slot free list, lane placement, victim pick,
+                                 steer register
+``refill_scheduler``  spine      ready queue, grant, read command sequencing,      4,414         1,226
                                  freeze, slot release
-``refill_egress``     spine      refill output register and skid, quarter select   12,172        2,843
+``refill_egress``     spine      refill output register and skid, quarter select   11,619        3,860
                                  for evicted beats
-``overflow_engine``   spine      victim page writes and reloads, page free list    5,100         1,518
+``overflow_engine``   spine      victim page writes and reloads, page free list    5,950         2,085
                                  and bucket chains in the 256x32 link SRAM
-``ring_node``,        spine      control ring node, control and status registers,  887           255
+``ring_node``,        spine      control ring node, control and status registers,  752           207
 ``reset_sync``                   clock domain crossing, reset synchronizers
 ====================  =========  ================================================  ============  ==========
 
-The partition has 27,736 cells against its estimate of 24,000. The spine has 76,132 logic cells and 99,393 cells
-in all. Its first estimate of 16,000 cells left out the 1,024-bit spill and refill stages of the plan (ingress,
-delay, staging, drive, refill output register and skid), which alone hold about 16,800 flops. At 16 buckets, the
-smallest bucket count, the spine synthesizes to 110,807 cells, so its estimate is corrected to 110,000 cells and
-the specification's size limit for the top to 220,000, twice the estimate. The spine is neither padded nor cut to
-meet its estimate.
+The partition has 27,736 cells against its estimate of 24,000. The spine has 74,489 logic cells and flops and
+101,352 cells in all, 20,923 of them flops, with 74 cells at the top level (ties and one flop). Its first estimate of 16,000 cells left out the 1,024-bit spill and
+refill stages of the plan (ingress, delay registers, staging, drive, refill output register and skid), which alone
+hold about 18,900 flops. With the frozen RTL the spine synthesized to 110,807 cells at 16 buckets, the smallest
+bucket count, so its estimate is corrected to 110,000 cells and the specification's size limit for the top to
+220,000, twice the estimate. With the allocation pipeline the spine has 9,455 cells fewer than with the frozen
+RTL. The allocator lost 15,981 and the spill ingress, which now holds the key decode and two more delay registers,
+gained 5,186. The spine is neither padded nor cut to meet its estimate.
 
 The bucket count ``NUM_BUCKETS`` is a package parameter and the one sizing parameter of the block. The sizing rule
 sets it once, after the first synthesis, to the value from 16 to 48 that brings the block nearest 112,000 cells.
@@ -148,14 +151,19 @@ times the slot push and the victim exclusion, as listed below.
 
 The data path keeps level with allocation through delay registers 1 to 3 and the staging register. Every stage
 added to allocation costs one 1,024-bit delay register. The ingress and the three delay registers load only while
-the registered hold is low. The hold is raised by an A2 cycle that leaves its warp unresolved, by a warp at A2 or
-A3 that cannot advance, by a pass with ``steer_more`` set, by a reload, and after the staging register takes the
-first pair of a warp whose first pass will not be in the steer register at the next edge. A pass start is not
-stopped by the hold. It takes its odd beat from delay register 3 also while the hold is raised, and delay
-register 3 then stays empty until the hold falls. This is needed because the last pair of the warp ahead is still
-in delay registers 2 and 3 when the hold of a warp at A2 arrives. If the hold stopped that pass, the lane vector
-would never be released and the held warp could not leave A2. ``spill_ready`` comes from a flop, so the ingress
-has a skid entry for the beat that arrives in the cycle in which ready falls.
+the registered hold is low. The hold is raised by a pass with ``steer_more`` set, by a reload, by a warp that
+stays at A2 for another cycle while the next first beat is in the ingress register or is accepted in that cycle
+(``alloc_busy_next``), and while the staging register holds the first pair of a warp whose first pass will not be
+in the steer register at the next edge. A warp at A2 or A3 that waits for the lane vector does not raise the hold
+by itself. It waits for the passes of the warp ahead, whose later pairs can still be in delay registers 1 and 2,
+and a hold would stop them for good. With the rule above a hold for the next first beat finds at least the two
+beats of the warp at A2 between that beat and the last beat of the warp in the lane vector, so that warp's last
+pair is already in delay register 3 and the staging register or further on. A pass start is not stopped by the
+hold. Delay register 3 empties into the staging register whenever the staging register is free, also while the
+hold is raised, and then stays empty until the hold falls. This is needed because the last pair of the warp ahead
+is still in delay register 3 and the staging register when the hold of a warp at A2 arrives. If the hold stopped
+that pass, the lane vector would never be released and the held warp could not leave A2. ``spill_ready`` comes
+from a flop, so the ingress has a skid entry for the beat that arrives in the cycle in which ready falls.
 
 The allocation registers are listed below with the stage that loads them. Widths are those of the RTL at
 16 buckets, and the last column gives the flops that each adds to the frozen RTL.
@@ -163,8 +171,8 @@ The allocation registers are listed below with the stage that loads them. Widths
 ================================================  =================  =====  =====================  ======
 Register                                          Unit               Bits   Loaded                 Added
 ================================================  =================  =====  =====================  ======
-``first_match`` (16 per lane, replaces the used   ``spill_ingress``  512    first beat accepted    +384
-key bits ``key[3:0]``)
+``first_lane_match`` (16 per lane, replaces the   ``spill_ingress``  512    first beat accepted    +384
+used key bits ``key[3:0]``)
 ``a1_count`` (6 per bucket, replaces the 8-bit    ``allocator``      96     A1 (``first_load``)    -32
 ``sum``)
 ``a3_base`` (5), ``a3_slot`` (6), ``a3_low``,     ``allocator``      208    every A2 cycle         +208
@@ -177,8 +185,8 @@ event bucket is 1, or 0)
 ``a3_list_write``, ``a3_list_slot``,              ``allocator``      16     every A2 cycle         +16
 ``a3_list_bucket``, ``a3_list_regs``
 ``a2_starved``                                    ``allocator``      1      every A2 cycle         +1
-``a3_bucket`` (6), ``a3_rank`` (5) per lane,      ``allocator``      387    every A2 cycle         +387
-``a3_mask``, ``a3_regs``
+``a3_bucket`` (6), ``a3_rank`` (5) per lane,      ``allocator``      384    every A2 cycle         +384
+``a3_mask``
 ``a3_valid``, ``a3_last``                         ``allocator``      2      A2 and A3              +2
 ``a3_present``                                    ``allocator``      16     last A2 cycle          +16
 ``placed`` (moved from A2)                        ``allocator``      32     A3                     0
@@ -189,17 +197,24 @@ lane vector (``lane_pos``, ``lane_slot``)         ``alloc_steer``    352    A3 (
 ``remaining`` (moved from pass start to A4)       ``alloc_steer``    32     A4                     0
 ``pass_end_ptr``                                  ``allocator``      7      ``lane_done``          +7
 ``recent_present[3]`` (fourth entry)              ``allocator``      16     every cycle            +16
-allocation in all                                                                                  +1,416
+allocation in all                                                                                  +1,413
 ================================================  =================  =====  =====================  ======
 
 The control registers in the table (``a3_valid``, ``a3_last``, ``a3_list_write``, ``a2_starved``, ``placed``,
 ``steer_valid``, ``steer_more``, ``recent_present``) are cleared by reset and ``steer_first`` is set, so the first
-warp after a reset is steered from its first pass.
+warp after a reset is steered from its first pass. The register count of a completed slot travels in
+``a3_list_regs``, so A3 needs no copy of the warp's count. The match register is named ``first_lane_match``
+because ``first_match`` is a SystemVerilog keyword.
+
+A3 places when the lane vector is free or is released in the same cycle (``lane_done``), and A2 runs when A3 is
+empty or places in the same cycle. The lane vector is valid from the last A3 cycle of a warp to its ``lane_done``,
+and A4 steers whenever the lane vector is valid and the steer register is empty.
 
 The data path gains delay registers 2 and 3 in ``spill_ingress``, each loaded when the hold is low: 1,024 data
 bits plus valid, last pair and register number, 1,029 flops each and 2,058 together. With the allocation
-registers the spine gains about 3,474 flops and grows from 16,769 to about 20,240. That is more than the 64 spine
-scan chains hold at 300 flops each (19,200), so the spine needs at least 68 chains (section 5).
+registers the spine gains about 3,474 flops. Synthesis gives 3,403, from 17,520 to 20,923 flops, of which 20,824
+are on ``clk``. That is more than the 64 spine scan chains hold at 300 flops each (19,200), so the spine has
+70 chains (section 5).
 
 Each stage is estimated below at SS with 20 ps per gate level, about 50 ps per full adder cell, 100 ps from
 clock to output of a loaded scan flop, 25 ps of setup and 130 ps for a buffered wire across the 140 um spine (the
@@ -251,7 +266,7 @@ victim exclusion        a slot does not qualify while its bucket is in ``a1_pres
                         ``lane_done``
 eviction request        ``a2_starved`` is registered when the event bucket needs a slot     one cycle after
                         and none is free, and the victim pick and the eviction issue        the A2 cycle
-                        follow in the next cycle if the warp is still held
+                        follow in the next cycle unless a slot is free by then
 hold for an eviction    the event of a bucket with ``evicting`` set is masked at A2, and    as before
                         ``evicting`` is set with the victim's close in one cycle, so no A2
                         sees the victim closed but not evicting
@@ -363,7 +378,9 @@ opens.
 The victim is the oldest open slot that is not complete, excluding slots that are reloading, slots whose bucket
 has lanes in a warp at A1 to A3 or in the lane vector, and slots written by a final pass whose odd beat entered
 the drive register less than three cycles ago (so that no spill to it is in flight). The victim is picked in the
-cycle after the A2 cycle that found no free slot, and its close and ``evicting`` are set together. The
+cycle after the A2 cycle that found no free slot, unless a slot is free by then, and its close and ``evicting``
+are set together. A slot released in the pick cycle itself is taken by A2 while the eviction goes ahead, which
+costs one page write and reload but loses and reorders nothing. The
 allocator never evicts a bucket whose page still waits to be reloaded, so the chain of each bucket holds at most
 one page, which keeps the order of the bucket. A bucket holds its warps while its own eviction awaits acceptance
 by the overflow engine, and a closed slot waits in the ready queue behind an older reloading slot of its bucket.
@@ -469,14 +486,16 @@ every register bank that has an enable. The scan chains are arranged as follows.
 Chains        Number    Clock          Scan ports                                          Flops
 ============  ========  =============  ==================================================  ==========================
 partition p   16 each   ``clk``        ``scan_in[16p+15:16p]``, ``scan_out[16p+15:16p]``   about 241 per chain
-spine         64        ``clk``        ``scan_in[127:64]``, ``scan_out[127:64]``           16,769 flops in the spine
-ring          1         ``ring_clk``   ``scan_in[128]``, ``scan_out[128]``                 ring domain
-total         129
+spine         70        ``clk``        ``scan_in[133:64]``, ``scan_out[133:64]``           20,824, about 298 a chain
+ring          1         ``ring_clk``   ``scan_in[134]``, ``scan_out[134]``                 99
+total         135
 ============  ========  =============  ==================================================  ==========================
 
-A chain holds at most 300 flops, never mixes clocks and never ends on the first stage of a synchronizer. The 64
-spine chains hold up to 19,200 flops. The spine has 16,769 at 16 buckets, about 262 a chain, since the 48 chains
-of the first plan (14,400 flops) could not hold them.
+A chain holds at most 300 flops, never mixes clocks and never ends on the first stage of a synchronizer. The 70
+spine chains hold up to 21,000 flops. The spine has 20,824 flops on ``clk`` at 16 buckets with the allocation
+pipeline of section 2.1, which leaves 176 flops of room. The 64 chains of the frozen RTL (19,200 flops) could not
+hold them, and 68 chains, planned from the estimate of section 2.1, would hold 20,400. The count is set in the
+package (``SPINE_SCAN_CHAINS``), and the port widths follow it.
 
 The RTL ties ``scan_out`` to 0. The flow swaps every flop for its scan twin after the floorplan, with each scan
 flop taking its own output on its scan input, and stitches the chains after global placement. The flops of
@@ -537,6 +556,27 @@ The partitions sit two on each side of the spine. The west pair is mirrored abou
 order serves all four and each spill bit crosses the spine at one height. A strip along the south edge holds the
 spill ingress and the refill output register under their pins, and the link SRAM sits on the spine axis against
 the north edge, under the overflow pins.
+
+The spine units are placed along their data flow, as listed below. The spill data enters at the south edge and
+rises once through the spine. The allocator sits in one region on the channel between the pairs, because its
+fill loop is the one path that cannot be pipelined and its steering must reach both pairs. The steering drive
+registers of each partition sit beside that partition's edge, over its steering pins, so the step from the
+allocator's steer register to them is the only long one and nothing goes down to the south strip and back up.
+The regions are made after the scan swap (flow/repack/unit_regions.tcl), the steering drive registers are moved
+beside their pins after global placement, and every other cell is placed freely.
+
+======================================  ==========================================  =================================
+Unit or registers                       Region                                      Reason
+======================================  ==========================================  =================================
+spill ingress, refill egress            south strip and the spine above it (free)   under the spill and refill pins
+allocator (A1 to A4)                    spine width by 130 um, centred on the       loop nets kept short, one hop to
+                                        channel between the pairs                   the steering of either pair
+steering drive registers of partition   beside the partition pin that each drives,  one short wire to the partition's
+p (select, slot, valid of its eight     3 um into the spine, after global           input registers
+positions)                              placement (flow/repack/steering_place.tcl)
+overflow engine                         north 60 um of the spine                    under the overflow pins, beside
+                                                                                    the link SRAM
+======================================  ==========================================  =================================
 
 The spine width is set by the wires that cross its middle, not by its cells. The spine synthesizes to 18,250 um2,
 19,600 um2 with scan flops and about 22,500 um2 with port buffers and repair, which needs 45,000 um2 of rows at 50%
@@ -686,14 +726,22 @@ Specification, section 10).
 
 A slot becomes ready no earlier than the cycle in which the last beat of the last spill into it reaches the
 partition input registers. That spill is the completing spill, or the last spill before a drain or an eviction
-without a free page closed the slot. A refill granted within two cycles of the slot becoming ready can therefore
-return the old contents of the last register pair of that spill. The read pipeline model shows that this happens
-only when that spill wrote a single pair and the grant comes in the ready cycle itself. The stated bound stays at
-two cycles. The Repacking Crossbar Interface Specification, section 9, states this outcome.
+without a free page closed the slot. When the spill has an odd register count its last beat is an even beat, and
+the slot can become ready while the odd beat of that pass is still at the partition pins. A refill granted within
+two cycles of the slot becoming ready can therefore return the old contents of the last register pair of that
+spill. The read pipeline model shows that this happens only when that spill wrote a single pair and the grant
+comes in the ready cycle itself, which puts the read one cycle after the odd beat. The stated bound stays at two
+cycles. The Repacking Crossbar Interface Specification, section 9, states this outcome.
 
-The late change makes that refill exact. It adds the compare and a forward from the write queue into the read
-buffer, inside the partition, with outline, pins and top unchanged. The frozen and the changed partition meet the
-same limits in all four placements.
+The late change makes that refill exact. The partition holds the read address between commands, and in the cycle
+in which the SRAM data enters the read buffer each position compares the read's ``{slot, pair}`` with the pass
+whose odd beat is in its input register and with the word at its write queue head. A match loads that word into
+the buffer in place of the SRAM word, and the word is still written to the SRAM. No port, pin, stage or latency
+changes, and the outline and top are unchanged. The second write queue entry is not compared, because under the
+pass and read rules a write waits at most one cycle behind a read and the queue never holds two entries. The read
+pipeline model checks this as an invariant. The change adds about 2,000 cells to the partition at synthesis
+(RVT cells, before scan and repair), which fits the free space left beside the read path. The frozen and the
+changed partition meet the same limits in all four placements.
 
 8 Protocol models
 =================

@@ -259,12 +259,64 @@ def drain_pages(case):
     assert case.model.reloads == 2
 
 
+def held_back_to_back(case):
+    # Buckets 1 and 2 stand at fill 31. A one-register warp is followed at
+    # once by a two-register warp that completes both slots, so it is held at
+    # A2 for a second event, and by a third warp right behind it. The first
+    # round has one pass per pair ahead of the held warp, the second two.
+    for round_index in range(2):
+        case.spill([1] * 31 + [None], regs=2)
+        case.spill([2] * 31 + [None], regs=4)
+        case.wait()
+        if round_index == 0:
+            case.spill([4] * 4 + [None] * 28, regs=1)
+        else:
+            case.spill([6] * 3 + [7] * 3 + [None] * 26, regs=1)
+        case.spill([1, 2] + [None] * 30, regs=2)
+        case.spill([5] * 6 + [None] * 26, regs=3)
+        case.wait()
+    case.drain()
+    case.wait()
+
+
+def two_completions(case):
+    # Buckets 1 and 2 at fill 31 and bucket 3 at fill 5. One warp completes
+    # both slots and brings two lanes of bucket 3, which take positions 5 and
+    # 6 in the first A2 cycle and must not be counted again in the second.
+    case.spill([1] * 31 + [None], regs=3)
+    case.spill([2] * 31 + [None], regs=2)
+    case.spill([3] * 5 + [None] * 27, regs=4)
+    case.wait()
+    case.spill([1, 2, 3, 3] + [None] * 28, regs=5)
+    case.spill([3] * 25 + [None] * 7, regs=2)
+    case.wait()
+    case.drain()
+    case.wait()
+
+
+def odd_complete_refill(case):
+    # A one-register warp completes a slot with the refill port idle, so the
+    # slot is granted as soon as it is ready. The same follows for a
+    # two-register warp. The bench times both refills from the last beat.
+    case.spill([0] * 31 + [None], regs=4)
+    case.wait()
+    case.spill([0] + [None] * 31, regs=1)
+    case.wait()
+    case.spill([1] * 31 + [None], regs=4)
+    case.wait()
+    case.spill([1] + [None] * 31, regs=2)
+    case.wait()
+
+
 CASES = {
-    "reload_wrap":     reload_wrap,
-    "pages_exhausted": pages_exhausted,
-    "largest_conflict": largest_conflict,
-    "slot_reuse":      slot_reuse,
-    "drain_pages":     drain_pages,
+    "reload_wrap":         reload_wrap,
+    "pages_exhausted":     pages_exhausted,
+    "largest_conflict":    largest_conflict,
+    "slot_reuse":          slot_reuse,
+    "drain_pages":         drain_pages,
+    "held_back_to_back":   held_back_to_back,
+    "two_completions":     two_completions,
+    "odd_complete_refill": odd_complete_refill,
 }
 
 
@@ -287,7 +339,7 @@ def main():
         case = Case(name, arguments.seed + index, buckets)
         build(case)
         threads, warps = case.write(arguments.out, header)
-        print(f"{name:17s} {threads:5d} threads {warps:4d} refill warps {len(case.commands):5d} commands")
+        print(f"{name:19s} {threads:5d} threads {warps:4d} refill warps {len(case.commands):5d} commands")
 
 
 if __name__ == "__main__":

@@ -15,6 +15,7 @@ const
   WARP_LANES  : 2;
   WRITE_DEPTH : 8;
   FIFO_DEPTH  : 2;
+  PLACE_DEPTH : 4;
 
 type
   bucket_t : 0..NUM_BUCKETS-1;
@@ -94,12 +95,15 @@ var
   slot_fill    : array [slot_t] of fill_t;
   reloading    : array [slot_t] of boolean;
   in_flight    : array [slot_t] of 0..WRITE_DEPTH;
+  to_place     : boolean;
   draining     : boolean;
   drain_done   : boolean;
 
   -- channels
   writes       : array [0..WRITE_DEPTH-1] of write_t;
   write_count  : 0..WRITE_DEPTH;
+  placing      : array [0..PLACE_DEPTH-1] of write_t;
+  place_count  : 0..PLACE_DEPTH;
   ovf_queue    : array [0..FIFO_DEPTH-1] of ovf_t;
   ovf_count    : 0..FIFO_DEPTH;
   status_queue : array [0..FIFO_DEPTH-1] of status_t;
@@ -127,29 +131,57 @@ var
 -- Functions
 -- ============================================================================
 
-procedure push_write(kind : write_kind_t; s : slot_t; p : pos_t; t : thread_t);
+-- While a warp is allocated its writes and ready marks wait in placing, in
+-- order, and count as in flight from then on. Placement sends them.
+procedure push_entry(w : write_t);
 begin
-  assert write_count < WRITE_DEPTH "spill pipeline overflow";
-  undefine writes[write_count];
-  writes[write_count].kind := kind;
-  writes[write_count].slot := s;
-  writes[write_count].pos := p;
-  writes[write_count].thread := t;
-  write_count := write_count + 1;
-  in_flight[s] := in_flight[s] + 1;
+  if to_place then
+    assert place_count < PLACE_DEPTH "placement overflow";
+    placing[place_count] := w;
+    place_count := place_count + 1;
+  else
+    assert write_count < WRITE_DEPTH "spill pipeline overflow";
+    writes[write_count] := w;
+    write_count := write_count + 1;
+  endif;
+  in_flight[w.slot] := in_flight[w.slot] + 1;
+end;
+
+procedure push_write(kind : write_kind_t; s : slot_t; p : pos_t; t : thread_t);
+var
+  w : write_t;
+begin
+  undefine w;
+  w.kind := kind;
+  w.slot := s;
+  w.pos := p;
+  w.thread := t;
+  push_entry(w);
 end;
 
 procedure push_control(kind : write_kind_t; s : slot_t; c : fill_t);
+var
+  w : write_t;
 begin
-  assert write_count < WRITE_DEPTH "spill pipeline overflow";
-  undefine writes[write_count];
-  writes[write_count].kind := kind;
-  writes[write_count].slot := s;
+  undefine w;
+  w.kind := kind;
+  w.slot := s;
   if kind = READY_MARK then
-    writes[write_count].count := c;
+    w.count := c;
   endif;
-  write_count := write_count + 1;
-  in_flight[s] := in_flight[s] + 1;
+  push_entry(w);
+end;
+
+function placing_slot(s : slot_t) : boolean;
+begin
+  for i : 0..PLACE_DEPTH-1 do
+    if i < place_count then
+      if placing[i].slot = s then
+        return true;
+      endif;
+    endif;
+  endfor;
+  return false;
 end;
 
 procedure push_ovf(kind : ovf_kind_t; s : slot_t; b : bucket_t; c : fill_t);
@@ -272,6 +304,8 @@ begin
 end;
 
 -- The allocator sees the last reload pair reach the partition in spill order.
+-- A slot closed by a warp that is not yet placed is marked behind that
+-- warp's writes, as the ready list holds it until the warp has passed.
 procedure reload_finished(s : slot_t);
 begin
   if !reloading[s] then
@@ -279,12 +313,16 @@ begin
   endif;
   reloading[s] := false;
   if slot_phase[s] = CLOSED then
+    to_place := placing_slot(s);
     push_control(READY_MARK, s, slot_fill[s]);
+    to_place := false;
     slot_phase[s] := MARKED;
   endif;
   for t : slot_t do
     if slot_phase[t] = CLOSED & !reloading[t] & slot_bucket[t] = slot_bucket[s] then
+      to_place := placing_slot(t);
       push_control(READY_MARK, t, slot_fill[t]);
+      to_place := false;
       slot_phase[t] := MARKED;
     endif;
   endfor;
@@ -319,7 +357,7 @@ end;
 end;
 
 rule "sm drain"
-  !warp_pending & !stopped & write_count + NUM_BUCKETS <= WRITE_DEPTH - NUM_SLOTS
+  !warp_pending & !stopped & place_count = 0 & write_count + NUM_BUCKETS <= WRITE_DEPTH - NUM_SLOTS
 ==>
 begin
   stopped := true;
@@ -371,7 +409,7 @@ end;
 -- ============================================================================
 
 rule "allocate warp"
-  warp_pending & slots_needed() <= free_slots() &
+  warp_pending & place_count = 0 & slots_needed() <= free_slots() &
   write_count + 2 * WARP_LANES <= WRITE_DEPTH - NUM_SLOTS &
   forall l : lane_t do
     warp[l].valid -> !page_pending[warp[l].bucket]
@@ -381,6 +419,7 @@ var
   b : bucket_t;
   s : slot_t;
 begin
+  to_place := true;
   for l : lane_t do
     if warp[l].valid then
       b := warp[l].bucket;
@@ -402,12 +441,29 @@ begin
     warp[l].valid := false;
   endfor;
   warp_pending := false;
+  to_place := false;
 end;
 
--- Any idle partial slot may be chosen, which covers the oldest one.
+rule "place warp"
+  place_count > 0 & write_count + place_count <= WRITE_DEPTH
+==>
+begin
+  for i : 0..PLACE_DEPTH-1 do
+    if i < place_count then
+      writes[write_count] := placing[i];
+      write_count := write_count + 1;
+    endif;
+  endfor;
+  undefine placing;
+  place_count := 0;
+end;
+
+-- Any idle partial slot may be chosen, which covers the oldest one. The
+-- victim is picked a cycle after the allocation found no free slot, so a
+-- slot released meanwhile may leave one free, which costs only a page.
 ruleset s : slot_t do
 rule "make room"
-  warp_pending & slots_needed() > free_slots() & write_count < WRITE_DEPTH - NUM_SLOTS &
+  warp_pending & slots_needed() > 0 & slots_needed() + 1 > free_slots() & write_count < WRITE_DEPTH - NUM_SLOTS &
   slot_phase[s] = OPEN & !reloading[s] & in_flight[s] = 0 &
   !exists l : lane_t do warp[l].valid & warp[l].bucket = slot_bucket[s] endexists
 ==>
@@ -710,6 +766,9 @@ begin
   drain_done := false;
   undefine writes;
   write_count := 0;
+  undefine placing;
+  place_count := 0;
+  to_place := false;
   undefine ovf_queue;
   ovf_count := 0;
   undefine status_queue;

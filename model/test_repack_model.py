@@ -44,6 +44,16 @@ class AllocationTest(unittest.TestCase):
         self.assertEqual(model.slots[model.open_slot[2]].fill, 16)
         self.assertEqual(check_refills(model.spilled, model.refills), 32)
 
+    def test_two_completions_keep_third_bucket_fill(self):
+        model = RepackModel(num_buckets=16)
+        model.spill(keys_of([1] * 31), mask_of(31), 3)
+        model.spill(keys_of([2] * 31), mask_of(31), 2)
+        model.spill(keys_of([3] * 5), mask_of(5), 4)
+        model.spill(keys_of([1, 2, 3, 3]), mask_of(4), 5)
+        model.wait()
+        self.assertEqual(len(model.refills), 2)
+        self.assertEqual(model.slots[model.open_slot[3]].fill, 7)
+
     def test_key_modulo_bucket_count(self):
         model = RepackModel()
         model.spill(keys_of([3, 35, 3 + 32]), mask_of(3), 1)

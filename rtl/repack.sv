@@ -78,23 +78,24 @@ module repack
   // Spine nets
   // ==========================================================================
   // Spill ingress and allocator
-  logic [NUM_LANES*KEY_BITS-1:0]  first_key;
+  logic [NUM_LANES*NUM_BUCKETS-1:0] first_lane_match;
   logic [NUM_LANES-1:0]           first_mask;
   logic [REGS_BITS-1:0]           first_regs;
   logic                           first_load;
   logic                           port_idle;
   logic                           pass_start;
-  logic                           pass_first;
+  logic                           lane_done;
   logic                           lane_release;
   logic                           warp_done;
   logic                           reload_done;
   logic                           alloc_busy_next;
   logic                           port_stop;
   logic                           lane_valid;
-  logic [NUM_LANES*SEL_BITS-1:0]  pick_sel;
-  logic [NUM_LANES*SLOT_BITS-1:0] pick_slot;
-  logic [NUM_LANES-1:0]           pick_valid;
-  logic                           pick_more;
+  logic                           steer_valid;
+  logic [NUM_LANES*SEL_BITS-1:0]  steer_sel;
+  logic [NUM_LANES*SLOT_BITS-1:0] steer_slot;
+  logic [NUM_LANES-1:0]           steer_valid_mask;
+  logic                           steer_more;
   logic                           reload_active;
   logic [SLOT_BITS-1:0]           reload_active_slot;
   logic [FILL_BITS-1:0]           reload_active_count;
@@ -201,23 +202,24 @@ module repack
     .part_spill_pair     (part_spill_pair),
     .part_spill_odd      (part_spill_odd),
     .event_spill         (event_spill),
-    .first_key           (first_key),
+    .first_lane_match         (first_lane_match),
     .first_mask          (first_mask),
     .first_regs          (first_regs),
     .first_load          (first_load),
     .port_idle           (port_idle),
     .pass_start          (pass_start),
-    .pass_first          (pass_first),
+    .lane_done           (lane_done),
     .lane_release        (lane_release),
     .warp_done           (warp_done),
     .reload_done         (reload_done),
     .alloc_busy_next     (alloc_busy_next),
     .port_stop           (port_stop),
     .lane_valid          (lane_valid),
-    .pick_sel            (pick_sel),
-    .pick_slot           (pick_slot),
-    .pick_valid          (pick_valid),
-    .pick_more           (pick_more),
+    .steer_valid         (steer_valid),
+    .steer_sel           (steer_sel),
+    .steer_slot          (steer_slot),
+    .steer_valid_mask    (steer_valid_mask),
+    .steer_more          (steer_more),
     .reload_active       (reload_active),
     .reload_active_slot  (reload_active_slot),
     .reload_active_count (reload_active_count),
@@ -228,23 +230,24 @@ module repack
     .clk                 (clk),
     .rst                 (rst),
     .scan_en             (scan_en),
-    .first_key           (first_key),
+    .first_lane_match         (first_lane_match),
     .first_mask          (first_mask),
     .first_regs          (first_regs),
     .first_load          (first_load),
     .port_idle           (port_idle),
     .pass_start          (pass_start),
-    .pass_first          (pass_first),
+    .lane_done           (lane_done),
     .lane_release        (lane_release),
     .warp_done           (warp_done),
     .reload_done         (reload_done),
     .alloc_busy_next     (alloc_busy_next),
     .port_stop           (port_stop),
     .lane_valid          (lane_valid),
-    .pick_sel            (pick_sel),
-    .pick_slot           (pick_slot),
-    .pick_valid          (pick_valid),
-    .pick_more           (pick_more),
+    .steer_valid         (steer_valid),
+    .steer_sel           (steer_sel),
+    .steer_slot          (steer_slot),
+    .steer_valid_mask    (steer_valid_mask),
+    .steer_more          (steer_more),
     .reload_active       (reload_active),
     .reload_active_slot  (reload_active_slot),
     .reload_active_count (reload_active_count),

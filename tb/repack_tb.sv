@@ -31,9 +31,10 @@ module repack_tb;
   // Longest gap between spill beats, 32 passes of two cycles for each pair of an 8-register warp
   localparam int STALL_CYCLES    = 300;
 
-  // Slot ready 5 cycles after the last beat, plus 2 per extra pass, and a
-  // refill offered within 8 cycles of ready may carry an old last pair
-  localparam int READY_DELAY     = 5;
+  // Slot ready 7 cycles after the last beat (8 after an odd warp's, whose
+  // padding beat ends it), plus 2 per extra pass, and a refill offered within
+  // 8 cycles of ready may carry an old last pair
+  localparam int READY_DELAY     = 7;
   localparam int HAZARD_WINDOW   = 8;
   localparam int RING_REPLY_LIMIT = 16;
 
@@ -570,7 +571,7 @@ module repack_tb;
   endfunction
 
   function automatic int spill_ready_cycle(input int warp);
-    return warp_last_cycle[warp] + READY_DELAY + 2 * (warp_buckets[warp] - 1);
+    return warp_last_cycle[warp] + READY_DELAY + (warp_regs[warp][0] ? 0 : 1) + 2 * (warp_buckets[warp] - 1);
   endfunction
 
   task automatic check_refill_warp();
@@ -1550,8 +1551,10 @@ module repack_tb;
   // Spill port cycles of a warp per register pair. The port takes the next
   // warp while the passes of a warp are written, so the time runs to the
   // first beat of the warp after that.
+  // The port takes two more warps behind a warp before its passes raise the
+  // hold, so the third one after it shows the time of those passes.
   function automatic int cycles_per_pair(input int warp);
-    return (warp_first_cycle[warp + 2] - warp_first_cycle[warp]) / ((int'(warp_regs[warp]) + 2) / 2);
+    return (warp_first_cycle[warp + 3] - warp_first_cycle[warp]) / ((int'(warp_regs[warp]) + 2) / 2);
   endfunction
 
   // Every bucket on the same positions, which is min(NUM_BUCKETS, 32)
@@ -1574,7 +1577,7 @@ module repack_tb;
     end
     wait_spill_idle(20000);
     widest = 0;
-    for (int warp = first; warp < first + lanes - 2; warp++) begin
+    for (int warp = first; warp < first + lanes - 3; warp++) begin
       widest = cycles_per_pair(warp) > widest ? cycles_per_pair(warp) : widest;
     end
     require(widest >= 2 * largest, $sformatf("%0d passes per pair", largest));
@@ -1613,6 +1616,7 @@ module repack_tb;
     first = warps_created;
     shuffle_buckets();
     add_listed_warp(2);
+    add_warp(1, 32'h1, bucket_keys(0));
     add_warp(1, 32'h1, bucket_keys(0));
     add_warp(1, 32'h1, bucket_keys(0));
     wait_spill_idle(20000);
@@ -1699,26 +1703,48 @@ module repack_tb;
     drain_now();
   endtask
 
+  // A completing warp with an idle refill port gives its first refill beat
+  // 6 cycles after the slot is ready, one cycle later for an odd warp.
+  task automatic check_ready_cycle(input int warp, input int refill, input logic odd);
+    int expected;
+    int measured;
+    expected = READY_DELAY + (odd ? 1 : 0) + 6;
+    measured = refill_first_cycle[refill] - warp_last_cycle[warp];
+    if (measured != expected) begin
+      fail($sformatf("refill of warp %0d starts %0d cycles after its last beat, expected %0d",
+                     warp, measured, expected));
+    end
+  endtask
+
   // Each case starts from empty buckets, as the reference model does. The
   // refill stream of a case can look the same with or without its
   // evictions, so the pages that the model writes are counted as well.
   task automatic run_evict();
     string name;
     int    pages_before;
+    int    warp_before;
+    int    refill_before;
     if ($value$plusargs("case=%s", name)) begin
       run_case(name);
       drain_now();
       case_finish();
     end else begin
-      for (int i = 0; i < 5; i++) begin
+      for (int i = 0; i < 8; i++) begin
         name = i == 0 ? "reload_wrap" : i == 1 ? "largest_conflict" : i == 2 ? "pages_exhausted" :
-               i == 3 ? "drain_pages" : "slot_reuse";
-        pages_before = pages_written;
-        case_pages   = 0;
+               i == 3 ? "drain_pages" : i == 4 ? "slot_reuse" : i == 5 ? "held_back_to_back" :
+               i == 6 ? "two_completions" : "odd_complete_refill";
+        pages_before  = pages_written;
+        warp_before   = warps_created;
+        refill_before = refill_warps;
+        case_pages    = 0;
         run_case(name);
         if (pages_written - pages_before != case_pages) begin
           fail($sformatf("case %s: %0d pages written, the model writes %0d",
                          name, pages_written - pages_before, case_pages));
+        end
+        if (name == "odd_complete_refill") begin
+          check_ready_cycle(warp_before + 1, refill_before, 1);
+          check_ready_cycle(warp_before + 3, refill_before + 1, 0);
         end
         drain_now();
         case_finish();
@@ -1935,6 +1961,24 @@ module repack_tb;
       if (round == 0) begin
         set_register(REG_PAGE_LIMIT, 16'd12);
       end
+      wait_spill_idle(30000);
+    end
+
+    // One warp alone, then rst_n at each cycle of its pipeline, so the reset
+    // finds it at A1, A3, in the steer register and between its last pass and
+    // the end of that pass.
+    for (int offset = 0; offset < 12; offset++) begin
+      int accepted;
+      set_traffic(0, 100, 100, 3, 10, 0);
+      wait_quiet(5000);
+      accepted = warps_accepted;
+      add_random_warps(1, 1, 2, 60, NUM_BUCKETS);
+      while (warps_accepted == accepted) begin
+        @(posedge clk);
+      end
+      repeat (offset) @(posedge clk);
+      main_reset_pulse(16);
+      add_random_warps(6, 1, 8, 30, NUM_BUCKETS);
       wait_spill_idle(30000);
     end
     require(warps_accepted > 0, "spills after the last reset");

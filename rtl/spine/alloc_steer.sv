@@ -1,5 +1,5 @@
 // ============================================================================
-// alloc_steer.sv : lane vector and per-pass position steering
+// alloc_steer.sv : lane vector and registered pass steering
 // ============================================================================
 module alloc_steer
   import repack_pkg::*;
@@ -14,12 +14,13 @@ module alloc_steer
   input  logic [NUM_LANES*POS_BITS-1:0]  load_pos,
   input  logic [NUM_LANES*SLOT_BITS-1:0] load_slot,
 
+  input  logic                           steer_go,
   input  logic                           pass_start,
-  input  logic                           pass_first,
-  output logic [NUM_LANES*SEL_BITS-1:0]  pick_sel,
-  output logic [NUM_LANES*SLOT_BITS-1:0] pick_slot,
-  output logic [NUM_LANES-1:0]           pick_valid,
-  output logic                           pick_more
+  output logic                           steer_valid,
+  output logic [NUM_LANES*SEL_BITS-1:0]  steer_sel,
+  output logic [NUM_LANES*SLOT_BITS-1:0] steer_slot,
+  output logic [NUM_LANES-1:0]           steer_valid_mask,
+  output logic                           steer_more
 );
 
   logic [POS_BITS-1:0]  lane_pos  [NUM_LANES];
@@ -29,19 +30,14 @@ module alloc_steer
   logic [NUM_LANES-1:0] candidate;
   logic [NUM_LANES-1:0] blocked;
   logic [NUM_LANES-1:0] taken;
+  logic                 steer_first;
 
   // Lane vector
   always_ff @(posedge clk) begin
     if (rst) begin
       lane_live <= '0;
-      remaining <= '0;
-    end else begin
-      if (live_load) begin
-        lane_live <= live_mask;
-      end
-      if (pass_start) begin
-        remaining <= candidate & blocked;
-      end
+    end else if (live_load) begin
+      lane_live <= live_mask;
     end
   end
 
@@ -65,7 +61,7 @@ module alloc_steer
   end
 
   // Each pass takes the lowest remaining lane of every position
-  assign candidate = pass_first ? lane_live : remaining;
+  assign candidate = steer_first ? lane_live : remaining;
 
   // A lane waits while a lower candidate lane shares its position. The pairwise
   // compares come from the lane registers only, and each lane ORs its own terms,
@@ -85,6 +81,10 @@ module alloc_steer
   end
 
   assign taken = candidate & ~blocked;
+
+  logic [NUM_LANES*SEL_BITS-1:0]  pick_sel;
+  logic [NUM_LANES*SLOT_BITS-1:0] pick_slot;
+  logic [NUM_LANES-1:0]           pick_valid;
 
   for (genvar k = 0; k < NUM_LANES; k++) begin : g_position
     logic [NUM_LANES-1:0] first_hit;
@@ -107,6 +107,39 @@ module alloc_steer
     assign pick_valid[k]                       = |(candidate & at_position[k]);
   end
 
-  assign pick_more = |(candidate & blocked);
+  // ==========================================================================
+  // Steer register
+  // ==========================================================================
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      steer_valid <= 1'b0;
+      steer_first <= 1'b1;
+      steer_more  <= 1'b0;
+      remaining   <= '0;
+    end else if (steer_go) begin
+      steer_valid <= 1'b1;
+      steer_first <= 1'b0;
+      steer_more  <= |(candidate & blocked);
+      remaining   <= candidate & blocked;
+    end else if (pass_start) begin
+      steer_valid <= 1'b0;
+      steer_first <= ~steer_more;
+    end
+  end
+
+  spill_bank #(.WIDTH(NUM_LANES * (SEL_BITS + SLOT_BITS + 1))) u_steer (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .load    (steer_go),
+    .d       ({pick_sel, pick_slot, pick_valid}),
+    .q       ({steer_sel, steer_slot, steer_valid_mask})
+  );
+
+  // The drive register takes a pass only from a full steer register
+  always_comb begin
+    if (!rst && pass_start) begin
+      assert (steer_valid && !steer_go);
+    end
+  end
 
 endmodule

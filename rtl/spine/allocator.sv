@@ -8,23 +8,24 @@ module allocator
   input  logic                             rst,
   input  logic                             scan_en,
 
-  input  logic [NUM_LANES*KEY_BITS-1:0]    first_key,
+  input  logic [NUM_LANES*NUM_BUCKETS-1:0] first_lane_match,
   input  logic [NUM_LANES-1:0]             first_mask,
   input  logic [REGS_BITS-1:0]             first_regs,
   input  logic                             first_load,
   input  logic                             port_idle,
   input  logic                             pass_start,
-  input  logic                             pass_first,
+  input  logic                             lane_done,
   input  logic                             lane_release,
   input  logic                             warp_done,
   input  logic                             reload_done,
   output logic                             alloc_busy_next,
   output logic                             port_stop,
   output logic                             lane_valid,
-  output logic [NUM_LANES*SEL_BITS-1:0]    pick_sel,
-  output logic [NUM_LANES*SLOT_BITS-1:0]   pick_slot,
-  output logic [NUM_LANES-1:0]             pick_valid,
-  output logic                             pick_more,
+  output logic                             steer_valid,
+  output logic [NUM_LANES*SEL_BITS-1:0]    steer_sel,
+  output logic [NUM_LANES*SLOT_BITS-1:0]   steer_slot,
+  output logic [NUM_LANES-1:0]             steer_valid_mask,
+  output logic                             steer_more,
   output logic                             reload_active,
   output logic [SLOT_BITS-1:0]             reload_active_slot,
   output logic [FILL_BITS-1:0]             reload_active_count,
@@ -60,8 +61,9 @@ module allocator
   output logic                             stat_drain_busy
 );
 
-  // Fill is kept as a signed value so that a slot opened behind a page can
-  // hold a start below zero for lanes that were already placed in the old slot.
+  // Fill keeps a sign bit for a slot opened behind a page while lanes of the
+  // same warp went to the old slot. The fill assertion shows that no bucket
+  // reaches that case, and the bit is kept until the A2 loop is reworked.
   localparam int SUM_BITS = 8;
   localparam logic [SUM_BITS-1:0] FULL = SUM_BITS'(NUM_LANES);
   localparam logic [FILL_BITS-1:0] FULL_COUNT = FILL_BITS'(NUM_LANES);
@@ -91,29 +93,24 @@ module allocator
   logic [NUM_LANES*BUCKET_BITS-1:0] rank_bucket;
   logic [NUM_LANES*POS_BITS-1:0]    rank_rank;
   logic [NUM_BUCKETS-1:0]           rank_live;
-  logic [NUM_BUCKETS*SUM_BITS-1:0]  rank_sum;
-  logic [NUM_BUCKETS*SUM_BITS-1:0]  fill_bits;
+  logic [NUM_BUCKETS*FILL_BITS-1:0] rank_count;
 
-  alloc_rank #(.SUM_BITS(SUM_BITS)) u_rank (
-    .key         (first_key),
-    .mask        (first_mask),
-    .fill        (fill_bits),
-    .lane_bucket (rank_bucket),
-    .lane_rank   (rank_rank),
-    .bucket_live (rank_live),
-    .bucket_sum  (rank_sum)
+  alloc_rank u_rank (
+    .match        (first_lane_match),
+    .lane_bucket  (rank_bucket),
+    .lane_rank    (rank_rank),
+    .bucket_live  (rank_live),
+    .bucket_count (rank_count)
   );
 
-  logic                   a1_valid;
-  logic [NUM_LANES*BUCKET_BITS-1:0] a1_bucket_bits;
-  logic [NUM_LANES*POS_BITS-1:0]    a1_rank_bits;
-  logic [BUCKET_BITS-1:0] a1_bucket  [NUM_LANES];
-  logic [POS_BITS-1:0]    a1_rank    [NUM_LANES];
-  logic [NUM_BUCKETS-1:0] a1_left;
-  logic [NUM_LANES-1:0]   a1_mask;
-  logic [REGS_BITS-1:0]   a1_regs;
-  logic [NUM_BUCKETS-1:0] a1_present;
-  logic [NUM_LANES-1:0]   placed;
+  logic                             a1_valid;
+  logic [NUM_LANES*BUCKET_BITS-1:0] a1_bucket;
+  logic [NUM_LANES*POS_BITS-1:0]    a1_rank;
+  logic [FILL_BITS-1:0]             a1_count [NUM_BUCKETS];
+  logic [NUM_BUCKETS-1:0]           a1_left;
+  logic [NUM_LANES-1:0]             a1_mask;
+  logic [REGS_BITS-1:0]             a1_regs;
+  logic [NUM_BUCKETS-1:0]           a1_present;
 
   // ==========================================================================
   // Bucket table
@@ -128,10 +125,6 @@ module allocator
   logic [NUM_BUCKETS-1:0] evicting;
   logic [NUM_BUCKETS-1:0] closing;
   logic [NUM_SLOTS-1:0]   reloading;
-
-  for (genvar b = 0; b < NUM_BUCKETS; b++) begin : g_fill_bits
-    assign fill_bits[b*SUM_BITS +: SUM_BITS] = fill[b];
-  end
 
   logic [FILL_BITS-1:0]   chain_count [NUM_BUCKETS];
   logic [REGS_BITS-1:0]   chain_regs  [NUM_BUCKETS];
@@ -213,11 +206,17 @@ module allocator
   logic [NUM_BUCKETS-1:0] resolved;
   logic [NUM_BUCKETS-1:0] count_zero;
 
-  assign a2_go = a1_valid & (~lane_valid | lane_release);
+  logic                   a3_valid;
+  logic                   a3_last;
+  logic                   a3_go;
 
-  // The sum register holds fill + count of each bucket with lanes left in A1.
-  // It is stale once the bucket is resolved, so every flag below is masked.
+  // A2 runs when A3 is free or places in the same cycle
+  assign a3_go = a3_valid & (~lane_valid | lane_done);
+  assign a2_go = a1_valid & (~a3_valid | a3_go);
+
+  // The sum is stale once the bucket is resolved, so every flag below is masked
   for (genvar b = 0; b < NUM_BUCKETS; b++) begin : g_sum
+    assign sum[b]            = fill[b] + SUM_BITS'(a1_count[b]);
     assign sum_below[b]      = ~sum[b][SUM_BITS-1] & (sum[b][SUM_BITS-2:5] == '0);
     assign sum_full[b]       = (sum[b] == FULL);
     assign sum_over[b]       = ~sum[b][SUM_BITS-1] & ~sum_below[b] & ~sum_full[b];
@@ -289,14 +288,12 @@ module allocator
   // one-hot and the OR over all buckets would sit on the fill loop.
   logic [NUM_BUCKETS-1:0] own_complete;
   logic [NUM_BUCKETS-1:0] own_open;
-  logic [NUM_BUCKETS-1:0] own_page;
   logic [NUM_BUCKETS-1:0] open_plain;
 
   for (genvar b = 0; b < NUM_BUCKETS; b++) begin : g_resolved
     assign open_plain[b]   = need_open[b] & ~page_ready[b];
     assign own_complete[b] = a2_go & active[b] & need_complete[b];
     assign own_open[b]     = a2_go & active[b] & need_open[b] & free_nonempty;
-    assign own_page[b]     = own_open[b] & page_ready[b];
     assign resolved[b]     = count_zero[b] | resolve_simple[b]
                            | (active[b] & ((need_complete[b] & sum_full[b]) | (open_plain[b] & free_nonempty)));
   end
@@ -312,11 +309,33 @@ module allocator
   end
 
   assign a2_done         = a2_go & (&settled) & ~(|(event_bucket & event_below));
-  assign alloc_busy_next = a2_go & ~a2_done;
+  assign alloc_busy_next = a1_valid & ~a2_done;
 
   // ==========================================================================
-  // Lane placement
+  // A3 registers
   // ==========================================================================
+  // Each A2 cycle registers what A3 needs to place the lanes that it resolved:
+  // the bucket state before the update, the slot that the event opens and the
+  // ready list write.
+  logic [POS_BITS-1:0]              a3_base  [NUM_BUCKETS];
+  logic [SLOT_BITS-1:0]             a3_slot  [NUM_BUCKETS];
+  logic [NUM_BUCKETS-1:0]           a3_low;
+  logic [NUM_BUCKETS-1:0]           a3_high;
+  logic [NUM_BUCKETS-1:0]           a3_opener;
+  logic                             a3_wrap_low;
+  logic                             a3_wrap_high;
+  logic [SLOT_BITS-1:0]             a3_new_slot;
+  logic                             a3_list_write;
+  logic [SLOT_BITS-1:0]             a3_list_slot;
+  logic [BUCKET_BITS-1:0]           a3_list_bucket;
+  logic [REGS_BITS-1:0]             a3_list_regs;
+  logic                             a2_starved;
+  logic [NUM_LANES*BUCKET_BITS-1:0] a3_bucket;
+  logic [NUM_LANES*POS_BITS-1:0]    a3_rank;
+  logic [NUM_LANES-1:0]             a3_mask;
+  logic [NUM_BUCKETS-1:0]           a3_present;
+  logic [NUM_LANES-1:0]             placed;
+
   // A start of fill + rank lies in the open slot when the upper fill bits are
   // 0 and the low sum has no carry, or all ones with a carry. It lies past the
   // wrap when they are 1 without a carry or 0 with one.
@@ -342,78 +361,161 @@ module allocator
     end
   end
 
+  // Bucket result
+  always_ff @(posedge clk) begin
+    if (a2_go) begin
+      for (int b = 0; b < NUM_BUCKETS; b++) begin
+        a3_base[b] <= fill[b][POS_BITS-1:0];
+        a3_slot[b] <= open_slot[b];
+      end
+      a3_low       <= open_low;
+      a3_high      <= open_high;
+      a3_opener    <= active & open_plain & {NUM_BUCKETS{free_nonempty}};
+      a3_wrap_low  <= wrap_low;
+      a3_wrap_high <= wrap_high;
+      a3_new_slot  <= free_head;
+    end
+  end
+
+  spill_bank #(.WIDTH(NUM_LANES*(BUCKET_BITS+POS_BITS+1))) u_a3_lane_bank (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .load    (a2_go),
+    .d       ({a1_bucket, a1_rank, a1_mask}),
+    .q       ({a3_bucket, a3_rank, a3_mask})
+  );
+
+  // Ready list write of a completed slot
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      a3_list_write <= 1'b0;
+    end else begin
+      a3_list_write <= a2_go & (act_complete | open_full);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (a2_go) begin
+      a3_list_slot   <= act_complete ? act_slot : free_head;
+      a3_list_bucket <= act_index;
+      a3_list_regs   <= act_complete ? regs_max(act_regs, a1_regs) : a1_regs;
+    end
+  end
+
+  // Stage control
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      a3_valid   <= 1'b0;
+      a3_last    <= 1'b0;
+      a3_present <= '0;
+      a2_starved <= 1'b0;
+    end else begin
+      a3_valid   <= a2_go | (a3_valid & ~a3_go);
+      a2_starved <= a2_go & act_need_open & ~act_complete & ~free_nonempty;
+      if (a2_go) begin
+        a3_last <= a2_done;
+      end
+      if (a2_done) begin
+        a3_present <= a1_present;
+      end else if (a3_go && a3_last) begin
+        a3_present <= '0;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // A3 lane placement
+  // ==========================================================================
   logic [NUM_LANES-1:0]           place;
   logic [NUM_LANES*POS_BITS-1:0]  place_pos;
   logic [NUM_LANES*SLOT_BITS-1:0] place_slot;
 
   for (genvar lane = 0; lane < NUM_LANES; lane++) begin : g_place
+    logic [BUCKET_BITS-1:0] bucket;
+    logic [POS_BITS-1:0]    rank;
     logic [NUM_BUCKETS-1:0] match;
     logic [POS_BITS-1:0]    base;
     logic [SLOT_BITS-1:0]   slot;
     logic [POS_BITS:0]      start;
     logic                   low;
     logic                   high;
+    logic                   opener;
     logic                   in_open;
     logic                   wrapped;
-    logic                   opener;
+
+    assign bucket = a3_bucket[lane*BUCKET_BITS +: BUCKET_BITS];
+    assign rank   = a3_rank[lane*POS_BITS +: POS_BITS];
 
     for (genvar b = 0; b < NUM_BUCKETS; b++) begin : g_match
-      assign match[b] = (a1_bucket[lane] == BUCKET_BITS'(b));
+      assign match[b] = (bucket == BUCKET_BITS'(b));
     end
 
     // Bucket fields of the lane
     always_comb begin
-      base = '0;
-      slot = '0;
-      low  = 1'b0;
-      high = 1'b0;
+      base   = '0;
+      slot   = '0;
+      low    = 1'b0;
+      high   = 1'b0;
+      opener = 1'b0;
       for (int b = 0; b < NUM_BUCKETS; b++) begin
-        base = base | ({POS_BITS{match[b]}} & fill[b][POS_BITS-1:0]);
-        slot = slot | ({SLOT_BITS{match[b]}} & open_slot[b]);
-        low  = low | (match[b] & open_low[b]);
-        high = high | (match[b] & open_high[b]);
+        base   = base | ({POS_BITS{match[b]}} & a3_base[b]);
+        slot   = slot | ({SLOT_BITS{match[b]}} & a3_slot[b]);
+        low    = low | (match[b] & a3_low[b]);
+        high   = high | (match[b] & a3_high[b]);
+        opener = opener | (match[b] & a3_opener[b]);
       end
     end
 
-    assign start   = (POS_BITS + 1)'(base) + (POS_BITS + 1)'(a1_rank[lane]);
+    assign start   = (POS_BITS + 1)'(base) + (POS_BITS + 1)'(rank);
     assign in_open = start[POS_BITS] ? high : low;
-    assign wrapped = start[POS_BITS] ? wrap_high : wrap_low;
+    assign wrapped = start[POS_BITS] ? a3_wrap_high : a3_wrap_low;
 
-    // Lane of the bucket that opens a slot without a page. The active vector is
-    // one-hot, so this equals open_now & ~act_page & (bucket == act_index).
-    assign opener  = free_nonempty & (|(match & active & open_plain));
-
-    assign place[lane] = a2_go & a1_mask[lane] & ~placed[lane]
+    assign place[lane] = a3_go & a3_mask[lane] & ~placed[lane]
                        & (in_open | (wrapped & opener));
     assign place_pos[lane*POS_BITS +: POS_BITS]    = start[POS_BITS-1:0];
-    assign place_slot[lane*SLOT_BITS +: SLOT_BITS] = in_open ? slot : free_head;
+    assign place_slot[lane*SLOT_BITS +: SLOT_BITS] = in_open ? slot : a3_new_slot;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      placed <= '0;
+    end else if (a3_go && a3_last) begin
+      placed <= '0;
+    end else begin
+      placed <= placed | place;
+    end
   end
 
   // ==========================================================================
-  // A3 lane vector and pass steering
+  // Lane vector and A4 steering
   // ==========================================================================
+  logic steer_go;
+
+  assign steer_go = lane_valid & ~steer_valid;
+
   alloc_steer u_steer (
-    .clk        (clk),
-    .rst        (rst),
-    .scan_en    (scan_en),
-    .live_load  (a2_go),
-    .live_mask  (a1_mask),
-    .lane_load  (place),
-    .load_pos   (place_pos),
-    .load_slot  (place_slot),
-    .pass_start (pass_start),
-    .pass_first (pass_first),
-    .pick_sel   (pick_sel),
-    .pick_slot  (pick_slot),
-    .pick_valid (pick_valid),
-    .pick_more  (pick_more)
+    .clk              (clk),
+    .rst              (rst),
+    .scan_en          (scan_en),
+    .live_load        (a3_go),
+    .live_mask        (a3_mask),
+    .lane_load        (place),
+    .load_pos         (place_pos),
+    .load_slot        (place_slot),
+    .steer_go         (steer_go),
+    .pass_start       (pass_start),
+    .steer_valid      (steer_valid),
+    .steer_sel        (steer_sel),
+    .steer_slot       (steer_slot),
+    .steer_valid_mask (steer_valid_mask),
+    .steer_more       (steer_more)
   );
 
   // ==========================================================================
   // Eviction
   // ==========================================================================
   logic [NUM_BUCKETS-1:0] lane_present;
-  logic [NUM_BUCKETS-1:0] recent_present [3];
+  logic [NUM_BUCKETS-1:0] recent_present [4];
   logic [NUM_BUCKETS-1:0] eligible;
   logic [NUM_BUCKETS-1:0] victim;
   logic                   victim_any;
@@ -426,9 +528,9 @@ module allocator
   logic [REGS_BITS-1:0]   victim_regs;
   logic [FILL_BITS-1:0]   victim_count;
 
-  assign eligible = open_valid & ~claimed & ~evicting & ~closing & ~a1_present
+  assign eligible = open_valid & ~claimed & ~evicting & ~closing & ~a1_present & ~a3_present
                   & ~(lane_valid ? lane_present : '0)
-                  & ~recent_present[0] & ~recent_present[1] & ~recent_present[2];
+                  & ~recent_present[0] & ~recent_present[1] & ~recent_present[2] & ~recent_present[3];
 
   alloc_victim u_victim (
     .clk      (clk),
@@ -454,7 +556,9 @@ module allocator
   end
 
   assign victim_any  = |victim;
-  assign evict_try   = a2_go & act_need_open & ~act_complete & ~free_nonempty & ~evict_pending & ~evict_valid;
+  // The victim is picked in the cycle after the A2 cycle that found no free
+  // slot. A slot released in between is taken by A2 and the eviction skipped.
+  assign evict_try   = a2_starved & ~free_nonempty & ~evict_pending & ~evict_valid;
   assign evict_issue = evict_try & victim_any & page_available;
   assign evict_queue = evict_try & victim_any & ~page_available;
 
@@ -475,7 +579,7 @@ module allocator
   logic [FILL_BITS-1:0]   page_count;
   logic [REGS_BITS-1:0]   page_regs;
 
-  assign drain_close       = (drain_state == DRAIN_WAIT) & port_idle & ~a1_valid;
+  assign drain_close       = (drain_state == DRAIN_WAIT) & port_idle & ~a1_valid & ~a3_valid;
   assign close_pick        = closing & ~(closing - 1'b1);
   assign drain_queue_write = (drain_state == DRAIN_QUEUE) & (|closing);
   assign page_candidate    = chain_valid & ~claimed & ~evicting;
@@ -558,17 +662,11 @@ module allocator
     list_bucket = '0;
     list_regs   = '0;
     list_count  = '0;
-    if (a2_go && act_complete) begin
+    if (a3_list_write) begin
       list_write  = 1'b1;
-      list_slot   = act_slot;
-      list_bucket = act_index;
-      list_regs   = regs_max(act_regs, a1_regs);
-      list_count  = FULL_COUNT;
-    end else if (a2_go && open_full) begin
-      list_write  = 1'b1;
-      list_slot   = free_head;
-      list_bucket = act_index;
-      list_regs   = a1_regs;
+      list_slot   = a3_list_slot;
+      list_bucket = a3_list_bucket;
+      list_regs   = a3_list_regs;
       list_count  = FULL_COUNT;
     end else if (evict_queue) begin
       list_write  = 1'b1;
@@ -597,12 +695,13 @@ module allocator
   logic [SLOT_BITS:0]     seal_ptr;
   logic [SLOT_BITS:0]     seal_now;
   logic [SLOT_BITS:0]     lane_end_ptr;
+  logic [SLOT_BITS:0]     pass_end_ptr;
   logic [SLOT_BITS:0]     done_ptr;
   logic                   quiet;
   logic                   head_reloading;
 
   assign seal_now       = warp_done ? done_ptr : seal_ptr;
-  assign quiet          = ~a1_valid & ~lane_valid & ~warp_done;
+  assign quiet          = ~a1_valid & ~a3_valid & ~lane_valid & ~lane_release & ~warp_done;
   assign head_reloading = reloading[head_slot] & ~(reload_done & (reload_active_slot == head_slot));
   assign list_read      = (list_read_ptr != list_write_ptr) & (list_read_ptr != seal_now) & ~head_reloading;
 
@@ -610,6 +709,7 @@ module allocator
     if (rst) begin
       seal_ptr     <= '0;
       lane_end_ptr <= '0;
+      pass_end_ptr <= '0;
       done_ptr     <= '0;
       queue_push   <= 1'b0;
       queue_slot   <= '0;
@@ -625,59 +725,73 @@ module allocator
         queue_regs   <= head_regs_list;
         queue_count  <= head_count_list;
       end
-      if (a2_done) begin
+      // The next warp can load lane_end_ptr in the lane_done cycle of this one
+      if (a3_go && a3_last) begin
         lane_end_ptr <= list_write_ptr_next;
       end
+      if (lane_done) begin
+        pass_end_ptr <= lane_end_ptr;
+      end
       if (lane_release) begin
-        done_ptr <= lane_end_ptr;
+        done_ptr <= pass_end_ptr;
       end
     end
   end
 
   // ==========================================================================
-  // A1, lane vector and bucket table updates
+  // A1 and lane vector updates
   // ==========================================================================
   always_ff @(posedge clk) begin
     if (rst) begin
-      a1_valid       <= 1'b0;
-      a1_mask        <= '0;
-      a1_regs        <= '0;
-      a1_present     <= '0;
-      placed         <= '0;
-      lane_valid     <= 1'b0;
-      lane_present   <= '0;
+      a1_valid          <= 1'b0;
+      a1_mask           <= '0;
+      a1_regs           <= '0;
+      a1_present        <= '0;
+      a1_left           <= '0;
+      lane_valid        <= 1'b0;
+      lane_present      <= '0;
       recent_present[0] <= '0;
       recent_present[1] <= '0;
       recent_present[2] <= '0;
+      recent_present[3] <= '0;
     end else begin
       if (first_load) begin
         a1_valid   <= 1'b1;
         a1_mask    <= first_mask;
         a1_regs    <= first_regs;
-        placed     <= '0;
-      end else begin
-        if (a2_done) begin
-          a1_valid <= 1'b0;
-        end
-        placed <= placed | place;
-      end
-
-      if (first_load) begin
         a1_present <= rank_live;
       end else if (a2_done) begin
+        a1_valid   <= 1'b0;
         a1_present <= '0;
       end
 
-      if (a2_done) begin
+      for (int b = 0; b < NUM_BUCKETS; b++) begin
+        if (first_load) begin
+          a1_left[b] <= rank_live[b];
+        end else if (a2_go && resolved[b]) begin
+          a1_left[b] <= 1'b0;
+        end
+      end
+
+      if (a3_go && a3_last) begin
         lane_valid   <= 1'b1;
-        lane_present <= a1_present;
-      end else if (lane_release) begin
+        lane_present <= a3_present;
+      end else if (lane_done) begin
         lane_valid <= 1'b0;
       end
 
-      recent_present[0] <= lane_release ? lane_present : '0;
+      recent_present[0] <= lane_done ? lane_present : '0;
       recent_present[1] <= recent_present[0];
       recent_present[2] <= recent_present[1];
+      recent_present[3] <= recent_present[2];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (first_load) begin
+      for (int b = 0; b < NUM_BUCKETS; b++) begin
+        a1_count[b] <= rank_count[b*FILL_BITS +: FILL_BITS];
+      end
     end
   end
 
@@ -686,41 +800,31 @@ module allocator
     .scan_en (scan_en),
     .load    (first_load),
     .d       ({rank_bucket, rank_rank}),
-    .q       ({a1_bucket_bits, a1_rank_bits})
+    .q       ({a1_bucket, a1_rank})
   );
 
-  for (genvar lane = 0; lane < NUM_LANES; lane++) begin : g_a1_lane
-    assign a1_bucket[lane] = a1_bucket_bits[lane*BUCKET_BITS +: BUCKET_BITS];
-    assign a1_rank[lane]   = a1_rank_bits[lane*POS_BITS +: POS_BITS];
+  // The A1 registers serve every A2 cycle of a warp, so the next warp loads
+  // them only once A2 is done with this one.
+  always_comb begin
+    if (!rst && first_load) begin
+      assert (!a1_valid);
+    end
   end
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      a1_left <= '0;
+  // A bucket never holds an open slot beside an unclaimed page, so the fill
+  // of an open slot stays at or above zero.
+  always_comb begin
+    if (!rst) begin
       for (int b = 0; b < NUM_BUCKETS; b++) begin
-        sum[b] <= FULL;
-      end
-    end else begin
-      for (int b = 0; b < NUM_BUCKETS; b++) begin
-        if (first_load) begin
-          a1_left[b] <= rank_live[b];
-          sum[b]     <= rank_sum[b*SUM_BITS +: SUM_BITS];
-        end else if (a2_go && resolved[b]) begin
-          a1_left[b] <= 1'b0;
-        end
-
-        if (own_page[b]) begin
-          sum[b] <= sum[b] + SUM_BITS'(chain_count[b]) - FULL;
-        end
+        assert (!(open_valid[b] && fill[b][SUM_BITS-1]));
       end
     end
   end
 
-  // A load takes the fill registers as they stand, so no fill may change in
-  // the same cycle. The ingress holds the next first beat while A2 runs.
+  // One ready list write per cycle
   always_comb begin
-    if (!rst && first_load) begin
-      assert (!a2_go && !drain_queue_write);
+    if (!rst && a3_list_write) begin
+      assert (!evict_queue && !drain_queue_write && !drain_page_write);
     end
   end
 

@@ -28,13 +28,13 @@ module spill_ingress
 
   output logic                           event_spill,
 
-  output logic [NUM_LANES*KEY_BITS-1:0]  first_key,
+  output logic [NUM_LANES*NUM_BUCKETS-1:0] first_lane_match,
   output logic [NUM_LANES-1:0]           first_mask,
   output logic [REGS_BITS-1:0]           first_regs,
   output logic                           first_load,
   output logic                           port_idle,
   output logic                           pass_start,
-  output logic                           pass_first,
+  output logic                           lane_done,
   output logic                           lane_release,
   output logic                           warp_done,
   output logic                           reload_done,
@@ -42,10 +42,11 @@ module spill_ingress
   input  logic                           alloc_busy_next,
   input  logic                           port_stop,
   input  logic                           lane_valid,
-  input  logic [NUM_LANES*SEL_BITS-1:0]  pick_sel,
-  input  logic [NUM_LANES*SLOT_BITS-1:0] pick_slot,
-  input  logic [NUM_LANES-1:0]           pick_valid,
-  input  logic                           pick_more,
+  input  logic                           steer_valid,
+  input  logic [NUM_LANES*SEL_BITS-1:0]  steer_sel,
+  input  logic [NUM_LANES*SLOT_BITS-1:0] steer_slot,
+  input  logic [NUM_LANES-1:0]           steer_valid_mask,
+  input  logic                           steer_more,
   input  logic                           reload_active,
   input  logic [SLOT_BITS-1:0]           reload_active_slot,
   input  logic [FILL_BITS-1:0]           reload_active_count,
@@ -141,53 +142,108 @@ module spill_ingress
     );
   end
 
-  spill_bank #(.WIDTH(NUM_LANES*KEY_BITS + NUM_LANES + REGS_BITS)) u_sideband (
+  // Bucket match of each live lane, decoded ahead of the register
+  logic [NUM_LANES*NUM_BUCKETS-1:0] spill_match;
+
+  for (genvar lane = 0; lane < NUM_LANES; lane++) begin : g_match
+    logic [KEY_BITS-1:0] key;
+
+    assign key = spill_key[lane*KEY_BITS +: KEY_BITS];
+
+    for (genvar b = 0; b < NUM_BUCKETS; b++) begin : g_bucket
+      assign spill_match[lane*NUM_BUCKETS + b] = spill_mask[lane] & (key % KEY_BITS'(NUM_BUCKETS) == KEY_BITS'(b));
+    end
+  end
+
+  spill_bank #(.WIDTH(NUM_LANES*NUM_BUCKETS + NUM_LANES + REGS_BITS)) u_sideband (
     .clk     (clk),
     .scan_en (scan_en),
     .load    (accept_first),
-    .d       ({spill_key, spill_mask, spill_regs}),
-    .q       ({first_key, first_mask, first_regs})
+    .d       ({spill_match, spill_mask, spill_regs}),
+    .q       ({first_lane_match, first_mask, first_regs})
   );
 
   assign first_load = ~hold & in_valid & in_first;
 
   // ==========================================================================
-  // Delay register
+  // Delay registers
   // ==========================================================================
-  logic                 dl_valid;
-  logic                 dl_last_pair;
-  logic [REGS_BITS-1:0] dl_reg;
-  logic [BEAT_BITS-1:0] dl_data;
+  localparam int DELAYS = 3;
 
+  logic                 dl_valid     [DELAYS];
+  logic                 dl_last_pair [DELAYS];
+  logic [REGS_BITS-1:0] dl_reg       [DELAYS];
+  logic [BEAT_BITS-1:0] dl_data      [DELAYS];
+  logic                 dl3_valid;
+  logic                 dl3_last_pair;
+  logic [REGS_BITS-1:0] dl3_reg;
+  logic [BEAT_BITS-1:0] dl3_data;
+  logic                 st_take;
+
+  // Delay register 3 also empties into staging while the hold is raised, so
+  // the last pair of the warp ahead can leave when a later warp holds the port.
   always_ff @(posedge clk) begin
     if (rst) begin
-      dl_valid     <= 1'b0;
-      dl_last_pair <= 1'b0;
-      dl_reg       <= '0;
+      for (int i = 0; i < DELAYS; i++) begin
+        dl_valid[i]     <= 1'b0;
+        dl_last_pair[i] <= 1'b0;
+        dl_reg[i]       <= '0;
+      end
     end else if (!hold) begin
-      dl_valid     <= in_valid;
-      dl_last_pair <= in_last_pair;
-      dl_reg       <= in_reg;
+      dl_valid[0]     <= in_valid;
+      dl_last_pair[0] <= in_last_pair;
+      dl_reg[0]       <= in_reg;
+      for (int i = 1; i < DELAYS; i++) begin
+        dl_valid[i]     <= dl_valid[i-1];
+        dl_last_pair[i] <= dl_last_pair[i-1];
+        dl_reg[i]       <= dl_reg[i-1];
+      end
+    end else if (st_take) begin
+      dl_valid[DELAYS-1] <= 1'b0;
     end
   end
 
   for (genvar q = 0; q < NUM_PARTITIONS; q++) begin : g_delay
-    spill_bank #(.WIDTH(QUARTER)) u_bank (
+    spill_bank #(.WIDTH(QUARTER)) u_bank_1 (
       .clk     (clk),
       .scan_en (scan_en),
       .load    (~hold & in_valid),
       .d       (in_data[q*QUARTER +: QUARTER]),
-      .q       (dl_data[q*QUARTER +: QUARTER])
+      .q       (dl_data[0][q*QUARTER +: QUARTER])
+    );
+
+    spill_bank #(.WIDTH(QUARTER)) u_bank_2 (
+      .clk     (clk),
+      .scan_en (scan_en),
+      .load    (~hold & dl_valid[0]),
+      .d       (dl_data[0][q*QUARTER +: QUARTER]),
+      .q       (dl_data[1][q*QUARTER +: QUARTER])
+    );
+
+    spill_bank #(.WIDTH(QUARTER)) u_bank_3 (
+      .clk     (clk),
+      .scan_en (scan_en),
+      .load    (~hold & dl_valid[1]),
+      .d       (dl_data[1][q*QUARTER +: QUARTER]),
+      .q       (dl_data[2][q*QUARTER +: QUARTER])
     );
   end
 
-  assign port_idle = ~spill_ready & (port_beat == '0) & ~phantom_pending & ~in_valid & ~dl_valid;
+  assign dl3_valid     = dl_valid[DELAYS-1];
+  assign dl3_last_pair = dl_last_pair[DELAYS-1];
+  assign dl3_reg       = dl_reg[DELAYS-1];
+  assign dl3_data      = dl_data[DELAYS-1];
+
+  assign port_idle = ~spill_ready & (port_beat == '0) & ~phantom_pending & ~in_valid
+                   & ~dl_valid[0] & ~dl_valid[1] & ~dl_valid[2];
 
   // ==========================================================================
   // Pass sequencing
   // ==========================================================================
   // A pair is sent as one or more passes of an even beat and its odd beat.
-  // Between passes the staging and drive registers swap the two beats.
+  // Between passes the staging and drive registers swap the two beats. The
+  // drive register takes the steer register of the allocator at each pass
+  // start, and a pass start is never stopped by the hold.
   logic                 st_valid;
   logic                 st_last_pair;
   logic [REGS_BITS-1:0] st_reg;
@@ -195,6 +251,7 @@ module spill_ingress
   logic [REGS_BITS-1:0] dr_reg;
   logic                 dr_last_pair;
   logic [BEAT_BITS-1:0] dr_data;
+  logic                 pass_first;
   logic                 pass_odd;
   logic                 pass_recirc;
   logic                 pass_hold;
@@ -202,19 +259,24 @@ module spill_ingress
   logic                 spill_idle;
   logic                 even_next;
   logic                 pair_end;
-  logic                 st_take;
   logic                 st_recirc;
+  logic                 st_wait_next;
   logic                 rl_mode;
   logic                 rl_mode_next;
 
   assign spill_idle   = ~pass_odd & ~pass_recirc;
-  assign pass_first   = spill_idle & st_valid & ~st_reg[0] & dl_valid & ~hold & lane_valid;
+  assign pass_first   = spill_idle & st_valid & ~st_reg[0] & dl3_valid & steer_valid & ~rl_mode;
   assign even_next    = pass_recirc;
   assign pass_start   = pass_first | even_next;
+  assign lane_done    = pass_start & ~steer_more & (pass_first ? st_last_pair : pair_last);
   assign pair_end     = pass_odd & ~pass_hold;
   assign lane_release = pair_end & pair_last;
-  assign st_take      = pass_first | (~hold & dl_valid & (pair_end | (spill_idle & ~st_valid)));
+  assign st_take      = pass_first | (dl3_valid & (pair_end | (spill_idle & ~st_valid)));
   assign st_recirc    = even_next | (pass_odd & pass_hold);
+
+  // First pair of a warp in staging at the next edge with no pass started
+  assign st_wait_next = ~pass_start & ~(pass_odd & pass_hold)
+                      & (st_take ? (dl3_reg == '0) : (st_valid & ~pair_end & (st_reg == '0)));
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -231,8 +293,8 @@ module spill_ingress
     end else begin
       if (st_take) begin
         st_valid     <= 1'b1;
-        st_last_pair <= dl_last_pair;
-        st_reg       <= dl_reg;
+        st_last_pair <= dl3_last_pair;
+        st_reg       <= dl3_reg;
       end else if (st_recirc) begin
         st_last_pair <= dr_last_pair;
         st_reg       <= dr_reg;
@@ -250,7 +312,7 @@ module spill_ingress
       end
 
       if (pass_start) begin
-        pass_hold <= pick_more;
+        pass_hold <= steer_more;
       end
 
       pass_odd    <= pass_start;
@@ -264,15 +326,22 @@ module spill_ingress
       .clk     (clk),
       .scan_en (scan_en),
       .load    (st_take | st_recirc),
-      .d       (st_take ? dl_data[q*QUARTER +: QUARTER] : dr_data[q*QUARTER +: QUARTER]),
+      .d       (st_take ? dl3_data[q*QUARTER +: QUARTER] : dr_data[q*QUARTER +: QUARTER]),
       .q       (st_data[q*QUARTER +: QUARTER])
     );
   end
 
-  // Nothing in the delay register may be dropped while the upstream shifts
+  // Nothing in delay register 3 may be dropped while the upstream shifts
   always_comb begin
-    if (!rst && !hold && dl_valid) begin
+    if (!rst && !hold && dl3_valid) begin
       assert (st_take);
+    end
+  end
+
+  // A repeated pass finds its steering ready
+  always_comb begin
+    if (!rst && even_next) begin
+      assert (steer_valid);
     end
   end
 
@@ -428,9 +497,9 @@ module spill_ingress
       part_spill_pair  <= '0;
       part_spill_odd   <= 1'b0;
     end else if (pass_start) begin
-      part_spill_sel   <= pick_sel;
-      part_spill_slot  <= pick_slot;
-      part_spill_valid <= pick_valid;
+      part_spill_sel   <= steer_sel;
+      part_spill_slot  <= steer_slot;
+      part_spill_valid <= steer_valid_mask;
       part_spill_pair  <= st_reg[2:1];
       part_spill_odd   <= 1'b0;
     end else if (rl_even_start || rl_last_even) begin
@@ -450,8 +519,17 @@ module spill_ingress
   // Hold
   // ==========================================================================
   // The hold is registered, so every source below is known one cycle ahead
-  // of the edge it must stop.
-  assign hold_next = (pass_start ? pick_more : pass_hold) | alloc_busy_next | rl_mode_next;
+  // of the edge it must stop. A warp that stays at A2 holds the port only
+  // when the next first beat is in the ingress, because a hold on the beats
+  // of the warps ahead of it would stop the passes that free the lane vector.
+  logic next_in_first;
+
+  assign next_in_first = accept_first | (hold & in_valid & in_first);
+
+  assign hold_next = (pass_start ? steer_more : pass_hold)
+                   | rl_mode_next
+                   | (next_in_first & alloc_busy_next)
+                   | (st_wait_next & ~steer_valid & ~lane_valid);
 
   always_ff @(posedge clk) begin
     if (rst) begin
