@@ -3,7 +3,7 @@
 # ============================================================================
 # Run once the clock tree is built. SCAN_CHAIN_SPEC lists, for each clock
 # port, the first chain index and the number of chains (e.g. "clk 64 64
-# ring_clk 128 1"). Chain n runs from port scan_in[n] to port scan_out[n].
+# ring_clk 134 1"). Chain n runs from port scan_in[n] to port scan_out[n].
 # SDFH drives only QN, so each flop's QN feeds the next flop's SI and the
 # chain inverts at every stage.
 

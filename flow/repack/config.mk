@@ -108,6 +108,9 @@ export DETAIL_PLACEMENT_ARGS = -max_displacement {120 60}
 # side share get a buffer each beside their pins (flow/repack/partition_inputs.tcl)
 export PRE_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/pre_detail_place.tcl
 
+# Steering drive registers go beside the partition pins that they drive
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/steering_place.tcl
+
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
@@ -154,10 +157,10 @@ export TNS_END_PERCENT           = 5
 export POST_CTS_SETUP_ITERATIONS = 600
 
 # Scan chains are stitched in post_cts.tcl, leaf by leaf of the tree in bands
-# of 8 um: 64 on clk and one on ring_clk. The partitions' chains reach their
-# ports in the RTL.
+# of 8 um: 70 on clk (20,824 flops at 300 at most) and one on ring_clk. The
+# partitions' chains reach their ports in the RTL.
 export SCAN_STITCH_TCL  = $(PROJECT_DIR)/flow/scan_stitch.tcl
-export SCAN_CHAIN_SPEC  = clk 64 64 ring_clk 128 1
+export SCAN_CHAIN_SPEC  = clk 64 70 ring_clk 134 1
 export SCAN_BAND_UM     = 8
 export SCAN_CHAIN_LIMIT = 300
 

@@ -82,37 +82,3 @@ unit_region $block allocator \
   [list $spine_lx [expr {$allocator_centre - $allocator_height / 2.0}] \
         $spine_ux [expr {$allocator_centre + $allocator_height / 2.0}]] \
   [unit_cells $block u_allocator/*]
-
-# ----------------------------------------------------------------------------
-# Steering drive registers
-# ----------------------------------------------------------------------------
-# Each partition's steering (lane select, slot and valid of its eight
-# positions) leaves the spine from drive registers in a strip beside the
-# partition's spine-facing edge, over the span of its steering pins, so that
-# the partition's input registers are one short wire away. Position k
-# belongs to partition k / 8 and takes select bits 5k to 5k + 4, slot bits
-# 6k to 6k + 5 and valid bit k.
-
-set field_width {sel 5 slot 6 valid 1}
-set steering {}
-foreach inst [$block getInsts] {
-  set name [string map {\\ {}} [$inst getName]]
-  if {[regexp {^u_spill_ingress/part_spill_(sel|slot|valid)\[([0-9]+)\]} $name -> field bit]} {
-    set position [expr {$bit / [dict get $field_width $field]}]
-    dict lappend steering u_part[expr {$position / 8}] $inst
-  }
-}
-
-set strip_width 8.0
-foreach name [lsort [dict keys $boxes]] {
-  lassign [dict get $boxes $name] lx ly ux uy
-  if {$lx < $spine_lx} {
-    set box [list $ux [expr {$ly + 20.0}] [expr {$ux + $strip_width}] [expr {$uy - 20.0}]]
-  } else {
-    set box [list [expr {$lx - $strip_width}] [expr {$ly + 20.0}] $lx [expr {$uy - 20.0}]]
-  }
-  if {![dict exists $steering $name]} {
-    error "unit_regions: no steering drive registers found for $name"
-  }
-  unit_region $block steering_$name $box [dict get $steering $name]
-}

@@ -77,6 +77,9 @@ proc ports_except {pattern name} {
   return $ports
 }
 
+# The one ring_clk chain takes the last scan port
+set ring_chain [expr {[llength [get_ports scan_in*]] - 1}]
+
 set outside      [at_mean_arrival clk]
 set ring_outside [at_mean_arrival ring_clk]
 
@@ -101,14 +104,13 @@ if {$mode eq "func"} {
   set_output_delay {*}$ring_outside -max 2000 [get_ports ring_out_*]
   set_output_delay {*}$ring_outside -min 0    [get_ports ring_out_*]
 
-  # Scan ports, 40% of the period of the clock of their chain. The one
-  # ring_clk chain uses scan_in[128] and scan_out[128].
+  # Scan ports, 40% of the period of the clock of their chain
   set scan_budget [expr {0.4 * $period(clk,func)}]
   set ring_scan_budget [expr {0.4 * $period(ring_clk,func)}]
-  set ring_scan_in  [get_ports {scan_in[128]}]
-  set ring_scan_out [get_ports {scan_out[128]}]
-  set clk_scan_in   [concat [get_ports scan_en] [ports_except scan_in* {scan_in[128]}]]
-  set clk_scan_out  [ports_except scan_out* {scan_out[128]}]
+  set ring_scan_in  [get_ports "scan_in\[$ring_chain\]"]
+  set ring_scan_out [get_ports "scan_out\[$ring_chain\]"]
+  set clk_scan_in   [concat [get_ports scan_en] [ports_except scan_in* "scan_in\[$ring_chain\]"]]
+  set clk_scan_out  [ports_except scan_out* "scan_out\[$ring_chain\]"]
   set_input_delay  {*}$outside -max $scan_budget $clk_scan_in
   set_input_delay  {*}$outside -min 0 $clk_scan_in
   set_output_delay {*}$outside -max $scan_budget $clk_scan_out
@@ -124,10 +126,10 @@ if {$mode eq "func"} {
                                ovf_req_ready ovf_ret_valid ovf_ret_data* scan_en test_mode}]
   set clk_outputs [get_ports {spill_ready refill_valid refill_data* refill_bucket* refill_mask* refill_regs*
                                ovf_req_valid ovf_req_write ovf_req_addr* ovf_req_data* ovf_ret_ready}]
-  set ring_scan_in  [get_ports {scan_in[128]}]
-  set ring_scan_out [get_ports {scan_out[128]}]
-  set scan_inputs   [ports_except scan_in* {scan_in[128]}]
-  set scan_outputs  [ports_except scan_out* {scan_out[128]}]
+  set ring_scan_in  [get_ports "scan_in\[$ring_chain\]"]
+  set ring_scan_out [get_ports "scan_out\[$ring_chain\]"]
+  set scan_inputs   [ports_except scan_in* "scan_in\[$ring_chain\]"]
+  set scan_outputs  [ports_except scan_out* "scan_out\[$ring_chain\]"]
 
   set_input_delay  {*}$outside -max $shift_budget $clk_inputs
   set_input_delay  {*}$outside -min 0 $clk_inputs
