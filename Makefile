@@ -286,3 +286,4 @@ signoff:
 # ============================================================================
 include model/model.mk
 include flow/repack/repack.mk
+include flow/handoff.mk
