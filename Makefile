@@ -287,3 +287,4 @@ signoff:
 include model/model.mk
 include flow/repack/repack.mk
 include flow/handoff.mk
+include eco/eco.mk

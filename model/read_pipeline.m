@@ -48,8 +48,18 @@ type
     valid : boolean;
     slot  : slot_t;
     pair  : pair_t;
-    low   : data_t;
-    high  : data_t;
+    data  : data_t;
+  end;
+
+  -- SRAM output for the read buffer, with what the read must return
+  word_t : record
+    valid    : boolean;
+    slot     : slot_t;
+    pair     : pair_t;
+    data     : data_t;
+    expected : data_t;
+    evict    : boolean;
+    late     : boolean;
   end;
 
   command_t : record
@@ -76,7 +86,7 @@ var
   send_last    : pair_t;
   drive        : beat_t;
 
-  -- partition write path
+  -- partition write path, with the even half in the crossbar register
   spill_input  : beat_t;
   crossbar     : beat_t;
   write_queue  : array [qindex_t] of entry_t;
@@ -97,7 +107,7 @@ var
   -- partition read path
   read_input   : command_t;
   freeze_input : boolean;
-  sram_output  : boolean;
+  sram_output  : word_t;
   buffer_count : bcount_t;
   head_even    : boolean;
 
@@ -128,29 +138,18 @@ begin
   entry.valid := false;
 end;
 
-function slot_in_flight(s : slot_t) : boolean;
+procedure clear_word(var word : word_t);
 begin
-  return (send_active & send_slot = s) | (drive.valid & drive.slot = s);
+  undefine word;
+  word.valid := false;
 end;
 
-function read_data(s : slot_t; p : pair_t) : data_t;
-var
-  value : data_t;
+-- The spine may make a slot ready while the odd beat of its last pair is
+-- still at the pins, because that beat carries no register when the spill
+-- has an odd register count. The model allows it for every spill.
+function slot_in_flight(s : slot_t) : boolean;
 begin
-  value := memory[s][p];
-  if ECO_FORWARD then
-    for i : qindex_t do
-      if i < queue_count & write_queue[i].slot = s & write_queue[i].pair = p then
-        -- an entry still waiting for its odd half forwards nothing usable
-        if write_queue[i].high = 0 then
-          value := 0;
-        else
-          value := write_queue[i].high;
-        endif;
-      endif;
-    endfor;
-  endif;
-  return value;
+  return (send_active & send_slot = s) | (drive.valid & drive.slot = s & !drive.odd);
 end;
 
 procedure open_slot(s : slot_t);
@@ -187,7 +186,7 @@ var
   head         : slot_t;
   count        : qcount_t;
   value        : data_t;
-  expected     : data_t;
+  next_output  : word_t;
   rs           : slot_t;
   rp           : pair_t;
   start_slot   : slot_t;
@@ -303,32 +302,58 @@ begin
     endif;
   endfor;
 
+  -- Read buffer load
+  -- The buffer loads one cycle after the SRAM read. With the late change a
+  -- pass whose odd beat is in the input register, or whose word waits at the
+  -- queue head, replaces the SRAM word. The second queue entry is not
+  -- compared, which the invariant on the queue depth covers.
+  if sram_output.valid then
+    value := sram_output.data;
+    if ECO_FORWARD then
+      if spill_input.valid & spill_input.odd
+         & spill_input.slot = sram_output.slot & spill_input.pair = sram_output.pair then
+        value := spill_input.data;
+      elsif queue_count > 0
+            & write_queue[0].slot = sram_output.slot & write_queue[0].pair = sram_output.pair then
+        value := write_queue[0].data;
+      endif;
+    endif;
+    if sram_output.expected != 0 & value != sram_output.expected then
+      if sram_output.evict then
+        evict_stale := true;
+      else
+        refill_stale := true;
+        if sram_output.late then
+          stale_late := true;
+        endif;
+      endif;
+    endif;
+  endif;
+
   -- SRAM port, read before write
   count := queue_count;
+  clear_word(next_output);
   if read_input.valid then
     rs := read_input.slot;
     rp := read_input.pair;
-    value := read_data(rs, rp);
+    next_output.valid := true;
+    next_output.slot := rs;
+    next_output.pair := rp;
+    next_output.data := memory[rs][rp];
+    next_output.evict := slots[rs].kind = EVICT;
+    next_output.late := slots[rs].late;
     if slots[rs].written[rp] then
-      expected := slots[rs].gen + 1;
-      if value != expected then
-        if slots[rs].kind = EVICT then
-          evict_stale := true;
-        else
-          refill_stale := true;
-          if slots[rs].late then
-            stale_late := true;
-          endif;
-        endif;
-      endif;
+      next_output.expected := slots[rs].gen + 1;
+    else
+      next_output.expected := 0;
     endif;
     if rp = NUM_PAIRS - 1 then
       slots[rs].phase := FREE;
       undefine slots[rs].kind;
       undefine slots[rs].late;
     endif;
-  elsif count > 0 & write_queue[0].high != 0 then
-    memory[write_queue[0].slot][write_queue[0].pair] := write_queue[0].high;
+  elsif count > 0 then
+    memory[write_queue[0].slot][write_queue[0].pair] := write_queue[0].data;
     for i : 0..QUEUE_DEPTH-2 do
       if write_queue[i + 1].valid then
         write_queue[i] := write_queue[i + 1];
@@ -340,22 +365,22 @@ begin
     count := count - 1;
   endif;
 
-  -- Write combining into the queue tail
-  if crossbar.valid then
-    if !crossbar.odd then
+  -- Crossbar register and write combining
+  -- The even half waits in the crossbar register, and the odd half joins it
+  -- on its way from the input register into the queue.
+  if spill_input.valid then
+    if !spill_input.odd then
+      crossbar := spill_input;
+    else
+      assert crossbar.valid & crossbar.slot = spill_input.slot
+             & crossbar.pair = spill_input.pair "odd half of another pair";
       assert count < QUEUE_DEPTH "write queue overflow";
       write_queue[count].valid := true;
-      write_queue[count].slot := crossbar.slot;
-      write_queue[count].pair := crossbar.pair;
-      write_queue[count].low := crossbar.data;
-      write_queue[count].high := 0;
+      write_queue[count].slot := spill_input.slot;
+      write_queue[count].pair := spill_input.pair;
+      write_queue[count].data := spill_input.data;
       count := count + 1;
-    else
-      assert count > 0 "odd half without its even half";
-      assert write_queue[count - 1].slot = crossbar.slot
-             & write_queue[count - 1].pair = crossbar.pair
-             & write_queue[count - 1].high = 0 "odd half of another pair";
-      write_queue[count - 1].high := crossbar.data;
+      clear_beat(crossbar);
     endif;
   endif;
   queue_count := count;
@@ -369,14 +394,13 @@ begin
       head_even := true;
     endif;
   endif;
-  if sram_output then
+  if sram_output.valid then
     assert buffer_count < BUFFER_DEPTH "read buffer overflow";
     buffer_count := buffer_count + 1;
   endif;
-  sram_output := read_input.valid;
+  sram_output := next_output;
 
   -- Pipeline registers
-  crossbar := spill_input;
   spill_input := drive;
   drive := next_drive;
   read_input := command;
@@ -428,7 +452,7 @@ begin
   freeze := false;
   open_cycles := 2;
   freeze_input := false;
-  sram_output := false;
+  clear_word(sram_output);
   buffer_count := 0;
   head_even := false;
   refill_stale := false;
@@ -439,6 +463,11 @@ end;
 -- ============================================================================
 -- Properties
 -- ============================================================================
+
+-- A write waits at most one cycle behind a read, so the second entry of the
+-- queue stays empty and the forward compares the head only.
+invariant "second write queue entry unused"
+  queue_count <= 1;
 
 invariant "eviction reads exact data"
   !evict_stale;
