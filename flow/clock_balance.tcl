@@ -264,27 +264,23 @@ dict for {key span} $groups {
 }
 puts [format "clock_balance: target %.1f ps for the latest sink" $target]
 
-# The step of one chain cell is measured on the first pass, which delays every
-# group that ends more than 25 ps early by one cell. A chain's cells add more
-# than one cell does alone, so later passes give each group 70% of the cells
-# that its shortfall asks for, and approach the target from below.
-set step 0.0
+# Each cell is counted at CLOCK_BALANCE_STEP_PS, at least what one chain cell
+# adds, and a group takes 80% of the cells that its shortfall asks for, so
+# the chains approach the target from below over the passes. The delay of a
+# single cell measured in place (9 ps ahead of a gate, where the cell also
+# unloads the net above it) is not what further cells of a chain add, and
+# chains counted with it overshot by up to 80 ps.
+set step $::env(CLOCK_BALANCE_STEP_PS)
 
 for {set pass 1} {$pass <= 8} {incr pass} {
   set added 0
-  set delayed {}
   dict for {key span} $groups {
     set short [expr {[group_target $key $target] - [lindex $span 1]}]
-    if {$step == 0.0} {
-      set cells [expr {$short > 25.0 ? 1 : 0}]
-    } else {
-      set cells [expr {$short < $step ? 0 : max(1, int(floor(0.7 * $short / $step)))}]
-    }
-    if {$cells < 1} {
+    if {$short < 0.6 * $step} {
       continue
     }
+    set cells [expr {max(1, int(floor(0.8 * $short / $step)))}]
     delay_group $block $key $master $cells
-    lappend delayed $key
     incr added $cells
   }
   if {$added == 0} {
@@ -292,22 +288,7 @@ for {set pass 1} {$pass <= 8} {incr pass} {
   }
   detailed_placement
   estimate_parasitics -placement
-  set before $groups
   set groups [measure_groups $block]
-  if {$step == 0.0} {
-    set steps {}
-    foreach key $delayed {
-      if {[dict exists $groups $key]} {
-        lappend steps [expr {[lindex [dict get $groups $key] 1] - [lindex [dict get $before $key] 1]}]
-      }
-    }
-    if {[llength $steps] == 0} {
-      error "clock_balance: no step measured"
-    }
-    set step [lindex [lsort -real $steps] [expr {[llength $steps] / 2}]]
-    puts [format "clock_balance: one %s adds %.1f ps (median of %d groups)" \
-            $::env(CLOCK_BALANCE_CELL) $step [llength $steps]]
-  }
   set latest 0.0
   set earliest 1e9
   dict for {key span} $groups {

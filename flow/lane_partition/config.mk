@@ -72,9 +72,11 @@ export PLACE_DENSITY = 0.60
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 
-# Extraction after detailed routing took up to 13 ps of the hold margin of
-# 10 ps (run 09), and 10 ps of setup
-export HOLD_SLACK_MARGIN  = 15
+# Setup repair keeps 10 ps for extraction after detailed routing (run 09
+# lost 10 ps there). Hold keeps 10 ps: each hold buffer on the 1,024 input
+# bits costs 46 ps of the input budget at SS, and a margin of 15 ps put a
+# fifth or sixth one on them (run 13, setup -65.9 ps on spill_data).
+export HOLD_SLACK_MARGIN  = 10
 export SETUP_SLACK_MARGIN = 10
 
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/global_connect.tcl
@@ -103,7 +105,8 @@ export CLOCK_GATE_SPAN_UM = 40
 # The tree builder's own balance of the gated subtrees left them 100 ps
 # apart at SS. post_cts.tcl balances them again from measured arrivals, with
 # chains of this cell ahead of the early gates (flow/clock_balance.tcl).
-export CLOCK_BALANCE_CELL = BUFx2_ASAP7_75t_L
+export CLOCK_BALANCE_CELL    = BUFx2_ASAP7_75t_L
+export CLOCK_BALANCE_STEP_PS = 25
 
 # The SRAMs are clocked 30 ps ahead of the registers that write them, so that
 # their input hold is met without delay cells.

@@ -139,7 +139,8 @@ export CLOCK_GATE_SPAN_UM = 40
 # arrivals (flow/clock_balance.tcl). Run 11's tree builder delayed the top's
 # registers to 618 ps on average at SS with 98 delay buffers, against 317 to
 # 534 ps without them. The link SRAM is clocked ahead, as the record SRAMs.
-export CLOCK_BALANCE_CELL  = BUFx2_ASAP7_75t_L
+export CLOCK_BALANCE_CELL    = BUFx2_ASAP7_75t_L
+export CLOCK_BALANCE_STEP_PS = 25
 export CLOCK_BALANCE_EARLY = *u_macro_clock_leaf 30
 
 # Timing is repaired in post_cts.tcl, after the link SRAM is joined to the
