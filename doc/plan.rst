@@ -559,11 +559,10 @@ the north edge, under the overflow pins.
 
 The spine units are placed along their data flow, as listed below. The spill data enters at the south edge and
 rises once through the spine. The allocator sits in one region on the channel between the pairs, because its
-fill loop is the one path that cannot be pipelined and its steering must reach both pairs. The steering drive
-registers of each partition sit beside that partition's edge, over its steering pins, so the step from the
-allocator's steer register to them is the only long one and nothing goes down to the south strip and back up.
-The regions are made after the scan swap (flow/repack/unit_regions.tcl), the steering drive registers are moved
-beside their pins after global placement, and every other cell is placed freely.
+fill loop is the one path that cannot be pipelined and its steering must reach both pairs. The steering
+drive registers are placed by the global placer between the allocator's steer register and the partition pins
+that they drive, so nothing goes down to the south strip and back up.
+The regions are made after the scan swap (flow/repack/unit_regions.tcl), and every other cell is placed freely.
 
 ======================================  ==========================================  =================================
 Unit or registers                       Region                                      Reason
@@ -571,9 +570,8 @@ Unit or registers                       Region                                  
 spill ingress, refill egress            south strip and the spine above it (free)   under the spill and refill pins
 allocator (A1 to A4)                    spine width by 130 um, centred on the       loop nets kept short, one hop to
                                         channel between the pairs                   the steering of either pair
-steering drive registers of partition   beside the partition pin that each drives,  one short wire to the partition's
-p (select, slot, valid of its eight     3 um into the spine, after global           input registers
-positions)                              placement (flow/repack/steering_place.tcl)
+steering drive registers                free, between the allocator and the         the global placer sets them on
+                                        partition pins that they drive              the line from steer register to pin
 overflow engine                         north 60 um of the spine                    under the overflow pins, beside
                                                                                     the link SRAM
 ======================================  ==========================================  =================================
@@ -678,25 +676,37 @@ partition clock pin to any sink inside the partition    350 ps
 skew between any two sinks of ``clk``                   100 ps
 ======================================================  ========
 
-The top's own sinks are balanced to the partition flops. The 33 SRAM clock pins (25 fF each) get leaf buffers
-of their own.
+Both levels build their trees in the same steps, listed below in the order in which the clock passes them.
 
-The tree is built on LVT buffers (BUFx4 to BUFx16f) in clusters of up to 20 sinks within 50 um, with its
-wires estimated on M5. The RTL's clock gates (ICGx1) are resized to ICGx5 before the tree is built, because
-below the small gate the tree builder needs two buffer levels for a 64-bit bank, which puts the gated flops
-about 100 ps behind the others. The SRAM clock pins are held out of the tree builder, which would otherwise put
-them on a macro tree of their own well ahead of the flops. Each then gets a twin of the nearest tree buffer that
-drives clock gates, fed from that buffer's input. The SRAM's write data and address come from gated registers,
-so the SRAM is clocked slightly ahead of them and its input hold is met without delay cells.
+=====  =====================================  ==============================================================
+Level  Element                                Cell and rule
+=====  =====================================  ==============================================================
+1      root buffer at the clock pin           BUFx16f, placed by the tree builder
+2      trunk and branches (H-tree)            BUFx16f, at most 100 um of wire per buffer
+3      balance chains                         BUFx2 ahead of a gate's clock pin or of the root buffer of a
+                                              gate-free register tree, one cell per 20 to 25 ps at SS
+4      clock gates                            ICGx5 (the RTL's ICGx1 resized), one clone for each 40 um
+                                              slice of a bank that spreads wider
+5      subtree below each gate                BUFx16f leaf buffers, clusters chosen by the tree builder
+6      sinks                                  SDFHx1 clock pins, SRAM clock pins behind a leaf buffer each
+=====  =====================================  ==============================================================
 
-At the top the tree builder puts the clock gates and the partitions on one macro tree and delays only the
-free flops by the partitions' own insertion, which left the gated flops up to 280 ps ahead of the others
-(run 08). The partitions' clock pins are therefore held out of the tree builder as well. After the tree, each
-partition is fed from the ``clk`` port by a chain of its own, one BUFx16f every 80 um up the spine and across
-to its pin, with delay buffers ahead of the pin that put the middle of the partition's own tree (the clock
-tree path arcs of its slow view, earliest to latest register) on the mean arrival of the top's flops. Clock
-gates whose registers spread over more than 80 um, such as the refill egress's across the south strip, are
-cloned by slices of 80 um, and the gates are clustered by eight within 60 um with balanced levels.
+The tree builder balances the gated subtrees with delay buffers from its own estimate, which left the gated banks
+of the partition up to 100 ps apart at SS (run 09), and delayed the top's registers to 618 ps on average with
+98 delay buffers (run 11). Those delay buffers are therefore removed after the tree is built, and
+flow/clock_balance.tcl measures the latest sink of every group (the subtree of a gate, or a gate-free register
+tree) at SS with placement parasitics and delays each group by a chain ahead of its input until its latest sink
+is within one cell of the latest sink of the level. A chain cell is counted at 25 ps and a group takes 80% of the
+cells that its shortfall asks for in each pass, so the chains approach the target from below. The SRAMs are
+clocked 30 ps ahead of the registers that write them, so that their input hold is met without delay cells. The
+level's insertion delay is then that of its slowest gated subtree, and the skew is what remains within the
+groups.
+
+At the top the partitions' clock pins are held out of the tree builder. After the tree, each partition is fed
+from the ``clk`` port by a chain of its own, one BUFx16f every 80 um up the spine and across to its pin, with
+delay buffers ahead of the pin that put the middle of the partition's own tree (the clock tree path arcs of its
+slow view, earliest to latest register) on the mean arrival of the top's registers. The figures measured on the
+extracted layouts are given in the run records and the README.
 
 6.6 Power grid and IR drop
 --------------------------

@@ -11,3 +11,39 @@ puts "pre_detail_place: [join_region_groups] cells joined a region"
 
 source [file join [file dirname [info script]] repack partition_inputs.tcl]
 puts "pre_detail_place: [isolate_stacked_inputs BUFx2_ASAP7_75t_L 2.5 1.5 8] partition inputs buffered"
+
+# Repair buffers that the placer left over a partition, beyond the
+# legalizer's reach from the spine rows (DPL-0036 on a scan input buffer
+# 18 um inside u_part2 in run 14), are moved to the partition's spine edge at
+# their height.
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set core  [$block getCoreArea]
+set spine_x [expr {([$core xMin] + [$core xMax]) / 2}]
+set clearance [expr {round(2.5 * $dbu)}]
+set partition_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "lane_partition"} {
+    lappend partition_boxes [$inst getBBox]
+  }
+}
+set moved 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || [$inst isFixed]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  foreach box $partition_boxes {
+    if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+      if {[$box xMax] <= $spine_x} {
+        set x [expr {[$box xMax] + $clearance}]
+      } else {
+        set x [expr {[$box xMin] - $clearance - [[$inst getMaster] getWidth]}]
+      }
+      $inst setLocation $x $y
+      incr moved
+      break
+    }
+  }
+}
+puts "pre_detail_place: $moved cells moved off the partitions to the spine edge"

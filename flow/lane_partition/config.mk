@@ -72,12 +72,15 @@ export PLACE_DENSITY = 0.60
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 
-# Setup repair keeps 10 ps for extraction after detailed routing (run 09
-# lost 10 ps there). Hold keeps 10 ps: each hold buffer on the 1,024 input
-# bits costs 46 ps of the input budget at SS, and a margin of 15 ps put a
-# fifth or sixth one on them (run 13, setup -65.9 ps on spill_data).
+# Setup repair keeps 15 ps for extraction after detailed routing, where
+# runs 09 and 15 lost 10 to 12 ps. Hold keeps 10 ps: each hold buffer on the
+# 1,024 input bits costs 46 ps of the input budget at SS, and a margin of
+# 15 ps put a fifth or sixth one on them (run 13, setup -65.9 ps on
+# spill_data). Slew is repaired to 5% below the limit, since run 15 left one
+# pin 2.8 ps over it after extraction.
 export HOLD_SLACK_MARGIN  = 10
-export SETUP_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 15
+export SLEW_MARGIN        = 5
 
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/global_connect.tcl
 

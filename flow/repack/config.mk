@@ -108,9 +108,6 @@ export DETAIL_PLACEMENT_ARGS = -max_displacement {120 60}
 # side share get a buffer each beside their pins (flow/repack/partition_inputs.tcl)
 export PRE_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/pre_detail_place.tcl
 
-# Steering drive registers go beside the partition pins that they drive
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/steering_place.tcl
-
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
