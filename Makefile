@@ -125,6 +125,41 @@ $(FINAL_STAMP): $(ROUTE_STAMP)
 	touch $@
 
 # ============================================================================
+# ECO on the routed partition
+# ============================================================================
+# The last few violations that sign-off finds after extraction are repaired
+# on the routed database in a flow variant of its own (flow/eco.tcl and
+# flow/eco_route.tcl, as at the top), which the sign-off layout is.
+.PHONY: partition-eco
+
+PARTITION_BASE        := $(BUILD)/results/asap7/$(PARTITION)/base
+PARTITION_ECO_RESULTS := $(BUILD)/results/asap7/$(PARTITION)/eco
+PARTITION_ECO_INPUTS  = ECO_START=$(CURDIR)/$(PARTITION_BASE)/6_final.odb ECO_SPEF=$(CURDIR)/$(PARTITION_BASE)/6_final.spef \
+                        ECO_SDC=$(CURDIR)/$(PARTITION_BASE)/5_route.sdc ECO_DRC_REPORT=$(CURDIR)/$(REPORTS)/5_route_drc.rpt
+
+PARTITION_ECO_PLACE_HASH  := $(call hash,echo $(ROUTE_HASH); cat flow/eco.tcl)
+PARTITION_ECO_HASH        := $(call hash,echo $(PARTITION_ECO_PLACE_HASH); cat flow/eco_route.tcl)
+PARTITION_ECO_PLACE_STAMP := $(STAMPS)/eco_place.$(PARTITION_ECO_PLACE_HASH)
+PARTITION_ECO_STAMP       := $(STAMPS)/eco.$(PARTITION_ECO_HASH)
+
+partition-eco: $(PARTITION_ECO_STAMP)
+
+$(PARTITION_ECO_PLACE_STAMP): $(FINAL_STAMP)
+	rm -f $(STAMPS)/eco_place.* $(STAMPS)/eco.*
+	rm -rf $(PARTITION_ECO_RESULTS)
+	$(ORFS) FLOW_VARIANT=eco $(PARTITION_ECO_INPUTS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	test -s $(PARTITION_ECO_RESULTS)/5_4_eco_placed.odb
+	touch $@
+
+$(PARTITION_ECO_STAMP): $(PARTITION_ECO_PLACE_STAMP)
+	rm -f $(STAMPS)/eco.*
+	$(ORFS) FLOW_VARIANT=eco $(PARTITION_ECO_INPUTS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route
+	test -s $(PARTITION_ECO_RESULTS)/6_1_fill.odb
+	$(ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report
+	$(ORFS) FLOW_VARIANT=eco do-gds
+	touch $@
+
+# ============================================================================
 # Proofs
 # ============================================================================
 # The read and pass rules of the partition ports leave the second write queue
@@ -164,7 +199,7 @@ LEVEL_BUILD    := build/$(LEVEL)
 LEVEL_RESULTS  := $(LEVEL_BUILD)/results/asap7/$(LEVEL)/base
 # A level's sign-off layout (6_final) is the top's ECO variant (repack-eco,
 # flow/eco.tcl) and the partition's base run; earlier stages are in base.
-LEVEL_FINAL    := $(LEVEL_BUILD)/results/asap7/$(LEVEL)/$(if $(filter repack,$(LEVEL)),eco,base)
+LEVEL_FINAL    := $(LEVEL_BUILD)/results/asap7/$(LEVEL)/eco
 stage_results   = $(if $(filter 6_final,$(1)),$(LEVEL_FINAL),$(LEVEL_RESULTS))
 CHECK_STAGE    ?= 3_place
 CHECK_DATABASE ?= $(call stage_results,$(CHECK_STAGE))/$(CHECK_STAGE).odb
@@ -212,7 +247,7 @@ CORNER      ?= slow
 MODE        ?= func
 TREE_STAGE  ?= 6_final
 TREE_CORNER ?= typical
-PARTITION_FINAL := build/lane_partition/results/asap7/lane_partition/base
+PARTITION_FINAL := build/lane_partition/results/asap7/lane_partition/eco
 TOP_FINAL       := build/repack/results/asap7/repack/eco
 
 .PHONY: flat-sta check-tree
@@ -265,14 +300,18 @@ SIGNOFF_OUT ?= build/signoff
 .PHONY: signoff
 
 signoff:
-	$(MAKE) final NUM_CORES=$(NUM_CORES)
+	$(MAKE) partition-eco NUM_CORES=$(NUM_CORES)
 	$(MAKE) repack-eco REPACK_CORES=$(NUM_CORES)
 	$(MAKE) repack-views PARTITION_STAGE=6_final REPACK_CORES=$(NUM_CORES)
+	$(MAKE) partition-late-views LATE_CORES=$(NUM_CORES)
 	failed=0; \
 	signoff run signoff/lane_partition.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT)/lane_partition || failed=1; \
 	signoff run signoff/repack.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT)/repack || failed=1; \
+	signoff run signoff/lane_partition_eco.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT)/lane_partition_eco || failed=1; \
+	signoff run signoff/repack_late.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT)/repack_late || failed=1; \
 	for corner in slow fast; do for mode in func shift; do \
-	  $(MAKE) flat-sta CORNER=$$corner MODE=$$mode || failed=1; done; done; \
+	  $(MAKE) flat-sta CORNER=$$corner MODE=$$mode || failed=1; \
+	  $(MAKE) partition-late-flat-sta CORNER=$$corner MODE=$$mode || failed=1; done; done; \
 	for level in lane_partition repack; do \
 	  $(MAKE) check-floorplan LEVEL=$$level CHECK_STAGE=6_final || failed=1; \
 	  $(MAKE) check-tree LEVEL=$$level PARTITION_STAGE=6_final || failed=1; \
@@ -288,3 +327,4 @@ include model/model.mk
 include flow/repack/repack.mk
 include flow/handoff.mk
 include eco/eco.mk
+include flow/late.mk

@@ -232,21 +232,21 @@ Mode       ``scan_en``  ``test_mode``  Notes
 synchronizers, so that the scan controller drives ``rst_n`` and ``ring_rst_n`` in step with the shift clock.
 Both must be held at 0 in function mode, where the constraints take them as constants.
 
-The 129 chains are listed below. A chain holds at most 300 flops, never mixes clocks and never ends on the first
+The 135 chains are listed below. A chain holds at most 300 flops, never mixes clocks and never ends on the first
 stage of a synchronizer.
 
 =====================  ==================================================  ============  ====================
 Chains                 Ports                                               Clock         Flops per chain
 =====================  ==================================================  ============  ====================
 partition p (16 each)  ``scan_in[16p+15:16p]``, ``scan_out[16p+15:16p]``   ``clk``       up to 241
-spine (64)             ``scan_in[127:64]``, ``scan_out[127:64]``           ``clk``       up to 272
-ring (1)               ``scan_in[128]``, ``scan_out[128]``                 ``ring_clk``  ring domain
+spine (70)             ``scan_in[133:64]``, ``scan_out[133:64]``           ``clk``       up to 300
+ring (1)               ``scan_in[134]``, ``scan_out[134]``                 ``ring_clk``  ring domain
 =====================  ==================================================  ============  ====================
 
-The chains hold 32,836 flops in all. The scan flop drives only its inverted output, so every chain inverts at
-each stage, and a pattern must be loaded with that inversion. The shift simulation through every chain passes
-on the layout of run 11 (``make scan-shift LEVEL=repack``) and has not been run on run 12, whose ECO stage only
-added and resized buffers.
+The scan flop drives only its inverted output, so every chain inverts at each stage, and a pattern must be loaded
+with that inversion. The spine count of 70 chains follows the 20,824 spine flops of the current RTL at 300 flops
+each. The shift simulation through every chain passed on the layout of run 11 (129 chains of the earlier RTL,
+32,836 flops, ``make scan-shift LEVEL=repack``) and has not yet run on a layout of the current RTL.
 
 10 Control ring
 ===============

@@ -1,5 +1,5 @@
 # ============================================================================
-# eco.tcl : slew, capacitance and hold repair on a routed database
+# eco.tcl : slew, capacitance, setup and hold repair on a routed database
 # ============================================================================
 # Run through ORFS (make run RUN_SCRIPT=...) in a FLOW_VARIANT of its own, so
 # that its results land beside, not over, the routed stage it starts from:
@@ -143,6 +143,14 @@ foreach bterm [$block getBTerms] {
 # Slew and capacitance at the slow corner, with the flow's margins
 repair_design_helper
 eco_report design
+
+# Setup at the slow corner with the flow's margin (SETUP_SLACK_MARGIN). The
+# SDC read above places the port budgets on the routed clock tree, as
+# sign-off does, while the flow's own repair after global routing kept the
+# reference pin chosen at the tree step (partition run 16: +8.7 ps in the
+# flow's report, -1.1 ps at sign-off on one input bit).
+repair_timing_helper -setup
+eco_report setup
 
 # Hold at the fast corner with the flow's margin (HOLD_SLACK_MARGIN, in ps),
 # without giving up setup

@@ -1,9 +1,10 @@
 # ============================================================================
 # handoff.mk : hand-off views of both levels
 # ============================================================================
-# HANDOFF_VARIANT selects the layouts: frozen (the partition's base run and
-# the top's sign-off layout) or eco (the partition after the late change and
-# the top built on it). The eco variant also hands off the frozen partition.
+# HANDOFF_VARIANT selects the layouts: frozen (the partition's sign-off layout,
+# the ECO variant of its base run, and the top's sign-off layout) or eco (the
+# partition after the late change and the top built on it). The eco variant
+# also hands off the frozen partition.
 
 HANDOFF_VARIANT ?= frozen
 HANDOFF_DIR     ?= build/handoff
@@ -28,7 +29,7 @@ $(error HANDOFF_VARIANT must be frozen or eco, not '$(HANDOFF_VARIANT)')
 endif
 
 # Each partition's layout and the views that the top was built on
-HANDOFF_RESULTS_lane_partition     ?= $(HANDOFF_PLACE)/base
+HANDOFF_RESULTS_lane_partition     ?= $(HANDOFF_PLACE)/eco
 HANDOFF_VIEWS_lane_partition       ?= build/repack/views/6_final
 HANDOFF_RESULTS_lane_partition_eco ?= $(HANDOFF_PLACE)/late
 HANDOFF_VIEWS_lane_partition_eco   ?= build/repack/views/late

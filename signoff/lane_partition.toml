@@ -3,10 +3,19 @@
 include = "signoff/lane_partition.limits.toml"
 design  = "designs/lane_partition.json"
 
+# The sign-off layout is the ECO variant (make partition-eco, flow/eco.tcl and
+# flow/eco_route.tcl), which repairs the last violations on the routed base run
 [files]
 synth = "build/lane_partition/results/asap7/lane_partition/base/1_2_yosys.v"
-odb   = "build/lane_partition/results/asap7/lane_partition/base/6_final.odb"
-gds   = "build/lane_partition/results/asap7/lane_partition/base/6_final.gds"
+odb   = "build/lane_partition/results/asap7/lane_partition/eco/6_final.odb"
+gds   = "build/lane_partition/results/asap7/lane_partition/eco/6_final.gds"
+
+# The ECO may only add and resize buffers, move what it adds and reroute: the
+# logic, ports, clock tree, pins and outline stay those of the routed base run.
+[frozen]
+start  = "build/lane_partition/results/asap7/lane_partition/base/6_final.odb"
+keep   = ["logic", "ports", "clock_tree", "pins", "outline"]
+reason = "setup, slew and hold repair of the last violations on the routed database"
 
 [[macro]]
 name  = "fakeram_256x64"

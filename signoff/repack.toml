@@ -32,7 +32,7 @@ partition_stage = "6_final"
 [[macro]]
 name = "lane_partition"
 lef  = "build/repack/views/$partition_stage/lane_partition.lef"
-gds  = "build/lane_partition/results/asap7/lane_partition/base/6_final.gds"
+gds  = "build/lane_partition/results/asap7/lane_partition/eco/6_final.gds"
 lib  = { slow = "build/repack/views/$partition_stage/lane_partition_slow.lib", typical = "build/repack/views/$partition_stage/lane_partition_typical.lib", fast = "build/repack/views/$partition_stage/lane_partition_fast.lib" }
 
 [[macro]]

@@ -195,4 +195,4 @@ export SKIP_INCREMENTAL_REPAIR = 0
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/pre_final_report.tcl
 
 # The partition's own layout is merged into the top's GDS
-export ADDITIONAL_GDS = $(PROJECT_DIR)/build/lane_partition/results/asap7/lane_partition/base/6_final.gds
+export ADDITIONAL_GDS = $(PROJECT_DIR)/build/lane_partition/results/asap7/lane_partition/eco/6_final.gds

@@ -11,7 +11,9 @@ REPACK_BUILD      ?= $(REPACK_PROJECT)/build/repack
 PARTITION_STAGE   ?= 6_final
 REPACK_VIEWS      ?= $(REPACK_BUILD)/views/$(PARTITION_STAGE)
 REPACK_CORES      ?= 4
-PARTITION_RESULTS ?= $(REPACK_PROJECT)/build/lane_partition/results/asap7/lane_partition/base
+# The partition's sign-off layout is its ECO variant (make partition-eco);
+# earlier stages are in its base run
+PARTITION_RESULTS ?= $(REPACK_PROJECT)/build/lane_partition/results/asap7/lane_partition/$(if $(filter 6_final,$(PARTITION_STAGE)),eco,base)
 
 # The platform list bars SDF cells, which the scan swap needs, and leaves
 # DFFHQx4 (no scan twin) free, so it is set here on the command line.

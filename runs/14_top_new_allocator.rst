@@ -1,0 +1,60 @@
+=============================================
+Run 14: top with the split allocator pipeline
+=============================================
+
+1 Run
+=====
+
+``make repack-place REPACK_CORES=6`` on the RTL of commit 0f4a50b (A2 fill loop alone, A3 lane placement, A4
+steering into a register) with the flow of commit 8f42bb0: timing-driven synthesis (ABC's speed script), RTL
+register names kept (flow/repack/synth_names.tcl), 70 spine scan chains, the allocator in one region of
+140 x 130 um on the channel between the partition pairs (flow/repack/unit_regions.tcl), then
+``make repack-cts``.
+
+2 Placement
+===========
+
+Two placements were stopped on the way. Small regions for the steering drive registers made the global placer
+diverge (GPL-0305, overflow stuck at 1.71 in every strip). Moving those registers beside their partition pins
+after global placement left their input logic up to 300 um behind, through ten BUFx4f wire buffers, and the
+placement missed the clock by 779.6 ps. A third attempt stopped in detailed placement on one repair buffer left
+18 um inside ``u_part2`` (DPL-0036), which flow/pre_detail_place.tcl now moves to the partition's edge.
+
+The placement that completed misses the clock by far more than run 11. The A2 loop itself now closes to
+-84.0 ps, but the new A3 and A4 stages are about twice as long as doc/plan.rst section 2.1 estimated.
+
+======================================================  ===========  ===========
+Figure (SS, ideal clocks, placement parasitics)         Run 11       Run 14
+======================================================  ===========  ===========
+setup WNS                                               -159.9 ps    -502.3 ps
+setup TNS                                               -46.9 ns     -173.7 ns
+failing endpoints in ``u_allocator``                    308          1,020
+spine cells                                             126,814      110,145
+spine utilization                                       27.3%        27.2%
+SLVT share                                              23.9%        23.3%
+======================================================  ===========  ===========
+
+The worst slack by endpoint group, from the placed database's timing report:
+
+==============================================  ===========  ==============================================
+Endpoints                                       Slack        Stage
+==============================================  ===========  ==============================================
+``u_allocator/u_steer/u_steer/q``               -502.3 ps    A4 steer register
+``u_allocator/u_steer/g_lane[].u_lane/q``       -320.6 ps    A3 lane vector
+``u_spill_ingress/part_spill_slot``             -317.6 ps    drive registers
+``u_allocator/placed``                          -190.8 ps    A3
+``u_allocator/u_steer/lane_live``               -188.8 ps    A4 candidates
+``u_allocator/u_ready/head``                    -132.6 ps    ready list
+``u_allocator/fill``                            -84.0 ps     A2 fill loop
+==============================================  ===========  ==============================================
+
+The worst A4 path (``steer_first`` to slot bit 5 of position 21) takes about 1,330 ps: the candidate select, a
+priority pick over 32 lanes per position in AND5 and OR4 chains, and the slot mux, about 14 gate levels with
+fan-out buffers. A4 has two cycles for each pass, which the current RTL does not use.
+
+3 What follows
+==============
+
+The RTL of A3 and A4 is reworked next, so that A4 uses both cycles of a pass and A3 takes less per-lane work. The
+clock tree step runs on this placement to judge the top's tree (section 4), since the tree does not depend on
+the allocator's paths.
