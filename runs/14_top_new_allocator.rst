@@ -56,5 +56,34 @@ fan-out buffers. A4 has two cycles for each pass, which the current RTL does not
 ==============
 
 The RTL of A3 and A4 is reworked next, so that A4 uses both cycles of a pass and A3 takes less per-lane work. The
-clock tree step runs on this placement to judge the top's tree (section 4), since the tree does not depend on
+clock tree step ran on this placement to judge the top's tree (section 4), since the tree does not depend on
 the allocator's paths.
+
+4 Clock tree
+============
+
+``make repack-cts REPACK_CORES=6`` on this placement, with the clock balance of doc/plan.rst section 6.5. It
+was stopped in the hold repair after the tree (11,891 endpoints with hold violations, WNS -151 ps at FF and
+improving by about 1 ps for every 20 buffers), so no database was written; the figures are the step's own log
+lines (placement parasitics, SS).
+
+========================================================  ==============================  ========
+Figure                                                    Run 14                          Limit
+========================================================  ==============================  ========
+clock gates, clones by 40 um                              205, 80 clones                  \-
+tree builder's delay buffers removed                      87                              \-
+groups, latest sinks before balance                       287, 401.6 to 644.8 ps          \-
+sinks after five balance passes                           474.1 to 652.6 ps               595 ps
+top registers, mean arrival                               637.6 ps                        \-
+partition clock pins (after delay buffers)                378.1 to 419.5 ps               245 ps
+partition clock pins before delay buffers                 215.1 to 357.2 ps               245 ps
+setup WNS after 600 repair iterations                     -345.9 ps (scan_out[13])        0
+========================================================  ==============================  ========
+
+The tree is too deep for its budgets before any balance. The chains that feed the north partitions from the
+``clk`` pin at the south centre, one BUFx16f every 80 um with the wires estimated on M5, reach those pins at 355
+to 357 ps, and the overflow engine's gated registers at the north end arrive at 618 to 645 ps. Balancing to
+the latest group then sets every register near 645 ps, above the 595 ps limit, and the partitions' pins follow
+the top's mean. A trunk on the upper layers with a wide rule, and the gated banks at the north end fed ahead of
+the others, are the next candidates. The chains of BUFx2 that balance at SS also spread the tree at FF, where the
+hold repair met 11,891 endpoints.
