@@ -154,17 +154,12 @@ if {$mode eq "func"} {
 # Resets
 # ============================================================================
 # rst_n and ring_rst_n assert asynchronously at the pin and reach only the
-# stages of their reset synchronizers. Each keeps a bound instead of a port
-# budget, and has no hold check against a clock it does not come with. The
-# bound is one main clock period in function mode. In shift mode the scan
-# controller drives the resets like every other port, so the bound is what
-# the 40% port budget leaves of the shift period.
-if {$mode eq "func"} {
-  set reset_bound $period(clk,func)
-} else {
-  set reset_bound [expr {$period(clk,shift) - 0.4 * $period(clk,shift)}]
-}
-set_max_delay $reset_bound -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+# stages of their reset synchronizers, or in shift mode, where test_mode
+# bypasses those, the reset pins of the registers. Each keeps a bound of one
+# main clock period instead of a port budget in both modes, since the
+# specification's limits cap every bound on an asynchronous input at that
+# period, and has no hold check against a clock it does not come with.
+set_max_delay $period(clk,func) -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
 # ============================================================================
