@@ -21,6 +21,11 @@ Run  Level           Stage reached          WNS (ps)  TNS (ps)    Hold (ps)  Ove
 10   repack          global route (stop)    -194      -114,046    -191       26,208    \-     17,705 (2)
 11   repack          GDS (3)                -297      -169,545    -25.9      0         1      19,772 (4)
 12   repack          ECO, GDS (5)           -303      -162,549    -6.5       \-        0      19,861 (4)
+13   lane_partition  GDS                    -65.9     -347        \-         0         0      \-
+14   repack          clock tree (stop) (6)  -502      -173,748    -3.0       \-        \-     16,891 (7)
+15   lane_partition  GDS, sign-off          -1.7 (8)  \-          +2.3       0         0      4,593
+16   lane_partition  GDS, sign-off          -1.1 (8)  \-          \-         0         0      \-
+17   lane_partition  ECO, GDS, sign-off     +8.8      0           +5.3       \-        0      4,605
 ===  ==============  =====================  ========  ==========  =========  ========  =====  ==========
 
 (1) before repair, with the tree settings that both levels took (run 06).
@@ -38,3 +43,10 @@ extracted SPEF; the ECO reroutes in run 11's global routing guides, so it has no
 
 Run 04 repeats run 01 with ``scan_en`` held low by case analysis in function mode (commit b4bf83d);
 its records are in run 01's file, since nothing else changed.
+
+(6) the split allocator pipeline; WNS, TNS and hold at detailed placement; the tree step was stopped in its hold
+repair (runs/14, section 4).
+
+(7) standard cell area of the spine at detailed placement.
+
+(8) the sign-off run's setup on one input bit; the flow's final report gave +4.6 ps (run 15) and +8.7 ps (run 16).

@@ -1,16 +1,16 @@
 name,figure,value
-lane_partition,cell_area_um2,4592.92
+lane_partition,cell_area_um2,4604.8
 lane_partition,core_area_um2,20533.3
 lane_partition,die_area_um2,21816.3
 lane_partition,excepted_endpoints,0
 lane_partition,exceptions,2
-lane_partition,hold_slack_ns,0.002316
+lane_partition,hold_slack_ns,0.005271
 lane_partition,period_ns,0.909
-lane_partition,power_mw,94.4495
-lane_partition,setup_slack_ns,-0.001737
+lane_partition,power_mw,94.4828
+lane_partition,setup_slack_ns,0.008773
 lane_partition,synth_cells,27736
 lane_partition,timed_endpoints,17230
-lane_partition,wire_length_um,230101
+lane_partition,wire_length_um,231067
 repack,bench_refill_cycles_per_warp,8
 repack,bench_refill_latency_cycles,6
 repack,bench_spill_cycles_per_warp,8

@@ -8,8 +8,9 @@ placements of one hardened partition `lane_partition`, with 33 SRAMs in all (32 
 
 ![Routed lane_partition](doc/images/lane_partition_final.png)
 
-The picture shows the routed partition (run 09): the eight record SRAMs in two columns on the east edge, rows
-1.08 um apart, and the crossbar logic along the west edge that faces the spine, where all 1,425 signal pins sit.
+The picture shows the routed partition, the sign-off layout of run 17 (`make picture LEVEL=lane_partition
+PICTURE_STAGE=6_final`): the eight record SRAMs in two columns on the east edge, and the crossbar logic along the
+west edge that faces the spine, where all 1,425 signal pins sit.
 
 ![Top level after global routing](doc/images/repack_grt.png)
 
@@ -21,8 +22,9 @@ near the north end, along the south edge of their region.
 
 ![Routed top level](doc/images/repack_final.png)
 
-The routed top after the ECO stage (run 12, `make picture LEVEL=repack PICTURE_STAGE=6_final PICTURE_PIXELS=1600`). M7 (pink) carries
-most of the spine's vertical wires, and the strip at the south edge holds the spill and refill pins' fan-out.
+The routed top after the ECO stage (run 12, of the earlier RTL; `make picture LEVEL=repack PICTURE_STAGE=6_final
+PICTURE_PIXELS=1600`). M7 (pink) carries most of the spine's vertical wires, and the strip at the south edge holds
+the spill and refill pins' fan-out. No top of the current RTL is routed yet.
 
 ## Status
 
@@ -48,9 +50,9 @@ commit that made it.
 | Partition testbench runs | all pass | 9 of 9 | `tb/lane_partition_tb.sv`, commit e0cb5d7 |
 | Line and branch coverage | 90% | top 98.5% and 97.2%; partition 90.9% and 95% | signoff coverage, RTL 0f4a50b and commit e0cb5d7 |
 | Mutants caught, all modules and control logic | 26 of 30 and 14 of 20 | top 27 of 30 and 17 of 20; partition 23 of 30 (miss) and 18 of 20, six survivors proved unreachable | signoff mutants, `make formal` |
-| Partition sign-off | SIGNOFF PASS | PARTITION_SIGNOFF | PARTITION_SIGNOFF_SOURCE |
-| Partition setup and hold at sign-off (SS / FF) | WNS >= 0 | PARTITION_SLACK | PARTITION_SLACK_SOURCE |
-| Partition slew at sign-off | 320 ps | PARTITION_SLEW | PARTITION_SLACK_SOURCE |
+| Partition sign-off | SIGNOFF PASS | OPEN: 28 checks pass; mutants open, six of seven survivors proved unreachable | run 17 (the ECO variant of run 16), sign-off at commit 04625c8 |
+| Partition setup and hold at sign-off (SS / FF) | WNS >= 0 | setup +8.8 ps, hold +5.3 ps (run 16 before the ECO: setup -1.1 ps on one input bit) | run 17, signoff slack and electrical |
+| Partition slew at sign-off | 320 ps | none over (run 16 before the ECO: one pin at 324.3 ps) | run 17, signoff slack and electrical |
 | Partition insertion delay | 350 ps | 306.9 ps SS, 226.0 ps typical (extracted) | `make check-tree`, run 16 |
 | Clock skew, partition, SRAM pins included | 100 ps | 73.7 ps SS, 50.8 ps typical | `make check-tree`, run 16 |
 | Clock pin slew (typical) | 60 ps | partition 43.4 ps; top 218.9 ps (run 11, miss) | `make check-tree`, runs 16 and 11 |
