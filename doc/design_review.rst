@@ -224,8 +224,8 @@ P6     The spine grows to about 20,240 flops,  gap,      The synthesis of the ne
        specification and finding B6 still                specification, section 1, and
        give 64 spine chains.                             plan section 5).
 P7     rst_n is asserted with a warp at A3, a  gap,      The control registers are         reset_main: rst_n at  fixed
-       pass in the steer register, or between  medium    cleared by reset and steer_first  each of 12 cycles
-       lane_done and lane_release. The                   is set.                           after a lone warp's
+       pass in the steer register, or between  medium    cleared by reset (plan section    each of 12 cycles
+       lane_done and lane_release. The                   2.1).                             after a lone warp's
        register table gave no reset values,                                                last beat
        so a stale a3_valid, steer_valid or
        a2_starved could place, steer or evict
@@ -258,8 +258,55 @@ P10    Found while the RTL was written. The    fault,    A warp that stays at A2
        registers 1 and 2, so warp 1 or 2                 and the staging register.
        never passes and the lane vector is
        never released.
+P11    Run 14 placed the top with this         fault,    A4 picks from a register of the   the 12 bench runs     fixed
+       pipeline (timing-driven placement with  medium    remaining lanes through a tree    with the steer
+       placement parasitics, SS, 909 ps, 30              per position, and the pairwise    assertions; a
+       ps uncertainty, 5% derate, ideal                  compare moves into the cycle      placement of the
+       clocks). The steer register missed by             after each pick. A2 selects the   present RTL as in
+       502.3 ps and the lane vector by 320.6             base of each lane's bucket, so    run 14: steer
+       ps, against estimates of 515 and 430              that A3 starts at its add, and    register +88.0 ps,
+       ps. The worst A4 path ran 1,344 ps                A3 forms each bucket's placement  lane vector +205.5
+       from ``steer_first`` through the                  and slot for either carry beside  ps (plan section
+       candidate select, the blocked OR over             the bucket decode. ``lane_done``  2.1)
+       31 lanes and the slot select of                   is formed from allocator
+       position 21. The same path has 471 ps             registers when the last pass is
+       in the synthesized netlist without                picked, so A3 and A2 no longer
+       wires, so the two lane-to-position                wait for a signal that crosses
+       fan-outs across the allocator cost                the spine twice.
+       about 870 ps.
+P12    With ``lane_done`` at the last pick,    gap,      ``steer_present`` holds the       evict for ``quiet``;  fixed, the
+       ``lane_valid`` is low from the cycle    high      buckets of a warp whose last      the exclusion term    exclusion
+       in which the last pass starts, and                pass is in the steer register,    has no covering run   term
+       longer while a reload keeps that pass             and ``quiet`` also needs          (section 2 text)      untested
+       in the steer register. The victim                 ``steer_valid`` low.
+       exclusion and ``quiet`` would not see
+       that warp in those cycles, so its slot
+       could be evicted, or pushed to the
+       ready queue, with a spill in flight.
+P13    ``part_spill_slot`` missed by 317.6 ps  fault,    A copy of the reload slot in the  assertion that the    fixed
+       in run 14 while ``part_spill_sel``,     medium    spill ingress, loaded every       copy equals the
+       loaded from the same steer register,              cycle, drives the drive           allocator's register
+       missed by 99.9 ps. The slot bits alone            register. The slot is set before  at every reload pass
+       also take ``reload_active_slot``, one             a reload starts, and its first    (evict, pages);
+       allocator register that fans out to               pass follows four L1 beats.       placed +132.4 ps
+       all 192 of them across the spine.
 =====  ======================================  ========  ================================  ====================  ===========
 
 The review itself ran no simulation or model, and its cycle counts were worked by hand. The fixes were then run
 in the RTL: the 12 testbench runs, which include the directed cases named above, and the slot protocol model with
 separate allocation and placement rules pass.
+
+P11 to P13 come from run 14 and from the change of A3 and A4 that followed it. The change was checked by working
+cases cycle by cycle against its RTL. Back-to-back 8-register warps pick the last pass of a warp in the cycle
+before that pass starts, so the next warp reaches A3 in the cycle of the start and is picked one cycle later,
+which leaves no gap. A warp with m = 16 alternates 16 picks per pair with their trims, and a pass start always
+lies between a pick and the next. A 1-register warp has a single pick, which is also its last. A last pass that a
+reload keeps in the steer register lets the next warp reach A3 and wait at A4, which is how P12 was found. A reset
+with a trim pending clears ``trim`` and ``remaining`` with the rest. No throughput, latency or ready cycle of the
+interface specification changes.
+
+The 12 testbench runs pass with the change. Each new term was then removed or altered once to see that a check
+fails. Without the ``steer_valid`` term of ``quiet`` the evict run fails (a refill starts 13 cycles after its last
+beat, expected 14). A reload slot copy that is off by one fires the copy assertion in the evict, pages and drain
+runs. Without the ``steer_present`` term of the victim exclusion every run still passes, so that term rests on
+the worked case alone.

@@ -25,30 +25,32 @@ Unit                  Level      Contents                                       
 ``lane_partition``    partition  eight lane positions, each with a spill select    23,317        4,419
                                  crossbar, write combining, one 256x64 record
                                  SRAM and the refill gather
-``spill_ingress``     spine      spill port registers, beat staging for position   12,140        7,991
+``spill_ingress``     spine      spill port registers, beat staging for position   12,251        8,118
                                  conflicts, spill drive register with the page
                                  reload merge
-``allocator``         spine      bucket table in flops, fill counter loop, warp    39,613        11,421
+``allocator``         spine      bucket table in flops, fill counter loop, warp    48,593        12,921
                                  slot free list, lane placement, victim pick,
                                  steer register
-``refill_scheduler``  spine      ready queue, grant, read command sequencing,      4,414         1,226
+``refill_scheduler``  spine      ready queue, grant, read command sequencing,      4,404         1,223
                                  freeze, slot release
 ``refill_egress``     spine      refill output register and skid, quarter select   11,619        3,860
                                  for evicted beats
-``overflow_engine``   spine      victim page writes and reloads, page free list    5,950         2,085
+``overflow_engine``   spine      victim page writes and reloads, page free list    5,970         2,030
                                  and bucket chains in the 256x32 link SRAM
 ``ring_node``,        spine      control ring node, control and status registers,  752           207
 ``reset_sync``                   clock domain crossing, reset synchronizers
 ====================  =========  ================================================  ============  ==========
 
-The partition has 27,736 cells against its estimate of 24,000. The spine has 74,489 logic cells and flops and
-101,352 cells in all, 20,923 of them flops, with 74 cells at the top level (ties and one flop). Its first estimate of 16,000 cells left out the 1,024-bit spill and
-refill stages of the plan (ingress, delay registers, staging, drive, refill output register and skid), which alone
-hold about 18,900 flops. With the frozen RTL the spine synthesized to 110,807 cells at 16 buckets, the smallest
-bucket count, so its estimate is corrected to 110,000 cells and the specification's size limit for the top to
-220,000, twice the estimate. With the allocation pipeline the spine has 9,455 cells fewer than with the frozen
-RTL. The allocator lost 15,981 and the spill ingress, which now holds the key decode and two more delay registers,
-gained 5,186. The spine is neither padded nor cut to meet its estimate.
+The partition has 27,736 cells against its estimate of 24,000. The spine has 83,590 logic cells and flops and
+112,027 cells in all, 21,033 of them flops, with 74 cells at the top level (ties and one flop). Its first estimate
+of 16,000 cells left out the 1,024-bit spill and refill stages of the plan (ingress, delay registers, staging,
+drive, refill output register and skid), which alone hold about 18,900 flops. With the frozen RTL the spine
+synthesized to 110,807 cells at 16 buckets, the smallest bucket count, so its estimate is corrected to 110,000
+cells and the specification's size limit for the top to 220,000, twice the estimate. The first synthesis of the
+allocation pipeline gave the spine 9,455 cells fewer than the frozen RTL. The allocator had lost 15,981 and the
+spill ingress, which holds the key decode and two more delay registers, gained 5,186. The pass pick of section 2.1
+(a tree per position) and the second slot select of A3 then added 10,480 cells to the allocator, so the spine has
+1,220 cells more than with the frozen RTL. The spine is neither padded nor cut to meet its estimate.
 
 The bucket count ``NUM_BUCKETS`` is a package parameter and the one sizing parameter of the block. The sizing rule
 sets it once, after the first synthesis, to the value from 16 to 48 that brings the block nearest 112,000 cells.
@@ -122,32 +124,42 @@ register ``placed`` (32 bits) keeps A3 from placing a lane twice. A bucket resol
 the later A2 cycles of its warp, because the sum is formed again from the updated fill and would count the
 bucket's lanes twice. The fill is kept as an 8-bit signed value f, because a slot opened behind a page starts
 below zero for the lanes that the old slot already took. Lane L of bucket b has ``start = base[b] + rank[L]``
-(6 bits, with base the low 5 bits of f). It is placed in the open slot
+(6 bits, with base the low 5 bits of f). A2 selects the base of each lane's bucket by the A1 bucket, which is
+stable through A2, into ``a3_lane_base``, so that A3 starts at the add. This hangs one more branch on each
+``fill`` register, which is the only change that the fill loop sees. The lane is placed in the open slot
 at position ``start mod 32`` when ``0 <= f + rank < 32``, which A3 reads from ``a3_low`` (f[7:5] is 0, no carry)
 and ``a3_high`` (f[7:5] is all ones, carry). It is placed past the wrap in the new slot at the same position when
 ``32 <= f + rank < 64`` and b opened a slot without a page in that A2 cycle. Every other lane waits for a later
-A3 cycle.
+A3 cycle. Beside the bucket decode, A3 forms for each bucket whether a lane is placed and which slot it takes for
+either carry of the add (``offer_low``, ``offer_high``, ``offer_slot_low``, ``offer_slot_high``), so that only a
+2:1 select by the carry follows the add.
 
 A4 steers one pass at a time from the lane vector (position and slot of each of the 32 lanes, 352 bits) into the
-steer register. For each position it takes the lowest candidate lane on that position, and its ``steer_more``
-flag is set when a candidate lane is left over. The candidates are the live lanes for the first pass of a
-register pair (``steer_first`` set) and the lanes left by the previous pass otherwise. Each register pair is
-sent m times, m being the largest number of the warp's threads on one position, and pass j steers the j-th thread
-of every position. A pass goes out as an even beat and its odd beat in consecutive cycles, and the drive register
-takes the steer register with the even beat (``pass_start``). A4 computes the next pass in the cycle after each
-pass start, so the steer register is full again when the next even beat is loaded. Nothing from A4 crosses the
-spine within a cycle, because the steer register is in the allocator and the drive register in the spill ingress
-(an ordinary flop-to-flop transfer).
+steer register. The lanes still to be sent in the current register pair are held in ``remaining``, which A3 loads
+with the live lanes. For each position a binary tree over the 32 lanes, with the lower lanes on the left, picks
+the lowest remaining lane on that position and carries its select and slot to the root. The same tree flags a
+second remaining lane on the position, and the OR of these flags over all positions is ``steer_more``. The
+picked lanes leave ``remaining`` in the cycle after the pick (``trim``), which takes the pairwise position compare
+of the lanes. After the last pass of a pair ``remaining`` is loaded with the live lanes again. A pass start always
+lies between two picks, so a trim never meets a pick. Each register pair is sent m times, m being the largest
+number of the warp's threads on one position, and pass j steers the j-th thread of every position. A pass goes out
+as an even beat and its odd beat in consecutive cycles, and the drive register takes the steer register with the
+even beat (``pass_start``). A4 picks the next pass in the cycle after each pass start, so the steer register is
+full again when the next even beat is loaded. Nothing from A4 crosses the spine within a cycle, because the steer
+register is in the allocator and the drive register in the spill ingress (an ordinary flop-to-flop transfer).
 
 Two threads of one warp on the same position are a position conflict. Lanes of different buckets give at most
 16 threads on one position. A slot that starts at a page's thread count can add threads of the same bucket on a
 position that the bucket's previous slot also takes. ``spill_ready`` is held low while the passes of a pair are
 sent. A pass writes one 64-bit word per position, so one pair register per position is enough.
 
-The lane vector is released at the start of the last pass of the last pair (``lane_done``), one cycle before its
-odd beat. A3 of the next warp can load the lane vector in that cycle and A4 steer its first pass in the next, so
-back-to-back warps leave the drive register without a gap. The end of that odd beat (``lane_release``) still
-times the slot push and the victim exclusion, as listed below.
+A4 counts the register pairs of the warp (``pair_count`` against ``lane_pairs``, which A3 loads from the
+register count), and the lane vector is released in the cycle in which the last pass of the last pair is picked
+(``lane_done``). The steer register then holds all that this pass needs, and ``steer_last`` marks it. A3 of the
+next warp loads the lane vector in the next cycle, which is the cycle of the last pass start when the passes flow,
+and A4 steers its first pass in the cycle after, so back-to-back warps leave the drive register without a gap.
+``lane_done`` is formed in the allocator from its own registers and is not sent across the spine. The last pass
+start and the end of its odd beat (``lane_release``) time the slot push and the victim exclusion, as listed below.
 
 The data path keeps level with allocation through delay registers 1 to 3 and the staging register. Every stage
 added to allocation costs one 1,024-bit delay register. The ingress and the three delay registers load only while
@@ -175,8 +187,8 @@ Register                                          Unit               Bits   Load
 used key bits ``key[3:0]``)
 ``a1_count`` (6 per bucket, replaces the 8-bit    ``allocator``      96     A1 (``first_load``)    -32
 ``sum``)
-``a3_base`` (5), ``a3_slot`` (6), ``a3_low``,     ``allocator``      208    every A2 cycle         +208
-``a3_high`` per bucket
+``a3_slot`` (6), ``a3_low``, ``a3_high`` per      ``allocator``      128    every A2 cycle         +128
+bucket
 ``a3_opener`` (bucket that opens a slot without   ``allocator``      16     every A2 cycle         +16
 a page)
 ``a3_wrap_low``, ``a3_wrap_high`` (f[7:5] of the  ``allocator``      2      every A2 cycle         +2
@@ -184,72 +196,83 @@ event bucket is 1, or 0)
 ``a3_new_slot`` (free list head)                  ``allocator``      6      every A2 cycle         +6
 ``a3_list_write``, ``a3_list_slot``,              ``allocator``      16     every A2 cycle         +16
 ``a3_list_bucket``, ``a3_list_regs``
+``a3_pairs`` (register pairs of the warp less 1)  ``allocator``      2      every A2 cycle         +2
 ``a2_starved``                                    ``allocator``      1      every A2 cycle         +1
-``a3_bucket`` (6), ``a3_rank`` (5) per lane,      ``allocator``      384    every A2 cycle         +384
-``a3_mask``
+``a3_lane_base`` (5), ``a3_bucket`` (6),          ``allocator``      544    every A2 cycle         +544
+``a3_rank`` (5) per lane, ``a3_mask``
 ``a3_valid``, ``a3_last``                         ``allocator``      2      A2 and A3              +2
 ``a3_present``                                    ``allocator``      16     last A2 cycle          +16
 ``placed`` (moved from A2)                        ``allocator``      32     A3                     0
 lane vector (``lane_pos``, ``lane_slot``)         ``alloc_steer``    352    A3 (``place``)         0
 ``steer_sel`` (160), ``steer_slot`` (192),        ``alloc_steer``    385    A4 (``steer_go``)      +385
 ``steer_valid_mask`` (32), ``steer_more``
-``steer_valid``, ``steer_first``                  ``alloc_steer``    2      A4 and pass start      +2
-``remaining`` (moved from pass start to A4)       ``alloc_steer``    32     A4                     0
-``pass_end_ptr``                                  ``allocator``      7      ``lane_done``          +7
+``steer_valid``, ``steer_last``                   ``alloc_steer``    2      A4 and pass start      +2
+``lane_pairs``, ``pair_count``                    ``alloc_steer``    4      A3 and A4              +4
+``remaining`` (moved from pass start), ``trim``   ``alloc_steer``    33     A3 and after each A4   +1
+``pass_end_ptr``                                  ``allocator``      7      A4 (``steer_go``)      +7
+``steer_present``                                 ``allocator``      16     A4 (``steer_go``)      +16
 ``recent_present[3]`` (fourth entry)              ``allocator``      16     every cycle            +16
-allocation in all                                                                                  +1,413
+allocation in all                                                                                  +1,516
 ================================================  =================  =====  =====================  ======
 
 The control registers in the table (``a3_valid``, ``a3_last``, ``a3_list_write``, ``a2_starved``, ``placed``,
-``steer_valid``, ``steer_more``, ``recent_present``) are cleared by reset and ``steer_first`` is set, so the first
+``steer_valid``, ``steer_more``, ``steer_last``, ``pair_count``, ``remaining``, ``trim``, ``steer_present``,
+``recent_present``) are cleared by reset. A warp's first pick follows the load of its live lanes, so the first
 warp after a reset is steered from its first pass. The register count of a completed slot travels in
-``a3_list_regs``, so A3 needs no copy of the warp's count. The match register is named ``first_lane_match``
-because ``first_match`` is a SystemVerilog keyword.
+``a3_list_regs``, and ``a3_pairs`` carries the warp's pair count to A4. The match register is named
+``first_lane_match`` because ``first_match`` is a SystemVerilog keyword.
 
-A3 places when the lane vector is free or is released in the same cycle (``lane_done``), and A2 runs when A3 is
-empty or places in the same cycle. The lane vector is valid from the last A3 cycle of a warp to its ``lane_done``,
-and A4 steers whenever the lane vector is valid and the steer register is empty.
+A3 places when the lane vector is free, and A2 runs when A3 is empty or places in the same cycle. The lane vector
+is valid (``lane_valid``) from the last A3 cycle of a warp to its ``lane_done``, and A4 steers whenever the lane
+vector is valid and the steer register is empty. ``a3_go`` is thus formed from two allocator flops
+(``a3_valid`` and ``lane_valid``), and the A2 enable no longer waits for the pass control of the spill ingress.
 
-The data path gains delay registers 2 and 3 in ``spill_ingress``, each loaded when the hold is low: 1,024 data
-bits plus valid, last pair and register number, 1,029 flops each and 2,058 together. With the allocation
-registers the spine gains about 3,474 flops. Synthesis gives 3,403, from 17,520 to 20,923 flops, of which 20,824
-are on ``clk``. That is more than the 64 spine scan chains hold at 300 flops each (19,200), so the spine has
-70 chains (section 5).
+The data path gains delay registers 2 and 3 in ``spill_ingress``, each loaded when the hold is low: 1,024 data bits
+plus valid, last pair and register number, 1,029 flops each and 2,058 together. With the allocation registers and
+the reload slot copy of the drive stage (6 flops) the spine gains about 3,580 flops. Synthesis gives 3,513, from
+17,520 to 21,033 flops, of which 20,934 are on ``clk``. That is more than the 64 spine scan chains hold at 300
+flops each (19,200), so the spine has 70 chains (section 5).
 
-Each stage is estimated below at SS with 20 ps per gate level, about 50 ps per full adder cell, 100 ps from
-clock to output of a loaded scan flop, 25 ps of setup and 130 ps for a buffered wire across the 140 um spine (the
-routed worst path of the top has two such segments, 127.9 and 127.4 ps). With 30 ps of uncertainty and a 5%
-derate a path may take (909 - 30) / 1.05 = 837 ps. The margins assume a clock tree within its 100 ps skew.
+Run 14 placed the top with this pipeline (timing-driven placement with placement parasitics, SS, ideal clocks,
+30 ps of uncertainty and a 5% derate), so a path must arrive by about 842 ps after setup. The first estimates,
+at 20 ps per gate level and 130 ps per spine crossing, were far too low inside the allocator. Its worst A4 path
+had 471 ps in the synthesized netlist and 1,344 ps placed, because every lane signal fanned out to 32 positions
+twice, through the blocked lanes and through the picked ones, across a block of about 50,000 cells. The present
+RTL was placed with the same flow and settings, and with the partition views of run 15, in a build of its own.
+The table gives for each stage the worst slack of its endpoints in run 14, in the synthesized netlist at SS
+without wires (before and after the change of A3 and A4) and in that placement. All figures are slack in ps.
 
-=============  ======================================================================  ========  ======
-Stage          Worst path                                                              Estimate  Margin
-=============  ======================================================================  ========  ======
-A1             ``first_match`` fan-out, rank compare, carry-save tree of 31 rows,      720 ps    117 ps
-               5-bit add into ``a3_rank`` and ``a1_count`` (the placed path of run
-               11, 1,010 ps, less the key decode and fan-out of about 230 ps and the
-               sum load select of 63 ps)
-A2 loop        ``fill`` through the 8-bit add (100), wrap tests (60), event flags      575 ps    262 ps
-               (40), event pick over 16 buckets (100), update select (60) and the
-               ``a2_go`` fan-out (60) to ``fill`` and ``open_slot``
-A2 hold        ``fill`` through the add, tests and the done tree (260),                585 ps    252 ps
-               ``alloc_busy_next`` across the spine (130) into ``hold``
-A2 enable      pass control in ``spill_ingress`` to ``lane_done`` (120), across the    505 ps    332 ps
-               spine (130), ``a3_go`` and ``a2_go`` (40) and their fan-out (90)
-A3             bucket result fan-out (50), 16-way select (80), 5-bit start add (80),   430 ps    407 ps
-               wrap select and place enable (80) into the lane vector clock gates
-A3 victim      ``a2_starved`` and eligibility (60), oldest pick (60), victim field     435 ps    402 ps
-               select (80) and bucket table update (110)
-A4             candidate select (20), fan-out (60), position compare (60), blocked     515 ps    322 ps
-               (80), position hit (40), select and slot encode (80), wire in the
-               allocator (50)
-drive          steer register up the spine to the south strip (260) and the pass or    425 ps    412 ps
-               reload select (40) into ``part_spill_sel`` and ``part_spill_slot``
-delay 2 and 3  flop to flop in the south strip, clock gate from ``hold``               155 ps    682 ps
-=============  ======================================================================  ========  ======
+=============  ================================================================  =======  ==============  ======
+Stage          Worst path                                                        Run 14   Netlist         Placed
+=============  ================================================================  =======  ==============  ======
+A1             ``first_lane_match`` fan-out, rank compare, carry-save tree,      +36.6    +311.7, +268.7  +83.1
+               5-bit add into ``a1_count`` and the A1 lane register
+A2 loop        ``fill`` through the add, wrap tests, event pick and update       -84.0    +68.1, +75.2    -44.6
+               select (logic unchanged)
+A2 hold        ``fill`` through the done tree, ``alloc_busy_next`` across the    -93.7    +132.1, +194.5  +7.9
+               spine into ``hold``
+A2 enable      ``a3_valid`` and ``lane_valid`` to ``a3_go`` and its fan-out      -188.8   +213.5, +488.8  >300
+               (``lane_done`` no longer crosses the spine)
+A2 base        A1 bucket decode and ``fill`` select into ``a3_lane_base``        none     none, +435.0    +217.7
+A3             bucket decode, select of the per-bucket offers, carry select      -320.6   +283.4, +439.9  +205.5
+               into the lane vector
+A3 enable      the same through ``place`` into the lane vector clock gates and   -190.8   +218.0, +403.3  +188.3
+               ``placed``
+A3 victim      eligibility, oldest pick, ready list write pointer into           -132.6   -42.9, +13.9    -64.7
+               ``lane_end_ptr`` and the ready list
+A4             ``remaining`` and the position decode through the tree of each    -502.3   +399.6, +383.3  +88.0
+               position into the steer register
+A4 more        the tree flags of all positions into ``steer_more`` and           -130.3   +392.5, +383.7  +100.9
+               ``steer_last``
+drive          steer register up the spine into ``part_spill_sel`` and           -317.6   +494.5, +476.8  +104.0
+               ``part_spill_slot``, the reload slot from its copy
+=============  ================================================================  =======  ==============  ======
 
-A1 is the tightest stage. The routed worst path of run 11 (-296.6 ps) runs from the pass control in
-``spill_ingress`` through the steering in ``alloc_steer`` and back across the spine into ``part_spill_slot``, with
-1,153 ps of data delay. In this pipeline it is split between A4 and the drive stage.
+A3 and A4 now meet the clock with about 200 and 90 ps to spare. A4 crosses from lanes to positions once instead of
+twice, and its first operand is a register rather than the select of ``steer_first``. The worst placed paths of
+the allocator are now the victim pick into the ready list pointers (-64.7 ps), the fill loop (-44.6 ps) and the
+eviction request (-28.8 ps), none of which this change touches. The placement has 170 failing endpoints in the
+allocator against 1,020 in run 14 (setup WNS -82.8 ps on a scan output port, TNS -5.0 ns).
 
 Each case that A2 handles in the frozen RTL is kept or re-timed by the added stages as listed below. Cycle
 counts are from the acceptance of the warp's last beat (L) for a warp without a position conflict.
@@ -261,9 +284,10 @@ warp with extra events  A2 repeats one cycle per extra event and loads the bucke
                         register each time, A3 follows one cycle behind, and the delay      extra event, as
                         registers stop with the ingress on the registered hold              before
 victim exclusion        a slot does not qualify while its bucket is in ``a1_present`` (A1   through L+8 (L+6
-                        and A2), ``a3_present`` (A3), ``lane_present`` (lane vector) or     before), one more
-                        one of four ``recent_present`` entries, the first loaded at         for an odd warp
-                        ``lane_done``
+                        and A2), ``a3_present`` (A3), ``lane_present`` (lane vector),       before), one more
+                        ``steer_present`` (last pass in the steer register) or one of four  for an odd warp
+                        ``recent_present`` entries, the first loaded at the last pass
+                        start
 eviction request        ``a2_starved`` is registered when the event bucket needs a slot     one cycle after
                         and none is free, and the victim pick and the eviction issue        the A2 cycle
                         follow in the next cycle unless a slot is free by then
@@ -275,16 +299,18 @@ drain through A2        ``drain_close`` waits until the ingress and delay regist
 reload merge            the L1 beats are still merged into the drive register, and a pass   as before
                         kept in the steer register waits until the reload leaves it
 slot push               ``lane_end_ptr`` is loaded in the last A3 cycle, ``pass_end_ptr``   ready at L+7 (L+5
-                        at ``lane_done`` and ``done_ptr`` at ``lane_release``, and          before)
-                        ``quiet`` also needs ``a3_valid`` and ``lane_release`` low, so a
-                        slot is pushed when the last beat written to it reaches the
-                        partition input registers
+                        at each pick of the warp and ``done_ptr`` at ``lane_release``, and  before)
+                        ``quiet`` also needs ``a3_valid``, ``steer_valid`` and
+                        ``lane_release`` low, so a slot is pushed when the last beat
+                        written to it reaches the partition input registers
 ======================  ==================================================================  ==================
 
 The victim exclusion still ends in the third cycle after the final odd beat is in the drive register, so the
 reads of an eviction reach a partition after that beat's writes, as in the frozen RTL. Without ``pass_end_ptr``
-the next warp's pointer would reach ``done_ptr`` one cycle early, because its A3 can end in the ``lane_done``
-cycle of the warp before. The refill pipeline is unchanged, so grant to first beat stays at 6 cycles.
+the next warp's pointer would reach ``done_ptr`` too early, because its A3 can end before the last pass of the
+warp ahead has started. The next warp reaches A3 only after the last pick of this one, so every pick of a warp
+may load ``pass_end_ptr``, and the long ``lane_done`` stays off its enable. The same holds for
+``steer_present``. The refill pipeline is unchanged, so grant to first beat stays at 6 cycles.
 
 The read pipeline model is unchanged, since the partition sees the same beats and steering. The slot protocol
 model takes allocation and placement in one rule. It is split into an allocation rule, which updates the bucket
@@ -486,14 +512,15 @@ every register bank that has an enable. The scan chains are arranged as follows.
 Chains        Number    Clock          Scan ports                                          Flops
 ============  ========  =============  ==================================================  ==========================
 partition p   16 each   ``clk``        ``scan_in[16p+15:16p]``, ``scan_out[16p+15:16p]``   about 241 per chain
-spine         70        ``clk``        ``scan_in[133:64]``, ``scan_out[133:64]``           20,824, about 298 a chain
+spine         70        ``clk``        ``scan_in[133:64]``, ``scan_out[133:64]``           20,934, about 299 a chain
 ring          1         ``ring_clk``   ``scan_in[134]``, ``scan_out[134]``                 99
 total         135
 ============  ========  =============  ==================================================  ==========================
 
 A chain holds at most 300 flops, never mixes clocks and never ends on the first stage of a synchronizer. The 70
-spine chains hold up to 21,000 flops. The spine has 20,824 flops on ``clk`` at 16 buckets with the allocation
-pipeline of section 2.1, which leaves 176 flops of room. The 64 chains of the frozen RTL (19,200 flops) could not
+spine chains hold up to 21,000 flops. The spine has 20,934 flops on ``clk`` at 16 buckets with the allocation
+pipeline of section 2.1, which leaves 66 flops of room. The lane banks of A1 and A3 still carry the two upper bits
+of the 6-bit bucket number, which are always 0 at 16 buckets (128 flops). The 64 chains of the frozen RTL (19,200 flops) could not
 hold them, and 68 chains, planned from the estimate of section 2.1, would hold 20,400. The count is set in the
 package (``SPINE_SCAN_CHAINS``), and the port widths follow it.
 

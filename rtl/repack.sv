@@ -84,7 +84,6 @@ module repack
   logic                           first_load;
   logic                           port_idle;
   logic                           pass_start;
-  logic                           lane_done;
   logic                           lane_release;
   logic                           warp_done;
   logic                           reload_done;
@@ -208,7 +207,6 @@ module repack
     .first_load          (first_load),
     .port_idle           (port_idle),
     .pass_start          (pass_start),
-    .lane_done           (lane_done),
     .lane_release        (lane_release),
     .warp_done           (warp_done),
     .reload_done         (reload_done),
@@ -236,7 +234,6 @@ module repack
     .first_load          (first_load),
     .port_idle           (port_idle),
     .pass_start          (pass_start),
-    .lane_done           (lane_done),
     .lane_release        (lane_release),
     .warp_done           (warp_done),
     .reload_done         (reload_done),

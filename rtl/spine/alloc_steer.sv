@@ -10,34 +10,38 @@ module alloc_steer
 
   input  logic                           live_load,
   input  logic [NUM_LANES-1:0]           live_mask,
+  input  logic [PAIR_BITS-1:0]           live_pairs,
   input  logic [NUM_LANES-1:0]           lane_load,
   input  logic [NUM_LANES*POS_BITS-1:0]  load_pos,
   input  logic [NUM_LANES*SLOT_BITS-1:0] load_slot,
 
   input  logic                           steer_go,
   input  logic                           pass_start,
+  output logic                           lane_done,
   output logic                           steer_valid,
   output logic [NUM_LANES*SEL_BITS-1:0]  steer_sel,
   output logic [NUM_LANES*SLOT_BITS-1:0] steer_slot,
   output logic [NUM_LANES-1:0]           steer_valid_mask,
-  output logic                           steer_more
+  output logic                           steer_more,
+  output logic                           steer_last
 );
 
   logic [POS_BITS-1:0]  lane_pos  [NUM_LANES];
   logic [SLOT_BITS-1:0] lane_slot [NUM_LANES];
   logic [NUM_LANES-1:0] lane_live;
+  logic [PAIR_BITS-1:0] lane_pairs;
+  logic [PAIR_BITS-1:0] pair_count;
   logic [NUM_LANES-1:0] remaining;
-  logic [NUM_LANES-1:0] candidate;
-  logic [NUM_LANES-1:0] blocked;
-  logic [NUM_LANES-1:0] taken;
-  logic                 steer_first;
+  logic                 trim;
 
   // Lane vector
   always_ff @(posedge clk) begin
     if (rst) begin
-      lane_live <= '0;
+      lane_live  <= '0;
+      lane_pairs <= '0;
     end else if (live_load) begin
-      lane_live <= live_mask;
+      lane_live  <= live_mask;
+      lane_pairs <= live_pairs;
     end
   end
 
@@ -60,12 +64,66 @@ module alloc_steer
     end
   end
 
-  // Each pass takes the lowest remaining lane of every position
-  assign candidate = steer_first ? lane_live : remaining;
+  // ==========================================================================
+  // Pass pick
+  // ==========================================================================
+  // Each position picks its lowest remaining lane through a binary tree, lower
+  // lanes on the left. The tree also flags a second lane on the position,
+  // which is the steer_more of the pass.
+  localparam int NODES = 2 * NUM_LANES;
 
-  // A lane waits while a lower candidate lane shares its position. The pairwise
-  // compares come from the lane registers only, and each lane ORs its own terms,
-  // so synthesis has no shared prefix to fold into a ripple chain.
+  logic [NUM_LANES*SEL_BITS-1:0]  pick_sel;
+  logic [NUM_LANES*SLOT_BITS-1:0] pick_slot;
+  logic [NUM_LANES-1:0]           pick_valid;
+  logic [NUM_LANES-1:0]           pick_multi;
+
+  for (genvar k = 0; k < NUM_LANES; k++) begin : g_position
+    logic                 node_valid [1:NODES-1];
+    logic                 node_multi [1:NODES-1];
+    logic [SEL_BITS-1:0]  node_sel   [1:NODES-1];
+    logic [SLOT_BITS-1:0] node_slot  [1:NODES-1];
+
+    for (genvar lane = 0; lane < NUM_LANES; lane++) begin : g_leaf
+      assign node_valid[NUM_LANES+lane] = remaining[lane] & at_position[k][lane];
+      assign node_multi[NUM_LANES+lane] = 1'b0;
+      assign node_sel[NUM_LANES+lane]   = SEL_BITS'(lane);
+      assign node_slot[NUM_LANES+lane]  = lane_slot[lane];
+    end
+
+    for (genvar node = 1; node < NUM_LANES; node++) begin : g_node
+      logic low;
+      logic high;
+
+      assign low  = node_valid[2*node];
+      assign high = node_valid[2*node+1];
+
+      assign node_valid[node] = low | high;
+      assign node_multi[node] = node_multi[2*node] | node_multi[2*node+1] | (low & high);
+      assign node_sel[node]   = low ? node_sel[2*node] : node_sel[2*node+1];
+      assign node_slot[node]  = low ? node_slot[2*node] : node_slot[2*node+1];
+    end
+
+    assign pick_sel[k*SEL_BITS +: SEL_BITS]    = node_sel[1];
+    assign pick_slot[k*SLOT_BITS +: SLOT_BITS] = node_slot[1];
+    assign pick_valid[k]                       = node_valid[1];
+    assign pick_multi[k]                       = node_multi[1];
+  end
+
+  logic more_now;
+  logic last_now;
+
+  assign more_now  = |pick_multi;
+  assign last_now  = ~more_now & (pair_count == lane_pairs);
+  assign lane_done = steer_go & last_now;
+
+  // ==========================================================================
+  // Remaining lanes
+  // ==========================================================================
+  // The lanes of a pass are removed in the cycle after it is picked, which
+  // is never a pick cycle because a pass start lies between two picks. A
+  // lane is removed when no lower remaining lane shares its position.
+  logic [NUM_LANES-1:0] blocked;
+
   for (genvar lane = 0; lane < NUM_LANES; lane++) begin : g_blocked
     logic [NUM_LANES-1:0] shared;
 
@@ -77,34 +135,7 @@ module alloc_steer
       end
     end
 
-    assign blocked[lane] = |(candidate & shared);
-  end
-
-  assign taken = candidate & ~blocked;
-
-  logic [NUM_LANES*SEL_BITS-1:0]  pick_sel;
-  logic [NUM_LANES*SLOT_BITS-1:0] pick_slot;
-  logic [NUM_LANES-1:0]           pick_valid;
-
-  for (genvar k = 0; k < NUM_LANES; k++) begin : g_position
-    logic [NUM_LANES-1:0] first_hit;
-    logic [SEL_BITS-1:0]  sel;
-    logic [SLOT_BITS-1:0] slot;
-
-    assign first_hit = taken & at_position[k];
-
-    always_comb begin
-      sel  = '0;
-      slot = '0;
-      for (int lane = 0; lane < NUM_LANES; lane++) begin
-        sel  = sel | ({SEL_BITS{first_hit[lane]}} & SEL_BITS'(lane));
-        slot = slot | ({SLOT_BITS{first_hit[lane]}} & lane_slot[lane]);
-      end
-    end
-
-    assign pick_sel[k*SEL_BITS +: SEL_BITS]    = sel;
-    assign pick_slot[k*SLOT_BITS +: SLOT_BITS] = slot;
-    assign pick_valid[k]                       = |(candidate & at_position[k]);
+    assign blocked[lane] = |(remaining & shared);
   end
 
   // ==========================================================================
@@ -113,17 +144,34 @@ module alloc_steer
   always_ff @(posedge clk) begin
     if (rst) begin
       steer_valid <= 1'b0;
-      steer_first <= 1'b1;
       steer_more  <= 1'b0;
+      steer_last  <= 1'b0;
+      pair_count  <= '0;
       remaining   <= '0;
-    end else if (steer_go) begin
-      steer_valid <= 1'b1;
-      steer_first <= 1'b0;
-      steer_more  <= |(candidate & blocked);
-      remaining   <= candidate & blocked;
-    end else if (pass_start) begin
-      steer_valid <= 1'b0;
-      steer_first <= ~steer_more;
+      trim        <= 1'b0;
+    end else begin
+      trim <= steer_go;
+
+      if (steer_go) begin
+        steer_valid <= 1'b1;
+        steer_more  <= more_now;
+        steer_last  <= last_now;
+      end else if (pass_start) begin
+        steer_valid <= 1'b0;
+      end
+
+      if (live_load) begin
+        pair_count <= '0;
+      end else if (steer_go && !more_now) begin
+        pair_count <= pair_count + 1'b1;
+      end
+
+      // Each register pair starts again from every live lane
+      if (live_load) begin
+        remaining <= live_mask;
+      end else if (trim) begin
+        remaining <= steer_more ? (remaining & blocked) : lane_live;
+      end
     end
   end
 
@@ -139,6 +187,12 @@ module alloc_steer
   always_comb begin
     if (!rst && pass_start) begin
       assert (steer_valid && !steer_go);
+    end
+  end
+
+  always_comb begin
+    if (!rst && trim) begin
+      assert (!steer_go);
     end
   end
 

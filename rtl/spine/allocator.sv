@@ -14,7 +14,6 @@ module allocator
   input  logic                             first_load,
   input  logic                             port_idle,
   input  logic                             pass_start,
-  input  logic                             lane_done,
   input  logic                             lane_release,
   input  logic                             warp_done,
   input  logic                             reload_done,
@@ -210,8 +209,9 @@ module allocator
   logic                   a3_last;
   logic                   a3_go;
 
-  // A2 runs when A3 is free or places in the same cycle
-  assign a3_go = a3_valid & (~lane_valid | lane_done);
+  // A3 places once the last pass of the warp ahead is in the steer register,
+  // and A2 runs when A3 is free or places in the same cycle
+  assign a3_go = a3_valid & ~lane_valid;
   assign a2_go = a1_valid & (~a3_valid | a3_go);
 
   // The sum is stale once the bucket is resolved, so every flag below is masked
@@ -317,7 +317,6 @@ module allocator
   // Each A2 cycle registers what A3 needs to place the lanes that it resolved:
   // the bucket state before the update, the slot that the event opens and the
   // ready list write.
-  logic [POS_BITS-1:0]              a3_base  [NUM_BUCKETS];
   logic [SLOT_BITS-1:0]             a3_slot  [NUM_BUCKETS];
   logic [NUM_BUCKETS-1:0]           a3_low;
   logic [NUM_BUCKETS-1:0]           a3_high;
@@ -329,9 +328,11 @@ module allocator
   logic [SLOT_BITS-1:0]             a3_list_slot;
   logic [BUCKET_BITS-1:0]           a3_list_bucket;
   logic [REGS_BITS-1:0]             a3_list_regs;
+  logic [PAIR_BITS-1:0]             a3_pairs;
   logic                             a2_starved;
   logic [NUM_LANES*BUCKET_BITS-1:0] a3_bucket;
   logic [NUM_LANES*POS_BITS-1:0]    a3_rank;
+  logic [NUM_LANES*POS_BITS-1:0]    a3_lane_base;
   logic [NUM_LANES-1:0]             a3_mask;
   logic [NUM_BUCKETS-1:0]           a3_present;
   logic [NUM_LANES-1:0]             placed;
@@ -365,7 +366,6 @@ module allocator
   always_ff @(posedge clk) begin
     if (a2_go) begin
       for (int b = 0; b < NUM_BUCKETS; b++) begin
-        a3_base[b] <= fill[b][POS_BITS-1:0];
         a3_slot[b] <= open_slot[b];
       end
       a3_low       <= open_low;
@@ -377,12 +377,32 @@ module allocator
     end
   end
 
-  spill_bank #(.WIDTH(NUM_LANES*(BUCKET_BITS+POS_BITS+1))) u_a3_lane_bank (
+  // Fill of each lane's bucket, selected by the A1 bucket that is stable
+  // through A2, so that A3 starts at its add
+  logic [NUM_LANES*POS_BITS-1:0] lane_base;
+
+  for (genvar lane = 0; lane < NUM_LANES; lane++) begin : g_lane_base
+    logic [BUCKET_BITS-1:0] bucket;
+    logic [POS_BITS-1:0]    base;
+
+    assign bucket = a1_bucket[lane*BUCKET_BITS +: BUCKET_BITS];
+
+    always_comb begin
+      base = '0;
+      for (int b = 0; b < NUM_BUCKETS; b++) begin
+        base = base | ({POS_BITS{bucket == BUCKET_BITS'(b)}} & fill[b][POS_BITS-1:0]);
+      end
+    end
+
+    assign lane_base[lane*POS_BITS +: POS_BITS] = base;
+  end
+
+  spill_bank #(.WIDTH(NUM_LANES*(POS_BITS+BUCKET_BITS+POS_BITS+1))) u_a3_lane_bank (
     .clk     (clk),
     .scan_en (scan_en),
     .load    (a2_go),
-    .d       ({a1_bucket, a1_rank, a1_mask}),
-    .q       ({a3_bucket, a3_rank, a3_mask})
+    .d       ({lane_base, a1_bucket, a1_rank, a1_mask}),
+    .q       ({a3_lane_base, a3_bucket, a3_rank, a3_mask})
   );
 
   // Ready list write of a completed slot
@@ -399,6 +419,7 @@ module allocator
       a3_list_slot   <= act_complete ? act_slot : free_head;
       a3_list_bucket <= act_index;
       a3_list_regs   <= act_complete ? regs_max(act_regs, a1_regs) : a1_regs;
+      a3_pairs       <= a1_regs[REGS_BITS-1:1];
     end
   end
 
@@ -430,21 +451,34 @@ module allocator
   logic [NUM_LANES*POS_BITS-1:0]  place_pos;
   logic [NUM_LANES*SLOT_BITS-1:0] place_slot;
 
+  // Placement and slot of a lane for either carry of base + rank, formed per
+  // bucket beside the bucket decode so that only a 2:1 select follows the add
+  logic [NUM_BUCKETS-1:0] offer_low;
+  logic [NUM_BUCKETS-1:0] offer_high;
+  logic [SLOT_BITS-1:0]   offer_slot_low  [NUM_BUCKETS];
+  logic [SLOT_BITS-1:0]   offer_slot_high [NUM_BUCKETS];
+
+  for (genvar b = 0; b < NUM_BUCKETS; b++) begin : g_offer_select
+    assign offer_low[b]       = a3_low[b] | (a3_opener[b] & a3_wrap_low);
+    assign offer_high[b]      = a3_high[b] | (a3_opener[b] & a3_wrap_high);
+    assign offer_slot_low[b]  = a3_low[b] ? a3_slot[b] : a3_new_slot;
+    assign offer_slot_high[b] = a3_high[b] ? a3_slot[b] : a3_new_slot;
+  end
+
   for (genvar lane = 0; lane < NUM_LANES; lane++) begin : g_place
     logic [BUCKET_BITS-1:0] bucket;
     logic [POS_BITS-1:0]    rank;
     logic [NUM_BUCKETS-1:0] match;
     logic [POS_BITS-1:0]    base;
-    logic [SLOT_BITS-1:0]   slot;
-    logic [POS_BITS:0]      start;
+    logic [SLOT_BITS-1:0]   slot_low;
+    logic [SLOT_BITS-1:0]   slot_high;
     logic                   low;
     logic                   high;
-    logic                   opener;
-    logic                   in_open;
-    logic                   wrapped;
+    logic [POS_BITS:0]      start;
 
     assign bucket = a3_bucket[lane*BUCKET_BITS +: BUCKET_BITS];
     assign rank   = a3_rank[lane*POS_BITS +: POS_BITS];
+    assign base   = a3_lane_base[lane*POS_BITS +: POS_BITS];
 
     for (genvar b = 0; b < NUM_BUCKETS; b++) begin : g_match
       assign match[b] = (bucket == BUCKET_BITS'(b));
@@ -452,28 +486,23 @@ module allocator
 
     // Bucket fields of the lane
     always_comb begin
-      base   = '0;
-      slot   = '0;
-      low    = 1'b0;
-      high   = 1'b0;
-      opener = 1'b0;
+      slot_low  = '0;
+      slot_high = '0;
+      low       = 1'b0;
+      high      = 1'b0;
       for (int b = 0; b < NUM_BUCKETS; b++) begin
-        base   = base | ({POS_BITS{match[b]}} & a3_base[b]);
-        slot   = slot | ({SLOT_BITS{match[b]}} & a3_slot[b]);
-        low    = low | (match[b] & a3_low[b]);
-        high   = high | (match[b] & a3_high[b]);
-        opener = opener | (match[b] & a3_opener[b]);
+        slot_low  = slot_low | ({SLOT_BITS{match[b]}} & offer_slot_low[b]);
+        slot_high = slot_high | ({SLOT_BITS{match[b]}} & offer_slot_high[b]);
+        low       = low | (match[b] & offer_low[b]);
+        high      = high | (match[b] & offer_high[b]);
       end
     end
 
-    assign start   = (POS_BITS + 1)'(base) + (POS_BITS + 1)'(rank);
-    assign in_open = start[POS_BITS] ? high : low;
-    assign wrapped = start[POS_BITS] ? a3_wrap_high : a3_wrap_low;
+    assign start = (POS_BITS + 1)'(base) + (POS_BITS + 1)'(rank);
 
-    assign place[lane] = a3_go & a3_mask[lane] & ~placed[lane]
-                       & (in_open | (wrapped & opener));
+    assign place[lane] = a3_go & a3_mask[lane] & ~placed[lane] & (start[POS_BITS] ? high : low);
     assign place_pos[lane*POS_BITS +: POS_BITS]    = start[POS_BITS-1:0];
-    assign place_slot[lane*SLOT_BITS +: SLOT_BITS] = in_open ? slot : a3_new_slot;
+    assign place_slot[lane*SLOT_BITS +: SLOT_BITS] = start[POS_BITS] ? slot_high : slot_low;
   end
 
   always_ff @(posedge clk) begin
@@ -490,6 +519,8 @@ module allocator
   // Lane vector and A4 steering
   // ==========================================================================
   logic steer_go;
+  logic steer_last;
+  logic lane_done;
 
   assign steer_go = lane_valid & ~steer_valid;
 
@@ -499,22 +530,26 @@ module allocator
     .scan_en          (scan_en),
     .live_load        (a3_go),
     .live_mask        (a3_mask),
+    .live_pairs       (a3_pairs),
     .lane_load        (place),
     .load_pos         (place_pos),
     .load_slot        (place_slot),
     .steer_go         (steer_go),
     .pass_start       (pass_start),
+    .lane_done        (lane_done),
     .steer_valid      (steer_valid),
     .steer_sel        (steer_sel),
     .steer_slot       (steer_slot),
     .steer_valid_mask (steer_valid_mask),
-    .steer_more       (steer_more)
+    .steer_more       (steer_more),
+    .steer_last       (steer_last)
   );
 
   // ==========================================================================
   // Eviction
   // ==========================================================================
   logic [NUM_BUCKETS-1:0] lane_present;
+  logic [NUM_BUCKETS-1:0] steer_present;
   logic [NUM_BUCKETS-1:0] recent_present [4];
   logic [NUM_BUCKETS-1:0] eligible;
   logic [NUM_BUCKETS-1:0] victim;
@@ -530,6 +565,7 @@ module allocator
 
   assign eligible = open_valid & ~claimed & ~evicting & ~closing & ~a1_present & ~a3_present
                   & ~(lane_valid ? lane_present : '0)
+                  & ~(steer_valid && steer_last ? steer_present : '0)
                   & ~recent_present[0] & ~recent_present[1] & ~recent_present[2] & ~recent_present[3];
 
   alloc_victim u_victim (
@@ -701,7 +737,7 @@ module allocator
   logic                   head_reloading;
 
   assign seal_now       = warp_done ? done_ptr : seal_ptr;
-  assign quiet          = ~a1_valid & ~a3_valid & ~lane_valid & ~lane_release & ~warp_done;
+  assign quiet          = ~a1_valid & ~a3_valid & ~lane_valid & ~steer_valid & ~lane_release & ~warp_done;
   assign head_reloading = reloading[head_slot] & ~(reload_done & (reload_active_slot == head_slot));
   assign list_read      = (list_read_ptr != list_write_ptr) & (list_read_ptr != seal_now) & ~head_reloading;
 
@@ -725,11 +761,13 @@ module allocator
         queue_regs   <= head_regs_list;
         queue_count  <= head_count_list;
       end
-      // The next warp can load lane_end_ptr in the lane_done cycle of this one
       if (a3_go && a3_last) begin
         lane_end_ptr <= list_write_ptr_next;
       end
-      if (lane_done) begin
+      // Every pick of a warp takes its own pointer, because the next warp
+      // reaches A3 only after the last pick of this one. This keeps the long
+      // lane_done off the pointer enables.
+      if (steer_go) begin
         pass_end_ptr <= lane_end_ptr;
       end
       if (lane_release) begin
@@ -750,6 +788,7 @@ module allocator
       a1_left           <= '0;
       lane_valid        <= 1'b0;
       lane_present      <= '0;
+      steer_present     <= '0;
       recent_present[0] <= '0;
       recent_present[1] <= '0;
       recent_present[2] <= '0;
@@ -780,7 +819,12 @@ module allocator
         lane_valid <= 1'b0;
       end
 
-      recent_present[0] <= lane_done ? lane_present : '0;
+      // The buckets of a warp stay excluded until its last pass has started
+      if (steer_go) begin
+        steer_present <= lane_present;
+      end
+
+      recent_present[0] <= (pass_start && steer_last) ? steer_present : '0;
       recent_present[1] <= recent_present[0];
       recent_present[2] <= recent_present[1];
       recent_present[3] <= recent_present[2];

@@ -34,7 +34,6 @@ module spill_ingress
   output logic                           first_load,
   output logic                           port_idle,
   output logic                           pass_start,
-  output logic                           lane_done,
   output logic                           lane_release,
   output logic                           warp_done,
   output logic                           reload_done,
@@ -268,7 +267,6 @@ module spill_ingress
   assign pass_first   = spill_idle & st_valid & ~st_reg[0] & dl3_valid & steer_valid & ~rl_mode;
   assign even_next    = pass_recirc;
   assign pass_start   = pass_first | even_next;
-  assign lane_done    = pass_start & ~steer_more & (pass_first ? st_last_pair : pair_last);
   assign pair_end     = pass_odd & ~pass_hold;
   assign lane_release = pair_end & pair_last;
   assign st_take      = pass_first | (dl3_valid & (pair_end | (spill_idle & ~st_valid)));
@@ -457,13 +455,28 @@ module spill_ingress
   logic [NUM_LANES-1:0]           rl_valid_mask;
   logic [NUM_LANES*SEL_BITS-1:0]  rl_sel;
   logic [NUM_LANES*SLOT_BITS-1:0] rl_slot;
+  logic [SLOT_BITS-1:0]           rl_slot_copy;
   logic                           spill_drive;
 
   for (genvar k = 0; k < NUM_LANES; k++) begin : g_reload_steer
     assign rl_sel[k*SEL_BITS +: SEL_BITS]    = SEL_BITS'(k);
-    assign rl_slot[k*SLOT_BITS +: SLOT_BITS] = reload_active_slot;
+    assign rl_slot[k*SLOT_BITS +: SLOT_BITS] = rl_slot_copy;
     assign rl_valid_mask[k] = (FILL_BITS'(k) < reload_active_count)
                             & (rl_last_even | (k / PART_POSITIONS == int'(rl_part)));
+  end
+
+  // The reload slot is copied next to the drive register, so that the
+  // allocator's register does not fan out to all 192 slot bits across the
+  // spine. The copy lags by one cycle, which is safe because the slot is set
+  // before the reload starts and its first pass follows four L1 beats.
+  always_ff @(posedge clk) begin
+    rl_slot_copy <= reload_active_slot;
+  end
+
+  always_comb begin
+    if (!rst && (rl_even_start || rl_last_even)) begin
+      assert (rl_slot_copy == reload_active_slot);
+    end
   end
 
   assign spill_drive = pass_start | pass_odd;
