@@ -310,3 +310,23 @@ fails. Without the ``steer_valid`` term of ``quiet`` the evict run fails (a refi
 beat, expected 14). A reload slot copy that is off by one fires the copy assertion in the evict, pages and drain
 runs. Without the ``steer_present`` term of the victim exclusion every run still passes, so that term rests on
 the worked case alone.
+
+3 Partition write queue
+=======================
+
+The partition's own testbench and a proof on the write queue of one position gave the finding below.
+
+=====  ======================================  ========  ====================================  ====================  ======
+Label  Failing case                            Severity  Fix, or reason for none               Covered by            Status
+=====  ======================================  ========  ====================================  ====================  ======
+W1     Section 2.3 of the plan has the         low       None in the frozen RTL, which keeps   ``make formal``       open
+       two-entry write queue absorb the                  the entry. It is unreachable logic,   (tests/formal/) and
+       phase between the pass and read                   so the six mutants drawn in it        the partition
+       streams. With passes and read                     survive every legal test. The late    bench's queue run
+       commands each two cycles apart at                 change compares the head alone.
+       least, a write waits at most one
+       cycle behind a read, so the second
+       entry is never filled. A k-induction
+       proof holds under these rules and
+       fails at once without the read rule.
+=====  ======================================  ========  ====================================  ====================  ======
