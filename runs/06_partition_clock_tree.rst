@@ -26,7 +26,7 @@ c      ICGx1 R     stock                   -135             \-           \-     
 a      ICGx1 R     30 within 100 um        -134             \-           \-         \-        \-
 b      ICGx1 R     40 within 150 um (1)    -120             \-           \-         \-        \-
 e      ICGx3 L     40 within 150 um (1)    -112             \-           \-         \-        \-
-d      ICGx5 L     40 within 150 um (1)    -84              \- (2)      \- (2)    \- (2)   280 to 385
+d      ICGx5 L     40 within 150 um (1)    -84              \- (2)       \- (2)     \- (2)    280 to 385
 k      ICGx5 L     40 within 80 um (1)     -84              291          114        74        280 to 385
 j      ICGx5 L     30 within 60 um (1)     -82              298          114        131       271 to 395
 i      ICGx5 L     20 within 50 um (1)     -93              301          99         74        280 to 397

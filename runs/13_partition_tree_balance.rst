@@ -43,7 +43,7 @@ Figure                      Run 09        Run 13        Run 15        Run 16    
 ==========================  ============  ============  ============  ============  ==========
 insertion delay (SS)        354.4 ps      316.6 ps      302.6 ps      306.9 ps      350 ps
 skew, SRAM pins included    145.0 ps      67.9 ps       69.6 ps       73.7 ps       100 ps
-clock pin slew (typical)    51 ps         not measured  42.4 ps       43.4 ps      60 ps
+clock pin slew (typical)    51 ps         not measured  42.4 ps       43.4 ps       60 ps
 hold buffers (tree step)    about 4,600   8,143         6,990         6,990         none
 setup WNS (final report)    -9.8 ps       -65.9 ps      +4.6 ps       +8.7 ps       0
 setup WNS (sign-off)        -9.8 ps       not run       -1.7 ps       -1.1 ps       0
