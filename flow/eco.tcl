@@ -179,7 +179,13 @@ foreach inst $changed_insts {
   lappend padded [sta::find_instance [$inst getName]]
 }
 set_placement_padding -instances $padded -left 1 -right 1
-detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
+# Where the free sites are too few for the padding (the late change's 4,400
+# cells in the partition), the cells are legalized without it.
+if {[catch {detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]}]} {
+  puts "eco: legalization with padding failed; retried without it"
+  set_placement_padding -instances $padded -left 0 -right 0
+  detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
+}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }

@@ -31,7 +31,7 @@ endif
 # Each partition's layout and the views that the top was built on
 HANDOFF_RESULTS_lane_partition     ?= $(HANDOFF_PLACE)/eco
 HANDOFF_VIEWS_lane_partition       ?= build/repack/views/6_final
-HANDOFF_RESULTS_lane_partition_eco ?= $(HANDOFF_PLACE)/late
+HANDOFF_RESULTS_lane_partition_eco ?= $(HANDOFF_PLACE)/late_fix
 HANDOFF_VIEWS_lane_partition_eco   ?= build/repack/views/late
 
 .PHONY: handoff handoff-check port-budgets

@@ -13,6 +13,7 @@ LATE_WORK    ?= $(BUILD)
 LATE_FROZEN  ?= $(BUILD)/results/asap7/$(PARTITION)/eco
 LATE_CORES   ?= 4
 LATE_RESULTS := $(LATE_WORK)/results/asap7/$(PARTITION)/late
+LATE_FINAL   := $(LATE_WORK)/results/asap7/$(PARTITION)/late_fix
 LATE_STAMPS  := $(LATE_WORK)/stamps
 LATE_VIEWS   ?= build/repack/views/late
 
@@ -46,9 +47,14 @@ LATE_ECO_HASH   := $(call hash,echo $(LATE_SYNTH_HASH); \
                      $(CONFIG_PLACE); $(CONFIG_CTS))
 LATE_HASH       := $(call hash,echo $(LATE_ECO_HASH); cat flow/eco_route.tcl; $(CONFIG_ROUTE))
 
-LATE_SYNTH_STAMP := $(LATE_STAMPS)/late_synth.$(LATE_SYNTH_HASH)
-LATE_ECO_STAMP   := $(LATE_STAMPS)/late_eco.$(LATE_ECO_HASH)
-LATE_STAMP       := $(LATE_STAMPS)/late.$(LATE_HASH)
+LATE_FIX_PLACE_HASH := $(call hash,echo $(LATE_HASH); cat flow/eco.tcl)
+LATE_FIX_HASH       := $(call hash,echo $(LATE_FIX_PLACE_HASH); cat flow/eco_route.tcl)
+
+LATE_SYNTH_STAMP     := $(LATE_STAMPS)/late_synth.$(LATE_SYNTH_HASH)
+LATE_ECO_STAMP       := $(LATE_STAMPS)/late_eco.$(LATE_ECO_HASH)
+LATE_STAMP           := $(LATE_STAMPS)/late.$(LATE_HASH)
+LATE_FIX_PLACE_STAMP := $(LATE_STAMPS)/late_fix_place.$(LATE_FIX_PLACE_HASH)
+LATE_FIX_STAMP       := $(LATE_STAMPS)/late_fix.$(LATE_FIX_HASH)
 
 .PHONY: late-synth partition-late partition-late-views partition-late-flat-sta
 
@@ -79,7 +85,7 @@ $(LATE_SYNTH_STAMP): | $(ECO_RTL_STAMP)
 # locked. eco_route.tcl, the top's ECO routing step, then routes the changed
 # nets in detail, fills and connects the supplies, and ORFS writes the final
 # report and GDS of the variant.
-partition-late: $(LATE_STAMP)
+partition-late: $(LATE_FIX_STAMP)
 
 $(LATE_ECO_STAMP): $(LATE_SYNTH_STAMP) $(LATE_FROZEN_STAMP)
 	rm -f $(LATE_STAMPS)/late_eco.* $(LATE_STAMPS)/late.*
@@ -98,13 +104,36 @@ $(LATE_STAMP): $(LATE_ECO_STAMP)
 	test -s $(LATE_RESULTS)/6_final.gds
 	touch $@
 
+# The change's new nets had no parasitics when late_eco.tcl repaired them,
+# and run 18's routed change missed setup by 575 ps on them, so flow/eco.tcl
+# repairs the routed change once more with its extracted parasitics, as
+# partition-eco does, in the variant late_fix.
+LATE_FIX_INPUTS = ECO_START=$(abspath $(LATE_RESULTS))/6_final.odb ECO_SPEF=$(abspath $(LATE_RESULTS))/6_final.spef \
+                  ECO_SDC=$(abspath $(LATE_RESULTS))/6_final.sdc
+
+$(LATE_FIX_PLACE_STAMP): $(LATE_STAMP)
+	rm -f $(LATE_STAMPS)/late_fix_place.* $(LATE_STAMPS)/late_fix.*
+	rm -rf $(LATE_FINAL)
+	$(LATE_ORFS) FLOW_VARIANT=late_fix $(LATE_FIX_INPUTS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	test -s $(LATE_FINAL)/5_4_eco_placed.odb
+	touch $@
+
+$(LATE_FIX_STAMP): $(LATE_FIX_PLACE_STAMP)
+	rm -f $(LATE_STAMPS)/late_fix.*
+	$(LATE_ORFS) FLOW_VARIANT=late_fix $(LATE_FIX_INPUTS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route
+	test -s $(LATE_FINAL)/6_1_fill.odb
+	$(LATE_ORFS) FLOW_VARIANT=late_fix do-6_final.sdc do-6_report
+	$(LATE_ORFS) FLOW_VARIANT=late_fix do-gds
+	test -s $(LATE_FINAL)/6_final.gds
+	touch $@
+
 # ============================================================================
 # Views for the top
 # ============================================================================
 # The top's view step, pointed at the late database and a folder of its own
-partition-late-views: $(LATE_STAMP)
+partition-late-views: $(LATE_FIX_STAMP)
 	$(MAKE) --no-print-directory repack-views PARTITION_STAGE=6_final \
-	  PARTITION_RESULTS=$(abspath $(LATE_RESULTS)) REPACK_VIEWS=$(abspath $(LATE_VIEWS)) \
+	  PARTITION_RESULTS=$(abspath $(LATE_FINAL)) REPACK_VIEWS=$(abspath $(LATE_VIEWS)) \
 	  REPACK_CORES=$(LATE_CORES)
 
 # ============================================================================
@@ -114,12 +143,12 @@ partition-late-views: $(LATE_STAMP)
 # netlist and parasitics, reported apart from the frozen partition's run
 LATE_FLAT_OUT ?= build/flat_sta/late
 
-partition-late-flat-sta: $(LATE_STAMP)
+partition-late-flat-sta: $(LATE_FIX_STAMP)
 	mkdir -p $(LATE_FLAT_OUT)
 	FLAT_CORNER=$(CORNER) SIGNOFF_MODE=$(MODE) \
 	TOP_NETLIST=$(abspath $(TOP_FINAL)/6_final.v) \
-	PARTITION_NETLIST=$(abspath $(LATE_RESULTS)/6_final.v) \
+	PARTITION_NETLIST=$(abspath $(LATE_FINAL)/6_final.v) \
 	TOP_SPEF=$(abspath $(TOP_FINAL)/6_final.spef) \
-	PARTITION_SPEF=$(abspath $(LATE_RESULTS)/6_final.spef) \
+	PARTITION_SPEF=$(abspath $(LATE_FINAL)/6_final.spef) \
 	FLAT_REPORT=$(abspath $(LATE_FLAT_OUT)/$(CORNER)_$(MODE).rpt) \
 	  sta -no_init -exit flow/flat_sta.tcl

@@ -26,6 +26,7 @@ Run  Level           Stage reached          WNS (ps)  TNS (ps)    Hold (ps)  Ove
 15   lane_partition  GDS, sign-off          -1.7 (8)  \-          +2.3       0         0      4,593
 16   lane_partition  GDS, sign-off          -1.1 (8)  \-          \-         0         0      \-
 17   lane_partition  ECO, GDS, sign-off     +8.8      0           +5.3       \-        0      4,605
+18   lane_partition  late change ECO (9)    -575      -115,508    \-         \-        0      \-
 ===  ==============  =====================  ========  ==========  =========  ========  =====  ==========
 
 (1) before repair, with the tree settings that both levels took (run 06).
@@ -50,3 +51,6 @@ repair (runs/14, section 4).
 (7) standard cell area of the spine at detailed placement.
 
 (8) the sign-off run's setup on one input bit; the flow's final report gave +4.6 ps (run 15) and +8.7 ps (run 16).
+
+(9) the late change on run 17 (make partition-late), timing of the flow's final report; its second repair round
+with extracted parasitics (variant late_fix) is described in runs/18.

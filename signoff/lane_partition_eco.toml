@@ -10,12 +10,14 @@ design  = "designs/lane_partition_eco.json"
 # the patched RTL, from which the ECO copied the new logic.
 [vars]
 late   = "build/lane_partition/results/asap7/lane_partition/late"
+fixed  = "build/lane_partition/results/asap7/lane_partition/late_fix"
 frozen = "build/lane_partition/results/asap7/lane_partition/eco"
 
+# The layout is the change after its repair with extracted parasitics
 [files]
 synth = "$late/1_2_yosys.v"
-odb   = "$late/6_final.odb"
-gds   = "$late/6_final.gds"
+odb   = "$fixed/6_final.odb"
+gds   = "$fixed/6_final.gds"
 
 # The change adds logic and its repair buffers in free sites, resizes cells
 # and reroutes the nets it touches. The partition's ports, pin shapes,

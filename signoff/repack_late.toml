@@ -31,7 +31,7 @@ reason = "slew, capacitance and hold repair and the reroute of a short on the ro
 # the late database (make partition-late-views), and the partition's own
 # sign-off run is lane_partition_eco.toml's.
 [vars]
-late       = "build/lane_partition/results/asap7/lane_partition/late"
+late       = "build/lane_partition/results/asap7/lane_partition/late_fix"
 late_views = "build/repack/views/late"
 top_views  = "build/repack/views/6_final"
 
