@@ -181,10 +181,31 @@ foreach inst $changed_insts {
 set_placement_padding -instances $padded -left 1 -right 1
 # Where the free sites are too few for the padding (the late change's 4,400
 # cells in the partition), the cells are legalized without it.
+# Where that fails too, the unchanged logic cells nearby may make room: the
+# registers and every cell on a clock net stay locked.
 if {[catch {detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]}]} {
   puts "eco: legalization with padding failed; retried without it"
   set_placement_padding -instances $padded -left 0 -right 0
-  detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
+  if {[catch {detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]}]} {
+    set freed 0
+    foreach inst $locked {
+      if {[[$inst getMaster] isSequential]} {
+        continue
+      }
+      set on_clock 0
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+          set on_clock 1
+        }
+      }
+      if {!$on_clock} {
+        $inst setPlacementStatus PLACED
+        incr freed
+      }
+    }
+    puts "eco: legalization failed again; $freed unchanged logic cells may move"
+    detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
+  }
 }
 foreach inst $locked {
   $inst setPlacementStatus PLACED

@@ -27,6 +27,7 @@ Run  Level           Stage reached          WNS (ps)  TNS (ps)    Hold (ps)  Ove
 16   lane_partition  GDS, sign-off          -1.1 (8)  \-          \-         0         0      \-
 17   lane_partition  ECO, GDS, sign-off     +8.8      0           +5.3       \-        0      4,605
 18   lane_partition  late change ECO (9)    -575      -115,508    \-         \-        0      \-
+19   repack          detailed placement     -394      -91,187     -3.3       \-        \-     \-
 ===  ==============  =====================  ========  ==========  =========  ========  =====  ==========
 
 (1) before repair, with the tree settings that both levels took (run 06).

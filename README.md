@@ -34,8 +34,9 @@ last violations after extraction are repaired on the routed database (`make part
 score stays below the bar because six of the seven survivors sit in a write queue entry that the port rules
 never fill, which `make formal` proves. The top's allocator was split so that A2 holds only its fill loop
 (doc/plan.rst section 2.1, reviewed in doc/design_review.rst section 2), which brought that loop to -84 ps at
-placement, but the new lane placement and steering stages miss by up to 502 ps (run 14), and the top's clock
-trunk is too slow for its 245 ps and 595 ps budgets (run 14's tree step). No routed top of the current RTL exists;
+placement (run 14). Its new lane placement and steering stages first missed by up to 502 ps and were reworked;
+the top now places at -394.4 ps (run 19), and the top's clock trunk is too slow for its 245 ps and 595 ps budgets
+(run 14's tree step). No routed top of the current RTL exists;
 the routed layouts of runs 11 and 12 are of the earlier RTL. The late change is written as RTL and bench patches
 that pass their checks and as a scripted ECO on the routed partition, which has not yet run end to end. The
 table compares the specification's targets with what has been measured. Each figure names the run (runs/) or
@@ -43,13 +44,13 @@ commit that made it.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Spill throughput, 8-register warps | 8 cycles per warp | 8.00 | bench workload, RTL 0f4a50b |
-| Refill throughput, 8-register warps | 8 cycles per warp | 8.00 | bench workload, RTL 0f4a50b |
-| Refill latency, grant to first beat | 7 cycles | 6 | bench workload, RTL 0f4a50b |
-| Top testbench runs | all pass | 12 of 12 | bench, RTL 0f4a50b |
+| Spill throughput, 8-register warps | 8 cycles per warp | 8.00 | bench workload, RTL 7a053ac |
+| Refill throughput, 8-register warps | 8 cycles per warp | 8.00 | bench workload, RTL 7a053ac |
+| Refill latency, grant to first beat | 7 cycles | 6 | bench workload, RTL 7a053ac |
+| Top testbench runs | all pass | 12 of 12 | bench, RTL 7a053ac |
 | Partition testbench runs | all pass | 9 of 9 | `tb/lane_partition_tb.sv`, commit e0cb5d7 |
-| Line and branch coverage | 90% | top 98.5% and 97.2%; partition 90.9% and 95% | signoff coverage, RTL 0f4a50b and commit e0cb5d7 |
-| Mutants caught, all modules and control logic | 26 of 30 and 14 of 20 | top 27 of 30 and 17 of 20; partition 23 of 30 (miss) and 18 of 20, six survivors proved unreachable | signoff mutants, `make formal` |
+| Line and branch coverage | 90% | top 98.6% and 97.1%; partition 90.9% and 95% | signoff coverage, RTL 7a053ac and commit e0cb5d7 |
+| Mutants caught, all modules and control logic | 26 of 30 and 14 of 20 | top 27 of 30 and 17 of 20 (RTL 7a053ac); partition 23 of 30 (miss) and 18 of 20, six survivors proved unreachable | signoff mutants, `make formal` |
 | Partition sign-off | SIGNOFF PASS | OPEN: 28 checks pass; mutants open, six of seven survivors proved unreachable | run 17 (the ECO variant of run 16), sign-off at commit 04625c8 |
 | Partition setup and hold at sign-off (SS / FF) | WNS >= 0 | setup +8.8 ps, hold +5.3 ps (run 16 before the ECO: setup -1.1 ps on one input bit) | run 17, signoff slack and electrical |
 | Partition slew at sign-off | 320 ps | none over (run 16 before the ECO: one pin at 324.3 ps) | run 17, signoff slack and electrical |
@@ -62,21 +63,22 @@ commit that made it.
 | Partition utilization | 50% | 49.6% routed, fill left out | `make check-floorplan`, run 09 |
 | Partition outline | 21,817 um2 | 21,816 um2 (120.96 x 180.36 um) | signoff goals, run 15 |
 | Partition cells | about 24,000 | 27,736 synthesized | signoff size, run 15 |
-| Scan chains | at most 300 flops | partition 16 x 241; spine 70 chains for 20,824 flops (not yet stitched in a layout) | runs 16 and 14 |
-| Top clock at placement (SS, 5% OCV, 30 ps) | WNS >= about -45 ps | -502.3 ps, TNS -173.7 ns (miss; A2 loop -84.0 ps, A4 steering -502.3 ps, A3 -320.6 ps) | run 14 |
+| Scan chains | at most 300 flops | partition 16 x 241; spine 70 chains for 20,934 flops (not yet stitched in a layout) | run 16, RTL 7a053ac |
+| Top clock at placement (SS, 5% OCV, 30 ps) | WNS >= about -45 ps | -394.4 ps, TNS -91.2 ns (miss; scan ports in function mode, lane_valid -348.7 ps, A4 -267.9 ps); run 14 before the A3 and A4 rework: -502.3 ps | runs 19 and 14 |
 | Top insertion delay, `clk` to any register | 595 ps | 653 ps at SS after balance, placement estimate (miss); 699.4 ps extracted in run 11 | runs 14 and 11 |
 | Top clock pin to each partition | 245 ps | 378 to 420 ps at SS, placement estimate (miss) | run 14 |
 | Clock skew, top, all registers | 100 ps | 474 to 653 ps at SS after balance, placement estimate (miss); 245.8 ps extracted in run 11 | runs 14 and 11 |
 | Top sign-off | SIGNOFF PASS | no routed top of the current RTL; run 11 (earlier RTL) FAIL with 21 checks passing | run 11, sign-off at commit 731c622 |
 | Top static IR drop | 2.0% | 1.17% on VDD and VSS (earlier RTL) | run 11, signoff ir |
 | SLVT share | at most 28% | partition 0%, top 23.3% at placement | runs 16 and 14 |
-| Spine cells | 220,000 (twice the corrected estimate of 110,000) | 101,352 synthesized, 110,145 placed | synthesis of RTL 0f4a50b, run 14 |
+| Spine cells | 220,000 (twice the corrected estimate of 110,000) | 112,027 synthesized, 119,527 placed | synthesis of RTL 7a053ac, run 19 |
 | Top outline | 154,723 um2 | 154,722.8 um2 (384.08 x 402.84 um) | floorplan, runs 11 and 14 |
 | Late change, partition bench | new data for reads at d >= -1 | 10 of 10 runs pass on the patched RTL; 9 of 10 fail on the frozen RTL as they must | `make eco-bench`, commit 6bdd035 |
 | Late change, read pipeline model | exact refill | frozen model fails its exact-refill check, forward version passes (7.3 M states) | `make model`, commit 6bdd035 |
 
-Open items are listed in `signoff/pending`. The top's open work is the allocator's A3 and A4 stages, whose logic
-is about twice the plan's estimate (runs/14, section 2), and the clock trunk from the south-centre `clk` pin,
+Open items are listed in `signoff/pending`. The top's open work is the placement of the allocator, which gave
+-394.4 ps in run 19 and -82.8 ps for the same netlist in a scratch placement (runs/19), and the clock trunk from
+the south-centre `clk` pin,
 which reaches the north partitions 355 ps after the pin before any balance (runs/14, section 4). The landing
 checks (`bash .ci/run`) run their four groups side by side and took 11 min 14 s on this machine (11 of 11 steps
 passed on commit ec433b7).
