@@ -80,8 +80,8 @@ Open items are listed in `signoff/pending`. The top's open work is the placement
 -394.4 ps in run 19 and -82.8 ps for the same netlist in a scratch placement (runs/19), and the clock trunk from
 the south-centre `clk` pin,
 which reaches the north partitions 355 ps after the pin before any balance (runs/14, section 4). The landing
-checks (`bash .ci/run`) run their four groups side by side and took 11 min 14 s on this machine (11 of 11 steps
-passed on commit ec433b7).
+checks (`bash .ci/run`) run their four groups side by side and took 11 min 6 s on this machine (11 of 11 steps
+passed on commit 7242aec).
 
 ## Layout of the repository
 
