@@ -44,6 +44,23 @@ run 17) saw::
     eco hold     setup     9.6 ps  hold   10.1 ps  slew     9  cap    1
 
 and then stopped in legalization (DPL-0036 on cells of the change, with one site of padding). eco.tcl now
-retries without the padding, and the repair round is the variant ``late_fix`` of make partition-late, which the
-configuration signoff/lane_partition_eco.toml signs off. Its route and sign-off had not finished when this record
-was written; nine slew pins and one capacitance pin were still over the limit after its repair.
+retries without the padding and, where that fails too, lets unchanged logic cells that are neither registers nor
+on a clock net move; the second round then placed (383 instances new, resized or moved, 1,159 nets to route) and
+routed with 0 violations. It is the variant ``late_fix`` of make partition-late, which the configuration
+signoff/lane_partition_eco.toml signs off.
+
+The flow's final report of ``late_fix`` still misses setup by 196.4 ps (TNS -9.4 ns), on the same kind of path:
+``read_slot_q[0]`` through the address compare into the select of the 64-bit forward mux of position 7, whose
+nets carry slews of 284 to 335 ps. The repair judged them at +9.6 ps before the reroute. Nine slew pins and one
+capacitance pin were over the limit after that repair. The change is therefore not closed. About 840 of its
+cells serve the forward from the input register (d = -1), which the spine never uses, since its earliest refill
+read is at d = +1; a change that forwards from the write queue head alone is smaller and also passes the read
+pipeline model, but returns old data at d = -1.
+
+==========================================  ==============  ==============  ==============
+Figure (flow's final report, SS)            Run 17          Run 18          late_fix
+==========================================  ==============  ==============  ==============
+setup WNS                                   +15.9 ps        -575.4 ps       -196.4 ps
+setup TNS                                   0               -115.5 ns       -9.4 ns
+detailed routing violations                 0               0               0
+==========================================  ==============  ==============  ==============
