@@ -64,3 +64,15 @@ setup WNS                                   +15.9 ps        -575.4 ps       -196
 setup TNS                                   0               -115.5 ns       -9.4 ns
 detailed routing violations                 0               0               0
 ==========================================  ==============  ==============  ==============
+
+4 Sign-off
+==========
+
+``signoff run signoff/lane_partition_eco.toml -j 8 --record`` on the ``late_fix`` layout (commit ee0d673) ended
+SIGNOFF FAIL with 26 checks passing, among them frozen (ports, pins, outline and clock tree of run 17 kept), rtl
+and equiv (the layout's netlist equals the patched RTL), LVS, DRC, routing, gate simulation and the patched bench
+with its late_forward run (11 of 11). It failed slack (-196.4 ps on 141 endpoints), electrical (6 slew pins, worst
+341.7 ps) and mutants (23 of 30, the frozen partition's survivors). These are listed in signoff/pending. The top
+configuration with the changed master (signoff/repack_late.toml) and flat timing with the late partition were not
+run, since no routed top of the current RTL exists.
+

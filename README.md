@@ -38,7 +38,9 @@ placement (run 14). Its new lane placement and steering stages first missed by u
 the top now places at -394.4 ps (run 19), and the top's clock trunk is too slow for its 245 ps and 595 ps budgets
 (run 14's tree step). No routed top of the current RTL exists;
 the routed layouts of runs 11 and 12 are of the earlier RTL. The late change is written as RTL and bench patches
-that pass their checks and as a scripted ECO on the routed partition, which has not yet run end to end. The
+that pass their checks and as a scripted ECO on the routed partition (run 18), whose layout equals the patched RTL
+and keeps the frozen partition's ports, pins, outline and clock tree, but still misses setup by 196.4 ps on its
+new compare logic. The
 table compares the specification's targets with what has been measured. Each figure names the run (runs/) or
 commit that made it.
 
@@ -75,6 +77,7 @@ commit that made it.
 | Top outline | 154,723 um2 | 154,722.8 um2 (384.08 x 402.84 um) | floorplan, runs 11 and 14 |
 | Late change, partition bench | new data for reads at d >= -1 | 10 of 10 runs pass on the patched RTL; 9 of 10 fail on the frozen RTL as they must | `make eco-bench`, commit 6bdd035 |
 | Late change, read pipeline model | exact refill | frozen model fails its exact-refill check, forward version passes (7.3 M states) | `make model`, commit 6bdd035 |
+| Late change, partition sign-off | SIGNOFF PASS | FAIL: 26 checks pass (frozen, rtl, equiv, LVS, DRC, bench with late_forward among them); setup -196.4 ps on 141 endpoints, 6 slew pins and mutants open | run 18 (late_fix), sign-off at commit ee0d673 |
 
 Open items are listed in `signoff/pending`. The top's open work is the placement of the allocator, which gave
 -394.4 ps in run 19 and -82.8 ps for the same netlist in a scratch placement (runs/19), and the clock trunk from
