@@ -97,7 +97,7 @@ HANDOFF_REQUIRE = missing=0; $(call HANDOFF_MISSING,$(1),$(2)) test $$missing -e
 # ============================================================================
 # One OpenROAD session per mode writes the constraints as read on the final
 # database, so the hand-off SDC needs neither SIGNOFF_MODE nor the sign-off
-# helpers that the source SDC sources. The register nearest the mean clock
+# procedures that the source SDC sources. The register nearest the mean clock
 # arrival is picked without wire parasitics, which moves only the reference
 # pin, not a budget.
 
