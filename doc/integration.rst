@@ -265,39 +265,26 @@ The frames and registers are given in the Repacking Crossbar Interface Specifica
 11 Not signed off
 =================
 
-The block is not signed off. The last whole sign-off run of the top (run 11's layout, commit 731c622) ended
-SIGNOFF FAIL, and that of the partition (run 09's layout, commit a754265) SIGNOFF OPEN. The hand-off views are
-taken from those layouts, the top's after its ECO stage. The misses are listed below with their figures.
+The block is not signed off. The partition's sign-off layout (run 17, the ECO variant of run 16) ended SIGNOFF
+OPEN with mutants alone open. No top of the current RTL is routed: its placement (run 19) and its tree step
+(run 14) miss the figures below, and the last routed top (runs 11 and 12) is of the earlier RTL. The hand-off
+views of the top are therefore still those of run 12. The misses are listed below with their figures.
 
 ====================================  ==========  ==================================================  ==============
 Item                                  Limit       Figure                                              Source
 ====================================  ==========  ==================================================  ==============
-top setup, SS, function mode          0 ps        -302.8 ps on 1,662 of 39,661 endpoints, in the      run 12
-                                                  allocator and the spill ingress slot drive
-top setup, SS, shift mode             0 ps        -46.9 ps on 61 endpoints from ``rst_n``             run 12
-top hold, FF                          0 ps        -6.6 ps on 1 endpoint                               run 12
-top slew, SS                          320 ps      278 pins over, worst 750.6 ps on the ``test_mode``  run 12
-                                                  net
-top capacitance, SS                   none over   1 pin over                                          run 12
-top insertion delay, SS               595 ps      699.4 ps (533.7 ps at TT)                           run 11
-top clock skew, SS                    100 ps      245.8 ps (178.2 ps at TT)                           run 11
-top clock pin slew, TT                60 ps       218.9 ps on 5 refill skid registers                 run 11
-partition clock pins, SS              245 ps      298.2 to 355.3 ps                                   run 12
-top port register skew, SS            45.5 ps     132.3 ps, 1,033 of 2,978 port registers over        run 11
-top registers against the RTL         all equal   6,251 of 16,981 differ, because synthesis names     run 11
-                                                  the per-bucket arrays by word
-top mutants                           26 of 30    25 of 30                                            commit 731c622
-partition setup, SS                   0 ps        -9.8 ps on 3 endpoints                              run 09
-partition hold, FF                    0 ps        -3.3 ps on 3 scan inputs                            run 09
-partition insertion delay, SS         350 ps      354 ps                                              run 09
-partition clock skew, SS              100 ps      145 ps with the SRAM clock pins                     run 09
-partition port register skew, SS      45.5 ps     48.0 ps on 3 of 1,414 port registers                run 09
-partition mutants                     26 of 30    22 of 30                                            commit a754265
+top setup at placement, SS            about       -394.4 ps, scan ports in function mode,             run 19
+                                      -45 ps      ``lane_valid`` and the A4 steer register
+top insertion delay, SS               595 ps      653 ps after balance, placement estimate            run 14
+partition clock pins, SS              245 ps      378 to 420 ps, placement estimate                   run 14
+top clock skew, SS                    100 ps      474 to 653 ps after balance, placement estimate     run 14
+top setup, SS, routed                 0 ps        -302.8 ps on 1,662 endpoints (earlier RTL)          run 12
+top registers against the RTL         all equal   6,251 of 16,981 differ (earlier RTL; synthesis now  run 11
+                                                  keeps the names)
+partition mutants                     26 of 30    23 of 30, six survivors proved unreachable          run 17
+late change setup, SS                 0 ps        -196.4 ps on 141 endpoints                          run 18
+late change slew, SS                  320 ps      6 pins over, worst 341.7 ps                         run 18
 ====================================  ==========  ==================================================  ==============
 
-The top's layout of run 12 has been through the sign-off checks slack, electrical, frozen and parasitics only.
-Its routing, DRC, LVS, clock and the other sign-off checks, the flat timing across both levels and the shift
-simulation have not been run on it. Run 11's routing check found one M6 short at ``u_part1``, which run 12
-routed again with no violation in the flow's own report. The top's level check fails until a run of the
-partition passes. The partition budgets of section 7 count what the routed top leaves the partition, and are
+The partition's port budgets of section 7 count what the routed top of run 12 leaves the partition, and are
 therefore as far from final as the top's own timing.
