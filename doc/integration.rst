@@ -11,8 +11,10 @@ partition ``lane_partition``. The west pair (``u_part0`` and ``u_part1``) is mir
 ports and their behaviour are specified in the Repacking Crossbar Interface Specification, and the floorplan in the
 Repacking Crossbar Design Plan, section 6.
 
-The views for integration come from the best routed layouts: the partition of run 09 and the top after its ECO
-stage (run 12). The block is not signed off, and section 11 lists what is still missed.
+The views for integration come from the best routed layouts: the partition's sign-off layout (run 17, the ECO
+variant of run 16) and the top after its ECO stage (run 12, of the earlier RTL). The figures of sections 2, 6 and
+7 were measured on the hand-off run of runs 09 and 12. The block is not signed off, and section 11 lists what is
+still missed.
 
 2 Pins and layers
 =================
@@ -39,9 +41,10 @@ M9, and the abstract blocks M1 to M9 over the whole die, so no chip-level wire m
 =======
 
 ``make handoff`` (``flow/handoff.mk``) collects the views of both levels in ``build/handoff/``. The make
-variable ``HANDOFF_VARIANT`` selects the layouts. ``frozen`` (default) takes the partition of run 09 and the top
-of run 12. ``eco`` takes the partition after the late change, from
-``build/lane_partition/results/asap7/lane_partition/late`` with its views in ``build/repack/views/late``, and the
+variable ``HANDOFF_VARIANT`` selects the layouts. ``frozen`` (default) takes the partition's sign-off layout
+(``build/lane_partition/results/asap7/lane_partition/eco``) and the top's. ``eco`` takes the partition after the
+late change, from ``build/lane_partition/results/asap7/lane_partition/late_fix`` with its views in
+``build/repack/views/late``, and the
 top built on it, which ``HANDOFF_TOP_RESULTS`` and ``HANDOFF_TOP_VIEWS`` name. It adds the frozen partition. Each
 level has a folder of its own (``lane_partition``, ``lane_partition_eco`` and ``repack``), and the partition
 budgets of section 7 are in ``port_budgets``. The files are listed below, with ``LEVEL`` standing for
