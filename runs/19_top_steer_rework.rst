@@ -38,6 +38,6 @@ Endpoints                                       Slack        Endpoints
 The worst allocator path runs from a lane vector register through A4's pick into ``lane_valid`` and crosses the
 allocator region on three BUFx4f wire buffers. A placement of the same netlist (766,814 lines, the same cells)
 in a scratch folder with four threads and run 15's partition views gave -82.8 ps, with the steer register at
-+88.0 ps and the lane vector at +205.5 ps. The two differ in thread count and in the partition's views, and the
-spread between them shows that the allocator's placement is not yet stable; the cause was not traced in this
-run.
++88.0 ps and the lane vector at +205.5 ps. A second placement of run 19's netlist with four threads and run 17's views
+(scratch folder) gave -394.4 ps and TNS -91.2 ns again, so the thread count is not the cause; the partition
+views of run 15 against those of run 17, and the flow state of the scratch placement, remain to be compared.
