@@ -267,13 +267,29 @@ proc clock_chain {name root master step} {
     $buffer setPlacementStatus PLACED
     set net $next
   }
-  $pin connect $net
+
+  # The partition's clk pin (9.9 fF) gets a buffer of its own beside it. In
+  # run 12 the last chain wire to it took 58 ps after extraction.
+  set box [[$block findInst $name] getBBox]
+  set side [expr {$x1 <= ([$box xMin] + [$box xMax]) / 2 ? -1 : 1}]
+  set buffer [odb::dbInst_create $block $master "${name}_clock_root_$count"]
+  set next [odb::dbNet_create $block "${name}_clock_$count"]
+  $next setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $next
+  $buffer setLocation [expr {$x1 + $side * 3 * [$block getDbUnitsPerMicron]}] $y1
+  $buffer setPlacementStatus PLACED
+  $pin connect $next
 }
 
 if {[dict size $::partition_clock_nets] > 0} {
   set tree_span [view_tree_span $::env(PARTITION_VIEWS)/lane_partition_slow.lib]
   set tree_middle [expr {([lindex $tree_span 0] + [lindex $tree_span 1]) / 2.0}]
-  set root_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+  set chain_cell BUFx16f_ASAP7_75t_L
+  if {[info exists ::env(CLOCK_CHAIN_CELL)]} {
+    set chain_cell $::env(CLOCK_CHAIN_CELL)
+  }
+  set root_master [[ord::get_db] findMaster $chain_cell]
   set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 
   dict for {name net_name} $::partition_clock_nets {

@@ -92,6 +92,13 @@ export PLACE_DENSITY ?= 0.60
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 0
 
+# Global placement stops at 20% overflow. From 20% to the stock 10% the
+# spreading raised the wire length by 12% and pushed repair buffers of the
+# scan ports into the far corners of the south strip (run 19, -394 ps);
+# stopped at 20% the same netlist placed at -157 ps, and the legalizer moves
+# no cell more than 40 um.
+export GLOBAL_PLACEMENT_ARGS = -overflow 0.2
+
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
@@ -111,7 +118,11 @@ export PRE_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/pre_detail_place.tcl
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
-export SET_RC_TCL = $(PROJECT_DIR)/flow/set_rc.tcl
+# The flow reads its wire estimates from LAYER_PARASITICS_FILE; SET_RC_TCL
+# is left for the project's own scripts. Up to run 19 the top's tree was
+# built and balanced on the platform's clock wire estimate (51 ohm/um).
+export SET_RC_TCL            = $(PROJECT_DIR)/flow/set_rc.tcl
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/set_rc.tcl
 
 # As in the partition: LVT buffers, clusters of up to 20 sinks within 50 um,
 # buffers 100 um apart and clock gates resized before the tree is built.
@@ -139,6 +150,27 @@ export CLOCK_GATE_SPAN_UM = 40
 export CLOCK_BALANCE_CELL    = BUFx2_ASAP7_75t_L
 export CLOCK_BALANCE_STEP_PS = 25
 export CLOCK_BALANCE_EARLY = *u_macro_clock_leaf 30
+
+# A group is split into its branches where its own sinks spread over more
+# than 40 ps: run 19's register tree and wide gated banks kept 200 ps of
+# spread after balancing (455 to 662 ps). With 20 ps the top had 831 groups
+# and the first pass alone added 4,056 delay cells.
+export CLOCK_BALANCE_SPREAD_PS = 40
+
+# The south strip's gates were the latest groups (590 to 654 ps), reached
+# through the middle of the block although they lie within 200 um of the
+# clk pin. Rails of SLVT buffers every 40 um run from the pin along the strip
+# and up the spine, and every group later than 560 ps takes its clock from a
+# rail buffer within 60 um.
+export CLOCK_BALANCE_LATEST_PS = 560
+export CLOCK_BALANCE_TAP_UM    = 60
+export CLOCK_RAIL_CELL         = BUFx16f_ASAP7_75t_SL
+export CLOCK_RAIL_STEP_UM      = 40
+export CLOCK_RAIL_SPEC         = east 200 west 200 north 400
+
+# The partitions' clock chains use SLVT buffers: with LVT the north
+# partitions' pins were reached 357 ps after the clk pin, 319 ps with SLVT
+export CLOCK_CHAIN_CELL = BUFx16f_ASAP7_75t_SL
 
 # Timing is repaired in post_cts.tcl, after the link SRAM is joined to the
 # tree and the SDC is read again with the tree in place

@@ -48,7 +48,7 @@ REPACK_FLOORPLAN_FILES := $(REPACK_DIR)/floorplan.tcl $(REPACK_DIR)/unit_regions
                           flow/lane_partition/scan_swap.tcl
 REPACK_PLACE_FILES     := $(REPACK_DIR)/report_place.tcl $(REPACK_DIR)/partition_inputs.tcl \
                           flow/regions.tcl flow/pre_detail_place.tcl
-REPACK_CTS_FILES       := flow/set_rc.tcl flow/pre_cts.tcl flow/clock_balance.tcl flow/scan_stitch.tcl flow/post_cts.tcl
+REPACK_CTS_FILES       := $(REPACK_DIR)/set_rc.tcl flow/pre_cts.tcl flow/clock_balance.tcl flow/scan_stitch.tcl flow/post_cts.tcl
 REPACK_ROUTE_FILES     := flow/pin_tracks.tcl flow/pre_global_route.tcl
 
 # The views are hashed with the partition database they come from
