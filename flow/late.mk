@@ -30,13 +30,12 @@ LATE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 LATE_VERILOG := $(patsubst rtl/%,$(abspath $(ECO_BUILD))/rtl/%,$(filter rtl/%,$(SYNTH_FILES)))
 
 LATE_INPUTS = LATE_START=$(abspath $(LATE_FROZEN))/6_final.odb \
-              LATE_SPEF=$(abspath $(LATE_FROZEN))/6_final.spef \
               LATE_SYNTH=$(abspath $(LATE_RESULTS))/1_synth.odb
 
 # ============================================================================
 # Stage inputs
 # ============================================================================
-LATE_FROZEN_FILES := $(addprefix $(LATE_FROZEN)/,6_final.odb 6_final.spef 6_final.sdc)
+LATE_FROZEN_FILES := $(addprefix $(LATE_FROZEN)/,6_final.odb 6_final.sdc)
 
 # The bench patch changes eco-rtl's stamp but not the layout, so the patched
 # copy is only required to exist and the RTL patch and sources are hashed here
@@ -81,10 +80,10 @@ $(LATE_SYNTH_STAMP): | $(ECO_RTL_STAMP)
 # ECO on the routed partition
 # ============================================================================
 # late_eco.tcl copies the patched logic into the frozen 6_final database,
-# repairs it and legalizes the new and resized cells with every other cell
-# locked. eco_route.tcl, the top's ECO routing step, then routes the changed
-# nets in detail, fills and connects the supplies, and ORFS writes the final
-# report and GDS of the variant.
+# places and legalizes the new cells, and repairs them twice on placement
+# estimates, legalizing after each round. eco_route.tcl, the top's ECO
+# routing step, then routes the changed nets in detail, fills and connects
+# the supplies, and ORFS writes the final report and GDS of the variant.
 partition-late: $(LATE_FIX_STAMP)
 
 $(LATE_ECO_STAMP): $(LATE_SYNTH_STAMP) $(LATE_FROZEN_STAMP)
@@ -104,10 +103,10 @@ $(LATE_STAMP): $(LATE_ECO_STAMP)
 	test -s $(LATE_RESULTS)/6_final.gds
 	touch $@
 
-# The change's new nets had no parasitics when late_eco.tcl repaired them,
-# and run 18's routed change missed setup by 575 ps on them, so flow/eco.tcl
-# repairs the routed change once more with its extracted parasitics, as
-# partition-eco does, in the variant late_fix.
+# Placement estimates leave the change some picoseconds from its routed
+# timing, and the last legalization moves cells after the last repair, so
+# flow/eco.tcl repairs the routed change once more with its extracted
+# parasitics, as partition-eco does, in the variant late_fix.
 LATE_FIX_INPUTS = ECO_START=$(abspath $(LATE_RESULTS))/6_final.odb ECO_SPEF=$(abspath $(LATE_RESULTS))/6_final.spef \
                   ECO_SDC=$(abspath $(LATE_RESULTS))/6_final.sdc
 

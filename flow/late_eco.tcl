@@ -5,12 +5,12 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 
-foreach var {LATE_START LATE_SPEF LATE_SYNTH} {
+foreach var {LATE_START LATE_SYNTH} {
   if {![env_var_exists_and_non_empty $var]} {
     error "late_eco: $var is not set"
   }
 }
-foreach var {LATE_START LATE_SPEF LATE_SYNTH} {
+foreach var {LATE_START LATE_SYNTH} {
   if {![file exists $::env($var)]} {
     error "late_eco: $var $::env($var) does not exist"
   }
@@ -383,9 +383,17 @@ foreach net $new_nets {
 # ============================================================================
 # First places of the new cells
 # ============================================================================
-# Each new cell starts at the mean of the placed pins on its nets, so the
-# legalizer later puts it in the nearest free site to its loads. Cells that
-# see only other new cells take the mean of those in a later pass.
+# Each new cell starts at the mean of the pins on its nets, so the legalizer
+# puts it in the nearest free site to its loads. Nets of more than
+# late_spread_pins pins (a forward select reaches 64 mux cells, the held read
+# address every position) are left out of the mean, because they pull a cell
+# towards the middle of their spread and away from the read buffer. In run 18
+# the compare and select cells of position 7 ended 30 to 70 um from the read
+# buffer that they feed. Cells that see only new cells or wide nets are
+# placed in later passes, and every new cell is then moved to the mean of its
+# neighbours a few times over.
+set late_spread_pins 16
+
 proc pin_point {iterm} {
   if {[[$iterm getInst] getPlacementStatus] eq "NONE"} {
     return {}
@@ -398,48 +406,74 @@ proc pin_point {iterm} {
   return [list $x $y]
 }
 
-set core [$block getCoreArea]
-set unplaced $new_insts
-for {set pass 0} {$pass < 10 && [llength $unplaced] > 0} {incr pass} {
-  set waiting {}
-  foreach inst $unplaced {
-    set xs {}
-    set ys {}
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
-        continue
-      }
-      foreach other [$net getITerms] {
-        if {[$other getInst] ne $inst} {
-          set point [pin_point $other]
-          if {$point ne {}} {
-            lappend xs [lindex $point 0]
-            lappend ys [lindex $point 1]
-          }
-        }
-      }
-      foreach bterm [$net getBTerms] {
-        set box [$bterm getBBox]
-        lappend xs [$box xMin]
-        lappend ys [$box yMin]
-      }
-    }
-    if {[llength $xs] == 0} {
-      lappend waiting $inst
+proc neighbour_mean {inst narrow} {
+  set xs {}
+  set ys {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
       continue
     }
-    set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
-    set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
-    set x [expr {min(max($x, [$core xMin]), [$core xMax] - [[$inst getMaster] getWidth])}]
-    set y [expr {min(max($y, [$core yMin]), [$core yMax] - [[$inst getMaster] getHeight])}]
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
+    if {$narrow && [llength [$net getITerms]] + [llength [$net getBTerms]] > $::late_spread_pins} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      if {[$other getInst] ne $inst} {
+        set point [pin_point $other]
+        if {$point ne {}} {
+          lappend xs [lindex $point 0]
+          lappend ys [lindex $point 1]
+        }
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      set box [$bterm getBBox]
+      lappend xs [$box xMin]
+      lappend ys [$box yMin]
+    }
   }
-  set unplaced $waiting
+  if {[llength $xs] == 0} {
+    return {}
+  }
+  return [list [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+               [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]]
+}
+
+set core [$block getCoreArea]
+proc put_inst {inst point} {
+  lassign $point x y
+  set x [expr {min(max($x, [$::core xMin]), [$::core xMax] - [[$inst getMaster] getWidth])}]
+  set y [expr {min(max($y, [$::core yMin]), [$::core yMax] - [[$inst getMaster] getHeight])}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
+set unplaced $new_insts
+foreach narrow {1 0} {
+  for {set pass 0} {$pass < 10 && [llength $unplaced] > 0} {incr pass} {
+    set waiting {}
+    foreach inst $unplaced {
+      set point [neighbour_mean $inst $narrow]
+      if {$point eq {}} {
+        lappend waiting $inst
+      } else {
+        put_inst $inst $point
+      }
+    }
+    set unplaced $waiting
+  }
 }
 if {[llength $unplaced] > 0} {
   error "late_eco: [llength $unplaced] new cells have no placed neighbour"
+}
+
+for {set pass 0} {$pass < 5} {incr pass} {
+  foreach inst $new_insts {
+    set point [neighbour_mean $inst 1]
+    if {$point ne {}} {
+      put_inst $inst $point
+    }
+  }
 }
 
 # ============================================================================
@@ -455,40 +489,26 @@ set_false_path -setup -to [get_pins -hierarchical */SI]
 set_propagated_clock [all_clocks]
 source $::env(SET_RC_TCL)
 
-# The routed partition's extraction serves the old nets. A new net gets the
-# capacitance of its half-perimeter at the flow's signal wire estimate, as
-# placement estimates and SPEF can't be mixed (EST-0104).
-foreach corner $::env(CORNERS) {
-  log_cmd read_spef -corner $corner $::env(LATE_SPEF)
-}
-set micron [$block getDbUnitsPerMicron]
-set wire_ff_per_um [expr {[est::wire_signal_capacitance [sta::find_scene slow]] * 1e9}]
-foreach name $new_net_names {
-  set net [$block findNet $name]
-  set xs {}
-  set ys {}
-  foreach iterm [$net getITerms] {
-    set point [pin_point $iterm]
-    lappend xs [lindex $point 0]
-    lappend ys [lindex $point 1]
-  }
-  set length [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
-                    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($micron)}]
-  set_load [expr {$length * $wire_ff_per_um}] [sta::find_net $name]
-}
-
+# Every net takes the placement estimate, old nets included, and the
+# estimate is taken again after each legalization. Run 18 read the routed
+# partition's extraction for the old nets and gave each new net only the
+# capacitance of its first place, so the repair judged the change at
+# +15.1 ps before the legalizer moved its cells, and the routed change
+# missed setup by 575 ps. Estimates and extraction can't be mixed (EST-0104).
+# On run 17's routed partition the estimate gives -4.4 ps on one endpoint
+# (the enable of u_spill_gate from spill_valid) against +15.9 ps extracted.
 proc late_timing {stage} {
+  estimate_parasitics -placement
   set setup [sta::worst_slack -max -corner slow]
   set hold  [sta::worst_slack -min -corner fast]
   note [format "timing %-8s setup %7.1f ps  hold %6.1f ps  slew %5d  cap %4d" $stage \
           $setup $hold [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 }
-late_timing edit
 
 # ============================================================================
-# Repair
+# Legalization
 # ============================================================================
-# Master and place of every cell of the routed partition, before the repair
+# Master and place of every cell of the routed partition, before any move
 proc inst_key {inst} {
   return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
 }
@@ -504,60 +524,99 @@ foreach inst [$block getInsts] {
   }
 }
 
+proc changed_insts {} {
+  set changed {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $::inst_before $name] || [dict get $::inst_before $name] ne [inst_key $inst]} {
+      lappend changed $inst
+    }
+  }
+  return $changed
+}
+
 set_dont_use $::env(DONT_USE_CELLS)
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 
-repair_design_helper
-late_timing design
-
-repair_timing_helper -setup
-late_timing setup
-
-repair_timing_helper -hold
-late_timing hold
-
-# ============================================================================
-# Legalization
-# ============================================================================
-set changed_insts {}
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $inst_before $name] || [dict get $inst_before $name] ne [inst_key $inst]} {
-    lappend changed_insts $inst
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+# New, resized and moved cells are legalized with every other cell locked.
+# They keep one site clear on each side, as in the top's ECO, where abutted
+# hold buffers left a scan flop's SE pin without an access point (DRT-1231).
+# The rows beside the read buffers of positions 1, 3, 5 and 7, between the
+# two SRAM columns, are nearly full. Where the padding finds no room the
+# cells are legalized without it, and where that fails too the unchanged
+# logic cells may make room. Registers and cells on a clock net stay locked.
+proc late_legalize {stage} {
+  set changed [changed_insts]
+  set changed_names [dict create]
+  foreach inst $changed {
+    dict set changed_names [$inst getName] 1
   }
-}
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![dict exists $changed_names [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  set padded {}
+  foreach inst $changed {
+    lappend padded [sta::find_instance [$inst getName]]
+  }
+  set_placement_padding -instances $padded -left 1 -right 1
 
-# New and resized cells keep one site clear on each side, as in the top's
-# ECO, where abutted hold buffers left a scan flop's SE pin without an access
-# point (DRT-1231)
-set padded {}
-foreach inst $changed_insts {
-  lappend padded [sta::find_instance [$inst getName]]
-}
-set_placement_padding -instances $padded -left 1 -right 1
-
-# The rows around the read buffers are nearly full. On run 09's layout, 11
-# new cells found no free site within the legalizer's default reach, so it
-# is tried again without the padding and then with a wider reach.
-if {[catch {detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]}]} {
-  note "legalization with padding failed; retried without it"
-  set_placement_padding -instances $padded -left 0 -right 0
   if {[catch {detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]}]} {
-    note "legalization failed at the default reach; retried at 2000 sites and 400 rows"
-    detailed_placement -max_displacement {2000 400}
+    set_placement_padding -instances $padded -left 0 -right 0
+    set freed 0
+    foreach inst $locked {
+      if {[[$inst getMaster] isSequential]} {
+        continue
+      }
+      set on_clock 0
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+          set on_clock 1
+        }
+      }
+      if {!$on_clock} {
+        $inst setPlacementStatus PLACED
+        incr freed
+      }
+    }
+    note "legalization $stage with padding failed; $freed unchanged logic cells may move"
+    detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
   }
+  foreach inst $locked {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  check_placement
+  late_timing $stage
 }
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
+
+late_timing edit
+late_legalize placed
+
+# ============================================================================
+# Repair
+# ============================================================================
+# Two rounds of repair on the legalized change. The second one repairs what
+# the legalization of the first one's buffers moved.
+foreach round {1 2} {
+  repair_design_helper
+  late_timing design$round
+
+  repair_timing_helper -setup -skip_buffer_removal
+  late_timing setup$round
+
+  repair_timing_helper -hold
+  late_timing hold$round
+
+  late_legalize legal$round
 }
-check_placement
-late_timing placed
+set changed_insts [changed_insts]
 
 # ============================================================================
 # Nets to route again
@@ -623,6 +682,7 @@ foreach line $removed {
 # and detailed routing leaves such a net open. It gets guides on M1 to M3
 # over its pins and 2 um around them.
 set tech [[ord::get_db] getTech]
+set micron [$block getDbUnitsPerMicron]
 set margin [expr {2 * $micron}]
 set guided 0
 foreach net [$block getNets] {
