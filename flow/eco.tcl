@@ -149,7 +149,14 @@ eco_report design
 # sign-off does, while the flow's own repair after global routing kept the
 # reference pin chosen at the tree step (partition run 16: +8.7 ps in the
 # flow's report, -1.1 ps at sign-off on one input bit).
-repair_timing_helper -setup
+#
+# On the late change's layout the repair stopped with RSZ-0074 on an
+# unchanged net of 18 pins whose global route it could not rebuild (found
+# route to 1 pin of 17). Setup repair then ends where it stopped, and hold
+# repair, legalization and the reroute go on.
+if {[catch {repair_timing_helper -setup} message]} {
+  puts "eco: setup repair stopped: $message"
+}
 eco_report setup
 
 # Hold at the fast corner with the flow's margin (HOLD_SLACK_MARGIN, in ps),
