@@ -730,10 +730,42 @@ level's insertion delay is then that of its slowest gated subtree, and the skew 
 groups.
 
 At the top the partitions' clock pins are held out of the tree builder. After the tree, each partition is fed
-from the ``clk`` port by a chain of its own, one BUFx16f every 80 um up the spine and across to its pin, with
-delay buffers ahead of the pin that put the middle of the partition's own tree (the clock tree path arcs of its
-slow view, earliest to latest register) on the mean arrival of the top's registers. The figures measured on the
-extracted layouts are given in the run records and the README.
+from the ``clk`` port by a chain of its own, one SLVT BUFx16f every 80 um up the spine and across to its pin and
+one more beside the pin, with delay buffers ahead of the pin that put the middle of the partition's own tree (the
+clock tree path arcs of its slow view, earliest to latest register) on the mean arrival of the top's registers.
+
+The top's tree is balanced by branches rather than by whole subtrees. Its register tree and its wide gated banks
+spread their own sinks over up to 200 ps, so a group is the highest gate or buffer whose sinks lie within 40 ps,
+and a sink that sits beside wider branches is delayed on its own clock pin. Each group takes its chain step from
+what its last cells added (about 21 ps at SS where a chain sits alone, up to 40 ps in the dense south strip), and
+cells come out again where a group passed the target. Groups still later than 560 ps after the tree builder can
+take their clock from SLVT rails laid from the ``clk`` pin along the south strip and up the spine, a buffer every
+40 um. Clock wires are estimated at 26 ohm/um and 0.172 fF/um, which put every clock pin of run 12's routed top
+within 12 ps of its extracted arrival on average.
+
+The table gives the top's levels as built in run 20, with the delay of each at SS on the estimate, for a gated
+register of the south strip and for a register of the tree builder's register tree.
+
+======================================  ============================  ==========  ===================
+Level                                   Cell                          Fan-out     Delay at SS
+======================================  ============================  ==========  ===================
+``clk`` port net                        (driving cell BUFx4)          6           67 to 82 ps
+root buffer                             BUFx12f (SLVT)                2           28 to 31 ps
+macro tree, three levels                BUFx16f                       4 to 13     200 to 250 ps
+register tree root, two levels          BUFx16f                       1 to 4      80 ps
+balance chains                          BUFx2                         1           17 to 25 ps a cell
+clock gates                             ICGx5                         1 to 8      21 to 27 ps
+subtree below a gate, two levels        BUFx16f                       2 to 19     24 to 52 ps a level
+register tree, three levels             BUFx16f                       4 to 21     24 to 53 ps a level
+partition chains, five or six stages    BUFx16f (SLVT)                1           about 55 ps a stage
+======================================  ============================  ==========  ===================
+
+On that estimate the tree of run 20 puts the top's registers at 491 to 554 ps and the partitions' clock pins at
+309 to 328 ps, the north pair without a delay buffer. The partition pins therefore miss their 245 ps budget by
+up to 83 ps, while every sink is within 595 ps (576.5 ps) and the skew within 100 ps (94.7 ps), which the
+partition's own insertion of 264 ps at most (its slow view) leaves room for. The chain to the north pair covers
+382 um at about 0.7 ps/um with the port net's 67 to 82 ps included. The port net alone drives six loads from the
+constraints' driving cell (BUFx4), and a single strong buffer at the pin is the next step to take.
 
 6.6 Power grid and IR drop
 --------------------------
@@ -776,8 +808,10 @@ whose odd beat is in its input register and with the word at its write queue hea
 the buffer in place of the SRAM word, and the word is still written to the SRAM. No port, pin, stage or latency
 changes, and the outline and top are unchanged. The second write queue entry is not compared, because under the
 pass and read rules a write waits at most one cycle behind a read and the queue never holds two entries. The read
-pipeline model checks this as an invariant. The change adds about 2,000 cells to the partition at synthesis
-(RVT cells, before scan and repair), which fits the free space left beside the read path. The frozen and the
+pipeline model checks this as an invariant. Each position first picks the forward word (input register or queue
+head) and then that word or the SRAM word, which maps to about four cells a data bit. The change adds 2,914 cells
+to the partition at synthesis and 2,950 in the routed layout (run 21). The odd positions have the least room,
+in the 6 um channel between the SRAM columns. The frozen and the
 changed partition meet the same limits in all four placements.
 
 8 Protocol models

@@ -28,6 +28,8 @@ Run  Level           Stage reached          WNS (ps)  TNS (ps)    Hold (ps)  Ove
 17   lane_partition  ECO, GDS, sign-off     +8.8      0           +5.3       \-        0      4,605
 18   lane_partition  late change ECO (9)    -575      -115,508    \-         \-        0      \-
 19   repack          detailed placement     -394      -91,187     -3.3       \-        \-     \-
+20   repack          global route (10)      -157      -28,523     -3.6       0         \-     17,605 (7)
+21   lane_partition  late change ECO (11)   +7.1      0           \-         \-        0      \-
 ===  ==============  =====================  ========  ==========  =========  ========  =====  ==========
 
 (1) before repair, with the tree settings that both levels took (run 06).
@@ -55,3 +57,9 @@ repair (runs/14, section 4).
 
 (9) the late change on run 17 (make partition-late), timing of the flow's final report; its second repair round
 with extracted parasitics (variant late_fix) is described in runs/18.
+
+(10) WNS, TNS and hold at detailed placement (global placement stopped at 20% overflow); the tree step and
+global routing are described in runs/20.
+
+(11) the late change with its new cells placed by their neighbours and its forward mux remapped, timing of
+late_fix's final report (step B of runs/21); step A gave -56.7 ps.

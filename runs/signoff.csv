@@ -11,18 +11,18 @@ lane_partition,setup_slack_ns,0.008773
 lane_partition,synth_cells,27736
 lane_partition,timed_endpoints,17230
 lane_partition,wire_length_um,231067
-lane_partition_eco,cell_area_um2,5114.49
+lane_partition_eco,cell_area_um2,4959.96
 lane_partition_eco,core_area_um2,20533.3
 lane_partition_eco,die_area_um2,21816.3
 lane_partition_eco,excepted_endpoints,0
 lane_partition_eco,exceptions,2
-lane_partition_eco,hold_slack_ns,0.009876
+lane_partition_eco,hold_slack_ns,0.008766
 lane_partition_eco,period_ns,0.909
-lane_partition_eco,power_mw,97.0783
-lane_partition_eco,setup_slack_ns,-0.196411
-lane_partition_eco,synth_cells,32138
+lane_partition_eco,power_mw,95.798
+lane_partition_eco,setup_slack_ns,0.007135
+lane_partition_eco,synth_cells,30650
 lane_partition_eco,timed_endpoints,17230
-lane_partition_eco,wire_length_um,350571
+lane_partition_eco,wire_length_um,297604
 repack,bench_refill_cycles_per_warp,8
 repack,bench_refill_latency_cycles,6
 repack,bench_spill_cycles_per_warp,8

@@ -29,7 +29,7 @@ REPACK_REPORTS = $(REPACK_BUILD)/reports/asap7/repack/base
 REPACK_STAMPS  = $(REPACK_BUILD)/stamps
 REPACK_CONFIG  = $(REPACK_DIR)/config.mk
 
-.PHONY: repack-views repack-synth repack-floorplan repack-place repack-cts repack-route repack-final repack-eco repack-clean
+.PHONY: repack-views repack-synth repack-floorplan repack-place repack-cts repack-grt repack-route repack-final repack-eco repack-clean
 
 # ============================================================================
 # Stage inputs
@@ -79,6 +79,7 @@ REPACK_SYNTH_STAMP     := $(REPACK_STAMPS)/synth.$(REPACK_SYNTH_HASH)
 REPACK_FLOORPLAN_STAMP := $(REPACK_STAMPS)/floorplan.$(REPACK_FLOORPLAN_HASH)
 REPACK_PLACE_STAMP     := $(REPACK_STAMPS)/place.$(REPACK_PLACE_HASH)
 REPACK_CTS_STAMP       := $(REPACK_STAMPS)/cts.$(REPACK_CTS_HASH)
+REPACK_GRT_STAMP       := $(REPACK_STAMPS)/grt.$(REPACK_ROUTE_HASH)
 REPACK_ROUTE_STAMP     := $(REPACK_STAMPS)/route.$(REPACK_ROUTE_HASH)
 REPACK_FINAL_STAMP     := $(REPACK_STAMPS)/final.$(REPACK_FINAL_HASH)
 
@@ -139,6 +140,8 @@ repack-place: $(REPACK_PLACE_STAMP)
 
 repack-cts: $(REPACK_CTS_STAMP)
 
+repack-grt: $(REPACK_GRT_STAMP)
+
 repack-route: $(REPACK_ROUTE_STAMP)
 
 repack-final: $(REPACK_FINAL_STAMP)
@@ -168,9 +171,16 @@ $(REPACK_CTS_STAMP): $(REPACK_PLACE_STAMP)
 	$(REPACK_ORFS) do-cts
 	touch $@
 
-$(REPACK_ROUTE_STAMP): $(REPACK_CTS_STAMP)
+# Global routing has a stamp of its own, so that it is judged before the
+# detailed route starts
+$(REPACK_GRT_STAMP): $(REPACK_CTS_STAMP)
+	rm -f $(REPACK_STAMPS)/grt.* $(REPACK_STAMPS)/route.* $(REPACK_STAMPS)/final.*
+	$(REPACK_ORFS) do-5_1_grt
+	touch $@
+
+$(REPACK_ROUTE_STAMP): $(REPACK_GRT_STAMP)
 	rm -f $(REPACK_STAMPS)/route.* $(REPACK_STAMPS)/final.*
-	$(REPACK_ORFS) do-route
+	$(REPACK_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
 $(REPACK_FINAL_STAMP): $(REPACK_ROUTE_STAMP)

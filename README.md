@@ -14,17 +14,17 @@ west edge that faces the spine, where all 1,425 signal pins sit.
 
 ![Top level after global routing](doc/images/repack_grt.png)
 
-The top after global routing (run 11), drawn by `make picture LEVEL=repack PICTURE_STAGE=5_1_grt
-PICTURE_PIXELS=1600`: the four partitions (the west pair mirrored), the 140 um spine between them with the link
-SRAM at its north end, the south strip, and the pin groups on the south and north edges and in the channels. The
-spine's cells (grey) sit mostly below mid-height, around the allocator. The overflow engine's cells form the band
-near the north end, along the south edge of their region.
+The top of the current RTL after global routing (run 20), drawn by `make picture LEVEL=repack
+PICTURE_STAGE=5_1_grt PICTURE_PIXELS=1600`: the four partitions (the west pair mirrored), the 140 um spine between
+them with the link SRAM at its north end, and the pin groups on the south and north edges and in the channels.
+The allocator's region fills the spine between the partition pairs, and the spill and refill logic fans out from
+the south pins into the lower half of the spine. The detailed route of this layout has not been run.
 
 ![Routed top level](doc/images/repack_final.png)
 
 The routed top after the ECO stage (run 12, of the earlier RTL; `make picture LEVEL=repack PICTURE_STAGE=6_final
 PICTURE_PIXELS=1600`). M7 (pink) carries most of the spine's vertical wires, and the strip at the south edge holds
-the spill and refill pins' fan-out. No top of the current RTL is routed yet.
+the spill and refill pins' fan-out. No top of the current RTL is routed in detail yet.
 
 ## Status
 
@@ -32,17 +32,19 @@ The design is not signed off. The partition has a balanced clock tree that meets
 slew targets (run 16: 306.9 ps and 73.7 ps at SS with the SRAM clock pins, 43.4 ps of slew at typical), and its
 last violations after extraction are repaired on the routed database (`make partition-eco`, run 17). Its mutant
 score stays below the bar because six of the seven survivors sit in a write queue entry that the port rules
-never fill, which `make formal` proves. The top's allocator was split so that A2 holds only its fill loop
-(doc/plan.rst section 2.1, reviewed in doc/design_review.rst section 2), which brought that loop to -84 ps at
-placement (run 14). Its new lane placement and steering stages first missed by up to 502 ps and were reworked;
-the top now places at -394.4 ps (run 19), and the top's clock trunk is too slow for its 245 ps and 595 ps budgets
-(run 14's tree step). No routed top of the current RTL exists;
-the routed layouts of runs 11 and 12 are of the earlier RTL. The late change is written as RTL and bench patches
-that pass their checks and as a scripted ECO on the routed partition (run 18), whose layout equals the patched RTL
-and keeps the frozen partition's ports, pins, outline and clock tree, but still misses setup by 196.4 ps on its
-new compare logic. The
-table compares the specification's targets with what has been measured. Each figure names the run (runs/) or
-commit that made it.
+never fill, which `make formal` proves. The late change is a scripted ECO on that routed partition whose layout
+equals the patched RTL, keeps the frozen partition's ports, pins, outline and clock tree, and meets timing and
+slew (run 21); its sign-off stays open on the same mutants.
+
+The top's allocator was split so that A2 holds only its fill loop (doc/plan.rst section 2.1, reviewed in
+doc/design_review.rst section 2). The top of the current RTL places at -156.9 ps (run 20, global placement
+stopped at 20% overflow) against the -45 ps target, with the A2 fill loop and `lane_valid` leading. Its clock tree
+is now balanced by branches on a clock wire estimate that matches extraction, and reaches 576.5 ps of insertion
+and 94.7 ps of skew on that estimate, while the partitions' clock pins are reached at 309 to 328 ps against the
+plan's 245 ps and the tree needed 17,012 hold buffers at FF. Global routing has no overflow, but the flow's
+repair after it does not converge (-139.2 ps), and no top of the current RTL is routed in detail yet; the routed
+layouts of runs 11 and 12 are of the earlier RTL. The table compares the specification's targets with what has
+been measured. Each figure names the run (runs/) or commit that made it.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -66,25 +68,23 @@ commit that made it.
 | Partition outline | 21,817 um2 | 21,816 um2 (120.96 x 180.36 um) | signoff goals, run 15 |
 | Partition cells | about 24,000 | 27,736 synthesized | signoff size, run 15 |
 | Scan chains | at most 300 flops | partition 16 x 241; spine 70 chains for 20,934 flops (not yet stitched in a layout) | run 16, RTL 7a053ac |
-| Top clock at placement (SS, 5% OCV, 30 ps) | WNS >= about -45 ps | -394.4 ps, TNS -91.2 ns (miss; scan ports in function mode, lane_valid -348.7 ps, A4 -267.9 ps); run 14 before the A3 and A4 rework: -502.3 ps | runs 19 and 14 |
-| Top insertion delay, `clk` to any register | 595 ps | 653 ps at SS after balance, placement estimate (miss); 699.4 ps extracted in run 11 | runs 14 and 11 |
-| Top clock pin to each partition | 245 ps | 378 to 420 ps at SS, placement estimate (miss) | run 14 |
-| Clock skew, top, all registers | 100 ps | 474 to 653 ps at SS after balance, placement estimate (miss); 245.8 ps extracted in run 11 | runs 14 and 11 |
+| Top clock at placement (SS, 5% OCV, 30 ps) | WNS >= about -45 ps | -156.9 ps, TNS -28.5 ns (miss; A2 fill loop, lane_valid -149.9 ps); run 19 with the stock 10% overflow stop: -394.4 ps | runs 20 and 19 |
+| Top insertion delay, `clk` to any register | 595 ps | 576.5 ps at SS after the tree step, placement estimate with M5 clock wires (latest sink in u_part1); not yet extracted; 699.4 ps extracted in run 11 (earlier RTL) | `make check-tree TREE_STAGE=4_cts`, runs 20 and 11 |
+| Top clock pin to each partition | 245 ps | 309 to 328 ps at SS, placement estimate (miss; the north pair's chain covers 382 um at about 0.7 ps/um) | run 20 |
+| Clock skew, top, all registers | 100 ps | 94.7 ps at SS after the tree step, placement estimate, partitions' registers included; not yet extracted; 245.8 ps extracted in run 11 (earlier RTL) | `make check-tree TREE_STAGE=4_cts`, runs 20 and 11 |
 | Top sign-off | SIGNOFF PASS | no routed top of the current RTL; run 11 (earlier RTL) FAIL with 21 checks passing | run 11, sign-off at commit 731c622 |
 | Top static IR drop | 2.0% | 1.17% on VDD and VSS (earlier RTL) | run 11, signoff ir |
-| SLVT share | at most 28% | partition 0%, top 23.3% at placement | runs 16 and 14 |
-| Spine cells | 220,000 (twice the corrected estimate of 110,000) | 112,027 synthesized, 119,527 placed | synthesis of RTL 7a053ac, run 19 |
+| SLVT share | at most 28% | partition 0%, top 20.0% after the tree step | runs 16 and 20 |
+| Spine cells | 220,000 (twice the corrected estimate of 110,000) | 112,027 synthesized, 117,594 placed, 143,626 after the tree step (17,012 hold buffers) | synthesis of RTL 7a053ac, run 20 |
 | Top outline | 154,723 um2 | 154,722.8 um2 (384.08 x 402.84 um) | floorplan, runs 11 and 14 |
 | Late change, partition bench | new data for reads at d >= -1 | 10 of 10 runs pass on the patched RTL; 9 of 10 fail on the frozen RTL as they must | `make eco-bench`, commit 6bdd035 |
 | Late change, read pipeline model | exact refill | frozen model fails its exact-refill check, forward version passes (7.3 M states) | `make model`, commit 6bdd035 |
-| Late change, partition sign-off | SIGNOFF PASS | FAIL: 26 checks pass (frozen, rtl, equiv, LVS, DRC, bench with late_forward among them); setup -196.4 ps on 141 endpoints, 6 slew pins and mutants open | run 18 (late_fix), sign-off at commit ee0d673 |
+| Late change, partition sign-off | SIGNOFF PASS | OPEN: 28 checks pass (frozen, rtl, equiv, LVS, DRC, slack, electrical, bench with late_forward among them); only mutants open, the frozen partition's survivors | run 21 (late_fix), sign-off of the layout of commit f229bec |
 
-Open items are listed in `signoff/pending`. The top's open work is the placement of the allocator, which gave
--394.4 ps in run 19 and -82.8 ps for the same netlist in a scratch placement (runs/19), and the clock trunk from
-the south-centre `clk` pin,
-which reaches the north partitions 355 ps after the pin before any balance (runs/14, section 4). The landing
-checks (`bash .ci/run`) run their four groups side by side and took 11 min 6 s on this machine (11 of 11 steps
-passed on commit 7242aec).
+Open items are listed in `signoff/pending`. The top's open work is setup at placement (the A2 fill loop and
+`lane_valid`), a repair after global routing that converges, the clock port net and the partition chains, and the
+hold cost of balancing at SS only (runs/20, section 5). The landing checks (`bash .ci/run`) run their four groups
+side by side and took 11 min 6 s on this machine (11 of 11 steps passed on commit 7242aec).
 
 ## Layout of the repository
 
