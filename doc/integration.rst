@@ -269,25 +269,29 @@ The frames and registers are given in the Repacking Crossbar Interface Specifica
 =================
 
 The block is not signed off. The partition's sign-off layout (run 17, the ECO variant of run 16) ended SIGNOFF
-OPEN with mutants alone open. No top of the current RTL is routed: its placement (run 19) and its tree step
-(run 14) miss the figures below, and the last routed top (runs 11 and 12) is of the earlier RTL. The hand-off
-views of the top are therefore still those of run 12. The misses are listed below with their figures.
+OPEN with mutants alone open, and so did the late change's layout (run 21). No top of the current RTL is routed in
+detail: its placement, tree step and global routing (run 20) miss the figures below, and the last routed top
+(runs 11 and 12) is of the earlier RTL. The hand-off views of the top are therefore still those of run 12. The
+misses are listed below with their figures.
 
 ====================================  ==========  ==================================================  ==============
 Item                                  Limit       Figure                                              Source
 ====================================  ==========  ==================================================  ==============
-top setup at placement, SS            about       -394.4 ps, scan ports in function mode,             run 19
-                                      -45 ps      ``lane_valid`` and the A4 steer register
-top insertion delay, SS               595 ps      653 ps after balance, placement estimate            run 14
-partition clock pins, SS              245 ps      378 to 420 ps, placement estimate                   run 14
-top clock skew, SS                    100 ps      474 to 653 ps after balance, placement estimate     run 14
+top setup at placement, SS            about       -156.9 ps, the A2 fill loop and ``lane_valid``      run 20
+                                      -45 ps
+top setup after the tree step, SS     0 ps        -109.9 ps, placement estimate                       run 20
+top setup at global routing, SS       about       -139.2 ps with the flow's repair, which did not     run 20
+                                      -20 ps      converge
+partition clock pins, SS              245 ps      309 to 328 ps, placement estimate                   run 20
+top hold buffers                      \-          17,012 at the tree step (FF against SS balance)     run 20
 top setup, SS, routed                 0 ps        -302.8 ps on 1,662 endpoints (earlier RTL)          run 12
 top registers against the RTL         all equal   6,251 of 16,981 differ (earlier RTL; synthesis now  run 11
                                                   keeps the names)
 partition mutants                     26 of 30    23 of 30, six survivors proved unreachable          run 17
-late change setup, SS                 0 ps        -196.4 ps on 141 endpoints                          run 18
-late change slew, SS                  320 ps      6 pins over, worst 341.7 ps                         run 18
 ====================================  ==========  ==================================================  ==============
+
+The top's insertion delay (576.5 ps against 595 ps) and skew (94.7 ps against 100 ps) pass on run 20's
+placement estimate, which is not a sign-off figure.
 
 The partition's port budgets of section 7 count what the routed top of run 12 leaves the partition, and are
 therefore as far from final as the top's own timing.

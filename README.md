@@ -84,7 +84,7 @@ been measured. Each figure names the run (runs/) or commit that made it.
 Open items are listed in `signoff/pending`. The top's open work is setup at placement (the A2 fill loop and
 `lane_valid`), a repair after global routing that converges, the clock port net and the partition chains, and the
 hold cost of balancing at SS only (runs/20, section 5). The landing checks (`bash .ci/run`) run their four groups
-side by side and took 11 min 6 s on this machine (11 of 11 steps passed on commit 7242aec).
+side by side and took 9 min 33 s on this machine (11 of 11 steps passed on commit 54add0a).
 
 ## Layout of the repository
 
