@@ -25,3 +25,21 @@ if {[info exists ::env(GRT_LAYER_ADJUSTMENTS)]} {
     puts "pre_global_route: $layer keeps [expr {round($adjustment * 100)}]% in reserve"
   }
 }
+
+# ----------------------------------------------------------------------------
+# Repair after global routing
+# ----------------------------------------------------------------------------
+# The flow repairs setup and hold after global routing in one call with no
+# iteration limit. On run 20 setup repair stayed at -139.2 ps for 420
+# iterations (40 minutes), so with GRT_SETUP_ITERATIONS set it stops after
+# that many, and hold repair follows as its own call.
+if {[info exists ::env(GRT_SETUP_ITERATIONS)]} {
+  rename repair_timing_helper flow_repair_timing_helper
+  proc repair_timing_helper {args} {
+    if {[llength $args] > 0} {
+      return [flow_repair_timing_helper {*}$args]
+    }
+    flow_repair_timing_helper -setup -max_iterations $::env(GRT_SETUP_ITERATIONS)
+    flow_repair_timing_helper -hold
+  }
+}

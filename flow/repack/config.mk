@@ -216,8 +216,10 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
 # Design and timing are repaired again after global routing, with its
 # parasitics, so that the routed-database ECO stage is left with the last few
-# violations only
+# violations only. Setup repair there takes about 6 s an iteration on this
+# top and stops after 150 (pre_global_route.tcl).
 export SKIP_INCREMENTAL_REPAIR = 0
+export GRT_SETUP_ITERATIONS    = 150
 
 # ----------------------------------------------------------------------------
 # Finishing
