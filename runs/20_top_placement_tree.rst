@@ -145,15 +145,27 @@ Global routing ended with no overflow (M3 the fullest at 47.8%, 2.73 m of wire).
 (``scan_out[72]``, 1,184 endpoints) and was still at -139.2 ps after 420 iterations and 40 minutes, so it was
 stopped. Global routing was run again without that repair to judge the layout, which gave setup -238.4 ps
 (``u_allocator/lane_valid``, TNS -50.4 ns), hold -47.6 ps at FF inside the overflow engine and 4,714 slew pins,
-since nothing repaired after the route. Detailed routing was not started.
+since nothing repaired after the route.
+
+pre_global_route.tcl now stops setup repair after ``GRT_SETUP_ITERATIONS`` (150) and repairs hold in a call of
+its own (commit 10d366f). In the rerun, repair_design again fixed 620 nets, and setup repair went from -271.4 ps
+(1,184 endpoints) to -103.0 ps (562 endpoints, TNS -69.7 ns) in 183 s, with 1,238 cells resized (mostly to a
+faster threshold voltage) and 27 buffers added::
+
+       0* |  ...  |    +0.0% | -271.360 |   -84257.4 |   -48025.8 |   1184 | scan_out[72]
+    final |  ...  |    +0.0% | -102.961 |   -69718.4 |   -12721.0 |    562 | scan_out[29]
+
+Hold repair then found 2,153 endpoints and was still working on a scan input of the ready tracker (-19.4 ps, TNS
+-50 ps in all) after 1,700 iterations when this record was written, so the stage's database and stamp were not
+written. Detailed routing was not started.
 
 5 Open
 ======
 
 - Setup at placement (-156.9 ps) and after the tree (-109.9 ps) is far from the -45 ps target; the A2 fill loop
   and ``lane_valid`` lead, and the scan ports in function mode follow.
-- The repair after global routing does not converge on this layout; it needs an iteration limit like the tree
-  step's, or the setup misses must shrink first.
+- The repair after global routing now has a setup iteration limit, but its hold repair runs long on a few scan
+  inputs with small misses; it needs a limit too, or those paths a fix of their own.
 - The partitions' clock pins are reached at 309 to 328 ps against 245 ps. The ``clk`` port net takes 67 to 82 ps
   at SS with six loads on the constraints' driving cell, and a single strong buffer at the pin would take about
   30 ps off every sink.

@@ -41,8 +41,8 @@ doc/design_review.rst section 2). The top of the current RTL places at -156.9 ps
 stopped at 20% overflow) against the -45 ps target, with the A2 fill loop and `lane_valid` leading. Its clock tree
 is now balanced by branches on a clock wire estimate that matches extraction, and reaches 576.5 ps of insertion
 and 94.7 ps of skew on that estimate, while the partitions' clock pins are reached at 309 to 328 ps against the
-plan's 245 ps and the tree needed 17,012 hold buffers at FF. Global routing has no overflow, but the flow's
-repair after it does not converge (-139.2 ps), and no top of the current RTL is routed in detail yet; the routed
+plan's 245 ps and the tree needed 17,012 hold buffers at FF. Global routing has no overflow, and its setup repair,
+now limited to 150 iterations, reaches -103.0 ps; no top of the current RTL is routed in detail yet; the routed
 layouts of runs 11 and 12 are of the earlier RTL. The table compares the specification's targets with what has
 been measured. Each figure names the run (runs/) or commit that made it.
 
