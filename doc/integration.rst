@@ -281,7 +281,7 @@ top setup at placement, SS            about       -156.9 ps, the A2 fill loop an
                                       -45 ps
 top setup after the tree step, SS     0 ps        -109.9 ps, placement estimate                       run 20
 top setup at global routing, SS       about       -103.0 ps after 150 iterations of setup repair;     run 20
-                                      -20 ps      its hold repair did not finish
+                                      -20 ps      its hold repair ended in GRT-0232
 partition clock pins, SS              245 ps      309 to 328 ps, placement estimate                   run 20
 top hold buffers                      \-          17,012 at the tree step (FF against SS balance)     run 20
 top setup, SS, routed                 0 ps        -302.8 ps on 1,662 endpoints (earlier RTL)          run 12

@@ -155,9 +155,12 @@ faster threshold voltage) and 27 buffers added::
        0* |  ...  |    +0.0% | -271.360 |   -84257.4 |   -48025.8 |   1184 | scan_out[72]
     final |  ...  |    +0.0% | -102.961 |   -69718.4 |   -12721.0 |    562 | scan_out[29]
 
-Hold repair then found 2,153 endpoints and was still working on a scan input of the ready tracker (-19.4 ps, TNS
--50 ps in all) after 1,700 iterations when this record was written, so the stage's database and stamp were not
-written. Detailed routing was not started.
+Hold repair then found 2,153 endpoints and spent over 2,000 iterations on a scan input of the ready tracker
+(-19.4 ps, TNS -50 ps in all, 649 buffers), after which the incremental global route of the repaired nets failed::
+
+    [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+
+so the stage wrote no database and no stamp. Detailed routing was not started.
 
 5 Open
 ======
@@ -165,7 +168,8 @@ written. Detailed routing was not started.
 - Setup at placement (-156.9 ps) and after the tree (-109.9 ps) is far from the -45 ps target; the A2 fill loop
   and ``lane_valid`` lead, and the scan ports in function mode follow.
 - The repair after global routing now has a setup iteration limit, but its hold repair runs long on a few scan
-  inputs with small misses; it needs a limit too, or those paths a fix of their own.
+  inputs with small misses and its buffers then fail the incremental global route (GRT-0232); hold must be
+  closed before global routing, or repaired there with a limit and congestion in view.
 - The partitions' clock pins are reached at 309 to 328 ps against 245 ps. The ``clk`` port net takes 67 to 82 ps
   at SS with six loads on the constraints' driving cell, and a single strong buffer at the pin would take about
   30 ps off every sink.
