@@ -33,6 +33,14 @@ if {[info exists ::env(GRT_LAYER_ADJUSTMENTS)]} {
 # iteration limit. On run 20 setup repair stayed at -139.2 ps for 420
 # iterations (40 minutes), so with GRT_SETUP_ITERATIONS set it stops after
 # that many, and hold repair follows as its own call.
+#
+# The hold repair of run 20's second attempt fixed 2,153 endpoints down to
+# -51 ps of total slack in its first 950 iterations (about 1,180 buffers),
+# and then kept adding buffers for one scan input (-19.4 ps) that it never
+# changed, until the incremental global route after it failed with GRT-0232.
+# -max_iterations did not end it (run 22). GRT_HOLD_ITERATIONS = 0 leaves
+# hold to the routed-database ECO stage (eco.tcl), which reads extracted
+# parasitics; any other value is passed to the hold repair as its limit.
 if {[info exists ::env(GRT_SETUP_ITERATIONS)]} {
   rename repair_timing_helper flow_repair_timing_helper
   proc repair_timing_helper {args} {
@@ -40,6 +48,12 @@ if {[info exists ::env(GRT_SETUP_ITERATIONS)]} {
       return [flow_repair_timing_helper {*}$args]
     }
     flow_repair_timing_helper -setup -max_iterations $::env(GRT_SETUP_ITERATIONS)
-    flow_repair_timing_helper -hold
+    if {![info exists ::env(GRT_HOLD_ITERATIONS)]} {
+      flow_repair_timing_helper -hold
+    } elseif {$::env(GRT_HOLD_ITERATIONS) > 0} {
+      flow_repair_timing_helper -hold -max_iterations $::env(GRT_HOLD_ITERATIONS)
+    } else {
+      puts "pre_global_route: no hold repair here (GRT_HOLD_ITERATIONS 0)"
+    }
   }
 }

@@ -8,11 +8,12 @@ design  = "designs/repack.json"
 patience = 4
 
 # The sign-off layout is the ECO variant's (make repack-eco, flow/eco.tcl and
-# flow/eco_route.tcl), which repairs the routed top of the base run
+# flow/eco_route.tcl), which repairs the routed top of the base run.
+# -D layout=base judges the routed top before the ECO.
 [files]
 synth = "build/repack/results/asap7/repack/base/1_2_yosys.v"
-odb   = "build/repack/results/asap7/repack/eco/6_final.odb"
-gds   = "build/repack/results/asap7/repack/eco/6_final.gds"
+odb   = "build/repack/results/asap7/repack/$layout/6_final.odb"
+gds   = "build/repack/results/asap7/repack/$layout/6_final.gds"
 
 # The ECO (slew, capacitance and hold repair, and the reroute of a short) may
 # only add and resize buffers, move what it adds and reroute: the logic,
@@ -28,6 +29,7 @@ reason = "slew, capacitance and hold repair and the reroute of a short on the ro
 # 3_place for the early checks (-D partition_stage=3_place).
 [vars]
 partition_stage = "6_final"
+layout          = "eco"
 
 [[macro]]
 name = "lane_partition"

@@ -221,6 +221,18 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 export SKIP_INCREMENTAL_REPAIR = 0
 export GRT_SETUP_ITERATIONS    = 150
 
+# Hold is not repaired here. Both attempts of run 20 and run 22 stopped in
+# the incremental global route after hold repair with GRT-0232 (the repair
+# stacks buffers on a scan input that it never fixes, and a cap on its
+# iterations is not honoured), so hold is repaired on the routed database
+# (repack-eco) with extracted parasitics.
+export GRT_HOLD_ITERATIONS     = 0
+
+# With -allow_congestion the first route keeps its result where overflow
+# remains, so that its congestion reports can be read. It does not reach the
+# incremental routes after the repairs, which still stop on overflow.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
+
 # ----------------------------------------------------------------------------
 # Finishing
 # ----------------------------------------------------------------------------
