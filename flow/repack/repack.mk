@@ -51,9 +51,10 @@ REPACK_PLACE_FILES     := $(REPACK_DIR)/report_place.tcl $(REPACK_DIR)/partition
 REPACK_CTS_FILES       := $(REPACK_DIR)/set_rc.tcl flow/pre_cts.tcl flow/clock_balance.tcl flow/scan_stitch.tcl flow/post_cts.tcl
 REPACK_ROUTE_FILES     := flow/pin_tracks.tcl flow/pre_global_route.tcl
 
-# The views are hashed with the partition database they come from
+# The views are hashed with the content of the partition database they come
+# from, not its path, so that another checkout finds them current
 REPACK_VIEWS_HASH := $(call hash,echo $(PARTITION_STAGE); \
-  sha256sum $(PARTITION_RESULTS)/$(PARTITION_STAGE).odb 2>/dev/null || echo missing; \
+  (sha256sum < $(PARTITION_RESULTS)/$(PARTITION_STAGE).odb) 2>/dev/null || echo missing; \
   cat flow/sdc/lane_partition.sdc $(REPACK_DIR)/strip_tree_path.tcl)
 # The partition is a black box to synthesis, and its abstract (outline, pins
 # and blockages) shapes the floorplan. Its timing views follow each partition
@@ -72,7 +73,7 @@ REPACK_ROUTE_HASH := $(call hash,echo $(REPACK_CTS_HASH); cat $(REPACK_ROUTE_FIL
   $(call REPACK_SECTION,Routing,Finishing))
 REPACK_FINAL_HASH := $(call hash,echo $(REPACK_ROUTE_HASH); $(call REPACK_LAST,Finishing); \
   cat $(REPACK_DIR)/pre_final_report.tcl; \
-  sha256sum $(PARTITION_RESULTS)/6_final.gds 2>/dev/null || echo missing)
+  (sha256sum < $(PARTITION_RESULTS)/6_final.gds) 2>/dev/null || echo missing)
 
 REPACK_VIEWS_STAMP     := $(REPACK_VIEWS)/stamp.$(REPACK_VIEWS_HASH)
 REPACK_SYNTH_STAMP     := $(REPACK_STAMPS)/synth.$(REPACK_SYNTH_HASH)
