@@ -290,6 +290,22 @@ P13    ``part_spill_slot`` missed by 317.6 ps  fault,    A copy of the reload sl
        also take ``reload_active_slot``, one             a reload starts, and its first    (evict, pages);
        allocator register that fans out to               pass follows four L1 beats.       placed +132.4 ps
        all 192 of them across the spine.
+P14    Run 20 placed the top at -156.9 ps.     fault,    The pick is registered in the A2  assertion that the    fixed
+       The worst paths ran from                medium    cycle that finds no free slot,    registered victim is
+       ``lane_valid`` and ``steer_last``                 and the eviction issues from it   eligible and its
+       through the eligibility mask, the                 in the next cycle from flops.     fields current at
+       oldest pick and ``evict_issue``, whose            Exclusions only end across that   every issue (every
+       net of 46 loads then reached every                edge, so the victim still         bench run)
+       bucket's ``fill``, the ready list and             qualifies.
+       the eviction request.
+P15    With the registered pick, bucket 1      gap, low  The plan states that the choice   no run reaches it;    fixed
+       (older) leaves ``recent_present`` at              is made in the A2 cycle that      victim_order (evict)
+       the edge after the starved A2 cycle,              finds no free slot, which is      checks the usual
+       while bucket 3 was eligible in that               when the interface                order; slot protocol
+       cycle. The eviction takes bucket 3,               specification's rule applies.
+       where a pick in the issue cycle took              The slot protocol model allows
+       bucket 1, so the victim is the oldest             any idle partial slot.
+       only as of the A2 cycle.                                                            model
 =====  ======================================  ========  ================================  ====================  ===========
 
 The review itself ran no simulation or model, and its cycle counts were worked by hand. The fixes were then run
@@ -310,6 +326,12 @@ fails. Without the ``steer_valid`` term of ``quiet`` the evict run fails (a refi
 beat, expected 14). A reload slot copy that is off by one fires the copy assertion in the evict, pages and drain
 runs. Without the ``steer_present`` term of the victim exclusion every run still passes, so that term rests on
 the worked case alone.
+
+P14 and P15 come from run 20 and from the change of the victim pick that followed it. The starved A2 cycle was
+worked edge by edge: its warp holds ``a1_present``, so ``first_load``, ``drain_close``, a slot opening and the
+close of its own event bucket cannot happen in it, and ``evict_pending`` blocks a second issue after an
+eviction. The 12 testbench runs pass with the change. With the pick fed from the eligibility mask without its
+exclusions, the victim assertion fails in the evict, pages, drain, backpressure, reset_ring and reset_both runs.
 
 3 Partition write queue
 =======================

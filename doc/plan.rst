@@ -101,16 +101,18 @@ Edge  Data path (1,024 bits)                    Allocation
 9     first write chance at the SRAM
 ====  ========================================  ==================================================
 
-The fill loop at A2 is the one path that pipelining cannot remove, because the next warp reads the fill that
-this warp writes. A2 therefore does only the work that the next cycle needs for each bucket: the add
-``sum = fill + count``, the wrap test against 32, the pick of the one bucket that completes or opens a slot in
-the cycle (the event pick), and the switch to the next free slot, which the free list registers ahead of time.
-Free slots are handed out lowest first. One event is allowed per cycle, because the ready list takes one write
-and the free list one pop per cycle, and a warp with more events is held at A2 for one cycle per extra event.
-A warp that opens a slot behind a page is also held for one cycle, because its lanes past the wrap are placed
-from the page's thread count only in the next A2 cycle. The hold is registered before it fans out to the
-upstream flops. The placement of lanes, the ready list write of a completed slot and the victim pick are done
-in the cycle after A2, from registers that A2 loads.
+The fill loop at A2 is the one path that pipelining cannot remove, because the next warp reads the fill that this
+warp writes. A2 therefore does only the work that the next cycle needs for each bucket: the add ``sum = fill +
+count``, the wrap test against 32, the pick of the one bucket that completes or opens a slot in the cycle (the
+event pick), and the switch to the next free slot, which the free list registers ahead of time. Free slots are
+handed out lowest first. The free list forms its next state both with and without a pop from its registers and the
+release, and the pop, which comes late from the event pick, only selects between them. One event is allowed per
+cycle, because the ready list takes one write and the free list one pop per cycle, and a warp with more events is
+held at A2 for one cycle per extra event. A warp that opens a slot behind a page is also held for one cycle,
+because its lanes past the wrap are placed from the page's thread count only in the next A2 cycle. The hold is
+registered before it fans out to the upstream flops. The placement of lanes and the ready list write of a completed
+slot are done in the cycle after A2, from registers that A2 loads. The victim pick runs beside A2 and is
+registered, and an eviction issues from that register in the cycle after A2 (section 2.4).
 
 The bucket of each lane is decoded between the spill port and the ingress register, which holds a 16-bit match
 per lane (``key[3:0]`` decoded and ANDed with the mask). A1 then reads no fill. It gives the count of live lanes
@@ -134,32 +136,42 @@ A3 cycle. Beside the bucket decode, A3 forms for each bucket whether a lane is p
 either carry of the add (``offer_low``, ``offer_high``, ``offer_slot_low``, ``offer_slot_high``), so that only a
 2:1 select by the carry follows the add.
 
-A4 steers one pass at a time from the lane vector (position and slot of each of the 32 lanes, 352 bits) into the
+A4 steers one pass at a time from the lane vector (position and slot of each of the 32 lanes, 576 bits) into the
 steer register. The lanes still to be sent in the current register pair are held in ``remaining``, which A3 loads
-with the live lanes. For each position a binary tree over the 32 lanes, with the lower lanes on the left, picks
-the lowest remaining lane on that position and carries its select and slot to the root. The same tree flags a
-second remaining lane on the position, and the OR of these flags over all positions is ``steer_more``. The
-picked lanes leave ``remaining`` in the cycle after the pick (``trim``), which takes the pairwise position compare
-of the lanes. After the last pass of a pair ``remaining`` is loaded with the live lanes again. A pass start always
-lies between two picks, so a trim never meets a pick. Each register pair is sent m times, m being the largest
-number of the warp's threads on one position, and pass j steers the j-th thread of every position. A pass goes out
-as an even beat and its odd beat in consecutive cycles, and the drive register takes the steer register with the
-even beat (``pass_start``). A4 picks the next pass in the cycle after each pass start, so the steer register is
-full again when the next even beat is loaded. Nothing from A4 crosses the spine within a cycle, because the steer
-register is in the allocator and the drive register in the spill ingress (an ordinary flop-to-flop transfer).
+with the live lanes. For each position a binary tree over the 32 lanes, with the lower lanes on the left, picks the
+lowest remaining lane on that position and carries its select and slot to the root. The same tree flags a second
+remaining lane on the position, and the OR of these flags over all positions is ``steer_more``. The lane vector
+keeps each lane's position as a one-hot group of eight positions and a one-hot place in the group (12 bits instead
+of 5), so that a leaf of the trees is a 2-input AND and a flop feeds the leaves of four or eight positions. Each
+group of eight positions reads its own copy of ``remaining`` (``leaf_remaining``, gated banks that load with it),
+so that a lane's bit drives eight leaves rather than 32 leaves and the trim. With a binary position and one
+``remaining``, a lane's bits fed 32 decoders and about 80 loads, and their buffers took 300 to 480 ps before the
+first tree level (run 20 and the placements of this change). The picked lanes leave ``remaining`` in the cycle
+after the pick (``trim``), which takes the pairwise position compare of the lanes. The compare is registered
+(``blocked_held``) in the pick cycle, in which neither ``remaining`` nor the lane vector changes, so the trim and
+the copies load from flops. They take the live lanes whenever the lane vector is free or released, which includes
+every A3 load, so that the A3 enable, which fans out to every lane, does not select them. After the last pass of a
+pair ``remaining`` is loaded with the live lanes again. A pass start always lies between two picks, so a trim never
+meets a pick. Each register pair is sent m times, m being the largest number of the warp's threads on one position,
+and pass j steers the j-th thread of every position. A pass goes out as an even beat and its odd beat in
+consecutive cycles, and the drive register takes the steer register with the even beat (``pass_start``). A4 picks
+the next pass in the cycle after each pass start, so the steer register is full again when the next even beat is
+loaded. Nothing from A4 crosses the spine within a cycle, because the steer register is in the allocator and the
+drive register in the spill ingress (an ordinary flop-to-flop transfer).
 
 Two threads of one warp on the same position are a position conflict. Lanes of different buckets give at most
 16 threads on one position. A slot that starts at a page's thread count can add threads of the same bucket on a
 position that the bucket's previous slot also takes. ``spill_ready`` is held low while the passes of a pair are
 sent. A pass writes one 64-bit word per position, so one pair register per position is enough.
 
-A4 counts the register pairs of the warp (``pair_count`` against ``lane_pairs``, which A3 loads from the
-register count), and the lane vector is released in the cycle in which the last pass of the last pair is picked
-(``lane_done``). The steer register then holds all that this pass needs, and ``steer_last`` marks it. A3 of the
-next warp loads the lane vector in the next cycle, which is the cycle of the last pass start when the passes flow,
-and A4 steers its first pass in the cycle after, so back-to-back warps leave the drive register without a gap.
-``lane_done`` is formed in the allocator from its own registers and is not sent across the spine. The last pass
-start and the end of its odd beat (``lane_release``) time the slot push and the victim exclusion, as listed below.
+A4 counts the register pairs of the warp (``pair_count`` against ``lane_pairs``, which A3 loads from the register
+count). The last pass of the last pair is picked with ``steer_last`` set, and the steer register then holds all
+that this pass needs. The lane vector is released in the next cycle (``lane_done``, formed from the flops ``trim``
+and ``steer_last``), because the pick tree leaves no time for the release and the A3 enable behind it (run 20,
+-149.9 ps at ``lane_valid``). A3 of the next warp may load it in that same cycle, which is the cycle of the last
+pass start when the passes flow. A4 steers the next warp's first pass in the cycle after, so back-to-back warps
+leave the drive register without a gap. The last pass start and the end of its odd beat (``lane_release``) time the
+slot push and the victim exclusion, as listed below.
 
 The data path keeps level with allocation through delay registers 1 to 3 and the staging register. Every stage
 added to allocation costs one 1,024-bit delay register. The ingress and the three delay registers load only while
@@ -200,32 +212,58 @@ event bucket is 1, or 0)
 ``a2_starved``                                    ``allocator``      1      every A2 cycle         +1
 ``a3_lane_base`` (5), ``a3_bucket`` (6),          ``allocator``      544    every A2 cycle         +544
 ``a3_rank`` (5) per lane, ``a3_mask``
+``fill_base`` (copy of ``fill[4:0]`` per bucket)  ``allocator``      80     with ``fill``          +80
 ``a3_valid``, ``a3_last``                         ``allocator``      2      A2 and A3              +2
 ``a3_present``                                    ``allocator``      16     last A2 cycle          +16
 ``placed`` (moved from A2)                        ``allocator``      32     A3                     0
-lane vector (``lane_pos``, ``lane_slot``)         ``alloc_steer``    352    A3 (``place``)         0
+lane vector (``lane_group``, ``lane_local``,      ``alloc_steer``    576    A3 (``place``)         +224
+``lane_slot``)
 ``steer_sel`` (160), ``steer_slot`` (192),        ``alloc_steer``    385    A4 (``steer_go``)      +385
 ``steer_valid_mask`` (32), ``steer_more``
 ``steer_valid``, ``steer_last``                   ``alloc_steer``    2      A4 and pass start      +2
 ``lane_pairs``, ``pair_count``                    ``alloc_steer``    4      A3 and A4              +4
 ``remaining`` (moved from pass start), ``trim``   ``alloc_steer``    33     A3 and after each A4   +1
+``leaf_remaining`` (copy of ``remaining`` for     ``alloc_steer``    128    A3 and after each A4   +128
+each group of eight positions)
+``blocked_held`` (blocked lanes of the pick)      ``alloc_steer``    32     every cycle            +32
 ``pass_end_ptr``                                  ``allocator``      7      A4 (``steer_go``)      +7
 ``steer_present``                                 ``allocator``      16     A4 (``steer_go``)      +16
 ``recent_present[3]`` (fourth entry)              ``allocator``      16     every cycle            +16
-allocation in all                                                                                  +1,516
+``victim`` (16), ``victim_any``,                  ``allocator``      38     every cycle            +38
+``victim_index``, ``victim_slot``,
+``victim_regs``, ``victim_count``
+``head_wait``, ``head_fresh``, ``alloc_rst``      ``allocator``      3      every cycle            +3
+allocation in all                                                                                  +2,021
 ================================================  =================  =====  =====================  ======
 
 The control registers in the table (``a3_valid``, ``a3_last``, ``a3_list_write``, ``a2_starved``, ``placed``,
 ``steer_valid``, ``steer_more``, ``steer_last``, ``pair_count``, ``remaining``, ``trim``, ``steer_present``,
-``recent_present``) are cleared by reset. A warp's first pick follows the load of its live lanes, so the first
-warp after a reset is steered from its first pass. The register count of a completed slot travels in
-``a3_list_regs``, and ``a3_pairs`` carries the warp's pair count to A4. The match register is named
-``first_lane_match`` because ``first_match`` is a SystemVerilog keyword.
+``recent_present``, ``victim``, ``victim_any``, ``head_wait``, ``head_fresh``) are cleared by reset. The slot and
+register count of each open slot (``open_slot``, ``open_regs``) and the open order of the victim pick are not
+reset, because they are read only for buckets that have opened a slot since the reset, and every opening writes
+them. This keeps 264 flops off the reset tree, whose buffers took 82 ps of the clock in run 20. A warp's first pick
+follows the load of its live lanes, so the first warp after a reset is steered from its first pass. The register
+count of a completed slot travels in ``a3_list_regs``, and ``a3_pairs`` carries the warp's pair count to A4. The
+match register is named ``first_lane_match`` because ``first_match`` is a SystemVerilog keyword.
 
-A3 places when the lane vector is free, and A2 runs when A3 is empty or places in the same cycle. The lane vector
-is valid (``lane_valid``) from the last A3 cycle of a warp to its ``lane_done``, and A4 steers whenever the lane
-vector is valid and the steer register is empty. ``a3_go`` is thus formed from two allocator flops
-(``a3_valid`` and ``lane_valid``), and the A2 enable no longer waits for the pass control of the spill ingress.
+Registers with a late load enable are gated banks (``spill_bank``), so that the enable drives a clock gate
+rather than the select of every flop. These are the A1 lane fields and counts (``first_load``), every register
+that A2 loads for A3 (``a2_go``), and the ready list's head, its select of the entry behind the head and the
+pushed entry (``list_read``). In a placement with plain enables ``a2_go`` reached about 270 flops through 500 ps
+of buffers. The lane base select of A2 reads ``fill_base``, a copy of the low fill bits in a bank that loads with
+every write of ``fill``, so that its 32 lane selects per bit stay off the fill loop and the A2 hold, whose paths
+ran through a buffer of 29 loads on ``fill`` in run 20.
+
+The allocator takes the reset one cycle after the rest of the spine, from a flop of its own (``alloc_rst``), so
+that its reset flops hang on a tree inside its region rather than on the spine-wide one (run 20: -81.9 ps from the
+reset synchronizer into ``open_regs``). While it is still in reset it holds ``port_stop`` and stays idle, so no
+first beat is accepted and no request leaves it.
+
+A3 places when the lane vector is free or is released in the same cycle, and A2 runs when A3 is empty or places
+in the same cycle. The lane vector is valid (``lane_valid``) from the last A3 cycle of a warp through the cycle
+of its ``lane_done``, and A4 steers whenever the lane vector is valid and the steer register is empty. ``a3_go``
+is thus formed from four flops (``a3_valid``, ``lane_valid``, ``trim`` and ``steer_last``), and the A2 enable
+does not wait for the pass control of the spill ingress.
 
 The data path gains delay registers 2 and 3 in ``spill_ingress``, each loaded when the hold is low: 1,024 data bits
 plus valid, last pair and register number, 1,029 flops each and 2,058 together. With the allocation registers and
@@ -285,12 +323,13 @@ warp with extra events  A2 repeats one cycle per extra event and loads the bucke
                         registers stop with the ingress on the registered hold              before
 victim exclusion        a slot does not qualify while its bucket is in ``a1_present`` (A1   through L+8 (L+6
                         and A2), ``a3_present`` (A3), ``lane_present`` (lane vector),       before), one more
-                        ``steer_present`` (last pass in the steer register) or one of four  for an odd warp
+                        ``steer_present`` (a pass in the steer register) or one of four     for an odd warp
                         ``recent_present`` entries, the first loaded at the last pass
                         start
-eviction request        ``a2_starved`` is registered when the event bucket needs a slot     one cycle after
-                        and none is free, and the victim pick and the eviction issue        the A2 cycle
-                        follow in the next cycle unless a slot is free by then
+eviction request        ``a2_starved`` and the victim pick are registered in the A2 cycle   one cycle after
+                        in which the event bucket needs a slot and none is free, and the    the A2 cycle
+                        eviction issues from them in the next cycle unless a slot is free
+                        by then
 hold for an eviction    the event of a bucket with ``evicting`` set is masked at A2, and    as before
                         ``evicting`` is set with the victim's close in one cycle, so no A2
                         sees the victim closed but not evicting
@@ -305,12 +344,16 @@ slot push               ``lane_end_ptr`` is loaded in the last A3 cycle, ``pass_
                         written to it reaches the partition input registers
 ======================  ==================================================================  ==================
 
-The victim exclusion still ends in the third cycle after the final odd beat is in the drive register, so the
-reads of an eviction reach a partition after that beat's writes, as in the frozen RTL. Without ``pass_end_ptr``
+The victim exclusion still ends in the third cycle after the final odd beat is in the drive register, and it is
+judged in the A2 cycle, one cycle ahead of the issue, so the reads of an eviction reach a partition after that
+beat's writes, as in the frozen RTL. Without ``pass_end_ptr``
 the next warp's pointer would reach ``done_ptr`` too early, because its A3 can end before the last pass of the
 warp ahead has started. The next warp reaches A3 only after the last pick of this one, so every pick of a warp
-may load ``pass_end_ptr``, and the long ``lane_done`` stays off its enable. The same holds for
-``steer_present``. The refill pipeline is unchanged, so grant to first beat stays at 6 cycles.
+may load ``pass_end_ptr``, and ``lane_done`` stays off its enable. The same holds for ``steer_present``. Before a
+warp's last pass its buckets are in ``lane_present`` as well, so the exclusion reads ``steer_present`` for any pass
+in the steer register, without ``steer_last``, which keeps the pick tree off the victim pick, and an assertion
+checks that ``lane_present`` equals ``steer_present`` then. The refill pipeline is unchanged, so grant to first
+beat stays at 6 cycles.
 
 The read pipeline model is unchanged, since the partition sees the same beats and steering. The slot protocol
 model takes allocation and placement in one rule. It is split into an allocation rule, which updates the bucket
@@ -398,18 +441,27 @@ refill latency in cycles, grant to first beat   6        7
 When a bucket must open a slot and none is free, the overflow engine evicts the oldest partial slot to L1 as a
 page. With no page free within ``PAGE_LIMIT``, the slot is queued for refill as a partial warp instead. A bucket
 whose slot went to a page starts its next slot at the page's thread count, and the page is reloaded into the
-positions below that count behind the opening warp. The head page of the bucket is claimed when the new slot
-opens.
+positions below that count behind the opening warp. The head page of the bucket is claimed when the new slot opens.
 
-The victim is the oldest open slot that is not complete, excluding slots that are reloading, slots whose bucket
-has lanes in a warp at A1 to A3 or in the lane vector, and slots written by a final pass whose odd beat entered
-the drive register less than three cycles ago (so that no spill to it is in flight). The victim is picked in the
-cycle after the A2 cycle that found no free slot, unless a slot is free by then, and its close and ``evicting``
-are set together. A slot released in the pick cycle itself is taken by A2 while the eviction goes ahead, which
-costs one page write and reload but loses and reorders nothing. The
-allocator never evicts a bucket whose page still waits to be reloaded, so the chain of each bucket holds at most
-one page, which keeps the order of the bucket. A bucket holds its warps while its own eviction awaits acceptance
-by the overflow engine, and a closed slot waits in the ready queue behind an older reloading slot of its bucket.
+The victim is the oldest open slot that is not complete, excluding slots that are reloading, slots whose bucket has
+lanes in a warp at A1 to A3 or in the lane vector, and slots written by a final pass whose odd beat entered the
+drive register less than three cycles ago (so that no spill to it is in flight). The victim is picked in the A2
+cycle that finds no free slot and is registered with its bucket, slot, register count and thread count. The
+eviction issues from that register in the next cycle, unless a slot is free by then, and the victim's close and
+``evicting`` are set together. While a warp waits at A2 no exclusion starts and no eligible bucket's state changes,
+so the registered victim still qualifies when it is evicted, which an assertion checks in every bench run. It may
+no longer be the oldest, when an older slot's exclusion ends at the edge between pick and issue. A slot released in
+the issue cycle itself is taken by A2 while the eviction goes ahead, which costs one page write and reload but
+loses and reorders nothing. With the pick and the issue in one cycle (run 20), the issue fanned out to every
+bucket's fill, the ready list and the eviction request at -156.9 ps. The allocator never evicts a bucket whose page
+still waits to be reloaded, so the chain of each bucket holds at most one page, which keeps the order of the
+bucket. A bucket holds its warps while its own eviction awaits acceptance by the overflow engine, and a closed slot
+waits in the ready queue behind an older reloading slot of its bucket. The reloading bit of the ready list's head
+is looked up in a register, and a head that has just changed is not read in that cycle. A slot is marked reloading
+while it is free, or as a drain writes it to the list, so the registered bit is stale only after a clear, which the
+read compares with the finished reload. For a lone completing warp the slot is the head two cycles before its seal
+opens, so its ready cycle does not move (the bench's ready cycle checks pass). Two slots queued in one cycle leave
+the list two cycles apart rather than one. An assertion checks in every bench run that no reloading head is read.
 
 The reload bypasses ingress and staging. The four L1 beats of a register are merged into the spill drive
 register, and each partition gets its own pass as its beat arrives, so a pair takes four passes. ``spill_ready``

@@ -458,9 +458,11 @@ begin
   place_count := 0;
 end;
 
--- Any idle partial slot may be chosen, which covers the oldest one. The
--- victim is picked a cycle after the allocation found no free slot, so a
--- slot released meanwhile may leave one free, which costs only a page.
+-- Any idle partial slot may be chosen, which covers the oldest one and a
+-- registered pick that an older slot has passed since. The victim is picked
+-- in the cycle in which the allocation finds no free slot and evicted in the
+-- next, so a slot released meanwhile may leave one free, which costs only a
+-- page.
 ruleset s : slot_t do
 rule "make room"
   warp_pending & slots_needed() > 0 & slots_needed() + 1 > free_slots() & write_count < WRITE_DEPTH - NUM_SLOTS &

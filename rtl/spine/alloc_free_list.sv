@@ -83,6 +83,8 @@ module alloc_free_list
   assign take = ~third_valid & (|pool_group) & ~(push & below_second);
 
   // Next three lowest
+  // Both outcomes of pop are formed from registers and the push, and pop,
+  // which comes late from the A2 event pick, only selects between them.
   logic [SLOT_BITS-1:0] head_next;
   logic                 head_valid_next;
   logic [SLOT_BITS-1:0] second_next;
@@ -91,74 +93,98 @@ module alloc_free_list
   logic                 third_valid_next;
   logic                 spill_third;
 
+  logic [SLOT_BITS-1:0] head_pop;
+  logic                 head_valid_pop;
+  logic [SLOT_BITS-1:0] second_pop;
+  logic                 second_valid_pop;
+  logic [SLOT_BITS-1:0] third_pop;
+  logic                 third_valid_pop;
+  logic [SLOT_BITS-1:0] head_stay;
+  logic                 head_valid_stay;
+  logic [SLOT_BITS-1:0] second_stay;
+  logic                 second_valid_stay;
+  logic [SLOT_BITS-1:0] third_stay;
+  logic                 third_valid_stay;
+
+  // A push below a full third always returns third to rest, also with a
+  // pop, so that rest never waits for pop.
+  assign spill_third = third_valid & push & below_third;
+
+  // With a pop
   always_comb begin
-    head_next         = head;
-    head_valid_next   = nonempty;
-    second_next       = second;
-    second_valid_next = second_valid;
-    third_next        = third;
-    third_valid_next  = third_valid;
-
-    // A push below a full third always returns third to rest, also with a
-    // pop, so that rest never waits for pop.
-    spill_third = third_valid & push & below_third;
-
+    head_pop         = second;
+    head_valid_pop   = second_valid;
+    third_pop        = third;
+    third_valid_pop  = 1'b0;
     if (third_valid) begin
-      if (pop) begin
-        head_next         = second;
-        head_valid_next   = second_valid;
-        second_next       = third;
-        second_valid_next = 1'b1;
-        third_valid_next  = 1'b0;
-        if (push && below_second) begin
-          head_next         = push_slot;
-          head_valid_next   = 1'b1;
-          second_next       = second;
-          second_valid_next = second_valid;
-        end else if (push && below_third) begin
-          second_next = push_slot;
-        end
-      end else if (push && below_head) begin
-        head_next         = push_slot;
-        second_next       = head;
-        second_valid_next = 1'b1;
-        third_next        = second;
-      end else if (push && below_second) begin
-        second_next = push_slot;
-        third_next  = second;
+      second_pop       = third;
+      second_valid_pop = 1'b1;
+      if (push && below_second) begin
+        head_pop         = push_slot;
+        head_valid_pop   = 1'b1;
+        second_pop       = second;
+        second_valid_pop = second_valid;
       end else if (push && below_third) begin
-        third_next = push_slot;
+        second_pop = push_slot;
       end
     end else begin
-      if (pop) begin
-        head_next         = second;
-        head_valid_next   = second_valid;
-        second_next       = pick;
-        second_valid_next = take;
-        if (push && below_second) begin
-          head_next         = push_slot;
-          head_valid_next   = 1'b1;
-          second_next       = second;
-          second_valid_next = second_valid;
-        end
-      end else if (push && below_head) begin
-        head_next         = push_slot;
-        head_valid_next   = 1'b1;
-        second_next       = head;
-        second_valid_next = nonempty;
-        third_next        = second;
-        third_valid_next  = second_valid;
-      end else if (push && below_second) begin
-        second_next       = push_slot;
-        second_valid_next = 1'b1;
-        third_next        = second;
-        third_valid_next  = second_valid;
-      end else begin
-        third_next       = pick;
-        third_valid_next = take;
+      second_pop       = pick;
+      second_valid_pop = take;
+      if (push && below_second) begin
+        head_pop         = push_slot;
+        head_valid_pop   = 1'b1;
+        second_pop       = second;
+        second_valid_pop = second_valid;
       end
     end
   end
+
+  // Without a pop
+  always_comb begin
+    head_stay         = head;
+    head_valid_stay   = nonempty;
+    second_stay       = second;
+    second_valid_stay = second_valid;
+    third_stay        = third;
+    third_valid_stay  = third_valid;
+    if (third_valid) begin
+      if (push && below_head) begin
+        head_stay         = push_slot;
+        second_stay       = head;
+        second_valid_stay = 1'b1;
+        third_stay        = second;
+      end else if (push && below_second) begin
+        second_stay = push_slot;
+        third_stay  = second;
+      end else if (push && below_third) begin
+        third_stay = push_slot;
+      end
+    end else begin
+      if (push && below_head) begin
+        head_stay         = push_slot;
+        head_valid_stay   = 1'b1;
+        second_stay       = head;
+        second_valid_stay = nonempty;
+        third_stay        = second;
+        third_valid_stay  = second_valid;
+      end else if (push && below_second) begin
+        second_stay       = push_slot;
+        second_valid_stay = 1'b1;
+        third_stay        = second;
+        third_valid_stay  = second_valid;
+      end else begin
+        third_stay       = pick;
+        third_valid_stay = take;
+      end
+    end
+  end
+
+  assign head_next         = pop ? head_pop : head_stay;
+  assign head_valid_next   = pop ? head_valid_pop : head_valid_stay;
+  assign second_next       = pop ? second_pop : second_stay;
+  assign second_valid_next = pop ? second_valid_pop : second_valid_stay;
+  assign third_next        = pop ? third_pop : third_stay;
+  assign third_valid_next  = pop ? third_valid_pop : third_valid_stay;
 
   // Rest gives up its lowest slot and takes back a displaced third
   logic [NUM_SLOTS-1:0]  rest_next;

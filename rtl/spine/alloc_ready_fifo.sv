@@ -19,7 +19,8 @@ module alloc_ready_fifo
   output logic [FILL_BITS-1:0]   head_count,
   output logic [SLOT_BITS:0]     read_ptr,
   output logic [SLOT_BITS:0]     write_ptr,
-  output logic [SLOT_BITS:0]     write_ptr_next
+  output logic [SLOT_BITS:0]     write_ptr_next,
+  output logic                   head_load
 );
 
   localparam int ENTRY_BITS = SLOT_BITS + BUCKET_BITS + REGS_BITS + FILL_BITS;
@@ -43,7 +44,6 @@ module alloc_ready_fifo
     if (rst) begin
       read_ptr       <= '0;
       read_ptr_plus  <= (SLOT_BITS + 1)'(1);
-      behind_select  <= NUM_SLOTS'(2);
       write_ptr      <= '0;
       write_ptr_plus <= (SLOT_BITS + 1)'(1);
     end else begin
@@ -54,10 +54,20 @@ module alloc_ready_fifo
       if (read) begin
         read_ptr      <= read_ptr_plus;
         read_ptr_plus <= read_ptr_plus + 1'b1;
-        behind_select <= {behind_select[NUM_SLOTS-2:0], behind_select[NUM_SLOTS-1]};
       end
     end
   end
+
+  // The one-hot select of the entry behind the head and the head itself are
+  // gated banks, so that the late read drives clock gate enables and not
+  // the selects of 85 flops
+  spill_bank #(.WIDTH(NUM_SLOTS)) u_behind_bank (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .load    (rst | read),
+    .d       (rst ? NUM_SLOTS'(2) : {behind_select[NUM_SLOTS-2:0], behind_select[NUM_SLOTS-1]}),
+    .q       (behind_select)
+  );
 
   // Write register
   // A write reaches its entry one cycle late, so the fill loop ends at this
@@ -98,15 +108,15 @@ module alloc_ready_fifo
   assign written_head   = written_valid & (written_ptr == read_ptr);
   assign written_behind = written_valid & (written_ptr == read_ptr_plus);
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      head <= '0;
-    end else if (read) begin
-      head <= written_behind ? written : behind;
-    end else if (written_head) begin
-      head <= written;
-    end
-  end
+  assign head_load = read | written_head;
+
+  spill_bank #(.WIDTH(ENTRY_BITS)) u_head_bank (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .load    (rst | head_load),
+    .d       (rst ? '0 : ((read && !written_behind) ? behind : written)),
+    .q       (head)
+  );
 
   assign {head_slot, head_bucket, head_regs, head_count} = head;
 

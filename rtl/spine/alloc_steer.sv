@@ -9,6 +9,8 @@ module alloc_steer
   input  logic                           scan_en,
 
   input  logic                           live_load,
+  input  logic                           live_ready,
+  input  logic                           lane_valid,
   input  logic [NUM_LANES-1:0]           live_mask,
   input  logic [PAIR_BITS-1:0]           live_pairs,
   input  logic [NUM_LANES-1:0]           lane_load,
@@ -26,13 +28,17 @@ module alloc_steer
   output logic                           steer_last
 );
 
-  logic [POS_BITS-1:0]  lane_pos  [NUM_LANES];
-  logic [SLOT_BITS-1:0] lane_slot [NUM_LANES];
-  logic [NUM_LANES-1:0] lane_live;
-  logic [PAIR_BITS-1:0] lane_pairs;
-  logic [PAIR_BITS-1:0] pair_count;
-  logic [NUM_LANES-1:0] remaining;
-  logic                 trim;
+  localparam int GROUPS     = NUM_LANES / PART_POSITIONS;
+  localparam int LOCAL_BITS = $clog2(PART_POSITIONS);
+
+  logic [GROUPS-1:0]         lane_group [NUM_LANES];
+  logic [PART_POSITIONS-1:0] lane_local [NUM_LANES];
+  logic [SLOT_BITS-1:0]      lane_slot  [NUM_LANES];
+  logic [NUM_LANES-1:0]      lane_live;
+  logic [PAIR_BITS-1:0]      lane_pairs;
+  logic [PAIR_BITS-1:0]      pair_count;
+  logic [NUM_LANES-1:0]      remaining;
+  logic                      trim;
 
   // Lane vector
   always_ff @(posedge clk) begin
@@ -45,13 +51,21 @@ module alloc_steer
     end
   end
 
+  // The position is kept as a one-hot group of eight and a one-hot place in
+  // the group, so that a leaf of the pick trees is a 2-input AND and each
+  // flop drives four or eight leaves' worth of decode instead of 32.
   for (genvar lane = 0; lane < NUM_LANES; lane++) begin : g_lane
-    spill_bank #(.WIDTH(POS_BITS + SLOT_BITS)) u_lane (
+    logic [POS_BITS-1:0] pos;
+
+    assign pos = load_pos[lane*POS_BITS +: POS_BITS];
+
+    spill_bank #(.WIDTH(GROUPS + PART_POSITIONS + SLOT_BITS)) u_lane (
       .clk     (clk),
       .scan_en (scan_en),
       .load    (lane_load[lane]),
-      .d       ({load_pos[lane*POS_BITS +: POS_BITS], load_slot[lane*SLOT_BITS +: SLOT_BITS]}),
-      .q       ({lane_pos[lane], lane_slot[lane]})
+      .d       ({GROUPS'(1) << pos[POS_BITS-1:LOCAL_BITS], PART_POSITIONS'(1) << pos[LOCAL_BITS-1:0],
+                 load_slot[lane*SLOT_BITS +: SLOT_BITS]}),
+      .q       ({lane_group[lane], lane_local[lane], lane_slot[lane]})
     );
   end
 
@@ -60,7 +74,87 @@ module alloc_steer
 
   for (genvar lane = 0; lane < NUM_LANES; lane++) begin : g_decode
     for (genvar k = 0; k < NUM_LANES; k++) begin : g_position
-      assign at_position[k][lane] = (lane_pos[lane] == POS_BITS'(k));
+      assign at_position[k][lane] = lane_group[lane][k / PART_POSITIONS] & lane_local[lane][k % PART_POSITIONS];
+    end
+  end
+
+  // ==========================================================================
+  // Remaining lanes
+  // ==========================================================================
+  // The lanes of a pass are removed in the cycle after it is picked, which
+  // is never a pick cycle because a pass start lies between two picks. A
+  // lane is removed when no lower remaining lane shares its position.
+  logic [NUM_LANES-1:0] blocked;
+  logic [NUM_LANES-1:0] blocked_held;
+  logic [NUM_LANES-1:0] remaining_next;
+  logic                 remaining_load;
+
+  for (genvar lane = 0; lane < NUM_LANES; lane++) begin : g_blocked
+    logic [NUM_LANES-1:0] shared;
+
+    for (genvar other = 0; other < NUM_LANES; other++) begin : g_other
+      if (other < lane) begin : g_lower
+        assign shared[other] = (|(lane_group[other] & lane_group[lane])) & (|(lane_local[other] & lane_local[lane]));
+      end else begin : g_upper
+        assign shared[other] = 1'b0;
+      end
+    end
+
+    assign blocked[lane] = |(remaining & shared);
+  end
+
+  // The trim reads the blocked lanes from a register. Neither the remaining
+  // lanes nor the lane vector change in a pick cycle, so the register holds
+  // in the trim cycle what the compare gives then, and the copies below get
+  // the trim from flops.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      blocked_held <= '0;
+    end else begin
+      blocked_held <= blocked;
+    end
+  end
+
+  always_comb begin
+    if (!rst && trim) begin
+      assert (blocked_held == blocked);
+    end
+  end
+
+  // Each register pair starts again from every live lane. The live lanes
+  // are taken whenever the lane vector is free or released, a superset of
+  // live_load, so that the wide A3 enable does not select these flops.
+  logic live_take;
+
+  assign live_take      = lane_done | (live_ready & ~lane_valid);
+  assign remaining_load = live_take | trim;
+  assign remaining_next = live_take ? live_mask : (steer_more ? (remaining & blocked_held) : lane_live);
+
+  always_comb begin
+    if (!rst && live_load) begin
+      assert (live_take);
+    end
+  end
+
+  // Each group of eight positions reads its own copy of the remaining lanes,
+  // so that a lane's bit drives eight leaves and not 32 leaves and the trim.
+  // The copies are gated banks that load with the register and always equal
+  // it.
+  logic [NUM_LANES-1:0] leaf_remaining [GROUPS];
+
+  for (genvar group = 0; group < GROUPS; group++) begin : g_copy
+    spill_bank #(.WIDTH(NUM_LANES)) u_remaining (
+      .clk     (clk),
+      .scan_en (scan_en),
+      .load    (rst | remaining_load),
+      .d       (rst ? '0 : remaining_next),
+      .q       (leaf_remaining[group])
+    );
+
+    always_comb begin
+      if (!rst) begin
+        assert (leaf_remaining[group] == remaining);
+      end
     end
   end
 
@@ -84,7 +178,7 @@ module alloc_steer
     logic [SLOT_BITS-1:0] node_slot  [1:NODES-1];
 
     for (genvar lane = 0; lane < NUM_LANES; lane++) begin : g_leaf
-      assign node_valid[NUM_LANES+lane] = remaining[lane] & at_position[k][lane];
+      assign node_valid[NUM_LANES+lane] = leaf_remaining[k / PART_POSITIONS][lane] & at_position[k][lane];
       assign node_multi[NUM_LANES+lane] = 1'b0;
       assign node_sel[NUM_LANES+lane]   = SEL_BITS'(lane);
       assign node_slot[NUM_LANES+lane]  = lane_slot[lane];
@@ -114,29 +208,12 @@ module alloc_steer
 
   assign more_now  = |pick_multi;
   assign last_now  = ~more_now & (pair_count == lane_pairs);
-  assign lane_done = steer_go & last_now;
 
-  // ==========================================================================
-  // Remaining lanes
-  // ==========================================================================
-  // The lanes of a pass are removed in the cycle after it is picked, which
-  // is never a pick cycle because a pass start lies between two picks. A
-  // lane is removed when no lower remaining lane shares its position.
-  logic [NUM_LANES-1:0] blocked;
-
-  for (genvar lane = 0; lane < NUM_LANES; lane++) begin : g_blocked
-    logic [NUM_LANES-1:0] shared;
-
-    for (genvar other = 0; other < NUM_LANES; other++) begin : g_other
-      if (other < lane) begin : g_lower
-        assign shared[other] = (lane_pos[other] == lane_pos[lane]);
-      end else begin : g_upper
-        assign shared[other] = 1'b0;
-      end
-    end
-
-    assign blocked[lane] = |(remaining & shared);
-  end
+  // The lane vector is released in the cycle after its last pick, from flops,
+  // because the pick tree leaves no time for the release logic and the A3
+  // enable behind it. The next warp's A3 may load it in that same cycle, so
+  // no cycle is lost.
+  assign lane_done = trim & steer_last;
 
   // ==========================================================================
   // Steer register
@@ -166,11 +243,8 @@ module alloc_steer
         pair_count <= pair_count + 1'b1;
       end
 
-      // Each register pair starts again from every live lane
-      if (live_load) begin
-        remaining <= live_mask;
-      end else if (trim) begin
-        remaining <= steer_more ? (remaining & blocked) : lane_live;
+      if (remaining_load) begin
+        remaining <= remaining_next;
       end
     end
   end

@@ -5,14 +5,15 @@ module alloc_victim
   import repack_pkg::*;
 (
   input  logic                   clk,
-  input  logic                   rst,
   input  logic [NUM_BUCKETS-1:0] opened,
   input  logic [NUM_BUCKETS-1:0] eligible,
   output logic [NUM_BUCKETS-1:0] victim
 );
 
   // older[i][j] is set when the open slot of bucket i was opened before
-  // that of bucket j. Only the upper triangle is stored.
+  // that of bucket j. Only the upper triangle is stored. The order has no
+  // reset, because every opening writes its bucket's row and column, so two
+  // open buckets always hold the order of their openings.
   logic [NUM_BUCKETS-1:0] older [NUM_BUCKETS];
 
   for (genvar i = 0; i < NUM_BUCKETS; i++) begin : g_row
@@ -21,9 +22,7 @@ module alloc_victim
         logic order;
 
         always_ff @(posedge clk) begin
-          if (rst) begin
-            order <= 1'b1;
-          end else if (opened[i]) begin
+          if (opened[i]) begin
             order <= 1'b0;
           end else if (opened[j]) begin
             order <= 1'b1;

@@ -60,6 +60,17 @@ module allocator
   output logic                             stat_drain_busy
 );
 
+  // Local reset
+  // The allocator takes the reset one cycle after the rest of the spine from
+  // a flop of its own, so that its reset flops hang on a tree inside its
+  // region and not on the spine-wide one. While it is still in reset it holds
+  // port_stop and stays idle, so no first beat is accepted.
+  logic alloc_rst;
+
+  always_ff @(posedge clk) begin
+    alloc_rst <= rst;
+  end
+
   // Fill keeps a sign bit for a slot opened behind a page while lanes of the
   // same warp went to the old slot. The fill assertion shows that no bucket
   // reaches that case, and the bit is kept until the A2 loop is reworked.
@@ -115,6 +126,7 @@ module allocator
   // Bucket table
   // ==========================================================================
   logic [SUM_BITS-1:0]    fill       [NUM_BUCKETS];
+  logic [SUM_BITS-1:0]    fill_next  [NUM_BUCKETS];
   logic [SLOT_BITS-1:0]   open_slot  [NUM_BUCKETS];
   logic [REGS_BITS-1:0]   open_regs  [NUM_BUCKETS];
   logic [SLOT_BITS-1:0]   page_slot  [NUM_BUCKETS];
@@ -124,6 +136,9 @@ module allocator
   logic [NUM_BUCKETS-1:0] evicting;
   logic [NUM_BUCKETS-1:0] closing;
   logic [NUM_SLOTS-1:0]   reloading;
+  logic                   evict_issue;
+  logic                   evict_queue;
+  logic                   drain_queue_write;
 
   logic [FILL_BITS-1:0]   chain_count [NUM_BUCKETS];
   logic [REGS_BITS-1:0]   chain_regs  [NUM_BUCKETS];
@@ -142,7 +157,7 @@ module allocator
 
   alloc_free_list u_free (
     .clk        (clk),
-    .rst        (rst),
+    .rst        (alloc_rst),
     .pop        (free_pop),
     .push       (release_valid),
     .push_slot  (release_slot),
@@ -164,10 +179,11 @@ module allocator
   logic [SLOT_BITS:0]     list_read_ptr;
   logic [SLOT_BITS:0]     list_write_ptr;
   logic [SLOT_BITS:0]     list_write_ptr_next;
+  logic                   head_load;
 
   alloc_ready_fifo u_ready (
     .clk            (clk),
-    .rst            (rst),
+    .rst            (alloc_rst),
     .scan_en        (scan_en),
     .write          (list_write),
     .write_slot     (list_slot),
@@ -181,7 +197,8 @@ module allocator
     .head_count     (head_count_list),
     .read_ptr       (list_read_ptr),
     .write_ptr      (list_write_ptr),
-    .write_ptr_next (list_write_ptr_next)
+    .write_ptr_next (list_write_ptr_next),
+    .head_load      (head_load)
   );
 
   // ==========================================================================
@@ -208,10 +225,11 @@ module allocator
   logic                   a3_valid;
   logic                   a3_last;
   logic                   a3_go;
+  logic                   lane_done;
 
   // A3 places once the last pass of the warp ahead is in the steer register,
   // and A2 runs when A3 is free or places in the same cycle
-  assign a3_go = a3_valid & ~lane_valid;
+  assign a3_go = a3_valid & (~lane_valid | lane_done);
   assign a2_go = a1_valid & (~a3_valid | a3_go);
 
   // The sum is stale once the bucket is resolved, so every flag below is masked
@@ -362,24 +380,59 @@ module allocator
     end
   end
 
-  // Bucket result
-  always_ff @(posedge clk) begin
-    if (a2_go) begin
-      for (int b = 0; b < NUM_BUCKETS; b++) begin
-        a3_slot[b] <= open_slot[b];
-      end
-      a3_low       <= open_low;
-      a3_high      <= open_high;
-      a3_opener    <= active & open_plain & {NUM_BUCKETS{free_nonempty}};
-      a3_wrap_low  <= wrap_low;
-      a3_wrap_high <= wrap_high;
-      a3_new_slot  <= free_head;
-    end
+  // Bucket result and ready list write
+  // A gated bank, because a2_go would otherwise select the next state of
+  // each of these 169 flops and its buffer tree sat on the A3 enable path.
+  localparam int RESULT_BITS = NUM_BUCKETS * (SLOT_BITS + 3) + 2 + 2 * SLOT_BITS + BUCKET_BITS + REGS_BITS + PAIR_BITS;
+
+  logic [NUM_BUCKETS*SLOT_BITS-1:0] open_slot_flat;
+  logic [NUM_BUCKETS*SLOT_BITS-1:0] a3_slot_flat;
+
+  for (genvar b = 0; b < NUM_BUCKETS; b++) begin : g_result
+    assign open_slot_flat[b*SLOT_BITS +: SLOT_BITS] = open_slot[b];
+    assign a3_slot[b] = a3_slot_flat[b*SLOT_BITS +: SLOT_BITS];
   end
 
+  spill_bank #(.WIDTH(RESULT_BITS)) u_a3_result_bank (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .load    (a2_go),
+    .d       ({open_slot_flat, open_low, open_high, active & open_plain & {NUM_BUCKETS{free_nonempty}},
+               wrap_low, wrap_high, free_head,
+               act_complete ? act_slot : free_head, act_index,
+               act_complete ? regs_max(act_regs, a1_regs) : a1_regs, a1_regs[REGS_BITS-1:1]}),
+    .q       ({a3_slot_flat, a3_low, a3_high, a3_opener,
+               a3_wrap_low, a3_wrap_high, a3_new_slot,
+               a3_list_slot, a3_list_bucket, a3_list_regs, a3_pairs})
+  );
+
   // Fill of each lane's bucket, selected by the A1 bucket that is stable
-  // through A2, so that A3 starts at its add
-  logic [NUM_LANES*POS_BITS-1:0] lane_base;
+  // through A2, so that A3 starts at its add. The select reads a copy of the
+  // low fill bits in a bank of its own, because its 32 lane selects on each
+  // fill bit put a slow buffer tree into the fill loop and the A2 hold.
+  logic [NUM_BUCKETS*POS_BITS-1:0] fill_base_next;
+  logic [NUM_BUCKETS*POS_BITS-1:0] fill_base;
+  logic [NUM_LANES*POS_BITS-1:0]   lane_base;
+
+  for (genvar b = 0; b < NUM_BUCKETS; b++) begin : g_fill_base
+    assign fill_base_next[b*POS_BITS +: POS_BITS] = alloc_rst ? '0 : fill_next[b][POS_BITS-1:0];
+  end
+
+  spill_bank #(.WIDTH(NUM_BUCKETS*POS_BITS)) u_fill_base_bank (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .load    (alloc_rst | a2_go | evict_issue | evict_queue | drain_queue_write),
+    .d       (fill_base_next),
+    .q       (fill_base)
+  );
+
+  always_comb begin
+    if (!alloc_rst) begin
+      for (int b = 0; b < NUM_BUCKETS; b++) begin
+        assert (fill_base[b*POS_BITS +: POS_BITS] == fill[b][POS_BITS-1:0]);
+      end
+    end
+  end
 
   for (genvar lane = 0; lane < NUM_LANES; lane++) begin : g_lane_base
     logic [BUCKET_BITS-1:0] bucket;
@@ -390,7 +443,7 @@ module allocator
     always_comb begin
       base = '0;
       for (int b = 0; b < NUM_BUCKETS; b++) begin
-        base = base | ({POS_BITS{bucket == BUCKET_BITS'(b)}} & fill[b][POS_BITS-1:0]);
+        base = base | ({POS_BITS{bucket == BUCKET_BITS'(b)}} & fill_base[b*POS_BITS +: POS_BITS]);
       end
     end
 
@@ -407,25 +460,16 @@ module allocator
 
   // Ready list write of a completed slot
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (alloc_rst) begin
       a3_list_write <= 1'b0;
     end else begin
       a3_list_write <= a2_go & (act_complete | open_full);
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (a2_go) begin
-      a3_list_slot   <= act_complete ? act_slot : free_head;
-      a3_list_bucket <= act_index;
-      a3_list_regs   <= act_complete ? regs_max(act_regs, a1_regs) : a1_regs;
-      a3_pairs       <= a1_regs[REGS_BITS-1:1];
-    end
-  end
-
   // Stage control
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (alloc_rst) begin
       a3_valid   <= 1'b0;
       a3_last    <= 1'b0;
       a3_present <= '0;
@@ -506,7 +550,7 @@ module allocator
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (alloc_rst) begin
       placed <= '0;
     end else if (a3_go && a3_last) begin
       placed <= '0;
@@ -520,15 +564,16 @@ module allocator
   // ==========================================================================
   logic steer_go;
   logic steer_last;
-  logic lane_done;
 
   assign steer_go = lane_valid & ~steer_valid;
 
   alloc_steer u_steer (
     .clk              (clk),
-    .rst              (rst),
+    .rst              (alloc_rst),
     .scan_en          (scan_en),
     .live_load        (a3_go),
+    .live_ready       (a3_valid),
+    .lane_valid       (lane_valid),
     .live_mask        (a3_mask),
     .live_pairs       (a3_pairs),
     .lane_load        (place),
@@ -552,51 +597,96 @@ module allocator
   logic [NUM_BUCKETS-1:0] steer_present;
   logic [NUM_BUCKETS-1:0] recent_present [4];
   logic [NUM_BUCKETS-1:0] eligible;
+  logic [NUM_BUCKETS-1:0] pick;
   logic [NUM_BUCKETS-1:0] victim;
   logic                   victim_any;
   logic                   evict_pending;
   logic                   evict_try;
-  logic                   evict_issue;
-  logic                   evict_queue;
+  logic [BUCKET_BITS-1:0] pick_index;
+  logic [SLOT_BITS-1:0]   pick_slot;
+  logic [REGS_BITS-1:0]   pick_regs;
+  logic [FILL_BITS-1:0]   pick_count;
   logic [BUCKET_BITS-1:0] victim_index;
   logic [SLOT_BITS-1:0]   victim_slot;
   logic [REGS_BITS-1:0]   victim_regs;
   logic [FILL_BITS-1:0]   victim_count;
 
+  // Any pass in the steer register excludes its warp's buckets. Before the
+  // last pass the lane vector excludes the same buckets, so the result is
+  // that of steer_last, which is left out to keep the pick tree's last pass
+  // test off the victim pick.
   assign eligible = open_valid & ~claimed & ~evicting & ~closing & ~a1_present & ~a3_present
                   & ~(lane_valid ? lane_present : '0)
-                  & ~(steer_valid && steer_last ? steer_present : '0)
+                  & ~(steer_valid ? steer_present : '0)
                   & ~recent_present[0] & ~recent_present[1] & ~recent_present[2] & ~recent_present[3];
+
+  always_comb begin
+    if (!alloc_rst && steer_valid && !steer_last) begin
+      assert (lane_valid && lane_present == steer_present);
+    end
+  end
 
   alloc_victim u_victim (
     .clk      (clk),
-    .rst      (rst),
     .opened   (own_open),
     .eligible (eligible),
-    .victim   (victim)
+    .victim   (pick)
   );
 
   always_comb begin
-    victim_index = '0;
-    victim_slot  = '0;
-    victim_regs  = '0;
-    victim_count = '0;
+    pick_index = '0;
+    pick_slot  = '0;
+    pick_regs  = '0;
+    pick_count = '0;
     for (int b = 0; b < NUM_BUCKETS; b++) begin
-      if (victim[b]) begin
-        victim_index = victim_index | BUCKET_BITS'(b);
-        victim_slot  = victim_slot | open_slot[b];
-        victim_regs  = victim_regs | open_regs[b];
-        victim_count = victim_count | fill[b][FILL_BITS-1:0];
+      if (pick[b]) begin
+        pick_index = pick_index | BUCKET_BITS'(b);
+        pick_slot  = pick_slot | open_slot[b];
+        pick_regs  = pick_regs | open_regs[b];
+        pick_count = pick_count | fill[b][FILL_BITS-1:0];
       end
     end
   end
 
-  assign victim_any  = |victim;
-  // The victim is picked in the cycle after the A2 cycle that found no free
-  // slot. A slot released in between is taken by A2 and the eviction skipped.
+  // Victim register
+  // The pick of every cycle is registered, and an eviction issues from the
+  // pick of the A2 cycle that found no free slot. While a warp waits at A2 no
+  // exclusion starts and no bucket state of an eligible bucket changes, so the
+  // registered victim still qualifies when it is evicted (asserted below).
+  always_ff @(posedge clk) begin
+    if (alloc_rst) begin
+      victim     <= '0;
+      victim_any <= 1'b0;
+    end else begin
+      victim     <= pick;
+      victim_any <= |pick;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    victim_index <= pick_index;
+    victim_slot  <= pick_slot;
+    victim_regs  <= pick_regs;
+    victim_count <= pick_count;
+  end
+
+  // A slot released in the starved A2 cycle is free in the next, where A2
+  // takes it and the eviction is skipped
   assign evict_try   = a2_starved & ~free_nonempty & ~evict_pending & ~evict_valid;
   assign evict_issue = evict_try & victim_any & page_available;
   assign evict_queue = evict_try & victim_any & ~page_available;
+
+  always_comb begin
+    if (!alloc_rst && (evict_issue || evict_queue)) begin
+      assert ((victim & ~eligible) == '0);
+      for (int b = 0; b < NUM_BUCKETS; b++) begin
+        if (victim[b]) begin
+          assert (victim_slot == open_slot[b] && victim_regs == open_regs[b]
+                  && victim_count == fill[b][FILL_BITS-1:0] && victim_index == BUCKET_BITS'(b));
+        end
+      end
+    end
+  end
 
   // ==========================================================================
   // Drain
@@ -605,7 +695,6 @@ module allocator
   logic [NUM_BUCKETS-1:0] close_pick;
   logic [NUM_BUCKETS-1:0] page_pick;
   logic [NUM_BUCKETS-1:0] page_candidate;
-  logic                   drain_queue_write;
   logic                   drain_page_write;
   logic [BUCKET_BITS-1:0] close_index;
   logic [BUCKET_BITS-1:0] page_index;
@@ -646,7 +735,7 @@ module allocator
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (alloc_rst) begin
       drain_state <= DRAIN_IDLE;
     end else begin
       case (drain_state)
@@ -682,7 +771,7 @@ module allocator
   assign stat_drain_busy = (drain_state != DRAIN_IDLE);
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (alloc_rst) begin
       port_stop <= 1'b1;
     end else begin
       port_stop <= cfg_drain | (drain_state != DRAIN_IDLE) | ~cfg_enable;
@@ -734,38 +823,54 @@ module allocator
   logic [SLOT_BITS:0]     pass_end_ptr;
   logic [SLOT_BITS:0]     done_ptr;
   logic                   quiet;
-  logic                   head_reloading;
+  logic                   head_done;
+  logic                   head_wait;
+  logic                   head_fresh;
 
-  assign seal_now       = warp_done ? done_ptr : seal_ptr;
-  assign quiet          = ~a1_valid & ~a3_valid & ~lane_valid & ~steer_valid & ~lane_release & ~warp_done;
-  assign head_reloading = reloading[head_slot] & ~(reload_done & (reload_active_slot == head_slot));
-  assign list_read      = (list_read_ptr != list_write_ptr) & (list_read_ptr != seal_now) & ~head_reloading;
+  assign seal_now  = warp_done ? done_ptr : seal_ptr;
+  assign quiet     = ~a1_valid & ~a3_valid & ~lane_valid & ~steer_valid & ~lane_release & ~warp_done;
+  assign head_done = reload_done & (reload_active_slot == head_slot);
+  assign list_read = (list_read_ptr != list_write_ptr) & (list_read_ptr != seal_now) & head_fresh
+                   & ~(head_wait & ~head_done);
+
+  // Reload lookup of the head
+  // The 64:1 lookup of the head's reloading bit is registered, and a head
+  // that has just changed is not read until its lookup is in. A slot is
+  // marked reloading while it is free, or as a drain writes it to the list,
+  // before it can be the head, so the registered bit can only be stale by a
+  // clear, which head_done covers. A lone completing warp's slot is the head
+  // two cycles before its seal opens, so its ready cycle does not move.
+  always_ff @(posedge clk) begin
+    if (alloc_rst) begin
+      head_wait  <= 1'b0;
+      head_fresh <= 1'b0;
+    end else begin
+      head_wait  <= reloading[head_slot] & ~head_done;
+      head_fresh <= ~head_load;
+    end
+  end
+
+  always_comb begin
+    if (!alloc_rst && list_read) begin
+      assert (!(reloading[head_slot] && !head_done));
+    end
+  end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (alloc_rst) begin
       seal_ptr     <= '0;
       lane_end_ptr <= '0;
       pass_end_ptr <= '0;
       done_ptr     <= '0;
       queue_push   <= 1'b0;
-      queue_slot   <= '0;
-      queue_bucket <= '0;
-      queue_regs   <= '0;
-      queue_count  <= '0;
     end else begin
       seal_ptr   <= quiet ? list_write_ptr : seal_now;
       queue_push <= list_read;
-      if (list_read) begin
-        queue_slot   <= head_slot;
-        queue_bucket <= head_bucket;
-        queue_regs   <= head_regs_list;
-        queue_count  <= head_count_list;
-      end
       if (a3_go && a3_last) begin
         lane_end_ptr <= list_write_ptr_next;
       end
       // Every pick of a warp takes its own pointer, because the next warp
-      // reaches A3 only after the last pick of this one. This keeps the long
+      // reaches A3 only after the last pick of this one. This keeps
       // lane_done off the pointer enables.
       if (steer_go) begin
         pass_end_ptr <= lane_end_ptr;
@@ -776,11 +881,21 @@ module allocator
     end
   end
 
+  // The pushed entry is a gated bank, which keeps list_read, late behind the
+  // head's reload lookup, off the select of each of its flops
+  spill_bank #(.WIDTH(SLOT_BITS + BUCKET_BITS + REGS_BITS + FILL_BITS)) u_queue_bank (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .load    (alloc_rst | list_read),
+    .d       (alloc_rst ? '0 : {head_slot, head_bucket, head_regs_list, head_count_list}),
+    .q       ({queue_slot, queue_bucket, queue_regs, queue_count})
+  );
+
   // ==========================================================================
   // A1 and lane vector updates
   // ==========================================================================
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (alloc_rst) begin
       a1_valid          <= 1'b0;
       a1_mask           <= '0;
       a1_regs           <= '0;
@@ -831,26 +946,26 @@ module allocator
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (first_load) begin
-      for (int b = 0; b < NUM_BUCKETS; b++) begin
-        a1_count[b] <= rank_count[b*FILL_BITS +: FILL_BITS];
-      end
-    end
+  // The counts share the gated bank of the lane fields, which keeps the
+  // first_load select off the end of the A1 count tree
+  logic [NUM_BUCKETS*FILL_BITS-1:0] a1_count_flat;
+
+  for (genvar b = 0; b < NUM_BUCKETS; b++) begin : g_a1_count
+    assign a1_count[b] = a1_count_flat[b*FILL_BITS +: FILL_BITS];
   end
 
-  spill_bank #(.WIDTH(NUM_LANES*(BUCKET_BITS+POS_BITS))) u_lane_bank (
+  spill_bank #(.WIDTH(NUM_BUCKETS*FILL_BITS + NUM_LANES*(BUCKET_BITS+POS_BITS))) u_lane_bank (
     .clk     (clk),
     .scan_en (scan_en),
     .load    (first_load),
-    .d       ({rank_bucket, rank_rank}),
-    .q       ({a1_bucket, a1_rank})
+    .d       ({rank_count, rank_bucket, rank_rank}),
+    .q       ({a1_count_flat, a1_bucket, a1_rank})
   );
 
   // The A1 registers serve every A2 cycle of a warp, so the next warp loads
   // them only once A2 is done with this one.
   always_comb begin
-    if (!rst && first_load) begin
+    if (!alloc_rst && first_load) begin
       assert (!a1_valid);
     end
   end
@@ -858,7 +973,7 @@ module allocator
   // A bucket never holds an open slot beside an unclaimed page, so the fill
   // of an open slot stays at or above zero.
   always_comb begin
-    if (!rst) begin
+    if (!alloc_rst) begin
       for (int b = 0; b < NUM_BUCKETS; b++) begin
         assert (!(open_valid[b] && fill[b][SUM_BITS-1]));
       end
@@ -867,17 +982,48 @@ module allocator
 
   // One ready list write per cycle
   always_comb begin
-    if (!rst && a3_list_write) begin
+    if (!alloc_rst && a3_list_write) begin
       assert (!evict_queue && !drain_queue_write && !drain_page_write);
     end
   end
 
+  // Next fill of each bucket
+  always_comb begin
+    for (int b = 0; b < NUM_BUCKETS; b++) begin
+      fill_next[b] = fill[b];
+
+      if (a2_go && resolve_simple[b]) begin
+        fill_next[b] = sum[b];
+      end
+
+      if (own_complete[b] && sum_full[b]) begin
+        fill_next[b] = FULL;
+      end
+
+      if (own_open[b]) begin
+        if (page_ready[b]) begin
+          fill_next[b] = fill[b] + SUM_BITS'(chain_count[b]) - FULL;
+        end else if (sum_double[b]) begin
+          fill_next[b] = FULL;
+        end else begin
+          fill_next[b] = sum[b] - FULL;
+        end
+      end
+
+      if ((evict_issue || evict_queue) && victim[b]) begin
+        fill_next[b] = FULL;
+      end
+
+      if (drain_queue_write && close_pick[b]) begin
+        fill_next[b] = FULL;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (alloc_rst) begin
       for (int b = 0; b < NUM_BUCKETS; b++) begin
         fill[b]      <= FULL;
-        open_slot[b] <= '0;
-        open_regs[b] <= '0;
         page_slot[b] <= '0;
       end
       open_valid <= '0;
@@ -887,38 +1033,24 @@ module allocator
       reloading  <= '0;
     end else begin
       for (int b = 0; b < NUM_BUCKETS; b++) begin
-        if (a2_go && resolve_simple[b]) begin
-          fill[b]      <= sum[b];
-          open_regs[b] <= regs_max(open_regs[b], a1_regs);
-        end
+        fill[b] <= fill_next[b];
 
         if (own_complete[b]) begin
           open_valid[b] <= 1'b0;
-          if (sum_full[b]) begin
-            fill[b] <= FULL;
-          end
         end
 
         if (own_open[b]) begin
           open_valid[b] <= 1'b1;
-          open_slot[b]  <= free_head;
           if (page_ready[b]) begin
-            fill[b]      <= fill[b] + SUM_BITS'(chain_count[b]) - FULL;
-            open_regs[b] <= regs_max(chain_regs[b], a1_regs);
             claimed[b]   <= 1'b1;
             page_slot[b] <= free_head;
           end else if (sum_double[b]) begin
             open_valid[b] <= 1'b0;
-            fill[b]       <= FULL;
-          end else begin
-            fill[b]      <= sum[b] - FULL;
-            open_regs[b] <= a1_regs;
           end
         end
 
         if ((evict_issue || evict_queue) && victim[b]) begin
           open_valid[b] <= 1'b0;
-          fill[b]       <= FULL;
           evicting[b]   <= evict_issue;
         end
 
@@ -933,7 +1065,6 @@ module allocator
 
         if (drain_queue_write && close_pick[b]) begin
           closing[b] <= 1'b0;
-          fill[b]    <= FULL;
         end
 
         if (drain_page_write && page_pick[b]) begin
@@ -956,11 +1087,31 @@ module allocator
     end
   end
 
+  // Slot and register count of the open slot
+  // No reset, which keeps 144 flops off the reset tree. They are read only
+  // for a bucket whose slot has been opened since reset.
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < NUM_BUCKETS; b++) begin
+      if (a2_go && resolve_simple[b]) begin
+        open_regs[b] <= regs_max(open_regs[b], a1_regs);
+      end
+
+      if (own_open[b]) begin
+        open_slot[b] <= free_head;
+        if (page_ready[b]) begin
+          open_regs[b] <= regs_max(chain_regs[b], a1_regs);
+        end else if (!sum_double[b]) begin
+          open_regs[b] <= a1_regs;
+        end
+      end
+    end
+  end
+
   // ==========================================================================
   // Eviction requests
   // ==========================================================================
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (alloc_rst) begin
       evict_valid   <= 1'b0;
       evict_slot    <= '0;
       evict_bucket  <= '0;
@@ -1016,7 +1167,7 @@ module allocator
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (alloc_rst) begin
       reload_state        <= RELOAD_IDLE;
       reload_valid        <= 1'b0;
       reload_bucket       <= '0;
