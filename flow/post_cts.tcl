@@ -343,6 +343,47 @@ if {[dict size $::partition_clock_nets] > 0} {
 }
 
 # ----------------------------------------------------------------------------
+# Clock root buffer
+# ----------------------------------------------------------------------------
+# Where CLOCK_ROOT_CELL is set, one buffer beside the clk pin takes over every
+# load of the port net: the tree, the rails and the partition chains. The
+# port then drives a single pin instead of six loads from the constraints'
+# driving cell (67 to 82 ps at SS in run 20). Every sink moves by about the
+# same amount, so the balance above still holds.
+if {[info exists ::env(CLOCK_ROOT_CELL)]} {
+  set root_port [$block findBTerm clk]
+  set port_net [$root_port getNet]
+  set root_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CLOCK_ROOT_CELL)] clk_root_buffer]
+  set root_net [odb::dbNet_create $block clk_root]
+  $root_net setSigType CLOCK
+  set moved 0
+  foreach iterm [$port_net getITerms] {
+    $iterm disconnect
+    $iterm connect $root_net
+    incr moved
+  }
+  [$root_buffer findITerm A] connect $port_net
+  [$root_buffer findITerm Y] connect $root_net
+  set box [$root_port getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax])}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax])}]
+  $root_buffer setLocation $x $y
+  $root_buffer setPlacementStatus PLACED
+  detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
+  estimate_parasitics -placement
+
+  # the port budgets follow the new mean arrival
+  read_sdc $::env(PROJECT_SDC_FILE)
+  unset_case_analysis [get_ports scan_en]
+  set_false_path -setup -from [get_ports scan_en]
+  set_false_path -setup -to [get_pins -hierarchical */SI]
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  puts "post_cts: clk_root_buffer ($::env(CLOCK_ROOT_CELL)) drives the $moved loads of the clk port"
+}
+
+# ----------------------------------------------------------------------------
 # Timing repair
 # ----------------------------------------------------------------------------
 repair_design_helper

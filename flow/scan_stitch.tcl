@@ -184,19 +184,58 @@ foreach {clock first count} $spec {
     }
   }
 
-  set total [llength $ordered]
+  # Where SCAN_END_NEAR_PORT is set, each chain ends on the free flop nearest
+  # its scan_out port. The ports are timed in function mode too (40% of the
+  # period), and at the top chains cut from the serpentine order ended up to
+  # 300 um from the east channel that holds the ports (run 20: scan_out[72]
+  # at -139 ps after global routing).
+  set terminals {}
+  if {[info exists ::env(SCAN_END_NEAR_PORT)] && $::env(SCAN_END_NEAR_PORT)} {
+    set candidates {}
+    foreach inst $ordered {
+      if {![first_sync_stage $inst]} {
+        lappend candidates $inst
+      }
+    }
+    for {set chain 0} {$chain < $count} {incr chain} {
+      set box [[port_net $block "scan_out\[[expr {$first + $chain}]\]"] getBBox]
+      set port_x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set port_y [expr {([$box yMin] + [$box yMax]) / 2}]
+      set best ""
+      set best_distance 0
+      foreach inst $candidates {
+        lassign [$inst getLocation] x y
+        set distance [expr {abs($x - $port_x) + abs($y - $port_y)}]
+        if {$best eq "" || $distance < $best_distance} {
+          set best $inst
+          set best_distance $distance
+        }
+      }
+      set candidates [lsearch -all -inline -not -exact $candidates $best]
+      lappend terminals $best
+    }
+    foreach inst $terminals {
+      set ordered [lsearch -all -inline -not -exact $ordered $inst]
+    }
+  }
+
+  set total [expr {[llength $ordered] + [llength $terminals]}]
   set length [expr {($total + $count - 1) / $count}]
   if {$length > $limit} {
     error "scan_stitch: $total flops on $clock need chains of $length, over $limit"
   }
 
   for {set chain 0} {$chain < $count} {incr chain} {
-    set members [lrange $ordered [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]]
+    set body_length [expr {[llength $terminals] ? $length - 1 : $length}]
+    set members [lrange $ordered [expr {$chain * $body_length}] [expr {($chain + 1) * $body_length - 1}]]
     if {[llength $members] == 0} {
       error "scan_stitch: chain [expr {$first + $chain}] on $clock is empty"
     }
     if {$latest_first} {
       set members [latest_leaf_first $members]
+    }
+    if {[llength $terminals]} {
+      lappend members [lindex $terminals $chain]
     }
 
     # A chain never ends on the first stage of a synchronizer

@@ -172,6 +172,11 @@ export CLOCK_RAIL_SPEC         = east 200 west 200 north 400
 # partitions' pins were reached 357 ps after the clk pin, 319 ps with SLVT
 export CLOCK_CHAIN_CELL = BUFx16f_ASAP7_75t_SL
 
+# One buffer beside the clk pin drives the tree, the rails and the chains.
+# On run 20's placement it brought the partitions' clock pins from 309 to
+# 328 ps down to 282 to 300 ps.
+export CLOCK_ROOT_CELL = BUFx24_ASAP7_75t_SL
+
 # Timing is repaired in post_cts.tcl, after the link SRAM is joined to the
 # tree and the SDC is read again with the tree in place
 export SKIP_CTS_REPAIR_TIMING = 1
@@ -197,6 +202,9 @@ export SCAN_CHAIN_LIMIT = 300
 # Each chain takes its tree leaves latest first, so that no shift path
 # launches later than it captures
 export SCAN_LATEST_FIRST = 1
+
+# Each chain ends on the flop nearest its scan_out port in the east channel
+export SCAN_END_NEAR_PORT = 1
 
 # ----------------------------------------------------------------------------
 # Routing
