@@ -397,7 +397,18 @@ estimate_parasitics -placement
 # endpoints ran 5,500 iterations (2 h 18 min) for 300 ps.
 if {[info exists ::env(POST_CTS_SETUP_ITERATIONS)]} {
   repair_timing_helper -setup -max_iterations $::env(POST_CTS_SETUP_ITERATIONS)
+
+  # Where HOLD_DELAY_CELLS is set, the hold repair may also use those delay
+  # cells, which the platform's list bars everywhere else. At the top, BUFx2
+  # chains of up to 11 cells on each spill_data input crowded the south strip
+  # (run 20: 17,012 hold buffers).
+  if {[info exists ::env(HOLD_DELAY_CELLS)]} {
+    unset_dont_use $::env(HOLD_DELAY_CELLS)
+  }
   repair_timing_helper -hold -max_buffer_percent 30
+  if {[info exists ::env(HOLD_DELAY_CELLS)]} {
+    set_dont_use $::env(HOLD_DELAY_CELLS)
+  }
 } else {
   repair_timing_helper -max_buffer_percent 30
 }
