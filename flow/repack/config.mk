@@ -191,6 +191,10 @@ export PROJECT_SDC_FILE       = $(SDC_FILE)
 export TNS_END_PERCENT           = 5
 export POST_CTS_SETUP_ITERATIONS = 600
 
+# The tree step's hold repair may use the kit's delay cells. On run 20's
+# placement it then inserted 4,406 buffers instead of 17,012.
+export HOLD_DELAY_CELLS = HB*xp67_ASAP7_75t_*
+
 # Scan chains are stitched in post_cts.tcl, leaf by leaf of the tree in bands
 # of 8 um: 70 on clk (20,934 flops at 300 at most) and one on ring_clk. The
 # partitions' chains reach their ports in the RTL.
