@@ -269,7 +269,8 @@ The data path gains delay registers 2 and 3 in ``spill_ingress``, each loaded wh
 plus valid, last pair and register number, 1,029 flops each and 2,058 together. With the allocation registers and
 the reload slot copy of the drive stage (6 flops) the spine gains about 3,580 flops. Synthesis gives 3,513, from
 17,520 to 21,033 flops, of which 20,934 are on ``clk``. That is more than the 64 spine scan chains hold at 300
-flops each (19,200), so the spine has 70 chains (section 5).
+flops each (19,200), so the spine had 70 chains. The registered victim pick and the fan-out copies of section 2.4
+bring the spine to 21,438 flops on ``clk``, and it has 72 chains (section 5).
 
 Run 14 placed the top with this pipeline (timing-driven placement with placement parasitics, SS, ideal clocks,
 30 ps of uncertainty and a 5% derate), so a path must arrive by about 842 ps after setup. The first estimates,
@@ -564,14 +565,15 @@ every register bank that has an enable. The scan chains are arranged as follows.
 Chains        Number    Clock          Scan ports                                          Flops
 ============  ========  =============  ==================================================  ==========================
 partition p   16 each   ``clk``        ``scan_in[16p+15:16p]``, ``scan_out[16p+15:16p]``   about 241 per chain
-spine         70        ``clk``        ``scan_in[133:64]``, ``scan_out[133:64]``           20,934, about 299 a chain
-ring          1         ``ring_clk``   ``scan_in[134]``, ``scan_out[134]``                 99
-total         135
+spine         72        ``clk``        ``scan_in[135:64]``, ``scan_out[135:64]``           21,438, about 298 a chain
+ring          1         ``ring_clk``   ``scan_in[136]``, ``scan_out[136]``                 99
+total         137
 ============  ========  =============  ==================================================  ==========================
 
-A chain holds at most 300 flops, never mixes clocks and never ends on the first stage of a synchronizer. The 70
-spine chains hold up to 21,000 flops. The spine has 20,934 flops on ``clk`` at 16 buckets with the allocation
-pipeline of section 2.1, which leaves 66 flops of room. The lane banks of A1 and A3 still carry the two upper bits
+A chain holds at most 300 flops, never mixes clocks and never ends on the first stage of a synchronizer. The 72
+spine chains hold up to 21,600 flops. The spine has 21,438 flops on ``clk`` at 16 buckets with the allocation
+pipeline of section 2.1 and the registered victim pick of section 2.4, which leaves 162 flops of room; the 70
+chains of the previous RTL (21,000 flops) no longer held them. The lane banks of A1 and A3 still carry the two upper bits
 of the 6-bit bucket number, which are always 0 at 16 buckets (128 flops). The 64 chains of the frozen RTL (19,200 flops) could not
 hold them, and 68 chains, planned from the estimate of section 2.1, would hold 20,400. The count is set in the
 package (``SPINE_SCAN_CHAINS``), and the port widths follow it.

@@ -30,6 +30,8 @@ Run  Level           Stage reached          WNS (ps)  TNS (ps)    Hold (ps)  Ove
 19   repack          detailed placement     -394      -91,187     -3.3       \-        \-     \-
 20   repack          global route (10)      -157      -28,523     -3.6       0         \-     17,605 (7)
 21   lane_partition  late change ECO (11)   +7.1      0           \-         \-        0      \-
+22   repack          detailed route (12)    -310      -20,219     -47.6      0         4,397  \-
+23   repack          clock tree (13)        -97.6     -9,828      \-         \-        \-     17,617 (7)
 ===  ==============  =====================  ========  ==========  =========  ========  =====  ==========
 
 (1) before repair, with the tree settings that both levels took (run 06).
@@ -63,3 +65,9 @@ global routing are described in runs/20.
 
 (11) the late change with its new cells placed by their neighbours and its forward mux remapped, timing of
 late_fix's final report (step B of runs/21); step A gave -56.7 ps.
+
+(12) run 20's top routed: WNS, TNS and hold of the global route's own report after the repairs, overflow of
+the global route, DRC the count of detailed routing's seventh pass when it was stopped (runs/22).
+
+(13) the allocator rework (commit 8a425a1): WNS and TNS at detailed placement; the tree step is described in
+runs/23.

@@ -14,11 +14,12 @@ west edge that faces the spine, where all 1,425 signal pins sit.
 
 ![Top level after global routing](doc/images/repack_grt.png)
 
-The top of the current RTL after global routing (run 20), drawn by `make picture LEVEL=repack
-PICTURE_STAGE=5_1_grt PICTURE_PIXELS=1600`: the four partitions (the west pair mirrored), the 140 um spine between
-them with the link SRAM at its north end, and the pin groups on the south and north edges and in the channels.
-The allocator's region fills the spine between the partition pairs, and the spill and refill logic fans out from
-the south pins into the lower half of the spine. The detailed route of this layout has not been run.
+The top after global routing (run 20, the RTL before the allocator rework of commit 8a425a1), drawn by `make
+picture LEVEL=repack PICTURE_STAGE=5_1_grt PICTURE_PIXELS=1600`: the four partitions (the west pair mirrored), the
+140 um spine between them with the link SRAM at its north end, and the pin groups on the south and north edges and
+in the channels. The allocator's region fills the spine between the partition pairs, and the spill and refill
+logic fans out from the south pins into the lower half of the spine. Its detailed route (run 22) was stopped at
+4,397 violations in three crowded spots.
 
 ![Routed top level](doc/images/repack_final.png)
 
@@ -37,14 +38,17 @@ equals the patched RTL, keeps the frozen partition's ports, pins, outline and cl
 slew (run 21); its sign-off stays open on the same mutants.
 
 The top's allocator was split so that A2 holds only its fill loop (doc/plan.rst section 2.1, reviewed in
-doc/design_review.rst section 2). The top of the current RTL places at -156.9 ps (run 20, global placement
-stopped at 20% overflow) against the -45 ps target, with the A2 fill loop and `lane_valid` leading. Its clock tree
-is now balanced by branches on a clock wire estimate that matches extraction, and reaches 576.5 ps of insertion
-and 94.7 ps of skew on that estimate, while the partitions' clock pins are reached at 309 to 328 ps against the
-plan's 245 ps and the tree needed 17,012 hold buffers at FF. Global routing has no overflow, and its setup repair,
-now limited to 150 iterations, reaches -103.0 ps; no top of the current RTL is routed in detail yet; the routed
-layouts of runs 11 and 12 are of the earlier RTL. The table compares the specification's targets with what has
-been measured. Each figure names the run (runs/) or commit that made it.
+doc/design_review.rst section 2), and its victim pick is now registered ahead of the eviction, with its lane
+release and wide fan-outs reworked (commit 8a425a1). That top places at -97.6 ps against the -45 ps target (run 23;
+-156.9 ps before, run 20), with the partition chains' `scan_out` ports and the allocator's free-list release
+leading. Its clock tree is balanced by branches on a clock wire estimate that matches extraction; on run 20's
+placement it reached 576.5 ps of insertion and 94.7 ps of skew on that estimate, and a root buffer at the clk pin
+brings the partitions' clock pins from 309 to 328 ps to 282 to 300 ps against the plan's 245 ps. With the kit's
+delay cells freed for hold repair, the tree step needs 4,406 hold buffers instead of 17,012. Run 20's top (the
+previous RTL) was routed globally with no overflow, but hold repair after global routing ends in GRT-0232 and its
+detailed route was stopped at 4,397 violations in three crowded spots (run 22). No top of the current RTL is
+routed in detail yet; the routed layouts of runs 11 and 12 are of an earlier RTL. The table compares the
+specification's targets with what has been measured. Each figure names the run (runs/) or commit that made it.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -67,24 +71,25 @@ been measured. Each figure names the run (runs/) or commit that made it.
 | Partition utilization | 50% | 49.6% routed, fill left out | `make check-floorplan`, run 09 |
 | Partition outline | 21,817 um2 | 21,816 um2 (120.96 x 180.36 um) | signoff goals, run 15 |
 | Partition cells | about 24,000 | 27,736 synthesized | signoff size, run 15 |
-| Scan chains | at most 300 flops | partition 16 x 241; spine 70 chains for 20,934 flops (not yet stitched in a layout) | run 16, RTL 7a053ac |
-| Top clock at placement (SS, 5% OCV, 30 ps) | WNS >= about -45 ps | -156.9 ps, TNS -28.5 ns (miss; A2 fill loop, lane_valid -149.9 ps); run 19 with the stock 10% overflow stop: -394.4 ps | runs 20 and 19 |
+| Scan chains | at most 300 flops | partition 16 x 241; spine 72 chains for 21,438 flops (not yet stitched in a layout of this RTL) | run 16, run 23 |
+| Top clock at placement (SS, 5% OCV, 30 ps) | WNS >= about -45 ps | -97.6 ps, TNS -9.8 ns (miss; partition chains' scan_out ports, free-list release -95.6 ps); before the allocator rework -156.9 ps (run 20) | runs 23 and 20 |
 | Top insertion delay, `clk` to any register | 595 ps | 576.5 ps at SS after the tree step, placement estimate with M5 clock wires (latest sink in u_part1); not yet extracted; 699.4 ps extracted in run 11 (earlier RTL) | `make check-tree TREE_STAGE=4_cts`, runs 20 and 11 |
-| Top clock pin to each partition | 245 ps | 309 to 328 ps at SS, placement estimate (miss; the north pair's chain covers 382 um at about 0.7 ps/um) | run 20 |
+| Top clock pin to each partition | 245 ps | 282 to 300 ps at SS with the root buffer, on run 20's placement, placement estimate (miss; the north pair's chain covers 382 um at about 0.7 ps/um); 309 to 328 ps without it | runs 23 (section 5) and 20 |
 | Clock skew, top, all registers | 100 ps | 94.7 ps at SS after the tree step, placement estimate, partitions' registers included; not yet extracted; 245.8 ps extracted in run 11 (earlier RTL) | `make check-tree TREE_STAGE=4_cts`, runs 20 and 11 |
 | Top sign-off | SIGNOFF PASS | no routed top of the current RTL; run 11 (earlier RTL) FAIL with 21 checks passing | run 11, sign-off at commit 731c622 |
 | Top static IR drop | 2.0% | 1.17% on VDD and VSS (earlier RTL) | run 11, signoff ir |
 | SLVT share | at most 28% | partition 0%, top 20.0% after the tree step | runs 16 and 20 |
-| Spine cells | 220,000 (twice the corrected estimate of 110,000) | 112,027 synthesized, 117,594 placed, 143,626 after the tree step (17,012 hold buffers) | synthesis of RTL 7a053ac, run 20 |
+| Spine cells | 220,000 (twice the corrected estimate of 110,000) | 116,628 placed (run 23); run 20: 117,594 placed, 143,626 after the tree step (17,012 hold buffers, 4,406 with the delay cells) | runs 23 and 20 |
 | Top outline | 154,723 um2 | 154,722.8 um2 (384.08 x 402.84 um) | floorplan, runs 11 and 14 |
 | Late change, partition bench | new data for reads at d >= -1 | 10 of 10 runs pass on the patched RTL; 9 of 10 fail on the frozen RTL as they must | `make eco-bench`, commit 6bdd035 |
 | Late change, read pipeline model | exact refill | frozen model fails its exact-refill check, forward version passes (7.3 M states) | `make model`, commit 6bdd035 |
 | Late change, partition sign-off | SIGNOFF PASS | OPEN: 28 checks pass (frozen, rtl, equiv, LVS, DRC, slack, electrical, bench with late_forward among them); only mutants open, the frozen partition's survivors | run 21 (late_fix), sign-off of the layout of commit f229bec |
 
-Open items are listed in `signoff/pending`. The top's open work is setup at placement (the A2 fill loop and
-`lane_valid`), a repair after global routing that converges, the clock port net and the partition chains, and the
-hold cost of balancing at SS only (runs/20, section 5). The landing checks (`bash .ci/run`) run their four groups
-side by side and took 9 min 33 s on this machine (11 of 11 steps passed on commit 54add0a).
+Open items are listed in `signoff/pending`. The top's open work is setup at placement (the partition chains'
+`scan_out` ports and the allocator's free-list release), hold repair after global routing (GRT-0232), the crowded
+spots that kept run 22's detailed route from converging, and the partition chains (runs/22 and runs/23). The
+landing checks (`bash .ci/run`) run their four groups side by side and took CI_TIME on this machine (CI_STEPS
+steps passed on commit CI_COMMIT).
 
 ## Layout of the repository
 
