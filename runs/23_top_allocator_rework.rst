@@ -116,3 +116,16 @@ counted from the earlier mean arrival.
 
 All three changes are off at the partition, whose tree step with the new scripts gives a byte-identical 4_cts.odb.
 
+6 Scan chains
+=============
+
+Run 23's first tree step stopped in the chain stitching::
+
+    Error: cts.tcl, 90 scan_stitch: 21438 flops on clk need chains of 307, over 300
+
+The registered victim pick, the gated result banks and the fan-out copies brought the spine from 20,934 to 21,438
+flops on ``clk``, more than the 70 spine chains hold at 300 flops. The package now sets 72 spine chains
+(``SPINE_SCAN_CHAINS``, 21,600 flops), the top has 137 scan ports with the ring chain at index 136, and the
+interface specification, the plan's chain table and the integration notes follow. Synthesis and placement of run
+23 were run again with the new ports.
+
