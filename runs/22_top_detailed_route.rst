@@ -35,8 +35,12 @@ arguments took ``-allow_congestion``. Neither helped: the repair went past itera
 
     [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
 
-``-allow_congestion`` only reaches the first route. Hold is therefore not repaired at global routing
-(``GRT_HOLD_ITERATIONS = 0``) and is left to the routed-database ECO stage, which reads extracted parasitics.
+``-allow_congestion`` only reaches the first route. A third attempt in a scratch folder bounded the hold repair by
+``-max_buffer_percent 1`` (about 1,470 buffers) and ran repair_design again between setup and hold repair. That
+repair_design found 75 slew violations that the setup repair had left and fixed them with 97 buffers, but the hold
+repair again went past 2,000 iterations on the same scan input, and the incremental route stopped with GRT-0232.
+Hold is therefore not repaired at global routing (``GRT_HOLD_ITERATIONS = 0``) and is left to the
+routed-database ECO stage, which reads extracted parasitics.
 
 2.2 Result
 ----------
