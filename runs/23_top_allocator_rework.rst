@@ -67,10 +67,13 @@ run 20             -156.9     -28.5      117,594   eviction
 iteration 1        -181.0     -27.0      116,769   A2 hold
 iteration 4        -179.9     -10.7      117,078   ``remaining`` fan-out
 iteration 5        -130.6     -4.8       116,586   A3 enable to the ``remaining`` copies
-run 23             -97.6      -9.8       116,628   ``scan_out[13]``
+135 scan ports     -97.6      -9.8       116,628   ``scan_out[13]``
+run 23             -111.5     -9.7       116,536   ``scan_out[13]``
 =================  =========  =========  ========  ==========================================
 
-The worst endpoints of run 23::
+(1) run 23 is the same RTL with 137 scan ports (section 6), placed again.
+
+The worst endpoints of the placement with 135 scan ports::
 
     scan_out[13] (output)                                 515.40  613.02  -97.62 (VIOLATED)
     u_allocator/u_free/third[1]$_SDFFE_PP1N_/D            855.19  950.82  -95.62 (VIOLATED)

@@ -31,7 +31,7 @@ Run  Level           Stage reached          WNS (ps)  TNS (ps)    Hold (ps)  Ove
 20   repack          global route (10)      -157      -28,523     -3.6       0         \-     17,605 (7)
 21   lane_partition  late change ECO (11)   +7.1      0           \-         \-        0      \-
 22   repack          detailed route (12)    -310      -20,219     -47.6      0         4,397  \-
-23   repack          clock tree (13)        -97.6     -9,828      \-         \-        \-     17,617 (7)
+23   repack          clock tree (13)        -111.5    -9,670      \-         \-        \-     17,586 (7)
 ===  ==============  =====================  ========  ==========  =========  ========  =====  ==========
 
 (1) before repair, with the tree settings that both levels took (run 06).
@@ -69,5 +69,5 @@ late_fix's final report (step B of runs/21); step A gave -56.7 ps.
 (12) run 20's top routed: WNS, TNS and hold of the global route's own report after the repairs, overflow of
 the global route, DRC the count of detailed routing's seventh pass when it was stopped (runs/22).
 
-(13) the allocator rework (commit 8a425a1): WNS and TNS at detailed placement; the tree step is described in
+(13) the allocator rework with 72 spine scan chains (commit 8345890): WNS and TNS at detailed placement; the tree step is described in
 runs/23.

@@ -39,7 +39,7 @@ slew (run 21); its sign-off stays open on the same mutants.
 
 The top's allocator was split so that A2 holds only its fill loop (doc/plan.rst section 2.1, reviewed in
 doc/design_review.rst section 2), and its victim pick is now registered ahead of the eviction, with its lane
-release and wide fan-outs reworked (commit 8a425a1). That top places at -97.6 ps against the -45 ps target (run 23;
+release and wide fan-outs reworked (commit 8a425a1). That top places at -111.5 ps against the -45 ps target (run 23;
 -156.9 ps before, run 20), with the partition chains' `scan_out` ports and the allocator's free-list release
 leading. Its clock tree is balanced by branches on a clock wire estimate that matches extraction; on run 20's
 placement it reached 576.5 ps of insertion and 94.7 ps of skew on that estimate, and a root buffer at the clk pin
@@ -52,13 +52,13 @@ specification's targets with what has been measured. Each figure names the run (
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Spill throughput, 8-register warps | 8 cycles per warp | 8.00 | bench workload, RTL 7a053ac |
-| Refill throughput, 8-register warps | 8 cycles per warp | 8.00 | bench workload, RTL 7a053ac |
-| Refill latency, grant to first beat | 7 cycles | 6 | bench workload, RTL 7a053ac |
-| Top testbench runs | all pass | 12 of 12 | bench, RTL 7a053ac |
+| Spill throughput, 8-register warps | 8 cycles per warp | 8 | bench FIGURE lines, commit 8345890 |
+| Refill throughput, 8-register warps | 8 cycles per warp | 8 | bench FIGURE lines, commit 8345890 |
+| Refill latency, grant to first beat | 7 cycles | 6 | bench FIGURE lines, commit 8345890 |
+| Top testbench runs | all pass | 16 of 16 items | signoff bench, commit 8345890 (landing checks) |
 | Partition testbench runs | all pass | 9 of 9 | `tb/lane_partition_tb.sv`, commit e0cb5d7 |
-| Line and branch coverage | 90% | top 98.6% and 97.1%; partition 90.9% and 95% | signoff coverage, RTL 7a053ac and commit e0cb5d7 |
-| Mutants caught, all modules and control logic | 26 of 30 and 14 of 20 | top 27 of 30 and 17 of 20 (RTL 7a053ac); partition 23 of 30 (miss) and 18 of 20, six survivors proved unreachable | signoff mutants, `make formal` |
+| Line and branch coverage | 90% | top 98.6% and 97.5%; partition 90.9% and 95% | `make coverage`, commit 8345890, and signoff coverage, commit e0cb5d7 |
+| Mutants caught, all modules and control logic | 26 of 30 and 14 of 20 | top 27 of 30 and 18 of 20 (commit 8345890; survivors 2, 9 and 13 over all modules, 96 and 98 in control logic); partition 23 of 30 (miss) and 18 of 20, six survivors proved unreachable | signoff mutants, `make formal` |
 | Partition sign-off | SIGNOFF PASS | OPEN: 28 checks pass; mutants open, six of seven survivors proved unreachable | run 17 (the ECO variant of run 16), sign-off at commit 04625c8 |
 | Partition setup and hold at sign-off (SS / FF) | WNS >= 0 | setup +8.8 ps, hold +5.3 ps (run 16 before the ECO: setup -1.1 ps on one input bit) | run 17, signoff slack and electrical |
 | Partition slew at sign-off | 320 ps | none over (run 16 before the ECO: one pin at 324.3 ps) | run 17, signoff slack and electrical |
@@ -72,14 +72,14 @@ specification's targets with what has been measured. Each figure names the run (
 | Partition outline | 21,817 um2 | 21,816 um2 (120.96 x 180.36 um) | signoff goals, run 15 |
 | Partition cells | about 24,000 | 27,736 synthesized | signoff size, run 15 |
 | Scan chains | at most 300 flops | partition 16 x 241; spine 72 chains for 21,438 flops (not yet stitched in a layout of this RTL) | run 16, run 23 |
-| Top clock at placement (SS, 5% OCV, 30 ps) | WNS >= about -45 ps | -97.6 ps, TNS -9.8 ns (miss; partition chains' scan_out ports, free-list release -95.6 ps); before the allocator rework -156.9 ps (run 20) | runs 23 and 20 |
+| Top clock at placement (SS, 5% OCV, 30 ps) | WNS >= about -45 ps | -111.5 ps, TNS -9.7 ns (miss; partition chains' scan_out ports, then the allocator's victim order and free list); before the allocator rework -156.9 ps (run 20) | runs 23 and 20 |
 | Top insertion delay, `clk` to any register | 595 ps | 576.5 ps at SS after the tree step, placement estimate with M5 clock wires (latest sink in u_part1); not yet extracted; 699.4 ps extracted in run 11 (earlier RTL) | `make check-tree TREE_STAGE=4_cts`, runs 20 and 11 |
 | Top clock pin to each partition | 245 ps | 282 to 300 ps at SS with the root buffer, on run 20's placement, placement estimate (miss; the north pair's chain covers 382 um at about 0.7 ps/um); 309 to 328 ps without it | runs 23 (section 5) and 20 |
 | Clock skew, top, all registers | 100 ps | 94.7 ps at SS after the tree step, placement estimate, partitions' registers included; not yet extracted; 245.8 ps extracted in run 11 (earlier RTL) | `make check-tree TREE_STAGE=4_cts`, runs 20 and 11 |
 | Top sign-off | SIGNOFF PASS | no routed top of the current RTL; run 11 (earlier RTL) FAIL with 21 checks passing | run 11, sign-off at commit 731c622 |
 | Top static IR drop | 2.0% | 1.17% on VDD and VSS (earlier RTL) | run 11, signoff ir |
 | SLVT share | at most 28% | partition 0%, top 20.0% after the tree step | runs 16 and 20 |
-| Spine cells | 220,000 (twice the corrected estimate of 110,000) | 116,628 placed (run 23); run 20: 117,594 placed, 143,626 after the tree step (17,012 hold buffers, 4,406 with the delay cells) | runs 23 and 20 |
+| Spine cells | 220,000 (twice the corrected estimate of 110,000) | 116,536 placed (run 23); run 20: 117,594 placed, 143,626 after the tree step (17,012 hold buffers, 4,406 with the delay cells) | runs 23 and 20 |
 | Top outline | 154,723 um2 | 154,722.8 um2 (384.08 x 402.84 um) | floorplan, runs 11 and 14 |
 | Late change, partition bench | new data for reads at d >= -1 | 10 of 10 runs pass on the patched RTL; 9 of 10 fail on the frozen RTL as they must | `make eco-bench`, commit 6bdd035 |
 | Late change, read pipeline model | exact refill | frozen model fails its exact-refill check, forward version passes (7.3 M states) | `make model`, commit 6bdd035 |
@@ -88,8 +88,8 @@ specification's targets with what has been measured. Each figure names the run (
 Open items are listed in `signoff/pending`. The top's open work is setup at placement (the partition chains'
 `scan_out` ports and the allocator's free-list release), hold repair after global routing (GRT-0232), the crowded
 spots that kept run 22's detailed route from converging, and the partition chains (runs/22 and runs/23). The
-landing checks (`bash .ci/run`) run their four groups side by side and took CI_TIME on this machine (CI_STEPS
-steps passed on commit CI_COMMIT).
+landing checks (`bash .ci/run`) run their four groups side by side and took 9 min 14 s on this machine (11 of 11
+steps passed on commit 8345890).
 
 ## Layout of the repository
 
