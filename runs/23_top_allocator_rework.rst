@@ -8,7 +8,9 @@ Run 23: allocator timing rework and tree step
 Run 23 is the top of commit 8a425a1 (the allocator rework of commit e02d2a6 on run 20's floorplan and flow) on
 the partition views of run 17, built with ``make repack-place`` and ``make repack-cts`` at four threads in a build
 folder of its own (``REPACK_BUILD``), beside run 22. The RTL changes were judged first in scratch placements of
-the same flow at four threads; run 23's placement equals the last of them.
+the same flow at four threads. The first placement of run 23 equalled the last of them; its tree step then showed
+that the spine needs two more scan chains (section 6), and run 23 was placed again with 137 scan ports (commit
+8345890).
 
 2 Cause
 =======
@@ -79,8 +81,9 @@ The worst endpoints of the placement with 135 scan ports::
     u_allocator/u_free/third[1]$_SDFFE_PP1N_/D            855.19  950.82  -95.62 (VIOLATED)
     u_allocator/page_slot[14][4]$_DFFE_PP_/D              854.72  934.84  -80.12 (VIOLATED)
 
-The target at placement (about -45 ps) is still missed. The allocator's worst is now the free list's release
-push (76 endpoints), then ``fill`` to ``page_slot`` (42), the ``refill_ready`` input into the refill scheduler
+The target at placement (about -45 ps) is still missed. With 137 scan ports the worst endpoints are
+``scan_out[13]`` (-111.5 ps) and a victim order register (``u_victim/g_row[4].g_column[11]``, -94.7 ps). With 135
+ports the allocator's worst was the free list's release push (76 endpoints), then ``fill`` to ``page_slot`` (42), the ``refill_ready`` input into the refill scheduler
 and ``steer_valid`` into the staging bank. The partition chains' ``scan_out`` ports (chains 0 to 63) miss their
 40% budget in every placement: their partition drives them from deep inside, and the ports sit in the east
 channel, across the spine from the west pair.
