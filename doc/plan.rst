@@ -819,7 +819,14 @@ On that estimate the tree of run 20 puts the top's registers at 491 to 554 ps an
 up to 83 ps, while every sink is within 595 ps (576.5 ps) and the skew within 100 ps (94.7 ps), which the
 partition's own insertion of 264 ps at most (its slow view) leaves room for. The chain to the north pair covers
 382 um at about 0.7 ps/um with the port net's 67 to 82 ps included. The port net alone drives six loads from the
-constraints' driving cell (BUFx4), and a single strong buffer at the pin is the next step to take.
+constraints' driving cell (BUFx4). A BUFx24 (SLVT) beside the pin now takes over those six loads once the tree
+is balanced, and the constraints are read again after it. On run 20's placement it brings the partitions' clock
+pins to 282 to 300 ps and the mean register arrival from 553 to 527 ps (runs/23, section 5).
+
+The hold repair of the tree step may use the kit's HB delay cells, which the platform's list bars elsewhere. A
+BUFx2 chain keeps about 45% of its SS delay at FF while wire-heavy tree stages keep nearly all of theirs, so groups
+balanced at SS drift apart at FF, and the input banks behind the ``spill_data`` ports took up to 11 BUFx2 each.
+With the delay cells the same placement needs 4,406 hold buffers instead of 17,012.
 
 6.6 Power grid and IR drop
 --------------------------
