@@ -135,3 +135,32 @@ flops on ``clk``, more than the 70 spine chains hold at 300 flops. The package n
 interface specification, the plan's chain table and the integration notes follow. Synthesis and placement of run
 23 were run again with the new ports.
 
+7 Tree step of run 23
+=====================
+
+The tree step of run 23 (``make repack-cts``, with the root buffer, the chain ends and the delay cells) stitched
+73 chains (21,537 flops, the longest 298) and ended at setup -99.5 ps and hold -5.7 ps on the flow's estimate,
+after 244 hold buffers for 7,064 endpoints. Before the root buffer the partitions' clock pins were at 309 to 354 ps
+(two delay buffers on the north pair, whose registers the mean top arrival of 577 ps pulled later). ``make
+check-tree TREE_STAGE=4_cts TREE_CORNER=slow`` on its database (placement estimate)::
+
+    check_tree: insertion_delay_ps                   573.7        595          pass
+    check_tree: latest sink u_part1/clk (with its tree)
+    check_tree: skew_ps                              121.9        100          FAIL
+    check_tree: earliest sink u_refill_egress/g_skid[0].entry_data[630]$_DFF_P_/CLK, 451.8 ps
+    check_tree: slvt_share_pct                       21.4         28.0         pass
+
+The skew misses because the north partitions' registers end up 122 ps after the refill egress skid bank. The
+hold left at -5.7 ps goes to the routed ECO stage. Global routing of run 23 was not run.
+
+8 Open
+======
+
+- Setup at placement (-111.5 ps) misses the -45 ps target; the partition chains' ``scan_out`` ports and the
+  victim order registers lead.
+- Skew on the placement estimate misses (121.9 ps against 100 ps) between the north partitions and the refill
+  egress skid bank.
+- Mutant survivor 9 (the open order of buckets 3 and 5 in ``alloc_victim``) is new with the rework. The bench's
+  eviction monitor checks oldest-first on every page; an explicit order check in ``victim_order`` was tried and
+  did not catch it either, and the cause is not yet traced.
+- Crossings, rtl, gatesim and equiv have not run on the new RTL at the top.

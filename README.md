@@ -73,12 +73,12 @@ specification's targets with what has been measured. Each figure names the run (
 | Partition cells | about 24,000 | 27,736 synthesized | signoff size, run 15 |
 | Scan chains | at most 300 flops | partition 16 x 241; spine 72 chains for 21,438 flops (not yet stitched in a layout of this RTL) | run 16, run 23 |
 | Top clock at placement (SS, 5% OCV, 30 ps) | WNS >= about -45 ps | -111.5 ps, TNS -9.7 ns (miss; partition chains' scan_out ports, then the allocator's victim order and free list); before the allocator rework -156.9 ps (run 20) | runs 23 and 20 |
-| Top insertion delay, `clk` to any register | 595 ps | 576.5 ps at SS after the tree step, placement estimate with M5 clock wires (latest sink in u_part1); not yet extracted; 699.4 ps extracted in run 11 (earlier RTL) | `make check-tree TREE_STAGE=4_cts`, runs 20 and 11 |
+| Top insertion delay, `clk` to any register | 595 ps | 573.7 ps at SS after the tree step, placement estimate (latest sink in u_part1); not yet extracted; 699.4 ps extracted in run 11 (earlier RTL) | `make check-tree TREE_STAGE=4_cts`, runs 23 and 11 |
 | Top clock pin to each partition | 245 ps | 282 to 300 ps at SS with the root buffer, on run 20's placement, placement estimate (miss; the north pair's chain covers 382 um at about 0.7 ps/um); 309 to 328 ps without it | runs 23 (section 5) and 20 |
-| Clock skew, top, all registers | 100 ps | 94.7 ps at SS after the tree step, placement estimate, partitions' registers included; not yet extracted; 245.8 ps extracted in run 11 (earlier RTL) | `make check-tree TREE_STAGE=4_cts`, runs 20 and 11 |
+| Clock skew, top, all registers | 100 ps | 121.9 ps at SS after the tree step, placement estimate, partitions' registers included (miss; 94.7 ps in run 20); not yet extracted; 245.8 ps extracted in run 11 (earlier RTL) | `make check-tree TREE_STAGE=4_cts`, runs 23, 20 and 11 |
 | Top sign-off | SIGNOFF PASS | no routed top of the current RTL; run 11 (earlier RTL) FAIL with 21 checks passing | run 11, sign-off at commit 731c622 |
 | Top static IR drop | 2.0% | 1.17% on VDD and VSS (earlier RTL) | run 11, signoff ir |
-| SLVT share | at most 28% | partition 0%, top 20.0% after the tree step | runs 16 and 20 |
+| SLVT share | at most 28% | partition 0%, top 21.4% after the tree step | runs 16 and 23 |
 | Spine cells | 220,000 (twice the corrected estimate of 110,000) | 116,536 placed (run 23); run 20: 117,594 placed, 143,626 after the tree step (17,012 hold buffers, 4,406 with the delay cells) | runs 23 and 20 |
 | Top outline | 154,723 um2 | 154,722.8 um2 (384.08 x 402.84 um) | floorplan, runs 11 and 14 |
 | Late change, partition bench | new data for reads at d >= -1 | 10 of 10 runs pass on the patched RTL; 9 of 10 fail on the frozen RTL as they must | `make eco-bench`, commit 6bdd035 |
