@@ -44,7 +44,8 @@ release and wide fan-outs reworked (commit 8a425a1). That top places at -111.5 p
 leading. Its clock tree is balanced by branches on a clock wire estimate that matches extraction; on run 20's
 placement it reached 576.5 ps of insertion and 94.7 ps of skew on that estimate, and a root buffer at the clk pin
 brings the partitions' clock pins from 309 to 328 ps to 282 to 300 ps against the plan's 245 ps. With the kit's
-delay cells freed for hold repair, the tree step needs 4,406 hold buffers instead of 17,012. Run 20's top (the
+delay cells freed for hold repair, the tree step needs 4,406 hold buffers instead of 17,012. The tree step
+of the current RTL (run 23) passes insertion (573.7 ps) but misses skew (121.9 ps) on the placement estimate. Run 20's top (the
 previous RTL) was routed globally with no overflow, but hold repair after global routing ends in GRT-0232 and its
 detailed route was stopped at 4,397 violations in three crowded spots (run 22). No top of the current RTL is
 routed in detail yet; the routed layouts of runs 11 and 12 are of an earlier RTL. The table compares the
