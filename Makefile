@@ -165,6 +165,11 @@ $(PARTITION_ECO_STAMP): $(PARTITION_ECO_PLACE_STAMP)
 # The read and pass rules of the partition ports leave the second write queue
 # entry empty (tests/formal/write_queue_second.sby). The same proof without
 # the read rule must fail, which shows the property can fail.
+#
+# Two spine proofs follow, each with a task that must fail on its own check.
+# The ingress never loads a first beat while A1 is busy (first_load.sby), and
+# the allocator's issue mask is clear whenever its reload machine is idle
+# (issued.sby).
 .PHONY: formal
 
 formal:
@@ -174,6 +179,16 @@ formal:
 	grep -q 'DONE (PASS' build/formal/rule.log
 	cd tests/formal && ! sby -f -d $(CURDIR)/build/formal/any_read write_queue_second.sby any_read > $(CURDIR)/build/formal/any_read.log
 	grep -q 'failed assertion' build/formal/any_read.log
+	cd tests/formal && sby -f -d $(CURDIR)/build/formal/first_load_ingress first_load.sby ingress > $(CURDIR)/build/formal/first_load_ingress.log
+	grep -q 'DONE (PASS' build/formal/first_load_ingress.log
+	cd tests/formal && ! sby -f -d $(CURDIR)/build/formal/first_load_no_hold first_load.sby no_hold > $(CURDIR)/build/formal/first_load_no_hold.log
+	grep -q 'failed assertion .* at first_load_check.sv' build/formal/first_load_no_hold.log
+	grep -q 'DONE (FAIL' build/formal/first_load_no_hold.log
+	cd tests/formal && sby -f -d $(CURDIR)/build/formal/issued_idle issued.sby idle > $(CURDIR)/build/formal/issued_idle.log
+	grep -q 'DONE (PASS' build/formal/issued_idle.log
+	cd tests/formal && ! sby -f -d $(CURDIR)/build/formal/issued_wrong_state issued.sby wrong_state > $(CURDIR)/build/formal/issued_wrong_state.log
+	grep -q 'failed assertion .* at issued_check.sv' build/formal/issued_wrong_state.log
+	grep -q 'DONE (FAIL' build/formal/issued_wrong_state.log
 
 # ============================================================================
 # Placed database checks

@@ -354,6 +354,23 @@ module repack_tb;
     end
   endtask
 
+  // Warps of one bucket whose live lanes come in alternating runs of 1 to
+  // 16 lanes, in both phases, so each bucket is counted and ranked over
+  // clustered, split and sparse masks
+  task automatic add_mask_shapes();
+    logic [31:0] mask;
+    for (int bucket = 0; bucket < NUM_BUCKETS; bucket++) begin
+      for (int run = 1; run <= lanes / 2; run++) begin
+        for (int phase = 0; phase < 2; phase++) begin
+          for (int lane = 0; lane < lanes; lane++) begin
+            mask[lane] = (lane / run) % 2 == phase;
+          end
+          add_warp(1, mask, bucket_keys(bucket));
+        end
+      end
+    end
+  endtask
+
   // Full warps of one bucket each, rotating over the buckets
   int rotate_bucket;
 
@@ -843,6 +860,7 @@ module repack_tb;
   // are taken and each page must come from the oldest of them.
   logic victim_watch;
   int   open_order   [0:63];
+  int   open_cycle   [0:63];
   int   open_head;
   int   open_tail;
   logic open_partial [0:63];
@@ -867,6 +885,7 @@ module repack_tb;
       if (warp_mask[warp][lane] && !open_partial[b]) begin
         open_partial[b]            = 1'b1;
         open_order[open_tail % 64] = b;
+        open_cycle[open_tail % 64] = cycle;
         open_tail                  = open_tail + 1;
       end
     end
@@ -1493,10 +1512,12 @@ module repack_tb;
     $display("FIGURE refill_latency_cycles %0d", latency);
   endtask
 
-  // Random warps, then back-to-back odd warps against a refill stream
+  // Mask shapes and random warps, then back-to-back odd warps against a
+  // refill stream
   task automatic run_mixed();
     int start;
     set_traffic(20, 70, 100, 2, 10, 0);
+    add_mask_shapes();
     add_random_warps(120, 1, 8, 10, NUM_BUCKETS);
     wait_spill_idle(20000);
     set_traffic(0, 100, 100, 2, 10, 0);
@@ -1659,8 +1680,9 @@ module repack_tb;
   // evict them oldest first. Bucket 1 is reopened over its page and evicted
   // again, and its second page is reloaded with no other reload in between,
   // so a stale chain head of bucket 1 shows in its data. The step runs twice
-  // with the new buckets one cycle apart, so each choice is made in either
-  // cycle phase.
+  // with the new buckets one cycle apart. Only the first eviction moves with
+  // that cycle, because each later one waits for the release of the eviction
+  // ahead of it.
   task automatic victim_order(input int delay);
     int fresh [0:11];
     int next;
@@ -1700,6 +1722,91 @@ module repack_tb;
     wait_cycles(100);
     victim_watch = 1'b0;
     require(pages_read - reads_before == 2, "both pages of bucket 1 reloaded");
+    drain_now();
+  endtask
+
+  // L1 channel and spill port idle for 40 cycles
+  task automatic wait_overflow_idle(input int timeout);
+    int waited;
+    int idle;
+    waited = 0;
+    idle   = 0;
+    while (idle < 40 && waited < timeout) begin
+      @(posedge clk);
+      waited = waited + 1;
+      if (ovf_req_valid || l1_tail != l1_head || !spill_ready) begin
+        idle = 0;
+      end else begin
+        idle = idle + 1;
+      end
+    end
+    if (idle < 40) begin
+      fail($sformatf("eviction or reload still under way after %0d cycles", timeout));
+    end
+  endtask
+
+  // Partial slots of 14 buckets open in the listed order, and complete slots
+  // of bucket 0 take every other slot while refills are held. Bucket 14 then
+  // evicts the oldest, and each evicted bucket reopens over its page and
+  // evicts the next. Every new bucket is offered from an idle block a chosen
+  // number of cycles after the opening of the runner-up, even in one call and
+  // odd in the other, so a choice that depends on the time since an opening
+  // is made both ways.
+  task automatic victim_chain(input int phase);
+    int          order [0:13];
+    int          trigger;
+    int          pages;
+    int          waited;
+    logic [15:0] value;
+
+    $display("victim chain, phase %0d, from cycle %0d", phase, cycle);
+    order = '{1, 7, 5, 3, 9, 11, 13, 15, 2, 4, 6, 8, 10, 12};
+    set_traffic(0, 100, 100, 2, 10, 0);
+    sink_low_until = cycle + WATCHDOG_CYCLES;
+    victim_clear();
+    victim_watch = 1'b1;
+    for (int i = 0; i < 14; i++) begin
+      add_warp(1, 32'h1, bucket_keys(order[i]));
+    end
+    for (int warp = 0; warp < NUM_SLOTS - 14; warp++) begin
+      add_warp(warp == 0 ? 8 : 1, '1, bucket_keys(0));
+    end
+    wait_spill_idle(5000);
+
+    // Slots that refills read ahead have released take more complete slots
+    value = '1;
+    for (int round = 0; round < 4 && value[6:0] != 0; round++) begin
+      wait_cycles(40);
+      ring_read(REG_STATUS, value);
+      for (int warp = 0; warp < int'(value[6:0]); warp++) begin
+        add_warp(1, '1, bucket_keys(0));
+      end
+      wait_spill_idle(5000);
+    end
+    require(value[6:0] == 0, "every slot taken before the evictions");
+
+    trigger = 14;
+    for (int step = 0; step < 13; step++) begin
+      wait_overflow_idle(2000);
+      if ((cycle - open_cycle[(open_head + 1) % 64]) % 2 != phase) begin
+        @(posedge clk);
+      end
+      pages = pages_written;
+      add_warp(1, 32'h1, bucket_keys(trigger));
+      waited = 0;
+      while (pages_written == pages && waited < 300) begin
+        @(posedge clk);
+        waited = waited + 1;
+      end
+      // A wrong choice leaves the rest of the chain out of step
+      if (bucket_pages[order[step]] != 1) begin
+        fail($sformatf("bucket %0d opened before bucket %0d and was not evicted for bucket %0d",
+                       order[step], order[step + 1], trigger));
+        break;
+      end
+      trigger = order[step];
+    end
+    victim_watch = 1'b0;
     drain_now();
   endtask
 
@@ -1753,6 +1860,8 @@ module repack_tb;
     end
     victim_order(0);
     victim_order(1);
+    victim_chain(0);
+    victim_chain(1);
     eviction_traffic(60);
     wait_cycles(100);
     require(pages_written >= 4, "pages written");

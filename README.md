@@ -59,7 +59,7 @@ specification's targets with what has been measured. Each figure names the run (
 | Top testbench runs | all pass | 16 of 16 items | signoff bench, commit 8345890 (landing checks) |
 | Partition testbench runs | all pass | 9 of 9 | `tb/lane_partition_tb.sv`, commit e0cb5d7 |
 | Line and branch coverage | 90% | top 98.6% and 97.5%; partition 90.9% and 95% | `make coverage`, commit 8345890, and signoff coverage, commit e0cb5d7 |
-| Mutants caught, all modules and control logic | 26 of 30 and 14 of 20 | top 27 of 30 and 18 of 20 (commit 8345890; survivors 2, 9 and 13 over all modules, 96 and 98 in control logic); partition 23 of 30 (miss) and 18 of 20, six survivors proved unreachable | signoff mutants, `make formal` |
+| Mutants caught, all modules and control logic | 26 of 30 and 14 of 20 | top 29 of 30 and 18 of 20 (bench of this session's first commit; survivor 13 over all modules, the partition's, and 96 and 98 in control logic, both proved unobservable by `make formal`); partition 23 of 30 (miss) and 18 of 20, six survivors proved unreachable | signoff mutants, `make formal` |
 | Partition sign-off | SIGNOFF PASS | OPEN: 28 checks pass; mutants open, six of seven survivors proved unreachable | run 17 (the ECO variant of run 16), sign-off at commit 04625c8 |
 | Partition setup and hold at sign-off (SS / FF) | WNS >= 0 | setup +8.8 ps, hold +5.3 ps (run 16 before the ECO: setup -1.1 ps on one input bit) | run 17, signoff slack and electrical |
 | Partition slew at sign-off | 320 ps | none over (run 16 before the ECO: one pin at 324.3 ps) | run 17, signoff slack and electrical |
@@ -100,7 +100,7 @@ steps passed on commit 8345890).
 | `sim/` | simulation models of the kit's clock gates and of the SRAMs (the SRAM models overwrite, as the memories do), the four-state testbench and the scan shift harness |
 | `tb/` | the self-checking top-level and partition testbenches and the coverage script |
 | `model/` | the Murphi protocol models, the Python reference model and the generator of the directed cases |
-| `tests/cases/`, `tests/formal/` | directed cases written by `model/make_cases.py`, and the write queue proof |
+| `tests/cases/`, `tests/formal/` | directed cases written by `model/make_cases.py`, and the formal proofs (write queue, spill ingress first beat, allocator issue mask) |
 | `eco/` | the late change as patches to the RTL and the partition bench, and their make targets |
 | `flow/` | constraints by level and mode (`flow/sdc/`), the ORFS settings, floorplan, pin, power grid and scan scripts of each level, and the project's own checks |
 | `designs/`, `signoff/` | the design descriptions and sign-off configurations of both levels, with the locked limits |
@@ -122,7 +122,7 @@ project's sign-off tool.
 | `make eco-rtl`, `make eco-bench` | the late change applied to a copy of the RTL and bench (`eco/`), and the patched partition bench on the patched RTL |
 | `make partition-late` | the late change as an ECO on the partition's sign-off layout (`flow/late.mk`, `flow/late_eco.tcl`) |
 | `make handoff`, `make port-budgets` | the hand-off views of both levels with their manifest, and the per-partition port budgets (`flow/handoff.mk`, `flow/port_budgets.tcl`) |
-| `make formal` | the proof that the partition's second write queue entry stays empty under the port rules |
+| `make formal` | the proofs that the partition's second write queue entry stays empty under the port rules, and the two spine proofs below |
 | `make signoff` | both levels to GDS from a clean checkout, with the late change, the sign-off command on each configuration and every check below |
 | `make check-place`, `make check-floorplan LEVEL=...` | a level's constraints, supplies, floorplan, pins, macros, channels and scan chains |
 | `make check-tree LEVEL=...` | insertion delay, skew, clock pin slew, SLVT share and SRAM leaf buffers of a level's tree |
@@ -132,5 +132,11 @@ project's sign-off tool.
 | `make model` | the Murphi models (outside CI, about two minutes) |
 | `make cases` | regenerate the directed cases |
 | `signoff run signoff/repack.toml` | the sign-off of the top (and `signoff/lane_partition.toml` for the partition) |
+
+`make formal` also runs two proofs on the spine, each with a second task that must fail.
+`tests/formal/first_load.sby` proves that the spill ingress never loads a first beat into the allocator's A1 stage
+while A1 is busy, so the mutant that ties `hold` to 1 in the hold term `hold & in_valid & in_first` changes no
+port. `tests/formal/issued.sby` proves that the allocator's `issued` mask is clear whenever its reload state
+machine is idle, the only state that reads it, so the mutant that never sets the mask changes no port either.
 
 Build outputs go to `build/`, which is not part of the repository.
