@@ -644,6 +644,9 @@ fill loop is the one path that cannot be pipelined and its steering must reach b
 drive registers are placed by the global placer between the allocator's steer register and the partition pins
 that they drive, so nothing goes down to the south strip and back up.
 The regions are made after the scan swap (flow/repack/unit_regions.tcl), and every other cell is placed freely.
+The allocator's steering and rank cells are legalized two sites apart on each side. The global placer packs
+them at about 25 cell pins per um2 beside the west partitions' pins, and detailed routing of run 22 could not
+clear the markers there (runs/22 and runs/24).
 
 ======================================  ==========================================  =================================
 Unit or registers                       Region                                      Reason
@@ -786,13 +789,18 @@ groups.
 At the top the partitions' clock pins are held out of the tree builder. After the tree, each partition is fed
 from the ``clk`` port by a chain of its own, one SLVT BUFx16f every 80 um up the spine and across to its pin and
 one more beside the pin, with delay buffers ahead of the pin that put the middle of the partition's own tree (the
-clock tree path arcs of its slow view, earliest to latest register) on the mean arrival of the top's registers.
+clock tree path arcs of its slow view, earliest to latest register) on the middle of the top's register
+arrivals. The skew over both is then the wider of the two spans (the partition's own is 81 ps) plus what the
+delay steps leave. The delays are set after the root buffer below, one buffer at a time for the four partitions
+together, BUFx4 steps of about 28 ps first and a BUFx2 (SLVT) step last, and a buffer that takes a partition
+further from the target comes out again. Run 23 set them on the mean arrival, before the root buffer and from one
+measured step, and its skew came to 121.9 ps (runs/24).
 
 The top's tree is balanced by branches rather than by whole subtrees. Its register tree and its wide gated banks
 spread their own sinks over up to 200 ps, so a group is the highest gate or buffer whose sinks lie within 40 ps,
 and a sink that sits beside wider branches is delayed on its own clock pin. Each group takes its chain step from
 what its last cells added (about 21 ps at SS where a chain sits alone, up to 40 ps in the dense south strip), and
-cells come out again where a group passed the target. Groups still later than 560 ps after the tree builder can
+cells come out again where a group passed the target. Groups still later than 540 ps after the tree builder can
 take their clock from SLVT rails laid from the ``clk`` pin along the south strip and up the spine, a buffer every
 40 um. Clock wires are estimated at 26 ohm/um and 0.172 fF/um, which put every clock pin of run 12's routed top
 within 12 ps of its extracted arrival on average.
@@ -819,9 +827,10 @@ On that estimate the tree of run 20 puts the top's registers at 491 to 554 ps an
 up to 83 ps, while every sink is within 595 ps (576.5 ps) and the skew within 100 ps (94.7 ps), which the
 partition's own insertion of 264 ps at most (its slow view) leaves room for. The chain to the north pair covers
 382 um at about 0.7 ps/um with the port net's 67 to 82 ps included. The port net alone drives six loads from the
-constraints' driving cell (BUFx4). A BUFx24 (SLVT) beside the pin now takes over those six loads once the tree
-is balanced, and the constraints are read again after it. On run 20's placement it brings the partitions' clock
-pins to 282 to 300 ps and the mean register arrival from 553 to 527 ps (runs/23, section 5).
+constraints' driving cell (BUFx4). A BUFx24 (SLVT) beside the pin now drives the trunk, the rails and the
+partition chains. It goes in before the slew repair and the balance, so that both see the trunk as it stays, and
+the constraints are read again once the partition delays are set. Put in after the balance (runs/23 and runs/24),
+its net was split by the slew repair that followed, and the balanced flops spread apart again.
 
 The hold repair of the tree step may use the kit's HB delay cells, which the platform's list bars elsewhere. A
 BUFx2 chain keeps about 45% of its SS delay at FF while wire-heavy tree stages keep nearly all of theirs, so groups

@@ -145,11 +145,16 @@ if {$mode eq "shift"} {
   set_case_analysis 1 $scan_enables
 }
 
-# Clock wires are estimated on the tree's own layer, as in the flow
+# Clock wires are estimated as in the level's flow: on the tree's own layer,
+# or at the top with the figures that matched run 12's extraction
 if {![info exists ::env(PLATFORM_DIR)]} {
   set ::env(PLATFORM_DIR) $platform
 }
-source [need_file $project/flow/set_rc.tcl]
+if {[file readable $project/flow/$level/set_rc.tcl]} {
+  source $project/flow/$level/set_rc.tcl
+} else {
+  source [need_file $project/flow/set_rc.tcl]
+}
 
 if {$spef eq "none"} {
   estimate_parasitics -placement
@@ -294,6 +299,12 @@ dict for {pin times} $sinks {
     set arrival [expr {$arrival + 1e-12 * [dict get $partition_tree max]}]
     lappend register_arrivals $early
     set name "$name (with its tree)"
+
+    # the partition's earliest register can be the earliest of all
+    if {$earliest_pin eq "" || $early < $earliest} {
+      set earliest $early
+      set earliest_pin $name
+    }
   }
   if {[string match ICG* $cell]} {
     lappend gate_arrivals $arrival

@@ -376,6 +376,9 @@ proc lay_rail {block master direction length} {
   set dx   [dict get {east 1 west -1 north 0} $direction]
   set dy   [dict get {east 0 west 0 north 1} $direction]
   set net  [$port getNet]
+  if {[info exists ::clock_root_net]} {
+    set net $::clock_root_net
+  }
   set count [expr {max(1, int(ceil(double($length) * $dbu / $step)))}]
   set names {}
   for {set i 0} {$i < $count} {incr i} {

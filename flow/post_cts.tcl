@@ -153,6 +153,57 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
+# Clock root buffer
+# ----------------------------------------------------------------------------
+# Where CLOCK_ROOT_CELL is set, one buffer beside the clk pin takes over the
+# tree builder's trunk from the port, ahead of the repair and the balance, so
+# that both see the trunk as it stays. In run 20 the port drove the trunk's
+# 200 um from the constraints' driving cell (67 to 82 ps at SS). The rails and
+# partition chains laid later start beside the pin and hang on its net too.
+# Put in after the balance (run 23 and run 24's first tree step), the buffer's
+# net was split by the repair that followed, and the flops it fed moved apart.
+if {[info exists ::env(CLOCK_ROOT_CELL)]} {
+  set root_port [$block findBTerm clk]
+  set port_net [$root_port getNet]
+  set root_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CLOCK_ROOT_CELL)] clk_root_buffer]
+  set root_net [odb::dbNet_create $block clk_root]
+  $root_net setSigType CLOCK
+  set moved 0
+  foreach iterm [$port_net getITerms] {
+    $iterm disconnect
+    $iterm connect $root_net
+    incr moved
+  }
+  [$root_buffer findITerm A] connect $port_net
+  [$root_buffer findITerm Y] connect $root_net
+  set ::clock_root_net $root_net
+  set box [$root_port getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax])}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax])}]
+  $root_buffer setLocation $x $y
+  $root_buffer setPlacementStatus PLACED
+  detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
+  estimate_parasitics -placement
+  puts "post_cts: clk_root_buffer ($::env(CLOCK_ROOT_CELL)) drives the $moved loads of the clk port"
+}
+
+# ----------------------------------------------------------------------------
+# Slew and capacitance repair
+# ----------------------------------------------------------------------------
+# Where REPAIR_DESIGN_FIRST is set, slew and capacitance are repaired before
+# the balance, so that the balance and the partition delays see the nets as
+# they stay. At the top the repair after the balance put a buffer 100 um up
+# the root buffer's net, and by the end of the step the balanced flops had
+# spread from 519-568 ps to 494-580 ps (run 24's first tree step).
+set repair_design_first [expr {[info exists ::env(REPAIR_DESIGN_FIRST)] && $::env(REPAIR_DESIGN_FIRST)}]
+if {$repair_design_first} {
+  repair_design_helper
+  detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
+  estimate_parasitics -placement
+}
+
+# ----------------------------------------------------------------------------
 # Clock gate balance
 # ----------------------------------------------------------------------------
 if {[info exists ::env(CLOCK_BALANCE_CELL)]} {
@@ -167,7 +218,11 @@ if {[info exists ::env(CLOCK_BALANCE_CELL)]} {
 # clocked at the pin's arrival plus its own tree, which the partition's slow
 # view gives as the clock tree path arcs of its clk pin, from the earliest
 # register (min) to the latest (max). Delay buffers ahead of the pin put the
-# middle of that span on the mean arrival of the top's own flops.
+# middle of that span on the middle of the top's own flop arrivals, which
+# keeps the skew over both within the wider of the two spans. On the mean
+# arrival (run 23) the north partitions' latest registers ended 121.9 ps
+# after the earliest top flop. The delays are set once the root buffer is in,
+# since it moved the top's flops 21 ps more than the partition pins.
 proc view_tree_span {lib} {
   set handle [open $lib]
   set text [read $handle]
@@ -194,20 +249,30 @@ proc view_tree_span {lib} {
   return $span
 }
 
-# Mean arrival at the clock pins of the flops that scan_stitch.tcl traced to
-# the clock port of this partition's clock
-proc top_flop_mean_arrival {flops} {
+# Earliest, latest and mean arrival at the clock pins of the flops that
+# scan_stitch.tcl traced to the clock port of this partition's clock
+proc top_flop_arrivals {flops} {
   # the timing graph is built before pin properties are read
   sta::worst_slack -max
   set total 0.0
+  set earliest 1e9
+  set latest -1e9
   foreach inst $flops {
     set pin [sta::find_pin [$inst getName]/CLK]
     if {$pin eq "NULL" || $pin eq ""} {
       error "post_cts: no clock pin on [$inst getName]"
     }
-    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    set arrival [get_property $pin arrival_max_rise]
+    set total    [expr {$total + $arrival}]
+    set earliest [expr {min($earliest, $arrival)}]
+    set latest   [expr {max($latest, $arrival)}]
   }
-  return [expr {$total / [llength $flops]}]
+  return [list $earliest $latest [expr {$total / [llength $flops]}]]
+}
+
+proc top_flop_middle {flops} {
+  lassign [top_flop_arrivals $flops] earliest latest
+  return [expr {($earliest + $latest) / 2.0}]
 }
 
 proc pin_arrival {inst} {
@@ -231,6 +296,19 @@ proc insert_clock_delay {inst master index} {
   $buffer setPlacementStatus PLACED
 }
 
+# Takes out the delay buffer that insert_clock_delay put in last
+proc remove_clock_delay {inst index} {
+  set block [ord::get_db_block]
+  set pin [[$block findInst $inst] findITerm clk]
+  set buffer [$block findInst "${inst}_clock_delay_$index"]
+  set inner [$pin getNet]
+  set outer [[$buffer findITerm A] getNet]
+  $pin disconnect
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $inner
+  $pin connect $outer
+}
+
 # A chain of buffers from the root net's port to a partition's clk pin,
 # one every step along the spine and then across to the pin
 proc clock_chain {name root master step} {
@@ -248,6 +326,9 @@ proc clock_chain {name root master step} {
   set length [expr {$vertical + abs($x1 - $x0)}]
   set count [expr {max(1, int(ceil(double($length) / $step)))}]
   set net $root
+  if {[info exists ::clock_root_net]} {
+    set net $::clock_root_net
+  }
   for {set i 0} {$i < $count} {incr i} {
     # buffer i drives the wire from distance i * step onwards
     set distance [expr {$i * $step}]
@@ -290,7 +371,6 @@ if {[dict size $::partition_clock_nets] > 0} {
     set chain_cell $::env(CLOCK_CHAIN_CELL)
   }
   set root_master [[ord::get_db] findMaster $chain_cell]
-  set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 
   dict for {name net_name} $::partition_clock_nets {
     set root [$block findNet $net_name]
@@ -312,83 +392,90 @@ if {[dict size $::partition_clock_nets] > 0} {
       lappend clock_flops $inst
     }
   }
+}
 
-  # One delay buffer measures the step, then the rest follow
-  set target_top [top_flop_mean_arrival $clock_flops]
+# ----------------------------------------------------------------------------
+# Partition clock delays
+# ----------------------------------------------------------------------------
+if {[dict size $::partition_clock_nets] > 0} {
+  # Delay buffers go in one at a time, all four partitions together. The
+  # coarse cell comes first and stops short of the target, and the last cell
+  # closes the rest. A buffer that passes the target (a coarse one) or takes
+  # a partition further from it (the last one) comes out again. One estimate
+  # of the whole step for all buffers left the south pair 38 ps early (run 24's
+  # first tree step), and coarse steps alone left it 13 ps late.
+  set delay_cells BUFx4_ASAP7_75t_L
+  if {[info exists ::env(PARTITION_CLOCK_DELAY_CELLS)]} {
+    set delay_cells $::env(PARTITION_CLOCK_DELAY_CELLS)
+  }
+  set target_top [top_flop_middle $clock_flops]
+  set added 0
   dict for {name net_name} $::partition_clock_nets {
-    set before [pin_arrival $name]
-    set wanted [expr {$target_top - $tree_middle - $before}]
-    set added 0
-    if {$wanted > 0} {
-      insert_clock_delay $name $delay_master [incr added]
-      estimate_parasitics -placement
-      set step [expr {max(5.0, [pin_arrival $name] - $before)}]
-      set more [expr {int(round(($wanted - $step) / $step))}]
-      for {set i 0} {$i < $more} {incr i} {
-        insert_clock_delay $name $delay_master [incr added]
-      }
+    dict set partition_delays $name [list [pin_arrival $name] 0]
+  }
+  set last_cell [lindex $delay_cells end]
+  foreach cell $delay_cells {
+    set delay_master [[ord::get_db] findMaster $cell]
+    if {$delay_master eq "NULL"} {
+      error "post_cts: no master $cell"
     }
-    dict set partition_delays $name [list $before $added]
+    set open [dict keys $::partition_clock_nets]
+    while {[llength $open] > 0} {
+      set tried {}
+      foreach name $open {
+        set error_before [expr {abs($target_top - $tree_middle - [pin_arrival $name])}]
+        insert_clock_delay $name $delay_master [incr added]
+        lappend tried [list $name $added $error_before]
+      }
+      estimate_parasitics -placement
+      set open {}
+      foreach entry $tried {
+        lassign $entry name index error_before
+        set short [expr {$target_top - $tree_middle - [pin_arrival $name]}]
+        if {abs($short) < $error_before && ($cell eq $last_cell || $short >= 0)} {
+          lassign [dict get $partition_delays $name] before count
+          dict set partition_delays $name [list $before [incr count]]
+          lappend open $name
+        } else {
+          remove_clock_delay $name $index
+        }
+      }
+      estimate_parasitics -placement
+    }
   }
   detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
   estimate_parasitics -placement
-  set target_top [top_flop_mean_arrival $clock_flops]
+  lassign [top_flop_arrivals $clock_flops] top_earliest top_latest
   dict for {name entry} $partition_delays {
     lassign $entry before added
     set after [pin_arrival $name]
     puts [format "post_cts: %s clk at %.1f ps (%.1f before %d delay buffers), its registers at\
- %.1f to %.1f ps, top flops at %.1f ps on average (SS)" $name $after $before $added \
-            [expr {$after + [lindex $tree_span 0]}] [expr {$after + [lindex $tree_span 1]}] $target_top]
+ %.1f to %.1f ps, top flops at %.1f to %.1f ps (SS)" $name $after $before $added \
+            [expr {$after + [lindex $tree_span 0]}] [expr {$after + [lindex $tree_span 1]}] $top_earliest $top_latest]
   }
 }
 
 # ----------------------------------------------------------------------------
-# Clock root buffer
+# Constraints after the clock changes
 # ----------------------------------------------------------------------------
-# Where CLOCK_ROOT_CELL is set, one buffer beside the clk pin takes over every
-# load of the port net: the tree, the rails and the partition chains. The
-# port then drives a single pin instead of six loads from the constraints'
-# driving cell (67 to 82 ps at SS in run 20). Every sink moves by about the
-# same amount, so the balance above still holds.
+# The port budgets follow the mean arrival of the finished tree
 if {[info exists ::env(CLOCK_ROOT_CELL)]} {
-  set root_port [$block findBTerm clk]
-  set port_net [$root_port getNet]
-  set root_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CLOCK_ROOT_CELL)] clk_root_buffer]
-  set root_net [odb::dbNet_create $block clk_root]
-  $root_net setSigType CLOCK
-  set moved 0
-  foreach iterm [$port_net getITerms] {
-    $iterm disconnect
-    $iterm connect $root_net
-    incr moved
-  }
-  [$root_buffer findITerm A] connect $port_net
-  [$root_buffer findITerm Y] connect $root_net
-  set box [$root_port getBBox]
-  set core [$block getCoreArea]
-  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax])}]
-  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax])}]
-  $root_buffer setLocation $x $y
-  $root_buffer setPlacementStatus PLACED
-  detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
-  estimate_parasitics -placement
-
-  # the port budgets follow the new mean arrival
   read_sdc $::env(PROJECT_SDC_FILE)
   unset_case_analysis [get_ports scan_en]
   set_false_path -setup -from [get_ports scan_en]
   set_false_path -setup -to [get_pins -hierarchical */SI]
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
-  puts "post_cts: clk_root_buffer ($::env(CLOCK_ROOT_CELL)) drives the $moved loads of the clk port"
 }
 
 # ----------------------------------------------------------------------------
 # Timing repair
 # ----------------------------------------------------------------------------
-repair_design_helper
-detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
-estimate_parasitics -placement
+if {!$repair_design_first} {
+  repair_design_helper
+  detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
+  estimate_parasitics -placement
+}
 
 # The input banks of the partition need about 4,600 hold buffers, more than
 # the repair's stock cap of 20% of the instances. Where a level sets

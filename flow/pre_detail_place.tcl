@@ -1,5 +1,5 @@
 # ============================================================================
-# pre_detail_place.tcl : region groups and partition input buffers
+# pre_detail_place.tcl : region groups, input buffers, padding
 # ============================================================================
 # Placement adds port buffers and repair buffers after the floorplan made the
 # regions. Those that the global placer put inside a region would otherwise
@@ -47,3 +47,28 @@ foreach inst [$block getInsts] {
   }
 }
 puts "pre_detail_place: $moved cells moved off the partitions to the spine edge"
+
+# ----------------------------------------------------------------------------
+# Padding of pin-dense logic
+# ----------------------------------------------------------------------------
+# PLACE_PAD_INSTANCES lists name patterns whose cells the legalizer keeps
+# PLACE_PAD_SITES sites apart on each side. The allocator's steering and
+# rank logic packed about 25 cell pins per um2 into the spine's edges, and
+# detailed routing of run 22 could not reach them (end-of-line and short
+# markers on M2 to M4 with no global overflow).
+if {[info exists ::env(PLACE_PAD_INSTANCES)]} {
+  set padded 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [$inst isFixed]} {
+      continue
+    }
+    foreach pattern $::env(PLACE_PAD_INSTANCES) {
+      if {[string match $pattern [$inst getName]]} {
+        dpl::set_padding_inst $inst $::env(PLACE_PAD_SITES) $::env(PLACE_PAD_SITES)
+        incr padded
+        break
+      }
+    }
+  }
+  puts "pre_detail_place: $padded cells padded by $::env(PLACE_PAD_SITES) sites on each side"
+}

@@ -48,6 +48,14 @@ if {[info exists ::env(GRT_SETUP_ITERATIONS)]} {
       return [flow_repair_timing_helper {*}$args]
     }
     flow_repair_timing_helper -setup -max_iterations $::env(GRT_SETUP_ITERATIONS)
+
+    # Setup repair resizes drivers and leaves slew and capacitance
+    # violations behind it (run 22: 661 slew pins in the stage's report).
+    # GRT_REPAIR_DESIGN_AGAIN = 1 repairs them here, before the incremental
+    # route, rather than on the routed database.
+    if {[info exists ::env(GRT_REPAIR_DESIGN_AGAIN)] && $::env(GRT_REPAIR_DESIGN_AGAIN)} {
+      repair_design_helper
+    }
     if {![info exists ::env(GRT_HOLD_ITERATIONS)]} {
       flow_repair_timing_helper -hold
     } elseif {$::env(GRT_HOLD_ITERATIONS) > 0} {

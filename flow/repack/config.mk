@@ -115,6 +115,12 @@ export DETAIL_PLACEMENT_ARGS = -max_displacement {120 60}
 # side share get a buffer each beside their pins (flow/repack/partition_inputs.tcl)
 export PRE_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/pre_detail_place.tcl
 
+# The allocator's steering and rank cells are kept two sites apart on each
+# side. Packed at about 25 cell pins per um2 beside the west partitions' pins,
+# they held most of the markers that detailed routing of run 22 never cleared.
+export PLACE_PAD_INSTANCES = u_allocator/u_steer/* u_allocator/u_rank/*
+export PLACE_PAD_SITES     = 2
+
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
@@ -160,9 +166,11 @@ export CLOCK_BALANCE_SPREAD_PS = 40
 # The south strip's gates were the latest groups (590 to 654 ps), reached
 # through the middle of the block although they lie within 200 um of the
 # clk pin. Rails of SLVT buffers every 40 um run from the pin along the strip
-# and up the spine, and every group later than 560 ps takes its clock from a
-# rail buffer within 60 um.
-export CLOCK_BALANCE_LATEST_PS = 560
+# and up the spine, and every group later than 540 ps takes its clock from a
+# rail buffer within 60 um. At 560 ps the top's flops reached 588 ps after
+# the balance, and the partitions, centred on them, 627 ps (run 24, against
+# 595 ps).
+export CLOCK_BALANCE_LATEST_PS = 540
 export CLOCK_BALANCE_TAP_UM    = 60
 export CLOCK_RAIL_CELL         = BUFx16f_ASAP7_75t_SL
 export CLOCK_RAIL_STEP_UM      = 40
@@ -176,6 +184,14 @@ export CLOCK_CHAIN_CELL = BUFx16f_ASAP7_75t_SL
 # On run 20's placement it brought the partitions' clock pins from 309 to
 # 328 ps down to 282 to 300 ps.
 export CLOCK_ROOT_CELL = BUFx24_ASAP7_75t_SL
+
+# The partitions' clock pins are delayed to put the middle of their register
+# span on the middle of the top's flops, with BUFx4 steps of about 28 ps and
+# then a BUFx2 SLVT step where it brings the pin closer (post_cts.tcl).
+export PARTITION_CLOCK_DELAY_CELLS = BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_SL
+
+# Slew and capacitance are repaired ahead of the balance (post_cts.tcl)
+export REPAIR_DESIGN_FIRST = 1
 
 # Timing is repaired in post_cts.tcl, after the link SRAM is joined to the
 # tree and the SDC is read again with the tree in place
@@ -232,6 +248,10 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 # top and stops after 150 (pre_global_route.tcl).
 export SKIP_INCREMENTAL_REPAIR = 0
 export GRT_SETUP_ITERATIONS    = 150
+
+# Slew and capacitance left by the setup repair are repaired once more after
+# it (pre_global_route.tcl).
+export GRT_REPAIR_DESIGN_AGAIN = 1
 
 # Hold is not repaired here. Both attempts of run 20 and run 22 stopped in
 # the incremental global route after hold repair with GRT-0232 (the repair

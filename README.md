@@ -59,7 +59,7 @@ specification's targets with what has been measured. Each figure names the run (
 | Top testbench runs | all pass | 16 of 16 items | signoff bench, commit 8345890 (landing checks) |
 | Partition testbench runs | all pass | 9 of 9 | `tb/lane_partition_tb.sv`, commit e0cb5d7 |
 | Line and branch coverage | 90% | top 98.6% and 97.5%; partition 90.9% and 95% | `make coverage`, commit 8345890, and signoff coverage, commit e0cb5d7 |
-| Mutants caught, all modules and control logic | 26 of 30 and 14 of 20 | top 29 of 30 and 18 of 20 (bench of this session's first commit; survivor 13 over all modules, the partition's, and 96 and 98 in control logic, both proved unobservable by `make formal`); partition 23 of 30 (miss) and 18 of 20, six survivors proved unreachable | signoff mutants, `make formal` |
+| Mutants caught, all modules and control logic | 26 of 30 and 14 of 20 | top 29 of 30 and 18 of 20 (commit 48885c8; survivor 13 over all modules, the partition's, and 96 and 98 in control logic, both proved unobservable by `make formal`); partition 23 of 30 (miss) and 18 of 20, six survivors proved unreachable | signoff mutants, `make formal` |
 | Partition sign-off | SIGNOFF PASS | OPEN: 28 checks pass; mutants open, six of seven survivors proved unreachable | run 17 (the ECO variant of run 16), sign-off at commit 04625c8 |
 | Partition setup and hold at sign-off (SS / FF) | WNS >= 0 | setup +8.8 ps, hold +5.3 ps (run 16 before the ECO: setup -1.1 ps on one input bit) | run 17, signoff slack and electrical |
 | Partition slew at sign-off | 320 ps | none over (run 16 before the ECO: one pin at 324.3 ps) | run 17, signoff slack and electrical |
