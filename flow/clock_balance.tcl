@@ -451,12 +451,11 @@ if {[info exists ::env(CLOCK_BALANCE_LATEST_PS)]} {
     if {[lindex $key 1] eq "sink"} {
       continue
     }
-    # a branch below a gate moves with its gate
-    if {[lindex $key 1] eq "free"} {
-      set gate [gate_above [$block findInst [lindex $key 0]]]
-      if {$gate ne ""} {
-        set key [list [$gate getName] gate]
-      }
+    # A branch below a gate stays. Moved with its gate, it was delayed again
+    # by a chain below the gate, whose clock pin then came 300 ps early and
+    # left its enable path 111 ps short (run 24c).
+    if {[lindex $key 1] eq "free" && [gate_above [$block findInst [lindex $key 0]]] ne ""} {
+      continue
     }
     if {[info exists pulled($key)]} {
       continue

@@ -291,8 +291,12 @@ proc insert_clock_delay {inst master index} {
   [$buffer findITerm A] connect $net
   [$buffer findITerm Y] connect $inner
   $pin connect $inner
+
+  # in the spine, 3 um from the pin, where the chain's last buffer sits
   lassign [$pin getAvgXY] found x y
-  $buffer setLocation $x $y
+  set box [[$block findInst $inst] getBBox]
+  set side [expr {$x <= ([$box xMin] + [$box xMax]) / 2 ? -1 : 1}]
+  $buffer setLocation [expr {$x + $side * 3 * [$block getDbUnitsPerMicron]}] $y
   $buffer setPlacementStatus PLACED
 }
 
@@ -409,6 +413,23 @@ if {[dict size $::partition_clock_nets] > 0} {
     set delay_cells $::env(PARTITION_CLOCK_DELAY_CELLS)
   }
   set target_top [top_flop_middle $clock_flops]
+
+  # Where PARTITION_CLOCK_LATEST_PS and PARTITION_CLOCK_SKEW_PS are set, the
+  # target is the middle of the window in which the partitions' registers
+  # keep the skew over all flops and their own latest register within those
+  # limits. At the top the window is about 34 ps wide, so a delay step of
+  # 28 ps lands each partition in it.
+  if {[info exists ::env(PARTITION_CLOCK_LATEST_PS)] && [info exists ::env(PARTITION_CLOCK_SKEW_PS)]} {
+    lassign [top_flop_arrivals $clock_flops] top_earliest top_latest
+    set half_span [expr {([lindex $tree_span 1] - [lindex $tree_span 0]) / 2.0}]
+    set low  [expr {$top_latest - $::env(PARTITION_CLOCK_SKEW_PS) + $half_span}]
+    set high [expr {min($top_earliest + $::env(PARTITION_CLOCK_SKEW_PS) - $half_span,
+                        $::env(PARTITION_CLOCK_LATEST_PS) - $half_span)}]
+    if {$low <= $high} {
+      set target_top [expr {($low + $high) / 2.0}]
+    }
+    puts [format "post_cts: partition register window %.1f to %.1f ps, target %.1f ps" $low $high $target_top]
+  }
   set added 0
   dict for {name net_name} $::partition_clock_nets {
     dict set partition_delays $name [list [pin_arrival $name] 0]
@@ -427,6 +448,7 @@ if {[dict size $::partition_clock_nets] > 0} {
         insert_clock_delay $name $delay_master [incr added]
         lappend tried [list $name $added $error_before]
       }
+      detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
       estimate_parasitics -placement
       set open {}
       foreach entry $tried {

@@ -166,11 +166,10 @@ export CLOCK_BALANCE_SPREAD_PS = 40
 # The south strip's gates were the latest groups (590 to 654 ps), reached
 # through the middle of the block although they lie within 200 um of the
 # clk pin. Rails of SLVT buffers every 40 um run from the pin along the strip
-# and up the spine, and every group later than 540 ps takes its clock from a
-# rail buffer within 60 um. At 560 ps the top's flops reached 588 ps after
-# the balance, and the partitions, centred on them, 627 ps (run 24, against
-# 595 ps).
-export CLOCK_BALANCE_LATEST_PS = 540
+# and up the spine, and every gate group later than 520 ps takes its clock
+# from a rail buffer within 60 um. At 540 ps hold after the tree step was
+# -34.5 ps at FF, at 520 ps -3.5 ps (tree steps 24d and 24e).
+export CLOCK_BALANCE_LATEST_PS = 520
 export CLOCK_BALANCE_TAP_UM    = 60
 export CLOCK_RAIL_CELL         = BUFx16f_ASAP7_75t_SL
 export CLOCK_RAIL_STEP_UM      = 40
@@ -185,13 +184,17 @@ export CLOCK_CHAIN_CELL = BUFx16f_ASAP7_75t_SL
 # 328 ps down to 282 to 300 ps.
 export CLOCK_ROOT_CELL = BUFx24_ASAP7_75t_SL
 
-# The partitions' clock pins are delayed to put the middle of their register
-# span on the middle of the top's flops, with BUFx4 steps of about 28 ps and
-# then a BUFx2 SLVT step where it brings the pin closer (post_cts.tcl).
-export PARTITION_CLOCK_DELAY_CELLS = BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_SL
+# The partitions' clock pins are delayed in BUFx4 steps of about 28 ps
+# (post_cts.tcl). A BUFx2 SLVT step was as long.
+export PARTITION_CLOCK_DELAY_CELLS = BUFx4_ASAP7_75t_L
 
 # Slew and capacitance are repaired ahead of the balance (post_cts.tcl)
 export REPAIR_DESIGN_FIRST = 1
+
+# The partitions' registers are centred in the window that keeps the skew and
+# their latest register within the specification's 100 and 595 ps
+export PARTITION_CLOCK_LATEST_PS = 595
+export PARTITION_CLOCK_SKEW_PS   = 100
 
 # Timing is repaired in post_cts.tcl, after the link SRAM is joined to the
 # tree and the SDC is read again with the tree in place
