@@ -639,14 +639,13 @@ spill ingress and the refill output register under their pins, and the link SRAM
 the north edge, under the overflow pins.
 
 The spine units are placed along their data flow, as listed below. The spill data enters at the south edge and
-rises once through the spine. The allocator sits in one region on the channel between the pairs, because its
-fill loop is the one path that cannot be pipelined and its steering must reach both pairs. The steering
-drive registers are placed by the global placer between the allocator's steer register and the partition pins
-that they drive, so nothing goes down to the south strip and back up.
-The regions are made after the scan swap (flow/repack/unit_regions.tcl), and every other cell is placed freely.
-The allocator's steering and rank cells are legalized two sites apart on each side. The global placer packs
-them at about 25 cell pins per um2 beside the west partitions' pins, and detailed routing of run 22 could not
-clear the markers there (runs/22 and runs/24).
+rises once through the spine. The allocator sits in one region on the channel between the pairs, because its fill
+loop is the one path that cannot be pipelined and its steering must reach both pairs. The steering drive registers
+are placed by the global placer between the allocator's steer register and the partition pins that they drive, so
+nothing goes down to the south strip and back up. The regions are made after the scan swap
+(flow/repack/unit_regions.tcl), and every other cell is placed freely. The allocator's steering and rank cells are
+legalized two sites apart on each side. The global placer packs them at about 25 cell pins per um2 beside the west
+partitions' pins, and detailed routing of run 22 could not clear the markers there (runs/22 and runs/24).
 
 ======================================  ==========================================  =================================
 Unit or registers                       Region                                      Reason
@@ -786,24 +785,28 @@ clocked 30 ps ahead of the registers that write them, so that their input hold i
 level's insertion delay is then that of its slowest gated subtree, and the skew is what remains within the
 groups.
 
-At the top the partitions' clock pins are held out of the tree builder. After the tree, each partition is fed
-from the ``clk`` port by a chain of its own, one SLVT BUFx16f every 80 um up the spine and across to its pin and
-one more beside the pin, with delay buffers ahead of the pin that put the middle of the partition's own tree (the
-clock tree path arcs of its slow view, earliest to latest register) on the middle of the top's register
-arrivals. The skew over both is then the wider of the two spans (the partition's own is 81 ps) plus what the
-delay steps leave. The delays are set after the root buffer below, one buffer at a time for the four partitions
-together, BUFx4 steps of about 28 ps first and a BUFx2 (SLVT) step last, and a buffer that takes a partition
-further from the target comes out again. Run 23 set them on the mean arrival, before the root buffer and from one
-measured step, and its skew came to 121.9 ps (runs/24).
+At the top the partitions' clock pins are held out of the tree builder. After the tree, each partition is fed from
+the ``clk`` port by a chain of its own, one SLVT BUFx16f every 80 um up the spine and across to its pin and one
+more beside the pin, with delay buffers ahead of the pin that put the middle of the partition's own tree (the clock
+tree path arcs of its slow view, earliest to latest register) on the middle of the top's register arrivals. The
+skew over both is then the wider of the two spans (the partition's own is 81 ps) plus what the delay steps leave.
+The delays are set after the root buffer below, one BUFx4 step of about 28 ps at a time for the four partitions
+together, each buffer placed in the spine beside the pin and legalized before the step is measured, and a buffer
+that takes a partition further from the target comes out again. Where the top's flops spread too far for both spans
+to fit, the target is the middle of the window that keeps the skew within 100 ps and the partitions' latest
+register within 595 ps. Run 23 set them on the mean arrival, before the root buffer and from one measured step, and
+its skew came to 121.9 ps (runs/24).
 
 The top's tree is balanced by branches rather than by whole subtrees. Its register tree and its wide gated banks
 spread their own sinks over up to 200 ps, so a group is the highest gate or buffer whose sinks lie within 40 ps,
 and a sink that sits beside wider branches is delayed on its own clock pin. Each group takes its chain step from
 what its last cells added (about 21 ps at SS where a chain sits alone, up to 40 ps in the dense south strip), and
-cells come out again where a group passed the target. Groups still later than 540 ps after the tree builder can
-take their clock from SLVT rails laid from the ``clk`` pin along the south strip and up the spine, a buffer every
-40 um. Clock wires are estimated at 26 ohm/um and 0.172 fF/um, which put every clock pin of run 12's routed top
-within 12 ps of its extracted arrival on average.
+cells come out again where a group passed the target. Gate groups still later than 520 ps after the tree builder
+can take their clock from SLVT rails laid from the ``clk`` pin along the south strip and up the spine, a buffer
+every 40 um. A branch below a gate never moves to a rail on its own: its gate would go with it and then come 300 ps
+ahead of its flops, which cost the gate's enable 111.6 ps of setup in run 24. Clock wires are estimated at 26
+ohm/um and 0.172 fF/um, which put every clock pin of run 12's routed top within 12 ps of its extracted arrival on
+average.
 
 The table gives the top's levels as built in run 20, with the delay of each at SS on the estimate, for a gated
 register of the south strip and for a register of the tree builder's register tree.

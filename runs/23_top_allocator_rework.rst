@@ -151,7 +151,8 @@ check-tree TREE_STAGE=4_cts TREE_CORNER=slow`` on its database (placement estima
     check_tree: slvt_share_pct                       21.4         28.0         pass
 
 The skew misses because the north partitions' registers end up 122 ps after the refill egress skid bank. The
-hold left at -5.7 ps goes to the routed ECO stage. Global routing of run 23 was not run.
+hold left at -5.7 ps goes to the routed ECO stage. Global routing of run 23 was run later, for comparison with run
+24 (runs/24, sections 2 and 5).
 
 8 Open
 ======

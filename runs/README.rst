@@ -32,6 +32,7 @@ Run  Level           Stage reached          WNS (ps)  TNS (ps)    Hold (ps)  Ove
 21   lane_partition  late change ECO (11)   +7.1      0           \-         \-        0      \-
 22   repack          detailed route (12)    -310      -20,219     -47.6      0         4,397  \-
 23   repack          clock tree (13)        -111.5    -9,670      \-         \-        \-     17,586 (7)
+24   repack          global route (14)      -261      -22,592     -143.8     0         \-     17,586 (7)
 ===  ==============  =====================  ========  ==========  =========  ========  =====  ==========
 
 (1) before repair, with the tree settings that both levels took (run 06).
@@ -71,3 +72,7 @@ the global route, DRC the count of detailed routing's seventh pass when it was s
 
 (13) the allocator rework with 72 spine scan chains (commit 8345890): WNS and TNS at detailed placement; the tree step is described in
 runs/23.
+
+(14) 24c, the allocator rework with the steering and rank cells padded and the reordered tree step (commit
+d3a9711): WNS, TNS and hold of the global route's own report after the repairs; the tree steps 24a to 24f and the
+detailed route are described in runs/24.
