@@ -53,7 +53,8 @@ steps 24d to 24f, commit 28eddf6) remove both faults and meet hold on the estima
 yet. Global routing of 24c ended
 without overflow, but the steering's wires at the spine's west edge still needed 29 rip-up iterations, so the
 padding did not lower the global demand there, and their detours reach the clock tree and the spill drive nets
-(-261.3 ps setup and -143.8 ps hold in the stage's own report). No top of the current RTL is routed in detail yet; the routed
+(-261.3 ps setup and -143.8 ps hold in the stage's own report). Its detailed route reached 119,293 violations
+after the first pass (run 22: 111,191) and was stopped. No top of the current RTL is routed in detail yet; the routed
 layouts of runs 11 and 12 are of an earlier RTL. The table compares the specification's targets with what has
 been measured. Each figure names the run (runs/) or commit that made it.
 
