@@ -204,8 +204,10 @@ than run 22's, with end-of-line keep-out on M2 again the largest class:
 Pass       Run 22      24c
 =========  ==========  ==========
 0          111,191     119,293
-1          45,579      not finished
+1          45,579      99,888 at 30% (1)
 =========  ==========  ==========
+
+(1) the count at 30% of the second pass, when the route was stopped; run 22 had 93,087 at the same point.
 
 ::
 
