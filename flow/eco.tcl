@@ -160,8 +160,18 @@ if {[catch {repair_timing_helper -setup} message]} {
 eco_report setup
 
 # Hold at the fast corner with the flow's margin (HOLD_SLACK_MARGIN, in ps),
-# without giving up setup
+# without giving up setup. Where the level sets HOLD_DELAY_CELLS, as for its
+# tree step (post_cts.tcl), the repair may use those delay cells too: at the
+# top, chains of BUFx2 keep about half of their SS delay at FF, and run 24's
+# tree step left -40.7 ps on them, where a repair with the HB cells reached
+# -8.1 ps. The partition sets none, and its repair is as before.
+if {[info exists ::env(HOLD_DELAY_CELLS)]} {
+  unset_dont_use $::env(HOLD_DELAY_CELLS)
+}
 repair_timing_helper -hold
+if {[info exists ::env(HOLD_DELAY_CELLS)]} {
+  set_dont_use $::env(HOLD_DELAY_CELLS)
+}
 eco_report hold
 
 # ----------------------------------------------------------------------------
