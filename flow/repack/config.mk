@@ -79,6 +79,16 @@ export MACRO_ROWS_HALO_Y = 2
 
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 
+# The allocator's region (flow/repack/unit_regions.tcl) is centred on the
+# channel between the partition pairs and kept 14 um from the partitions'
+# spine edges. Run 24's placement packed its steering at 24 to 31 cell pins
+# per um2 within 10 um of the west partitions' pins, where runs 22 and 24
+# left most of their detailed routing markers; with the inset the strip
+# beside the pins holds 2 to 17 pins per um2 and the logic sits from
+# 14 um inwards (run 25).
+export ALLOCATOR_HEIGHT = 130.0
+export ALLOCATOR_INSET  = 14.0
+
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
@@ -115,11 +125,11 @@ export DETAIL_PLACEMENT_ARGS = -max_displacement {120 60}
 # side share get a buffer each beside their pins (flow/repack/partition_inputs.tcl)
 export PRE_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/pre_detail_place.tcl
 
-# The allocator's steering and rank cells are kept two sites apart on each
-# side. Packed at about 25 cell pins per um2 beside the west partitions' pins,
-# they held most of the markers that detailed routing of run 22 never cleared.
-export PLACE_PAD_INSTANCES = u_allocator/u_steer/* u_allocator/u_rank/*
-export PLACE_PAD_SITES     = 2
+# Run 24 kept the allocator's steering and rank cells two sites apart
+# (PLACE_PAD_INSTANCES, PLACE_PAD_SITES in pre_detail_place.tcl). It changed
+# neither the pins per 10 um bin nor the global route's demand, and with the
+# region inset the detailed placement's improvement step broke the padding
+# of 1 to 4 cells (DPL-0033), so no cell is padded (run 25).
 
 # ----------------------------------------------------------------------------
 # Clock tree
@@ -195,6 +205,11 @@ export REPAIR_DESIGN_FIRST = 1
 # their latest register within the specification's 100 and 595 ps
 export PARTITION_CLOCK_LATEST_PS = 595
 export PARTITION_CLOCK_SKEW_PS   = 100
+
+# The tree's buffers, chains and gates are set FIRM before the timing
+# repair, so that its legalization leaves the balanced tree in place
+# (post_cts.tcl)
+export CLOCK_TREE_FIRM = 1
 
 # Timing is repaired in post_cts.tcl, after the link SRAM is joined to the
 # tree and the SDC is read again with the tree in place

@@ -77,8 +77,11 @@ unit_region $block overflow_engine \
 set channel_ly [lindex [dict get $boxes u_part0] 3]
 set channel_uy [lindex [dict get $boxes u_part1] 1]
 set allocator_centre [expr {($channel_ly + $channel_uy) / 2.0}]
-set allocator_height 130.0
+set allocator_height $::env(ALLOCATOR_HEIGHT)
+# The inset is snapped to the site grid (0.054 um): off the grid, the
+# legalizer crashed on the region's edge
+set allocator_inset [expr {round($::env(ALLOCATOR_INSET) / 0.054) * 0.054}]
 unit_region $block allocator \
-  [list $spine_lx [expr {$allocator_centre - $allocator_height / 2.0}] \
-        $spine_ux [expr {$allocator_centre + $allocator_height / 2.0}]] \
+  [list [expr {$spine_lx + $allocator_inset}] [expr {$allocator_centre - $allocator_height / 2.0}] \
+        [expr {$spine_ux - $allocator_inset}] [expr {$allocator_centre + $allocator_height / 2.0}]] \
   [unit_cells $block u_allocator/*]
