@@ -591,7 +591,14 @@ proc undelay_group {block key count} {
 # A chain cell adds about 21 ps at SS where it sits alone, but up to 40 ps
 # in the dense south strip, where the legalizer spreads a chain out. Each
 # group therefore takes its own step from what its last cells added.
+#
+# A group past the target by half its step or more loses as many cells as
+# bring it nearest the target, and takes no cells after that. Cells only came
+# out past a whole step before, and in run 24's last tree step (24f) chains
+# that sibling chains had made later by 15 to 20 ps stayed there: the latest
+# sink ended 20.3 ps past the target (576.9 against 556.6 ps).
 set group_step {}
+set settled {}
 for {set pass 1} {$pass <= 8} {incr pass} {
   set added 0
   set removed 0
@@ -599,15 +606,16 @@ for {set pass 1} {$pass <= 8} {incr pass} {
   dict for {key span} $groups {
     set own [expr {[dict exists $group_step $key] ? [dict get $group_step $key] : $step}]
     set short [expr {[group_target $key $target] - [lindex $span 1]}]
-    if {$adaptive && $short <= -$own} {
-      set count [undelay_group $block $key [expr {int(floor(-$short / $own))}]]
+    if {$adaptive && $short <= -0.5 * $own} {
+      set count [undelay_group $block $key [expr {int(floor(-$short / $own + 0.5))}]]
       if {$count > 0} {
         incr removed $count
         dict set changed $key [list [expr {-$count}] [lindex $span 1]]
+        dict set settled $key 1
       }
       continue
     }
-    if {$short < 0.6 * $own} {
+    if {$short < 0.6 * $own || [dict exists $settled $key]} {
       continue
     }
     set cells [expr {max(1, int(floor(0.8 * $short / $own)))}]

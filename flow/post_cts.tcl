@@ -491,6 +491,70 @@ if {[info exists ::env(CLOCK_ROOT_CELL)]} {
 }
 
 # ----------------------------------------------------------------------------
+# Tree cells held in place
+# ----------------------------------------------------------------------------
+# Where CLOCK_TREE_FIRM is set, every buffer, inverter and clock gate between
+# a clock port and its sinks is set FIRM, so that the legalization after each
+# repair below (and at global routing) places the repair's cells around the
+# tree that was balanced instead of moving its cells. In run 24's last tree
+# step (24f) a skid register's clock came 16.8 ps later after the repairs
+# than at the partition delays (580.2 to 597.0 ps), and set the insertion.
+proc clock_tree_cells {block} {
+  set cells {}
+  set seen {}
+  set nets {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      set bterm [$block findBTerm [get_full_name $source]]
+      if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} {
+        lappend nets [$bterm getNet]
+      }
+    }
+  }
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock] || [dict exists $seen [$inst getName]]} {
+        continue
+      }
+      if {![string match ICG* [$master getName]] && [$master isSequential]} {
+        continue
+      }
+      dict set seen [$inst getName] 1
+      set outputs {}
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+          lappend outputs [$out getNet]
+        }
+      }
+      if {[llength $outputs] != 1} {
+        continue
+      }
+      lappend cells $inst
+      lappend nets [lindex $outputs 0]
+    }
+  }
+  return $cells
+}
+
+if {[info exists ::env(CLOCK_TREE_FIRM)] && $::env(CLOCK_TREE_FIRM)} {
+  set firm 0
+  foreach inst [clock_tree_cells $block] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus FIRM
+      incr firm
+    }
+  }
+  puts "post_cts: $firm clock tree cells set FIRM"
+}
+
+# ----------------------------------------------------------------------------
 # Timing repair
 # ----------------------------------------------------------------------------
 if {!$repair_design_first} {
