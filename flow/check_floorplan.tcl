@@ -543,7 +543,12 @@ if {$level eq "repack"} {
     check "channel $name" [expr {$gap <= $channel_max}] [format "%.3f um" $gap] "$channel_max um"
   }
 
-  # Port sides
+  # Port sides. The scan ports of the first WEST_SCAN_CHAINS chains (the west
+  # partitions') are in the west channel, the other scan ports in the east.
+  set west_scan_chains [setting WEST_SCAN_CHAINS]
+  if {$west_scan_chains eq ""} {
+    set west_scan_chains 0
+  }
   set south_lx [expr {$centre_x - $south_span / 2.0}]
   set south_ux [expr {$centre_x + $south_span / 2.0}]
   set misses {}
@@ -554,6 +559,8 @@ if {$level eq "repack"} {
     } elseif {[string match ovf_* $name]} {
       set want north
     } elseif {[string match ring_* $name]} {
+      set want west
+    } elseif {[regexp {^scan_(in|out)\[([0-9]+)\]$} $name -> kind chain] && $chain < $west_scan_chains} {
       set want west
     } elseif {[regexp {^(scan_|test_mode$)} $name]} {
       set want east
@@ -574,7 +581,7 @@ if {$level eq "repack"} {
   }
   check "port sides, south span and layers" [expr {[llength $misses] == 0}] \
     [listing $misses] \
-    "south within [format "%.3f to %.3f" $south_lx $south_ux], north ovf, west ring, east scan"
+    "south within [format "%.3f to %.3f" $south_lx $south_ux], north ovf, west ring and chains below $west_scan_chains, east scan"
 
   # Partition chains reach the top ports directly or through buffers only
   proc through_buffers {net} {

@@ -89,6 +89,13 @@ export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 export ALLOCATOR_HEIGHT = 130.0
 export ALLOCATOR_INSET  = 14.0
 
+# The scan ports of the west partitions' chains (0 to 31) sit in the west
+# channel, the rest in the east channel (flow/repack/pins.tcl). From the east
+# channel, a west partition's scan_out crossed the spine and missed its
+# 40% output budget by 97.5 ps at placement; from the west channel the
+# placement's WNS is -76.7 ps (run 25).
+export WEST_SCAN_CHAINS = 32
+
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------

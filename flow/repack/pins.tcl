@@ -179,9 +179,15 @@ foreach bterm [$block getBTerms] {
     incr chains
   }
 }
+# The chains of the west partitions (u_part0 and u_part1, chains 0 to 31)
+# end at the west channel, the others at the east channel
 set east {scan_en test_mode}
 for {set chain 0} {$chain < $chains} {incr chain} {
-  lappend east "scan_in\[$chain\]" "scan_out\[$chain\]"
+  if {[info exists ::env(WEST_SCAN_CHAINS)] && $chain < $::env(WEST_SCAN_CHAINS)} {
+    lappend west "scan_in\[$chain\]" "scan_out\[$chain\]"
+  } else {
+    lappend east "scan_in\[$chain\]" "scan_out\[$chain\]"
+  }
 }
 
 set channel_margin 1.0
