@@ -19,18 +19,20 @@ still missed.
 2 Pins and layers
 =================
 
-The signal pins sit on the edge that faces their source. The table gives the pins of the routed layout (run 12),
-with coordinates from the lower left corner of the die.
+The signal pins sit on the edge that faces their source. The table gives the pins of run 25's floorplan (the
+south and north spans are those of run 12, which did not change), with coordinates from the lower left corner of
+the die.
 
 ======  ================================================  =====  ==========  =======================
 Edge    Ports                                             Pins   Layers      Span (um)
 ======  ================================================  =====  ==========  =======================
 south   spill, refill, ``clk``, ``rst_n``                 2,322  M3, M5, M7  x from 107.07 to 277.01
 north   overflow                                          544    M3, M5, M7  x from 126.15 to 257.88
-west    ``ring_clk``, ``ring_rst_n``, ``ring_in_*``,      36     M4, M6      y from 212.56 to 220.24
-        ``ring_out_*``
-east    ``scan_en``, ``test_mode``, ``scan_in``,          260    M4, M6      y from 201.42 to 220.37
-        ``scan_out``
+west    ``ring_clk``, ``ring_rst_n``, ``ring_in_*``,      100    M4, M6      y from 212.51 to 220.37
+        ``ring_out_*``, ``scan_in[31:0]``,
+        ``scan_out[31:0]``
+east    ``scan_en``, ``test_mode``,                       212    M4, M6      y from 212.46 to 220.37
+        ``scan_in[136:32]``, ``scan_out[136:32]``
 ======  ================================================  =====  ==========  =======================
 
 ``clk`` is at x = 192.02 um on M7, at the centre of the south pins. The west and east pins face the horizontal

@@ -643,16 +643,20 @@ rises once through the spine. The allocator sits in one region on the channel be
 loop is the one path that cannot be pipelined and its steering must reach both pairs. The steering drive registers
 are placed by the global placer between the allocator's steer register and the partition pins that they drive, so
 nothing goes down to the south strip and back up. The regions are made after the scan swap
-(flow/repack/unit_regions.tcl), and every other cell is placed freely. The allocator's steering and rank cells are
-legalized two sites apart on each side. The global placer packs them at about 25 cell pins per um2 beside the west
-partitions' pins, and detailed routing of run 22 could not clear the markers there (runs/22 and runs/24).
+(flow/repack/unit_regions.tcl), and every other cell is placed freely. The allocator's region keeps 14 um from the
+partitions' spine edges (``ALLOCATOR_INSET``). With the region across the full spine width, the global placer packed
+the steering at 24 to 31 cell pins per um2 within 10 um of the west partitions' pins, and detailed routing of runs
+22 and 24 could not clear the markers there, while the same density in the middle of the spine routed in run 12.
+With the inset that strip holds 2 to 17 pins per um2, and the pins' escape wires cross it to the logic (runs/25).
+Padding the steering cells two sites apart (run 24) changed neither the pins per 10 um bin nor the global route.
 
 ======================================  ==========================================  =================================
 Unit or registers                       Region                                      Reason
 ======================================  ==========================================  =================================
 spill ingress, refill egress            south strip and the spine above it (free)   under the spill and refill pins
-allocator (A1 to A4)                    spine width by 130 um, centred on the       loop nets kept short, one hop to
-                                        channel between the pairs                   the steering of either pair
+allocator (A1 to A4)                    spine width less 14 um on each side by      loop nets kept short, one hop to
+                                        130 um, centred on the channel between the  the steering of either pair, the
+                                        pairs                                       pins' escape strips left clear
 steering drive registers                free, between the allocator and the         the global placer sets them on
                                         partition pins that they drive              the line from steer register to pin
 overflow engine                         north 60 um of the spine                    under the overflow pins, beside
@@ -700,9 +704,12 @@ into the spine inside the south strip on M4 and M6 (36.5 tracks per um). At 55% 
 205 / (36.5 x 0.55) = 10.2 um, and the strip is 30 um high. On the 102 um spine of run 10 this was 464 signals and
 23.1 um.
 
-The partitions block M1 to M6, so the west ring pins and the east test pins reach the spine through the
-horizontal channel between the south and north pairs. The channel is 10 um, and its M4 and M6 carry
-365 tracks, of which the 228 test signals use 62%. The core is inset by 1.08 um on every side. The die follows
+The partitions block M1 to M6, so the west and east pins reach the spine through the horizontal channel between
+the south and north pairs. The channel is 10 um, and its M4 and M6 carry 365 tracks on each side. The west
+channel holds the ring's 36 pins and the scan ports of the west partitions' chains (0 to 31, 64 pins), 27% of its
+tracks; the east channel holds the other 212 test signals, 58%. With every scan port in the east channel, a west
+partition's ``scan_out`` crossed the spine and missed its output budget by 97.5 ps at placement; from the west
+channel the placement's worst path is -76.7 ps (runs/25). The core is inset by 1.08 um on every side. The die follows
 from these sizes.
 
 ===============  =============================================  =========
@@ -724,9 +731,11 @@ Edge        Ports                                   Pins    Layers       Placeme
 ==========  ======================================  ======  ===========  ========================================
 south       spill, refill, ``clk``, ``rst_n``       2,322   M3, M5, M7   central 170 um, ``clk`` at the centre
 north       overflow                                544     M3, M5, M7   above the spine, 4 um from its edges
-west        ring                                    36      M4, M6       in the horizontal channel
-east        ``scan_en``, ``test_mode``,             228     M4, M6       in the horizontal channel
-            ``scan_in``, ``scan_out``
+west        ring, ``scan_in`` and ``scan_out`` of   100     M4, M6       in the horizontal channel
+            chains 0 to 31 (the west partitions)
+east        ``scan_en``, ``test_mode``,             212     M4, M6       in the horizontal channel
+            ``scan_in``, ``scan_out`` of chains
+            32 to 136
 partition   every partition port                    1,425   M4, M6       west edge of the master, clock pin at
                                                                          mid-height
 ==========  ======================================  ======  ===========  ========================================
