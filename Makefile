@@ -239,6 +239,17 @@ picture:
 	PICTURE_FILE=$(abspath $(PICTURE_FILE)) PICTURE_PIXELS=$(PICTURE_PIXELS) \
 	  openroad -gui -exit -no_init -no_splash -threads 1 flow/layout_picture.tcl
 
+# Cell pins per um2 in 10 um bins and beside the partitions' spine edges, a
+# report for judging a placement's routability (flow/pin_density.tcl)
+DENSITY_STAGE    ?= 3_place
+DENSITY_DATABASE ?= $(call stage_results,$(DENSITY_STAGE))/$(DENSITY_STAGE).odb
+
+.PHONY: pin-density
+
+pin-density:
+	DENSITY_DATABASE=$(abspath $(DENSITY_DATABASE)) \
+	  openroad -exit -no_init -no_splash -threads 1 flow/pin_density.tcl
+
 # ============================================================================
 # Scan shift simulation
 # ============================================================================
