@@ -496,9 +496,13 @@ if {[info exists ::env(CLOCK_ROOT_CELL)]} {
 # Where CLOCK_TREE_FIRM is set, every buffer, inverter and clock gate between
 # a clock port and its sinks is set FIRM, so that the legalization after each
 # repair below (and at global routing) places the repair's cells around the
-# tree that was balanced instead of moving its cells. In run 24's last tree
-# step (24f) a skid register's clock came 16.8 ps later after the repairs
-# than at the partition delays (580.2 to 597.0 ps), and set the insertion.
+# tree that was balanced instead of moving its cells, and dont_touch, so that
+# no repair resizes them or swaps their threshold voltage. In run 24's last
+# tree step (24f) a skid register's clock came 16.8 ps later after the repairs
+# than at the partition delays (580.2 to 597.0 ps), and set the insertion; in
+# run 25's first (25e) the setup repair swapped balance chain cells from LVT to
+# SLVT on the clock paths of gate enables it was repairing, and a sideband bank
+# that the balance had left at 495.9 ps ended at 464.7 ps, 106.6 ps of skew.
 proc clock_tree_cells {block} {
   set cells {}
   set seen {}
@@ -545,13 +549,16 @@ proc clock_tree_cells {block} {
 
 if {[info exists ::env(CLOCK_TREE_FIRM)] && $::env(CLOCK_TREE_FIRM)} {
   set firm 0
+  set held 0
   foreach inst [clock_tree_cells $block] {
     if {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus FIRM
       incr firm
     }
+    $inst setDoNotTouch 1
+    incr held
   }
-  puts "post_cts: $firm clock tree cells set FIRM"
+  puts "post_cts: $firm clock tree cells set FIRM, $held set dont_touch"
 }
 
 # ----------------------------------------------------------------------------
