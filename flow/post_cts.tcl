@@ -496,13 +496,14 @@ if {[info exists ::env(CLOCK_ROOT_CELL)]} {
 # Where CLOCK_TREE_FIRM is set, every buffer, inverter and clock gate between
 # a clock port and its sinks is set FIRM, so that the legalization after each
 # repair below (and at global routing) places the repair's cells around the
-# tree that was balanced instead of moving its cells, and dont_touch, so that
-# no repair resizes them or swaps their threshold voltage. In run 24's last
-# tree step (24f) a skid register's clock came 16.8 ps later after the repairs
-# than at the partition delays (580.2 to 597.0 ps), and set the insertion; in
-# run 25's first (25e) the setup repair swapped balance chain cells from LVT to
-# SLVT on the clock paths of gate enables it was repairing, and a sideband bank
-# that the balance had left at 495.9 ps ended at 464.7 ps, 106.6 ps of skew.
+# tree that was balanced instead of moving its cells, and its buffers and
+# inverters dont_touch, so that no repair resizes them or swaps their
+# threshold voltage. In run 24's last tree step (24f) a skid register's clock
+# came 16.8 ps later after the repairs than at the partition delays (580.2 to
+# 597.0 ps), and set the insertion; in run 25's first (25e) the setup repair
+# swapped balance chain cells from LVT to SLVT on the clock paths of gate
+# enables it was repairing, and a sideband bank that the balance had left at
+# 495.9 ps ended at 464.7 ps, 106.6 ps of skew.
 proc clock_tree_cells {block} {
   set cells {}
   set seen {}
@@ -555,8 +556,14 @@ if {[info exists ::env(CLOCK_TREE_FIRM)] && $::env(CLOCK_TREE_FIRM)} {
       $inst setPlacementStatus FIRM
       incr firm
     }
-    $inst setDoNotTouch 1
-    incr held
+    # The clock gates are left free: dont_touch on a gate also bars a buffer
+    # ahead of its enable pin, and the slew repair at global routing stopped
+    # on one (RSZ-3006, 25e's second tree step). ICG* are barred from sizing
+    # by DONT_USE_CELLS already.
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      $inst setDoNotTouch 1
+      incr held
+    }
   }
   puts "post_cts: $firm clock tree cells set FIRM, $held set dont_touch"
 }
