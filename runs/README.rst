@@ -33,6 +33,7 @@ Run  Level           Stage reached          WNS (ps)  TNS (ps)    Hold (ps)  Ove
 22   repack          detailed route (12)    -310      -20,219     -47.6      0         4,397  \-
 23   repack          clock tree (13)        -111.5    -9,670      \-         \-        \-     17,586 (7)
 24   repack          global route (14)      -261      -22,592     -143.8     0         \-     17,586 (7)
+25   repack          global route (15)      -183.6    -6,128      \-         0         (15)   17,180 (7)
 ===  ==============  =====================  ========  ==========  =========  ========  =====  ==========
 
 (1) before repair, with the tree settings that both levels took (run 06).
@@ -76,3 +77,8 @@ runs/23.
 (14) 24c, the allocator rework with the steering and rank cells padded and the reordered tree step (commit
 d3a9711): WNS, TNS and hold of the global route's own report after the repairs; the tree steps 24a to 24f and the
 detailed route are described in runs/24.
+
+(15) 25e, the allocator's region 14 um from the partitions' spine edges and the west partitions' scan ports in the
+west channel (commits 846a8bc and a9f6584), first tree step: WNS and TNS of the global route's own report after
+its repairs; the detailed route was stopped after its first pass at 128,404 violations; placement, the three tree
+steps and the probe are described in runs/25.

@@ -14,12 +14,12 @@ west edge that faces the spine, where all 1,425 signal pins sit.
 
 ![Top level after global routing](doc/images/repack_grt.png)
 
-The top after global routing (run 24, tree step 24c of commit d3a9711; `make picture LEVEL=repack
+The top after global routing (run 25, third tree step, commit 40ce7a0; `make picture LEVEL=repack
 PICTURE_STAGE=5_1_grt PICTURE_PIXELS=1600` on its database): the four partitions (the west pair mirrored), the 140 um
 spine between them with the link SRAM at its north end, and the pin groups on the south and north edges and in the
-channels. The allocator's region fills the spine between the partition pairs, its steering and rank cells spaced
-two sites apart, and the spill and refill logic fans out from the south pins into the lower half of the spine. The
-steering's wires still crowd the spine's west edge beside the west partitions' pins (runs/24).
+channels, the west partitions' scan ports now in the west channel. The allocator's region is the dense block
+across the channel between the partition pairs, 14 um clear of the partitions' pins on each side, and the spill
+and refill logic fans out from the south pins into the lower half of the spine.
 
 ![Routed top level](doc/images/repack_final.png)
 
@@ -38,25 +38,23 @@ equals the patched RTL, keeps the frozen partition's ports, pins, outline and cl
 slew (run 21); its sign-off stays open on the same mutants.
 
 The top's allocator was split so that A2 holds only its fill loop (doc/plan.rst section 2.1, reviewed in
-doc/design_review.rst section 2), and its victim pick is now registered ahead of the eviction, with its lane
-release and wide fan-outs reworked (commit 8a425a1). That top places at -110.8 ps against the -45 ps target (run 24;
--156.9 ps before the rework, run 20), with the partition chains' `scan_out` ports and the allocator leading. Its
-steering and rank cells are now legalized two sites apart, which costs no timing. The tree step was reordered in
-run 24: the root buffer at the clk pin takes the trunk before the slew repair and the balance, and the partitions'
-clock delays are set one buffer at a time on the middle of the top's flops. On the placement estimate its third
-attempt (24c) meets insertion (571.0 ps) and skew (89.4 ps) for the first time on this RTL, but it leaves two
-faults of the clock rails: a clock gate moved to a rail with its gated branch delayed below it, whose enable
-misses setup by 111.6 ps, and chains of up to 15 BUFx2 behind rail taps, which leave hold at -40.7 ps at FF. Both
-are in the clock tree, so 24c cannot be signed off; it is routed to judge the padding. The next changes (tree
-steps 24d to 24f, commit 28eddf6) remove both faults and meet hold on the estimate (+6.4 ps), but miss insertion
-(597.0 ps) and skew (106.1 ps) through one late skid register and the balance's overshoot; they are not routed
-yet. Global routing of 24c ended
-without overflow, but the steering's wires at the spine's west edge still needed 29 rip-up iterations, so the
-padding did not lower the global demand there, and their detours reach the clock tree and the spill drive nets
-(-261.3 ps setup and -143.8 ps hold in the stage's own report). Its detailed route reached 119,293 violations
-after the first pass (run 22: 111,191) and was stopped. No top of the current RTL is routed in detail yet; the routed
-layouts of runs 11 and 12 are of an earlier RTL. The table compares the specification's targets with what has
-been measured. Each figure names the run (runs/) or commit that made it.
+doc/design_review.rst section 2), and its victim pick is registered ahead of the eviction (commit 8a425a1). Run 25
+keeps the allocator's region 14 um from the partitions' spine edges, where runs 22 and 24 had packed the steering
+against the west partitions' pins and detailed routing could not clear its markers, and puts the west partitions'
+scan ports in the west channel, so that their `scan_out` wires no longer cross the spine. That top places at
+-76.7 ps against the -45 ps target (TNS -3.0 ns; run 24: -110.8 ps). Its tree step now holds the balanced tree's
+cells in place and unsized through the repairs, and on the placement estimate it meets insertion (571.3 ps) and
+skew (90.0 ps) with hold at +9.1 ps at FF; the partitions' clock pins stay at 298 to 307 ps against the plan's
+245 ps. Global routing of the first tree step on this placement converged in 16 rip-up iterations and 46 minutes
+(run 24: 29 and 2 h 21 min), with the overflow now on the allocator's rank logic, which the smaller region packs
+tighter. Its detailed route's first pass was no better (128,404 violations; run 24: 119,293; run 22: 111,191), and
+it was stopped there, so whether the inset clears the west spot in later passes is not known yet. The third tree
+step's global route, kept for the next detailed route, reads -87.4 ps setup (TNS -2.8 ns), 383 slew pins and no
+overflow in the stage's own report (run 24: -261.3 ps, 368 slew pins). No top of the
+current RTL is routed in detail; the routed layouts of runs 11 and 12 are of an earlier RTL.
+
+The table compares the specification's targets with what has been measured. Each figure names the run (runs/) or
+commit that made it.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -80,25 +78,24 @@ been measured. Each figure names the run (runs/) or commit that made it.
 | Partition outline | 21,817 um2 | 21,816 um2 (120.96 x 180.36 um) | signoff goals, run 15 |
 | Partition cells | about 24,000 | 27,736 synthesized | signoff size, run 15 |
 | Scan chains | at most 300 flops | partition 16 x 241; top 73 chains (72 of the spine and the ring's), the longest 298 flops | runs 16 and 23 |
-| Top clock at placement (SS, 5% OCV, 30 ps) | WNS >= about -45 ps | -110.8 ps, TNS -10.0 ns (miss; partition chains' scan_out ports, then the allocator's victim order and free list); -111.5 ps without the padding (run 23), -156.9 ps before the allocator rework (run 20) | runs 24, 23 and 20 |
-| Top insertion delay, `clk` to any register | 595 ps | 571.0 ps at SS after the tree step (24c), placement estimate, latest sink in u_part2; not yet extracted; 699.4 ps extracted in run 11 (earlier RTL) | `make check-tree TREE_STAGE=4_cts`, runs 24 and 11 |
-| Top clock pin to each partition | 245 ps | 298.7 to 307.1 ps at SS (24c, placement estimate; miss), set by the partitions' delay buffers to centre their registers on the top's | run 24 |
-| Clock skew, top, all registers | 100 ps | 89.4 ps at SS after the tree step (24c), placement estimate, partitions' registers included; not yet extracted; 245.8 ps extracted in run 11 (earlier RTL) | `make check-tree TREE_STAGE=4_cts`, runs 24 and 11 |
+| Top clock at placement (SS, 5% OCV, 30 ps) | WNS >= about -45 ps | -76.7 ps, TNS -3.0 ns (miss; refill scheduler read pointer and the allocator's page slots), with the allocator's region 14 um from the partitions' pins and the west partitions' scan ports in the west channel; -110.8 ps in run 24, -156.9 ps before the allocator rework (run 20) | runs 25, 24 and 20 |
+| Top insertion delay, `clk` to any register | 595 ps | 571.3 ps at SS after the tree step (run 25, third tree step, commit 40ce7a0), placement estimate, latest sink in u_part0; not yet extracted; 699.4 ps extracted in run 11 (earlier RTL) | `make check-tree TREE_STAGE=4_cts`, runs 25 and 11 |
+| Top clock pin to each partition | 245 ps | 298.4 to 307.4 ps at SS (run 25, placement estimate; miss), set by the partitions' delay buffers to centre their registers on the top's | run 25 |
+| Clock skew, top, all registers | 100 ps | 90.0 ps at SS after the tree step (run 25, third tree step), placement estimate, partitions' registers included; not yet extracted; 245.8 ps extracted in run 11 (earlier RTL) | `make check-tree TREE_STAGE=4_cts`, runs 25 and 11 |
 | Top sign-off | SIGNOFF PASS | no routed top of the current RTL; run 11 (earlier RTL) FAIL with 21 checks passing | run 11, sign-off at commit 731c622 |
 | Top static IR drop | 2.0% | 1.17% on VDD and VSS (earlier RTL) | run 11, signoff ir |
-| SLVT share | at most 28% | partition 0%, top 21.2% after the tree step | runs 16 and 24 |
+| SLVT share | at most 28% | partition 0%, top 21.4% after the tree step | runs 16 and 25 |
 | Spine cells | 220,000 (twice the corrected estimate of 110,000) | 116,536 placed (run 23); run 20: 117,594 placed, 143,626 after the tree step (17,012 hold buffers, 4,406 with the delay cells) | runs 23 and 20 |
 | Top outline | 154,723 um2 | 154,722.8 um2 (384.08 x 402.84 um) | floorplan, runs 11 and 14 |
 | Late change, partition bench | new data for reads at d >= -1 | 10 of 10 runs pass on the patched RTL; 9 of 10 fail on the frozen RTL as they must | `make eco-bench`, commit 6bdd035 |
 | Late change, read pipeline model | exact refill | frozen model fails its exact-refill check, forward version passes (7.3 M states) | `make model`, commit 6bdd035 |
 | Late change, partition sign-off | SIGNOFF PASS | OPEN: 28 checks pass (frozen, rtl, equiv, LVS, DRC, slack, electrical, bench with late_forward among them); only mutants open, the frozen partition's survivors | run 21 (late_fix), sign-off of the layout of commit f229bec |
 
-Open items are listed in `signoff/pending`. The top's open work is setup at placement (the partition chains'
-`scan_out` ports and the allocator), the clock rails' faults and the balance's overshoot in the tree step, hold
-repair after global routing (GRT-0232) and at the ECO stage with the HB delay cells, and the steering's wires at
-the spine's west edge, which kept run 22's detailed route from converging (runs/22, runs/23 and runs/24). The
-landing checks (`bash .ci/run`) run their groups side by side and took 22 min 11 s on this machine (11 of 11
-steps passed on commit d3a9711).
+Open items are listed in `signoff/pending`. The top's open work is a detailed route of the current RTL (run 25's
+third tree step is routed globally for it), setup at placement (-76.7 ps against -45 ps) and at the clock gates'
+enables after the tree step, the partitions' clock pin arrival (about 300 ps against 245 ps), and hold after
+global routing, which the routed ECO stage now repairs with the HB delay cells (runs/22 to runs/25). The landing
+checks (`bash .ci/run`) run their groups side by side.
 
 ## Layout of the repository
 
