@@ -95,7 +95,8 @@ Open items are listed in `signoff/pending`. The top's open work is a detailed ro
 third tree step is routed globally for it), setup at placement (-76.7 ps against -45 ps) and at the clock gates'
 enables after the tree step, the partitions' clock pin arrival (about 300 ps against 245 ps), and hold after
 global routing, which the routed ECO stage now repairs with the HB delay cells (runs/22 to runs/25). The landing
-checks (`bash .ci/run`) run their groups side by side.
+checks (`bash .ci/run`) run their groups side by side and took about 10 minutes on this machine (11 of 11 steps
+passed on commit cdfb51c, from a clean clone with an empty HOME).
 
 ## Layout of the repository
 
