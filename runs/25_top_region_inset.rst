@@ -216,7 +216,64 @@ run again in a scratch folder (4_cts.odb byte-identical to the frozen one), and 
 placement step and the late change's second repair round (5_4_eco_placed.odb of variants eco and late_fix, both
 byte-identical). The partition's stamps were then renamed to the new hashes.
 
-8 Open
+8 Detailed routing of the third tree step
+=========================================
+
+``make repack-route REPACK_BUILD=.../repack31 REPACK_CORES=8`` on the third tree step's global route (commit
+15107e1, the stamps current). Pin access took 7 minutes; each pass's count and time from the router's log:
+
+=========  ==========  ==========  ===========  =========
+Pass       Run 12      Run 22      25e, third   Time
+=========  ==========  ==========  ===========  =========
+0          58,526      111,191     128,271      34 min
+1          15,767      45,579      59,046       42 min
+2          13,527      44,691      55,585       34 min
+3          1,164       11,619      19,453       35 min
+4          294         7,122       12,335       22 min
+5          98          5,533       9,272        15 min
+6          40          4,824       7,538        13 min
+=========  ==========  ==========  ===========  =========
+
+The router held 34 to 42 GB between passes, with a peak of 46.8 GB. From pass 4 the count fell by a quarter, then
+a fifth, a pass, as run 22's did before it stalled at 4,397, so the route was stopped in its eighth pass after
+3 h 27 min, and no routed database was written. The last pass's markers, by layer::
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    CutSpcTbl            0      0      0      0    332      0    143      0     19      0     16      0
+    EOL                  0    323      0    249      0    155      0     44      0      9      0      5
+    Metal Spacing        1    188      0    366      0     66      0     38      0     10      0      5
+    Short                0    865     60    739      7    290     12     95      2     31      0      5
+    eolKeepOut           0   1371      0    875      0    922      0    240      0     39      0     15
+
+The report after pass 5 (reports/asap7/repack/base/5_route_drc.rpt-5.rpt, 9,272 markers) was binned in 20 um
+tiles by a script of the session, with the net and instance names of each marker counted by their first two
+levels of hierarchy:
+
+==========================  ========  ==================================================
+Tile (x and y in um)        Markers   Names in the markers
+==========================  ========  ==================================================
+140 to 160, 200 to 220      2,748     ``u_allocator/u_steer`` (5,170 of the entries)
+180 to 200, 200 to 220      1,491     the allocator's own nets
+200 to 220, 160 to 180      1,261     ``u_allocator/u_rank`` (2,057)
+200 to 220, 200 to 220      974       the allocator's own nets
+220 to 240, 160 to 180      768       ``u_allocator/u_rank`` (1,065)
+the other tiles             2,030     (each under 360)
+==========================  ========  ==================================================
+
+8,866 of the markers lie in the tiles of the allocator's region (x 136 to 248 um, y 151.4 to 281.4 um). Of the
+rest, 399 sit in the tiles from x 240 to 260 um between the region's east edge and the east partitions' pins, on
+rank nets and ``first_lane_match`` inputs; run 22's west spot (x 120 to 140 um) holds 17 and the south strip 1.
+The inset cleared those two spots and moved the crowd inwards onto the steering, the rank logic and the loop's
+own cells. The region holds 61,865 cells at 72% of its row area.
+
+``make pin-density`` does not tell this layout from run 12's, which routed: on their global-route databases run
+25e has 90 bins of 10 um over 2,500 pins and 15 over 3,000 (densest 35.9 pins per um2), run 12 112 and 7
+(densest 31.9). What differs is the wire demand within the region: the global route that run 12 kept (run 11's)
+needed six congestion passes, this one 16, with its first overflow on the rank logic's horizontal wires in the
+tile where detailed routing now has its third spot. The count of cell pins per area is therefore not a
+sufficient judge of a placement; the global route's overflow before rip-up is the next one to read.
+
+9 Open
 ======
 
 - A detailed route of the current RTL. The third tree step's global route (build folder repack31 of this run) is

@@ -33,7 +33,8 @@ Run  Level           Stage reached          WNS (ps)  TNS (ps)    Hold (ps)  Ove
 22   repack          detailed route (12)    -310      -20,219     -47.6      0         4,397  \-
 23   repack          clock tree (13)        -111.5    -9,670      \-         \-        \-     17,586 (7)
 24   repack          global route (14)      -261      -22,592     -143.8     0         \-     17,586 (7)
-25   repack          global route (15)      -183.6    -6,128      \-         0         (15)   17,180 (7)
+25   repack          detailed route (15)    -87.4     -2,829      -87.1      0         7,538  17,180 (7)
+26   repack          detailed placement     -127.0    -9,542      -1.6       \-        \-     17,508 (7)
 ===  ==============  =====================  ========  ==========  =========  ========  =====  ==========
 
 (1) before repair, with the tree settings that both levels took (run 06).
@@ -79,6 +80,9 @@ d3a9711): WNS, TNS and hold of the global route's own report after the repairs; 
 detailed route are described in runs/24.
 
 (15) 25e, the allocator's region 14 um from the partitions' spine edges and the west partitions' scan ports in the
-west channel (commits 846a8bc and a9f6584), first tree step: WNS and TNS of the global route's own report after
-its repairs; the detailed route was stopped after its first pass at 128,404 violations; placement, the three tree
-steps and the probe are described in runs/25.
+west channel (commits 846a8bc and a9f6584), third tree step (commit 40ce7a0): WNS, TNS and hold of the global
+route's own report after its repairs, DRC the count of detailed routing's seventh pass when it was stopped;
+placement, the three tree steps, the probe on the first and the detailed route are described in runs/25.
+
+(16) 26b, the allocator's region 7 um from the partitions' spine edges and 150 um high (55% full): WNS, TNS and
+hold at detailed placement; the compared placements and their global-route probes are described in runs/26.

@@ -80,14 +80,18 @@ export MACRO_ROWS_HALO_Y = 2
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 
 # The allocator's region (flow/repack/unit_regions.tcl) is centred on the
-# channel between the partition pairs and kept 14 um from the partitions'
-# spine edges. Run 24's placement packed its steering at 24 to 31 cell pins
-# per um2 within 10 um of the west partitions' pins, where runs 22 and 24
-# left most of their detailed routing markers; with the inset the strip
-# beside the pins holds 2 to 17 pins per um2 and the logic sits from
-# 14 um inwards (run 25).
-export ALLOCATOR_HEIGHT = 130.0
-export ALLOCATOR_INSET  = 14.0
+# channel between the partition pairs and kept clear of the partitions'
+# spine edges. Run 24's region spanned the spine, and its steering packed
+# 24 to 31 cell pins per um2 within 10 um of the west partitions' pins,
+# where runs 22 and 24 left most of their detailed routing markers. Run 25
+# kept the region 14 um from the edges and 130 um high: the region was 72%
+# full, and detailed routing stalled inside it (7,538 markers after seven
+# passes, on the steering and rank logic). At 7 um and 150 um high it is
+# 55% full; on run 26's placement no 10 um bin holds more than 2,747 pins
+# (run 25: 3,575) and a global route of the placement had 32 overflowing
+# gcells after five rip-up iterations (run 25: 75).
+export ALLOCATOR_HEIGHT = 150.0
+export ALLOCATOR_INSET  = 7.0
 
 # The scan ports of the west partitions' chains (0 to 31) sit in the west
 # channel, the rest in the east channel (flow/repack/pins.tcl). From the east

@@ -1,0 +1,100 @@
+====================================================
+26 Top: the allocator's region sized for its routing
+====================================================
+
+1 Run
+=====
+
+Five placements of the top (``make repack-place``, four threads each, on run 25's netlist, commit 15107e1 with
+the settings below given on make's command line) were compared with run 25e, and each was routed globally by a
+probe of the session (``global_route`` with the flow's layer reserves and arguments on the placed database, no
+repair, two threads). The commit that adds this record sets the chosen region in flow/repack/config.mk
+(``ALLOCATOR_HEIGHT = 150.0``, ``ALLOCATOR_INSET = 7.0``), and its tree step was started in build folder repack32.
+
+2 Cause
+=======
+
+Run 25's detailed route stalled inside the allocator's region (runs/25, section 8): 8,866 of the 9,272 markers
+after pass 5 lay in its tiles, on the steering (``u_steer``), the rank logic (``u_rank``) and the loop's own cells,
+and the global route had its overflow on the rank logic's horizontal wires. The region (112 by 130 um) held
+61,865 cells at 72% of its rows, against 28% for the spine as a whole, so the global placer could not reach its
+target density of 0.60 there. Run 25's inset had cleared the strip beside the partitions' pins; the crowd then
+formed inside the region instead.
+
+3 Placements
+============
+
+WNS and TNS from reports/place_summary.txt (OpenSTA at SS with ideal clocks):
+
+======  =======================================================  ============  =========  =========
+Run     Allocator region                                         Region full   WNS (ps)   TNS (ns)
+======  =======================================================  ============  =========  =========
+25e     inset 14 um, 130 um high                                 72%           -76.7      -3.04
+26a     inset 14 um, 170 um high                                 55%           -119.3     -12.90
+26b     inset 7 um, 150 um high                                  55%           -127.0     -9.54
+26c     inset 14 um, 190 um high                                 50%           -135.5     -6.10
+26d     as 25e, the steering (``u_steer``) outside the region    \-            -241.0     -11.58
+26e     as 25e, the steering and rank logic outside the region   \-            -348.8     -19.76
+======  =======================================================  ============  =========  =========
+
+26d and 26e took the units out of the region by a probe change to flow/repack/unit_regions.tcl in a scratch
+checkout, which is not kept. Left free, the steering moved to the west partitions' pins: 26d's densest bin (x 130,
+y 120 um, 34.6 pins per um2) and its worst paths (``u_allocator/u_steer/u_steer/q[189]`` and its neighbours) are
+the steering's. That is run 24's crowd again, so the steering stays in the region.
+
+The worst path of 26b is the victim pick, ``u_allocator/u_steer/steer_valid`` to ``u_allocator/victim_count[3]``
+(-127.0 ps). It is not wire-bound: two INVx1 drive 13.3 and 20.0 fF at 206 and 246 ps slew (104 and 184 ps of
+delay), and a NOR2x1 drives 18 loads at 273 ps. The placement's repair sizes for slew and capacitance only, so
+those gates wait for the setup repair after the tree step. 26c's worst paths are the same victim pick
+(-135.5 ps) and the refill scheduler's read pointer. 26a's are the spill ingress staging banks
+(``u_spill_ingress/g_staging[1].u_bank/q[190]``, -119.3 ps), which sit north and south of the taller region.
+
+4 Cell pins
+===========
+
+``make pin-density`` on each placement (3_place.odb):
+
+==========================  ========  ========  ========  ========  ========
+Figure                      25e       26a       26b       26c       26d
+==========================  ========  ========  ========  ========  ========
+10 um bins over 2,500 pins  70        21        17        22        31
+10 um bins over 3,000 pins  9         0         0         0         9
+densest bin (pins per um2)  35.8      30.0      27.5      29.6      34.6
+==========================  ========  ========  ========  ========  ========
+
+Run 11's global route, which run 12's routed top kept, had 7 bins over 3,000 pins and 31.9 at most; run 25's
+(third tree step) 15 and 35.9.
+
+5 Global route probe
+====================
+
+==============================================  ==========  ==========  ==========  ==========
+Figure                                          25e         26a         26b         26c
+==============================================  ==========  ==========  ==========  ==========
+rip-up iterations to no overflow                9           10          9           9
+overflowing gcells after iteration 5            75          411         32          236
+wire length (um)                                2,266,508   2,357,823   2,336,864   (1)
+==============================================  ==========  ==========  ==========  ==========
+
+(1) not read: the probe was still in its last iterations when this record was written.
+
+The probe has no clock tree and no repair buffers, so its counts are lower than the flow's (run 25's third tree
+step: 16 iterations, 439 gcells after iteration 5) and serve only to compare placements. The taller regions
+(26a, 26c) route worse than 25e although they are less full: the spill data and ``first_lane_match`` nets cross the
+region east to west, and a taller region lays more of its rank logic across their rows. 26b widens the region
+instead and has the fewest overflowing gcells.
+
+6 Choice
+========
+
+26b: the region 7 um from the partitions' spine edges and 150 um high. It has the lowest pin density and the least
+global-route overflow, for 3% more wire. Its placement WNS is 50 ps worse than 25e's, on gates that the placement
+does not size for timing; whether the tree step's setup repair recovers that is the next figure to read. Its tree
+step (``make repack-cts REPACK_CORES=8``, build folder repack32, the floorplan and placement stamps renamed to the
+commit's hashes, since the command-line settings equal the committed ones) was started at the end of the session.
+
+7 Open
+======
+
+- The tree step of 26b, its global route and a full detailed route.
+- Placement WNS of -127.0 ps against the target of about -45 ps; the victim pick's unsized gates lead.

@@ -39,19 +39,18 @@ slew (run 21); its sign-off stays open on the same mutants.
 
 The top's allocator was split so that A2 holds only its fill loop (doc/plan.rst section 2.1, reviewed in
 doc/design_review.rst section 2), and its victim pick is registered ahead of the eviction (commit 8a425a1). Run 25
-keeps the allocator's region 14 um from the partitions' spine edges, where runs 22 and 24 had packed the steering
-against the west partitions' pins and detailed routing could not clear its markers, and puts the west partitions'
-scan ports in the west channel, so that their `scan_out` wires no longer cross the spine. That top places at
--76.7 ps against the -45 ps target (TNS -3.0 ns; run 24: -110.8 ps). Its tree step now holds the balanced tree's
-cells in place and unsized through the repairs, and on the placement estimate it meets insertion (571.3 ps) and
-skew (90.0 ps) with hold at +9.1 ps at FF; the partitions' clock pins stay at 298 to 307 ps against the plan's
-245 ps. Global routing of the first tree step on this placement converged in 16 rip-up iterations and 46 minutes
-(run 24: 29 and 2 h 21 min), with the overflow now on the allocator's rank logic, which the smaller region packs
-tighter. Its detailed route's first pass was no better (128,404 violations; run 24: 119,293; run 22: 111,191), and
-it was stopped there, so whether the inset clears the west spot in later passes is not known yet. The third tree
-step's global route, kept for the next detailed route, reads -87.4 ps setup (TNS -2.8 ns), 383 slew pins and no
-overflow in the stage's own report (run 24: -261.3 ps, 368 slew pins). No top of the
-current RTL is routed in detail; the routed layouts of runs 11 and 12 are of an earlier RTL.
+kept the allocator's region 14 um from the partitions' spine edges, where runs 22 and 24 had packed the steering
+against the west partitions' pins, and put the west partitions' scan ports in the west channel. That top placed
+at -76.7 ps against the -45 ps target (TNS -3.0 ns), and its third tree step met insertion (571.3 ps) and skew
+(90.0 ps) on the placement estimate, with hold at +9.1 ps at FF. Its full detailed route (run 25, section 8) fell
+from 128,271 violations after the first pass to 7,538 after the seventh, at a quarter and then a fifth a pass, and
+was stopped after 3 h 27 min without a routed database: 96% of the markers lay in the 20 um tiles over the
+allocator's region, which was 72% full, on the steering, the rank logic and the loop's own cells. Run 26 therefore widened and raised
+the region (7 um from the partitions' edges, 150 um high, 55% full, in flow/repack/config.mk): its densest 10 um bin
+holds 2,747 cell pins against 3,575, and a global route of the placement has 32 overflowing gcells after five
+rip-up iterations against 75. It places at -127.0 ps (TNS -9.5 ns), led by the victim pick's gates that the
+placement does not size for timing; its tree step is the next figure. No top of the current RTL is routed in
+detail; the routed layouts of runs 11 and 12 are of an earlier RTL.
 
 The table compares the specification's targets with what has been measured. Each figure names the run (runs/) or
 commit that made it.
@@ -78,7 +77,7 @@ commit that made it.
 | Partition outline | 21,817 um2 | 21,816 um2 (120.96 x 180.36 um) | signoff goals, run 15 |
 | Partition cells | about 24,000 | 27,736 synthesized | signoff size, run 15 |
 | Scan chains | at most 300 flops | partition 16 x 241; top 73 chains (72 of the spine and the ring's), the longest 298 flops | runs 16 and 23 |
-| Top clock at placement (SS, 5% OCV, 30 ps) | WNS >= about -45 ps | -76.7 ps, TNS -3.0 ns (miss; refill scheduler read pointer and the allocator's page slots), with the allocator's region 14 um from the partitions' pins and the west partitions' scan ports in the west channel; -110.8 ps in run 24, -156.9 ps before the allocator rework (run 20) | runs 25, 24 and 20 |
+| Top clock at placement (SS, 5% OCV, 30 ps) | WNS >= about -45 ps | -127.0 ps, TNS -9.5 ns (miss; the victim pick through unsized gates) with the allocator's region 7 um from the partitions' pins and 150 um high (run 26b, the committed floorplan); -76.7 ps with the 72% full region of run 25, whose detailed route stalled; -156.9 ps before the allocator rework (run 20) | runs 26, 25 and 20 |
 | Top insertion delay, `clk` to any register | 595 ps | 571.3 ps at SS after the tree step (run 25, third tree step, commit 40ce7a0), placement estimate, latest sink in u_part0; not yet extracted; 699.4 ps extracted in run 11 (earlier RTL) | `make check-tree TREE_STAGE=4_cts`, runs 25 and 11 |
 | Top clock pin to each partition | 245 ps | 298.4 to 307.4 ps at SS (run 25, placement estimate; miss), set by the partitions' delay buffers to centre their registers on the top's | run 25 |
 | Clock skew, top, all registers | 100 ps | 90.0 ps at SS after the tree step (run 25, third tree step), placement estimate, partitions' registers included; not yet extracted; 245.8 ps extracted in run 11 (earlier RTL) | `make check-tree TREE_STAGE=4_cts`, runs 25 and 11 |
@@ -91,10 +90,10 @@ commit that made it.
 | Late change, read pipeline model | exact refill | frozen model fails its exact-refill check, forward version passes (7.3 M states) | `make model`, commit 6bdd035 |
 | Late change, partition sign-off | SIGNOFF PASS | OPEN: 28 checks pass (frozen, rtl, equiv, LVS, DRC, slack, electrical, bench with late_forward among them); only mutants open, the frozen partition's survivors | run 21 (late_fix), sign-off of the layout of commit f229bec |
 
-Open items are listed in `signoff/pending`. The top's open work is a detailed route of the current RTL (run 25's
-third tree step is routed globally for it), setup at placement (-76.7 ps against -45 ps) and at the clock gates'
-enables after the tree step, the partitions' clock pin arrival (about 300 ps against 245 ps), and hold after
-global routing, which the routed ECO stage now repairs with the HB delay cells (runs/22 to runs/25). The landing
+Open items are listed in `signoff/pending`. The top's open work is the tree step, global route and detailed
+route of run 26's placement, setup at placement (-127.0 ps against -45 ps) and at the clock gates' enables after
+the tree step, the partitions' clock pin arrival (about 300 ps against 245 ps), and hold after global routing,
+which the routed ECO stage repairs with the HB delay cells (runs/22 to runs/26). The landing
 checks (`bash .ci/run`) run their groups side by side and took about 10 minutes on this machine (11 of 11 steps
 passed on commit cdfb51c, from a clean clone with an empty HOME).
 
