@@ -1,6 +1,14 @@
 # ============================================================================
 # pre_cts.tcl : clock gates resized, SRAM clock pins held out
 # ============================================================================
+# The flow erases DETAIL_PLACEMENT_ARGS, a placement setting, before the tree
+# step, so each legalization here and in post_cts.tcl had the stock reach
+# (500 sites by 100 rows, about 27 um). A level that sets
+# CTS_DETAIL_PLACEMENT_ARGS gives them its own.
+if {[info exists ::env(CTS_DETAIL_PLACEMENT_ARGS)]} {
+  set ::env(DETAIL_PLACEMENT_ARGS) $::env(CTS_DETAIL_PLACEMENT_ARGS)
+}
+
 # The RTL instantiates the smallest clock gate. Below it the tree builder
 # then needs two buffer levels for a 64-bit bank, which puts the gated flops
 # about 100 ps behind the others, so the gates are resized to the level's

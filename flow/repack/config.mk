@@ -212,6 +212,11 @@ export PARTITION_CLOCK_DELAY_CELLS = BUFx4_ASAP7_75t_L
 # Slew and capacitance are repaired ahead of the balance (post_cts.tcl)
 export REPAIR_DESIGN_FIRST = 1
 
+# The tree step's legalizations reach as far as the placement's: on run
+# 26b's placement that repair put a buffer (wire23470) beyond the stock
+# 27 um reach and the step stopped (DPL-0036)
+export CTS_DETAIL_PLACEMENT_ARGS = -max_displacement {120 60}
+
 # The partitions' registers are centred in the window that keeps the skew and
 # their latest register within the specification's 100 and 595 ps
 export PARTITION_CLOCK_LATEST_PS = 595
