@@ -71,12 +71,10 @@ Run 11's global route, which run 12's routed top kept, had 7 bins over 3,000 pin
 ==============================================  ==========  ==========  ==========  ==========
 Figure                                          25e         26a         26b         26c
 ==============================================  ==========  ==========  ==========  ==========
-rip-up iterations to no overflow                9           10          9           9
+last rip-up iteration                           8           9           8           8
 overflowing gcells after iteration 5            75          411         32          236
-wire length (um)                                2,266,508   2,357,823   2,336,864   (1)
+wire length (um)                                2,266,508   2,357,823   2,336,864   2,340,451
 ==============================================  ==========  ==========  ==========  ==========
-
-(1) not read: the probe was still in its last iterations when this record was written.
 
 The probe has no clock tree and no repair buffers, so its counts are lower than the flow's (run 25's third tree
 step: 16 iterations, 439 gcells after iteration 5) and serve only to compare placements. The taller regions
@@ -89,12 +87,51 @@ instead and has the fewest overflowing gcells.
 
 26b: the region 7 um from the partitions' spine edges and 150 um high. It has the lowest pin density and the least
 global-route overflow, for 3% more wire. Its placement WNS is 50 ps worse than 25e's, on gates that the placement
-does not size for timing; whether the tree step's setup repair recovers that is the next figure to read. Its tree
-step (``make repack-cts REPACK_CORES=8``, build folder repack32, the floorplan and placement stamps renamed to the
-commit's hashes, since the command-line settings equal the committed ones) was started at the end of the session.
+does not size for timing.
 
-7 Open
+7 Tree step
+===========
+
+``make repack-cts REPACK_CORES=8`` on 26b (build folder repack32; the floorplan and placement stamps renamed to the
+commit's hashes, since the command-line settings equal the committed ones). The first attempt stopped in the
+legalization after the slew repair that precedes the balance::
+
+    [INFO DPL-0005] Max displacement: +/- 500 sites horizontally, +/- 100 rows vertically.
+    [INFO DPL-0035]  wire23470
+    [ERROR DPL-0036] Detailed placement failed.
+
+The flow erases ``DETAIL_PLACEMENT_ARGS``, a placement setting, before the tree step, so the legalizations in
+flow/pre_cts.tcl and flow/post_cts.tcl had the stock reach of about 27 um, and the repair's buffer on a long net
+lay farther from a free row. ``CTS_DETAIL_PLACEMENT_ARGS`` (commit 7ecc47a) gives them the placement's reach of
+120 by 60 um. The partition does not set it; its tree step, run again in a scratch folder, gave a 4_cts.odb
+byte-identical to the frozen one, and its stamps were renamed. The second attempt ran in 28 minutes:
+
+=================================  =====================  =====================
+Figure                             25e, third tree step   26b
+=================================  =====================  =====================
+insertion delay (595 ps)           571.3                  571.5
+skew (100 ps)                      90.0                   90.1
+partitions' register window        493.5 to 554.5 ps      487.8 to 552.6 ps
+setup after the step (SS)          -108.1 ps              -18.7 ps
+hold after the step (FF)           +9.1 ps                -38.8 ps
+hold endpoints before the repair   7,203                  6,098
+hold buffers                       7,519                  142
+=================================  =====================  =====================
+
+Insertion and skew are ``make check-tree TREE_STAGE=4_cts TREE_CORNER=slow`` on the placement estimate (clock
+pin slew 81.2 ps at SS, SLVT 21.2%); setup and hold are the step's last lines (``worst slack max`` and ``min``).
+Setup after the repair is 89 ps better than 25e's: the wider region's placement WNS was the unsized victim pick,
+which the repair sized. The hold repair stopped with RSZ-0064 after 142 buffers, at -38.8 ps on
+``u_refill_egress/refill_data[855]``, where 25e's inserted 7,519 and reached its margin; why it stopped so early
+was not read this session. The flow's own report of the step (reports/asap7/repack/base/4_cts_final.rpt, -388.5 ps
+setup, -513.2 ps hold on ``spill_data[352]``) reads the SDC without the tree, as in every earlier tree step, and is
+not used.
+
+8 Open
 ======
 
-- The tree step of 26b, its global route and a full detailed route.
-- Placement WNS of -127.0 ps against the target of about -45 ps; the victim pick's unsized gates lead.
+- The hold repair of 26b's tree step: 142 buffers and -38.8 ps, against 7,519 buffers and +9.1 ps in 25e.
+- Global route and a full detailed route of 26b's tree step (build folder repack32, stamps current for commit
+  7ecc47a).
+- Placement WNS of -127.0 ps against the target of about -45 ps; the victim pick's unsized gates lead, and the
+  tree step's repair takes setup to -18.7 ps.

@@ -85,4 +85,5 @@ route's own report after its repairs, DRC the count of detailed routing's sevent
 placement, the three tree steps, the probe on the first and the detailed route are described in runs/25.
 
 (16) 26b, the allocator's region 7 um from the partitions' spine edges and 150 um high (55% full): WNS, TNS and
-hold at detailed placement; the compared placements and their global-route probes are described in runs/26.
+hold at detailed placement; the compared placements, their global-route probes and the tree step (setup -18.7 ps,
+hold -38.8 ps after it) are described in runs/26.

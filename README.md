@@ -49,7 +49,9 @@ allocator's region, which was 72% full, on the steering, the rank logic and the 
 the region (7 um from the partitions' edges, 150 um high, 55% full, in flow/repack/config.mk): its densest 10 um bin
 holds 2,747 cell pins against 3,575, and a global route of the placement has 32 overflowing gcells after five
 rip-up iterations against 75. It places at -127.0 ps (TNS -9.5 ns), led by the victim pick's gates that the
-placement does not size for timing; its tree step is the next figure. No top of the current RTL is routed in
+placement does not size for timing, and after its tree step setup is at -18.7 ps (run 25: -108.1 ps), insertion
+571.5 ps and skew 90.1 ps on the placement estimate; the step's hold repair stopped early at -38.8 ps (run 25:
++9.1 ps). No top of the current RTL is routed in
 detail; the routed layouts of runs 11 and 12 are of an earlier RTL.
 
 The table compares the specification's targets with what has been measured. Each figure names the run (runs/) or
@@ -78,20 +80,20 @@ commit that made it.
 | Partition cells | about 24,000 | 27,736 synthesized | signoff size, run 15 |
 | Scan chains | at most 300 flops | partition 16 x 241; top 73 chains (72 of the spine and the ring's), the longest 298 flops | runs 16 and 23 |
 | Top clock at placement (SS, 5% OCV, 30 ps) | WNS >= about -45 ps | -127.0 ps, TNS -9.5 ns (miss; the victim pick through unsized gates) with the allocator's region 7 um from the partitions' pins and 150 um high (run 26b, the committed floorplan); -76.7 ps with the 72% full region of run 25, whose detailed route stalled; -156.9 ps before the allocator rework (run 20) | runs 26, 25 and 20 |
-| Top insertion delay, `clk` to any register | 595 ps | 571.3 ps at SS after the tree step (run 25, third tree step, commit 40ce7a0), placement estimate, latest sink in u_part0; not yet extracted; 699.4 ps extracted in run 11 (earlier RTL) | `make check-tree TREE_STAGE=4_cts`, runs 25 and 11 |
+| Top insertion delay, `clk` to any register | 595 ps | 571.5 ps at SS after the tree step (run 26b, commit 7ecc47a), placement estimate, latest sink in u_part0; run 25's third tree step 571.3 ps; not yet extracted; 699.4 ps extracted in run 11 (earlier RTL) | `make check-tree TREE_STAGE=4_cts`, runs 26, 25 and 11 |
 | Top clock pin to each partition | 245 ps | 298.4 to 307.4 ps at SS (run 25, placement estimate; miss), set by the partitions' delay buffers to centre their registers on the top's | run 25 |
-| Clock skew, top, all registers | 100 ps | 90.0 ps at SS after the tree step (run 25, third tree step), placement estimate, partitions' registers included; not yet extracted; 245.8 ps extracted in run 11 (earlier RTL) | `make check-tree TREE_STAGE=4_cts`, runs 25 and 11 |
+| Clock skew, top, all registers | 100 ps | 90.1 ps at SS after the tree step (run 26b, commit 7ecc47a), placement estimate, partitions' registers included; run 25's third tree step 90.0 ps; not yet extracted; 245.8 ps extracted in run 11 (earlier RTL) | `make check-tree TREE_STAGE=4_cts`, runs 26, 25 and 11 |
 | Top sign-off | SIGNOFF PASS | no routed top of the current RTL; run 11 (earlier RTL) FAIL with 21 checks passing | run 11, sign-off at commit 731c622 |
 | Top static IR drop | 2.0% | 1.17% on VDD and VSS (earlier RTL) | run 11, signoff ir |
-| SLVT share | at most 28% | partition 0%, top 21.4% after the tree step | runs 16 and 25 |
+| SLVT share | at most 28% | partition 0%, top 21.2% after the tree step | runs 16 and 26 |
 | Spine cells | 220,000 (twice the corrected estimate of 110,000) | 116,536 placed (run 23); run 20: 117,594 placed, 143,626 after the tree step (17,012 hold buffers, 4,406 with the delay cells) | runs 23 and 20 |
 | Top outline | 154,723 um2 | 154,722.8 um2 (384.08 x 402.84 um) | floorplan, runs 11 and 14 |
 | Late change, partition bench | new data for reads at d >= -1 | 10 of 10 runs pass on the patched RTL; 9 of 10 fail on the frozen RTL as they must | `make eco-bench`, commit 6bdd035 |
 | Late change, read pipeline model | exact refill | frozen model fails its exact-refill check, forward version passes (7.3 M states) | `make model`, commit 6bdd035 |
 | Late change, partition sign-off | SIGNOFF PASS | OPEN: 28 checks pass (frozen, rtl, equiv, LVS, DRC, slack, electrical, bench with late_forward among them); only mutants open, the frozen partition's survivors | run 21 (late_fix), sign-off of the layout of commit f229bec |
 
-Open items are listed in `signoff/pending`. The top's open work is the tree step, global route and detailed
-route of run 26's placement, setup at placement (-127.0 ps against -45 ps) and at the clock gates' enables after
+Open items are listed in `signoff/pending`. The top's open work is the global route and detailed route of run 26's
+tree step, its hold repair, setup at placement (-127.0 ps against -45 ps) and at the clock gates' enables after
 the tree step, the partitions' clock pin arrival (about 300 ps against 245 ps), and hold after global routing,
 which the routed ECO stage repairs with the HB delay cells (runs/22 to runs/26). The landing
 checks (`bash .ci/run`) run their groups side by side and took about 10 minutes on this machine (11 of 11 steps
