@@ -115,22 +115,24 @@ partitions' register window        493.5 to 554.5 ps      487.8 to 552.6 ps
 setup after the step (SS)          -108.1 ps              -18.7 ps
 hold after the step (FF)           +9.1 ps                -38.8 ps
 hold endpoints before the repair   7,203                  6,098
-hold buffers                       7,519                  142
+HB cells in the database           7,510                  7,351
 =================================  =====================  =====================
 
 Insertion and skew are ``make check-tree TREE_STAGE=4_cts TREE_CORNER=slow`` on the placement estimate (clock
 pin slew 81.2 ps at SS, SLVT 21.2%); setup and hold are the step's last lines (``worst slack max`` and ``min``).
 Setup after the repair is 89 ps better than 25e's: the wider region's placement WNS was the unsized victim pick,
-which the repair sized. The hold repair stopped with RSZ-0064 after 142 buffers, at -38.8 ps on
-``u_refill_egress/refill_data[855]``, where 25e's inserted 7,519 and reached its margin; why it stopped so early
-was not read this session. The flow's own report of the step (reports/asap7/repack/base/4_cts_final.rpt, -388.5 ps
+which the repair sized. The hold repair stopped with RSZ-0064 at -38.8 ps on
+``u_refill_egress/refill_data[855]`` after 6,480 iterations, where 25e's reached its margin. Its closing message
+reads "Inserted 142 hold buffers" and its table's buffer column falls and rises (781, 71, 769, 81 ...), so neither
+is a count: the HB cells in the databases (a script of the session) are 7,351 in 26b and 7,510 in 25e. Why the
+repair did not reach its margin on that endpoint was not read this session. The flow's own report of the step (reports/asap7/repack/base/4_cts_final.rpt, -388.5 ps
 setup, -513.2 ps hold on ``spill_data[352]``) reads the SDC without the tree, as in every earlier tree step, and is
 not used.
 
 8 Open
 ======
 
-- The hold repair of 26b's tree step: 142 buffers and -38.8 ps, against 7,519 buffers and +9.1 ps in 25e.
+- The hold repair of 26b's tree step stopped at -38.8 ps (25e: +9.1 ps) with about as many HB cells.
 - Global route and a full detailed route of 26b's tree step (build folder repack32, stamps current for commit
   7ecc47a).
 - Placement WNS of -127.0 ps against the target of about -45 ps; the victim pick's unsized gates lead, and the

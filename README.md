@@ -50,7 +50,7 @@ the region (7 um from the partitions' edges, 150 um high, 55% full, in flow/repa
 holds 2,747 cell pins against 3,575, and a global route of the placement has 32 overflowing gcells after five
 rip-up iterations against 75. It places at -127.0 ps (TNS -9.5 ns), led by the victim pick's gates that the
 placement does not size for timing, and after its tree step setup is at -18.7 ps (run 25: -108.1 ps), insertion
-571.5 ps and skew 90.1 ps on the placement estimate; the step's hold repair stopped early at -38.8 ps (run 25:
+571.5 ps and skew 90.1 ps on the placement estimate; the step's hold repair stopped at -38.8 ps (run 25:
 +9.1 ps). No top of the current RTL is routed in
 detail; the routed layouts of runs 11 and 12 are of an earlier RTL.
 
