@@ -97,7 +97,7 @@ tree step, its hold repair, setup at placement (-127.0 ps against -45 ps) and at
 the tree step, the partitions' clock pin arrival (about 300 ps against 245 ps), and hold after global routing,
 which the routed ECO stage repairs with the HB delay cells (runs/22 to runs/26). The landing
 checks (`bash .ci/run`) run their groups side by side and took about 10 minutes on this machine (11 of 11 steps
-passed on commit cdfb51c, from a clean clone with an empty HOME).
+passed on commit 3567eae, from a clean clone with an empty HOME).
 
 ## Layout of the repository
 
