@@ -124,8 +124,12 @@ Setup after the repair is 89 ps better than 25e's: the wider region's placement 
 which the repair sized. The hold repair stopped with RSZ-0064 at -38.8 ps on
 ``u_refill_egress/refill_data[855]`` after 6,480 iterations, where 25e's reached its margin. Its closing message
 reads "Inserted 142 hold buffers" and its table's buffer column falls and rises (781, 71, 769, 81 ...), so neither
-is a count: the HB cells in the databases (a script of the session) are 7,351 in 26b and 7,510 in 25e. Why the
-repair did not reach its margin on that endpoint was not read this session. The flow's own report of the step (reports/asap7/repack/base/4_cts_final.rpt, -388.5 ps
+is a count: the HB cells in the databases (a script of the session) are 7,351 in 26b and 7,510 in 25e. A probe of the session (OpenSTA with the fast
+corner alone, the placement estimate, the project SDC read with the tree built and ``scan_en`` left free) gives
+that endpoint +19.6 ps on its scan input and +134.1 ps on its data input, and the worst hold at -88.6 ps on the
+scan inputs of the refill egress skid entries (``u_refill_egress/g_skid[2].entry_data[673]``, shift paths).
+The flow's repair, with both corners loaded, judged other paths; which view is right is not settled, and the
+routed ECO stage and sign-off read one corner at a time. The flow's own report of the step (reports/asap7/repack/base/4_cts_final.rpt, -388.5 ps
 setup, -513.2 ps hold on ``spill_data[352]``) reads the SDC without the tree, as in every earlier tree step, and is
 not used.
 
