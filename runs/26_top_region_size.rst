@@ -124,12 +124,21 @@ Setup after the repair is 89 ps better than 25e's: the wider region's placement 
 which the repair sized. The hold repair stopped with RSZ-0064 at -38.8 ps on
 ``u_refill_egress/refill_data[855]`` after 6,480 iterations, where 25e's reached its margin. Its closing message
 reads "Inserted 142 hold buffers" and its table's buffer column falls and rises (781, 71, 769, 81 ...), so neither
-is a count: the HB cells in the databases (a script of the session) are 7,351 in 26b and 7,510 in 25e. A probe of the session (OpenSTA with the fast
-corner alone, the placement estimate, the project SDC read with the tree built and ``scan_en`` left free) gives
-that endpoint +19.6 ps on its scan input and +134.1 ps on its data input, and the worst hold at -88.6 ps on the
-scan inputs of the refill egress skid entries (``u_refill_egress/g_skid[2].entry_data[673]``, shift paths).
-The flow's repair, with both corners loaded, judged other paths; which view is right is not settled, and the
-routed ECO stage and sign-off read one corner at a time. The flow's own report of the step (reports/asap7/repack/base/4_cts_final.rpt, -388.5 ps
+is a count: the HB cells in the databases (a script of the session) are 7,351 in 26b and 7,510 in 25e. A first probe of the session (OpenSTA with the fast corner alone, the project SDC read twice, once
+before the tree and once after) gave -88.6 ps on the scan inputs of the refill egress skid entries and passed
+the repair's endpoint; its +134.1 ps on that endpoint's data input was a setup slack, not a hold slack. A second
+probe loads the database as the tree step does (both corners, the SDC read once with the tree built,
+``scan_en`` left free, the flow's false paths, placement parasitics) and agrees with the flow: -38.8 ps at FF on
+``u_refill_egress/refill_data[855]``, +6.7 ps worst at SS, and +46.5 ps at FF on the skid entry scan input that
+the first probe gave at -88.6 ps. Loaded the same way with the fast corner alone it gives -38.8 ps too, so the
+first probe's figures came from its double reading of the SDC and are withdrawn. The -38.8 ps path runs from
+``g_skid[0].entry_data[855]`` to ``refill_data[855]``. Its capture clock arrives 65.5 ps after its launch clock
+at SS and 99.7 ps after it at FF: the launch side passes 16 BUFx2 balance cells (``clock_balance_750`` onwards,
+17 to 18 ps each at SS, 9.5 to 10 ps at FF), the capture side the tree's wire-bound buffers
+(``clkbuf_leaf_25_clk``, 143.6 ps at SS and 117.6 ps at FF). Its own logic takes 135.3 ps at SS and 71.2 ps at
+FF, so it holds by 61.8 ps at SS and misses by 38.8 ps at FF. Balance chains of gate delay set against wire
+delay keep their balance at one corner only.
+The flow's own report of the step (reports/asap7/repack/base/4_cts_final.rpt, -388.5 ps
 setup, -513.2 ps hold on ``spill_data[352]``) reads the SDC without the tree, as in every earlier tree step, and is
 not used.
 
