@@ -142,11 +142,82 @@ The flow's own report of the step (reports/asap7/repack/base/4_cts_final.rpt, -3
 setup, -513.2 ps hold on ``spill_data[352]``) reads the SDC without the tree, as in every earlier tree step, and is
 not used.
 
-8 Open
-======
+8 Global routing
+================
 
-- The hold repair of 26b's tree step stopped at -38.8 ps (25e: +9.1 ps) with about as many HB cells.
-- Global route and a full detailed route of 26b's tree step (build folder repack32, stamps current for commit
-  7ecc47a).
+``make repack-route REPACK_CORES=8`` on the tree step (build folder repack32, commit 7ecc47a's stamps). Pin access
+took 6 min 10 s. The global route had no overflow after 9 rip-up iterations in 9 min 10 s (run 25's third tree
+step: 16 iterations in 20 min 47 s), and its report after five iterations named 308 overflowing gcells (run 25:
+439):
+
+=====================================  =====================  =====================
+Figure                                 25e, third tree step   26b
+=====================================  =====================  =====================
+rip-up iterations to no overflow       16                     9
+gcells in congestion-5.rpt             439                    308
+wire length                            2,580,205 um           2,641,920 um
+setup WNS after the stage's repairs    -34.8 ps (270 ends)    -51.6 ps (415 ends)
+=====================================  =====================  =====================
+
+The repairs after the global route put 701 buffers on 404 slew violations and 57 more on 36 after the setup
+repair. The setup repair stopped after its 150 iterations (RSZ-0062) at -51.6 ps, TNS -4.0 ns, led by
+``u_refill_scheduler/read_pointer[6]``. The stage's own report (reports/asap7/repack/base/5_global_route.rpt)
+gives -51.75 ps setup and -87.79 ps hold at FF, from ``g_staging[3]`` to ``g_drive[3]`` in ``u_spill_ingress``,
+whose capture clock's last leaf net has 190 ps of slew and 63 ps of wire on the global route's layer estimate.
+The flow does not repair hold after global routing (GRT_HOLD_ITERATIONS 0); the routed ECO stage does.
+
+9 Detailed routing
+==================
+
+The detailed route started at once from the global route (``-droute_end_iter 64``, eight threads). Each pass's
+count from the router's log, and run 25's third tree step for comparison (runs/25, section 8):
+
+======  ============  =============  ==================
+Pass    25e           26b            26b pass time
+======  ============  =============  ==================
+0       128,271       100,854        31 min
+1       59,046        35,154         39 min
+2       55,585        33,857         30 min
+3       19,453        5,182          21 min
+4       12,335        2,028          9 min
+5       9,272         1,423          5 min
+6       7,538         1,118          4 min
+7       (stopped)     1,013          4 min
+8                     921            4 min
+9                     797            5 min
+10                    545            5 min
+11                    400            5 min
+12                    360            6 min
+13                    332            6 min
+14                    291            8 min
+15                    287            8 min
+16                    287            9 min
+17                    1,239          8 min
+18                    591            22 min
+19                    499            17 min
+20                    330            12 min
+======  ============  =============  ==================
+
+The wider region did what run 26's probes said: every pass holds a fraction of run 25's markers, and after pass
+5 only 1,423 were left against 9,272. From pass 6 each pass used one or two of the eight threads, since the
+markers lay in one spot: 249 of pass 15's 287 lie in a box 6 by 6.5 um at x 152.6 to 158.7 um, y 200.4 to
+206.9 um, all on ``u_allocator/u_steer`` nets, 118 on M2, 86 on M3 and 20 on M4 (end-of-line keep-out 144,
+short 48, end-of-line spacing 40, metal spacing 36, cut spacing 18). 17 more lie on ``u_rank`` at x 220 to
+240 um. The box holds 210 cells over 59% of its area (a script of the session on the global route's
+database): 38 AO32x1 and 34 AO33x2, 29 OR4x1 and 18 OR5x1, the steering's lane selects, and 11 BUFx16f.
+Counted over the region in windows of 8 um at 4 um steps, the window at x 156, y 200 um is the densest of 952,
+at 21.0 cell pins per um2, 15.0 of them on cells with five or more signal pins. The power grid is the same
+there as everywhere in the spine (M5 and M6 straps at 5.4 um). Pass 17 changed its rip-up settings and rose
+to 1,239 markers, and passes 18 to 20 came back to 330, 298 of them in the same 20 um tile on the steering.
+The route was stopped during pass 21, 4 h 17 min after its start, with no routed database; at 8 to 22 minutes
+a pass on one or two threads, the 43 passes left to the router's limit of 64 would have taken longer than the
+session. Run 27 pads the lane selects at placement (runs/27).
+
+10 Open
+=======
+
+- The hold repair of 26b's tree step stopped at -38.8 ps at FF (25e: +9.1 ps) with about as many HB cells; the
+  global route's report gives -87.8 ps at FF after its repairs.
+- A detailed route that ends: 26b's stalls in one box of the steering's lane selects (section 9).
 - Placement WNS of -127.0 ps against the target of about -45 ps; the victim pick's unsized gates lead, and the
-  tree step's repair takes setup to -18.7 ps.
+  tree step's repair takes setup to -18.7 ps; the global route's repairs end at -51.6 ps.

@@ -34,7 +34,8 @@ Run  Level           Stage reached          WNS (ps)  TNS (ps)    Hold (ps)  Ove
 23   repack          clock tree (13)        -111.5    -9,670      \-         \-        \-     17,586 (7)
 24   repack          global route (14)      -261      -22,592     -143.8     0         \-     17,586 (7)
 25   repack          detailed route (15)    -87.4     -2,829      -87.1      0         7,538  17,180 (7)
-26   repack          detailed placement     -127.0    -9,542      -1.6       \-        \-     17,508 (7)
+26   repack          detailed route (16)    -51.8     -4,045      -87.8      0         330    17,508 (7)
+27   repack          detailed placement     -123.7    -9,700      -1.7       \-        \-     17,508 (7)
 ===  ==============  =====================  ========  ==========  =========  ========  =====  ==========
 
 (1) before repair, with the tree settings that both levels took (run 06).
@@ -84,6 +85,11 @@ west channel (commits 846a8bc and a9f6584), third tree step (commit 40ce7a0): WN
 route's own report after its repairs, DRC the count of detailed routing's seventh pass when it was stopped;
 placement, the three tree steps, the probe on the first and the detailed route are described in runs/25.
 
-(16) 26b, the allocator's region 7 um from the partitions' spine edges and 150 um high (55% full): WNS, TNS and
-hold at detailed placement; the compared placements, their global-route probes and the tree step (setup -18.7 ps,
-hold -38.8 ps after it) are described in runs/26.
+(16) 26b, the allocator's region 7 um from the partitions' spine edges and 150 um high (55% full), commit 7ecc47a:
+WNS, TNS and hold of the global route's own report after its repairs, DRC the count of detailed routing's last
+pass when it was stopped; placement (-127.0 ps, TNS -9,542 ps), the compared placements, their global-route probes,
+the tree step, the global route and the detailed route are described in runs/26.
+
+(17) 27a, 26b's floorplan with the steering and rank cells of five or more signal pins padded by one site (a
+scratch copy of the padding script, settings in the environment): WNS, TNS and hold at detailed placement; not
+routed in detail (runs/27).

@@ -50,9 +50,16 @@ the region (7 um from the partitions' edges, 150 um high, 55% full, in flow/repa
 holds 2,747 cell pins against 3,575, and a global route of the placement has 32 overflowing gcells after five
 rip-up iterations against 75. It places at -127.0 ps (TNS -9.5 ns), led by the victim pick's gates that the
 placement does not size for timing, and after its tree step setup is at -18.7 ps (run 25: -108.1 ps), insertion
-571.5 ps and skew 90.1 ps on the placement estimate; the step's hold repair stopped at -38.8 ps (run 25:
-+9.1 ps). No top of the current RTL is routed in
-detail; the routed layouts of runs 11 and 12 are of an earlier RTL.
+571.5 ps and skew 90.1 ps on the placement estimate; the step's hold repair stopped at -38.8 ps at FF (run 25:
++9.1 ps), on a path whose launch clock passes a chain of BUFx2 balance cells and whose capture clock passes the
+tree's wire-bound buffers, so the two drift apart at FF. Its global route had no overflow after 9 rip-up
+iterations (run 25: 16) and ended at -51.6 ps setup after the stage's repairs. Its detailed route fell from
+100,854 markers after the first pass to 1,423 after the sixth (run 25: 9,272) and to 287 after the sixteenth,
+and then stalled in one box of 6 by 6.5 um on the steering's lane selects (AO32x1, AO33x2, OR4x1, OR5x1 side by
+side), where 249 of the 287 markers after the sixteenth pass lay; it came back to 330 after the twenty-first pass and was stopped after
+4 h 17 min without a routed database
+(runs/26, sections 8 and 9). No top of the current RTL is routed in detail; the routed layouts of runs 11 and 12
+are of an earlier RTL.
 
 The table compares the specification's targets with what has been measured. Each figure names the run (runs/) or
 commit that made it.
@@ -92,8 +99,9 @@ commit that made it.
 | Late change, read pipeline model | exact refill | frozen model fails its exact-refill check, forward version passes (7.3 M states) | `make model`, commit 6bdd035 |
 | Late change, partition sign-off | SIGNOFF PASS | OPEN: 28 checks pass (frozen, rtl, equiv, LVS, DRC, slack, electrical, bench with late_forward among them); only mutants open, the frozen partition's survivors | run 21 (late_fix), sign-off of the layout of commit f229bec |
 
-Open items are listed in `signoff/pending`. The top's open work is the global route and detailed route of run 26's
-tree step, its hold repair, setup at placement (-127.0 ps against -45 ps) and at the clock gates' enables after
+Open items are listed in `signoff/pending`. The top's open work is a detailed route that ends: run 26b's stalls on
+one crowd of the steering's lane selects (runs/26, section 9; run 27 padded those cells at placement, not yet
+routed), then the tree step's hold repair, setup at placement (-127.0 ps against -45 ps) and at the clock gates' enables after
 the tree step, the partitions' clock pin arrival (about 300 ps against 245 ps), and hold after global routing,
 which the routed ECO stage repairs with the HB delay cells (runs/22 to runs/26). The landing
 checks (`bash .ci/run`) run their groups side by side and took about 10 minutes on this machine (11 of 11 steps
