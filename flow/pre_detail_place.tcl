@@ -62,6 +62,19 @@ if {[info exists ::env(PLACE_PAD_INSTANCES)]} {
     if {[[$inst getMaster] isBlock] || [$inst isFixed]} {
       continue
     }
+    # Where PLACE_PAD_MIN_PINS is set, only cells with at least that many
+    # signal pins are padded
+    if {[info exists ::env(PLACE_PAD_MIN_PINS)]} {
+      set signal_pins 0
+      foreach mterm [[$inst getMaster] getMTerms] {
+        if {[$mterm getSigType] ni {POWER GROUND}} {
+          incr signal_pins
+        }
+      }
+      if {$signal_pins < $::env(PLACE_PAD_MIN_PINS)} {
+        continue
+      }
+    }
     foreach pattern $::env(PLACE_PAD_INSTANCES) {
       if {[string match $pattern [$inst getName]]} {
         dpl::set_padding_inst $inst $::env(PLACE_PAD_SITES) $::env(PLACE_PAD_SITES)

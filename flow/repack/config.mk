@@ -140,7 +140,16 @@ export PRE_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/pre_detail_place.tcl
 # (PLACE_PAD_INSTANCES, PLACE_PAD_SITES in pre_detail_place.tcl). It changed
 # neither the pins per 10 um bin nor the global route's demand, and with the
 # region inset the detailed placement's improvement step broke the padding
-# of 1 to 4 cells (DPL-0033), so no cell is padded (run 25).
+# of 1 to 4 cells (DPL-0033), so run 25 padded no cell. Run 26b's detailed
+# route then stalled in one box of 6 by 6.5 um on the steering's lane selects
+# (AO32x1, AO33x2, OR4x1 and OR5x1 side by side, M2 and M3 end-of-line and
+# short markers). Only the steering and rank cells with five or more signal
+# pins are now kept one site apart (run 27: 15,231 cells, placement WNS
+# within 4 ps, the global-route probe's overflow after five iterations 16
+# gcells against 32).
+export PLACE_PAD_INSTANCES = u_allocator/u_steer/* u_allocator/u_rank/*
+export PLACE_PAD_SITES     = 1
+export PLACE_PAD_MIN_PINS  = 5
 
 # ----------------------------------------------------------------------------
 # Clock tree
