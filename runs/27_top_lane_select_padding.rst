@@ -11,8 +11,9 @@ scratch copy of flow/pre_detail_place.tcl that pads a cell only where its master
 
     PLACE_PAD_INSTANCES="u_allocator/u_steer/* u_allocator/u_rank/*" PLACE_PAD_SITES=1 PLACE_PAD_MIN_PINS=5
 
-The copy is not committed; the committed script pads by instance name alone, and the committed configuration
-pads nothing.
+Commit ea5d1fd puts the copy in flow/pre_detail_place.tcl and the three settings in flow/repack/config.mk; the
+copy and the settings equal the committed ones, so 27a's placement stamp was renamed to that commit's hash, and
+its tree step (``make repack-cts REPACK_CORES=8``) was started in the same build folder.
 
 2 Cause
 =======

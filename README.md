@@ -86,7 +86,7 @@ commit that made it.
 | Partition outline | 21,817 um2 | 21,816 um2 (120.96 x 180.36 um) | signoff goals, run 15 |
 | Partition cells | about 24,000 | 27,736 synthesized | signoff size, run 15 |
 | Scan chains | at most 300 flops | partition 16 x 241; top 73 chains (72 of the spine and the ring's), the longest 298 flops | runs 16 and 23 |
-| Top clock at placement (SS, 5% OCV, 30 ps) | WNS >= about -45 ps | -127.0 ps, TNS -9.5 ns (miss; the victim pick through unsized gates) with the allocator's region 7 um from the partitions' pins and 150 um high (run 26b, the committed floorplan); -76.7 ps with the 72% full region of run 25, whose detailed route stalled; -156.9 ps before the allocator rework (run 20) | runs 26, 25 and 20 |
+| Top clock at placement (SS, 5% OCV, 30 ps) | WNS >= about -45 ps | -123.7 ps, TNS -9.7 ns (miss; the victim pick through unsized gates) with the allocator's region 7 um from the partitions' pins and 150 um high and its five-pin steering and rank cells one site apart (run 27a, commit ea5d1fd); -127.0 ps without the padding (run 26b); -76.7 ps with the 72% full region of run 25, whose detailed route stalled; -156.9 ps before the allocator rework (run 20) | runs 27, 26, 25 and 20 |
 | Top insertion delay, `clk` to any register | 595 ps | 571.5 ps at SS after the tree step (run 26b, commit 7ecc47a), placement estimate, latest sink in u_part0; run 25's third tree step 571.3 ps; not yet extracted; 699.4 ps extracted in run 11 (earlier RTL) | `make check-tree TREE_STAGE=4_cts`, runs 26, 25 and 11 |
 | Top clock pin to each partition | 245 ps | 298.4 to 307.4 ps at SS (run 25, placement estimate; miss), set by the partitions' delay buffers to centre their registers on the top's | run 25 |
 | Clock skew, top, all registers | 100 ps | 90.1 ps at SS after the tree step (run 26b, commit 7ecc47a), placement estimate, partitions' registers included; run 25's third tree step 90.0 ps; not yet extracted; 245.8 ps extracted in run 11 (earlier RTL) | `make check-tree TREE_STAGE=4_cts`, runs 26, 25 and 11 |
@@ -105,7 +105,7 @@ routed), then the tree step's hold repair, setup at placement (-127.0 ps against
 the tree step, the partitions' clock pin arrival (about 300 ps against 245 ps), and hold after global routing,
 which the routed ECO stage repairs with the HB delay cells (runs/22 to runs/26). The landing
 checks (`bash .ci/run`) run their groups side by side and took about 10 minutes on this machine (11 of 11 steps
-passed on commit 3567eae, from a clean clone with an empty HOME).
+passed on commit ea5d1fd, from a clean clone with an empty HOME).
 
 ## Layout of the repository
 
