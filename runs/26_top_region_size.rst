@@ -204,7 +204,7 @@ markers lay in one spot: 249 of pass 15's 287 lie in a box 6 by 6.5 um at x 152.
 206.9 um, all on ``u_allocator/u_steer`` nets, 118 on M2, 86 on M3 and 20 on M4 (end-of-line keep-out 144,
 short 48, end-of-line spacing 40, metal spacing 36, cut spacing 18). 17 more lie on ``u_rank`` at x 220 to
 240 um. The box holds 210 cells over 59% of its area (a script of the session on the global route's
-database): 38 AO32x1 and 34 AO33x2, 29 OR4x1 and 18 OR5x1, the steering's lane selects, and 11 BUFx16f.
+database): 42 AO32x1 and 34 AO33x2, 29 OR4x1 and 18 OR5x1, the steering's lane selects, and 11 BUFx16f.
 Counted over the region in windows of 8 um at 4 um steps, the window at x 156, y 200 um is the densest of 952,
 at 21.0 cell pins per um2, 15.0 of them on cells with five or more signal pins. The power grid is the same
 there as everywhere in the spine (M5 and M6 straps at 5.4 um). Pass 17 changed its rip-up settings and rose
