@@ -59,7 +59,34 @@ wire length (um)                               2,336,864        2,339,803
 The padding costs no wire and halves the probe's overflow after five iterations. Neither probe measures pin
 access.
 
-4 Open
+4 Tree step
+===========
+
+``make repack-cts REPACK_CORES=8`` on 27a took 31 minutes (the project's tree script 25 min 49 s of it). Insertion
+and skew from ``make check-tree TREE_STAGE=4_cts TREE_CORNER=slow`` on the placement estimate, setup and hold
+from the step's last lines (``worst slack max`` and ``min``):
+
+=================================  =====================  =====================
+Figure                             26b                    27a
+=================================  =====================  =====================
+insertion delay (595 ps)           571.5                  571.7
+skew (100 ps)                      90.1                   90.3
+clock pin slew at SS               81.2                   88.3
+SLVT share (28%)                   21.2%                  21.1%
+partitions' register window        487.8 to 552.6 ps      510.4 to 554.5 ps
+partitions' clock pins at SS       not read               298.4 to 307.8 ps
+setup after the step (SS)          -18.7 ps               -16.4 ps
+hold after the step (FF)           -38.8 ps               -13.9 ps
+hold endpoints before the repair   6,098                  7,026
+=================================  =====================  =====================
+
+check-tree passes every item. The hold repair stopped again with RSZ-0064, now at -13.9 ps on
+``u_allocator/u_fill_base_bank/q[61]``. The partitions' clock pins (298.4 to 307.8 ps against the plan's 245 ps)
+come from the delay buffers that centre their registers on the top's flops, as in run 25.
+
+5 Open
 ======
 
-- Pin access in the box is judged only by a detailed route; none of 27a ran.
+- Pin access in the box is judged only by a detailed route; none of 27a ran. Its global and detailed route
+  (``make repack-route REPACK_BUILD=<p27a> REPACK_CORES=8``) start from this tree step, whose stamps are current
+  for commit ea5d1fd.

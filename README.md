@@ -100,8 +100,9 @@ commit that made it.
 | Late change, partition sign-off | SIGNOFF PASS | OPEN: 28 checks pass (frozen, rtl, equiv, LVS, DRC, slack, electrical, bench with late_forward among them); only mutants open, the frozen partition's survivors | run 21 (late_fix), sign-off of the layout of commit f229bec |
 
 Open items are listed in `signoff/pending`. The top's open work is a detailed route that ends: run 26b's stalls on
-one crowd of the steering's lane selects (runs/26, section 9; run 27 padded those cells at placement, not yet
-routed), then the tree step's hold repair, setup at placement (-127.0 ps against -45 ps) and at the clock gates' enables after
+one crowd of the steering's lane selects (runs/26, section 9; run 27 padded those cells at placement and its tree step
+meets insertion and skew on the placement estimate, 571.7 and 90.3 ps, with setup at -16.4 ps and hold at
+-13.9 ps; it is not routed yet), then the tree step's hold repair, setup at placement (-127.0 ps against -45 ps) and at the clock gates' enables after
 the tree step, the partitions' clock pin arrival (about 300 ps against 245 ps), and hold after global routing,
 which the routed ECO stage repairs with the HB delay cells (runs/22 to runs/26). The landing
 checks (`bash .ci/run`) run their groups side by side and took about 10 minutes on this machine (11 of 11 steps
