@@ -308,6 +308,15 @@ export GRT_HOLD_ITERATIONS     = 0
 # incremental routes after the repairs, which still stop on overflow.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
 
+# Detailed routing stops after 20 passes instead of the platform's 64, and
+# writes its database with whatever markers are left; the ECO stage
+# (repack-eco) routes the nets that its DRC report names again. Run 26b's
+# detailed route reached 287 markers after its sixteenth pass, then stalled
+# in one box of the steering for passes of 4 to 22 minutes on one or two
+# threads and was stopped after 4 h 17 min with no database (runs/26,
+# section 9). The ECO stage's own detailed route reads the same bound.
+export DETAILED_ROUTE_END_ITERATION = 20
+
 # ----------------------------------------------------------------------------
 # Finishing
 # ----------------------------------------------------------------------------
