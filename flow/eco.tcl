@@ -175,8 +175,110 @@ if {[info exists ::env(HOLD_DELAY_CELLS)]} {
 eco_report hold
 
 # ----------------------------------------------------------------------------
-# Legalize the new and resized cells only
+# Cells under a cluster of DRC markers
 # ----------------------------------------------------------------------------
+# Where the level sets ECO_SPREAD_MARKERS, the routed stage's DRC report is
+# binned into square tiles of ECO_SPREAD_TILE um. The logic cells whose
+# centre lies in a tile with at least that many markers are moved away from
+# the centre of their group of touching tiles by ECO_SPREAD_FACTOR, and are
+# then legalized with ECO_SPREAD_SITES sites clear on each side, so that
+# their pins and the wires that end on them spread over a larger area; each
+# of their nets is routed again (below). Registers, cells on a clock net and
+# fixed cells stay where they are.
+proc eco_spread_cells {block report} {
+  set tile   [expr {double($::env(ECO_SPREAD_TILE))}]
+  set factor [expr {double($::env(ECO_SPREAD_FACTOR))}]
+  set dbu    [$block getDbUnitsPerMicron]
+  set counts [dict create]
+  set handle [open $report]
+  foreach line [split [read $handle] "\n"] {
+    if {[regexp {bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) - \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\)} \
+           $line -> x0 y0 x1 y1]} {
+      dict incr counts [list [expr {int(floor(($x0 + $x1) / 2.0 / $tile))}] \
+                             [expr {int(floor(($y0 + $y1) / 2.0 / $tile))}]]
+    }
+  }
+  close $handle
+  # Tiles over the bar, grouped where they touch (edge or corner)
+  set group [dict create]
+  set groups 0
+  dict for {key markers} $counts {
+    if {$markers < $::env(ECO_SPREAD_MARKERS) || [dict exists $group $key]} {
+      continue
+    }
+    incr groups
+    set queue [list $key]
+    dict set group $key $groups
+    while {[llength $queue] > 0} {
+      set queue [lassign $queue current]
+      lassign $current i j
+      puts [format "eco: %d DRC markers in the tile at x %.1f um, y %.1f um (group %d)" \
+              [dict get $counts $current] [expr {$i * $tile}] [expr {$j * $tile}] $groups]
+      foreach di {-1 0 1} {
+        foreach dj {-1 0 1} {
+          set next [list [expr {$i + $di}] [expr {$j + $dj}]]
+          if {[dict exists $counts $next] && ![dict exists $group $next]
+              && [dict get $counts $next] >= $::env(ECO_SPREAD_MARKERS)} {
+            dict set group $next $groups
+            lappend queue $next
+          }
+        }
+      }
+    }
+  }
+  # The cells of each group and their centre
+  set cells {}
+  set members [dict create]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isSequential] || [$master getType] ne "CORE"
+        || [$inst getPlacementStatus] ne "PLACED"} {
+      continue
+    }
+    set on_clock 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+        set on_clock 1
+      }
+    }
+    set box [$inst getBBox]
+    set key [list [expr {int(floor(([$box xMin] + [$box xMax]) / 2.0 / $dbu / $tile))}] \
+                  [expr {int(floor(([$box yMin] + [$box yMax]) / 2.0 / $dbu / $tile))}]]
+    if {$on_clock || ![dict exists $group $key]} {
+      continue
+    }
+    lappend cells $inst
+    dict lappend members [dict get $group $key] $inst
+  }
+  dict for {id insts} $members {
+    set sx 0.0
+    set sy 0.0
+    foreach inst $insts {
+      set box [$inst getBBox]
+      set sx [expr {$sx + ([$box xMin] + [$box xMax]) / 2.0}]
+      set sy [expr {$sy + ([$box yMin] + [$box yMax]) / 2.0}]
+    }
+    set cx [expr {$sx / [llength $insts]}]
+    set cy [expr {$sy / [llength $insts]}]
+    foreach inst $insts {
+      lassign [$inst getLocation] x y
+      $inst setLocation [expr {round($cx + $factor * ($x - $cx))}] [expr {round($cy + $factor * ($y - $cy))}]
+    }
+    puts [format "eco: group %d, %d cells about (%.1f, %.1f) um moved out by %.2f" $id \
+            [llength $insts] [expr {$cx / $dbu}] [expr {$cy / $dbu}] $factor]
+  }
+  puts "eco: [llength $cells] cells in [dict size $group] tiles are legalized again\
+ $::env(ECO_SPREAD_SITES) sites apart"
+  return $cells
+}
+
+# ----------------------------------------------------------------------------
+# Legalize the new, resized and spread cells only
+# ----------------------------------------------------------------------------
+set spread {}
+if {[env_var_exists_and_non_empty ECO_SPREAD_MARKERS] && [env_var_exists_and_non_empty ECO_DRC_REPORT]} {
+  set spread [eco_spread_cells $block $::env(ECO_DRC_REPORT)]
+}
 set changed_insts {}
 set locked {}
 foreach inst [$block getInsts] {
@@ -196,6 +298,14 @@ foreach inst $changed_insts {
   lappend padded [sta::find_instance [$inst getName]]
 }
 set_placement_padding -instances $padded -left 1 -right 1
+if {[llength $spread] > 0} {
+  set spread_names {}
+  foreach inst $spread {
+    lappend spread_names [sta::find_instance [$inst getName]]
+  }
+  set_placement_padding -instances $spread_names \
+    -left $::env(ECO_SPREAD_SITES) -right $::env(ECO_SPREAD_SITES)
+}
 # Where the free sites are too few for the padding (the late change's 4,400
 # cells in the partition), the cells are legalized without it.
 # Where that fails too, the unchanged logic cells nearby may make room: the

@@ -326,3 +326,19 @@ export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/pre_final_report.tcl
 
 # The partition's own layout is merged into the top's GDS
 export ADDITIONAL_GDS = $(PROJECT_DIR)/build/lane_partition/results/asap7/lane_partition/eco/6_final.gds
+
+# The ECO stage (repack-eco, flow/eco.tcl) moves the logic cells under a
+# cluster of the routed stage's DRC markers out from the cluster's centre and
+# legalizes them two sites apart, then routes their nets again. Run 27a's
+# detailed route had 720 of its 1,617 markers after the fifth pass in one
+# 5 um tile of the steering (x 155 um, y 200 um), where six BUFx16f repair
+# buffers of the lane select nets (21 to 26 sinks each) and the AO32x1 and
+# AO33x2 lane selects they drive sit within 4 by 8 um (runs/27, section 6).
+# A probe of the spread on 27a's global route with that report (factor 2,
+# two sites, tiles of 60 markers or more) moved 461 of 462 cells by 4.5 um on
+# average (10.3 um at most) and left the 4 by 8 um window 18% full with 44
+# cells; the 25 by 35 um around it is 50% full.
+export ECO_SPREAD_TILE    = 5
+export ECO_SPREAD_MARKERS = 20
+export ECO_SPREAD_FACTOR  = 2.0
+export ECO_SPREAD_SITES   = 2
