@@ -308,14 +308,17 @@ export GRT_HOLD_ITERATIONS     = 0
 # incremental routes after the repairs, which still stop on overflow.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
 
-# Detailed routing stops after 20 passes instead of the platform's 64, and
-# writes its database with whatever markers are left; the ECO stage
-# (repack-eco) routes the nets that its DRC report names again. Run 26b's
-# detailed route reached 287 markers after its sixteenth pass, then stalled
-# in one box of the steering for passes of 4 to 22 minutes on one or two
-# threads and was stopped after 4 h 17 min with no database (runs/26,
-# section 9). The ECO stage's own detailed route reads the same bound.
-export DETAILED_ROUTE_END_ITERATION = 20
+# Detailed routing stops after 17 passes (0 to 16) instead of the platform's
+# 64, and writes its database with whatever markers are left; the ECO stage
+# (repack-eco) spreads the cells under a cluster of them and routes the nets
+# that its DRC report names again. Runs 26b and 27a had their fewest markers
+# after the sixteenth pass (287 and 524), all but a few in one spot of the
+# steering; the eighteenth pass (17) changes the router's rip-up settings,
+# and rose to 1,239 and 3,462 markers, and the passes after it took 8 to
+# over 23 minutes each on one or two threads (runs/26, section 9; runs/27,
+# section 6). Neither route wrote a database. The ECO stage's own detailed
+# route reads the same bound.
+export DETAILED_ROUTE_END_ITERATION = 17
 
 # ----------------------------------------------------------------------------
 # Finishing
@@ -331,8 +334,8 @@ export ADDITIONAL_GDS = $(PROJECT_DIR)/build/lane_partition/results/asap7/lane_p
 # cluster of the routed stage's DRC markers out from the cluster's centre and
 # legalizes them two sites apart, then routes their nets again. Run 27a's
 # detailed route had 720 of its 1,617 markers after the fifth pass in one
-# 5 um tile of the steering (x 155 um, y 200 um), where six BUFx16f repair
-# buffers of the lane select nets (21 to 26 sinks each) and the AO32x1 and
+# 5 um tile of the steering (x 155 um, y 200 um), where ten BUFx16f repair
+# buffers of the lane select nets (14 to 27 sinks each) and the AO32x1 and
 # AO33x2 lane selects they drive sit within 4 by 8 um (runs/27, section 6).
 # A probe of the spread on 27a's global route with that report (factor 2,
 # two sites, tiles of 60 markers or more) moved 461 of 462 cells by 4.5 um on

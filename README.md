@@ -58,8 +58,17 @@ iterations (run 25: 16) and ended at -51.6 ps setup after the stage's repairs. I
 and then stalled in one box of 6 by 6.5 um on the steering's lane selects (AO32x1, AO33x2, OR4x1, OR5x1 side by
 side), where 249 of the 287 markers after the sixteenth pass lay; it came back to 330 after the twenty-first pass and was stopped after
 4 h 17 min without a routed database
-(runs/26, sections 8 and 9). No top of the current RTL is routed in detail; the routed layouts of runs 11 and 12
-are of an earlier RTL.
+(runs/26, sections 8 and 9). Run 27 kept the steering and rank cells of five or more signal pins one site apart
+at placement (-123.7 ps); its tree step met insertion (571.7 ps) and skew (90.3 ps) on the placement estimate
+with setup at -16.4 ps and hold at -13.9 ps, and its global route had no overflow after 9 rip-up iterations and
+ended at -46.3 ps setup after the stage's repairs. Its detailed route, bounded at 20 passes, had more markers
+than 26b's at every pass from the fifth (524 after the sixteenth), in the same spot: there the repairs' ten
+BUFx16f buffers of the lane select nets, which all share one centroid, and the lane selects they drive sit within
+4 by 8 um, and the markers reach M4 and M5. It was stopped during its nineteenth pass, 5 h 13 min after its start,
+without a database (runs/27, sections 5 and 6). The route now stops after 17 passes, where both routes had their
+fewest markers, and the ECO stage spreads the cells under a cluster of markers before it routes their nets again
+(commit 9af26ce). No top of the current RTL is routed in detail; the routed layouts of runs 11 and 12 are of an
+earlier RTL.
 
 The table compares the specification's targets with what has been measured. Each figure names the run (runs/) or
 commit that made it.
@@ -99,10 +108,10 @@ commit that made it.
 | Late change, read pipeline model | exact refill | frozen model fails its exact-refill check, forward version passes (7.3 M states) | `make model`, commit 6bdd035 |
 | Late change, partition sign-off | SIGNOFF PASS | OPEN: 28 checks pass (frozen, rtl, equiv, LVS, DRC, slack, electrical, bench with late_forward among them); only mutants open, the frozen partition's survivors | run 21 (late_fix), sign-off of the layout of commit f229bec |
 
-Open items are listed in `signoff/pending`. The top's open work is a detailed route that ends: run 26b's stalls on
-one crowd of the steering's lane selects (runs/26, section 9; run 27 padded those cells at placement and its tree step
-meets insertion and skew on the placement estimate, 571.7 and 90.3 ps, with setup at -16.4 ps and hold at
--13.9 ps; it is not routed yet), then the tree step's hold repair, setup at placement (-127.0 ps against -45 ps) and at the clock gates' enables after
+Open items are listed in `signoff/pending`. The top's open work is a detailed route that ends: runs 26b and 27a
+stall on one spot of the steering, where the lane select nets' repair buffers and the lane selects crowd
+(runs/26, section 9, and runs/27, section 6; run 27a's route under the bound of 17 passes, its final report and
+the ECO stage with the spread are next), then the tree step's hold repair, setup at placement (-127.0 ps against -45 ps) and at the clock gates' enables after
 the tree step, the partitions' clock pin arrival (about 300 ps against 245 ps), and hold after global routing,
 which the routed ECO stage repairs with the HB delay cells (runs/22 to runs/26). The landing
 checks (`bash .ci/run`) run their groups side by side and took about 10 minutes on this machine (11 of 11 steps
