@@ -115,7 +115,7 @@ the ECO stage with the spread are next), then the tree step's hold repair, setup
 the tree step, the partitions' clock pin arrival (about 300 ps against 245 ps), and hold after global routing,
 which the routed ECO stage repairs with the HB delay cells (runs/22 to runs/26). The landing
 checks (`bash .ci/run`) run their groups side by side and took about 10 minutes on this machine (11 of 11 steps
-passed on commit ea5d1fd, from a clean clone with an empty HOME).
+passed on commit ec50731, from a clean clone with an empty HOME).
 
 ## Layout of the repository
 
