@@ -166,27 +166,106 @@ are the strips beside it that route clean, but the spot's markers reach M4 and M
 Pass 17 changed its rip-up settings and rose to 3,462 markers, as 26b's did (1,239). The route was stopped during
 pass 18, 23 minutes into it at 70% with 2,703 markers and 5 h 13 min after its start, so that the session's work
 could land; it wrote no database. The pass times are the router's last elapsed time in each pass. Both 26b and 27a
-had their fewest markers after passes 15 and 16 (287 and 524), so the bound is now 17 passes (0 to 16), whose last
-state is the one the ECO stage would start from; by this run's times a route of 27a under that bound ends about 4 h
-40 min after it starts from the global route's database. The only change is again DETAILED_ROUTE_END_ITERATION, so
-the global route's stamp was renamed once more.
+had their fewest markers after passes 15 and 16 (287 and 524), so the bound was set to 17 (commit ec50731), meant
+as passes 0 to 16. The router's end iteration counts from 0 and includes the pass it names, so 17 runs passes 0 to
+17, the eighteenth included (section 7). The only change is again DETAILED_ROUTE_END_ITERATION, so the global
+route's stamp was renamed once more.
 
-7 Open
-======
+7 Detailed routing under the bound
+==================================
 
-- No routed database of 27a exists. Next, alone on the machine at the start of a session: its detailed route
-  under the bound of 17 passes (``make repack-route REPACK_BUILD=<p27a> REPACK_CORES=8``; the global route's
-  stamp is current), the final report and GDS (``make repack-final``), then the ECO stage (``make repack-eco``),
-  which spreads the cells under the cluster of markers (commit 9af26ce), repairs slew, capacitance, setup and
-  hold on the extracted parasitics with the HB delay cells, and routes the changed and marked nets again.
-- The spread is probed only on placement: on the global route's database with pass 15's report (524 markers) it
-  picks 401 cells in four 5 um tiles around x 159, y 202 um and moves all of them, by 5.1 um on average and
-  11.7 um at most, and leaves the 4 by 8 um at the spot 18% full with 48 cells, while the 25 by 35 um around it
-  stays 50% full. Whether its nets then route, and what it costs in timing, is not known: the ECO stage repairs
-  before it spreads.
+``make repack-route REPACK_BUILD=<p27a> REPACK_CORES=8`` at commit db9ecbe, from the global route's database,
+alone on the machine. The router ran passes 0 to 17 (``-droute_end_iter 17``) in 4 h 53 min (18,099 s for the
+command; 45.7 GB peak) and gave the same count after every pass as the stopped route of section 6, up to and
+including pass 17: 100,510 after the first, 524 after passes 15 and 16, and 3,462 after the eighteenth, pass 17,
+when the router changed its rip-up settings. Eight threads repeat the route exactly. The antenna check after it
+found no violation, and the stage wrote its database (5_route.odb) with the 3,462 markers. Pass times were up to
+50% longer than in section 6 (pass 2 43 min, pass 16 18 min).
+
+All 3,462 markers lie in x 140 to 180 um, y 180 to 220 um on ``u_allocator/u_steer`` nets (1,907 in the 20 um tile
+at x 140, y 200 um, 879 below it, 361 and 314 in the two tiles east of them): end-of-line keep-out 1,646, short
+810, end-of-line spacing 363, cut spacing 310, metal spacing 287, cut short 41. Pass 15's 524 were in the same
+tiles, 395 of them in the one at x 140, y 200 um. Pass 17 spread the spot's markers over four times the area
+rather than moving them.
+
+8 Final report
+==============
+
+``make repack-final`` (ORFS's final report with the extracted parasitics, then the GDS merge) on the routed
+database, reports/asap7/repack/base/6_finish.rpt:
+
+=====================================  ================================================================
+Figure                                 27a, routed (3,462 DRC markers)
+=====================================  ================================================================
+setup at SS                            -309.5 ps, TNS -44.1 ns, 1,275 endpoints
+hold                                   -60.0 ps worst in the report, 295 endpoints
+pins over the slew limit (320 ps)      10,535 (u_allocator/u_rank 3,383, u_allocator/u_steer 2,858
+                                       by cell pins), worst 711.4 ps
+pins over the capacitance limit        1
+clock skew, clk (the report's)         402.3 ps: source latency 640.6 ps at a spill drive register,
+                                       target 263.0 ps at u_part1's clock pin
+=====================================  ================================================================
+
+The worst setup path runs from ``u_allocator/u_steer/g_lane[23].u_lane/q[15]`` through its bank's INVx3 output
+inverter into an AO33x2 lane select, whose input sees 711 ps of slew and which takes 446.6 ps, and on through
+seven gates to ``u_allocator/u_steer/pair_count[0]``. The global route's report (section 5) had the same kind
+of path at -144.3 ps with 477 ps of slew: the select nets' wires through the spot are longer after detailed
+routing than the global route estimated, and no repair ran after the last incremental global route. The
+report's skew line compares a register behind the tree's balance chains with a partition's clock pin, whose
+registers sit behind the partition's own tree, so it is not the skew of the sinks. ``make check-tree LEVEL=repack
+TREE_STAGE=6_final TREE_CORNER=slow`` on this layout with its extraction (the first extracted tree of the
+current RTL) measures it over every sink::
+
+    check_tree: partition_tree_max_ps                263.9        none         pass
+    check_tree: insertion_delay_ps                   651.6        595          FAIL
+    check_tree: latest sink u_allocator/u_a3_lane_bank/q[176]$_DFF_P_/CLK
+    check_tree: skew_ps                              169.5        100          FAIL
+    check_tree: earliest sink u_part1/clk (with its tree), 482.1 ps
+    check_tree: clock_pin_slew_slow_ps               249.4        none         pass
+    check_tree: slvt_share_pct                       21.7         28.0         pass
+
+On the placement estimate the tree step had met insertion (571.7 ps) and skew (90.3 ps, section 4); the
+extraction adds 80 ps to the latest sink and 79 ps to the skew, and the partitions' clock pins arrive at 183.0
+to 263.9 ps against the plan's 245 ps.
+
+This is not a layout that the ECO stage should take to sign-off: 10,535 slew pins and -309.5 ps are not the
+last few violations. The cause is the spot of section 6, whose routing detours lengthen the lane select nets.
+
+9 Probes for the ECO stage
+==========================
+
+The spread (flow/eco.tcl, eco_spread_cells, with the committed TILE 5 um, MARKERS 20, FACTOR 2, SITES 2), run by
+a script of the session on 5_route.odb with the final DRC report, picks 1,250 cells in 13 tiles about (159.5,
+199.7) um and moves all of them, by 9.75 um on average and 23.8 um at most (HPWL +0.5%). The legalization with
+everything else locked fails (DPL-0036) unless the fill cells are removed first, which eco.tcl does before it
+repairs; with MARKERS 100 and 300 it picks 648 and 472 cells.
+
+Whether a detailed route on a loaded, routed database routes only the nets without wires was probed on the
+platform's gcd example (built in a scratch folder, not part of the project): on a fresh load the router kept
+every wire and rerouted only the three nets whose wires were destroyed (and the clock nets, under the probe's
+own layer settings), after a global route of the changed nets too. Run 12's ECO route, which started at 61,795
+markers after its first pass as a route from scratch would (runs/12, section 6), was its second call in one
+session, after the first had stopped on DRT-1231 and eco_route.tcl had moved the cell and called it again. That
+the retry is what made it reroute every net is read from that log and not proved; a DRT-1231 could not be
+provoked on gcd.
+
+10 Open
+=======
+
+- Run 27a is routed (build folder p27a, 5_route.odb and the final report's 6_final files) with 3,462 markers in
+  one 40 by 40 um spot of the steering, -309.5 ps setup and 10,535 slew pins. The bound of 17 runs pass 17, where
+  both 26b and 27a tripled their markers; passes 0 to 16 need 16, which flow/repack/config.mk now sets. The
+  routed database and the figures of sections 7 and 8 are of commit db9ecbe (bound 17). The global route's stamp
+  was renamed to the new hash (global_route.tcl does not read the bound); the route's was not, so the next
+  ``make repack-route`` on p27a routes again and stops after pass 16 (about 4 h 40 min by section 6's times).
+  A copy of the routed database, its extraction and reports is kept in the build cache (p27a_r17).
+- The ECO stage on 27a (``make repack-eco``) has not run. It would repair 10,535 slew pins on the extracted
+  parasitics, spread 1,250 cells by about 10 um (section 9) and route their nets, the repaired nets and every net
+  that the DRC report names. That is not the last few violations that the stage is meant for.
 - The cause sits in placement and repair, and a new top run would take it out there: the lane select nets of
-  all lanes share one centroid, so their repair buffers land on one spot. Candidates, both untried: a fanout
-  bound on the steering's select nets, so that repair builds buffer trees over clusters of sinks, or select
-  registers duplicated per group of lanes in the RTL.
-- Setup after the global route's repairs is -46.3 ps (-144.3 ps in the stage's report, on a select net that the
-  repair did not see over its slew limit), and hold -51.6 ps at FF in the stage's report.
+  all lanes share one centroid, so their repair buffers and the lane selects land on one spot, and the routing
+  detours through it lengthen the select nets past the slew limit after the last repair. Candidates, both
+  untried: a fanout bound on the steering's select nets, so that repair builds buffer trees over clusters of
+  sinks, or select registers duplicated per group of lanes in the RTL.
+- The global route's report and its setup repair disagree (-144.3 against -46.3 ps); the routed layout agrees
+  with the report's kind of path, not with the repair.

@@ -35,7 +35,7 @@ Run  Level           Stage reached          WNS (ps)  TNS (ps)    Hold (ps)  Ove
 24   repack          global route (14)      -261      -22,592     -143.8     0         \-     17,586 (7)
 25   repack          detailed route (15)    -87.4     -2,829      -87.1      0         7,538  17,180 (7)
 26   repack          detailed route (16)    -51.8     -4,045      -87.8      0         330    17,508 (7)
-27   repack          detailed route (17)    -144.3    -5,485      -51.6      0         3,462  17,508 (7)
+27   repack          final report (17)      -309.5    -44,098     -60.0      0         3,462  17,508 (7)
 ===  ==============  =====================  ========  ==========  =========  ========  =====  ==========
 
 (1) before repair, with the tree settings that both levels took (run 06).
@@ -91,7 +91,8 @@ pass when it was stopped; placement (-127.0 ps, TNS -9,542 ps), the compared pla
 the tree step, the global route and the detailed route are described in runs/26.
 
 (17) 27a, 26b's floorplan with the steering and rank cells of five or more signal pins padded by one site (commit
-ea5d1fd's padding, placed with an equal scratch copy): WNS, TNS and hold of the global route's own report after its repairs (the repair's own last WNS was
--46.3 ps), DRC the count of detailed routing's last finished pass (17; 524 after passes 15 and 16) when it was
-stopped during pass 18; placement (-123.7 ps, TNS -9,700 ps, hold -1.7 ps), the tree step, the global route and
-the detailed route are described in runs/27.
+ea5d1fd's padding, placed with an equal scratch copy): WNS, TNS and hold of the flow's final report with the
+extracted parasitics after the detailed route under the bound of 17 (passes 0 to 17, commit db9ecbe), and DRC
+its count after pass 17 (524 after passes 15 and 16); 10,535 pins over the slew limit. The global route's own
+report had -144.3 ps, TNS -5,485 ps and hold -51.6 ps (its repair's last WNS -46.3 ps); placement (-123.7 ps,
+TNS -9,700 ps, hold -1.7 ps), the tree step, both routes and the final report are described in runs/27.

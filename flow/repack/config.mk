@@ -308,17 +308,18 @@ export GRT_HOLD_ITERATIONS     = 0
 # incremental routes after the repairs, which still stop on overflow.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
 
-# Detailed routing stops after 17 passes (0 to 16) instead of the platform's
-# 64, and writes its database with whatever markers are left; the ECO stage
+# Detailed routing stops after pass 16 instead of the platform's 64, and
+# writes its database with whatever markers are left; the ECO stage
 # (repack-eco) spreads the cells under a cluster of them and routes the nets
-# that its DRC report names again. Runs 26b and 27a had their fewest markers
-# after the sixteenth pass (287 and 524), all but a few in one spot of the
-# steering; the eighteenth pass (17) changes the router's rip-up settings,
-# and rose to 1,239 and 3,462 markers, and the passes after it took 8 to
-# over 23 minutes each on one or two threads (runs/26, section 9; runs/27,
-# section 6). Neither route wrote a database. The ECO stage's own detailed
+# that its DRC report names again. The router's end iteration counts from 0
+# and includes the pass it names, so 16 runs passes 0 to 16. Runs 26b and 27a
+# had their fewest markers after passes 15 and 16 (287 and 524), all but a
+# few in one spot of the steering; pass 17 changes the router's rip-up
+# settings and rose to 1,239 and 3,462 markers (runs/26, section 9; runs/27,
+# sections 6 and 7). Run 27a's routed database was made under the earlier
+# value of 17 (passes 0 to 17, commit db9ecbe). The ECO stage's own detailed
 # route reads the same bound.
-export DETAILED_ROUTE_END_ITERATION = 17
+export DETAILED_ROUTE_END_ITERATION = 16
 
 # ----------------------------------------------------------------------------
 # Finishing

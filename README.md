@@ -64,11 +64,14 @@ with setup at -16.4 ps and hold at -13.9 ps, and its global route had no overflo
 ended at -46.3 ps setup after the stage's repairs. Its detailed route, bounded at 20 passes, had more markers
 than 26b's at every pass from the fifth (524 after the sixteenth), in the same spot: there the repairs' ten
 BUFx16f buffers of the lane select nets, which all share one centroid, and the lane selects they drive sit within
-4 by 8 um, and the markers reach M4 and M5. It was stopped during its nineteenth pass, 5 h 13 min after its start,
-without a database (runs/27, sections 5 and 6). The route now stops after 17 passes, where both routes had their
-fewest markers, and the ECO stage spreads the cells under a cluster of markers before it routes their nets again
-(commit 9af26ce). No top of the current RTL is routed in detail; the routed layouts of runs 11 and 12 are of an
-earlier RTL.
+4 by 8 um, and the markers reach M4 and M5 (runs/27, section 6). Under a bound of 17 (commit db9ecbe), which the
+router reads as passes 0 to 17, it routed to the end in 4 h 53 min with the same counts and 3,462 markers after
+pass 17, all in one 40 by 40 um spot of the steering. The flow's final report on that layout gives -309.5 ps
+setup at SS, -60.0 ps hold and 10,535 pins over the slew limit, led by the lane select nets, whose routed wires
+through the spot are longer than the global route estimated; its extracted tree has 651.6 ps insertion and
+169.5 ps skew (runs/27, sections 7 and 8). That is not a layout for the ECO stage's last few violations, so the
+ECO stage has not run on it; the route's bound is now 16 (passes 0 to 16). No top of the current RTL is routed
+clean; the routed layouts of runs 11 and 12 are of an earlier RTL.
 
 The table compares the specification's targets with what has been measured. Each figure names the run (runs/) or
 commit that made it.
@@ -96,10 +99,10 @@ commit that made it.
 | Partition cells | about 24,000 | 27,736 synthesized | signoff size, run 15 |
 | Scan chains | at most 300 flops | partition 16 x 241; top 73 chains (72 of the spine and the ring's), the longest 298 flops | runs 16 and 23 |
 | Top clock at placement (SS, 5% OCV, 30 ps) | WNS >= about -45 ps | -123.7 ps, TNS -9.7 ns (miss; the victim pick through unsized gates) with the allocator's region 7 um from the partitions' pins and 150 um high and its five-pin steering and rank cells one site apart (run 27a, commit ea5d1fd); -127.0 ps without the padding (run 26b); -76.7 ps with the 72% full region of run 25, whose detailed route stalled; -156.9 ps before the allocator rework (run 20) | runs 27, 26, 25 and 20 |
-| Top insertion delay, `clk` to any register | 595 ps | 571.5 ps at SS after the tree step (run 26b, commit 7ecc47a), placement estimate, latest sink in u_part0; run 25's third tree step 571.3 ps; not yet extracted; 699.4 ps extracted in run 11 (earlier RTL) | `make check-tree TREE_STAGE=4_cts`, runs 26, 25 and 11 |
-| Top clock pin to each partition | 245 ps | 298.4 to 307.4 ps at SS (run 25, placement estimate; miss), set by the partitions' delay buffers to centre their registers on the top's | run 25 |
-| Clock skew, top, all registers | 100 ps | 90.1 ps at SS after the tree step (run 26b, commit 7ecc47a), placement estimate, partitions' registers included; run 25's third tree step 90.0 ps; not yet extracted; 245.8 ps extracted in run 11 (earlier RTL) | `make check-tree TREE_STAGE=4_cts`, runs 26, 25 and 11 |
-| Top sign-off | SIGNOFF PASS | no routed top of the current RTL; run 11 (earlier RTL) FAIL with 21 checks passing | run 11, sign-off at commit 731c622 |
+| Top insertion delay, `clk` to any register | 595 ps | 651.6 ps at SS on run 27a's routed layout with its extraction (miss; routed under the bound of 17, commit db9ecbe); 571.7 ps after its tree step on the placement estimate; 699.4 ps extracted in run 11 (earlier RTL) | `make check-tree TREE_STAGE=6_final`, runs 27 and 11 |
+| Top clock pin to each partition | 245 ps | 183.0 to 263.9 ps at SS on run 27a's routed layout with its extraction (miss); 298.4 to 307.4 ps in run 25 on the placement estimate | `make check-tree TREE_STAGE=6_final`, runs 27 and 25 |
+| Clock skew, top, all registers | 100 ps | 169.5 ps at SS on run 27a's routed layout with its extraction (miss; partitions' registers included); 90.3 ps after its tree step on the placement estimate; 245.8 ps extracted in run 11 (earlier RTL) | `make check-tree TREE_STAGE=6_final`, runs 27 and 11 |
+| Top sign-off | SIGNOFF PASS | not run on a top of the current RTL: run 27a's routed layout (-309.5 ps, 10,535 slew pins and 3,462 DRC markers in the flow's final report) was not judged; run 11 (earlier RTL) FAIL with 21 checks passing | runs 27 and 11, sign-off of run 11 at commit 731c622 |
 | Top static IR drop | 2.0% | 1.17% on VDD and VSS (earlier RTL) | run 11, signoff ir |
 | SLVT share | at most 28% | partition 0%, top 21.2% after the tree step | runs 16 and 26 |
 | Spine cells | 220,000 (twice the corrected estimate of 110,000) | 116,536 placed (run 23); run 20: 117,594 placed, 143,626 after the tree step (17,012 hold buffers, 4,406 with the delay cells) | runs 23 and 20 |
@@ -108,12 +111,14 @@ commit that made it.
 | Late change, read pipeline model | exact refill | frozen model fails its exact-refill check, forward version passes (7.3 M states) | `make model`, commit 6bdd035 |
 | Late change, partition sign-off | SIGNOFF PASS | OPEN: 28 checks pass (frozen, rtl, equiv, LVS, DRC, slack, electrical, bench with late_forward among them); only mutants open, the frozen partition's survivors | run 21 (late_fix), sign-off of the layout of commit f229bec |
 
-Open items are listed in `signoff/pending`. The top's open work is a detailed route that ends: runs 26b and 27a
-stall on one spot of the steering, where the lane select nets' repair buffers and the lane selects crowd
-(runs/26, section 9, and runs/27, section 6; run 27a's route under the bound of 17 passes, its final report and
-the ECO stage with the spread are next), then the tree step's hold repair, setup at placement (-127.0 ps against -45 ps) and at the clock gates' enables after
-the tree step, the partitions' clock pin arrival (about 300 ps against 245 ps), and hold after global routing,
-which the routed ECO stage repairs with the HB delay cells (runs/22 to runs/26). The landing
+Open items are listed in `signoff/pending`. The top's open work is a placement whose steering routes: runs 26b and 27a
+stall on one spot of the steering, where the lane select nets' repair buffers and the lane selects crowd, and
+27a's routed layout misses setup by 309.5 ps on the select nets that detour through it (runs/26, section 9, and
+runs/27, sections 6 to 8); a fanout bound on the steering's select nets or select registers duplicated per group of
+lanes are the untried fixes. Then the tree on the extracted layout (651.6 ps insertion against 595 ps, 169.5 ps
+skew against 100 ps in run 27a), setup at placement (-123.7 ps against -45 ps), the partitions' clock pin
+arrival (up to 263.9 ps against 245 ps in 27a), and hold, which the routed ECO stage repairs with the HB delay
+cells (runs/22 to runs/27). The landing
 checks (`bash .ci/run`) run their groups side by side and took about 10 minutes on this machine (11 of 11 steps
 passed on commit ec50731, from a clean clone with an empty HOME).
 
