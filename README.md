@@ -21,6 +21,14 @@ channels, the west partitions' scan ports now in the west channel. The allocator
 across the channel between the partition pairs, 14 um clear of the partitions' pins on each side, and the spill
 and refill logic fans out from the south pins into the lower half of the spine.
 
+![Run 27a routed](doc/images/repack_route_27a.png)
+
+Run 27a after detailed routing (runs/27, section 7; routed under the bound of 17 at commit db9ecbe, 3,462 DRC
+markers left in the steering, in the west half of the spine at x 140 to 180 um, y 180 to 220 um, level with the channel between the partition pairs; `make picture LEVEL=repack
+PICTURE_STAGE=5_route PICTURE_DATABASE=<p27a>/results/asap7/repack/base/5_route.odb
+PICTURE_FILE=doc/images/repack_route_27a.png PICTURE_PIXELS=1600`). M7 (pink) carries the spine's vertical
+wires over the allocator's region; this layout misses setup and slew and is not a sign-off layout.
+
 ![Routed top level](doc/images/repack_final.png)
 
 The routed top after the ECO stage (run 12, of the earlier RTL; `make picture LEVEL=repack PICTURE_STAGE=6_final
