@@ -128,7 +128,7 @@ skew against 100 ps in run 27a), setup at placement (-123.7 ps against -45 ps), 
 arrival (up to 263.9 ps against 245 ps in 27a), and hold, which the routed ECO stage repairs with the HB delay
 cells (runs/22 to runs/27). The landing
 checks (`bash .ci/run`) run their groups side by side and took about 10 minutes on this machine (11 of 11 steps
-passed on commit ec50731, from a clean clone with an empty HOME).
+passed on commit f5eb100, from a clean clone with an empty HOME).
 
 ## Layout of the repository
 
