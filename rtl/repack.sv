@@ -403,6 +403,7 @@ module repack
     .scan_en          (scan_en),
     .ring_clk         (ring_clk),
     .ring_rst         (ring_rst),
+    .ring_rst_n       (ring_rst_n),
     .ring_in_valid    (ring_in_valid),
     .ring_in_data     (ring_in_data),
     .ring_out_valid   (ring_out_valid),

@@ -7,6 +7,7 @@ module ring_csr
   input  logic                 clk,
   input  logic                 rst,
   input  logic                 scan_en,
+  input  logic                 ring_rst_n,
 
   // Handshake from the ring link
   input  logic                 request,
@@ -61,9 +62,25 @@ module ring_csr
     .q     (request_synced)
   );
 
+  // The ring reset pin, synchronized into clk. It reads 0 while the clk
+  // domain is in reset and while the ring reset is asserted, and it falls
+  // before the ring side drops a request that the ring reset voids. A request
+  // is served only while it reads 1, so a command that a ring reset has voided
+  // is never applied, whichever reset is released first.
+  logic ring_running;
+
+  sync_cell #(
+    .RESET_VALUE (1'b0)
+  ) u_ring_running_sync (
+    .clk   (clk),
+    .rst_n (!rst),
+    .d     (ring_rst_n),
+    .q     (ring_running)
+  );
+
   // The command fields are stable while the request is high, so they are
   // sampled directly in the cycle the synchronized request is first seen.
-  assign execute = request_synced & !acknowledge & !serving;
+  assign execute = request_synced & ring_running & !acknowledge & !serving;
 
   always_ff @(posedge clk) begin
     if (rst) begin

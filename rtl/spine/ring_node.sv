@@ -9,6 +9,7 @@ module ring_node
   input  logic                 scan_en,
   input  logic                 ring_clk,
   input  logic                 ring_rst,
+  input  logic                 ring_rst_n,
 
   // Ring
   input  logic                 ring_in_valid,
@@ -60,6 +61,7 @@ module ring_node
     .clk              (clk),
     .rst              (rst),
     .scan_en          (scan_en),
+    .ring_rst_n       (ring_rst_n),
     .request          (request),
     .command_write    (command_write),
     .command_index    (command_index),
