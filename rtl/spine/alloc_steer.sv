@@ -33,7 +33,7 @@ module alloc_steer
 
   logic [GROUPS-1:0]         lane_group [NUM_LANES];
   logic [PART_POSITIONS-1:0] lane_local [NUM_LANES];
-  logic [SLOT_BITS-1:0]      lane_slot  [NUM_LANES];
+  logic [SLOT_BITS-1:0]      leaf_slot  [GROUPS][NUM_LANES];
   logic [NUM_LANES-1:0]      lane_live;
   logic [PAIR_BITS-1:0]      lane_pairs;
   logic [PAIR_BITS-1:0]      pair_count;
@@ -59,13 +59,12 @@ module alloc_steer
 
     assign pos = load_pos[lane*POS_BITS +: POS_BITS];
 
-    spill_bank #(.WIDTH(GROUPS + PART_POSITIONS + SLOT_BITS)) u_lane (
+    spill_bank #(.WIDTH(GROUPS + PART_POSITIONS)) u_lane (
       .clk     (clk),
       .scan_en (scan_en),
       .load    (lane_load[lane]),
-      .d       ({GROUPS'(1) << pos[POS_BITS-1:LOCAL_BITS], PART_POSITIONS'(1) << pos[LOCAL_BITS-1:0],
-                 load_slot[lane*SLOT_BITS +: SLOT_BITS]}),
-      .q       ({lane_group[lane], lane_local[lane], lane_slot[lane]})
+      .d       ({GROUPS'(1) << pos[POS_BITS-1:LOCAL_BITS], PART_POSITIONS'(1) << pos[LOCAL_BITS-1:0]}),
+      .q       ({lane_group[lane], lane_local[lane]})
     );
   end
 
@@ -158,6 +157,31 @@ module alloc_steer
     end
   end
 
+  // Each group of eight positions reads its own copy of every lane's slot,
+  // so that a slot bit drives the leaves of eight pick trees and not 32, and
+  // the trees of one group share no slot wire with the other groups. The
+  // copies load with the lane, so they equal each other from its first load,
+  // which comes before the lane can remain in a pass.
+  for (genvar group = 0; group < GROUPS; group++) begin : g_slot_copy
+    for (genvar lane = 0; lane < NUM_LANES; lane++) begin : g_lane
+      spill_bank #(.WIDTH(SLOT_BITS)) u_slot (
+        .clk     (clk),
+        .scan_en (scan_en),
+        .load    (lane_load[lane]),
+        .d       (load_slot[lane*SLOT_BITS +: SLOT_BITS]),
+        .q       (leaf_slot[group][lane])
+      );
+
+      if (group > 0) begin : g_equal
+        always_comb begin
+          if (!rst && leaf_remaining[group][lane]) begin
+            assert (leaf_slot[group][lane] == leaf_slot[0][lane]);
+          end
+        end
+      end
+    end
+  end
+
   // ==========================================================================
   // Pass pick
   // ==========================================================================
@@ -181,7 +205,7 @@ module alloc_steer
       assign node_valid[NUM_LANES+lane] = leaf_remaining[k / PART_POSITIONS][lane] & at_position[k][lane];
       assign node_multi[NUM_LANES+lane] = 1'b0;
       assign node_sel[NUM_LANES+lane]   = SEL_BITS'(lane);
-      assign node_slot[NUM_LANES+lane]  = lane_slot[lane];
+      assign node_slot[NUM_LANES+lane]  = leaf_slot[k / PART_POSITIONS][lane];
     end
 
     for (genvar node = 1; node < NUM_LANES; node++) begin : g_node
