@@ -116,7 +116,8 @@ Reset             Minimum length              Must be reset with it
 
 Either reset may be applied alone. The effect of each is given in the Repacking Crossbar Interface Specification,
 section 8. In function mode each reset pin is bounded to one ``clk`` period (909 ps) from the pin to its
-synchronizer and has no hold check.
+synchronizers and has no hold check. ``ring_rst_n`` also feeds a ``sync_cell`` in the ``clk`` domain
+(``u_ring_running_sync``), which keeps the register block from serving a request that a ring reset has voided.
 
 6 Port budgets of the block
 ===========================

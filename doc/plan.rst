@@ -545,7 +545,10 @@ Mode       Clocks                                    ``scan_en``  ``test_mode`` 
 =========  ========================================  ===========  =============  ==========================
 
 Configuration crosses from ``ring_clk`` to ``clk``, and status back, through a four-phase level handshake with
-held data, synchronized by ``sync_cell`` instances. These are the only paths between the two clocks.
+held data, synchronized by ``sync_cell`` instances. These are the only paths between the two clocks. The
+``clk`` side also synchronizes the ``ring_rst_n`` pin and serves a request only while it reads high, because the
+ring side drops its request only at the second ``ring_clk`` edge after the pin falls, and a request that a ring
+reset voids must not be applied after a ``clk`` reset that ends first.
 
 ``rst_n`` resets the ``clk`` domain and ``ring_rst_n`` the ``ring_clk`` domain. Each clears a two-flop
 synchronizer in its own clock at the next edge, so the outputs of the domain fall at the second edge after the

@@ -110,6 +110,13 @@ modes  = ["func"]
 reason = "asserted asynchronously at the pin and released through reset_sync in the clk domain"
 
 [[crossing]]
+scheme = "synchroniser"
+from   = ["ring_rst_n"]
+to     = ["*u_ring_running_sync*"]
+modes  = ["func"]
+reason = "ring reset pin synchronized into clk by sync_cell, so that the register block serves no request while the ring is in reset"
+
+[[crossing]]
 scheme = "reset"
 from   = ["ring_rst_n"]
 modes  = ["func"]

@@ -155,7 +155,9 @@ if {$mode eq "func"} {
 # ============================================================================
 # rst_n and ring_rst_n assert asynchronously at the pin and reach only the
 # stages of their reset synchronizers, or in shift mode, where test_mode
-# bypasses those, the reset pins of the registers. Each keeps a bound of one
+# bypasses those, the reset pins of the registers. ring_rst_n also reaches
+# the first stage of u_ring_running_sync in the clk domain, which stops the
+# register block from serving a request that a ring reset voids. Each keeps a bound of one
 # main clock period instead of a port budget in both modes, since the
 # specification's limits cap every bound on an asynchronous input at that
 # period, and has no hold check against a clock it does not come with.
