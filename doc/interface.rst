@@ -76,9 +76,12 @@ accepted one every 8 cycles while refills leave at their own full rate.
 
 A warp whose lanes put m threads on one position (a position conflict, section 4.1) is written in m passes per
 register pair, each of two cycles. The ingress registers may take the first beat of the next warp while the passes
-are written, and ``spill_ready`` then stays low until the passes of the current pair are done. ``spill_ready`` is also held low while a
-warp waits for a slot opening, while a bucket of the warp waits for its eviction to be accepted, during a reload
-and in reset. A drain and ``CONTROL.enable`` at 0 hold it low only ahead of a first beat (section 5.3).
+are written, and ``spill_ready`` then stays low until the passes of the current pair are done.
+
+Once a warp waits for a slot opening, the port takes at most five beats from that warp's first beat and then holds
+``spill_ready`` low until a slot is released or qualifies. ``spill_ready`` is also held low while a bucket of the
+warp waits for its eviction to be accepted, while a reload writes its page (section 5.2) and in reset. A drain and
+``CONTROL.enable`` at 0 hold it low only ahead of a first beat (section 5.3).
 
 4 Allocation and refill
 =======================
@@ -124,14 +127,13 @@ partial slot gives a partial warp after an eviction without a free page and in a
 ----------------------------------
 
 Slots are refilled in the order in which they became ready, which for complete slots is the order in which they
-completed. The completing spill of a slot is the warp whose threads take its last free position. A slot becomes
-ready when the last beat of its completing spill reaches the partition input
-registers, 7 cycles after that beat is accepted at the spill port when there is no position conflict and no
-reload. A completing spill with an odd number of beats ends with its padding cycle, so its slot becomes ready 8
-cycles after its last beat. An idle block grants the slot in that cycle, and the first refill beat leaves 6
-cycles after the grant.
-With ``refill_ready`` high, 8-register warps leave one every 8 cycles with each first beat directly after the
-previous last beat.
+completed. The order of two slots that one warp completes is free. The completing spill of a slot is the warp whose
+threads take its last free position. A slot becomes ready when the last beat of its completing spill reaches the
+partition input registers, 7 cycles after that beat is accepted at the spill port when there is no position conflict
+and no reload. A completing spill with an odd number of beats ends with its padding cycle, so its slot becomes ready
+8 cycles after its last beat. An idle block grants the slot in that cycle, and the first refill beat leaves 6 cycles
+after the grant. With ``refill_ready`` high, 8-register warps leave one every 8 cycles with each first beat directly
+after the previous last beat.
 
 The refill latency is measured from the spill side as
 
@@ -139,6 +141,11 @@ The refill latency is measured from the spill side as
 
 for a completing warp with an even number of beats and without a position conflict. The block gives 6, and the
 limit is 7.
+
+With a position conflict a completing spill of p register pairs makes its slot ready between T and
+T + 2(m - 1) min(p - 1, 2), with T as in section 9.1. Each register pair of a warp ahead that is among the two pairs
+sent just before the spill's last pair can delay the slot by a further 2(m' - 1) cycles, where m' is the pass count
+of that warp.
 
 5 Eviction, reload and drain
 ============================
@@ -166,10 +173,11 @@ refill port still sends the warp's beats exactly once and in order, with no gap 
 ----------
 
 A bucket whose slot was evicted has no open slot, so its next thread opens a slot at the page's thread count, and
-the page is reloaded into positions 0 to count - 1 behind the opening warp. ``spill_ready`` stays low during the
-reload. A reloading slot is neither queued nor evicted until the page's last pair is written. A later slot of the
-same bucket that closes meanwhile waits behind it in the ready queue, because the reload carries the bucket's
-oldest threads. A page returns to the free list once all its reads have returned.
+the page is reloaded into positions 0 to count - 1 behind the opening warp. ``spill_ready`` is low while the reload
+writes its page, from the third cycle after the cycle in which its first read return is taken until its last pair is
+written. A reloading slot is neither queued nor evicted until the page's last pair is written. A later slot of the
+same bucket that closes meanwhile waits behind it in the ready queue, because the reload carries the bucket's oldest
+threads. A page returns to the free list once all its reads have returned.
 
 A slot returns to the free list only after the SRAM of every partition has captured its last read. The block may
 read up to three short refill warps ahead of ``refill_ready``, so their slots can return while ``refill_ready`` is
@@ -325,21 +333,22 @@ Port                While in reset          After release
 ``refill_valid``    low                     low until a refill warp is granted
 ``ovf_req_valid``   low                     low until an eviction starts
 ``ovf_ret_ready``   low                     high or low, no return is due before a read is issued
-``ring_out_valid``  low in ``ring_rst_n``   a command sent in the first two ``ring_clk`` cycles after
-                                            the release is served
+``ring_out_valid``  low in ``ring_rst_n``   as given below for the first two ``ring_clk`` cycles after
+                                            the release
 ==================  ======================  ============================================================
 
 ``rst_n`` alone leaves the ring domain running. The node keeps forwarding flits. A command that it has taken gets
-its reply once the ``clk`` domain has left reset, and a write in it is applied before the reset, after it, or
-both. When the reset has ended and the reply has returned, the register holds either its reset value or the
-written value, and the reply carries the written value. The SM and the L1 are reset with ``rst_n`` (section 2).
+its reply, at the latest once the ``clk`` domain has left reset, and a write in it is applied before the reset,
+after it, or both. When the reset has ended and the reply has returned, the register holds either its reset value or
+the written value, and the reply carries the written value. The SM and the L1 are reset with ``rst_n`` (section 2).
 
 ``ring_rst_n`` alone drops the flits in the node and any pending reply, and ``ring_in`` is ignored while it is
-asserted. The held data of the handshake is not reset, so a command in flight is applied whole or not at all
-and never as a mix of old and new bits. The ``clk`` side of the handshake returns to idle by itself. The
-controller is reset with ``ring_rst_n`` and does not wait for the reply of a command sent before it. A command
-sent in the first two ``ring_clk`` cycles after the release is served, after the ``clk`` side has returned to
-idle. The controller sends no frame for another node in those two cycles, because the node drops it.
+asserted. The held data of the handshake is not reset, so a command in flight is applied whole or not at all and
+never as a mix of old and new bits. The ``clk`` side of the handshake returns to idle by itself. The controller is
+reset with ``ring_rst_n`` and does not wait for the reply of a command sent before it. The first two cycles after
+the release are the cycles that end at the first and second ``ring_clk`` edges after ``ring_rst_n`` rises. A command
+whose header is sampled at one of these edges is served, after the ``clk`` side has returned to idle, and a flit for
+another node that is sampled at them is dropped.
 
 Both resets together, with their assertions overlapping and each at least its minimum length, return both domains
 to the reset state. Either may be released first. Every register then holds its reset value and no reply is sent
@@ -378,8 +387,8 @@ spill write and refill read on one SRAM   The read goes first and the write wait
                                           of the position. Both complete, and the queue never overflows under
                                           the spill rate of section 3.
 eviction and a spill in flight            A slot with a spill in flight or a reload in progress is never chosen
-                                          (section 5.1). When no slot qualifies, the warp that needs a slot is
-                                          held with ``spill_ready`` low until a slot is released or qualifies.
+                                          (section 5.1). When no slot qualifies, the warp that needs a slot
+                                          waits at the spill port as given in section 3.
 eviction and a stalled refill             An eviction interrupts a refill that ``refill_ready`` holds. The
                                           refill's beats at the port stay exact, in order and without repeats.
 eviction reads and refill grants          The eviction goes first. No refill is granted while an eviction waits
@@ -392,7 +401,9 @@ drain and spill traffic                   A warp whose first beat was accepted t
 drain write while a drain is busy         Ignored. The running drain continues.
 two commands on the ring                  A command for the node that arrives while its previous command has
                                           not been replied to is dropped without a reply.
-``PAGE_LIMIT`` change                     A new value applies to new evictions only. Pages in use stay valid and
+``PAGE_LIMIT`` change                     A new value applies to evictions whose victim is chosen after it. An
+                                          eviction chosen before keeps its page or partial warp, even when an
+                                          earlier eviction delays its first write. Pages in use stay valid and
                                           are reloaded as usual. A raised limit makes pages available at once.
 ``PAGE_BASE`` change                      Each request takes its address from ``PAGE_BASE`` when it is issued.
                                           ``PAGE_BASE`` may change only while no page is in use (``FREE_PAGES``

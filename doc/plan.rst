@@ -464,10 +464,11 @@ read compares with the finished reload. For a lone completing warp the slot is t
 opens, so its ready cycle does not move (the bench's ready cycle checks pass). Two slots queued in one cycle leave
 the list two cycles apart rather than one. An assertion checks in every bench run that no reloading head is read.
 
-The reload bypasses ingress and staging. The four L1 beats of a register are merged into the spill drive
-register, and each partition gets its own pass as its beat arrives, so a pair takes four passes. ``spill_ready``
-stays low during the reload. Through staging, a warp held at A2 for a free slot would sit ahead of the reload
-data, and a reloading slot at the head of the ready queue would block every refill, which is a deadlock.
+The reload bypasses ingress and staging. The four L1 beats of a register are merged into the spill drive register,
+and each partition gets its own pass as its beat arrives, so a pair takes four passes. ``spill_ready`` is low only
+while the reload writes its page (Repacking Crossbar Interface Specification, section 5.2). Through staging, a warp
+held at A2 for a free slot would sit ahead of the reload data, and a reloading slot at the head of the ready queue
+would block every refill, which is a deadlock.
 
 The link SRAM holds one entry per page (next page, thread count, register count). The page free list and the
 bucket chains are linked lists through it, with their heads and tails in flops. Reset leaves the SRAM contents as
