@@ -55,7 +55,8 @@
       "+test=reset_main +seed=9",
       "+test=reset_ring +seed=10",
       "+test=reset_both +seed=11",
-      "+test=reuse +seed=12"
+      "+test=reuse +seed=12",
+      "+test=reset_overlap +seed=13"
     ]
   },
   "spec": "doc/interface.rst",

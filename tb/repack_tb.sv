@@ -38,6 +38,14 @@ module repack_tb;
   localparam int HAZARD_WINDOW   = 8;
   localparam int RING_REPLY_LIMIT = 16;
 
+  // Overlapping resets, with the ring reset falls stepped across the last
+  // 10 ns of rst_n. Only the first failing points are reported one by one,
+  // so that the run stays under ERROR_LIMIT and prints its count.
+  localparam real RING_PERIOD_NS  = 5.0;
+  localparam int  OVERLAP_STEPS   = 20;
+  localparam real OVERLAP_STEP_NS = 0.5;
+  localparam int  OVERLAP_REPORTS = 8;
+
   // Ring frames and registers
   localparam logic [1:0] FLIT_WRITE = 2'b01;
   localparam logic [1:0] FLIT_READ  = 2'b10;
@@ -963,12 +971,16 @@ module repack_tb;
   int          reply_head;
   int          reply_tail;
   int          flits_forwarded;
+  int          ring_out_flits;
 
   assign ring_in_valid = ring_reset_active ? ring_reset_offer : rc_valid;
   assign ring_in_data  = ring_reset_active ? {FLIT_READ, 8'd0, 6'(REG_STATUS)} : rc_data;
 
   always @(posedge ring_clk) begin
     ring_cycle = ring_cycle + 1;
+    if (ring_out_valid === 1'b1) begin
+      ring_out_flits = ring_out_flits + 1;
+    end
     if (ring_reset_active) begin
       forward_head = forward_tail;
       reply_head   = reply_tail;
@@ -2175,6 +2187,136 @@ module repack_tb;
     require(pages_read > 0, "reloads after reset");
   endtask
 
+  // Register reset values and names
+  function automatic logic [15:0] register_reset_value(input int index);
+    case (index)
+      REG_CONTROL    : return 16'h0001;
+      REG_PAGE_LIMIT : return 16'(NUM_PAGES);
+      REG_STATUS     : return 16'(NUM_SLOTS);
+      REG_FREE_PAGES : return 16'(NUM_PAGES);
+      default        : return 16'h0000;
+    endcase
+  endfunction
+
+  function automatic string register_name(input int index);
+    case (index)
+      REG_CONTROL      : return "CONTROL";
+      REG_PAGE_BASE    : return "PAGE_BASE";
+      REG_PAGE_LIMIT   : return "PAGE_LIMIT";
+      REG_STATUS       : return "STATUS";
+      REG_FREE_PAGES   : return "FREE_PAGES";
+      REG_SPILL_COUNT  : return "SPILL_COUNT";
+      REG_REFILL_COUNT : return "REFILL_COUNT";
+      REG_EVICT_COUNT  : return "EVICT_COUNT";
+      REG_RELOAD_COUNT : return "RELOAD_COUNT";
+      default          : return $sformatf("register %0d", index);
+    endcase
+  endfunction
+
+  // One register write caught by both resets, then every register read
+  // back. The resets are timed from the ring edge that samples the data flit
+  // and released by delay rather than at a clock edge, so that each
+  // assertion lasts exactly its minimum length.
+  task automatic overlap_point(input int target, input logic [15:0] data, input real main_length_ns,
+                               input real main_delay_ns, input real ring_lead_ns, output string found);
+    int          flits;
+    int          replies;
+    logic [15:0] value;
+
+    flits = ring_out_flits;
+
+    // Write header and data
+    ring_flit({FLIT_WRITE, 8'd0, 6'(target)}, 1'b0, 16'd0);
+    ring_flit(data, 1'b0, 16'd0);
+    @(posedge ring_clk);
+
+    // Both resets
+    fork
+      ring_idle();
+      begin
+        #(main_delay_ns);
+        main_reset_assert();
+        #(main_length_ns);
+        rst_n             = 1'b1;
+        main_reset_active = 1'b0;
+      end
+      begin
+        #(main_delay_ns + main_length_ns - ring_lead_ns);
+        ring_reset_assert();
+        #(4 * RING_PERIOD_NS);
+        ring_rst_n        = 1'b1;
+        ring_reset_active = 1'b0;
+      end
+    join
+
+    // Every register, from the first ring cycle after the release
+    found   = "";
+    replies = 0;
+    for (int index = REG_CONTROL; index <= REG_RELOAD_COUNT; index++) begin
+      ring_read(index, value);
+      if (ring_ok) begin
+        replies = replies + 1;
+        if (value !== register_reset_value(index)) begin
+          found = {found, $sformatf(" %s %04h", register_name(index), value)};
+        end
+      end
+    end
+
+    // Only the replies to the reads
+    flits = ring_out_flits - flits - 2 * replies;
+    if (flits != 0) begin
+      found = {found, $sformatf(" %0d flits beyond the read replies", flits)};
+    end
+  endtask
+
+  // Both resets overlapping with rst_n released first, while a write of
+  // CONTROL or PAGE_BASE is held in the ring link. The write must be dropped.
+  task automatic run_reset_overlap();
+    realtime     edge_time;
+    real         main_length_ns;
+    logic [15:0] data;
+    real         main_delay_ns;
+    real         ring_lead_ns;
+    string       found;
+    int          points;
+    int          failures;
+    int          start;
+
+    // rst_n is held for 16 periods of the clock as simulated, which the 1 ps
+    // time step rounds to 910 ps.
+    @(posedge clk);
+    edge_time = $realtime;
+    @(posedge clk);
+    main_length_ns = 16.0 * ($realtime - edge_time);
+
+    // rst_n falls at 20 points spread over 0.5 to 4 ns, each once per
+    // register, in an order scrambled against the ring steps so that the two
+    // falls meet the clock edges at many phases.
+    points   = 0;
+    failures = 0;
+    start    = cycle;
+    for (int target = REG_CONTROL; target <= REG_PAGE_BASE; target++) begin
+      for (int step = 0; step < OVERLAP_STEPS; step++) begin
+        ring_lead_ns  = 10.0 - OVERLAP_STEP_NS * step;
+        main_delay_ns = 0.5 + 3.5 * real'((7 * step + 3 * target) % OVERLAP_STEPS) / real'(OVERLAP_STEPS - 1);
+        data          = target == REG_CONTROL ? 16'h0000 : 16'(pick(rand_main(), 1, 16'h3fff));
+        overlap_point(target, data, main_length_ns, main_delay_ns, ring_lead_ns, found);
+        points = points + 1;
+        if (found != "") begin
+          failures = failures + 1;
+          if (failures <= OVERLAP_REPORTS) begin
+            fail($sformatf("%s written with %04h, rst_n falls %.3f ns after the data flit is sampled and ring_rst_n %.2f ns before rst_n rises:%s",
+                           register_name(target), data, main_delay_ns, ring_lead_ns, found));
+          end
+        end
+      end
+    end
+    $display("reset_overlap: %0d of %0d points failed, %0d cycles", failures, points, cycle - start);
+    if (failures > OVERLAP_REPORTS) begin
+      fail($sformatf("%0d more points failed", failures - OVERLAP_REPORTS));
+    end
+  endtask
+
   // Every slot filled at once, twice, with new data the second time
   task automatic run_reuse();
     logic [15:0] value;
@@ -2244,6 +2386,7 @@ module repack_tb;
     reply_head         = 0;
     reply_tail         = 0;
     flits_forwarded    = 0;
+    ring_out_flits     = 0;
     ring_reply_cycles  = 20;
     case_active        = 1'b0;
     victim_watch       = 1'b0;
@@ -2307,6 +2450,8 @@ module repack_tb;
       run_reset_both();
     end else if (test_name == "reuse") begin
       run_reuse();
+    end else if (test_name == "reset_overlap") begin
+      run_reset_overlap();
     end else begin
       fail({"unknown run ", test_name});
     end
