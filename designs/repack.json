@@ -55,8 +55,7 @@
       "+test=reset_main +seed=9",
       "+test=reset_ring +seed=10",
       "+test=reset_both +seed=11",
-      "+test=reuse +seed=12",
-      "+test=reset_overlap +seed=13"
+      "+test=reuse +seed=12"
     ]
   },
   "spec": "doc/interface.rst",

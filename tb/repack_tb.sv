@@ -2447,6 +2447,7 @@ module repack_tb;
     end else if (test_name == "reset_ring") begin
       run_reset_ring();
     end else if (test_name == "reset_both") begin
+      run_reset_overlap();
       run_reset_both();
     end else if (test_name == "reuse") begin
       run_reuse();
