@@ -269,10 +269,15 @@ scan-shift:
 # Flat timing and clock tree check
 # ============================================================================
 # Neither target builds a stage, so CORNER and MODE never reach an ORFS call.
-CORNER      ?= slow
-MODE        ?= func
-TREE_STAGE  ?= 6_final
-TREE_CORNER ?= typical
+# check-tree loads one corner a session, as sign-off does, and runs once for
+# each corner of TREE_CORNERS (or TREE_CORNER alone). check_tree.tcl judges
+# insertion at slow, skew at slow and fast, and clock pin slew at typical.
+CORNER        ?= slow
+MODE          ?= func
+TREE_STAGE    ?= 6_final
+TREE_CORNERS  ?= $(or $(TREE_CORNER),slow fast typical)
+TREE_DATABASE ?= $(abspath $(call stage_results,$(TREE_STAGE))/$(TREE_STAGE).odb)
+TREE_SPEF     ?= $(if $(filter 6_final,$(TREE_STAGE)),$(abspath $(LEVEL_FINAL)/6_final.spef))
 PARTITION_FINAL := build/lane_partition/results/asap7/lane_partition/eco
 TOP_FINAL       := build/repack/results/asap7/repack/eco
 
@@ -289,11 +294,14 @@ flat-sta:
 	  sta -no_init -exit flow/flat_sta.tcl
 
 check-tree:
-	TREE_DATABASE=$(abspath $(call stage_results,$(TREE_STAGE))/$(TREE_STAGE).odb) \
-	TREE_CORNER=$(TREE_CORNER) SIGNOFF_MODE=$(MODE) \
-	$(if $(filter 6_final,$(TREE_STAGE)),TREE_SPEF=$(abspath $(LEVEL_FINAL)/6_final.spef)) \
-	PARTITION_VIEWS=$(REPACK_VIEWS) \
-	  openroad -exit -no_init -no_splash -threads $(NUM_CORES) flow/check_tree.tcl
+	@test -n "$(strip $(TREE_CORNERS))" || { echo "check-tree: no corner in TREE_CORNERS"; exit 1; }
+	failed=0; \
+	for corner in $(TREE_CORNERS); do \
+	  TREE_DATABASE=$(TREE_DATABASE) TREE_SPEF=$(TREE_SPEF) \
+	  TREE_CORNER=$$corner SIGNOFF_MODE=$(MODE) PARTITION_VIEWS=$(REPACK_VIEWS) \
+	    openroad -exit -no_init -no_splash -threads $(NUM_CORES) flow/check_tree.tcl || failed=1; \
+	done; \
+	test $$failed -eq 0
 
 # ============================================================================
 # Four-state reset check and RTL coverage
@@ -340,7 +348,7 @@ signoff:
 	  $(MAKE) partition-late-flat-sta CORNER=$$corner MODE=$$mode || failed=1; done; done; \
 	for level in lane_partition repack; do \
 	  $(MAKE) check-floorplan LEVEL=$$level CHECK_STAGE=6_final || failed=1; \
-	  $(MAKE) check-tree LEVEL=$$level PARTITION_STAGE=6_final || failed=1; \
+	  $(MAKE) check-tree LEVEL=$$level PARTITION_STAGE=6_final TREE_CORNERS="slow fast typical" || failed=1; \
 	  $(MAKE) scan-shift LEVEL=$$level PARTITION_STAGE=6_final || failed=1; done; \
 	$(MAKE) xcheck || failed=1; \
 	$(MAKE) coverage || failed=1; \

@@ -94,7 +94,8 @@ Clock         Function mode        Shift mode        Notes
 The insertion delay of ``clk`` is budgeted as 245 ps from the pin to the clock pin of each partition and 350 ps
 inside the partition. The clock pins of the partitions are reached at SS in 298.2 to 310.1 ps (earliest) and
 340.5 to 355.3 ps (latest) on the layout of run 12, against the 245 ps. The insertion from the pin to any register
-was 533.7 ps at TT and 699.4 ps at SS on run 11, so the block meets its 595 ps at TT but not at SS (section 11).
+was 699.4 ps at SS on run 11 (533.7 ps at TT), over the 595 ps (section 11). Insertion delay is judged at SS, skew at
+SS and FF, and clock pin slew at TT, each on the extracted layout (``make check-tree``).
 
 Every path between the two clocks is a handshake with held data and ``sync_cell`` synchronizers, bounded to
 909 ps. The clock uncertainty is 30 ps for setup and 8 ps for hold, with 5% on-chip variation (10% on the SRAMs).

@@ -6,11 +6,17 @@ set project [file normalize [file join [file dirname [info script]] ..]]
 # ============================================================================
 # Limits
 # ============================================================================
+# Insertion binds at SS. Skew binds at SS and at FF, where the BUFx2 balance
+# chains lose more of their delay than the wire-bound tree stages and the
+# groups drift apart. Clock pin slew binds at typical. At any other corner
+# the figure is printed without a verdict.
 set insertion_limit(lane_partition) 350
 set insertion_limit(repack)         595
+set insertion_corners               {slow}
 set skew_limit                      100
+set skew_corners                    {slow fast}
 set slew_limit                      60
-set slew_limit_corner               typical
+set slew_corners                    {typical}
 set slvt_share_limit                28.0
 set record_srams                    8
 set link_srams                      1
@@ -25,6 +31,15 @@ proc figure {name value limit ok} {
     incr ::failed
   }
   puts [format "check_tree: %-36s %-12s %-12s %s" $name $value $limit [expr {$ok ? "pass" : "FAIL"}]]
+}
+
+# A limit that binds at another corner is reported, never passed
+proc judge {name value limit corners} {
+  if {$::corner in $corners} {
+    figure $name $value $limit [expr {$value <= $limit}]
+  } else {
+    puts [format "check_tree: %-36s %-12s %-12s %s" $name $value - "not judged, limit $limit at [join $corners { and }]"]
+  }
 }
 
 proc finish {} {
@@ -328,17 +343,15 @@ set skew_of_gates [picoseconds [expr {$latest - $all_earliest}]]
 
 figure clock_sinks [dict size $sinks] none 1
 figure clock_gates [llength $gate_arrivals] none 1
-figure insertion_delay_ps $insertion $insertion_limit($level) [expr {$insertion <= $insertion_limit($level)}]
+judge insertion_delay_ps $insertion $insertion_limit($level) $insertion_corners
 puts "check_tree: latest sink $latest_pin"
-figure skew_ps $skew $skew_limit [expr {$skew <= $skew_limit}]
+judge skew_ps $skew $skew_limit $skew_corners
 puts "check_tree: earliest sink $earliest_pin, [picoseconds $earliest] ps"
 figure skew_with_clock_gates_ps $skew_of_gates none 1
 
 # ============================================================================
 # Clock pin slew
 # ============================================================================
-# The slew limit binds at the typical corner only. Other corners report it.
-
 set worst_slew 0.0
 set worst_slew_pin ""
 dict for {pin times} $sinks {
@@ -348,12 +361,7 @@ dict for {pin times} $sinks {
     set worst_slew_pin [get_full_name $pin]
   }
 }
-set worst_slew [format %.1f $worst_slew]
-if {$corner eq $slew_limit_corner} {
-  figure clock_pin_slew_ps $worst_slew $slew_limit [expr {$worst_slew <= $slew_limit}]
-} else {
-  figure clock_pin_slew_${corner}_ps $worst_slew none 1
-}
+judge clock_pin_slew_ps [format %.1f $worst_slew] $slew_limit $slew_corners
 puts "check_tree: worst slew at $worst_slew_pin"
 
 # ============================================================================

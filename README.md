@@ -163,7 +163,7 @@ project's sign-off tool.
 | `make formal` | the proofs that the partition's second write queue entry stays empty under the port rules, and the two spine proofs below |
 | `make signoff` | both levels to GDS from a clean checkout, with the late change, the sign-off command on each configuration and every check below |
 | `make check-place`, `make check-floorplan LEVEL=...` | a level's constraints, supplies, floorplan, pins, macros, channels and scan chains |
-| `make check-tree LEVEL=...` | insertion delay, skew, clock pin slew, SLVT share and SRAM leaf buffers of a level's tree |
+| `make check-tree LEVEL=...` | a level's tree in one session a corner (`TREE_CORNER=slow` for one): insertion delay at SS, skew at SS and FF, clock pin slew at typical, SLVT share and SRAM leaf buffers |
 | `make pin-density LEVEL=repack DENSITY_STAGE=3_place` | a report of cell pins per um2 in 10 um bins and in strips beside the partitions' spine edges, to judge a placement's routability |
 | `make flat-sta CORNER=slow MODE=func` | timing of both levels flat in OpenSTA, each partition with its own SPEF |
 | `make scan-shift LEVEL=...` | a shift simulation through every scan chain of a level's layout |
