@@ -407,4 +407,19 @@ foreach {name direction pins} $crossings {
 }
 
 note "report $report"
+
+# ============================================================================
+# Verdict
+# ============================================================================
+# Setup binds at slow and hold at fast, in either mode. A run that finds no
+# path of that kind has judged nothing.
+if {[llength [find_timing_paths -path_delay $side -group_path_count 1]] == 0} {
+  stop "no constrained $check path at $corner in $mode"
+}
+set verdict [format "%s worst slack %.1f ps, tns %.1f ps, at %s in %s" $check $wns $tns $corner $mode]
+if {$wns < 0} {
+  note "FAIL $verdict"
+  exit 1
+}
+note "pass $verdict"
 exit 0
