@@ -236,6 +236,18 @@ if {$clocks eq "propagated"} {
 }
 read_sdc $sdc
 
+# repack.sdc sees the partitions as black boxes and derates only the link
+# SRAM. The record SRAMs inside them have a typical view alone as well, so
+# they take the same 10% here, as in lane_partition.sdc.
+set record_sram_cells [get_lib_cells -quiet */fakeram_256x64]
+set record_srams [get_cells -quiet -hierarchical -filter "ref_name == fakeram_256x64"]
+if {![llength $record_sram_cells] || ![llength $record_srams]} {
+  stop "no fakeram_256x64 to derate"
+}
+set_timing_derate -early 0.90 -cell_delay $record_sram_cells
+set_timing_derate -late  1.10 -cell_delay $record_sram_cells
+note "record SRAMs derated by 10%: [llength $record_srams] fakeram_256x64"
+
 # OpenSTA takes a clock gate whose test enable is held at 1 as passing no
 # clock edge, which leaves every gated register unclocked in shift. There
 # the enable is held on the scan flops' own SE pins instead, which keeps the
