@@ -327,8 +327,9 @@ coverage:
 # Whole sign-off
 # ============================================================================
 # Both levels to GDS, the sign-off command on each, then the project's own
-# checks of what the command does not measure. Each step runs even when an
-# earlier check fails, and the target fails if any did.
+# checks of what the command does not measure, on both levels and on the late
+# change's database. Each step runs even when an earlier check fails, and the
+# target fails if any did.
 SIGNOFF_OUT ?= build/signoff
 
 .PHONY: signoff
@@ -350,6 +351,9 @@ signoff:
 	  $(MAKE) check-floorplan LEVEL=$$level CHECK_STAGE=6_final || failed=1; \
 	  $(MAKE) check-tree LEVEL=$$level PARTITION_STAGE=6_final TREE_CORNERS="slow fast typical" || failed=1; \
 	  $(MAKE) scan-shift LEVEL=$$level PARTITION_STAGE=6_final || failed=1; done; \
+	$(MAKE) partition-late-check-floorplan || failed=1; \
+	$(MAKE) partition-late-check-tree TREE_CORNERS="slow fast typical" || failed=1; \
+	$(MAKE) partition-late-scan-shift || failed=1; \
 	$(MAKE) xcheck || failed=1; \
 	$(MAKE) coverage || failed=1; \
 	test $$failed -eq 0

@@ -30,12 +30,14 @@
     "plusargs": [
       "+test=workload +seed=1",
       "+test=mixed +seed=2",
-      "+test=freeze +seed=3",
-      "+test=hazard +seed=4",
-      "+test=queue +seed=5",
-      "+test=reset +seed=6",
-      "+test=sweep +seed=7",
-      "+test=late_forward +seed=8"
+      "+test=mixed +seed=3",
+      "+test=freeze +seed=4",
+      "+test=hazard +seed=5",
+      "+test=queue +seed=6",
+      "+test=reset +seed=7",
+      "+test=reset +seed=8",
+      "+test=sweep +seed=9",
+      "+test=late_forward +seed=10"
     ]
   },
   "spec": "doc/interface.rst",

@@ -151,3 +151,24 @@ partition-late-flat-sta: $(LATE_FIX_STAMP)
 	PARTITION_SPEF=$(abspath $(LATE_FINAL)/6_final.spef) \
 	FLAT_REPORT=$(abspath $(LATE_FLAT_OUT)/$(CORNER)_$(MODE).rpt) \
 	  sta -no_init -exit flow/flat_sta.tcl
+
+# ============================================================================
+# Layout checks of the changed partition
+# ============================================================================
+# The floorplan, clock tree and scan shift checks of the frozen partition, on
+# the late_fix database. Their logs and work files stay apart from the frozen
+# partition's.
+LATE_SCAN_WORK ?= $(LATE_WORK)/scan_shift_late
+
+.PHONY: partition-late-check-floorplan partition-late-check-tree partition-late-scan-shift
+
+partition-late-check-floorplan:
+	$(LATE_ORFS) FLOW_VARIANT=late_fix NUM_CORES=1 CHECK_DATABASE=$(abspath $(LATE_FINAL))/6_final.odb \
+	  run RUN_SCRIPT=$(CURDIR)/flow/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
+
+partition-late-check-tree:
+	$(MAKE) --no-print-directory check-tree LEVEL=$(PARTITION) \
+	  TREE_DATABASE=$(abspath $(LATE_FINAL))/6_final.odb TREE_SPEF=$(abspath $(LATE_FINAL))/6_final.spef
+
+partition-late-scan-shift:
+	python3 flow/scan_shift.py --work $(LATE_SCAN_WORK) $(LATE_FINAL)/6_final.odb

@@ -153,15 +153,16 @@ project's sign-off tool.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the landing checks: sign-off groups lock, design, bench and mutants at both levels, coverage, the four-state reset check, the write queue proof, the partition through placement with its checks, and the early sign-off of both levels |
+| `bash .ci/run` | the landing checks: sign-off groups lock, design, bench and mutants at both levels, the late change's bench (`make eco-bench` and its sign-off groups lock, design and bench), coverage, the four-state reset check, the write queue proof, the partition through placement with its checks, and the early sign-off of both levels |
 | `make place`, `make final` | `lane_partition` through placement, or through clock tree, routing and GDS |
 | `make repack-place`, `make repack-final` | the top level through placement, or to GDS, on the partition's views |
 | `make partition-eco`, `make repack-eco` | slew, capacitance, setup and hold repair and a new route on a level's routed database (`flow/eco.tcl`, `flow/eco_route.tcl`), whose 6_final files are that level's sign-off layout |
 | `make eco-rtl`, `make eco-bench` | the late change applied to a copy of the RTL and bench (`eco/`), and the patched partition bench on the patched RTL |
 | `make partition-late` | the late change as an ECO on the partition's sign-off layout (`flow/late.mk`, `flow/late_eco.tcl`) |
+| `make partition-late-check-floorplan`, `partition-late-check-tree`, `partition-late-scan-shift` | the floorplan, clock tree and scan shift checks below on the late change's database (`late_fix`) |
 | `make handoff`, `make port-budgets` | the hand-off views of both levels with their manifest, and the per-partition port budgets (`flow/handoff.mk`, `flow/port_budgets.tcl`) |
 | `make formal` | the proofs that the partition's second write queue entry stays empty under the port rules, and the two spine proofs below |
-| `make signoff` | both levels to GDS from a clean checkout, with the late change, the sign-off command on each configuration and every check below |
+| `make signoff` | both levels to GDS from a clean checkout, with the late change, the sign-off command on each configuration, and every check below on both levels and on the late change's database |
 | `make check-place`, `make check-floorplan LEVEL=...` | a level's constraints, supplies, floorplan, pins, macros, channels and scan chains |
 | `make check-tree LEVEL=...` | a level's tree in one session a corner (`TREE_CORNER=slow` for one): insertion delay at SS, skew at SS and FF, clock pin slew at typical, SLVT share and SRAM leaf buffers |
 | `make pin-density LEVEL=repack DENSITY_STAGE=3_place` | a report of cell pins per um2 in 10 um bins and in strips beside the partitions' spine edges, to judge a placement's routability |
