@@ -75,8 +75,8 @@ set of extraction rules, so each level has one SPEF, and it serves every corner.
 timing model, so every figure through an SRAM, and the views that contain one, are estimates. The mode
 constraints are read from ``flow/sdc`` as it stands when the target runs, and MANIFEST records the hash of the
 source file. A missing input stops ``make handoff`` with the file's name, and so do partition views that were
-not written from the partition database being handed off. The late change has no layout yet, so the ``eco``
-variant has not been run.
+not written from the partition database being handed off. The late change's partition layout exists (run 21),
+but no top of the current RTL is routed, so neither variant has been run on the current RTL.
 
 4 Clocks
 ========
