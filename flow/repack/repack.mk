@@ -29,7 +29,8 @@ REPACK_REPORTS = $(REPACK_BUILD)/reports/asap7/repack/base
 REPACK_STAMPS  = $(REPACK_BUILD)/stamps
 REPACK_CONFIG  = $(REPACK_DIR)/config.mk
 
-.PHONY: repack-views repack-synth repack-floorplan repack-place repack-cts repack-grt repack-route repack-final repack-eco repack-clean
+.PHONY: repack-views repack-synth repack-floorplan repack-place repack-cts repack-grt repack-route repack-final repack-eco repack-clean \
+        $(addsuffix -stamp,$(addprefix repack-,$(REPACK_STAGES)))
 
 # ============================================================================
 # Stage inputs
@@ -134,18 +135,27 @@ $(REPACK_VIEWS_STAMP):
 
 repack-synth: $(REPACK_SYNTH_STAMP)
 
-repack-floorplan: $(REPACK_FLOORPLAN_STAMP)
+# The floorplan's hash reads the partition's abstract, which make reads when
+# it starts. The views are therefore built first, and the stage is made by a
+# second make that finds them, so that a first build does not name its
+# floorplan after a missing abstract and run it again at the next stage.
+REPACK_STAGES := floorplan place cts grt route final eco
 
-repack-place: $(REPACK_PLACE_STAMP)
+$(addprefix repack-,$(REPACK_STAGES)): repack-%: repack-views
+	$(MAKE) --no-print-directory repack-$*-stamp
+
+repack-floorplan-stamp: $(REPACK_FLOORPLAN_STAMP)
+
+repack-place-stamp: $(REPACK_PLACE_STAMP)
 	@cat $(REPACK_REPORTS)/place_summary.txt
 
-repack-cts: $(REPACK_CTS_STAMP)
+repack-cts-stamp: $(REPACK_CTS_STAMP)
 
-repack-grt: $(REPACK_GRT_STAMP)
+repack-grt-stamp: $(REPACK_GRT_STAMP)
 
-repack-route: $(REPACK_ROUTE_STAMP)
+repack-route-stamp: $(REPACK_ROUTE_STAMP)
 
-repack-final: $(REPACK_FINAL_STAMP)
+repack-final-stamp: $(REPACK_FINAL_STAMP)
 
 $(REPACK_SYNTH_STAMP): | $(REPACK_VIEWS_STAMP)
 	mkdir -p $(REPACK_STAMPS)
@@ -207,7 +217,7 @@ REPACK_ECO_HASH       := $(call hash,echo $(REPACK_ECO_PLACE_HASH); cat flow/eco
 REPACK_ECO_PLACE_STAMP := $(REPACK_STAMPS)/eco_place.$(REPACK_ECO_PLACE_HASH)
 REPACK_ECO_STAMP       := $(REPACK_STAMPS)/eco.$(REPACK_ECO_HASH)
 
-repack-eco: $(REPACK_ECO_STAMP)
+repack-eco-stamp: $(REPACK_ECO_STAMP)
 
 $(REPACK_ECO_PLACE_STAMP): $(REPACK_FINAL_STAMP)
 	rm -f $(REPACK_STAMPS)/eco_place.* $(REPACK_STAMPS)/eco.*
