@@ -220,8 +220,8 @@ event bucket is 1, or 0)
 ``a3_valid``, ``a3_last``                         ``allocator``      2      A2 and A3              +2
 ``a3_present``                                    ``allocator``      16     last A2 cycle          +16
 ``placed`` (moved from A2)                        ``allocator``      32     A3                     0
-lane vector (``lane_group``, ``lane_local``)     ``alloc_steer``    384    A3 (``place``)         +224
-``leaf_slot`` (slot of each lane, one copy for   ``alloc_steer``    768    A3 (``place``)         +576
+lane vector (``lane_group``, ``lane_local``)      ``alloc_steer``    384    A3 (``place``)         +224
+``leaf_slot`` (slot of each lane, one copy for    ``alloc_steer``    768    A3 (``place``)         +576
 each group of eight positions)
 ``steer_sel`` (160), ``steer_slot`` (192),        ``alloc_steer``    385    A4 (``steer_go``)      +385
 ``steer_valid_mask`` (32), ``steer_more``

@@ -138,3 +138,12 @@ to -46.9 ps; that was not traced.
 - The whole sign-off run of this layout (routing, drc, clocks, levels and the rest were not run on it).
 - Setup (about -300 ps in the allocator and the spill ingress' slot drive), the top's clock tree and the
   synthesis names that fail the rtl check all need a new top run from synthesis.
+
+8 Layout
+========
+
+The routed top after the ECO stage (``make picture LEVEL=repack PICTURE_STAGE=6_final PICTURE_PIXELS=1600``).
+M7 (pink) carries most of the spine's vertical wires, and the strip at the south edge holds the spill and refill
+pins' fan-out.
+
+.. image:: ../doc/images/repack_final.png

@@ -78,3 +78,12 @@ flow/eco_route.tcl then routed in detail with 0 violations. The sign-off run on 
 from run 16), with setup +8.8 ps, hold +5.3 ps, no slew or capacitance over, and mutants open (23 of 30; six of
 the seven survivors sit in the write queue's second entry, which ``make formal`` proves unreachable under the
 port rules).
+
+6 Layout
+========
+
+The routed partition of run 16 (``make picture LEVEL=lane_partition PICTURE_STAGE=6_final``): the eight record
+SRAMs in two columns on the east edge, and the crossbar logic along the west edge that faces the spine, where all
+1,425 signal pins sit.
+
+.. image:: ../doc/images/lane_partition_final.png

@@ -269,3 +269,12 @@ provoked on gcd.
   sinks, or select registers duplicated per group of lanes in the RTL.
 - The global route's report and its setup repair disagree (-144.3 against -46.3 ps); the routed layout agrees
   with the report's kind of path, not with the repair.
+
+11 Layout
+=========
+
+Run 27a after detailed routing under the bound of 17 (``make picture LEVEL=repack PICTURE_STAGE=5_route
+PICTURE_DATABASE=<p27a>/results/asap7/repack/base/5_route.odb PICTURE_FILE=doc/images/repack_route_27a.png
+PICTURE_PIXELS=1600``), with the 3,462 markers in the west half of the spine at x 140 to 180 um, y 180 to 220 um.
+
+.. image:: ../doc/images/repack_route_27a.png

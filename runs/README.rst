@@ -36,6 +36,7 @@ Run  Level           Stage reached          WNS (ps)  TNS (ps)    Hold (ps)  Ove
 25   repack          detailed route (15)    -87.4     -2,829      -87.1      0         7,538  17,180 (7)
 26   repack          detailed route (16)    -51.8     -4,045      -87.8      0         330    17,508 (7)
 27   repack          final report (17)      -309.5    -44,098     -60.0      0         3,462  17,508 (7)
+28   repack          global route (18)      -50.1     -6,430      -26.1      0         \-     17,771 (7)
 ===  ==============  =====================  ========  ==========  =========  ========  =====  ==========
 
 (1) before repair, with the tree settings that both levels took (run 06).
@@ -96,3 +97,11 @@ extracted parasitics after the detailed route under the bound of 17 (passes 0 to
 its count after pass 17 (524 after passes 15 and 16); 10,535 pins over the slew limit. The global route's own
 report had -144.3 ps, TNS -5,485 ps and hold -51.6 ps (its repair's last WNS -46.3 ps); placement (-123.7 ps,
 TNS -9,700 ps, hold -1.7 ps), the tree step, both routes and the final report are described in runs/27.
+
+(18) run 28, one copy of every lane's slot for each group of eight steering positions, the ring reset pin
+synchronized into ``clk`` and 74 spine scan chains (commits 432ab02, f7e3e8a and 1adde1a), on 27a's floorplan and
+settings, eight threads on a new machine: WNS, TNS and hold of the global route's own report after its repairs;
+placement -204.1 ps (TNS -9,741 ps), tree step -29.7 ps setup and -13.2 ps hold. The detailed route was not
+started, because the lane position nets' repair buffers crowd at the lane banks (runs/28, section 8). The
+partition and its late change were built again on the same machine with the figures of runs 16, 17 and 21
+(runs/28, section 2).
