@@ -31,8 +31,8 @@ north   overflow                                          544    M3, M5, M7  x f
 west    ``ring_clk``, ``ring_rst_n``, ``ring_in_*``,      100    M4, M6      y from 212.51 to 220.37
         ``ring_out_*``, ``scan_in[31:0]``,
         ``scan_out[31:0]``
-east    ``scan_en``, ``test_mode``,                       216    M4, M6      y from 212.46 to 220.37
-        ``scan_in[138:32]``, ``scan_out[138:32]``
+east    ``scan_en``, ``test_mode``,                       224    M4, M6      y from 212.46 to 220.37
+        ``scan_in[142:32]``, ``scan_out[142:32]``
 ======  ================================================  =====  ==========  =======================
 
 ``clk`` is at x = 192.02 um on M7, at the centre of the south pins. The west and east pins face the horizontal
@@ -244,19 +244,19 @@ Mode       ``scan_en``  ``test_mode``  Notes
 synchronizers, so that the scan controller drives ``rst_n`` and ``ring_rst_n`` in step with the shift clock.
 Both must be held at 0 in function mode, where the constraints take them as constants.
 
-The 139 chains are listed below. A chain holds at most 300 flops, never mixes clocks and never ends on the first
+The 143 chains are listed below. A chain holds at most 300 flops, never mixes clocks and never ends on the first
 stage of a synchronizer.
 
 =====================  ==================================================  ============  ====================
 Chains                 Ports                                               Clock         Flops per chain
 =====================  ==================================================  ============  ====================
 partition p (16 each)  ``scan_in[16p+15:16p]``, ``scan_out[16p+15:16p]``   ``clk``       up to 241
-spine (74)             ``scan_in[137:64]``, ``scan_out[137:64]``           ``clk``       up to 300
-ring (1)               ``scan_in[138]``, ``scan_out[138]``                 ``ring_clk``  ring domain
+spine (78)             ``scan_in[141:64]``, ``scan_out[141:64]``           ``clk``       up to 300
+ring (1)               ``scan_in[142]``, ``scan_out[142]``                 ``ring_clk``  ring domain
 =====================  ==================================================  ============  ====================
 
 The scan flop drives only its inverted output, so every chain inverts at each stage, and a pattern must be loaded
-with that inversion. The spine count of 74 chains follows the 22,016 spine flops of the current RTL at 300 flops
+with that inversion. The spine count of 78 chains follows the 23,040 spine flops of the current RTL at 300 flops
 each. The shift simulation through every chain passed on the layout of run 11 (129 chains of the earlier RTL,
 32,836 flops, ``make scan-shift LEVEL=repack``) and has not yet run on a layout of the current RTL.
 

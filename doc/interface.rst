@@ -43,8 +43,8 @@ Port                 Dir   Width   Description
 ``ring_out_data``    out   16      ring flit out
 ``scan_en``          in    1       scan shift enable, 0 in function mode
 ``test_mode``        in    1       reset synchronizer bypass, 0 in function mode
-``scan_in``          in    139     chain inputs, [16p+15:16p] partition p, [137:64] spine, [138] ring
-``scan_out``         out   139     chain outputs, same order as ``scan_in``
+``scan_in``          in    143     chain inputs, [16p+15:16p] partition p, [141:64] spine, [142] ring
+``scan_out``         out   143     chain outputs, same order as ``scan_in``
 ===================  ====  ======  ======================================================================
 
 In function mode ``scan_en`` and ``test_mode`` are 0.

@@ -142,15 +142,17 @@ with the live lanes. For each position a binary tree over the 32 lanes, with the
 lowest remaining lane on that position and carries its select and slot to the root. The same tree flags a second
 remaining lane on the position, and the OR of these flags over all positions is ``steer_more``. The lane vector
 keeps each lane's position as a one-hot group of eight positions and a one-hot place in the group (12 bits instead
-of 5), so that a leaf of the trees is a 2-input AND and a flop feeds the leaves of four or eight positions. Each
+of 5) for the pairwise compare of the trim. Each
 group of eight positions reads its own copy of ``remaining`` (``leaf_remaining``, gated banks that load with it),
 so that a lane's bit drives eight leaves rather than 32 leaves and the trim. With a binary position and one
 ``remaining``, a lane's bits fed 32 decoders and about 80 loads, and their buffers took 300 to 480 ps before the
-first tree level (run 20 and the placements of this change). Each group also reads its own copy of every lane's
-slot (``leaf_slot``, four gated banks a lane that load with it), so that a slot bit feeds the leaves of eight
-trees and the trees of one group share no slot wire with the other groups. With one slot register a lane, each
-of the 192 slot nets reached all 32 trees, and the repair buffers of those nets met in one spot of the steering,
-where the detailed routes of runs 26 and 27 stalled. The picked lanes leave ``remaining`` in the cycle
+first tree level (run 20 and the placements of this change). Each group also holds its own copy of every lane's
+slot and of the lane's place in the group, zero for a lane of another group (``leaf_slot`` and ``leaf_place``, a
+gated bank of 14 flops for each lane and group that loads with the lane). A leaf of the trees is then a 2-input AND
+of the group's own flops, and the trees of one group share no wire with the other groups. With one slot register a
+lane, each of the 192 slot nets reached all 32 trees, and the repair buffers of those nets met in one spot of the
+steering, where the detailed routes of runs 26 and 27 stalled. With slot copies alone, the position nets still
+reached all four groups, and their repair buffers met at the lane banks (run 28). The picked lanes leave ``remaining`` in the cycle
 after the pick (``trim``), which takes the pairwise position compare of the lanes. The compare is registered
 (``blocked_held``) in the pick cycle, in which neither ``remaining`` nor the lane vector changes, so the trim and
 the copies load from flops. They take the live lanes whenever the lane vector is free or released, which includes
@@ -221,8 +223,9 @@ event bucket is 1, or 0)
 ``a3_present``                                    ``allocator``      16     last A2 cycle          +16
 ``placed`` (moved from A2)                        ``allocator``      32     A3                     0
 lane vector (``lane_group``, ``lane_local``)      ``alloc_steer``    384    A3 (``place``)         +224
-``leaf_slot`` (slot of each lane, one copy for    ``alloc_steer``    768    A3 (``place``)         +576
-each group of eight positions)
+``leaf_slot``, ``leaf_place`` (slot and place     ``alloc_steer``    1,792  A3 (``place``)         +1,600
+in the group of each lane, one copy for each
+group of eight positions)
 ``steer_sel`` (160), ``steer_slot`` (192),        ``alloc_steer``    385    A4 (``steer_go``)      +385
 ``steer_valid_mask`` (32), ``steer_more``
 ``steer_valid``, ``steer_last``                   ``alloc_steer``    2      A4 and pass start      +2
@@ -275,8 +278,8 @@ plus valid, last pair and register number, 1,029 flops each and 2,058 together. 
 the reload slot copy of the drive stage (6 flops) the spine gains about 3,580 flops. Synthesis gives 3,513, from
 17,520 to 21,033 flops, of which 20,934 are on ``clk``. That is more than the 64 spine scan chains hold at 300
 flops each (19,200), so the spine had 70 chains. The registered victim pick and the fan-out copies of section 2.4
-bring the spine to 21,438 flops on ``clk``, and the steering's slot copies and the ring reset synchronizer of
-section 4 to 22,016, so it has 74 chains (section 5).
+bring the spine to 21,438 flops on ``clk``, and the steering's copies and the ring reset synchronizer of
+section 4 to 23,040, so it has 78 chains (section 5).
 
 Run 14 placed the top with this pipeline (timing-driven placement with placement parasitics, SS, ideal clocks,
 30 ps of uncertainty and a 5% derate), so a path must arrive by about 842 ps after setup. The first estimates,
@@ -575,16 +578,15 @@ every register bank that has an enable. The scan chains are arranged as follows.
 Chains        Number    Clock          Scan ports                                          Flops
 ============  ========  =============  ==================================================  ==========================
 partition p   16 each   ``clk``        ``scan_in[16p+15:16p]``, ``scan_out[16p+15:16p]``   about 241 per chain
-spine         74        ``clk``        ``scan_in[137:64]``, ``scan_out[137:64]``           22,016, about 298 a chain
-ring          1         ``ring_clk``   ``scan_in[138]``, ``scan_out[138]``                 99
-total         139
+spine         78        ``clk``        ``scan_in[141:64]``, ``scan_out[141:64]``           23,040, about 296 a chain
+ring          1         ``ring_clk``   ``scan_in[142]``, ``scan_out[142]``                 99
+total         143
 ============  ========  =============  ==================================================  ==========================
 
-A chain holds at most 300 flops, never mixes clocks and never ends on the first stage of a synchronizer. The 74
-spine chains hold up to 22,200 flops. The spine has 22,016 flops on ``clk`` at 16 buckets with the allocation
-pipeline and the steering's slot copies of section 2.1, the registered victim pick of section 2.4 and the ring
-reset synchronizer of section 4, which leaves 184 flops of room. The 72 chains of the previous RTL (21,600 flops)
-no longer hold them. The lane banks of A1 and A3 still carry the two upper bits
+A chain holds at most 300 flops, never mixes clocks and never ends on the first stage of a synchronizer. The 78
+spine chains hold up to 23,400 flops. The spine has 23,040 flops on ``clk`` at 16 buckets with the allocation
+pipeline and the steering's copies of section 2.1, the registered victim pick of section 2.4 and the ring reset
+synchronizer of section 4, which leaves 360 flops of room. The lane banks of A1 and A3 still carry the two upper bits
 of the 6-bit bucket number, which are always 0 at 16 buckets (128 flops). The 64 chains of the frozen RTL (19,200 flops) could not
 hold them, and 68 chains, planned from the estimate of section 2.1, would hold 20,400. The count is set in the
 package (``SPINE_SCAN_CHAINS``), and the port widths follow it.
@@ -718,7 +720,7 @@ into the spine inside the south strip on M4 and M6 (36.5 tracks per um). At 55% 
 The partitions block M1 to M6, so the west and east pins reach the spine through the horizontal channel between
 the south and north pairs. The channel is 10 um, and its M4 and M6 carry 365 tracks on each side. The west
 channel holds the ring's 36 pins and the scan ports of the west partitions' chains (0 to 31, 64 pins), 27% of its
-tracks; the east channel holds the other 216 test signals, 59%. With every scan port in the east channel, a west
+tracks; the east channel holds the other 224 test signals, 61%. With every scan port in the east channel, a west
 partition's ``scan_out`` crossed the spine and missed its output budget by 97.5 ps at placement; from the west
 channel the placement's worst path is -76.7 ps (runs/25). The core is inset by 1.08 um on every side. The die follows
 from these sizes.
@@ -744,9 +746,9 @@ south       spill, refill, ``clk``, ``rst_n``       2,322   M3, M5, M7   central
 north       overflow                                544     M3, M5, M7   above the spine, 4 um from its edges
 west        ring, ``scan_in`` and ``scan_out`` of   100     M4, M6       in the horizontal channel
             chains 0 to 31 (the west partitions)
-east        ``scan_en``, ``test_mode``,             216     M4, M6       in the horizontal channel
+east        ``scan_en``, ``test_mode``,             224     M4, M6       in the horizontal channel
             ``scan_in``, ``scan_out`` of chains
-            32 to 138
+            32 to 142
 partition   every partition port                    1,425   M4, M6       west edge of the master, clock pin at
                                                                          mid-height
 ==========  ======================================  ======  ===========  ========================================

@@ -38,7 +38,7 @@ package repack_pkg;
 
   // Scan chains
   localparam int PART_SCAN_CHAINS  = 16;
-  localparam int SPINE_SCAN_CHAINS = 74;
+  localparam int SPINE_SCAN_CHAINS = 78;
   localparam int RING_SCAN_CHAINS  = 1;
   localparam int SCAN_CHAINS       = NUM_PARTITIONS * PART_SCAN_CHAINS + SPINE_SCAN_CHAINS + RING_SCAN_CHAINS;
 

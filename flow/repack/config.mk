@@ -255,10 +255,10 @@ export POST_CTS_SETUP_ITERATIONS = 600
 export HOLD_DELAY_CELLS = HB*xp67_ASAP7_75t_*
 
 # Scan chains are stitched in post_cts.tcl, leaf by leaf of the tree in bands
-# of 8 um: 74 on clk (22,016 flops at 300 at most) and one on ring_clk. The
+# of 8 um: 78 on clk (23,040 flops at 300 at most) and one on ring_clk. The
 # partitions' chains reach their ports in the RTL.
 export SCAN_STITCH_TCL  = $(PROJECT_DIR)/flow/scan_stitch.tcl
-export SCAN_CHAIN_SPEC  = clk 64 74 ring_clk 138 1
+export SCAN_CHAIN_SPEC  = clk 64 78 ring_clk 142 1
 export SCAN_BAND_UM     = 8
 export SCAN_CHAIN_LIMIT = 300
 

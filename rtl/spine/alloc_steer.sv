@@ -34,6 +34,7 @@ module alloc_steer
   logic [GROUPS-1:0]         lane_group [NUM_LANES];
   logic [PART_POSITIONS-1:0] lane_local [NUM_LANES];
   logic [SLOT_BITS-1:0]      leaf_slot  [GROUPS][NUM_LANES];
+  logic [PART_POSITIONS-1:0] leaf_place [GROUPS][NUM_LANES];
   logic [NUM_LANES-1:0]      lane_live;
   logic [PAIR_BITS-1:0]      lane_pairs;
   logic [PAIR_BITS-1:0]      pair_count;
@@ -52,8 +53,7 @@ module alloc_steer
   end
 
   // The position is kept as a one-hot group of eight and a one-hot place in
-  // the group, so that a leaf of the pick trees is a 2-input AND and each
-  // flop drives four or eight leaves' worth of decode instead of 32.
+  // the group, which the pairwise compare of the trim reads.
   for (genvar lane = 0; lane < NUM_LANES; lane++) begin : g_lane
     logic [POS_BITS-1:0] pos;
 
@@ -66,15 +66,6 @@ module alloc_steer
       .d       ({GROUPS'(1) << pos[POS_BITS-1:LOCAL_BITS], PART_POSITIONS'(1) << pos[LOCAL_BITS-1:0]}),
       .q       ({lane_group[lane], lane_local[lane]})
     );
-  end
-
-  // Position decode of each lane
-  logic [NUM_LANES-1:0] at_position [NUM_LANES];
-
-  for (genvar lane = 0; lane < NUM_LANES; lane++) begin : g_decode
-    for (genvar k = 0; k < NUM_LANES; k++) begin : g_position
-      assign at_position[k][lane] = lane_group[lane][k / PART_POSITIONS] & lane_local[lane][k % PART_POSITIONS];
-    end
   end
 
   // ==========================================================================
@@ -157,20 +148,32 @@ module alloc_steer
     end
   end
 
-  // Each group of eight positions reads its own copy of every lane's slot,
-  // so that a slot bit drives the leaves of eight pick trees and not 32, and
-  // the trees of one group share no slot wire with the other groups. The
-  // copies load with the lane, so they equal each other from its first load,
-  // which comes before the lane can remain in a pass.
-  for (genvar group = 0; group < GROUPS; group++) begin : g_slot_copy
+  // Each group of eight positions holds its own copy of every lane's slot
+  // and of the lane's place in the group, zero for a lane of another group.
+  // A leaf of the pick trees is then a 2-input AND of the group's own flops,
+  // and the trees of one group share no wire with the other groups. The
+  // copies load with the lane, so they agree with the lane vector from its
+  // first load, which comes before the lane can remain in a pass.
+  for (genvar group = 0; group < GROUPS; group++) begin : g_leaf_copy
     for (genvar lane = 0; lane < NUM_LANES; lane++) begin : g_lane
-      spill_bank #(.WIDTH(SLOT_BITS)) u_slot (
+      logic [POS_BITS-1:0] pos;
+
+      assign pos = load_pos[lane*POS_BITS +: POS_BITS];
+
+      spill_bank #(.WIDTH(PART_POSITIONS + SLOT_BITS)) u_leaf (
         .clk     (clk),
         .scan_en (scan_en),
         .load    (lane_load[lane]),
-        .d       (load_slot[lane*SLOT_BITS +: SLOT_BITS]),
-        .q       (leaf_slot[group][lane])
+        .d       ({(pos[POS_BITS-1:LOCAL_BITS] == group) ? PART_POSITIONS'(1) << pos[LOCAL_BITS-1:0] : '0,
+                   load_slot[lane*SLOT_BITS +: SLOT_BITS]}),
+        .q       ({leaf_place[group][lane], leaf_slot[group][lane]})
       );
+
+      always_comb begin
+        if (!rst && leaf_remaining[group][lane]) begin
+          assert (leaf_place[group][lane] == (lane_group[lane][group] ? lane_local[lane] : '0));
+        end
+      end
 
       if (group > 0) begin : g_equal
         always_comb begin
@@ -202,7 +205,7 @@ module alloc_steer
     logic [SLOT_BITS-1:0] node_slot  [1:NODES-1];
 
     for (genvar lane = 0; lane < NUM_LANES; lane++) begin : g_leaf
-      assign node_valid[NUM_LANES+lane] = leaf_remaining[k / PART_POSITIONS][lane] & at_position[k][lane];
+      assign node_valid[NUM_LANES+lane] = leaf_remaining[k / PART_POSITIONS][lane] & leaf_place[k / PART_POSITIONS][lane][k % PART_POSITIONS];
       assign node_multi[NUM_LANES+lane] = 1'b0;
       assign node_sel[NUM_LANES+lane]   = SEL_BITS'(lane);
       assign node_slot[NUM_LANES+lane]  = leaf_slot[k / PART_POSITIONS][lane];
