@@ -165,3 +165,31 @@ nets out of the old spot, and the groups moved apart by about 30 um, but each la
 feeds the leaves of all four groups, so those nets now cross between the groups and their buffers meet at the
 lane banks. 27a had ten BUFx16f within 4 by 8 um at its stall (runs/27, section 6); run 28 has about 70 within
 10 by 10 um, so its detailed route was not started.
+
+9 Placement probe 28b: the lane positions copied per group
+==========================================================
+
+A placement (``make repack-place``, eight threads, build folder p28b) of a scratch copy of the RTL in which each
+group's bank of a lane holds the lane's place in the group as well as its slot (zero for a lane of another group),
+so that a leaf of the trees is a 2-input AND of the group's own flops and ``lane_group`` and ``lane_local`` feed
+only the trim's pairwise compare. The copy equals the RTL of the commit after this record's (``leaf_place``,
+1,024 more flops, 23,040 on ``clk``), except that it kept 74 spine scan chains, which placement does not read.
+The probe script of section 8 on the database after the placement's repair (3_4_place_resized.odb) and on the
+placed one:
+
+========================================  ================  ================
+Figure                                    28                28b
+========================================  ================  ================
+buffers driving 8 or more steering pins   566               50
+most such buffers in one 10 um window     60 at (175, 175)  12 at (210, 235)
+densest 10 um bin (make pin-density)      3,052 pins        2,696 pins
+WNS at detailed placement                 -204.1 ps         -163.7 ps
+TNS at detailed placement                 -9.74 ns          -26.13 ns
+cells                                     117,297           120,518
+========================================  ================  ================
+
+The lane position nets need no repair buffers once each group has its own copy, and the window that held 60
+buffers at the lane banks is gone; the densest window left (12, at x 210, y 235 um) is on other nets, outside the
+steering. Placement timing has the same worst path (``u_allocator/u_free/nonempty`` into
+``u_spill_ingress/hold``), and TNS rises with 385 failing allocator endpoints against 222. Neither the tree step,
+the global route nor the detailed route has run on this RTL.
