@@ -30,6 +30,7 @@ module alloc_steer
 
   localparam int GROUPS     = NUM_LANES / PART_POSITIONS;
   localparam int LOCAL_BITS = $clog2(PART_POSITIONS);
+  localparam int GROUP_BITS = POS_BITS - LOCAL_BITS;
 
   logic [GROUPS-1:0]         lane_group [NUM_LANES];
   logic [PART_POSITIONS-1:0] lane_local [NUM_LANES];
@@ -157,21 +158,23 @@ module alloc_steer
   for (genvar group = 0; group < GROUPS; group++) begin : g_leaf_copy
     for (genvar lane = 0; lane < NUM_LANES; lane++) begin : g_lane
       logic [POS_BITS-1:0] pos;
+      logic                in_group;
 
-      assign pos = load_pos[lane*POS_BITS +: POS_BITS];
+      assign pos      = load_pos[lane*POS_BITS +: POS_BITS];
+      assign in_group = (pos[POS_BITS-1:LOCAL_BITS] == GROUP_BITS'(group));
 
       spill_bank #(.WIDTH(PART_POSITIONS + SLOT_BITS)) u_leaf (
         .clk     (clk),
         .scan_en (scan_en),
         .load    (lane_load[lane]),
-        .d       ({(pos[POS_BITS-1:LOCAL_BITS] == group) ? PART_POSITIONS'(1) << pos[LOCAL_BITS-1:0] : '0,
+        .d       ({in_group ? PART_POSITIONS'(1) << pos[LOCAL_BITS-1:0] : PART_POSITIONS'(0),
                    load_slot[lane*SLOT_BITS +: SLOT_BITS]}),
         .q       ({leaf_place[group][lane], leaf_slot[group][lane]})
       );
 
       always_comb begin
         if (!rst && leaf_remaining[group][lane]) begin
-          assert (leaf_place[group][lane] == (lane_group[lane][group] ? lane_local[lane] : '0));
+          assert (leaf_place[group][lane] == (lane_group[lane][group] ? lane_local[lane] : PART_POSITIONS'(0)));
         end
       end
 
