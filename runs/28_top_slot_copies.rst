@@ -38,7 +38,9 @@ sign-off verdict                      OPEN (mutants)      OPEN (mutants), 29 pas
 The package change of commit 1adde1a (``SPINE_SCAN_CHAINS``) is an input of the partition's synthesis stamp,
 although the partition does not read it. The partition was synthesized again in a scratch folder with the new
 package: 1_2_yosys.v, 1_synth.odb and both SDC files are byte-identical to the build's, so the partition's stamps
-were renamed to the new hashes rather than built again.
+were renamed to the new hashes rather than built again. The same was done for the 78 chains of commit 382016c, for the
+partition and for the late change's synthesis (``make late-synth`` in a scratch folder: 1_2_yosys.v, 1_synth.odb
+and 1_synth.sdc byte-identical), and their stamps were renamed again.
 
 ``make check-tree LEVEL=lane_partition`` on the partition's sign-off layout with its extraction, one session a
 corner::
@@ -172,7 +174,7 @@ lane banks. 27a had ten BUFx16f within 4 by 8 um at its stall (runs/27, section 
 A placement (``make repack-place``, eight threads, build folder p28b) of a scratch copy of the RTL in which each
 group's bank of a lane holds the lane's place in the group as well as its slot (zero for a lane of another group),
 so that a leaf of the trees is a 2-input AND of the group's own flops and ``lane_group`` and ``lane_local`` feed
-only the trim's pairwise compare. The copy equals the RTL of the commit after this record's (``leaf_place``,
+only the trim's pairwise compare. The copy equals the RTL of commit 382016c (``leaf_place``,
 1,024 more flops, 23,040 on ``clk``), except that it kept 74 spine scan chains, which placement does not read.
 The probe script of section 8 on the database after the placement's repair (3_4_place_resized.odb) and on the
 placed one:

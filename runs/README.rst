@@ -37,6 +37,7 @@ Run  Level           Stage reached          WNS (ps)  TNS (ps)    Hold (ps)  Ove
 26   repack          detailed route (16)    -51.8     -4,045      -87.8      0         330    17,508 (7)
 27   repack          final report (17)      -309.5    -44,098     -60.0      0         3,462  17,508 (7)
 28   repack          global route (18)      -50.1     -6,430      -26.1      0         \-     17,771 (7)
+28b  repack          detailed placement     -163.7    -26,128     -1.3       \-        \-     18,215 (19)
 ===  ==============  =====================  ========  ==========  =========  ========  =====  ==========
 
 (1) before repair, with the tree settings that both levels took (run 06).
@@ -105,3 +106,7 @@ placement -204.1 ps (TNS -9,741 ps), tree step -29.7 ps setup and -13.2 ps hold.
 started, because the lane position nets' repair buffers crowd at the lane banks (runs/28, section 8). The
 partition and its late change were built again on the same machine with the figures of runs 16, 17 and 21
 (runs/28, section 2).
+
+(19) placement probe 28b of the per-group lane place copies (the RTL of commit 382016c with the previous 74
+scan chains, which placement does not read): WNS, TNS and hold at detailed placement, and the spine's standard
+cell area (runs/28, section 9).

@@ -30,7 +30,10 @@ overflow at -50.1 ps setup and -26.1 ps hold (27a: -144.3 and -51.6 ps). Its pla
 the -45 ps target, and its tree step meets insertion (564.1 ps) and misses skew by 0.5 ps (100.5 ps) at SS on the
 placement estimate. The lane position nets, which still feed all four groups, now have about 70 repair buffers
 within 10 by 10 um at the lane banks (27a: ten within 4 by 8 um at its stall), so the detailed route was not
-started (runs/28, section 8). The next change gives each group its own copy of the lane positions as well.
+started (runs/28, section 8). The current RTL (commit 382016c) therefore gives each group its own copy of the
+lane positions as well. Its placement (probe 28b, runs/28, section 9) has 50 buffers on steering nets against
+566 and at most 12 in any 10 um window, at -163.7 ps setup (TNS -26.1 ns); its tree step and routes have not
+run.
 
 The current RTL and scripts also carry two fixes, to the function and to the checks:
 
@@ -66,24 +69,24 @@ commit that made it.
 | Partition utilization | 50% | 50.2% | signoff figures, run 17 rebuilt |
 | Partition outline | 21,817 um2 | 21,816 um2 (120.96 x 180.36 um) | signoff goals, run 17 rebuilt |
 | Partition cells | about 24,000 | 27,736 synthesized | signoff size, run 17 rebuilt |
-| Scan chains | at most 300 flops | partition 16 x 241; top 75 chains (74 of the spine and the ring's), 22,115 flops, the longest 298 | runs 16 and 28 |
-| Top clock at placement (SS, 5% OCV, 30 ps) | WNS >= about -45 ps | -204.1 ps, TNS -9.7 ns (miss) | run 28 |
-| Top setup and hold at global routing | | -50.1 ps setup, -26.1 ps hold, no overflow | run 28 |
+| Scan chains | at most 300 flops | partition 16 x 241; top 75 chains (74 of the spine and the ring's), 22,115 flops, the longest 298 (run 28); the current RTL has 78 spine chains for 23,040 flops, not yet stitched | runs 16 and 28 |
+| Top clock at placement (SS, 5% OCV, 30 ps) | WNS >= about -45 ps | -163.7 ps, TNS -26.1 ns (miss, current RTL, probe 28b); -204.1 ps, TNS -9.7 ns (run 28) | runs 28 and 28b |
+| Top setup and hold at global routing | | -50.1 ps setup, -26.1 ps hold, no overflow (RTL before the lane place copies) | run 28 |
 | Top insertion delay, `clk` to any register | 595 ps | 564.1 ps at SS after run 28's tree step on the placement estimate; 651.6 ps on run 27a's routed layout with its extraction (earlier RTL, miss) | `make check-tree`, runs 28 and 27 |
 | Top clock pin to each partition | 245 ps | 280.7 to 300.2 ps at SS after run 28's tree step (miss); 183.0 to 263.9 ps on run 27a's routed layout | runs 28 and 27 |
 | Clock skew, top, all registers | 100 ps | 100.5 ps at SS and 81.8 ps at FF after run 28's tree step on the placement estimate (miss at SS); 169.5 ps on run 27a's routed layout | `make check-tree`, runs 28 and 27 |
 | Top sign-off | SIGNOFF PASS | not run on a top of the current RTL; run 11 (earlier RTL) FAIL with 21 checks passing | run 11, sign-off at commit 731c622 |
 | Top static IR drop | 2.0% | 1.17% on VDD and VSS (earlier RTL) | run 11, signoff ir |
 | SLVT share | at most 28% | partition 0%, top 22.3% after the tree step | runs 17 and 28 |
-| Spine cells | 220,000 (twice the corrected estimate of 110,000) | 117,297 placed | run 28 |
+| Spine cells | 220,000 (twice the corrected estimate of 110,000) | 120,518 placed (current RTL, probe 28b); 117,297 (run 28) | runs 28 and 28b |
 | Top outline | 154,723 um2 | 154,722.8 um2 (384.08 x 402.84 um) | floorplan, runs 11 and 14 |
 | Late change, partition bench | new data for reads at d >= -1 | 10 of 10 runs pass on the patched RTL; 9 of 10 fail on the frozen RTL as they must | `make eco-bench`, commit 6bdd035 |
 | Late change, read pipeline model | exact refill | frozen model fails its exact-refill check, forward version passes (7.3 M states) | `make model`, commit 6bdd035 |
 | Late change, partition sign-off | SIGNOFF PASS | OPEN: 29 checks pass (frozen, rtl, equiv, LVS, DRC, slack +7.1 ps and +8.8 ps hold, electrical, bench of the frozen runs and late_forward among them); only mutants open | run 21 rebuilt, sign-off at commit 318702c |
 
-Open items are listed in `signoff/pending`. The top's open work is, in order: a steering whose groups share no
-wire (the lane position copies), a detailed route that ends clean, the ECO stage and the sign-off run of both
-top configurations, then the tree on the extracted layout, setup at placement and hold. The landing checks
+Open items are listed in `signoff/pending`. The top's open work is, in order: the current RTL through the tree
+step and the global route, a detailed route that ends clean, the ECO stage and the sign-off run of both top
+configurations, then the tree on the extracted layout, setup at placement and hold. The landing checks
 (`bash .ci/run`) run their groups side by side and took about 11 minutes on this machine (13 of 13 steps passed
 on commit 318702c, from a clean clone with an empty HOME).
 
