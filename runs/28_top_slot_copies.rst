@@ -175,7 +175,8 @@ A placement (``make repack-place``, eight threads, build folder p28b) of a scrat
 group's bank of a lane holds the lane's place in the group as well as its slot (zero for a lane of another group),
 so that a leaf of the trees is a 2-input AND of the group's own flops and ``lane_group`` and ``lane_local`` feed
 only the trim's pairwise compare. The copy equals the RTL of commit 382016c (``leaf_place``,
-1,024 more flops, 23,040 on ``clk``), except that it kept 74 spine scan chains, which placement does not read.
+1,024 more flops, 23,040 on ``clk``), except that it kept 74 spine scan chains, which placement does not read; commit 5cb2d89 then wrote the group
+match as a named wire, with the same function, because Icarus could not elaborate it.
 The probe script of section 8 on the database after the placement's repair (3_4_place_resized.odb) and on the
 placed one:
 

@@ -19,18 +19,18 @@ earlier routed tops are in runs/13, runs/12 and runs/27.
 The design is not signed off.
 
 The partition is closed except for its mutant score. Its sign-off layout (runs 16 and 17) and the late change's
-(run 21) were built again on this machine at commit 318702c with the same figures, and both sign-off runs end
-SIGNOFF OPEN with only the mutants open: six of the frozen partition's seven survivors sit in a write queue entry
+(run 21) were built again on this machine with the same figures (runs/28, section 2), and both sign-off runs
+(commits 1adde1a and 318702c) end SIGNOFF OPEN with only the mutants open: six of the frozen partition's seven survivors sit in a write queue entry
 that the port rules never fill, which `make formal` proves.
 
-The top is open: no top of the current RTL is routed in detail. Run 28 gives each group of eight steering
-positions its own copy of every lane's slot, so that the slot nets no longer crowd the one spot of the steering
-where the detailed routes of runs 26b and 27a stalled (runs/26 to runs/28). It reaches global routing with no
+The top is open: no top of the current RTL is routed in detail. Run 28 (commit 318702c) gave each group of eight
+steering positions its own copy of every lane's slot, so that the slot nets no longer crowd the one spot of the steering
+where the detailed routes of runs 26b and 27a stalled (runs/26 to runs/28). It reached global routing with no
 overflow at -50.1 ps setup and -26.1 ps hold (27a: -144.3 and -51.6 ps). Its placement is at -204.1 ps against
 the -45 ps target, and its tree step meets insertion (564.1 ps) and misses skew by 0.5 ps (100.5 ps) at SS on the
 placement estimate. The lane position nets, which still feed all four groups, now have about 70 repair buffers
 within 10 by 10 um at the lane banks (27a: ten within 4 by 8 um at its stall), so the detailed route was not
-started (runs/28, section 8). The current RTL (commit 382016c) therefore gives each group its own copy of the
+started (runs/28, section 8). The current RTL (commits 382016c and 5cb2d89) therefore gives each group its own copy of the
 lane positions as well. Its placement (probe 28b, runs/28, section 9) has 50 buffers on steering nets against
 566 and at most 12 in any 10 um window, at -163.7 ps setup (TNS -26.1 ns); its tree step and routes have not
 run.
@@ -50,14 +50,14 @@ commit that made it.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Spill throughput, 8-register warps | 8 cycles per warp | 8 | bench FIGURE lines, commit 318702c |
-| Refill throughput, 8-register warps | 8 cycles per warp | 8 | bench FIGURE lines, commit 318702c |
-| Refill latency, grant to first beat | 7 cycles | 6 | bench FIGURE lines, commit 318702c |
-| Top testbench runs | all pass | 16 of 16 items, 12 runs | signoff bench, commit 318702c (landing checks) |
-| Partition testbench runs | all pass | 9 of 9; late change 10 of 10 | signoff bench, commit 318702c |
-| Line and branch coverage | 90% | top 98.6% and 97.5%; partition 90.9% and 95%; late change 91.3% and 96.2% | `make coverage` and signoff coverage, commit 318702c |
-| Mutants caught, all modules and control logic | 26 of 30 and 14 of 20 | top 29 of 30 and 18 of 20 (survivor 13 over all modules, the partition's, and 96 and 98 in control logic, both proved unobservable by `make formal`); partition 23 of 30 (miss) and 18 of 20, six survivors proved unreachable; late change 25 of 30 (miss) | signoff mutants at commit 318702c, `make formal` |
-| Partition sign-off | SIGNOFF PASS | OPEN: 29 checks pass; mutants open | run 17 rebuilt, sign-off at commit 318702c |
+| Spill throughput, 8-register warps | 8 cycles per warp | 8 | bench FIGURE lines, commit d67dbde |
+| Refill throughput, 8-register warps | 8 cycles per warp | 8 | bench FIGURE lines, commit d67dbde |
+| Refill latency, grant to first beat | 7 cycles | 6 | bench FIGURE lines, commit d67dbde |
+| Top testbench runs | all pass | 16 of 16 items, 12 runs | signoff bench, commit d67dbde (landing checks) |
+| Partition testbench runs | all pass | 9 of 9; late change 10 of 10 | signoff bench, commits 1adde1a and 318702c |
+| Line and branch coverage | 90% | top 98.6% and 97.5%; partition 90.9% and 95%; late change 91.3% and 96.2% | `make coverage`, commit d67dbde, and signoff coverage, commits 1adde1a and 318702c |
+| Mutants caught, all modules and control logic | 26 of 30 and 14 of 20 | top 29 of 30 and 18 of 20 (survivor 13 over all modules, the partition's, and 96 and 98 in control logic, both proved unobservable by `make formal`); partition 23 of 30 (miss) and 18 of 20, six survivors proved unreachable; late change 25 of 30 (miss) | signoff mutants at commits d67dbde (top, partition) and 318702c (late change), `make formal` |
+| Partition sign-off | SIGNOFF PASS | OPEN: 29 checks pass; mutants open | run 17 rebuilt, sign-off at commit 1adde1a |
 | Partition setup and hold at sign-off (SS / FF) | WNS >= 0 | setup +8.8 ps, hold +5.3 ps | run 17 rebuilt, signoff slack |
 | Partition slew at sign-off | 320 ps | none over | run 17 rebuilt, signoff electrical |
 | Partition insertion delay | 350 ps | 306.8 ps SS (extracted) | `make check-tree`, run 17 rebuilt |
@@ -88,7 +88,7 @@ Open items are listed in `signoff/pending`. The top's open work is, in order: th
 step and the global route, a detailed route that ends clean, the ECO stage and the sign-off run of both top
 configurations, then the tree on the extracted layout, setup at placement and hold. The landing checks
 (`bash .ci/run`) run their groups side by side and took about 11 minutes on this machine (13 of 13 steps passed
-on commit 318702c, from a clean clone with an empty HOME).
+on commit d67dbde, from a clean clone with an empty HOME).
 
 ## Layout of the repository
 
