@@ -41,9 +41,10 @@ $(ECO_RTL_STAMP):
 # partition's design file is one run, with +period_ns added last, and a run
 # passes when its last line is BENCH PASS and nothing failed. Verilator's own
 # report after $finish starts with "- " and is not read. The late change adds
-# its own run to the patched bench.
+# its own run to the patched bench, on the seed that the ECO configuration's
+# design file (designs/lane_partition_eco.json) gives it.
 ECO_BENCH_TOP  ?= lane_partition_tb
-ECO_BENCH_LATE ?= +test=late_forward
+ECO_BENCH_LATE ?= +test=late_forward +seed=10
 ECO_BENCH_OUT  := $(ECO_BUILD)/bench
 ECO_DESIGN     := designs/lane_partition.json
 
