@@ -8,8 +8,8 @@ placements of one hardened partition `lane_partition`, with 33 SRAMs in all (32 
 
 ![Top level after global routing](doc/images/repack_grt.png)
 
-The top of run 28 after global routing (`make picture LEVEL=repack PICTURE_STAGE=5_1_grt PICTURE_PIXELS=1600`
-on its database, commit 318702c): the four partitions (the west pair mirrored), the 140 um spine between them
+The top of run 29 after global routing (`make picture LEVEL=repack PICTURE_STAGE=5_1_grt PICTURE_PIXELS=1600`
+on its database, RTL and flow of commit 5cb2d89): the four partitions (the west pair mirrored), the 140 um spine between them
 with the link SRAM at its north end, the pin groups on the south and north edges and in the channels, and the
 allocator's region across the channel between the partition pairs. Pictures of the routed partition and of the
 earlier routed tops are in runs/13, runs/12 and runs/27.
@@ -23,17 +23,18 @@ The partition is closed except for its mutant score. Its sign-off layout (runs 1
 (commits 1adde1a and 318702c) end SIGNOFF OPEN with only the mutants open: six of the frozen partition's seven survivors sit in a write queue entry
 that the port rules never fill, which `make formal` proves.
 
-The top is open: no top of the current RTL is routed in detail. Run 28 (commit 318702c) gave each group of eight
-steering positions its own copy of every lane's slot, so that the slot nets no longer crowd the one spot of the steering
-where the detailed routes of runs 26b and 27a stalled (runs/26 to runs/28). It reached global routing with no
-overflow at -50.1 ps setup and -26.1 ps hold (27a: -144.3 and -51.6 ps). Its placement is at -204.1 ps against
-the -45 ps target, and its tree step meets insertion (564.1 ps) and misses skew by 0.5 ps (100.5 ps) at SS on the
-placement estimate. The lane position nets, which still feed all four groups, now have about 70 repair buffers
-within 10 by 10 um at the lane banks (27a: ten within 4 by 8 um at its stall), so the detailed route was not
-started (runs/28, section 8). The current RTL (commits 382016c and 5cb2d89) therefore gives each group its own copy of the
-lane positions as well. Its placement (probe 28b, runs/28, section 9) has 50 buffers on steering nets against
-566 and at most 12 in any 10 um window, at -163.7 ps setup (TNS -26.1 ns); its tree step and routes have not
-run.
+The top is open: no top of the current RTL is signed off. Each group of eight steering positions holds its
+own copy of every lane's slot and of the lane's place in the group (commits 432ab02, 382016c and 5cb2d89), so that
+no steering net feeds more than one group; the repair buffers of those nets had crowded the spot where the detailed
+routes of runs 26b and 27a stalled (runs/26 to runs/28). Run 29 is the first top of that RTL (runs/29). Its
+placement is at -264.3 ps against the -45 ps target, its tree step ends at -15.9 ps setup and +3.1 ps hold, and the
+tree meets insertion (562.0 ps) but misses skew at SS (116.0 ps) on the placement estimate, because the partitions'
+clock pins land 35 ps apart in steps of one delay buffer. The steering's repair buffers are spread out: at most 15
+in any 10 um window after global routing (run 28: 69). The global route has no overflow after 18 rip-up iterations,
+at -120.9 ps setup (a partition scan output's unbuffered wire; register paths about -42 ps), -76.2 ps hold and 130
+slew pins. Its detailed route ended with no marker after pass 14
+(3 h 26 min at eight threads; 27a still had 524 after pass 16), and the antenna check found no violation. The
+final report, the ECO stage and the sign-off runs of this layout have not run yet (runs/29, section 5).
 
 The current RTL and scripts also carry two fixes, to the function and to the checks:
 
@@ -69,24 +70,23 @@ commit that made it.
 | Partition utilization | 50% | 50.2% | signoff figures, run 17 rebuilt |
 | Partition outline | 21,817 um2 | 21,816 um2 (120.96 x 180.36 um) | signoff goals, run 17 rebuilt |
 | Partition cells | about 24,000 | 27,736 synthesized | signoff size, run 17 rebuilt |
-| Scan chains | at most 300 flops | partition 16 x 241; top 75 chains (74 of the spine and the ring's), 22,115 flops, the longest 298 (run 28); the current RTL has 78 spine chains for 23,040 flops, not yet stitched | runs 16 and 28 |
-| Top clock at placement (SS, 5% OCV, 30 ps) | WNS >= about -45 ps | -163.7 ps, TNS -26.1 ns (miss, current RTL, probe 28b); -204.1 ps, TNS -9.7 ns (run 28) | runs 28 and 28b |
-| Top setup and hold at global routing | | -50.1 ps setup, -26.1 ps hold, no overflow (RTL before the lane place copies) | run 28 |
-| Top insertion delay, `clk` to any register | 595 ps | 564.1 ps at SS after run 28's tree step on the placement estimate; 651.6 ps on run 27a's routed layout with its extraction (earlier RTL, miss) | `make check-tree`, runs 28 and 27 |
-| Top clock pin to each partition | 245 ps | 280.7 to 300.2 ps at SS after run 28's tree step (miss); 183.0 to 263.9 ps on run 27a's routed layout | runs 28 and 27 |
-| Clock skew, top, all registers | 100 ps | 100.5 ps at SS and 81.8 ps at FF after run 28's tree step on the placement estimate (miss at SS); 169.5 ps on run 27a's routed layout | `make check-tree`, runs 28 and 27 |
+| Scan chains | at most 300 flops | partition 16 x 241; top 79 chains (78 of the spine and the ring's), 23,139 flops, the longest 296 | runs 16 and 29 |
+| Top clock at placement (SS, 5% OCV, 30 ps) | WNS >= about -45 ps | -264.3 ps, TNS -19.1 ns (miss, run 29); -163.7 ps in probe 28b of the same RTL | runs 29 and 28b |
+| Top setup and hold at global routing | | -120.9 ps setup (TNS -2.67 ns), -76.2 ps hold, 130 slew pins, no overflow | run 29 |
+| Top insertion delay, `clk` to any register | 595 ps | 562.0 ps at SS after run 29's tree step on the placement estimate; 651.6 ps on run 27a's routed layout with its extraction (earlier RTL, miss) | `make check-tree`, runs 29 and 27 |
+| Top clock pin to each partition | 245 ps | 263.0 to 298.1 ps at SS after run 29's tree step (miss); 183.0 to 263.9 ps on run 27a's routed layout | runs 29 and 27 |
+| Clock skew, top, all registers | 100 ps | 116.0 ps at SS (miss) and 76.3 ps at FF after run 29's tree step on the placement estimate; 169.5 ps on run 27a's routed layout | `make check-tree`, runs 29 and 27 |
 | Top sign-off | SIGNOFF PASS | not run on a top of the current RTL; run 11 (earlier RTL) FAIL with 21 checks passing | run 11, sign-off at commit 731c622 |
 | Top static IR drop | 2.0% | 1.17% on VDD and VSS (earlier RTL) | run 11, signoff ir |
-| SLVT share | at most 28% | partition 0%, top 22.3% after the tree step | runs 17 and 28 |
-| Spine cells | 220,000 (twice the corrected estimate of 110,000) | 120,518 placed (current RTL, probe 28b); 117,297 (run 28) | runs 28 and 28b |
+| SLVT share | at most 28% | partition 0%, top 23.2% after the tree step | runs 17 and 29 |
+| Spine cells | 220,000 (twice the corrected estimate of 110,000) | 120,417 placed | run 29 |
 | Top outline | 154,723 um2 | 154,722.8 um2 (384.08 x 402.84 um) | floorplan, runs 11 and 14 |
 | Late change, partition bench | new data for reads at d >= -1 | 10 of 10 runs pass on the patched RTL; 9 of 10 fail on the frozen RTL as they must | `make eco-bench`, commit 6bdd035 |
 | Late change, read pipeline model | exact refill | frozen model fails its exact-refill check, forward version passes (7.3 M states) | `make model`, commit 6bdd035 |
 | Late change, partition sign-off | SIGNOFF PASS | OPEN: 29 checks pass (frozen, rtl, equiv, LVS, DRC, slack +7.1 ps and +8.8 ps hold, electrical, bench of the frozen runs and late_forward among them); only mutants open | run 21 rebuilt, sign-off at commit 318702c |
 
-Open items are listed in `signoff/pending`. The top's open work is, in order: the current RTL through the tree
-step and the global route, a detailed route that ends clean, the ECO stage and the sign-off run of both top
-configurations, then the tree on the extracted layout, setup at placement and hold. The landing checks
+Open items are listed in `signoff/pending`. The top's open work is, in order: run 29's final report (`make repack-final`),
+the ECO stage and the sign-off run of both top configurations, then the tree on the extracted layout, setup at placement and hold. The landing checks
 (`bash .ci/run`) run their groups side by side and took about 11 minutes on this machine (13 of 13 steps passed
 on commit d67dbde, from a clean clone with an empty HOME).
 
@@ -139,4 +139,6 @@ while A1 is busy, so the mutant that ties `hold` to 1 in the hold term `hold & i
 port. `tests/formal/issued.sby` proves that the allocator's `issued` mask is clear whenever its reload state
 machine is idle, the only state that reads it, so the mutant that never sets the mask changes no port either.
 
-Build outputs go to `build/`, which is not part of the repository.
+Build outputs go to `build/`, which is not part of the repository. The top's detailed route (`make repack-route`)
+at eight threads took about 40 to 50 minutes a pass in its first three passes, and its resident set reached 47.4 GB
+(run 29): on a machine of 48 GB, give it swap and run nothing beside it.
