@@ -405,11 +405,8 @@ puts "eco: [llength $changed_insts] instances new, resized or moved;\
 
 # The grid's usage is rebuilt from the routed wires, which fill some cells past
 # the global router's own capacity, so it reports congestion that detailed
-# routing has already met; only the nets above get new guides. That overflow
-# cannot fall to zero, so every rip-up iteration runs; they are capped at
-# three. Run 29's top, with 7,760 nets to route, was still in them after
-# 1 h 20 min under the router's default cap.
-global_route -end_incremental -allow_congestion -verbose -congestion_iterations 3 \
+# routing has already met; only the nets above get new guides.
+global_route -end_incremental -allow_congestion -verbose \
   -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
 
 # Every net keeps its guides: detailed routing takes the wires of the nets
