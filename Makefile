@@ -339,6 +339,7 @@ signoff:
 	$(MAKE) repack-eco REPACK_CORES=$(NUM_CORES)
 	$(MAKE) repack-views PARTITION_STAGE=6_final REPACK_CORES=$(NUM_CORES)
 	$(MAKE) partition-late-views LATE_CORES=$(NUM_CORES)
+	$(MAKE) repack-late-gds REPACK_CORES=$(NUM_CORES)
 	failed=0; \
 	signoff run signoff/lane_partition.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT)/lane_partition || failed=1; \
 	signoff run signoff/repack.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT)/repack || failed=1; \

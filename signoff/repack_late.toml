@@ -11,11 +11,12 @@ patience = 4
 
 # The sign-off layout is the ECO variant's (make repack-eco, flow/eco.tcl and
 # flow/eco_route.tcl), which repairs the routed top of the base run.
-# -D layout=base judges the routed top before the ECO.
+# -D layout=base judges the routed top before the ECO. Its GDS holds the late
+# partition's layout (make repack-late-gds, REPACK_LATE_LAYOUT=$layout).
 [files]
 synth = "build/repack/results/asap7/repack/base/1_2_yosys.v"
 odb   = "build/repack/results/asap7/repack/$layout/6_final.odb"
-gds   = "build/repack/results/asap7/repack/$layout/6_final.gds"
+gds   = "build/repack/results/asap7/repack/late_$layout/6_final.gds"
 
 # The ECO (slew, capacitance and hold repair, and the reroute of a short) may
 # only add and resize buffers, move what it adds and reroute: the logic,

@@ -236,5 +236,29 @@ $(REPACK_ECO_STAMP): $(REPACK_ECO_PLACE_STAMP)
 	$(REPACK_ORFS) FLOW_VARIANT=eco do-gds
 	touch $@
 
+# ============================================================================
+# GDS of the top with the partition's late change
+# ============================================================================
+# The late change keeps the partition's outline and pins, so the top's layout
+# stays as it is, and only its GDS takes the late database's layout of the
+# partition in place of the frozen one. ORFS's GDS merge runs again on the
+# top's 6_final.def with that GDS, in a variant of its own (late_eco, or
+# late_base for REPACK_LATE_LAYOUT=base); repack_late.toml judges its
+# 6_final.gds. The merge reruns each time it is asked for (under a minute).
+REPACK_LATE_LAYOUT  ?= eco
+REPACK_LATE_PART_GDS = $(REPACK_PROJECT)/build/lane_partition/results/asap7/lane_partition/late_fix/6_final.gds
+REPACK_LATE_SOURCE   = $(REPACK_BUILD)/results/asap7/repack/$(REPACK_LATE_LAYOUT)
+REPACK_LATE_RESULTS  = $(REPACK_BUILD)/results/asap7/repack/late_$(REPACK_LATE_LAYOUT)
+
+.PHONY: repack-late-gds
+repack-late-gds:
+	test -s $(REPACK_LATE_SOURCE)/6_final.def
+	test -s $(REPACK_LATE_PART_GDS)
+	rm -rf $(REPACK_LATE_RESULTS)
+	mkdir -p $(REPACK_LATE_RESULTS) $(REPACK_BUILD)/logs/asap7/repack/late_$(REPACK_LATE_LAYOUT)
+	cp $(REPACK_LATE_SOURCE)/6_final.def $(REPACK_LATE_RESULTS)/
+	$(REPACK_ORFS) FLOW_VARIANT=late_$(REPACK_LATE_LAYOUT) ADDITIONAL_GDS=$(REPACK_LATE_PART_GDS) do-gds
+	test -s $(REPACK_LATE_RESULTS)/6_final.gds
+
 repack-clean:
 	rm -rf $(REPACK_BUILD)
