@@ -15,6 +15,10 @@ Command                                    Threads  What it built, time
 =========================================  =======  ==================================================
 ``make repack-grt REPACK_CORES=8``         8        synthesis to global route, 2 h 20 min, commit 155ca02
 ``make repack-route REPACK_CORES=8``       8        detailed route, 3 h 26 min (section 5)
+``make repack-final REPACK_CORES=8``       8        final report and GDS, 15 min (section 6); again
+                                                    at commit 65aff1b (section 8)
+``make repack-eco REPACK_CORES=8``         8        stopped twice in its global route (section 9)
+``signoff run``, both top configurations   7 and 5  1 h 40 and 1 h 55 min (sections 10 and 11)
 =========================================  =======  ==================================================
 
 Commit 155ca02 changes only the ECO bench's seed (eco/eco.mk), which no top stage reads; the top's stamps are
@@ -151,4 +155,173 @@ the route would not be killed; the router did not use it (0 B of swap in use at 
 
 The antenna check after the route found no net or pin violation, so no antenna repair ran, and the stage filled
 the rows and wrote 5_route.odb. Total wire length 2,406,688 um (global route's estimate 2,720,294 um), 2,054,389
-vias. The final report, the ECO stage and the sign-off runs have not run on this layout.
+vias. The final report, the ECO stage and the sign-off runs on this layout follow in sections 6 to 11.
+
+6 Final report of the routed stage
+==================================
+
+``make repack-final REPACK_CORES=8`` (commit 8c4e62a) ran ORFS's final report on 5_route.odb in 13 min 41 s
+(extraction of 1,867,663 wires, peak 6.8 GB) and merged the GDS. Its figures with the extracted parasitics, against
+the global route's report (section 4):
+
+=============================  ========================  ========================
+Figure                         Global route (estimate)   Final report (extracted)
+=============================  ========================  ========================
+setup WNS at SS                -120.9 ps                 -181.3 ps
+setup TNS                      -2.67 ns                  -26.63 ns
+setup violations               \-                        900
+hold WNS at FF                 -76.2 ps (303 endpoints)  -78.7 ps (684)
+pins over the 320 ps slew      130                       32 in the violator list
+capacitance violations         0                         0
+=============================  ========================  ========================
+
+The report's "max slew violation count" is 7,391, while its violator list against the 320 ps limit names 32 pins;
+the count was not traced further. The worst setup path runs from ``u_spill_ingress/u_sideband/q[526]`` through
+``first_lane_match[491]`` and a BUFx2 repair buffer with 32 sinks (253 ps of slew) into the rank, whose last
+NOR2x1 drives 35.7 fF (379 ps of slew) into ``u_allocator/u_lane_bank/q[151]``: slew that no repair has touched
+since the tree step. The worst slew pins are the reset synchronizers' bypass gates on ``test_mode`` (828.8 ps), a
+repair buffer of the rank (635.6 ps) and the two scan port buffers of ``u_part2`` (538.9 and 522.9 ps). The worst
+hold path runs from the steering's ``q[335]`` into ``u_spill_ingress/part_spill_sel[111]``. All of these are left to
+the ECO stage.
+
+7 Clock tree on the routed layout
+=================================
+
+``make check-tree LEVEL=repack TREE_STAGE=6_final TREE_CORNERS="slow fast typical"`` with ``TREE_DATABASE`` and
+``TREE_SPEF`` set to the routed stage's 6_final.odb and 6_final.spef (the ECO stage may not change the tree):
+
+====================  ==============  ===========  ===========  ===========  ============
+Figure                Tree step (SS)  Routed (SS)  Routed (FF)  Routed (TT)  Target
+====================  ==============  ===========  ===========  ===========  ============
+insertion delay       562.0 ps        634.9 ps     458.1 ps     522.6 ps     595 (SS)
+skew                  116.0 ps        198.1 ps     159.8 ps     170.5 ps     100 (SS, FF)
+clock pin slew        \-              110.1 ps     105.4 ps     106.3 ps     60 (TT)
+SLVT share            23.2%           23.6%        23.6%        23.6%        at most 28
+====================  ==============  ===========  ===========  ===========  ============
+
+Insertion delay fails at SS, skew at SS and FF, and clock pin slew at typical (worst at
+``u_spill_ingress/g_drive[0].u_bank/q[27]``).
+
+The latest sink is ``u_allocator/a1_mask[28]`` at 634.9 ps and the earliest ``u_part1``'s clock pin with the
+partition's own tree behind it (183.0 to 263.9 ps in its slow view), at 436.8 ps at SS. So the extracted tree is
+73 ps later than the tree step's estimate at its latest sink, and the partitions' delay chains, balanced on the
+estimate, no longer match it; where the difference sits along the tree (the top's wires or the partitions' delay
+cells) was not measured.
+
+8 Supply pins of the tree's buffers
+===================================
+
+A sign-off run on this layout before the ECO (``signoff run signoff/repack.toml -D layout=base -j 4``, stopped
+after the checks below when the final report was run again) failed grid on 9,992 supply pins that are on no net
+and ir on the same cells (4,996 instances: every BUFx16f, BUFx2, BUFx4, BUFx12f and BUFx24 of the clock trees).
+ORFS's final report ties supply pins with ``global_connect``, which passes over instances marked dont_touch, and
+the tree step marks the tree's buffers so (post_cts.tcl, ``CLOCK_TREE_FIRM``); with the mark lifted, one
+``global_connect`` ties them. flow/repack/pre_final_report.tcl now ties them with the mark lifted and marks them
+again, and stops if any supply pin is left on no net (commit 65aff1b). In the same stopped run rtl found every
+register and macro input equal to the RTL (7 of 8 items passed; the eighth is the pending row ``repack:rtl``,
+which no longer fails), and design, structure, equiv, placement, coverage, bench, size and power passed; the other
+checks did not finish.
+
+9 ECO stage (stopped)
+=====================
+
+``make repack-eco REPACK_CORES=8`` was started twice on this layout, and stopped both times in the incremental global
+route of flow/eco.tcl, before any detailed routing.
+
+The repair steps ran to the same figures both times (the ECO step's own ``eco`` lines, with the routed stage's SPEF;
+nets that the repair changed are counted with the resizer's estimate):
+
+======================  ==========  =========  ==========  ===========
+Step                    Setup (SS)  Hold (FF)  Slew (SS)   Capacitance
+======================  ==========  =========  ==========  ===========
+start                   -181.3 ps   -78.2 ps   \-          \-
+repair_design           -181.3 ps   -78.2 ps   357 pins    0
+repair_timing -setup    -32.3 ps    -78.2 ps   334         0
+repair_timing -hold     -32.3 ps    -7.9 ps    331         0
+======================  ==========  =========  ==========  ===========
+
+- ``test_mode`` got its buffer beside its pin. repair_design found 800 slew violations and inserted 852 buffers in
+  792 nets (60 cells resized) in 38 s. Setup repair (7 min) worked on 31 of 622 violating endpoints (5%, the
+  flow's ``-repair_tns 5``) and several of its buffering moves failed (RSZ-0075 on rank drivers). Hold repair
+  inserted 27 buffers and ended at -7.9 ps (RSZ-0064).
+- 4,666 cells were new, resized or moved, and legalized with no failure (largest move 12.9 um); 9,324 nets were to
+  be routed again, 5,570 of them with their wires destroyed.
+- The incremental global route then rerouted 7,760 nets. The first attempt was still in it after 1 h 20 min. The
+  second, with ``-congestion_iterations 3`` added to the call (commit 1d8ced1, reverted in 6a1eed4), was at maze
+  iteration 23 after 14 minutes (the iteration argument of ``FastRouteCore::mazeRouteMSMD``, read in a debugger
+  attached to the process), so the router does not honour that cap in incremental mode, as the flow's notes on
+  ``GRT_HOLD_ITERATIONS`` already say of the hold repair's incremental route. Its overflow cannot reach zero: the
+  grid's usage is rebuilt from the routed wires, which exceed the global router's capacity in places. The second
+  attempt was stopped after about half an hour in this step, when the sign-off runs of section 10 needed its memory.
+
+Run 12's ECO of run 11 went through the same step with 1,199 changed cells. A bounded way through it, such as a
+global route of every net after the repair (this OpenROAD's detailed route of the ECO variant reroutes every net
+in any case, runs/12, section 6), has not been tried.
+
+10 Sign-off run of the routed top before the ECO
+================================================
+
+``signoff run signoff/repack.toml -D layout=base -j 7 --record`` (signoff 1.6d) judged the routed stage's 6_final
+files, made by the final report of commit 65aff1b (supplies of the tree's buffers tied), in 1 h 40 min, beside a
+run of ``signoff/repack_late.toml -D layout=base -j 5``, on the files of commit 1d8ced1 (pending rows as they stood
+before this record's commit). It ended::
+
+    SIGNOFF FAIL repack (not signed off): 22 passed; failed: rtl, frozen, routing, ir, levels; open: slack,
+    clocks, electrical; not applicable: antenna, rebuilt, faults, record
+
+===========  ======  ================================================================================
+Check        Result  Figure or first failing item
+===========  ======  ================================================================================
+rtl          fail    every register and macro input equal to the RTL; the item that fails is the pending
+                     row ``repack:rtl``, under which nothing fails any more (the row is removed)
+routing      fail    no fault found; the item that fails is the pending row ``repack:routing`` (removed)
+frozen       error   ``frozen.start is the final layout itself``: with ``-D layout=base`` the layout judged
+                     is the ECO's starting point, so this check cannot run
+levels       fail    the partition's sign-off report names ``rtl/repack_pkg.sv`` with its content before
+                     commit 382016c (the spine's scan chain count; the partition's synthesis is
+                     byte-identical under both, as that commit records), so it is no longer current
+ir           fail    static drop 3.85% on VDD and 3.91% on VSS against 2%, in ``u_part0`` near
+                     (61.6, 120.6) um, with 439 mW in all; not traced
+slack        open    setup -181.3 ps at SS on 840 of 51,250 endpoints, output setup -105.9 ps on 5 scan
+                     outputs, hold -78.2 ps at FF on 937 endpoints (-48.6 ps at SS on 35); shift-mode
+                     setup passes
+electrical   open    7,391 pins over the 320 ps slew limit at SS (1,376 typical, 948 FF), none over the
+                     capacitance limit; worst the reset synchronizers' bypass gates on ``test_mode``
+clocks       open    port register skew 92.1 ps at SS against 45.5 ps (12 of 3,407 port registers);
+                     clock pin slew 106.3 ps typical on 47 of 23,139 pins against 60
+===========  ======  ================================================================================
+
+The other 22 checks passed: structure, crossings, equiv, lvs (7 of 7), drc, gatesim (24 of 24), bench (16 of 16),
+coverage, mutants (2 of 2, survivor 13 in the partition's write queue), size (cells inside the partition not
+counted), grid (after commit 65aff1b; the first, stopped run before it had failed on the tree buffers' supply
+pins), power, parasitics, corners, macros, placement, sdc, exceptions, constrained, goals, design and lock. The
+record wrote 16 figures to runs/signoff.csv: 2,406,690 um of wire, 439.2 mW, 21,251 um2 of cell area, 115,586
+synthesized cells and 105,524 timed endpoints among them.
+
+The slack, electrical and hold items are those that the ECO stage repairs, and the clock items come from the
+tree of section 7, which the ECO may not change. Both partition sign-off runs were started again on the current
+files after this run, for the levels check (section 11).
+
+11 The late change's top, and the partitions again
+==================================================
+
+``signoff run signoff/repack_late.toml -D layout=base -j 5`` ran beside section 10's run on the same layout, with the
+late partition's views, and ended::
+
+    SIGNOFF FAIL repack_late (not signed off): 22 passed; failed: frozen, ir, drc, lvs, slack, clocks, electrical,
+    record; open: levels; not applicable: antenna, rebuilt, faults
+
+Slack, electrical, clocks and frozen give section 10's figures and causes (output setup -123.3 ps on 8 scan
+outputs, hold at FF on 841 endpoints, 7,389 pins over the slew limit at SS); ir reads 3.90% and 3.97%. lvs and drc
+failed on ``gds/cells``: ``lane_partition is not drawn as in its library``, since the top's GDS holds the frozen
+partition's layout. ``make repack-late-gds REPACK_LATE_LAYOUT=base`` (commit 8e92d23) now merges the top's
+6_final.def with the late partition's GDS in 28 s, and repack_late.toml judges that GDS; ``signoff run
+signoff/repack_late.toml -D layout=base --only lvs,drc -j 6`` on it passed lvs, 7 of 7 items. record fails because
+runs/signoff.csv has no row for repack_late, which only a whole run with ``--record`` writes (pending row
+``repack_late:record``).
+
+The levels check of both top runs found the partitions' sign-off reports out of date (``rtl/repack_pkg.sv``
+changed since). ``signoff run signoff/lane_partition.toml -j 4`` and ``signoff run signoff/lane_partition_eco.toml
+-j 4`` were run again on the current files and both ended as before, SIGNOFF OPEN with 29 checks passing and only
+mutants open (23 and 25 of 30 caught). ``--only levels`` of both top configurations then reads OPEN (listed at the
+partition's level) instead of FAIL.

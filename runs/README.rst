@@ -38,7 +38,7 @@ Run  Level           Stage reached          WNS (ps)  TNS (ps)    Hold (ps)  Ove
 27   repack          final report (17)      -309.5    -44,098     -60.0      0         3,462  17,508 (7)
 28   repack          global route (18)      -50.1     -6,430      -26.1      0         \-     17,771 (7)
 28b  repack          detailed placement     -163.7    -26,128     -1.3       \-        \-     18,215 (19)
-29   repack          detailed route (20)    -120.9    -2,673      -76.2      0         0      18,218 (7)
+29   repack          final report (20)      -181.3    -26,627     -78.7      0         0      18,218 (7)
 ===  ==============  =====================  ========  ==========  =========  ========  =====  ==========
 
 (1) before repair, with the tree settings that both levels took (run 06).
@@ -114,4 +114,7 @@ cell area (runs/28, section 9).
 
 (20) run 29, the lane slot and place copies per group of eight steering positions and 78 spine scan chains (RTL
 of commit 5cb2d89), on run 28's floorplan and settings, eight threads: WNS, TNS and hold of the global route's own
-report after its repairs, DRC the router's count after its last pass (pass 14, none left); placement -264.3 ps (TNS -19,063 ps), tree step -15.9 ps setup and +3.1 ps hold (runs/29).
+report on the extracted parasitics of the routed layout, DRC the router's count after its last pass (pass 14, none
+left); placement -264.3 ps (TNS -19,063 ps), tree step -15.9 ps setup and +3.1 ps hold, global route -120.9 ps (TNS
+-2,673 ps) and -76.2 ps hold; the ECO stage did not finish, and the sign-off run of the routed top before it ended
+SIGNOFF FAIL (runs/29).

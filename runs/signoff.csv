@@ -26,16 +26,16 @@ lane_partition_eco,wire_length_um,297604
 repack,bench_refill_cycles_per_warp,8
 repack,bench_refill_latency_cycles,6
 repack,bench_spill_cycles_per_warp,8
-repack,cell_area_um2,19551.2
+repack,cell_area_um2,21251
 repack,core_area_um2,153015
 repack,die_area_um2,154723
-repack,excepted_endpoints,4352
+repack,excepted_endpoints,1726
 repack,exceptions,10
-repack,hold_slack_ns,-0.026851
+repack,hold_slack_ns,-0.078238
 repack,max_delays_ns,0.909
 repack,period_ns,0.909
-repack,power_mw,49.0545
-repack,setup_slack_ns,-0.296596
-repack,synth_cells,110807
-repack,timed_endpoints,82320
-repack,wire_length_um,2.17792e+06
+repack,power_mw,439.209
+repack,setup_slack_ns,-0.181281
+repack,synth_cells,115586
+repack,timed_endpoints,105524
+repack,wire_length_um,2.40669e+06

@@ -6,13 +6,14 @@ that share a bucket. The block is built in ASAP7 at 1.1 GHz as a top level `repa
 placements of one hardened partition `lane_partition`, with 33 SRAMs in all (32 record SRAMs of 256x64 and one
 256x32 link SRAM).
 
-![Top level after global routing](doc/images/repack_grt.png)
+![Routed top level](doc/images/repack_route_29.png)
 
-The top of run 29 after global routing (`make picture LEVEL=repack PICTURE_STAGE=5_1_grt PICTURE_PIXELS=1600`
-on its database, RTL and flow of commit 5cb2d89): the four partitions (the west pair mirrored), the 140 um spine between them
-with the link SRAM at its north end, the pin groups on the south and north edges and in the channels, and the
-allocator's region across the channel between the partition pairs. Pictures of the routed partition and of the
-earlier routed tops are in runs/13, runs/12 and runs/27.
+The routed top of run 29 (RTL of commit 5cb2d89, final report of commit 65aff1b), drawn by `make picture
+LEVEL=repack PICTURE_STAGE=6_final PICTURE_DATABASE=build/repack/results/asap7/repack/base/6_final.odb
+PICTURE_FILE=doc/images/repack_route_29.png PICTURE_PIXELS=1600`: the four partitions (the west pair mirrored), the
+140 um spine between them with the link SRAM at its north end and M7 (pink) carrying most of its vertical wires,
+and the pin groups on the south and north edges and in the channels. Pictures of the routed partition and of
+earlier tops are in runs/13, runs/12 and runs/27, and run 29's global route in runs/29.
 
 ## Status
 
@@ -20,23 +21,28 @@ The design is not signed off.
 
 The partition is closed except for its mutant score. Its sign-off layout (runs 16 and 17) and the late change's
 (run 21) were built again on this machine with the same figures (runs/28, section 2), and both sign-off runs
-(commits 1adde1a and 318702c) end SIGNOFF OPEN with only the mutants open: six of the frozen partition's seven survivors sit in a write queue entry
+(run again at commit 8e92d23) end SIGNOFF OPEN with only the mutants open: six of the frozen partition's seven survivors sit in a write queue entry
 that the port rules never fill, which `make formal` proves.
 
 The top is open: no top of the current RTL is signed off. Each group of eight steering positions holds its
 own copy of every lane's slot and of the lane's place in the group (commits 432ab02, 382016c and 5cb2d89), so that
 no steering net feeds more than one group; the repair buffers of those nets had crowded the spot where the detailed
 routes of runs 26b and 27a stalled (runs/26 to runs/28). Run 29 is the first top of that RTL (runs/29). Its
-placement is at -264.3 ps against the -45 ps target, its tree step ends at -15.9 ps setup and +3.1 ps hold, and the
-tree meets insertion (562.0 ps) but misses skew at SS (116.0 ps) on the placement estimate, because the partitions'
-clock pins land 35 ps apart in steps of one delay buffer. The steering's repair buffers are spread out: at most 15
-in any 10 um window after global routing (run 28: 69). The global route has no overflow after 18 rip-up iterations,
-at -120.9 ps setup (a partition scan output's unbuffered wire; register paths about -42 ps), -76.2 ps hold and 130
-slew pins. Its detailed route ended with no marker after pass 14
-(3 h 26 min at eight threads; 27a still had 524 after pass 16), and the antenna check found no violation. The
-final report, the ECO stage and the sign-off runs of this layout have not run yet (runs/29, section 5).
+detailed route ended with no marker after pass 14 (3 h 26 min at eight threads), with no antenna violation. On its
+extracted parasitics the final report reads -181.3 ps setup and -78.7 ps hold, and the routed clock tree misses
+insertion (634.9 ps at SS against 595), skew (198.1 ps at SS, 159.8 ps at FF, against 100) and clock pin slew
+(106.3 ps typical against 60): the partitions' delay chains were balanced on the placement estimate, where the tree
+read 562.0 and 116.0 ps.
 
-The current RTL and scripts also carry two fixes, to the function and to the checks:
+The ECO stage, which repairs slew, hold and setup on the routed database, did not finish on this layout: its
+repairs reach -32.3 ps setup and -7.9 ps hold by their own estimate, but the incremental global route of the 7,760
+nets that they change did not end in 1 h 20 min (runs/29, section 9). The sign-off run of the routed top before the
+ECO (`signoff run signoff/repack.toml -D layout=base`) ends SIGNOFF FAIL with 22 checks passing, among them lvs,
+drc, routing (no fault), rtl (every register equal to the RTL), equiv, gatesim, crossings and mutants; slack,
+electrical and clocks stay open, the IR drop is 3.85% against 2%, and frozen cannot run on the ECO's own starting
+point (runs/29, section 10).
+
+The current RTL and scripts also carry these fixes, to the function, the checks and the flow:
 
 - A configuration write held in the ring link when both resets overlap, with `rst_n` released first, was applied
   after the reset. The register block now serves a request only while the ring reset pin, synchronized into
@@ -45,6 +51,9 @@ The current RTL and scripts also carry two fixes, to the function and to the che
 - `make check-tree` judges insertion delay at SS, skew at SS and FF and clock pin slew at typical, flat timing
   fails on negative slack and derates the record SRAMs by 10%, the late change's sign-off bench repeats every
   frozen run, and `make signoff` runs the layout checks on the late change's database too.
+- The final report ties the supply pins of the clock tree's buffers, which the tree step marks dont_touch and
+  `global_connect` passes over (commit 65aff1b), and the late change's top is judged on a GDS that holds the late
+  partition (`make repack-late-gds`, commit 8e92d23).
 
 The table compares the specification's targets with what has been measured. Each figure names the run (runs/) or
 commit that made it.
@@ -58,12 +67,12 @@ commit that made it.
 | Partition testbench runs | all pass | 9 of 9; late change 10 of 10 | signoff bench, commits 1adde1a and 318702c |
 | Line and branch coverage | 90% | top 98.6% and 97.5%; partition 90.9% and 95%; late change 91.3% and 96.2% | `make coverage`, commit d67dbde, and signoff coverage, commits 1adde1a and 318702c |
 | Mutants caught, all modules and control logic | 26 of 30 and 14 of 20 | top 29 of 30 and 18 of 20 (survivor 13 over all modules, the partition's, and 96 and 98 in control logic, both proved unobservable by `make formal`); partition 23 of 30 (miss) and 18 of 20, six survivors proved unreachable; late change 25 of 30 (miss) | signoff mutants at commits d67dbde (top, partition) and 318702c (late change), `make formal` |
-| Partition sign-off | SIGNOFF PASS | OPEN: 29 checks pass; mutants open | run 17 rebuilt, sign-off at commit 1adde1a |
+| Partition sign-off | SIGNOFF PASS | OPEN: 29 checks pass; mutants open | run 17 rebuilt, sign-off at commit 8e92d23 |
 | Partition setup and hold at sign-off (SS / FF) | WNS >= 0 | setup +8.8 ps, hold +5.3 ps | run 17 rebuilt, signoff slack |
 | Partition slew at sign-off | 320 ps | none over | run 17 rebuilt, signoff electrical |
 | Partition insertion delay | 350 ps | 306.8 ps SS (extracted) | `make check-tree`, run 17 rebuilt |
 | Clock skew, partition, SRAM pins included | 100 ps | 73.3 ps SS, 42.7 ps FF | `make check-tree`, run 17 rebuilt |
-| Clock pin slew (typical) | 60 ps | partition 43.4 ps; top 218.9 ps (run 11, earlier RTL, miss) | `make check-tree`, run 17 rebuilt and run 11 |
+| Clock pin slew (typical) | 60 ps | partition 43.4 ps; top 106.3 ps on 47 pins (miss) | `make check-tree`, run 17 rebuilt and run 29 routed |
 | Port register skew, partition | 5% of the period (45.5 ps) | 18.8 ps | signoff clocks, run 17 rebuilt |
 | Partition DRC, routing, LVS, equivalence, gate simulation, IR drop | pass | pass | signoff, run 17 rebuilt |
 | Partition power (workload) | | 94.5 mW (partition bench workload) | signoff power, run 17 rebuilt |
@@ -73,22 +82,25 @@ commit that made it.
 | Scan chains | at most 300 flops | partition 16 x 241; top 79 chains (78 of the spine and the ring's), 23,139 flops, the longest 296 | runs 16 and 29 |
 | Top clock at placement (SS, 5% OCV, 30 ps) | WNS >= about -45 ps | -264.3 ps, TNS -19.1 ns (miss, run 29); -163.7 ps in probe 28b of the same RTL | runs 29 and 28b |
 | Top setup and hold at global routing | | -120.9 ps setup (TNS -2.67 ns), -76.2 ps hold, 130 slew pins, no overflow | run 29 |
-| Top insertion delay, `clk` to any register | 595 ps | 562.0 ps at SS after run 29's tree step on the placement estimate; 651.6 ps on run 27a's routed layout with its extraction (earlier RTL, miss) | `make check-tree`, runs 29 and 27 |
-| Top clock pin to each partition | 245 ps | 263.0 to 298.1 ps at SS after run 29's tree step (miss); 183.0 to 263.9 ps on run 27a's routed layout | runs 29 and 27 |
-| Clock skew, top, all registers | 100 ps | 116.0 ps at SS (miss) and 76.3 ps at FF after run 29's tree step on the placement estimate; 169.5 ps on run 27a's routed layout | `make check-tree`, runs 29 and 27 |
-| Top sign-off | SIGNOFF PASS | not run on a top of the current RTL; run 11 (earlier RTL) FAIL with 21 checks passing | run 11, sign-off at commit 731c622 |
-| Top static IR drop | 2.0% | 1.17% on VDD and VSS (earlier RTL) | run 11, signoff ir |
-| SLVT share | at most 28% | partition 0%, top 23.2% after the tree step | runs 17 and 29 |
+| Top setup and hold, routed, before the ECO (SS / FF) | WNS >= 0 | setup -181.3 ps on 840 endpoints, hold -78.2 ps on 937 (miss); 7,391 pins over the slew limit at SS | run 29, signoff slack and electrical with `-D layout=base` |
+| Top insertion delay, `clk` to any register | 595 ps | 634.9 ps at SS on run 29's routed layout (miss); 562.0 ps after its tree step on the placement estimate | `make check-tree`, run 29 |
+| Top clock pin to each partition | 245 ps | 263.0 to 298.1 ps at SS after run 29's tree step (miss); not measured on its routed layout | run 29 |
+| Clock skew, top, all registers | 100 ps | 198.1 ps at SS and 159.8 ps at FF on run 29's routed layout (miss); 116.0 ps at SS after its tree step on the placement estimate | `make check-tree`, run 29 |
+| Top sign-off | SIGNOFF PASS | FAIL on run 29's routed top before the ECO: 22 checks pass; rtl and routing fail only on pending rows that no longer apply, levels on a stale partition report, ir on the drop; slack, clocks, electrical open; frozen cannot run there | run 29, sign-off with `-D layout=base` (runs/29, section 10) |
+| Top static IR drop | 2.0% | 3.85% on VDD, 3.91% on VSS, in u_part0 (miss, not traced); 1.17% on run 11 (earlier RTL) | run 29, signoff ir |
+| SLVT share | at most 28% | partition 0%, top 23.6% routed | runs 17 and 29 |
 | Spine cells | 220,000 (twice the corrected estimate of 110,000) | 120,417 placed | run 29 |
 | Top outline | 154,723 um2 | 154,722.8 um2 (384.08 x 402.84 um) | floorplan, runs 11 and 14 |
 | Late change, partition bench | new data for reads at d >= -1 | 10 of 10 runs pass on the patched RTL; 9 of 10 fail on the frozen RTL as they must | `make eco-bench`, commit 6bdd035 |
 | Late change, read pipeline model | exact refill | frozen model fails its exact-refill check, forward version passes (7.3 M states) | `make model`, commit 6bdd035 |
-| Late change, partition sign-off | SIGNOFF PASS | OPEN: 29 checks pass (frozen, rtl, equiv, LVS, DRC, slack +7.1 ps and +8.8 ps hold, electrical, bench of the frozen runs and late_forward among them); only mutants open | run 21 rebuilt, sign-off at commit 318702c |
+| Late change, partition sign-off | SIGNOFF PASS | OPEN: 29 checks pass (frozen, rtl, equiv, LVS, DRC, slack +7.1 ps and +8.8 ps hold, electrical, bench of the frozen runs and late_forward among them); only mutants open | run 21 rebuilt, sign-off at commit 8e92d23 |
 
-Open items are listed in `signoff/pending`. The top's open work is, in order: run 29's final report (`make repack-final`),
-the ECO stage and the sign-off run of both top configurations, then the tree on the extracted layout, setup at placement and hold. The landing checks
-(`bash .ci/run`) run their groups side by side and took about 11 minutes on this machine (13 of 13 steps passed
-on commit d67dbde, from a clean clone with an empty HOME).
+Open items are listed in `signoff/pending`. The top's open work is, in order: a new tree step whose partition
+delays match the extracted tree (top_clock_tree), an ECO stage whose routing of the changed nets ends on a layout
+of this size (top_full_pass), and then the sign-off runs of both top configurations on the ECO layout, with the IR
+drop traced; setup at placement and hold follow. The landing checks (`bash .ci/run`) run their groups side by side
+and took about 11 minutes on this machine (13 of 13 steps passed on commit 8e92d23, from a clean clone with an
+empty HOME).
 
 ## Layout of the repository
 
