@@ -94,8 +94,20 @@ set_placement_padding -global \
 set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
+# Where the level sets ECO_FULL_GLOBAL_ROUTE to 1, the nets that the repair
+# changes get their guides from one global route after it (below) instead of
+# the incremental pair. The incremental route rebuilds the grid's usage from
+# the routed wires, whose overflow cannot reach zero, and keeps iterating: on
+# run 29's top (7,760 nets) it had not ended after 1 h 20 min, and it does not
+# honour -congestion_iterations. A global route of the same database routes
+# only the nets without wires (9,324 there) within its bounded extra
+# iterations, in 19 minutes, and every other net keeps its guides.
+set eco_full_global_route [env_var_equals ECO_FULL_GLOBAL_ROUTE 1]
+
 remove_fillers
-global_route -start_incremental
+if {!$eco_full_global_route} {
+  global_route -start_incremental
+}
 
 # The flow's port buffering skips inputs under case analysis (test_mode), so
 # such a port that still meets a logic cell directly gets a buffer beside its
@@ -406,8 +418,13 @@ puts "eco: [llength $changed_insts] instances new, resized or moved;\
 # The grid's usage is rebuilt from the routed wires, which fill some cells past
 # the global router's own capacity, so it reports congestion that detailed
 # routing has already met; only the nets above get new guides.
-global_route -end_incremental -allow_congestion -verbose \
-  -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+if {$eco_full_global_route} {
+  global_route -allow_congestion -verbose -congestion_iterations 30 \
+    -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+} else {
+  global_route -end_incremental -allow_congestion -verbose \
+    -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+}
 
 # Every net keeps its guides: detailed routing takes the wires of the nets
 # that have guides as they are, and routes those without wires. A net without

@@ -346,3 +346,9 @@ export ECO_SPREAD_TILE    = 5
 export ECO_SPREAD_MARKERS = 20
 export ECO_SPREAD_FACTOR  = 2.0
 export ECO_SPREAD_SITES   = 2
+
+# The nets that the ECO stage changes get their guides from one global route
+# after its repairs (flow/eco.tcl): the incremental route did not end on
+# run 29's top, and the global route of the same database ended in 19
+# minutes with every other net's guides kept (runs/29, section 9).
+export ECO_FULL_GLOBAL_ROUTE = 1
