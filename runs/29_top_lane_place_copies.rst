@@ -254,9 +254,16 @@ repair_timing -hold     -32.3 ps    -7.9 ps    331         0
   grid's usage is rebuilt from the routed wires, which exceed the global router's capacity in places. The second
   attempt was stopped after about half an hour in this step, when the sign-off runs of section 10 needed its memory.
 
-Run 12's ECO of run 11 went through the same step with 1,199 changed cells. A bounded way through it, such as a
-global route of every net after the repair (this OpenROAD's detailed route of the ECO variant reroutes every net
-in any case, runs/12, section 6), has not been tried.
+Run 12's ECO of run 11 went through the same step with 1,199 changed cells.
+
+A probe then ran flow/eco.tcl in a scratch variant (``eco_probe``) with the incremental pair replaced by one
+``global_route -allow_congestion -congestion_iterations 30`` after the repairs (the script's copy under the build
+folder, not committed). The repairs gave the same figures. The global route routed only the 9,324 nets without
+wires (455,695 um), ran its 30 extra iterations and ended in 19 min with 661 gcells of overflow (``-allow_congestion``
+keeps the result). In the written database 141,359 of 141,441 signal nets have guides and every net with more than
+one pin has them, so the nets that keep their wires keep their guides too. flow/eco.tcl now takes that way where the
+level sets ``ECO_FULL_GLOBAL_ROUTE`` to 1, as the top does (flow/repack/config.mk); the partition's ECO is unchanged
+(section 12). Detailed routing of the probe's database was not run.
 
 10 Sign-off run of the routed top before the ECO
 ================================================
@@ -325,3 +332,12 @@ changed since). ``signoff run signoff/lane_partition.toml -j 4`` and ``signoff r
 -j 4`` were run again on the current files and both ended as before, SIGNOFF OPEN with 29 checks passing and only
 mutants open (23 and 25 of 30 caught). ``--only levels`` of both top configurations then reads OPEN (listed at the
 partition's level) instead of FAIL.
+
+12 The partition's ECO under the changed script
+===============================================
+
+flow/eco.tcl is also the partition's ECO and late change repair script, so its change renames their stamps. The
+partition sets no ``ECO_FULL_GLOBAL_ROUTE``. Its ECO placement step (variant ``eco``) and the late change's second
+repair round (``late_fix``) were run again in scratch variants with the changed script, four threads each: both
+wrote a 5_4_eco_placed.odb byte-identical to the frozen one (sha256 fce83dec... and 683b6322...), so the stamps of
+those stages and of the routes after them were renamed to the new hashes instead of routing again.
