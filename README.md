@@ -36,7 +36,9 @@ read 562.0 and 116.0 ps.
 
 The ECO stage, which repairs slew, hold and setup on the routed database, did not finish on this layout: its
 repairs reach -32.3 ps setup and -7.9 ps hold by their own estimate, but the incremental global route of the 7,760
-nets that they change did not end in 1 h 20 min (runs/29, section 9). The sign-off run of the routed top before the
+nets that they change did not end in 1 h 20 min. The top's ECO now routes those nets globally in one bounded
+global route (19 minutes in a probe, every other net keeping its guides), but has not yet run to a routed layout
+(runs/29, section 9). The sign-off run of the routed top before the
 ECO (`signoff run signoff/repack.toml -D layout=base`) ends SIGNOFF FAIL with 22 checks passing, among them lvs,
 drc, routing (no fault), rtl (every register equal to the RTL), equiv, gatesim, crossings and mutants; slack,
 electrical and clocks stay open, the IR drop is 3.85% against 2%, and frozen cannot run on the ECO's own starting
@@ -96,10 +98,10 @@ commit that made it.
 | Late change, partition sign-off | SIGNOFF PASS | OPEN: 29 checks pass (frozen, rtl, equiv, LVS, DRC, slack +7.1 ps and +8.8 ps hold, electrical, bench of the frozen runs and late_forward among them); only mutants open | run 21 rebuilt, sign-off at commit 8e92d23 |
 
 Open items are listed in `signoff/pending`. The top's open work is, in order: a new tree step whose partition
-delays match the extracted tree (top_clock_tree), an ECO stage whose routing of the changed nets ends on a layout
-of this size (top_full_pass), and then the sign-off runs of both top configurations on the ECO layout, with the IR
+delays match the extracted tree (top_clock_tree), the ECO stage through its detailed route on a layout of this
+size (top_full_pass), and then the sign-off runs of both top configurations on the ECO layout, with the IR
 drop traced; setup at placement and hold follow. The landing checks (`bash .ci/run`) run their groups side by side
-and took about 11 minutes on this machine (13 of 13 steps passed on commit 8e92d23, from a clean clone with an
+and took about 11 minutes on this machine (13 of 13 steps passed on commit 25ca08b, from a clean clone with an
 empty HOME).
 
 ## Layout of the repository
