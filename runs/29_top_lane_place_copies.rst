@@ -323,7 +323,8 @@ outputs, hold at FF on 841 endpoints, 7,389 pins over the slew limit at SS); ir 
 failed on ``gds/cells``: ``lane_partition is not drawn as in its library``, since the top's GDS holds the frozen
 partition's layout. ``make repack-late-gds REPACK_LATE_LAYOUT=base`` (commit 8e92d23) now merges the top's
 6_final.def with the late partition's GDS in 28 s, and repack_late.toml judges that GDS; ``signoff run
-signoff/repack_late.toml -D layout=base --only lvs,drc -j 6`` on it passed lvs, 7 of 7 items. record fails because
+signoff/repack_late.toml -D layout=base --only lvs,drc -j 6`` on it passed lvs (7 of 7 items) and drc (3 of 3,
+320 sampled windows) in 54 min. record fails because
 runs/signoff.csv has no row for repack_late, which only a whole run with ``--record`` writes (pending row
 ``repack_late:record``).
 
