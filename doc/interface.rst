@@ -145,7 +145,7 @@ limit is 7.
 With a position conflict a completing spill of p register pairs makes its slot ready between T and
 T + 2(m - 1) min(p - 1, 2), with T as in section 9.1. Each register pair of a warp ahead that is among the two pairs
 sent just before the spill's last pair can delay the slot by a further 2(m' - 1) cycles, where m' is the pass count
-of that warp.
+of that warp, and by one more cycle for each cycle that the warp is held for its slot events (section 9.2).
 
 5 Eviction, reload and drain
 ============================
