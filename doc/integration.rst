@@ -199,8 +199,8 @@ The partition of run 09, timed at SS with ``lane_partition_budgets.sdc`` in plac
 budgets can therefore still miss in the top at these pins.
 
 Flat timing (``make flat-sta``) links the top's netlist with the partition's netlist in all four placements,
-reads each level's SPEF and the top's constraints, and fails on negative setup slack at SS or hold slack at FF,
-in both modes. The top's constraints see the partition as a black box and derate only the link SRAM, so the flat
+reads each level's SPEF and the top's constraints, and fails on negative setup slack at SS or hold slack at SS or
+FF, in both modes. The top's constraints see the partition as a black box and derate only the link SRAM, so the flat
 run gives the 32 record SRAMs the same 10% derate after reading them.
 
 8 Power

@@ -314,29 +314,35 @@ note "unconstrained endpoints 0"
 # ============================================================================
 # Slack
 # ============================================================================
-set side  [dict get {slow max fast min} $corner]
-set check [dict get {max setup min hold} $side]
+# Setup is judged at slow, hold at slow and at fast, in either mode
+set sides [dict get {slow {max min} fast {min}} $corner]
+set check_of {max setup min hold}
 
-set wns [sta::time_sta_ui [sta::worst_slack_cmd $side]]
-set tns [sta::time_sta_ui [sta::total_negative_slack_cmd $side]]
-note [format "%s wns %.1f ps tns %.1f ps" $check [expr {min($wns, 0.0)}] $tns]
-note [format "%s worst slack %.1f ps" $check $wns]
-
-# Worst path per direction of each partition boundary
+set verdicts {}
 set crossings {}
-foreach name $partitions {
-  foreach direction {input output} {
-    set pins [get_pins -quiet $name/* -filter "direction == $direction"]
-    set ends [find_timing_paths -path_delay $side -through $pins -group_path_count 1]
-    if {[llength $ends] == 0} {
-      note "$name $direction pins: no constrained path"
-      continue
+foreach side $sides {
+  set check [dict get $check_of $side]
+  set wns [sta::time_sta_ui [sta::worst_slack_cmd $side]]
+  set tns [sta::time_sta_ui [sta::total_negative_slack_cmd $side]]
+  note [format "%s wns %.1f ps tns %.1f ps" $check [expr {min($wns, 0.0)}] $tns]
+  note [format "%s worst slack %.1f ps" $check $wns]
+  lappend verdicts $side $wns $tns
+
+  # Worst path per direction of each partition boundary
+  foreach name $partitions {
+    foreach direction {input output} {
+      set pins [get_pins -quiet $name/* -filter "direction == $direction"]
+      set ends [find_timing_paths -path_delay $side -through $pins -group_path_count 1]
+      if {[llength $ends] == 0} {
+        note "$name $direction pins: no constrained $check path"
+        continue
+      }
+      set end [lindex $ends 0]
+      set slack [sta::time_sta_ui [$end slack]]
+      note [format "%s %-6s pins worst %s slack %.1f ps to %s" $name $direction $check $slack \
+        [get_full_name [$end pin]]]
+      lappend crossings $side $name $direction $pins
     }
-    set end [lindex $ends 0]
-    set slack [sta::time_sta_ui [$end slack]]
-    note [format "%s %-6s pins worst %s slack %.1f ps to %s" $name $direction $check $slack \
-      [get_full_name [$end pin]]]
-    lappend crossings $name $direction $pins
   }
 }
 
@@ -410,11 +416,14 @@ if {$clocks eq "propagated"} {
 # ============================================================================
 set format {-format full_clock_expanded -fields {slew cap fanout} -digits 1}
 
-note "Worst $check paths"
-report_checks -path_delay $side -group_path_count 10 -sort_by_slack {*}$format >> $report
+foreach side $sides {
+  set check [dict get $check_of $side]
+  note "Worst $check paths"
+  report_checks -path_delay $side -group_path_count 10 -sort_by_slack {*}$format >> $report
+}
 
-foreach {name direction pins} $crossings {
-  note "Worst $check path through the $direction pins of $name"
+foreach {side name direction pins} $crossings {
+  note "Worst [dict get $check_of $side] path through the $direction pins of $name"
   report_checks -path_delay $side -through $pins {*}$format >> $report
 }
 
@@ -423,15 +432,20 @@ note "report $report"
 # ============================================================================
 # Verdict
 # ============================================================================
-# Setup binds at slow and hold at fast, in either mode. A run that finds no
-# path of that kind has judged nothing.
-if {[llength [find_timing_paths -path_delay $side -group_path_count 1]] == 0} {
-  stop "no constrained $check path at $corner in $mode"
+# Setup binds at slow, hold at slow and fast, in either mode. A run that
+# finds no path of a kind that it judges has judged nothing.
+set failed 0
+foreach {side wns tns} $verdicts {
+  set check [dict get $check_of $side]
+  if {[llength [find_timing_paths -path_delay $side -group_path_count 1]] == 0} {
+    stop "no constrained $check path at $corner in $mode"
+  }
+  set verdict [format "%s worst slack %.1f ps, tns %.1f ps, at %s in %s" $check $wns $tns $corner $mode]
+  if {$wns < 0} {
+    note "FAIL $verdict"
+    set failed 1
+  } else {
+    note "pass $verdict"
+  }
 }
-set verdict [format "%s worst slack %.1f ps, tns %.1f ps, at %s in %s" $check $wns $tns $corner $mode]
-if {$wns < 0} {
-  note "FAIL $verdict"
-  exit 1
-}
-note "pass $verdict"
-exit 0
+exit $failed

@@ -140,7 +140,7 @@ project's sign-off tool.
 | `make check-place`, `make check-floorplan LEVEL=...` | a level's constraints, supplies, floorplan, pins, macros, channels and scan chains |
 | `make check-tree LEVEL=...` | a level's tree in one session a corner (`TREE_CORNER=slow` for one): insertion delay at SS, skew at SS and FF, clock pin slew at typical, SLVT share and SRAM leaf buffers |
 | `make pin-density LEVEL=repack DENSITY_STAGE=3_place` | a report of cell pins per um2 in 10 um bins and in strips beside the partitions' spine edges, to judge a placement's routability |
-| `make flat-sta CORNER=slow MODE=func` | timing of both levels flat in OpenSTA, each partition with its own SPEF, which fails on negative setup slack at `slow` or hold slack at `fast` |
+| `make flat-sta CORNER=slow MODE=func` | timing of both levels flat in OpenSTA, each partition with its own SPEF, which fails on negative setup slack at `slow` or hold slack at `slow` or `fast` |
 | `make scan-shift LEVEL=...` | a shift simulation through every scan chain of a level's layout |
 | `make xcheck`, `make coverage` | the four-state reset check in Icarus and the RTL line and branch coverage |
 | `make model` | the Murphi models (outside CI, about two minutes) |
