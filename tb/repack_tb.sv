@@ -570,6 +570,7 @@ module repack_tb;
   logic          sink_ready;
   int            sink_ready_percent;
   int            sink_low_until;
+  int            sink_warps_left;
   int            rf_beat_index;
   logic [5:0]    rf_bucket;
   logic [31:0]   rf_mask;
@@ -732,11 +733,15 @@ module repack_tb;
         if (rf_beat_index == int'(rf_regs)) begin
           check_refill_warp();
           rf_beat_index = 0;
+          if (sink_warps_left > 0) begin
+            sink_warps_left = sink_warps_left - 1;
+          end
         end else begin
           rf_beat_index = rf_beat_index + 1;
         end
       end
-      sink_ready <= cycle + 1 >= sink_low_until && pick(rand_sink(), 0, 99) < sink_ready_percent;
+      sink_ready <= cycle + 1 >= sink_low_until && pick(rand_sink(), 0, 99) < sink_ready_percent &&
+                    sink_warps_left != 0;
     end
   end
 
@@ -750,12 +755,19 @@ module repack_tb;
   logic         l1_written [0:L1_BEATS-1];
   logic [255:0] l1_queue_data [0:L1_QUEUE-1];
   int           l1_queue_due  [0:L1_QUEUE-1];
+  int           l1_queue_page [0:L1_QUEUE-1];
   int           l1_head;
   int           l1_tail;
   int           l1_ready_percent;
   int           l1_latency_low;
   int           l1_latency_high;
   int           l1_gap_percent;
+  logic         l1_hold;
+  int           l1_hold_tail;
+  logic         l1_req_hold;
+  logic         page_held    [0:NUM_PAGES-1];
+  int           page_beats   [0:NUM_PAGES-1];
+  int           page_returns [0:NUM_PAGES-1];
   int           pages_written;
   int           pages_read;
   int           pages_held_peak;
@@ -788,8 +800,14 @@ module repack_tb;
     l1_head           = 0;
     l1_tail           = 0;
     last_return_cycle = -1000;
+    l1_hold           = 1'b0;
+    l1_hold_tail      = 0;
+    l1_req_hold       = 1'b0;
     for (int i = 0; i < L1_BEATS; i++) begin
       l1_written[i] = 1'b0;
+    end
+    for (int i = 0; i < NUM_PAGES; i++) begin
+      page_held[i] = 1'b0;
     end
     for (int i = 0; i < MAX_WARPS * 32; i++) begin
       thread_paged[i] = 1'b0;
@@ -798,6 +816,7 @@ module repack_tb;
 
   always @(posedge clk) begin
     int index;
+    int page;
     if (main_reset_active) begin
       l1_ret_valid <= 1'b0;
       l1_req_ready <= pick(rand_l1(), 0, 99) < l1_ready_percent;
@@ -806,6 +825,7 @@ module repack_tb;
       // Requests
       if (ovf_req_valid && ovf_req_ready) begin
         index = int'(ovf_req_addr[12:0]);
+        page  = int'(ovf_req_addr[12:5]);
         if (ovf_req_addr[26:13] != expect_page_base) begin
           fail($sformatf("L1 request to %07h outside page base %04h", ovf_req_addr, expect_page_base));
         end
@@ -814,6 +834,19 @@ module repack_tb;
           l1_written[index] = 1'b1;
           l1_writes         = l1_writes + 1;
           mark_paged(ovf_req_data, int'(ovf_req_addr[4:0]) / 4);
+
+          // A page holds one evicted slot until every read of its reload has returned
+          if (ovf_req_addr[4:0] == 5'd0) begin
+            if (page_held[page]) begin
+              fail($sformatf("page %0d written while it holds a slot with %0d of %0d reads still to return",
+                             page, page_beats[page] - page_returns[page], page_beats[page]));
+            end
+            page_held[page]    = 1'b1;
+            page_beats[page]   = 0;
+            page_returns[page] = 0;
+          end
+          page_beats[page] = page_beats[page] + 1;
+
           if (ovf_req_addr[4:0] == 5'd0) begin
             victim_note_page(ovf_req_data[31:0]);
             pages_written = pages_written + 1;
@@ -833,6 +866,7 @@ module repack_tb;
           end
           l1_queue_data[l1_tail % L1_QUEUE] = l1_memory[index];
           l1_queue_due[l1_tail % L1_QUEUE]  = cycle + pick(rand_l1(), l1_latency_low, l1_latency_high);
+          l1_queue_page[l1_tail % L1_QUEUE] = page;
           l1_tail  = l1_tail + 1;
           l1_reads = l1_reads + 1;
           if (ovf_req_addr[4:0] == 5'd0) begin
@@ -843,11 +877,17 @@ module repack_tb;
 
       // Returns in request order, held until taken
       if (ovf_ret_valid && ovf_ret_ready) begin
+        page = l1_queue_page[l1_head % L1_QUEUE];
+        page_returns[page] = page_returns[page] + 1;
+        if (page_returns[page] == page_beats[page]) begin
+          page_held[page] = 1'b0;
+        end
         l1_head           = l1_head + 1;
         last_return_cycle = cycle;
       end
       if (!(l1_ret_valid && !ovf_ret_ready)) begin
         if (l1_tail != l1_head && l1_queue_due[l1_head % L1_QUEUE] <= cycle &&
+            !(l1_hold && l1_head >= l1_hold_tail) &&
             pick(rand_l1(), 0, 99) >= l1_gap_percent) begin
           l1_ret_valid <= 1'b1;
           l1_ret_data  <= l1_queue_data[l1_head % L1_QUEUE];
@@ -856,7 +896,7 @@ module repack_tb;
           l1_ret_data  <= {8{rand_l1()}};
         end
       end
-      l1_req_ready <= pick(rand_l1(), 0, 99) < l1_ready_percent;
+      l1_req_ready <= pick(rand_l1(), 0, 99) < l1_ready_percent && !l1_req_hold;
     end
   end
 
@@ -897,6 +937,21 @@ module repack_tb;
         open_tail                  = open_tail + 1;
       end
     end
+  endtask
+
+  // A slot that a full warp completes leaves the order of partial slots
+  task automatic victim_close(input int bucket);
+    int kept;
+    kept = open_head;
+    for (int i = open_head; i < open_tail; i++) begin
+      if (open_order[i % 64] != bucket) begin
+        open_order[kept % 64] = open_order[i % 64];
+        open_cycle[kept % 64] = open_cycle[i % 64];
+        kept = kept + 1;
+      end
+    end
+    open_tail            = kept;
+    open_partial[bucket] = 1'b0;
   endtask
 
   // Position 0 of a page always holds a thread, and its first word names it
@@ -1757,6 +1812,22 @@ module repack_tb;
     end
   endtask
 
+  // Slots that refills read ahead have released take more complete slots of
+  // bucket 0, until the given number of slots is free
+  task automatic fill_slots(input int keep, input string message);
+    logic [15:0] value;
+    value = '1;
+    for (int round = 0; round < 4 && int'(value[6:0]) != keep; round++) begin
+      wait_cycles(40);
+      ring_read(REG_STATUS, value);
+      for (int warp = keep; warp < int'(value[6:0]); warp++) begin
+        add_warp(1, '1, bucket_keys(0));
+      end
+      wait_spill_idle(5000);
+    end
+    require(int'(value[6:0]) == keep, message);
+  endtask
+
   // Partial slots of 14 buckets open in the listed order, and complete slots
   // of bucket 0 take every other slot while refills are held. Bucket 14 then
   // evicts the oldest, and each evicted bucket reopens over its page and
@@ -1769,7 +1840,6 @@ module repack_tb;
     int          trigger;
     int          pages;
     int          waited;
-    logic [15:0] value;
 
     $display("victim chain, phase %0d, from cycle %0d", phase, cycle);
     order = '{1, 7, 5, 3, 9, 11, 13, 15, 2, 4, 6, 8, 10, 12};
@@ -1784,18 +1854,7 @@ module repack_tb;
       add_warp(warp == 0 ? 8 : 1, '1, bucket_keys(0));
     end
     wait_spill_idle(5000);
-
-    // Slots that refills read ahead have released take more complete slots
-    value = '1;
-    for (int round = 0; round < 4 && value[6:0] != 0; round++) begin
-      wait_cycles(40);
-      ring_read(REG_STATUS, value);
-      for (int warp = 0; warp < int'(value[6:0]); warp++) begin
-        add_warp(1, '1, bucket_keys(0));
-      end
-      wait_spill_idle(5000);
-    end
-    require(value[6:0] == 0, "every slot taken before the evictions");
+    fill_slots(0, "every slot taken before the evictions");
 
     trigger = 14;
     for (int step = 0; step < 13; step++) begin
@@ -1880,9 +1939,155 @@ module repack_tb;
     require(pages_read >= 4, "pages reloaded");
   endtask
 
-  // Two pages, then none, so evictions find no free page
+  // ==========================================================================
+  // Page release against eviction
+  // ==========================================================================
+  // The returns of one reload are held, and the L1 channel is otherwise idle
+  task automatic wait_held(input int timeout);
+    int waited;
+    int idle;
+    waited = 0;
+    idle   = 0;
+    while (idle < 20 && waited < timeout) begin
+      @(posedge clk);
+      waited = waited + 1;
+      if (ovf_req_valid || l1_tail - l1_hold_tail != 4 || !spill_ready) begin
+        idle = 0;
+      end else begin
+        idle = idle + 1;
+      end
+    end
+    if (idle < 20) begin
+      fail($sformatf("no reload waiting on its four held reads within %0d cycles, %0d held",
+                     timeout, l1_tail - l1_hold_tail));
+    end
+  endtask
+
+  // Refill warps leave until the given number of slots is free
+  task automatic free_slots(input int count);
+    int waited;
+    sink_warps_left = count;
+    sink_low_until  = 0;
+    waited          = 0;
+    while (sink_warps_left != 0 && waited < 500) begin
+      @(posedge clk);
+      waited = waited + 1;
+    end
+    sink_low_until  = cycle + WATCHDOG_CYCLES;
+    sink_warps_left = -1;
+    fill_slots(count, $sformatf("%0d slots free", count));
+  endtask
+
+  // Partial slots of buckets 1 to 9 open in order, and complete slots of
+  // bucket 0 take the rest while refills are held. Buckets 10 to 13 evict
+  // buckets 1 to 4, and bucket 1 keeps the first page written after reset
+  // until the closing drain. A refill warp makes room for bucket 2 to reopen
+  // without an eviction, so one page is free.
+  //
+  // Each step frees two slots in the same way and reopens the two buckets
+  // evicted last. The first reload ends and the reads of the second are held.
+  // With the L1 requests held, warps of buckets 0 and 14 then open a slot
+  // each, which evicts the two oldest partial slots. The first eviction stalls
+  // on its page writes, and the second waits for it. The held reads return
+  // one cycle later relative to the L1 requests than in the step before, so
+  // over the steps the page that they free returns to the free list from
+  // several cycles before the second eviction is taken to just after it.
+  // Full warps then complete the slots of buckets 0 and 14. A page handed out
+  // twice shows as a page written while it holds a slot.
+  localparam int RACE_STEPS = 16;
+  localparam int RACE_OFFER = 12;
+
+  task automatic release_race();
+    int first;
+    int second;
+    int pages;
+    int waited;
+
+    $display("release race from cycle %0d", cycle);
+    set_traffic(0, 100, 100, 1, 1, 0);
+    sink_low_until = cycle + WATCHDOG_CYCLES;
+    victim_clear();
+    victim_watch = 1'b1;
+    for (int bucket = 1; bucket <= 9; bucket++) begin
+      add_warp(1, 32'h1, bucket_keys(bucket));
+    end
+    for (int warp = 0; warp < NUM_SLOTS - 9; warp++) begin
+      add_warp(warp == 0 ? 8 : 1, '1, bucket_keys(0));
+    end
+    wait_spill_idle(5000);
+    fill_slots(0, "every slot taken before the evictions");
+
+    for (int bucket = 10; bucket <= 13; bucket++) begin
+      victim_open(bucket, 0);
+      wait_overflow_idle(2000);
+    end
+    for (int bucket = 1; bucket <= 4; bucket++) begin
+      require(bucket_pages[bucket] == 1, "buckets 1 to 4 evicted");
+    end
+    free_slots(1);
+    add_warp(1, 32'h1, bucket_keys(2));
+    wait_spill_idle(2000);
+    wait_overflow_idle(2000);
+
+    first  = 3;
+    second = 4;
+    for (int step = 0; step < RACE_STEPS; step++) begin
+      free_slots(2);
+      add_warp(1, 32'h1, bucket_keys(first));
+      wait_spill_idle(2000);
+      wait_overflow_idle(2000);
+      l1_hold      = 1'b1;
+      l1_hold_tail = l1_tail;
+      add_warp(1, 32'h1, bucket_keys(second));
+      wait_spill_idle(2000);
+      wait_held(2000);
+
+      pages       = pages_written;
+      l1_req_hold = 1'b1;
+      add_warp(1, 32'h1, bucket_keys(0));
+      add_warp(1, 32'h1, bucket_keys(14));
+      wait_spill_idle(2000);
+
+      // Time for the first eviction to stall and the second to be chosen
+      wait_cycles(60);
+      if (step < RACE_OFFER) begin
+        wait_cycles(step);
+        l1_hold_tail = l1_tail;
+        wait_cycles(RACE_OFFER - step);
+        l1_req_hold = 1'b0;
+      end else begin
+        wait_cycles(RACE_OFFER);
+        l1_req_hold = 1'b0;
+        wait_cycles(step - RACE_OFFER);
+        l1_hold_tail = l1_tail;
+      end
+      l1_hold = 1'b0;
+      wait_overflow_idle(2000);
+      if (pages_written - pages != 2) begin
+        fail($sformatf("release race step %0d: %0d pages written for the warps of buckets 0 and 14",
+                       step, pages_written - pages));
+        break;
+      end
+      first  = open_order[(open_head - 2) % 64];
+      second = open_order[(open_head - 1) % 64];
+      add_warp(1, 32'h7fffffff, bucket_keys(0));
+      add_warp(1, 32'h7fffffff, bucket_keys(14));
+      wait_spill_idle(2000);
+      victim_close(0);
+      victim_close(14);
+    end
+    victim_watch = 1'b0;
+    drain_now();
+    require(bucket_pages[1] == 1, "bucket 1 kept its page until the drain");
+  endtask
+
+  // Release race, then two pages and none, so evictions find no free page.
+  // The race comes first, because it needs the free list as reset left it,
+  // and a reset after it gives the rest the same start.
   task automatic run_pages();
     int partial;
+    release_race();
+    main_reset_pulse(16);
     set_register(REG_PAGE_LIMIT, 16'd2);
     eviction_traffic(60);
     wait_quiet(5000);
@@ -1893,7 +2098,7 @@ module repack_tb;
     wait_quiet(5000);
     require(pages_written >= 2, "pages written");
     require(pages_read >= 1, "pages reloaded");
-    require(partial_refills > 0, "partial refills without a free page");
+    require(partial_refills > partial, "partial refills without a free page");
   endtask
 
   // Drains in mid-traffic with pages in L1, and spills offered meanwhile held back
@@ -2365,6 +2570,7 @@ module repack_tb;
     last_accept_cycle  = 0;
     sink_ready         = 1'b0;
     sink_low_until     = 0;
+    sink_warps_left    = -1;
     rf_beat_index      = 0;
     refill_warps       = 0;
     partial_refills    = 0;
