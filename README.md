@@ -65,10 +65,10 @@ commit that made it.
 | Spill throughput, 8-register warps | 8 cycles per warp | 8 | bench FIGURE lines, commit d67dbde |
 | Refill throughput, 8-register warps | 8 cycles per warp | 8 | bench FIGURE lines, commit d67dbde |
 | Refill latency, grant to first beat | 7 cycles | 6 | bench FIGURE lines, commit d67dbde |
-| Top testbench runs | all pass | 16 of 16 items, 12 runs | signoff bench, commit d67dbde (landing checks) |
+| Top testbench runs | all pass | 16 of 16 items, 12 runs | signoff bench, commit f14f161 |
 | Partition testbench runs | all pass | 9 of 9; late change 10 of 10 | signoff bench, commits 1adde1a and 318702c |
 | Line and branch coverage | 90% | top 98.6% and 97.5%; partition 90.9% and 95%; late change 91.3% and 96.2% | `make coverage`, commit d67dbde, and signoff coverage, commits 1adde1a and 318702c |
-| Mutants caught, all modules and control logic | 26 of 30 and 14 of 20 | top 29 of 30 and 18 of 20 (survivor 13 over all modules, the partition's, and 96 and 98 in control logic, both proved unobservable by `make formal`); partition 23 of 30 (miss) and 18 of 20, six survivors proved unreachable; late change 25 of 30 (miss) | signoff mutants at commits d67dbde (top, partition) and 318702c (late change), `make formal` |
+| Mutants caught, all modules and control logic | 26 of 30 and 14 of 20 | top 29 of 30 and 18 of 20 (survivor 13 over all modules, the partition's, and 96 and 98 in control logic, both proved unobservable by `make formal`); partition 23 of 30 (miss) and 18 of 20, six survivors proved unreachable; late change 25 of 30 (miss) | signoff mutants at commits f14f161 (top), d67dbde (partition) and 318702c (late change), `make formal` |
 | Partition sign-off | SIGNOFF PASS | OPEN: 29 checks pass; mutants open | run 17 rebuilt, sign-off at commit 8e92d23 |
 | Partition setup and hold at sign-off (SS / FF) | WNS >= 0 | setup +8.8 ps, hold +5.3 ps | run 17 rebuilt, signoff slack |
 | Partition slew at sign-off | 320 ps | none over | run 17 rebuilt, signoff electrical |
@@ -152,6 +152,20 @@ project's sign-off tool.
 while A1 is busy, so the mutant that ties `hold` to 1 in the hold term `hold & in_valid & in_first` changes no
 port. `tests/formal/issued.sby` proves that the allocator's `issued` mask is clear whenever its reload state
 machine is idle, the only state that reads it, so the mutant that never sets the mask changes no port either.
+
+The top bench's `pages` run starts with a release race (`release_race` in `tb/repack_tb.sv`). With refills held and
+the first page written after reset kept in L1, it holds the reads of one reload and the L1 requests of an eviction,
+so that a second eviction waits, and then lets the reads return one cycle later in each of 16 steps relative to the
+requests. Its L1 model fails any page written while it still holds a slot whose reads have not all returned
+(Repacking Crossbar Interface Specification, section 9.2). A probe of the RTL that printed the free list's
+operations showed the freed page going back on the list in the cycle before the second eviction was taken in one
+step. A fault that then pops the list through the wrong page (the `pop_page` register loaded on every cycle but the
+eviction's) sets the list's head to the power-up value of its register, which is page 0 in the RTL runs, and the
+run fails on that page. From a power-up value that names a page not used since reset, as most of the 256 are, the
+fault hands out that page, which no port rule forbids, so the gate-level runs, which start from random values and
+from ones, would most likely not show it. The run then resets the block, because its checks of `PAGE_LIMIT` fail a
+page numbered at or above the limit, which is stricter than the specification's bound on the number of pages in use
+but holds for this design, which hands out never-used pages in order after a reset.
 
 Build outputs go to `build/`, which is not part of the repository. The top's detailed route (`make repack-route`)
 at eight threads took about 40 to 50 minutes a pass in its first three passes, and its resident set reached 47.4 GB
