@@ -101,7 +101,7 @@ Open items are listed in `signoff/pending`. The top's open work is, in order: a 
 delays match the extracted tree (top_clock_tree), the ECO stage through its detailed route on a layout of this
 size (top_full_pass), and then the sign-off runs of both top configurations on the ECO layout, with the IR
 drop traced; setup at placement and hold follow. The landing checks (`bash .ci/run`) run their groups side by side
-and took about 11 minutes on this machine (13 of 13 steps passed on commit 25ca08b, from a clean clone with an
+and took about 13 minutes on this machine (13 of 13 steps passed on commit e1bb866, from a clean clone with an
 empty HOME).
 
 ## Layout of the repository
