@@ -19,43 +19,24 @@ earlier tops are in runs/13, runs/12 and runs/27, and run 29's global route in r
 
 The design is not signed off.
 
-The partition is closed except for its mutant score. Its sign-off layout (runs 16 and 17) and the late change's
-(run 21) were built again on this machine with the same figures (runs/28, section 2), and both sign-off runs
-(run again at commit 8e92d23) end SIGNOFF OPEN with only the mutants open: six of the frozen partition's seven survivors sit in a write queue entry
-that the port rules never fill, which `make formal` proves.
+The partition is closed except for its mutant score. The sign-off runs of its layout (run 17) and of the late
+change's (run 21), at commit 8e92d23, end SIGNOFF OPEN with only the mutants open: six of the frozen partition's
+seven survivors sit in a write queue entry that the port rules never fill, which `make formal` proves.
 
-The top is open: no top of the current RTL is signed off. Each group of eight steering positions holds its
-own copy of every lane's slot and of the lane's place in the group (commits 432ab02, 382016c and 5cb2d89), so that
-no steering net feeds more than one group; the repair buffers of those nets had crowded the spot where the detailed
-routes of runs 26b and 27a stalled (runs/26 to runs/28). Run 29 is the first top of that RTL (runs/29). Its
-detailed route ended with no marker after pass 14 (3 h 26 min at eight threads), with no antenna violation. On its
+The top is open: no top of the current RTL is signed off. Run 29 is the routed top of the current RTL (runs/29).
+Its detailed route has no marker and no antenna violation (14 passes, 3 h 26 min at eight threads). On its
 extracted parasitics the final report reads -181.3 ps setup and -78.7 ps hold, and the routed clock tree misses
 insertion (634.9 ps at SS against 595), skew (198.1 ps at SS, 159.8 ps at FF, against 100) and clock pin slew
-(106.3 ps typical against 60): the partitions' delay chains were balanced on the placement estimate, where the tree
-read 562.0 and 116.0 ps.
+(106.3 ps typical against 60): the partitions' delay chains are balanced on the placement estimate, where the tree
+reads 562.0 ps of insertion and 116.0 ps of skew.
 
-The ECO stage, which repairs slew, hold and setup on the routed database, did not finish on this layout: its
-repairs reach -32.3 ps setup and -7.9 ps hold by their own estimate, but the incremental global route of the 7,760
-nets that they change did not end in 1 h 20 min. The top's ECO now routes those nets globally in one bounded
-global route (19 minutes in a probe, every other net keeping its guides), but has not yet run to a routed layout
-(runs/29, section 9). The sign-off run of the routed top before the
-ECO (`signoff run signoff/repack.toml -D layout=base`) ends SIGNOFF FAIL with 22 checks passing, among them lvs,
-drc, routing (no fault), rtl (every register equal to the RTL), equiv, gatesim, crossings and mutants; slack,
-electrical and clocks stay open, the IR drop is 3.85% against 2%, and frozen cannot run on the ECO's own starting
-point (runs/29, section 10).
-
-The current RTL and scripts also carry these fixes, to the function, the checks and the flow:
-
-- A configuration write held in the ring link when both resets overlap, with `rst_n` released first, was applied
-  after the reset. The register block now serves a request only while the ring reset pin, synchronized into
-  `clk`, reads high. The top bench's `reset_both` run sweeps that case over 40 timings; it fails 23 of them on
-  the previous RTL and passes on this one.
-- `make check-tree` judges insertion delay at SS, skew at SS and FF and clock pin slew at typical, flat timing
-  fails on negative slack and derates the record SRAMs by 10%, the late change's sign-off bench repeats every
-  frozen run, and `make signoff` runs the layout checks on the late change's database too.
-- The final report ties the supply pins of the clock tree's buffers, which the tree step marks dont_touch and
-  `global_connect` passes over (commit 65aff1b), and the late change's top is judged on a GDS that holds the late
-  partition (`make repack-late-gds`, commit 8e92d23).
+No top of the current RTL has an ECO layout. On run 29 the ECO stage's repairs of slew, hold and setup reach
+-32.3 ps setup and -7.9 ps hold by their own estimate and change 7,760 nets, which the stage routes globally in one
+bounded global route before its detailed route; that stage has not run through its detailed route on this layout
+(runs/29, section 9). The sign-off run of the routed top before the ECO (`signoff run signoff/repack.toml -D
+layout=base`) ends SIGNOFF FAIL with 22 checks passing, among them lvs, drc, routing (no fault), rtl (every register
+equal to the RTL), equiv, gatesim, crossings and mutants; slack, electrical and clocks stay open, the IR drop is
+3.85% against 2%, and frozen cannot run on the ECO's own starting point (runs/29, section 10).
 
 The table compares the specification's targets with what has been measured. Each figure names the run (runs/) or
 commit that made it.
@@ -129,18 +110,18 @@ project's sign-off tool.
 |---|---|
 | `bash .ci/run` | the landing checks: sign-off groups lock, design, bench and mutants at both levels, the late change's bench (`make eco-bench` and its sign-off groups lock, design and bench), coverage, the four-state reset check, the write queue proof, the partition through placement with its checks, and the early sign-off of both levels |
 | `make place`, `make final` | `lane_partition` through placement, or through clock tree, routing and GDS |
-| `make repack-place`, `make repack-final` | the top level through placement, or to GDS, on the partition's views |
+| `make repack-place`, `make repack-final` | the top level through placement, or to GDS, on the partition's views; the final report first ties the supply pins of the clock tree's buffers, which the tree step marks dont_touch (`flow/repack/pre_final_report.tcl`) |
 | `make partition-eco`, `make repack-eco` | slew, capacitance, setup and hold repair and a new route on a level's routed database (`flow/eco.tcl`, `flow/eco_route.tcl`), whose 6_final files are that level's sign-off layout |
 | `make eco-rtl`, `make eco-bench` | the late change applied to a copy of the RTL and bench (`eco/`), and the patched partition bench on the patched RTL |
 | `make partition-late` | the late change as an ECO on the partition's sign-off layout (`flow/late.mk`, `flow/late_eco.tcl`) |
 | `make partition-late-check-floorplan`, `partition-late-check-tree`, `partition-late-scan-shift` | the floorplan, clock tree and scan shift checks below on the late change's database (`late_fix`) |
 | `make handoff`, `make port-budgets` | the hand-off views of both levels with their manifest, and the per-partition port budgets (`flow/handoff.mk`, `flow/port_budgets.tcl`) |
 | `make formal` | the proofs that the partition's second write queue entry stays empty under the port rules, and the two spine proofs below |
-| `make signoff` | both levels to GDS from a clean checkout, with the late change, the sign-off command on each configuration, and every check below on both levels and on the late change's database |
+| `make signoff` | both levels to GDS from a clean checkout, with the late change, the sign-off command on each configuration (the top with the late change on a GDS that holds the late partition, `make repack-late-gds`), and every check below on both levels and on the late change's database |
 | `make check-place`, `make check-floorplan LEVEL=...` | a level's constraints, supplies, floorplan, pins, macros, channels and scan chains |
 | `make check-tree LEVEL=...` | a level's tree in one session a corner (`TREE_CORNER=slow` for one): insertion delay at SS, skew at SS and FF, clock pin slew at typical, SLVT share and SRAM leaf buffers |
 | `make pin-density LEVEL=repack DENSITY_STAGE=3_place` | a report of cell pins per um2 in 10 um bins and in strips beside the partitions' spine edges, to judge a placement's routability |
-| `make flat-sta CORNER=slow MODE=func` | timing of both levels flat in OpenSTA, each partition with its own SPEF, which fails on negative setup slack at `slow` or hold slack at `slow` or `fast` |
+| `make flat-sta CORNER=slow MODE=func` | timing of both levels flat in OpenSTA, each partition with its own SPEF and the record SRAMs derated by 10%, which fails on negative setup slack at `slow` or hold slack at `slow` or `fast` |
 | `make scan-shift LEVEL=...` | a shift simulation through every scan chain of a level's layout |
 | `make xcheck`, `make coverage` | the four-state reset check in Icarus and the RTL line and branch coverage |
 | `make model` | the Murphi models (outside CI, about two minutes) |
@@ -157,16 +138,12 @@ The top bench's `pages` run starts with a release race (`release_race` in `tb/re
 the first page written after reset kept in L1, it holds the reads of one reload and the L1 requests of an eviction,
 so that a second eviction waits, and then lets the reads return one cycle later in each of 16 steps relative to the
 requests. Its L1 model fails any page written while it still holds a slot whose reads have not all returned
-(Repacking Crossbar Interface Specification, section 9.2). A probe of the RTL that printed the free list's
-operations showed the freed page going back on the list in the cycle before the second eviction was taken in one
-step. A fault that then pops the list through the wrong page (the `pop_page` register loaded on every cycle but the
-eviction's) sets the list's head to the power-up value of its register, which is page 0 in the RTL runs, and the
-run fails on that page. From a power-up value that names a page not used since reset, as most of the 256 are, the
-fault hands out that page, which no port rule forbids, so the gate-level runs, which start from random values and
-from ones, would most likely not show it. The run then resets the block, because its checks of `PAGE_LIMIT` fail a
-page numbered at or above the limit, which is stricter than the specification's bound on the number of pages in use
-but holds for this design, which hands out never-used pages in order after a reset.
+(Repacking Crossbar Interface Specification, section 9.2). It shows a page handed out twice only from a power-up
+value of the free list's head register that names a page in use, such as the zero of the RTL runs, and not from
+most random or all-ones values, with which the gate-level runs start. The run then resets the block, because its
+checks of `PAGE_LIMIT` fail a page numbered at or above the limit, which is stricter than the specification's bound
+on the number of pages in use but holds for this design, which hands out never-used pages in order after a reset.
 
 Build outputs go to `build/`, which is not part of the repository. The top's detailed route (`make repack-route`)
-at eight threads took about 40 to 50 minutes a pass in its first three passes, and its resident set reached 47.4 GB
+at eight threads takes about 40 to 50 minutes a pass in its first three passes, and its resident set reaches 47.4 GB
 (run 29): on a machine of 48 GB, give it swap and run nothing beside it.
