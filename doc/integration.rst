@@ -11,17 +11,17 @@ partition ``lane_partition``. The west pair (``u_part0`` and ``u_part1``) is mir
 ports and their behaviour are specified in the Repacking Crossbar Interface Specification, and the floorplan in the
 Repacking Crossbar Design Plan, section 6.
 
-The views for integration come from the best routed layouts: the partition's sign-off layout (run 17, the ECO
-variant of run 16) and the top after its ECO stage (run 12, of the earlier RTL). The figures of sections 2, 6 and
-7 were measured on the hand-off run of runs 09 and 12. The block is not signed off, and section 11 lists what is
-still missed.
+The views for integration (section 3) come from the partition's sign-off layout (run 17, the ECO variant of run
+16) and the top after its ECO stage. Run 29 is the routed top of the current RTL, but it has not been through its
+ECO stage, so no views of the current top exist yet. The block is not signed off, and section 11 lists what it
+misses.
 
 2 Pins and layers
 =================
 
-The signal pins sit on the edge that faces their source. The table gives the pins of run 25's floorplan (the
-south and north spans are those of run 12, which did not change), with coordinates from the lower left corner of
-the die.
+The signal pins sit on the edge that faces their source. The table gives the pins that ``flow/repack/pins.tcl``
+places, as measured on run 25's floorplan. The script and the die have not changed since, so run 29 has the same
+pins. Coordinates are from the lower left corner of the die.
 
 ======  ================================================  =====  ==========  =======================
 Edge    Ports                                             Pins   Layers      Span (um)
@@ -76,7 +76,8 @@ timing model, so every figure through an SRAM, and the views that contain one, a
 constraints are read from ``flow/sdc`` as it stands when the target runs, and MANIFEST records the hash of the
 source file. A missing input stops ``make handoff`` with the file's name, and so do partition views that were
 not written from the partition database being handed off. The late change's partition layout exists (run 21),
-but no top of the current RTL is routed, so neither variant has been run on the current RTL.
+but no top of the current RTL has been through its ECO stage, so neither variant has been run on the current
+RTL.
 
 4 Clocks
 ========
@@ -92,10 +93,11 @@ Clock         Function mode        Shift mode        Notes
 ============  ===================  ================  ==================================================
 
 The insertion delay of ``clk`` is budgeted as 245 ps from the pin to the clock pin of each partition and 350 ps
-inside the partition. The clock pins of the partitions are reached at SS in 298.2 to 310.1 ps (earliest) and
-340.5 to 355.3 ps (latest) on the layout of run 12, against the 245 ps. The insertion from the pin to any register
-was 699.4 ps at SS on run 11 (533.7 ps at TT), over the 595 ps (section 11). Insertion delay is judged at SS, skew at
-SS and FF, and clock pin slew at TT, each on the extracted layout (``make check-tree``).
+inside the partition. After run 29's tree step the clock pins of the partitions are reached at SS in 263.0 to
+298.1 ps on the placement estimate, against the 245 ps; they have not been measured on its routed layout. On that
+routed layout the insertion from the pin to any register is 634.9 ps at SS, over the 595 ps (section 11).
+Insertion delay is judged at SS, skew at SS and FF, and clock pin slew at TT, each on the extracted layout
+(``make check-tree``).
 
 Every path between the two clocks is a handshake with held data and ``sync_cell`` synchronizers, bounded to
 909 ps. The clock uncertainty is 30 ps for setup and 8 ps for hold, with 5% on-chip variation (10% on the SRAMs).
@@ -159,11 +161,13 @@ already taken, since the partition's SDC takes it again. A bus is written as one
 all its bits lie within 5 ps, at its worst bit, and otherwise bit by bit. The minimum delays are not measured and
 stay at 0.
 
-The table gives the worst of the four placements for each port group on the top of run 12 and the partition of
-run 09. "At clk pin" is the input arrival or the output required time after the clock at the partition's ``clk``
-pin, and "Outside" is the delay outside the partition as the partition's SDC counts it. The margin is the budget
-less the outside delay, so a negative margin means that the top takes more than the partition's budget leaves it.
-The spread is the range of the outside delay over the bits of the group.
+``make port-budgets`` reads the top after its ECO stage (``HANDOFF_TOP_RESULTS``) and has not run on a top of the
+current RTL. The table is therefore the one that it wrote for the routed top of run 12, of an earlier RTL, with the
+partition of run 09, and gives the worst of the four placements for each port group. "At clk pin" is the input
+arrival or the output required time after the clock at the partition's ``clk`` pin, and "Outside" is the delay
+outside the partition as the partition's SDC counts it. The margin is the budget less the outside delay, so a
+negative margin means that the top takes more than the partition's budget leaves it. The spread is the range of the
+outside delay over the bits of the group.
 
 =================  ====  =========  ========  ========  ========  ======  ======
 Ports              Bits  Worst at   At clk    Outside   Budget    Margin  Spread
@@ -188,15 +192,16 @@ Ports              Bits  Worst at   At clk    Outside   Budget    Margin  Spread
 
 Every control input meets its budget, ``spill_valid`` by 21.4 ps. The worst ``spill_data`` bit arrives 33.9 ps
 after its budget, and the bits of that bus spread over 413 ps. The top takes ``refill_data`` and ``refill_valid``
-170.3 and 197.4 ps earlier than the budget allows. These are the pins at which the flat timing of run 11's layout
-fails (``make flat-sta``, -69.4 ps into ``spill_data`` of ``u_part1`` and -169.0 ps from ``refill_valid`` of
-``u_part0`` to a clock gate of the refill egress), and the cause on the top's side has not been traced. The scan
+170.3 and 197.4 ps earlier than the budget allows. On run 29's routed top before its ECO stage, flat timing at SS
+in function mode (``make flat-sta``, commit 8e01ce2) fails at -181.6 ps setup and -48.6 ps hold; its paths at these
+pins have not been read. The scan
 ports run between the block's scan ports and the partition through buffers only, so in function mode the 40%
 budgets of both levels fall in one period. ``scan_en`` is held constant in function mode and has no budget.
 
-The partition of run 09, timed at SS with ``lane_partition_budgets.sdc`` in place of its own SDC, misses by
-147.7 ps at ``refill_valid`` and by 111.2 ps on a path from a scan input. A partition that meets its own
-budgets can therefore still miss in the top at these pins.
+Timed at SS with these budgets (``lane_partition_budgets.sdc``) in place of its own SDC, the partition of run 09
+misses by 147.7 ps at ``refill_valid`` and by 111.2 ps on a path from a scan input. A partition that meets its own
+budgets can therefore still miss in the top at these pins. The budgets are as far from final as the top's own
+timing (section 11).
 
 Flat timing (``make flat-sta``) links the top's netlist with the partition's netlist in all four placements,
 reads each level's SPEF and the top's constraints, and fails on negative setup slack at SS or hold slack at SS or
@@ -218,15 +223,20 @@ Macro                  Count  Power for IR      Total
 =====================  =====  ================  ========
 
 The static IR drop limit of 2.5% per rail applies from the M9 supply pins down. It is shared as 2.0% in the top
-grid and 0.5% in each partition. The measured drops are given below. The top's figure uses the partition's power
-from its Liberty view and is an estimate.
+grid and 0.5% in each partition. The measured drops are given below. The top's figure counts each partition
+with the 94.5 mW of its own bench workload, 439 mW in all, and is an estimate.
 
-==================  =====  =================  ======================================
-Level               Limit  Worst static drop  Source
-==================  =====  =================  ======================================
-``repack``          2.0%   1.17% (8.2 mV)     run 11, sign-off ir at commit 731c622
-``lane_partition``  0.5%   0.41% (2.9 mV)     run 09, sign-off ir at commit a754265
-==================  =====  =================  ======================================
+==================  =====  ========================  =================================================
+Level               Limit  Worst static drop         Source
+==================  =====  ========================  =================================================
+``repack``          2.0%   3.85% on VDD, 3.91% on    run 29's routed top before its ECO stage,
+                           VSS (miss)                sign-off ir with ``-D layout=base``
+``lane_partition``  0.5%   0.41% (2.9 mV)            run 09, sign-off ir at commit a754265; on run 17
+                                                     the sign-off ir check passes, and its figure is
+                                                     not recorded here
+==================  =====  ========================  =================================================
+
+The top's worst drop lies in ``u_part0`` near (61.6, 120.6) um, and its cause has not been traced.
 
 9 Scan and test mode
 ====================
@@ -257,8 +267,9 @@ ring (1)               ``scan_in[142]``, ``scan_out[142]``                 ``rin
 
 The scan flop drives only its inverted output, so every chain inverts at each stage, and a pattern must be loaded
 with that inversion. The spine count of 78 chains follows the 23,040 spine flops of the current RTL at 300 flops
-each. The shift simulation through every chain passed on the layout of run 11 (129 chains of the earlier RTL,
-32,836 flops, ``make scan-shift LEVEL=repack``) and has not yet run on a layout of the current RTL.
+each, and run 29's tree step stitched them with the ring's chain into 79 chains of 23,139 flops, the longest of
+296. The shift simulation through every chain (``make scan-shift LEVEL=repack``) has not run on a layout of the
+current RTL.
 
 10 Control ring
 ===============
@@ -277,30 +288,33 @@ The frames and registers are given in the Repacking Crossbar Interface Specifica
 11 Not signed off
 =================
 
-The block is not signed off. The partition's sign-off layout (run 17, the ECO variant of run 16) ended SIGNOFF
-OPEN with mutants alone open, and so did the late change's layout (run 21). No top of the current RTL is routed in
-detail: its placement, tree step and global routing (run 20) miss the figures below, and the last routed top
-(runs 11 and 12) is of the earlier RTL. The hand-off views of the top are therefore still those of run 12. The
-misses are listed below with their figures.
+The block is not signed off. The partition's sign-off layout (run 17, the ECO variant of run 16) and the late
+change's (run 21) end SIGNOFF OPEN with only their mutant scores open. Run 29 is the routed top of the current RTL,
+with no routing marker. It has not been through its ECO stage, which repairs setup, hold and slew, and the
+sign-off run of its routed top ends SIGNOFF FAIL. The table lists what it misses; the README's Status and
+``signoff/pending`` give the causes.
 
 ====================================  ==========  ==================================================  ==============
 Item                                  Limit       Figure                                              Source
 ====================================  ==========  ==================================================  ==============
-top setup at placement, SS            about       -156.9 ps, the A2 fill loop and ``lane_valid``      run 20
+top setup, SS, routed                 0 ps        -181.3 ps on 840 of 51,250 endpoints; -105.9 ps     run 29, before
+                                                  on five scan outputs                                its ECO stage
+top hold, routed                      0 ps        -78.2 ps at FF on 937 endpoints, -48.6 ps at SS     run 29, before
+                                                  on 35                                               its ECO stage
+top slew, SS                          320 ps      7,391 pins over, worst 828.8 ps at the reset        run 29, before
+                                                  synchronizers' bypass gates on ``test_mode``        its ECO stage
+top insertion delay, SS               595 ps      634.9 ps (section 4)                                run 29, routed
+top clock skew                        100 ps      198.1 ps at SS, 159.8 ps at FF                      run 29, routed
+top clock pin slew, TT                60 ps       106.3 ps on 47 of 23,139 pins                       run 29, routed
+top port register skew, SS            45.5 ps     92.1 ps on 12 of 3,407 port registers               run 29, routed
+partition clock pins, SS              245 ps      263.0 to 298.1 ps, placement estimate (section 4)   run 29
+top static IR drop                    2.0%        3.85% on VDD, 3.91% on VSS (section 8)              run 29, routed
+top setup at placement, SS            about       -264.3 ps, TNS -19.1 ns                             run 29
                                       -45 ps
-top setup after the tree step, SS     0 ps        -109.9 ps, placement estimate                       run 20
-top setup at global routing, SS       about       -103.0 ps after 150 iterations of setup repair;     run 20
-                                      -20 ps      its hold repair ended in GRT-0232
-partition clock pins, SS              245 ps      309 to 328 ps, placement estimate                   run 20
-top hold buffers                      \-          17,012 at the tree step (FF against SS balance)     run 20
-top setup, SS, routed                 0 ps        -302.8 ps on 1,662 endpoints (earlier RTL)          run 12
-top registers against the RTL         all equal   6,251 of 16,981 differ (earlier RTL; synthesis now  run 11
-                                                  keeps the names)
-partition mutants                     26 of 30    23 of 30, six survivors proved unreachable          run 17
+partition mutants                     26 of 30    23 of 30, six survivors proved unreachable; the     runs 17 and 21
+                                                  late change 25 of 30
 ====================================  ==========  ==================================================  ==============
 
-The top's insertion delay (576.5 ps against 595 ps) and skew (94.7 ps against 100 ps) pass on run 20's
-placement estimate, which is not a sign-off figure.
-
-The partition's port budgets of section 7 count what the routed top of run 12 leaves the partition, and are
-therefore as far from final as the top's own timing.
+The ECO stage may not change the clock tree, so the insertion delay, skew and clock pin slew of the top need a new
+tree step. The last hand-off views of the top (section 3) and the partition's port budgets (section 7) are of run
+12, an earlier RTL; neither has been made from a top of the current RTL.
